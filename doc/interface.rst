@@ -193,7 +193,7 @@ Index  Name             Bits   Reset value   Function
 
 ``identity`` reads ``ENGINES`` in bits 19:16 and 0xDFC1 in bits 15:0.
 ``age_limit`` is 18 bits wide, so L is below a quarter of the time wrap
-(2^18). Time stamps advance by at most 2^16 between words of one stream,
+(2^18). A write of a value of 2^18 or more stores 262143. Time stamps advance by at most 2^16 between words of one stream,
 because the front end sends time marks, so a window candidate is always
 aged out before its time difference can pass half a wrap and alias.
 
