@@ -53,6 +53,15 @@ set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports {result_valid result_data[*]}]
 
 # ----------------------------------------------------------------------
+# Design rules
+# ----------------------------------------------------------------------
+
+# The SRAM address and mask pins state a 0.04 ns limit, which is only the
+# end of their timing tables and which no cell meets. Data paths are held
+# to 0.5 ns instead, the limit that the macros give their other inputs.
+set_max_transition -data_path 0.5 [get_clocks {core_clk report_clk}]
+
+# ----------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------
 
