@@ -62,6 +62,7 @@ module dfc_egress (
   // Finished words enter this buffer first. It is cleared by the core reset
   // alone, so results that were granted a credit before a report reset wait
   // here until the write side leaves reset.
+  logic        write_active;
   logic        hold_push;
   logic        hold_pop;
   logic [31:0] hold_push_word;
@@ -76,7 +77,7 @@ module dfc_egress (
   assign hold_push      = classification_valid | readback_valid;
   assign hold_push_word = {32{classification_valid}} & classification_word
                         | {32{readback_valid}} & readback_word;
-  assign hold_pop       = write_reset_n & (hold_count != '0);
+  assign hold_pop       = write_active & (hold_count != '0);
 
   always_ff @(posedge core_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
@@ -181,6 +182,7 @@ module dfc_egress (
 
   always_ff @(posedge core_clock or negedge write_reset_n) begin
     if (!write_reset_n) begin
+      write_active      <= 1'b0;
       write_valid       <= 1'b0;
       write_address     <= '0;
       write_pointer     <= '0;
@@ -188,6 +190,7 @@ module dfc_egress (
       read_pointer_core <= '0;
       credit_available  <= 1'b0;
     end else begin
+      write_active      <= 1'b1;
       write_valid       <= hold_pop;
       write_address     <= write_pointer_next[7:0];
       write_pointer     <= write_pointer_next;
