@@ -1,0 +1,656 @@
+..  ----------------------------------------------------------------------
+..  specification.rst
+..  Architecture, floorplan and timing of dfc
+..  ----------------------------------------------------------------------
+
+===================
+dfc specification
+===================
+
+1 Design
+========
+
+The dfc block pairs the events of the normal-incidence and oblique-incidence
+beams of an unpatterned-wafer scanner and classifies each normal event as a
+particle or a pit. The oblique beam sees a defect ahead of the normal beam.
+Its events are held in a delay line until the normal event that may match
+them arrives, and the nearest oblique event inside a time and position gate
+becomes the partner. Eight log intensity ratios of the pair then feed an
+ensemble of decision trees, whose summed score gives the class.
+
+The block is one flat hard macro on sky130hd, named ``dfc`` as top module,
+sign-off level and flow folder. Almost all logic runs on ``core_clk`` at
+80 MHz. The result link runs on ``report_clk`` at 50 MHz, asynchronous to the
+core, and only the read side of the result FIFO and its output register are
+on that clock. What is seen at the ports and registers is given in the dfc
+interface specification, and this document does not repeat it.
+
+The table gives the main figures of the block at ``ENGINES`` = 8.
+
+=============================  ==============================================
+Figure                         Value
+=============================  ==============================================
+Throughput                     One normal event per 8 ``core_clk`` cycles,
+                               10 M events/s
+Core latency                   37 or 38 cycles from scan start to the
+                               classification word, 39 or 40 to the FIFO
+                               write
+Tree engines                   8 (``ENGINES``, even values 6 to 10)
+Candidate window               64 slots, 8 compare lanes
+Delay line                     512 oblique events
+Result FIFO                    256 words
+SRAM macros                    7
+Standard cells                 About 36,000 (estimate before synthesis)
+Die                            2840 x 1893 um (trial figure until RTL freeze)
+=============================  ==============================================
+
+The block has two modes. The functional mode ``func`` runs both clocks at
+speed with ``scan_en`` and ``test_mode`` low. The scan shift mode ``shift``
+runs both clocks at 20 MHz with both pins high.
+
+2 Units and pipeline
+====================
+
+2.1 Units
+---------
+
+The block contains six units, each a module of its own file. The table lists
+them with their instance names in the top module.
+
+============  ==============================  ===========================================
+Instance      Module                          Contents
+============  ==============================  ===========================================
+u_ingress     dfc_ingress                     Two-entry skid buffers of both streams,
+                                              word decode, configuration registers,
+                                              discard count, packet sequencing and the
+                                              count of events in flight
+u_align       dfc_align                       Delay line (two SRAMs), write, read-ahead
+                                              and head pointers, head rules
+u_assoc       dfc_assoc, dfc_assoc_bank       Pending normal word, reference time, release
+                                              staging, eight window banks, four-stage
+                                              scan, payload read, result queue, entry
+                                              give-back
+u_feature     dfc_feature, dfc_feature_log    Input register, eight logarithms, eight
+                                              differences
+u_ensemble    dfc_ensemble, dfc_tree_engine   Event schedule, ``ENGINES`` tree engines,
+                                              node SRAMs, table access, score sum and
+                                              decision
+u_egress      dfc_egress                      Holding buffer, credit count, FIFO SRAM,
+                                              Gray pointers, report-side output register
+============  ==============================  ===========================================
+
+Every SRAM, clock gate and synchronizer is instantiated through a wrapper
+(``dfc_sram_512x32``, ``dfc_sram_256x32``, ``dfc_clock_gate``, ``dfc_sync``
+and ``dfc_reset_sync``). The two reset synchronizers of the top level are
+``u_core_reset_sync`` and ``u_report_reset_sync``.
+
+2.2 Data flow
+-------------
+
+Oblique events leave the ingress in arrival order and are written into the
+delay line, the key half (time and position) into one SRAM and the
+intensities into the other. A read-ahead pointer fetches keys from port 1 of
+the key SRAM at up to one per cycle, into a capture register and a two-entry
+queue, so the head key is always in flops. The head rules of the dfc
+interface specification (section 4.2) are evaluated on the head every cycle,
+and a head is released into the window, freed, or kept.
+
+Normal events and normal time marks leave the ingress in stream order into a
+one-word pending register of the association. A time mark passes at once and
+sets the reference time. An event waits there until release has caught up
+for it, then starts a scan of the window and sets the reference time. The
+scan result, with the winner's intensities read back from the delay line,
+goes through a three-entry result queue to the feature unit, then to the
+ensemble and the egress.
+
+2.3 Slot of eight cycles
+------------------------
+
+The datapath advances in slots of eight cycles. The window is held as eight
+banks of eight slots, slot s being row floor(s/8) of bank s mod 8, and the ring
+pointer gives the slot of the next release. A scan reads one row of every
+bank in each cycle, so it covers the 64 slots in eight cycles. Releases made
+during a scan are staged, at most one per bank, and written with the window
+clears at the closing edge of the slot's last cycle. The next scan may start
+in that same cycle, so scans run back to back. The table shows one slot.
+
+=====  ===========  ================  ==========================================
+Cycle  Row read     Slots compared    Window
+=====  ===========  ================  ==========================================
+0      0            0 to 7            Fixed
+1      1            8 to 15           Fixed
+2      2            16 to 23          Fixed
+3      3            24 to 31          Fixed
+4      4            32 to 39          Fixed
+5      5            40 to 47          Fixed
+6      6            48 to 55          Fixed
+7      7            56 to 63          Staged releases and clears written at the
+                                      closing edge, next scan may start
+=====  ===========  ================  ==========================================
+
+A scan starts only in the last cycle of a slot or while no scan runs, only
+when release has caught up for its event and every staged release for it is
+written, and only while fewer than three results are outstanding between
+scan start and the feature unit. A slot therefore starts when its event is
+ready, not on a free-running count.
+
+2.4 Scan pipeline
+-----------------
+
+The lane difference, the gates and the eight-way minimum do not fit one
+cycle, so the scan is pipelined in four stages. The table gives each stage
+and the register that closes it.
+
+=====  ====================================================  ==================
+Stage  Logic                                                 Register
+=====  ====================================================  ==================
+1      One-hot row select of each bank (AND-OR), time and    Differences, 8
+       position differences modulo 2^20 and 2^12             lanes
+2      Magnitudes, time gate, position gate, age check,      18-bit key per
+       distance                                              lane
+3      Eight-lane minimum in three levels, lower lane kept   Row minimum
+       on equal keys
+4      Running minimum over the eight rows, replaced only    Best key and
+       when strictly smaller                                 delay-line address
+=====  ====================================================  ==================
+
+The key of a lane is the distance with a leading bit that is set when the
+slot is not a candidate, so one unsigned compare orders candidates ahead of
+non-candidates and then by distance. Because rows arrive in slot order and
+lanes are compared lower first, the lowest slot wins a tie. A slot found aged
+in stage 2 is cleared at the closing edge of that cycle, unless its bank was
+written at the boundary just before.
+
+The table gives the timing of one scan, counted from its start cycle.
+
+=========  ===================================================================
+Cycle      Step
+=========  ===================================================================
+0          Scan start, pending event copied into the scan registers
+1 to 8     Rows 0 to 7 read (stage 1)
+4 to 11    Stage 4 of rows 0 to 7
+12         Winner's payload read issued on port 1 of ``u_delay_int``
+13         Payload word driven by the macro, captured at the closing edge
+14         Result registered
+15         Pair offered to the feature unit
+=========  ===================================================================
+
+A delay-line entry is given back 14 cycles after its slot is overwritten or
+cleared. A winner's payload read reaches the macro at most 12 cycles after
+the last scan read of its slot, so an entry is never rewritten before it is
+read.
+
+2.5 Feature and ensemble
+------------------------
+
+The feature unit takes a pair only while the egress grants a FIFO credit. It
+has three registered stages: the input register, which zeroes the oblique
+intensities of an unpaired event, the eight 12-bit logarithms, and the eight
+differences. The differences are 13 bits wide and are sign-extended to 16
+bits at the engines' compare. The last stage drives all engines directly.
+
+Each engine walks its own depth-7 tree for every event, one node read every
+two cycles. A read issued at one rising edge is driven by the macro after the
+next falling edge and captured at the following rising edge, and the next
+node address is formed from that capture register in the cycle after. A walk
+of seven decision nodes and one leaf is therefore eight reads in 16 cycles.
+
+Each engine keeps two event contexts, each with its own copy of the eight
+features (208 flops per engine), loaded by a gated clock at the event's start
+so the broadcast stays off the node-walk recurrence. Events alternate between
+the contexts, and a context starts only on a cycle of its own parity and only
+16 cycles after its previous start. In a run of back-to-back events, event k
+therefore starts at cycle 8k + (k mod 2). Even events read on even cycles and
+odd events on odd cycles, so each engine issues exactly one read a cycle.
+Engine 2k reads port 0 and engine 2k+1 port 1 of node SRAM k, and every
+engine steps in lockstep, so each SRAM port serves one read a cycle and never
+two.
+
+The table shows the reads on every node SRAM port over cycles 16 to 31 of
+such a run, as event and tree level (L for the leaf). Event 1 started at
+cycle 9, event 2 at cycle 16 and event 3 at cycle 25.
+
+=======  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+Cycle    16    17    18    19    20    21    22    23    24    25    26    27    28    29    30    31
+=======  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+Event    2     1     2     1     2     1     2     1     2     3     2     3     2     3     2     3
+Level    0     4     1     5     2     6     3     L     4     0     5     1     6     2     L     3
+=======  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+
+The leaf word of an event is in the engines' capture registers 16 cycles
+after its start. The score sum takes the leaves of all engines in that cycle,
+adds them in groups of four and then across the groups, and registers the
+class against the ``threshold`` register. Because each context's leaves are
+summed in their own cycle, no realignment between even and odd events is
+needed. The classification word leaves the ensemble 19 cycles after the
+event's start.
+
+Table accesses use port 0 of the addressed SRAM and are issued only while
+the pipeline is drained. An access is issued in the first cycle of the
+request and answered two cycles later. An assertion checks that no port 0 gets a
+table access and a walk read in one cycle.
+
+2.6 Egress and flow control
+---------------------------
+
+A walk never stalls, so every event is granted a FIFO entry before it enters
+the feature unit. The credit is 256 minus the write side's occupancy minus
+the words granted but not yet written, and it is zero while the write side is
+in reset. A readback word takes a credit in the same way. Finished words
+enter an eight-entry holding buffer and are written into the FIFO SRAM two
+cycles later. The holding buffer is cleared by the core reset only, so words
+granted before a report reset wait in it. At most seven events can be
+between the credit and the FIFO write (three in the feature unit, and in the
+ensemble one walking and one being summed per context), so eight entries
+hold every one.
+
+The FIFO pointers are nine bits in Gray code, each passed to the other clock
+through a two-flop ``dfc_sync``. The read side issues a read only when the
+output register and a one-word spare register can take every word already
+requested, because the macro holds its read data only until the next rising
+edge. Back-pressure reaches the streams through the feature unit, the
+association's result queue and the pending register.
+
+2.7 Latency
+-----------
+
+The table gives the latency of an event with no back-pressure, counted from
+the start of its scan.
+
+=================================  ==============
+Step                               Cycle
+=================================  ==============
+Scan start                         0
+Pair offered to the feature unit   15
+Features broadcast to the engines  18
+Walk start                         18 or 19
+Classification word                37 or 38
+FIFO write                         39 or 40
+=================================  ==============
+
+The word then takes two or three ``report_clk`` cycles for its write pointer
+to cross, one cycle for the read and one for the output register.
+
+2.8 Throughput and buffer sizes
+-------------------------------
+
+The window holds 64 slots and is compared over eight lanes, so a scan takes
+64 / 8 = 8 cycles and the block classifies 80 MHz / 8 = 10 M events/s. A
+tree walk takes 16 cycles and each engine holds two events, so the ensemble
+accepts one event per 8 cycles and matches the scan. The number of engines
+changes the area only.
+
+The delay line holds 512 entries, of which up to 64 stay named by window
+slots. The other 448 entries hold oblique events not yet released, which at
+10 M oblique events/s covers a lead of the oblique beam of 448 / 10 M/s =
+44.8 us. At a lower oblique event rate the lead that fits grows in
+proportion.
+
+The result FIFO holds 256 words, which covers 256 / 10 M/s = 25.6 us of a
+stalled result link at full rate. The link empties it at up to 50 M
+words/s, five times the event rate. A longer stall holds the normal stream
+through the credit count, and a full delay line then holds the oblique
+stream, so no pair is lost.
+
+3 Memories
+==========
+
+The design holds seven macros at ``ENGINES`` = 8. The table lists them with
+their macro cells and sizes from the kit's abstract views.
+
+=====================================  ==================================  ==================
+Wrapper instance                       Macro                               Size (um)
+=====================================  ==================================  ==================
+``u_align/u_delay_key``                sky130_sram_2kbyte_1rw1r_32x512_8   683.1 x 416.54
+``u_align/u_delay_int``                sky130_sram_2kbyte_1rw1r_32x512_8   683.1 x 416.54
+``u_ensemble/u_node[0..3].u_sram``     sky130_sram_2kbyte_1rw1r_32x512_8   683.1 x 416.54
+``u_egress/u_fifo``                    sky130_sram_1kbyte_1rw1r_32x256_8   479.78 x 397.5
+=====================================  ==================================  ==================
+
+The macro itself is instance ``u_macro`` inside each wrapper. Port 0 is a
+read-write port and port 1 a read port. Each port registers its address,
+data and controls on the rising edge and drives read data after the next
+falling edge. The table gives the user of every port and its rate.
+
+==========================  ====================================  ====================================
+Macro                       Port 0                                Port 1
+==========================  ====================================  ====================================
+``u_delay_key``             Key write of each oblique event       Read-ahead of head keys, up to one
+                                                                  a cycle
+``u_delay_int``             Intensity write of each oblique       Winner's payload read, one per scan
+                            event
+``u_node[k]``               Engine 2k walk (lower half), table    Engine 2k+1 walk (upper half), one
+                            writes and reads of engines 2k and    read a cycle
+                            2k+1, one read a cycle
+``u_fifo``                  Result write on ``core_clk``          Result read on ``report_clk``
+==========================  ====================================  ====================================
+
+A node SRAM holds the two trees of its engines in 256 words each, of which
+20 bits are used. The delay line stores the high half of every event word in
+``u_delay_key`` and the low half in ``u_delay_int`` at the same address. The
+read data of port 0 is not used on the delay-line macros.
+
+The wrappers contain no registers. Chip select of each port is held inactive
+while the synchronized reset of that port's clock is low and while
+``test_mode`` is high, so neither a reset nor scan shifting writes an array.
+
+Every macro has its port 0 pins on the bottom and left edges and its port 1
+pins on the top and right edges, with two address bits of port 1 on the
+bottom edge of the 512-word macro and four on the 256-word macro. Every
+macro therefore needs a routing channel on all four sides. Macros are placed
+R0 or MX only.
+
+The SRAMs have a typical Liberty view only. Every timing figure at their pins
+is an estimate and carries a 10% derate.
+
+4 Clocks and resets
+===================
+
+4.1 Clocks
+----------
+
+``core_clk`` clocks every register except the read side of the FIFO, the
+output register and their reset synchronizer, which are on ``report_clk``
+(about a hundred flops). Both clocks enter on the south edge, and each tree
+is built from its port. The SRAM clock pins are balanced with the flops that
+launch into them and capture from them, because the node walk and the
+payload read use the macro's half-cycle read data.
+
+The only crossings are the FIFO pointers in Gray code, each into a two-flop
+synchronizer, the FIFO words through the SRAM, and the resets. A FIFO word is
+read only after its write pointer has crossed, so the SRAM needs no timing
+arc between its port clocks. The paths into the first stage of each pointer
+synchronizer are bounded to one ``core_clk`` period so that the pointer bits
+stay within one code step of each other at the sampling edge.
+
+4.2 Resets
+----------
+
+Each reset port is sampled by a two-flop synchronizer (``dfc_reset_sync``) on
+each clock, and both its assertion and its release are synchronized. The
+synchronizer flops have no clear. A domain is in reset while its synchronized
+reset is low, and every register of the domain with a reset is cleared from
+that signal. The synchronized reset changes only just after a clock edge, so
+the clears are timed for recovery and removal like any other path, and no
+register or SRAM pin changes between clock edges. Chip selects are forced
+inactive from the same signals. The reset ports may still change at any
+time, and the paths from them are bounded to one ``core_clk`` period up to
+the synchronizers.
+
+Four synchronizers are placed. ``u_core_reset_sync`` and
+``u_report_reset_sync`` at the top level drive each domain's own logic. In
+the egress, ``u_report_reset_sync`` on ``core_clk`` and ``u_core_reset_sync``
+on ``report_clk`` give each FIFO side a copy of the other domain's reset, so
+either reset empties both sides of the FIFO together. The output register is
+reset by ``report_rst_n`` alone, so a word on the link survives a core reset.
+What each reset does at the ports is given in the dfc interface
+specification, section 7.
+
+The minimum length of a reset pulse follows from the synchronizer depths. A
+synchronizer takes up to three cycles of its clock to assert its output,
+which are the sampling edge and its two stages. Every register with a reset
+is cleared at once, so one cycle in reset clears every pipeline and
+handshake of the domain, and the pipeline depth does not add to the length.
+The FIFO sides must then be in reset together for a cycle of each clock
+before either leaves, and the release of the two sides can differ by up to
+three ``report_clk`` cycles. The table derives the length, which is the same
+for both resets because each reaches both clocks.
+
+=============================================  ===============  ============
+Term                                           Cycles           Time (ns)
+=============================================  ===============  ============
+Assertion on ``report_clk`` (the slower)       3 report_clk     60
+Overlap of both FIFO sides, release skew       3 report_clk     60
+Margin                                         2 report_clk     40
+Minimum length                                 8 report_clk     160
+=============================================  ===============  ============
+
+The 60 ns of assertion also covers the 37.5 ns (three cycles) on
+``core_clk``. Both clocks must run during a reset, because the synchronizers
+and the clears act only on clock edges.
+
+Node tables keep their contents through either reset, and the configuration
+registers return to their reset values.
+
+5 Modes, scan and clock gating
+==============================
+
+The table gives the two modes.
+
+=========  ============  ============  =========  ===========  =======================
+Mode       core_clk      report_clk    scan_en    test_mode    Use
+=========  ============  ============  =========  ===========  =======================
+func       12.5 ns       20 ns         0          0            Operation, at-speed
+                                                               capture
+shift      50 ns         50 ns         1          1            Scan shift at 20 MHz
+=========  ============  ============  =========  ===========  =======================
+
+Scan is full. Every flip-flop is replaced by a scan flip-flop and stitched
+into one of nine chains after placement. Chains 0 to 7 hold the
+``core_clk`` flops and chain 8 the ``report_clk`` flops, no chain crosses a
+clock domain, and none ends on the first stage of a synchronizer. The RTL top
+ties ``scan_out`` low until the chains are stitched. In test mode the reset
+synchronizers pass the reset port straight to the clears, so the tester
+controls every reset, and the SRAM chip selects are held inactive.
+
+Clock gates are ``sky130_fd_sc_hd__sdlclkp_2`` cells behind
+``dfc_clock_gate``, with ``scan_en`` on the test enable so that every gate is
+open while shifting. The table lists the gated groups at ``ENGINES`` = 8.
+
+===========================================  =======  ======================
+Group                                        Gates    Enable
+===========================================  =======  ======================
+Window banks                                 8        Release write or clear
+Engine feature contexts                      16       Event start
+Feature pipeline stages                      3        Stage load
+Configuration registers                      5        Register write
+Delay-line input register                    1        Oblique accept
+Egress holding buffer entries                8        Entry write
+Total                                        41
+===========================================  =======  ======================
+
+6 Floorplan
+===========
+
+6.1 Outline
+-----------
+
+The outline is a 3:2 rectangle with its long edge south, sized so that
+standard cells, taps and macros fill 45% of the core at placement. The six
+512-word macros take 6 x 683.1 x 416.54 um = 1.707 mm2 and the FIFO macro
+0.191 mm2, 1.898 mm2 in all. With an estimated 0.44 mm2 of standard cells the
+core needs (0.44 + 1.898) / 0.45 = 5.20 mm2. A die of width 1.5 H with a
+20 um core margin on each side gives (1.5 H - 40)(H - 40) = 5.20 mm2, so the
+die is 2840 x 1893 um and the core 2800 x 1853 um. This is a trial figure.
+Trial synthesis sets the cell area, and the outline is frozen at RTL freeze.
+
+6.2 Macro columns
+-----------------
+
+The macros stand in three columns, each a mirrored pair with the lower macro
+R0 and the upper MX. Both port 1 edges face a middle band and both port 0
+edges face outward, so every engine sits beside the data pins of its own
+port. The table gives the columns from west to east.
+
+========  ==================  ==================  ======================  ====================
+Column    Lower (R0)          Upper (MX)          Middle band             Outer bands
+========  ==================  ==================  ======================  ====================
+West      ``u_delay_int``     ``u_delay_key``     Association window,     Delay-line writes
+                                                  read-ahead, payload
+                                                  read
+Centre    ``u_node[0]``       ``u_node[1]``       Engines 1 and 3         Engines 0 and 2
+East      ``u_node[2]``       ``u_node[3]``       Engines 5 and 7         Engines 4 and 6
+========  ==================  ==================  ======================  ====================
+
+Three columns of 683.1 um leave 2800 - 3 x 683.1 = 751 um of core width,
+which is shared by four channels (west edge, two between columns, east edge)
+of about 187 um each.
+
+6.3 Bands
+---------
+
+Band heights follow the area of the logic that each band holds, at no more
+than 60% local density, so the columns need not line up. A band of height h
+across a 683.1 um column holds 0.6 x 683.1 um x h of cells. The table gives
+the planned bands and the cell area that each can hold at 60%.
+
+=============================  ===========  ==========================
+Band                           Height (um)  Cell area at 60% (mm2)
+=============================  ===========  ==========================
+West middle                    400          0.164
+West outer (two bands)         100 and 60   0.041 and 0.025
+Node column middle             200          0.082
+Node column outer (each)       150          0.061
+=============================  ===========  ==========================
+
+The association is estimated at 0.14 mm2, of which the window's 2,688 scan
+flops (64 slots of 42 bits) are the largest part. At 60% it needs
+0.14 / (0.6 x 683.1 um) = 342 um, and the 400 um band also takes the
+read-ahead and payload-read logic at the port 1 edges of the delay-line
+macros. A node column's middle band holds two engines, so each engine must
+stay within 0.041 mm2. These cell areas are estimates until trial synthesis.
+
+The west column stacks to 100 + 416.5 + 400 + 416.5 + 60 = 1393 um, leaving a
+south band of 460 um. The node columns stack to 150 + 416.5 + 200 + 416.5 +
+150 = 1333 um, leaving 520 um. The south band holds the pin registers, the
+ingress, the feature unit, the score sum and the egress. The FIFO macro
+stands in its south-east corner, with at least 80 um below it for the result
+link's logic and 520 - 80 - 397.5 = 43 um above it, or about 190 um up to
+``u_node[2]`` with the outer band included. The floorplan script reports the
+density of every band.
+
+6.4 Channels, pins and other engine counts
+------------------------------------------
+
+The channels between macros carry soft placement blockages near their mouths
+so that the placer does not fill them ahead of the router. Macro, pin,
+channel and blockage positions are computed by the floorplan script from the
+macros that it finds by query, and derived from ``ENGINES``.
+
+The 170 functional pins stand on the south edge in the front end's order,
+and the 20 scan and test pins on the west edge. The pin order is given in the
+dfc integration notes.
+
+At ``ENGINES`` = 6 three columns with 185 um channels need 2,789 um against a
+core of 2,601 um at 45%. The east column then holds one node SRAM, the FIFO
+moves into its upper slot, and the channels narrow to about 135 um. At
+``ENGINES`` = 10 a fourth column needs at least 3,032 um against a core of
+2,970 um. The fifth node SRAM then stands in the south band beside the FIFO,
+with engines 8 and 9 on its port edges, and the south band grows to about
+650 um.
+
+7 Power grid
+============
+
+Standard cells take VPWR and VGND on met1 rails. Vertical met4 straps and
+horizontal met5 straps form the grid over the core. Met4 is kept sparse,
+because it is also the top signal layer. Over each macro a macro grid of
+met5 straps crosses the macro's met4 supply pins (vccd1, vssd1). The block's
+supply pins are its met5 straps.
+
+The static drop is held to 3% of the supply on each rail inside the block,
+with 5 mW taken for each SRAM macro, 35 mW for the seven. The standard-cell
+power comes from the activity of the sustained workload run.
+
+8 Timing
+========
+
+8.1 Clocks and corners
+----------------------
+
+The table gives the clocks of both modes. Setup uncertainty is 3% of each
+period, and hold uncertainty 50 ps.
+
+=============  =====  ===========  ======================  ====================
+Clock          Mode   Period (ns)  Setup uncertainty (ns)  Hold uncertainty (ns)
+=============  =====  ===========  ======================  ====================
+core_clk       func   12.5         0.375                   0.05
+report_clk     func   20.0         0.6                     0.05
+both           shift  50.0         1.5                     0.05
+=============  =====  ===========  ======================  ====================
+
+Setup and hold are met at ss_100C_1v60 and hold also at ff_n40C_1v95, with
+tt_025C_1v80 reported. Cells and nets carry 5% early and late derates, and
+the SRAMs 10% because their typical view is used at every corner.
+
+8.2 Port budgets
+----------------
+
+Every port delay is written against the mean clock arrival at the port
+registers, so the clock insertion delay cancels. Drivers are
+``sky130_fd_sc_hd__buf_2``, and loads are 10 fF, or 20 fF on the result
+link's outputs. The table gives the external delay of each port group and the
+time left inside the block after setup uncertainty.
+
+==============================  ============  ===============  ==============
+Ports                           Clock         External (ns)    Internal (ns)
+==============================  ============  ===============  ==============
+Stream inputs (valid, data)     core_clk      5.0              7.125
+``normal_ready``,               core_clk      5.0              7.125
+``oblique_ready``
+``result_valid``,               report_clk    9.0              10.4
+``result_data``
+``result_ready``                report_clk    9.0              10.4
+Scan and test ports (func)      own clock     20% of period    9.625 or 15.4
+Every port (shift)              both          10.0             38.5
+==============================  ============  ===============  ==============
+
+The minimum external delay is zero on every port, so hold at a port register
+needs no added delay beyond the flop's own hold time and the uncertainty.
+
+8.3 Node-walk recurrence
+------------------------
+
+The node walk is the block's critical loop. It runs from the register that
+captures the node word, through the event and feature select, the 16-bit
+signed compare and the child select, to the address pins of the node SRAM,
+within one ``core_clk`` period. The children 2i+1 and 2i+2 are formed ahead of
+the compare, and the 16-way event and feature select is decoded to one-hot
+terms and built as AND-OR. The table gives the slow-corner budget.
+
+=========================================  ==========
+Step                                       Time (ns)
+=========================================  ==========
+Capture register, clock to output          0.5
+Event and feature select (16 to 1)         1.6
+Signed compare, 16 bits                    1.8
+Child select                               0.5
+Address select (walk or table access)      0.4
+Wire to the address pins                   1.0
+Sum                                        5.8
+With 5% late derate                        6.1
+SRAM address setup, with 10% derate        0.11
+Setup uncertainty                          0.375
+Required                                   6.6
+Period                                     12.5
+Margin                                     5.9
+=========================================  ==========
+
+The cell and wire figures are estimates before synthesis, and the setup
+figure rests on the typical SRAM view. The read data that starts the loop is
+driven 0.38 to 0.53 ns after the falling edge in the typical view, or up to
+0.58 ns with the derate, and must reach the capture register within the
+remaining half period of 6.25 ns. The capture registers are therefore placed
+in the band beside their port.
+
+8.4 Placement goal
+------------------
+
+At placement, with scan, clock gates, derates and uncertainty included, the
+slow-corner worst slack must be within 0.6 ns of zero (5% of the
+``core_clk`` period) before routing starts.
+
+9 Kit update
+============
+
+After sign-off, a kit release bans the xor3, xnor3 and mux4 cells of every
+drive and the dlygate4sd1 cell, and raises met1 to met4 wire capacitance by
+10%. The release is applied by an ECO on the frozen database, which must
+leave no banned instance, move no macro or pin, and change fewer than 10% of
+the standard-cell instances. The frozen design is closed on the kit as it
+stands. Its wide selects (the window row reads and the engines' feature
+selects) are one-hot AND-OR structures, so few cells are banned. Every
+synthesis reports the banned-cell count and the ECO change count that it
+implies, taking four changes for a mux4, three for an xor3 or xnor3 and one
+for a delay gate. If that count passes 6% of the cells, the RTL is
+restructured before RTL freeze.
