@@ -31,7 +31,6 @@ module dfc_ensemble #(
 );
 
   localparam int MEMORIES = ENGINES / 2;
-  localparam int GROUPS   = (ENGINES + 3) / 4;
 
   // ----------------------------------------------------------------------
   // Event schedule
@@ -210,7 +209,7 @@ module dfc_ensemble #(
 
   logic        sum_valid;
   logic        total_valid;
-  logic [17:0] group_sum [GROUPS];
+  logic [16:0] pair_sum [MEMORIES];
   logic [19:0] total;
   logic        sum_paired;
   logic [8:0]  sum_time;
@@ -229,15 +228,10 @@ module dfc_ensemble #(
     end
   end
 
-  // Groups of four engines
+  // Engine pairs of one memory
   always_ff @(posedge clock) begin
-    for (int group = 0; group < GROUPS; group++) begin
-      logic [17:0] partial;
-      partial = '0;
-      for (int engine = 4 * group; engine < 4 * group + 4 && engine < ENGINES; engine++) begin
-        partial = partial + 18'($signed(engine_leaf[engine]));
-      end
-      group_sum[group] <= partial;
+    for (int memory = 0; memory < MEMORIES; memory++) begin
+      pair_sum[memory] <= 17'($signed(engine_leaf[2*memory])) + 17'($signed(engine_leaf[2*memory+1]));
     end
     sum_paired <= event_paired_held[leaf_context];
     sum_time   <= event_time_held[leaf_context];
@@ -246,8 +240,8 @@ module dfc_ensemble #(
   always_ff @(posedge clock) begin
     logic [19:0] sum;
     sum = '0;
-    for (int group = 0; group < GROUPS; group++) begin
-      sum = sum + 20'($signed(group_sum[group]));
+    for (int memory = 0; memory < MEMORIES; memory++) begin
+      sum = sum + 20'($signed(pair_sum[memory]));
     end
     total        <= sum;
     total_paired <= sum_paired;
