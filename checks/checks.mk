@@ -1,0 +1,83 @@
+# ----------------------------------------------------------------------
+# checks.mk
+# Continuous integration and the block's own checks
+# ----------------------------------------------------------------------
+
+CHECKS_DIR        ?= build/checks
+CHECK_THREADS     ?= 4
+PLACED_DEF        ?= build/dfc/place/dfc.def
+PLACED_NETLIST    ?= $(CHECKS_DIR)/place/dfc.v
+PIN_ORDER         ?= flow/dfc/pin_order.txt
+MIN_ROUTING_LAYER ?=
+MAX_ROUTING_LAYER ?=
+FAULT_CASES       ?= tests/cases/layout_faults
+
+CHECK_OPENROAD = openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
+SIGNOFF_RUN    = signoff run signoff/dfc.toml -j $(CHECK_THREADS)
+
+.PHONY: ci signoff-bench check-place signoff-early check-floorplan check-faults
+
+# ----------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------
+
+ci: check-faults signoff-bench check-place signoff-early check-floorplan check-equivalence
+
+signoff-bench:
+	$(SIGNOFF_RUN) --only lock,design,bench --out $(CHECKS_DIR)/signoff-bench
+
+signoff-early: check-place
+	$(SIGNOFF_RUN) --early $(PLACED_DEF) --out $(CHECKS_DIR)/signoff-early
+
+# ----------------------------------------------------------------------
+# Placed design
+# ----------------------------------------------------------------------
+
+# The design is timed in each mode in its own session, because a second
+# SDC cannot be read over the first.
+check-place: place
+	mkdir -p $(CHECKS_DIR)/place
+	PLACED_DEF=$(PLACED_DEF) MODE_SDC=constraints/dfc_func.sdc NETLIST_OUT=$(PLACED_NETLIST) \
+	  $(CHECK_OPENROAD) checks/placed_design.tcl > $(CHECKS_DIR)/place/func.log 2>&1 \
+	  || { grep '^FAIL' $(CHECKS_DIR)/place/func.log; exit 1; }
+	grep -q '^placed design: all checks pass' $(CHECKS_DIR)/place/func.log
+	PLACED_DEF=$(PLACED_DEF) MODE_SDC=constraints/dfc_shift.sdc \
+	  $(CHECK_OPENROAD) checks/placed_design.tcl > $(CHECKS_DIR)/place/shift.log 2>&1 \
+	  || { grep '^FAIL' $(CHECKS_DIR)/place/shift.log; exit 1; }
+	grep -q '^placed design: all checks pass' $(CHECKS_DIR)/place/shift.log
+	grep -h '^PASS' $(CHECKS_DIR)/place/func.log $(CHECKS_DIR)/place/shift.log
+
+check-floorplan: check-place
+	PLACED_DEF=$(PLACED_DEF) PIN_ORDER=$(PIN_ORDER) \
+	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+	  $(CHECK_OPENROAD) checks/floorplan.tcl > $(CHECKS_DIR)/place/floorplan.log 2>&1 \
+	  || { grep '^FAIL' $(CHECKS_DIR)/place/floorplan.log | head -50; exit 1; }
+	grep -q '^floorplan: all checks pass' $(CHECKS_DIR)/place/floorplan.log
+	grep '^PASS\|^chain' $(CHECKS_DIR)/place/floorplan.log
+
+# ----------------------------------------------------------------------
+# Checks against known bad layouts
+# ----------------------------------------------------------------------
+
+# Each check must fail on the faulty layout, and for every fault planted.
+PLACED_FAULTS    = sdc_unmatched unconstrained placement macro supply
+FLOORPLAN_FAULTS = utilization orientation halo blockage pin_side pin_order scan_chain scan_clock layers
+
+check-faults:
+	mkdir -p $(CHECKS_DIR)/faults
+	! PLACED_DEF=$(FAULT_CASES)/dfc.def MODE_SDC=constraints/dfc_func.sdc \
+	  $(CHECK_OPENROAD) checks/placed_design.tcl > $(CHECKS_DIR)/faults/placed_design.log 2>&1
+	for label in $(PLACED_FAULTS); do \
+	  grep -q "^FAIL $$label:" $(CHECKS_DIR)/faults/placed_design.log \
+	    || { echo "placed design check missed the fault $$label"; exit 1; }; \
+	done
+	! PLACED_DEF=$(FAULT_CASES)/dfc.def PIN_ORDER=$(FAULT_CASES)/pin_order.txt \
+	  MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met5 \
+	  $(CHECK_OPENROAD) checks/floorplan.tcl > $(CHECKS_DIR)/faults/floorplan.log 2>&1
+	for label in $(FLOORPLAN_FAULTS); do \
+	  grep -q "^FAIL $$label:" $(CHECKS_DIR)/faults/floorplan.log \
+	    || { echo "floorplan check missed the fault $$label"; exit 1; }; \
+	done
+	@echo "check-faults: every planted fault was found"
+
+include tools/equivalence.mk
