@@ -31,16 +31,17 @@ MARK_STEP = 1 << 16
 LEAVES = 128
 DECISIONS = 127
 
-# Core cycles assumed per normal word when pacing the oblique stream. They
-# are upper estimates, so the oblique stream is not planned further ahead
-# of the normal stream than the block can absorb.
+# Core cycles planned per normal word when the oblique stream is paced. An
+# oblique word is planned ADVANCE cycles ahead of the first normal word that
+# needs it. Results must not change when it arrives up to SLACK cycles
+# earlier, which covers a block that runs slower than this plan.
 COST_EVENT = 12
 COST_MARK = 2
 COST_DISCARD = 1
 COST_TABLE_WRITE = 5
 COST_REGISTER = 12
 COST_DRAIN = 60
-LEAD = 6
+ADVANCE = 6
 SLACK = 200
 
 
@@ -109,7 +110,7 @@ class Builder:
                 keep.append((time, word))
         self.pending = keep
 
-    def normal(self, word, time=None, idle=0, lead=LEAD, cost=None):
+    def normal(self, word, time=None, idle=0, advance=ADVANCE, cost=None):
         if time is not None:
             limit = (time + self.time_gate) & TIME_MASK
             self.flush(limit)
@@ -118,7 +119,7 @@ class Builder:
                 self.frontier = reached
         line = len(self.phase.normal)
         self.phase.normal.append([idle, len(self.phase.oblique), word])
-        self.phase.hints.append({"lead": lead, "cost": cost})
+        self.phase.hints.append({"advance": advance, "cost": cost})
         self.model.line = line
         self.model.normal_word(word)
         return line
@@ -358,7 +359,7 @@ def case_phases(builder, trees):
                 dp = rng.randint(-32, 32)
                 builder.oblique_event(time - dt - 1000, (position - dp) & 0xFFF, oblique_values)
             builder.event(time, position, normal_values, idle=spacing - 1,
-                          lead=(spacing + repeat) % 9, cost=spacing)
+                          advance=(spacing + repeat) % 9, cost=spacing)
     builder.phase.bench.append("Bench: no action; spacing comes from the idle fields")
 
 
@@ -400,7 +401,7 @@ def case_backlog(builder, trees):
         position = rng.randrange(4096)
         normal_values, oblique_values = intensities(rng, rng.random() < 0.5)
         backlog(builder, size, builder.now, position, oblique_values, stale)
-        builder.event(builder.now, position, normal_values, idle=idle, lead=2,
+        builder.event(builder.now, position, normal_values, idle=idle, advance=2,
                       cost=COST_EVENT + 2 * size)
         assert builder.model.scans[-1].paired
         random_traffic(builder, 10)
@@ -605,7 +606,7 @@ def case_config(builder, trees):
     random_traffic(builder, 320)
     builder.register_read(REGISTER_THRESHOLD)
     builder.table_read(2, 17)
-    random_traffic(builder, 600, lead=4000, cost=6)
+    random_traffic(builder, 600, advance=4000, cost=6)
 
     # Discarded kinds, counted once all oblique discards are ahead
     def oblique_discards(builder, index, time):
@@ -659,7 +660,7 @@ def case_deadlock(builder, trees):
                               intensities(rng, True)[1])
     builder.now = (first + 3 * 600 + builder.time_gate + 50) & TIME_MASK
     line = builder.event(builder.now, rng.randrange(4096), intensities(rng, False)[0],
-                         lead=2, cost=COST_EVENT + 600)
+                         advance=2, cost=COST_EVENT + 600)
     assert not builder.model.scans[-1].paired
 
     # Later releases land on ring slots shifted by the forced releases
@@ -873,7 +874,7 @@ def pace(phase, records):
         present = done + idle
         count = oblique_before - delivered
         if count:
-            first = present - hint["lead"] - count
+            first = present - hint["advance"] - count
             for index in range(count):
                 target = max(planned + 1, first + index, floor)
                 phase.oblique[delivered][0] = target - planned - 1
