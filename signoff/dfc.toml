@@ -27,11 +27,15 @@ sdc  = ["constraints/dfc_shift.sdc"]
 # Macros
 # ----------------------------------------------------------------------
 
+# The layout is made with run-time copies of the SRAM LEFs, which give
+# every input pin a gate area so that antenna repair sees the nets.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef  = "build/dfc/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef  = "build/dfc/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[timing.macro_pin]]
 name   = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
