@@ -3,15 +3,10 @@
 # Placed netlist without scan outputs for equivalence
 # ----------------------------------------------------------------------
 
-# Environment: PLACED_DEF, NETLIST_OUT.
+# Environment: CHECK_LEFS (technology first), PLACED_DEF, NETLIST_OUT.
 
-set kit     $::env(PDK_ROOT)/sky130A/libs.ref
-set sram    $kit/sky130_sram_macros
-
-read_lef $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-read_lef $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
-foreach macro {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8} {
-    read_lef $sram/lef/$macro.lef
+foreach lef $::env(CHECK_LEFS) {
+    read_lef $lef
 }
 
 read_def $::env(PLACED_DEF)

@@ -3,7 +3,8 @@
 # Placed design against the floorplan and scan targets
 # ----------------------------------------------------------------------
 
-# Environment: PLACED_DEF, PIN_ORDER, MIN_ROUTING_LAYER, MAX_ROUTING_LAYER.
+# Environment: CHECK_LEFS (technology first), PLACED_DEF, PIN_ORDER,
+# MIN_ROUTING_LAYER, MAX_ROUTING_LAYER.
 
 set failures 0
 
@@ -28,22 +29,17 @@ proc setting {name} {
 # Views and layout
 # ----------------------------------------------------------------------
 
-set kit     $::env(PDK_ROOT)/sky130A/libs.ref
-set sram    $kit/sky130_sram_macros
-set macros  {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
-
-read_lef $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-read_lef $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
-foreach macro $macros {
-    read_lef $sram/lef/$macro.lef
+foreach path [concat [setting CHECK_LEFS] [setting PLACED_DEF]] {
+    if {![file exists $path]} {
+        puts "FAIL setup: $path does not exist"
+        exit 1
+    }
 }
 
-set placed_def [setting PLACED_DEF]
-if {![file exists $placed_def]} {
-    puts "FAIL setup: $placed_def does not exist"
-    exit 1
+foreach lef $::env(CHECK_LEFS) {
+    read_lef $lef
 }
-read_def $placed_def
+read_def $::env(PLACED_DEF)
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
@@ -164,6 +160,7 @@ proc scan_port {name} {
 
 set pin_failures 0
 set south {}
+set west  {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     set name [$bterm getName]
@@ -175,12 +172,16 @@ foreach bterm [$block getBTerms] {
     }
     if {$edge eq "south"} {
         lappend south [list [[$bterm getBBox] xMin] $name]
+    } elseif {$edge eq "west"} {
+        lappend west [list [[$bterm getBBox] yMin] $name]
     }
 }
 set placed_order [lmap entry [lsort -integer -index 0 $south] { lindex $entry 1 }]
+set placed_west  [lmap entry [lsort -integer -index 0 $west] { lindex $entry 1 }]
 
 set pin_order_file [setting PIN_ORDER]
 set listed_order {}
+set listed_west  {}
 if {$pin_order_file ne "" && [file exists $pin_order_file]} {
     set handle [open $pin_order_file]
     foreach line [split [read $handle] "\n"] {
@@ -190,7 +191,9 @@ if {$pin_order_file ne "" && [file exists $pin_order_file]} {
             fail pin_order "unparsed line in $pin_order_file: $line"
             continue
         }
-        if {![scan_port $line]} {
+        if {[scan_port $line]} {
+            lappend listed_west $line
+        } else {
             lappend listed_order $line
         }
     }
@@ -208,8 +211,11 @@ if {[llength $listed_order] == 0} {
     }
     fail pin_order "south pin $index from the west is '[lindex $placed_order $index]', the order file has '[lindex $listed_order $index]'"
     incr pin_failures
+} elseif {[llength $listed_west] && $placed_west ne $listed_west} {
+    fail pin_order "west pins from the south are '[lrange $placed_west 0 3] ...', the order file has '[lrange $listed_west 0 3] ...'"
+    incr pin_failures
 } elseif {$pin_failures == 0} {
-    pass pins "[llength $placed_order] functional pins on the south edge in order, scan pins on the west"
+    pass pins "[llength $placed_order] functional pins on the south edge and [llength $placed_west] scan pins on the west, in order"
 }
 
 # ----------------------------------------------------------------------

@@ -3,7 +3,8 @@
 # Constraint, placement and supply checks after placement
 # ----------------------------------------------------------------------
 
-# Environment: PLACED_DEF, MODE_SDC, and NETLIST_OUT to write the netlist.
+# Environment: CHECK_LEFS (technology first), CHECK_LIBERTY, PLACED_DEF,
+# MODE_SDC, and NETLIST_OUT to write the netlist.
 
 set failures 0
 
@@ -21,9 +22,11 @@ proc required {name} {
         puts "FAIL setup: $name is not set"
         exit 1
     }
-    if {$name ne "NETLIST_OUT" && ![file exists $::env($name)]} {
-        puts "FAIL setup: $name ($::env($name)) does not exist"
-        exit 1
+    foreach path $::env($name) {
+        if {![file exists $path]} {
+            puts "FAIL setup: $name names $path, which does not exist"
+            exit 1
+        }
     }
     return $::env($name)
 }
@@ -32,19 +35,11 @@ proc required {name} {
 # Views and layout
 # ----------------------------------------------------------------------
 
-set kit     $::env(PDK_ROOT)/sky130A/libs.ref
-set sram    $kit/sky130_sram_macros
-set macros  {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
-
-read_lef $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-read_lef $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
-foreach macro $macros {
-    read_lef $sram/lef/$macro.lef
+foreach lef [required CHECK_LEFS] {
+    read_lef $lef
 }
-
-read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-foreach macro $macros {
-    read_liberty $sram/lib/${macro}_TT_1p8V_25C.lib
+foreach liberty [required CHECK_LIBERTY] {
+    read_liberty $liberty
 }
 
 read_def [required PLACED_DEF]
