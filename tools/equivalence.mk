@@ -26,7 +26,7 @@ check-equivalence: check-place
 	gatesyn ref --top dfc --lib $(CELL_LIB) --lib $(SRAM_512_LIB) --lib $(SRAM_256_LIB) \
 	  --remove-port scan_out --threads $(CHECK_THREADS) \
 	  --findings $(EQUIVALENCE_DIR)/findings.txt -o $(EQUIVALENCE_DIR)/in/ref.v $(EQUIVALENCE_RTL)
-	PLACED_DEF=$(PLACED_DEF) NETLIST_OUT=$(EQUIVALENCE_DIR)/in/net.v \
+	CHECK_LEFS="$(CHECK_LEFS)" PLACED_DEF=$(PLACED_DEF) NETLIST_OUT=$(EQUIVALENCE_DIR)/in/net.v \
 	  $(CHECK_OPENROAD) checks/equivalence_netlist.tcl > $(EQUIVALENCE_DIR)/netlist.log 2>&1
 	sed -e 's|@CELL_LIB@|$(CELL_LIB)|' -e 's|@SRAM_512_LIB@|$(SRAM_512_LIB)|' -e 's|@SRAM_256_LIB@|$(SRAM_256_LIB)|' \
 	  tools/equivalence.yaml > $(EQUIVALENCE_DIR)/job.yaml
