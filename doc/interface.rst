@@ -238,9 +238,13 @@ with time T, the head with aligned time A is handled in this order:
 4. Otherwise the head stays, and release has caught up for N.
 
 A head freed by rule 1 or 2 is older than every slot in the window, because
-events are stored in time order. Freeing a head therefore clears the whole
-window at the next slot boundary, and the entries of the cleared slots are
-given back.
+events are stored in time order. Freeing a head therefore clears every slot
+written before it, at the next slot boundary, and the entries of the cleared
+slots are given back. Releases after the freed head, for the same normal event,
+are written after the clear and stay.
+
+The delay line is full when 512 entries are taken, counting the entries still
+held by window slots. A release into an empty slot gives no entry back.
 
 With no normal event or configuration packet waiting in the block (accepted
 but not yet scanned or executed), and the delay line full, the head is
@@ -257,7 +261,7 @@ order: the k-th release after a core reset goes to slot k mod 64 and
 replaces what that slot held. A clear does not move the ring position.
 
 A slot is aged when R - A > L, with A its aligned time. An aged slot is
-cleared and never wins.
+cleared, whenever R or L changes, and never wins.
 
 4.4 Association
 ---------------
