@@ -11,6 +11,7 @@ PIN_ORDER         ?= flow/dfc/pin_order.txt
 MIN_ROUTING_LAYER ?=
 MAX_ROUTING_LAYER ?=
 FAULT_CASES       ?= tests/cases/layout_faults
+SYNTH_NETLIST     ?= build/dfc/synth/dfc.v
 
 CHECK_OPENROAD = openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
 
@@ -26,19 +27,31 @@ CHECK_LEFS       ?= $(if $(TECH_LEF),$(TECH_LEF) $(CELL_LEF) $(MACRO_LEF),$(REFE
 CHECK_LIBERTY    ?= $(if $(SLOW_LIBERTY),$(SLOW_LIBERTY) $(MACRO_LIBERTY),$(REFERENCE_LIBERTY))
 SIGNOFF_RUN    = signoff run signoff/dfc.toml -j $(CHECK_THREADS)
 
-.PHONY: ci signoff-bench check-place signoff-early check-floorplan check-faults
+.PHONY: ci signoff-bench check-place signoff-early check-floorplan check-eco-projection check-faults
 
 # ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
 
-ci: check-faults signoff-bench check-place signoff-early check-floorplan check-equivalence
+ci: check-faults signoff-bench check-eco-projection check-place signoff-early check-floorplan check-equivalence
 
 signoff-bench:
 	$(SIGNOFF_RUN) --only lock,design,bench --out $(CHECKS_DIR)/signoff-bench
 
 signoff-early: check-place
 	$(SIGNOFF_RUN) --early $(PLACED_DEF) --out $(CHECKS_DIR)/signoff-early
+
+# ----------------------------------------------------------------------
+# Kit-update projection
+# ----------------------------------------------------------------------
+
+# Banned cells and the ECO changes they imply must stay within 6% of the
+# synthesized cells.
+check-eco-projection: synth
+	mkdir -p $(CHECKS_DIR)
+	tclsh flow/cell_report.tcl $(SYNTH_NETLIST) > $(CHECKS_DIR)/eco_projection.txt
+	cat $(CHECKS_DIR)/eco_projection.txt
+	grep -q '^ECO projection *within the limit' $(CHECKS_DIR)/eco_projection.txt
 
 # ----------------------------------------------------------------------
 # Placed design
@@ -92,6 +105,8 @@ check-faults:
 	  grep -q "^FAIL $$label:" $(CHECKS_DIR)/faults/floorplan.log \
 	    || { echo "floorplan check missed the fault $$label"; exit 1; }; \
 	done
+	tclsh flow/cell_report.tcl tests/cases/eco_projection/dfc.v > $(CHECKS_DIR)/faults/eco_projection.txt
+	grep -q '^ECO projection *over the limit' $(CHECKS_DIR)/faults/eco_projection.txt
 	@echo "check-faults: every planted fault was found"
 
 include tools/equivalence.mk
