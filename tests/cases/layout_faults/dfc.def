@@ -1,3 +1,8 @@
+# ----------------------------------------------------------------------
+# dfc.def
+# Placed layout with planted floorplan and scan faults
+# ----------------------------------------------------------------------
+
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
