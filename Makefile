@@ -1,0 +1,159 @@
+# ----------------------------------------------------------------------
+# Makefile
+# Implementation flow of the dfc block
+# ----------------------------------------------------------------------
+
+BLOCK   ?= dfc
+ENGINES ?= 8
+THREADS ?= 8
+BUILD   ?= build/$(BLOCK)
+
+RTL        ?= $(sort $(wildcard rtl/*.sv))
+PARAMETERS ?= ENGINES=$(ENGINES)
+SDC        ?= constraints/$(BLOCK)_func.sdc
+SDC_HELPER_DIR ?= /opt/signoff
+
+# Signals stay on met1 to met4, and met5 carries only the power grid
+MIN_ROUTING_LAYER := met1
+MAX_ROUTING_LAYER := met4
+MIN_CLOCK_LAYER   := met3
+
+include tools/tools.mk
+-include checks/checks.mk
+
+# ----------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------
+
+PDK_ROOT     ?= /opt/pdk
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
+CELL_DIR     := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+SRAM_DIR     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+KIT          := $(BUILD)/kit
+
+TECH_LEF        := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+CELL_LEF        := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+SLOW_LIBERTY    := $(CELL_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+TYPICAL_LIBERTY := $(CELL_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+FAST_LIBERTY    := $(CELL_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+
+MACROS        := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+MACRO_LEF     := $(MACROS:%=$(KIT)/%.lef)
+MACRO_LIBERTY := $(MACROS:%=$(KIT)/%.lib)
+MACRO_GDS     := $(MACROS:%=$(SRAM_DIR)/gds/%.gds)
+
+# Probe cells carry shapes on every layer, and the low-power cells
+# need supplies that the block does not have.
+DONT_USE := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+
+# Run-time copies of the SRAM views. The Liberty loses the 0.04 ns slew
+# limit on the address and mask pins, which no cell can meet, and the
+# LEF gains a gate area on every input pin so that antenna repair sees
+# the nets into the macros.
+$(KIT)/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
+
+$(KIT)/%.lef: $(SRAM_DIR)/lef/%.lef
+	@mkdir -p $(@D)
+	awk '{ print } /DIRECTION INPUT/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< \
+	    | sed -e 's/^VERSION 5\.4 ;/VERSION 5.7 ;/' > $@
+
+# ----------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------
+
+# A stage depends on the stamp of its inputs. The stamp is rewritten only
+# when the content of an input or a setting changes, so that a new date
+# alone never redoes a stage.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha1sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp $@ changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------
+# Flow settings
+# ----------------------------------------------------------------------
+
+export FLOW_BLOCK           = $(BLOCK)
+export FLOW_BUILD           = $(BUILD)
+export FLOW_THREADS         = $(THREADS)
+export FLOW_SDC             = $(SDC)
+export FLOW_PLATFORM_DIR    = $(PLATFORM_DIR)
+export FLOW_TECH_LEF        = $(TECH_LEF)
+export FLOW_CELL_LEF        = $(CELL_LEF)
+export FLOW_MACRO_LEF       = $(MACRO_LEF)
+export FLOW_SLOW_LIBERTY    = $(SLOW_LIBERTY)
+export FLOW_TYPICAL_LIBERTY = $(TYPICAL_LIBERTY)
+export FLOW_FAST_LIBERTY    = $(FAST_LIBERTY)
+export FLOW_MACRO_LIBERTY   = $(MACRO_LIBERTY)
+export FLOW_DONT_USE        = $(DONT_USE)
+export FLOW_MIN_ROUTING_LAYER = $(MIN_ROUTING_LAYER)
+export FLOW_MAX_ROUTING_LAYER = $(MAX_ROUTING_LAYER)
+export FLOW_MIN_CLOCK_LAYER   = $(MIN_CLOCK_LAYER)
+
+FLOW_LIBRARY := flow/common.tcl flow/$(BLOCK)/setup.tcl
+KIT_FILES    := $(MACRO_LEF) $(MACRO_LIBERTY)
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+.PHONY: synth
+synth: $(BUILD)/synth/$(BLOCK).v
+
+$(BUILD)/synth/inputs.sum: $(RTL) $(SDC) tools/synth.tcl $(KIT_FILES) FORCE
+	$(call stamp,$(PARAMETERS) $(DONT_USE))
+
+$(BUILD)/synth/$(BLOCK).v: $(BUILD)/synth/inputs.sum flow/cell_report.tcl
+	rm -rf $(BUILD)/synth/stages
+	$(call run_synthesis,$(BUILD)/synth)
+	tclsh flow/cell_report.tcl $@ | tee $(BUILD)/synth/cell_report.txt
+
+# ----------------------------------------------------------------------
+# Floorplan, power grid and scan flops
+# ----------------------------------------------------------------------
+
+.PHONY: floorplan
+floorplan: $(BUILD)/floorplan/$(BLOCK).odb
+
+FLOORPLAN_INPUTS := $(BUILD)/synth/$(BLOCK).v $(FLOW_LIBRARY) flow/floorplan.tcl \
+    flow/pdn.tcl flow/scan_swap.tcl flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pin_order.txt
+
+$(BUILD)/floorplan/inputs.sum: $(FLOORPLAN_INPUTS) $(SDC) $(KIT_FILES) FORCE
+	$(call stamp)
+
+$(BUILD)/floorplan/$(BLOCK).odb: $(BUILD)/floorplan/inputs.sum
+	$(call run_layout,flow/floorplan.tcl,$(BUILD)/floorplan/floorplan.log)
+
+# ----------------------------------------------------------------------
+# Placement and scan stitching
+# ----------------------------------------------------------------------
+
+.PHONY: place
+place: $(BUILD)/place/$(BLOCK).odb $(BUILD)/place/$(BLOCK).png
+
+PLACE_INPUTS := $(BUILD)/floorplan/$(BLOCK).odb $(FLOW_LIBRARY) flow/place.tcl \
+    flow/scan_stitch.tcl flow/report.tcl
+
+$(BUILD)/place/inputs.sum: $(PLACE_INPUTS) $(SDC) FORCE
+	$(call stamp)
+
+$(BUILD)/place/$(BLOCK).odb: $(BUILD)/place/inputs.sum
+	$(call run_layout,flow/place.tcl,$(BUILD)/place/place.log)
+
+$(BUILD)/place/$(BLOCK).png: $(BUILD)/place/$(BLOCK).odb flow/picture.tcl
+	FLOW_PICTURE_STAGE=place $(call run_viewer,flow/picture.tcl,$(BUILD)/place/picture.log)
+
+# ----------------------------------------------------------------------
+# Housekeeping
+# ----------------------------------------------------------------------
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(KIT)

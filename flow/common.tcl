@@ -1,0 +1,74 @@
+# ----------------------------------------------------------------------
+# common.tcl
+# Libraries, corners and stage hand-over
+# ----------------------------------------------------------------------
+
+set block_name $::env(FLOW_BLOCK)
+set build_dir  $::env(FLOW_BUILD)
+set platform   $::env(FLOW_PLATFORM_DIR)
+
+set_thread_count $::env(FLOW_THREADS)
+
+# ----------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------
+
+# Setup is closed at the slow corner and hold at both. The SRAMs have a
+# typical view only, which serves every corner under its own derate.
+proc read_libraries {} {
+    read_lef $::env(FLOW_TECH_LEF)
+    read_lef $::env(FLOW_CELL_LEF)
+    foreach lef $::env(FLOW_MACRO_LEF) {
+        read_lef $lef
+    }
+
+    define_corners slow fast
+    read_liberty -corner slow $::env(FLOW_SLOW_LIBERTY)
+    read_liberty -corner fast $::env(FLOW_FAST_LIBERTY)
+    foreach liberty $::env(FLOW_MACRO_LIBERTY) {
+        read_liberty -corner slow $liberty
+        read_liberty -corner fast $liberty
+    }
+}
+
+proc read_wire_values {} {
+    source $::platform/setRC.tcl
+    set_dont_use $::env(FLOW_DONT_USE)
+}
+
+# Routing layers need the tracks, so they follow the floorplan
+proc set_layers {} {
+    set_routing_layers -signal $::env(FLOW_MIN_ROUTING_LAYER)-$::env(FLOW_MAX_ROUTING_LAYER) \
+        -clock $::env(FLOW_MIN_CLOCK_LAYER)-$::env(FLOW_MAX_ROUTING_LAYER)
+}
+
+# ----------------------------------------------------------------------
+# Stage hand-over
+# ----------------------------------------------------------------------
+
+proc stage_dir {stage} {
+    set dir $::build_dir/$stage
+    file mkdir $dir
+    return $dir
+}
+
+proc load_stage {stage} {
+    read_libraries
+    read_db $::build_dir/$stage/$::block_name.odb
+    read_sdc $::env(FLOW_SDC)
+    read_wire_values
+    set_layers
+}
+
+# The database is written last, because make takes it as the sign that
+# the stage has finished.
+proc save_stage {stage args} {
+    set dir [stage_dir $stage]
+    if {"def" in $args} {
+        write_def $dir/$::block_name.def
+    }
+    if {"verilog" in $args} {
+        write_verilog $dir/$::block_name.v
+    }
+    write_db $dir/$::block_name.odb
+}

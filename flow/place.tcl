@@ -1,0 +1,43 @@
+# ----------------------------------------------------------------------
+# place.tcl
+# Placement, scan stitching and placement repair
+# ----------------------------------------------------------------------
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/report.tcl
+source [file dirname [info script]]/$block_name/setup.tcl
+
+load_stage floorplan
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# ----------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------
+
+# A first placement, by wire length alone, gives the locations that the
+# chains are ordered by.
+global_placement -density $place_density
+source [file dirname [info script]]/scan_stitch.tcl
+
+# ----------------------------------------------------------------------
+# Port buffers and timing-driven placement
+# ----------------------------------------------------------------------
+
+buffer_ports -inputs -outputs
+global_placement -timing_driven -virtual_cts -density $place_density
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------
+# Reports and hand-over
+# ----------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_stage place
+save_stage place def verilog
+
+# Congestion estimate for the record, after the database is saved
+global_route -allow_congestion -congestion_report_file [stage_dir place]/congestion.rpt
