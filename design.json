@@ -31,7 +31,7 @@
     "files": ["tb/dfc_stream_monitor.sv", "tb/dfc_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

@@ -105,12 +105,12 @@ module dfc_tb;
   // Run bookkeeping
   // ====================================================================
 
-  string test_name   = "";
-  int    misses      = 0;
-  bit    finished    = 1'b0;
-  real   last_transfer_ns = 0.0;
-  longint core_cycle = 0;
-  longint report_cycle = 0;
+  string  test_name        = "";
+  int     misses           = 0;
+  bit     finished         = 1'b0;
+  real    last_transfer_ns = 0.0;
+  longint core_cycle       = 0;
+  longint report_cycle     = 0;
 
   always @(posedge core_clk) core_cycle++;
 
@@ -576,13 +576,14 @@ module dfc_tb;
   // ====================================================================
 
   localparam real QUIET_LIMIT_NS = 300_000.0;
-  localparam real RUN_LIMIT_NS   = 40_000_000.0;
+  localparam real RUN_LIMIT_NS   = 5_000_000.0;
 
   initial begin
     forever begin
       #10_000;
       if ($realtime - last_transfer_ns > QUIET_LIMIT_NS) begin
-        miss($sformatf("watchdog: no transfer for %0.0f us; %0d result words received", QUIET_LIMIT_NS / 1000.0, received), 1'b1);
+        miss($sformatf("watchdog: no transfer for %0.0f us; %0d result words received",
+                       QUIET_LIMIT_NS / 1000.0, received), 1'b1);
         end_run();
       end
       if ($realtime > RUN_LIMIT_NS) begin
@@ -601,7 +602,8 @@ module dfc_tb;
       return;
     finished = 1'b1;
     if (tail_active && !tail_complete())
-      miss($sformatf("%0d result words received, the expected words were not all seen", received), 1'b1);
+      miss($sformatf("%0d result words received, the expected words were not all seen",
+                     received), 1'b1);
     $display("%0d result words checked", received);
     if (total_misses() == 0) begin
       $display("BENCH PASS");
