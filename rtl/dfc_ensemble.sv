@@ -184,7 +184,9 @@ module dfc_ensemble #(
 
     // The assertion samples the reset on the clock, which lint reports.
     /* verilator lint_off SYNCASYNCNET */
-    a_port0_single : assert property (@(posedge clock) disable iff (!reset_n)
+    // The synchronized reset is unknown until its second edge, so the check
+    // waits for a known release.
+    a_port0_single : assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
                                       !(table_select[memory] && engine_select[2*memory]))
       else $error("node SRAM %0d: table access and walk read on port 0 in one cycle", memory);
     /* verilator lint_on SYNCASYNCNET */

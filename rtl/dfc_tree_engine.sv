@@ -142,7 +142,9 @@ module dfc_tree_engine (
   // Checks
   // ----------------------------------------------------------------------
 
-  a_one_read_per_cycle : assert property (@(posedge clock) disable iff (!reset_n) !(start && decision))
+  // The synchronized reset is unknown until its second edge, so the check
+  // waits for a known release.
+  a_one_read_per_cycle : assert property (@(posedge clock) disable iff (reset_n !== 1'b1) !(start && decision))
     else $error("tree engine: a new walk and a node step asked for the port in one cycle");
 
 endmodule
