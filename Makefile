@@ -4,12 +4,13 @@
 # ----------------------------------------------------------------------
 
 BLOCK   ?= dfc
-ENGINES ?= 8
+ENGINES ?= 10
 THREADS ?= 8
 BUILD   ?= build/$(BLOCK)
 
 RTL        ?= $(sort $(wildcard rtl/*.sv))
 PARAMETERS ?= ENGINES=$(ENGINES)
+KEEP_MODULES ?= dfc_ingress dfc_align dfc_assoc dfc_feature dfc_ensemble dfc_tree_engine dfc_egress
 SDC        ?= constraints/$(BLOCK)_func.sdc
 SDC_HELPER_DIR ?= /opt/signoff
 
@@ -108,7 +109,7 @@ KIT_FILES    := $(MACRO_LEF) $(MACRO_LIBERTY)
 synth: $(BUILD)/synth/$(BLOCK).v
 
 $(BUILD)/synth/inputs.sum: $(RTL) $(SDC) tools/synth.tcl $(KIT_FILES) FORCE
-	$(call stamp,$(PARAMETERS) $(DONT_USE))
+	$(call stamp,$(PARAMETERS) $(DONT_USE) $(KEEP_MODULES))
 
 $(BUILD)/synth/$(BLOCK).v: $(BUILD)/synth/inputs.sum flow/cell_report.tcl
 	rm -rf $(BUILD)/synth/stages

@@ -29,6 +29,14 @@ global_placement -timing_driven -virtual_cts -density $place_density
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Paths that cross the die, such as the egress credit from the feature
+# unit, miss by wire alone. Sizing them here lets the clock tree start
+# from a met design. The logic itself stays as synthesized, so that the
+# placed netlist remains easy to prove against the RTL.
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+detailed_placement
 check_placement
 
 # ----------------------------------------------------------------------
@@ -40,4 +48,4 @@ report_stage place
 save_stage place def verilog
 
 # Congestion estimate for the record, after the database is saved
-global_route -allow_congestion -congestion_report_file [stage_dir place]/congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file [stage_dir place]/congestion.rpt

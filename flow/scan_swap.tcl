@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------
 
 # The kit has a scan twin for every flop (dfrtp to sdfrtp, edfxtp to
-# sedfxtp). The twin keeps the name and nets of the flop. Its scan enable
+# sedfxtp). The twin keeps the name, nets and region of the flop. Its scan enable
 # goes to the scan enable port and its scan data stays open until the
 # chains are stitched after placement.
 set block   [ord::get_db_block]
@@ -34,6 +34,7 @@ foreach inst [$block getInsts] {
     }
     set status [$inst getPlacementStatus]
     set location [$inst getLocation]
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
 
     set scan [odb::dbInst_create $block $twin $name]
@@ -41,6 +42,9 @@ foreach inst [$block getInsts] {
         [$scan findITerm $pin] connect $net
     }
     [$scan findITerm SCE] connect $enable_net
+    if {$group ne "NULL"} {
+        $group addInst $scan
+    }
     if {$status ne "NONE"} {
         $scan setLocation {*}$location
         $scan setPlacementStatus $status

@@ -212,6 +212,7 @@ proc sram_top {limit} {
 
 set placements {}
 set bands {}
+set band_units [dict create {west middle} $west_middle_units]
 set column_index 0
 foreach column $columns {
     set x [snap_down [expr {$core_left + $channel + $column_index * ($column_width + $channel)}] $site_width $core_left]
@@ -313,6 +314,35 @@ dict for {inst place} $placements {
     $inst setPlacementStatus FIRM
     odb::dbBox_create $inst $halo $halo $halo $halo
     note [format "macro %-36s %-3s at (%8.2f, %8.2f)" [clean_name $inst] $orientation $x $y]
+}
+
+# ----------------------------------------------------------------------
+# Unit regions
+# ----------------------------------------------------------------------
+
+# Units that a band holds whole are kept inside it. Without this the
+# association, which talks to the ingress and the feature unit as much as
+# to the delay SRAMs, settles in the south band and leaves its own empty.
+foreach band $bands {
+    lassign $band name x0 y0 x1 y1
+    if {![dict exists $band_units $name]} continue
+    set region_name [string map {" " _} $name]
+    set region [odb::dbRegion_create $block $region_name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round(($y0 + $macro_halo) * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round(($y1 - $macro_halo) * $dbu)}]
+    set group [odb::dbGroup_create $region $region_name]
+    set members 0
+    foreach {prefix share} [dict get $band_units $name] {
+        if {$share < 1.0} continue
+        foreach inst [$block getInsts] {
+            if {[string first $prefix [clean_name $inst]] == 0} {
+                $group addInst $inst
+                incr members
+            }
+        }
+    }
+    note [format "region %-13s %d cells" $region_name $members]
 }
 
 # ----------------------------------------------------------------------
