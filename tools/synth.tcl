@@ -32,6 +32,10 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# The units stay apart so that every cell carries its unit's name, which
+# the floorplan sizes its bands by.
+set_keep_hierarchy {*}$::env(SYNTH_KEEP)
+
 # ----------------------------------------------------------------------
 # Read and link
 # ----------------------------------------------------------------------
@@ -50,7 +54,7 @@ read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 # ----------------------------------------------------------------------
 
 synthesize -stages $out_dir/stages
-write_netlist -flat $out_dir/$top.v
+write_netlist -flat -paths $out_dir/$top.v
 
 # ----------------------------------------------------------------------
 # Reports

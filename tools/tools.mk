@@ -20,6 +20,7 @@ run_synthesis = mkdir -p $(1) && \
     SYNTH_THREADS='$(THREADS)' \
     SYNTH_SOURCES='$(RTL)' \
     SYNTH_PARAMETERS='$(PARAMETERS)' \
+    SYNTH_KEEP='$(KEEP_MODULES)' \
     SYNTH_LIBERTY='$(SLOW_LIBERTY) $(MACRO_LIBERTY)' \
     SYNTH_TECH_LEF='$(TECH_LEF)' \
     SYNTH_DONT_USE='$(DONT_USE)' \
