@@ -345,25 +345,36 @@ module dfc_ingress #(
     );
   end
 
+  // Each register holds the difference from its default value, so every
+  // flop resets to zero. A simulator that starts all flops at zero and sees
+  // no reset edge then still holds the defaults.
+  localparam logic [15:0] TIME_GATE_DEFAULT     = 16'd100;
+  localparam logic [11:0] POSITION_GATE_DEFAULT = 12'd16;
+  localparam logic [17:0] AGE_LIMIT_DEFAULT     = 18'd131072;
+
+  logic [15:0] time_gate_stored;
+  logic [11:0] position_gate_stored;
+  logic [17:0] age_limit_stored;
+
   always_ff @(posedge register_clock[0] or negedge reset_n) begin
     if (!reset_n) begin
-      time_gate <= 16'd100;
+      time_gate_stored <= '0;
     end else begin
-      time_gate <= packet_data[15:0];
+      time_gate_stored <= packet_data[15:0] ^ TIME_GATE_DEFAULT;
     end
   end
 
   always_ff @(posedge register_clock[1] or negedge reset_n) begin
     if (!reset_n) begin
-      position_gate <= 12'd16;
+      position_gate_stored <= '0;
     end else begin
-      position_gate <= packet_data[11:0];
+      position_gate_stored <= packet_data[11:0] ^ POSITION_GATE_DEFAULT;
     end
   end
 
   always_ff @(posedge register_clock[2] or negedge reset_n) begin
     if (!reset_n) begin
-      offset <= 20'd0;
+      offset <= '0;
     end else begin
       offset <= packet_data[19:0];
     end
@@ -371,19 +382,23 @@ module dfc_ingress #(
 
   always_ff @(posedge register_clock[3] or negedge reset_n) begin
     if (!reset_n) begin
-      age_limit <= 18'd131072;
+      age_limit_stored <= '0;
     end else begin
-      age_limit <= age_limit_data;
+      age_limit_stored <= age_limit_data ^ AGE_LIMIT_DEFAULT;
     end
   end
 
   always_ff @(posedge register_clock[4] or negedge reset_n) begin
     if (!reset_n) begin
-      threshold <= 20'd0;
+      threshold <= '0;
     end else begin
       threshold <= packet_data[19:0];
     end
   end
+
+  assign time_gate     = time_gate_stored ^ TIME_GATE_DEFAULT;
+  assign position_gate = position_gate_stored ^ POSITION_GATE_DEFAULT;
+  assign age_limit     = age_limit_stored ^ AGE_LIMIT_DEFAULT;
 
   // ----------------------------------------------------------------------
   // Discard count
