@@ -1075,7 +1075,7 @@ def main():
     parser = argparse.ArgumentParser(description="Write the dfc test cases.")
     parser.add_argument("--check", action="store_true",
                         help="regenerate into a temporary folder and compare")
-    parser.add_argument("--engines", type=int, default=8)
+    parser.add_argument("--engines", type=int, default=10)
     parser.add_argument("--output", default=CASES_DIRECTORY)
     parser.add_argument("--quiet", action="store_true")
     arguments = parser.parse_args()

@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------
 
 module dfc #(
-  parameter int ENGINES = 8
+  parameter int ENGINES = 10
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
