@@ -15,13 +15,18 @@ module dfc_align (
 
   input  logic [19:0] offset,
   input  logic [17:0] age_limit,
+  // the gate arrives already folded into the event bounds
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0] time_gate,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // pending normal event and reference time
   input  logic        event_pending,
-  input  logic [19:0] event_time,
+  input  logic [19:0] event_lower_time,
+  input  logic [19:0] event_upper_time,
   input  logic        reference_valid,
   input  logic [19:0] reference_time,
+  input  logic [19:0] reference_limit,
   input  logic        release_inhibit,
 
   // head decisions
@@ -239,29 +244,45 @@ module dfc_align (
   // Head rules
   // ----------------------------------------------------------------------
 
+  // Each rule is one subtraction from the head's aligned time A. The bounds
+  // T - G and T + G and the limit R - L - 1 come from registers, and
+  // no head is decided in the cycle after an age limit write, while the
+  // limit register catches up.
   logic        decide;
+  logic [17:0] limit_copy;
   logic [19:0] aligned_time;
+  // only the sign bits of the differences are read
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [19:0] reference_lead;
+  logic [19:0] limit_lead;
   logic [19:0] lower_lead;
   logic [19:0] upper_lead;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        aged;
   logic        too_old;
   logic        in_reach;
   logic        full;
   logic        line_empty;
 
-  assign decide       = head_valid & ~realign;
+  always_ff @(posedge clock) begin
+    limit_copy <= age_limit;
+  end
+
+  assign decide       = head_valid & ~realign & (age_limit == limit_copy);
   assign aligned_time = head_key[31:12];
 
-  // R - A, A - (T - G) and A - (T + G), each modulo 2^20
+  // R - A > L modulo 2^20: with R - A below 2^19, (R - L - 1) - A stays
+  // within the signed range, because L + 1 is at most 2^18
   assign reference_lead = reference_time - aligned_time;
-  assign lower_lead     = aligned_time - event_time + {4'd0, time_gate};
-  assign upper_lead     = aligned_time - event_time - {4'd0, time_gate};
+  assign limit_lead     = reference_limit - aligned_time;
+  assign aged           = reference_valid & ~reference_lead[19] & ~limit_lead[19];
 
-  assign aged     = reference_valid & ($signed(reference_lead) > $signed({2'b00, age_limit}));
-  assign too_old  = event_pending & ($signed(lower_lead) < 0);
-  assign in_reach = event_pending & ($signed(upper_lead) <= 0);
-  assign full     = occupancy == CAPACITY;
+  // A - (T - G) < 0 and A - (T + G) <= 0 modulo 2^20
+  assign lower_lead = aligned_time - event_lower_time;
+  assign upper_lead = aligned_time - event_upper_time;
+  assign too_old    = event_pending & lower_lead[19];
+  assign in_reach   = event_pending & (upper_lead[19] | (aligned_time == event_upper_time));
+  assign full       = occupancy == CAPACITY;
 
   assign line_empty = (head_pointer == write_pointer) & ~write_pending & ~oblique_event_valid;
 

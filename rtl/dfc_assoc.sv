@@ -29,9 +29,11 @@ module dfc_assoc (
 
   // pending normal event and reference time
   output logic        event_pending,
-  output logic [19:0] event_time,
+  output logic [19:0] event_lower_time,
+  output logic [19:0] event_upper_time,
   output logic        reference_valid,
   output logic [19:0] reference_time,
+  output logic [19:0] reference_limit,
   output logic        release_inhibit,
 
   // head decisions
@@ -123,35 +125,53 @@ module dfc_assoc (
     end
   end
 
+  logic [19:0] arriving_time;
+
+  assign arriving_time = direct ? normal_event_time : next_time;
+
   always_ff @(posedge clock) begin
     if (next_load) begin
       next_time      <= normal_event_time;
       next_position  <= normal_event_position;
       next_intensity <= normal_event_intensity;
     end
+    if (direct | pending_from_next) begin
+      pending_time      <= arriving_time;
+      event_lower_time  <= arriving_time - {4'd0, time_gate};
+      event_upper_time  <= arriving_time + {4'd0, time_gate};
+    end
     if (direct) begin
-      pending_time      <= normal_event_time;
       pending_position  <= normal_event_position;
       pending_intensity <= normal_event_intensity;
     end else if (pending_from_next) begin
-      pending_time      <= next_time;
       pending_position  <= next_position;
       pending_intensity <= next_intensity;
     end
   end
 
   assign event_pending   = pending_valid & ~pending_mark;
-  assign event_time      = pending_time;
   assign release_inhibit = normal_waiting | event_pending | (next_valid & ~next_mark);
 
-  // reference time
+  // reference time and R - L - 1 modulo 2^20
+  logic        reference_update;
+  logic [19:0] pending_limit;
+  logic [19:0] current_limit;
+
+  assign reference_update = mark_pass | scan_start;
+  assign pending_limit    = pending_time - {2'd0, age_limit} - 20'd1;
+  assign current_limit    = reference_time - {2'd0, age_limit} - 20'd1;
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       reference_valid <= 1'b0;
       reference_time  <= 20'd0;
-    end else if (mark_pass | scan_start) begin
-      reference_valid <= 1'b1;
-      reference_time  <= pending_time;
+      reference_limit <= 20'd0;
+    end else begin
+      if (reference_update) begin
+        reference_valid <= 1'b1;
+        reference_time  <= pending_time;
+      end
+      reference_limit <= reference_update ? pending_limit : current_limit;
     end
   end
 
