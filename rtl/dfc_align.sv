@@ -94,14 +94,14 @@ module dfc_align (
   // ----------------------------------------------------------------------
 
   // write, fetch and head pointers carry one wrap bit above the address
-  logic [9:0] write_pointer;
-  logic [9:0] fetch_pointer;
-  logic [9:0] head_pointer;
-  logic       fetch;
-  logic       pop;
-  logic [2:0] fetched;
+  logic [9:0]  write_pointer;
+  logic [9:0]  fetch_pointer;
+  logic [9:0]  head_pointer;
+  logic        fetch;
+  logic        pop;
+  logic [2:0]  fetched;
   logic [19:0] offset_copy;
-  logic       realign;
+  logic        realign;
 
   assign fetch = (fetch_pointer != write_pointer) & (fetched <= 3'd3);
 
@@ -123,7 +123,7 @@ module dfc_align (
 
   logic [31:0] key_read_data;
 
-  // Port 0 of both macros only writes, so its read data is left open.
+  // Port 0 of both macros only writes and its read data is left open.
   /* verilator lint_off PINCONNECTEMPTY */
   dfc_sram_512x32 u_delay_key (
     .clock0      (clock),
@@ -162,10 +162,10 @@ module dfc_align (
   // Read-ahead registers
   // ----------------------------------------------------------------------
 
-  // The head register always holds the oldest fetched entry, so the rules
-  // start from flip-flops. Read data is captured straight from the macro,
-  // and the offset is added as an entry moves on to the spare or head
-  // registers, which therefore hold aligned times.
+  // The head register always holds the oldest fetched entry, and the rules
+  // start from its flip-flops. Read data is captured straight from the
+  // macro. The offset is added as an entry moves on to the spare or head
+  // registers, which hold aligned times.
   logic        read_returning;
   logic        head_valid;
   logic [31:0] head_key;
@@ -187,7 +187,7 @@ module dfc_align (
   assign capture_aligned = {capture_key[31:12] + offset, capture_key[11:0]};
 
   // An offset write drops the aligned entries and fetches them again from
-  // the head, so every release uses the offset of its own cycle.
+  // the head. Every release then uses the offset of its own cycle.
   assign realign = offset != offset_copy;
 
   assign head_open         = ~head_valid | pop;
@@ -245,9 +245,9 @@ module dfc_align (
   // ----------------------------------------------------------------------
 
   // Each rule is one subtraction from the head's aligned time A. The bounds
-  // T - G and T + G and the limit R - L - 1 come from registers, and
-  // no head is decided in the cycle after an age limit write, while the
-  // limit register catches up.
+  // T - G and T + G and the limit R - L - 1 come from registers. No head is
+  // decided in the cycle after an age limit write, while the limit register
+  // catches up.
   logic        decide;
   logic [17:0] limit_copy;
   logic [19:0] aligned_time;

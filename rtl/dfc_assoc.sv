@@ -69,10 +69,10 @@ module dfc_assoc (
   // Waiting and pending words
   // ----------------------------------------------------------------------
 
-  // The next word waits behind the pending one, so a new event becomes
-  // pending at the edge that starts the scan of the previous one and its
-  // releases can begin at once. A word goes straight to the pending
-  // register when both are empty.
+  // The next word waits behind the pending one. A new event then becomes
+  // pending at the edge that starts the scan of the previous one, and its
+  // releases begin at once. A word goes straight to the pending register
+  // when both are empty.
   logic        next_valid;
   logic        next_mark;
   logic [19:0] next_time;
@@ -207,8 +207,8 @@ module dfc_assoc (
     end
   end
 
-  // The scan registers load at every boundary, so the start decision does
-  // not fan out to them. They are only read by a scan started there.
+  // The scan registers load at every boundary to keep the start decision
+  // off their enables. Only a scan started at that boundary reads them.
   always_ff @(posedge clock) begin
     if (boundary) begin
       scan_time      <= pending_time;
@@ -240,7 +240,7 @@ module dfc_assoc (
   assign release_ready  = ~staged_valid[ring_pointer[2:0]] | boundary;
   assign release_accept = release_valid & release_ready;
 
-  // A freed head is older than every window slot, so staged releases are
+  // A freed head is older than every window slot. Staged releases are then
   // dropped and the whole window is cleared at the boundary.
   assign clear_now = boundary & (clear_pending | head_free);
 
@@ -358,7 +358,7 @@ module dfc_assoc (
   // Stage 2: gates and distance
   // ----------------------------------------------------------------------
 
-  // key = {not a candidate, distance}, so the smallest key is the winner
+  // key = {not a candidate, distance}, smallest wins
   logic        stage2_on;
   logic        stage2_first;
   logic        stage2_last;
@@ -397,7 +397,7 @@ module dfc_assoc (
                      & (position_magnitude <= position_gate)
                      & within_age;
 
-    // a candidate has |dt| below 2^16, so the upper magnitude bits are zero
+    // a candidate has |dt| below 2^16
     assign distance = {1'b0, time_magnitude[15:0]} + {5'd0, position_magnitude};
 
     // An aged slot is cleared right behind the read, unless the boundary
@@ -527,8 +527,8 @@ module dfc_assoc (
   // Result queue
   // ----------------------------------------------------------------------
 
-  // Shift queue with the head in entry 0, so the outputs come straight
-  // from flip-flops and no read select is needed.
+  // Shift queue with its head in entry 0. The outputs come straight from
+  // flip-flops without a read select.
   logic [2:0]  queue_valid;
   logic [2:0]  queue_load;
   logic [1:0]  queue_shift;
@@ -594,8 +594,8 @@ module dfc_assoc (
   // ----------------------------------------------------------------------
 
   // Released entries held by the window occupy the ring from the oldest
-  // slot up to the ring pointer, with consecutive delay-line addresses,
-  // so they are given back in order as counts.
+  // slot up to the ring pointer, with consecutive delay-line addresses.
+  // They are given back in order, as counts.
   logic [6:0]  held;
   logic [5:0]  oldest;
   logic [3:0]  staged_count;
