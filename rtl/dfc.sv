@@ -88,7 +88,9 @@ module dfc #(
 
   // alignment and association
   logic         event_pending;
-  logic [19:0]  event_time;
+  logic [19:0]  event_lower_time;
+  logic [19:0]  event_upper_time;
+  logic [19:0]  reference_limit;
   logic         reference_valid;
   logic [19:0]  reference_time;
   logic         release_inhibit;
@@ -188,9 +190,11 @@ module dfc #(
     .age_limit           (age_limit),
     .time_gate           (time_gate),
     .event_pending       (event_pending),
-    .event_time          (event_time),
+    .event_lower_time    (event_lower_time),
+    .event_upper_time    (event_upper_time),
     .reference_valid     (reference_valid),
     .reference_time      (reference_time),
+    .reference_limit     (reference_limit),
     .release_inhibit     (release_inhibit),
     .release_valid       (release_valid),
     .release_ready       (release_ready),
@@ -230,9 +234,11 @@ module dfc #(
     .pair_normal_intensity  (pair_normal_intensity),
     .pair_oblique_intensity (pair_oblique_intensity),
     .event_pending          (event_pending),
-    .event_time             (event_time),
+    .event_lower_time       (event_lower_time),
+    .event_upper_time       (event_upper_time),
     .reference_valid        (reference_valid),
     .reference_time         (reference_time),
+    .reference_limit        (reference_limit),
     .release_inhibit        (release_inhibit),
     .release_valid          (release_valid),
     .release_ready          (release_ready),

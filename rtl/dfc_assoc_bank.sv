@@ -80,16 +80,21 @@ module dfc_assoc_bank (
   // ----------------------------------------------------------------------
 
   // AND-OR select on the one-hot row, kept out of multiplexer cells
+  // Slot data has no reset, so an empty slot reads as zero rather than as
+  // whatever it held since power-up.
+  logic [7:0] read_live;
+
+  assign read_live = read_row & slot_valid;
+
   always_comb begin
-    read_valid    = 1'b0;
+    read_valid    = |read_live;
     read_time     = 20'd0;
     read_position = 12'd0;
     read_address  = 9'd0;
     for (int r = 0; r < 8; r++) begin
-      read_valid    = read_valid    | (read_row[r] & slot_valid[r]);
-      read_time     = read_time     | ({20{read_row[r]}} & slot_time[r]);
-      read_position = read_position | ({12{read_row[r]}} & slot_position[r]);
-      read_address  = read_address  | ({9{read_row[r]}} & slot_address[r]);
+      read_time     = read_time     | ({20{read_live[r]}} & slot_time[r]);
+      read_position = read_position | ({12{read_live[r]}} & slot_position[r]);
+      read_address  = read_address  | ({9{read_live[r]}} & slot_address[r]);
     end
   end
 

@@ -367,8 +367,16 @@ module dfc_tb;
     end
   endtask
 
+  // The link is judged only once the report reset has first been released.
+  // Before that the block may still run from its power-up state, since the
+  // synchronized reset takes up to three edges to assert.
+  bit link_judged = 1'b0;
+
+  always @(posedge report_rst_n)
+    link_judged = 1'b1;
+
   always @(posedge report_clk)
-    if (result_valid === 1'b1 && result_ready === 1'b1)
+    if (link_judged && result_valid === 1'b1 && result_ready === 1'b1)
       take_result(result_data);
 
   // ====================================================================
