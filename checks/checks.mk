@@ -36,7 +36,7 @@ SIGNOFF_RUN    = signoff run signoff/dfc.toml -j $(CHECK_THREADS)
 ci: check-faults signoff-bench check-eco-projection check-place signoff-early check-floorplan check-equivalence
 
 signoff-bench:
-	$(SIGNOFF_RUN) --only lock,design,bench --out $(CHECKS_DIR)/signoff-bench
+	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out $(CHECKS_DIR)/signoff-bench
 
 signoff-early: check-place
 	$(SIGNOFF_RUN) --early $(PLACED_DEF) --out $(CHECKS_DIR)/signoff-early
