@@ -24,7 +24,7 @@ source [file dirname [info script]]/scan_stitch.tcl
 # ----------------------------------------------------------------------
 
 buffer_ports -inputs -outputs
-global_placement -timing_driven -virtual_cts -density $place_density
+global_placement -timing_driven -virtual_cts -incremental -density $place_density
 
 estimate_parasitics -placement
 repair_design

@@ -171,17 +171,15 @@ foreach clock $scan_chain_clocks {
         error "scan_stitch: chain $chain_index on $clock holds no register"
     }
 
-    # A first stage at the end trades places with the register before it
-    set end [expr {[llength $chain] - 1}]
-    while {$end > 0 && [first_stage [lindex $chain $end]]} {
-        set before [lindex $chain [expr {$end - 1}]]
-        lset chain [expr {$end - 1}] [lindex $chain $end]
-        lset chain $end $before
-        incr end -1
+    # The last register that is no first stage moves to the end
+    set last [expr {[llength $chain] - 1}]
+    while {$last >= 0 && [first_stage [lindex $chain $last]]} {
+        incr last -1
     }
-    if {[first_stage [lindex $chain end]]} {
-        error "scan_stitch: chain $chain_index ends on a synchronizer stage"
+    if {$last < 0} {
+        error "scan_stitch: chain $chain_index holds only synchronizer stages"
     }
+    set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
 
     set input [$block findBTerm "scan_in\[$chain_index\]"]
     set net [$input getNet]

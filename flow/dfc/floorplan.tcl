@@ -224,6 +224,9 @@ foreach column $columns {
     set upper_top [sram_top [expr {$core_top - $upper_band}]]
     set upper_y [expr {$upper_top - $upper_height}]
     set middle_band [expr {max($min_band, [band_height [dict get $column middle_area] $column_width])}]
+    if {[dict exists $band_units "[dict get $column name] middle"]} {
+        set middle_band [expr {$middle_band + 2 * $pin_strip}]
+    }
     set lower_top [sram_top [expr {$upper_y - $middle_band}]]
     set lower_y [expr {$lower_top - $lower_height}]
 
@@ -323,14 +326,17 @@ dict for {inst place} $placements {
 # Units that a band holds whole are kept inside it. Without this the
 # association, which talks to the ingress and the feature unit as much as
 # to the delay SRAMs, settles in the south band and leaves its own empty.
+# A strip along each SRAM edge stays outside the region, because new
+# buffers join no region and the SRAM outputs need theirs at the pins.
 foreach band $bands {
     lassign $band name x0 y0 x1 y1
     if {![dict exists $band_units $name]} continue
     set region_name [string map {" " _} $name]
     set region [odb::dbRegion_create $block $region_name]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round(($y0 + $macro_halo) * $dbu)}] \
-        [expr {round($x1 * $dbu)}] [expr {round(($y1 - $macro_halo) * $dbu)}]
+    set inset [expr {$macro_halo + $pin_strip}]
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round(($y0 + $inset) * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round(($y1 - $inset) * $dbu)}]
     set group [odb::dbGroup_create $region $region_name]
     set members 0
     foreach {prefix share} [dict get $band_units $name] {

@@ -14,16 +14,18 @@ set band_density        0.60      ;# most logic area over a band's area
 set min_row_gap         14.0      ;# a narrower gap gets no tap, so the macro goes flush
 set min_band            40.0      ;# routing room at an SRAM's pin edges
 set macro_halo          5.0       ;# um kept free of rows around every macro
+set pin_strip           15.0      ;# rows along an SRAM edge left outside a unit region
 set channel_mouth       80.0      ;# depth of the soft blockage at each channel mouth
 set result_logic_gap    80.0      ;# below the FIFO, for the result link's registers
 set sram_track_period   6.9       ;# SRAM top edges sit this far apart plus the offset
 set sram_track_offset   0.8
 
-# Measured on the first placement of the block. Tap cells take this share
-# of the free core, and repair at placement (scan enable tree, drivers of
-# long nets) adds this share to the synthesized cell area.
-set tap_share           0.016
-set placement_growth    0.05
+# Measured on the first placements of the block. Tap cells take this
+# share of the free core, and placement adds this share to the cell area
+# of the scan netlist, almost all of it buffers that hold the 0.5 ns slew
+# limit on nets across the macro columns.
+set tap_share           0.0164
+set placement_growth    0.25
 
 # Macros and logic by instance name prefix. A band is filled from the
 # units whose prefixes it lists, and a share splits one unit between
