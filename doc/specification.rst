@@ -219,7 +219,7 @@ Level    0     4     1     5     2     6     3     L     4     0     5     1    
 
 The leaf word of an event is in the engines' capture registers 16 cycles
 after its start. The score sum takes the leaves of all engines in that cycle,
-adds them in groups of four and then across the groups, and registers the
+adds the two engines of each node SRAM, then the pairs, and registers the
 class against the ``threshold`` register. Because each context's leaves are
 summed in their own cycle, no realignment between even and odd events is
 needed. The classification word leaves the ensemble 19 cycles after the
