@@ -1,0 +1,44 @@
+..  ----------------------------------------------------------------------
+..  README.rst
+..  Implementation runs of dfc
+..  ----------------------------------------------------------------------
+
+=======================
+dfc implementation runs
+=======================
+
+Each row is one run of the flow on the whole design. Slacks are from the
+placement estimate with ideal clocks (setup at ss_100C_1v60, hold at
+ff_n40C_1v95), with scan flops, clock gates, derates and uncertainty in.
+Every SRAM timing figure rests on the typical-only SRAM views and is an
+estimate. Overflow is that of a global route after placement, the DRC
+count is the router's and is empty until detailed routing runs, and the
+area is the standard-cell area without taps, with the utilization of
+cells, taps and macros over the core. The records named in the last
+column give the reasons and the reports.
+
+1 Runs
+======
+
+The table lists the runs in order.
+
+===  ==========  =======  =======  =====  ========  =====  ===================  ===========================
+Run  Stage       WNS ns   TNS ns   Hold   Overflow  DRC    Area um2 (util)      Record
+===  ==========  =======  =======  =====  ========  =====  ===================  ===========================
+1    synthesis   n/m      n/m      n/m    n/r       n/r    290,846              `synthesis_size.rst`_
+2    place       +0.105   0.000    0.166  n/m       n/r    n/m (46.5%)          `placement.rst`_
+3    place       -0.494   -0.494   0.166  n/m       n/r    n/m (46.5%)          `placement.rst`_
+4    place       +1.301   0.000    0.166  n/m       n/r    n/m (46.5%)          `placement.rst`_
+5    place       +0.793   0.000    0.166  0         n/r    427,508 (46.2%)      `placement.rst`_
+6    place       +0.849   0.000    0.166  0         n/r    429,129 (46.3%)      `placement.rst`_
+7    place       +0.666   0.000    0.166  0         n/r    430,986 (45.1%)      `floorplan_outline.rst`_
+8    place       -1.945   -5.804   0.166  n/m       n/r    n/m (45.1%)          `placement.rst`_
+9    place       +0.693   0.000    0.166  0         n/r    429,643 (45.1%)      `placement.rst`_
+===  ==========  =======  =======  =====  ========  =====  ===================  ===========================
+
+In the table, n/m is a figure that the run did not measure and n/r a
+step that the run did not reach. Runs 1 to 9 use ENGINES = 10.
+
+.. _synthesis_size.rst: synthesis_size.rst
+.. _placement.rst: placement.rst
+.. _floorplan_outline.rst: floorplan_outline.rst
