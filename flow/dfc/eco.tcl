@@ -113,8 +113,11 @@ proc pin_net {inst pin} {
     return [[$inst findITerm $pin] getNet]
 }
 
+# A pin that was left open on the banned cell stays open
 proc join_pin {inst pin net} {
-    [$inst findITerm $pin] connect $net
+    if {$net ne "NULL"} {
+        [$inst findITerm $pin] connect $net
+    }
 }
 
 # Drive of the output stage follows the banned cell's
