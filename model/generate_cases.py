@@ -381,6 +381,60 @@ def backlog(builder, size, time, position, partner_values, stale=False):
     builder.oblique_event(time - 3 - builder.offset, (position + 1) & 0xFFF, partner_values)
 
 
+def tied_pair(builder, time, position, normal_values):
+    """Two partners at equal distance whose payloads score differently."""
+    rng = builder.rng
+    model = builder.model
+    while True:
+        first = intensities(rng, True)[1]
+        second = intensities(rng, False)[1]
+        if model.classify(normal_values, first) != model.classify(normal_values, second):
+            break
+    builder.oblique_event(time - 10 - builder.offset, position, first)
+    builder.oblique_event(time + 5 - builder.offset, (position - 5) & 0xFFF, second)
+
+
+def aged_backlog(builder, size):
+    """A full window aged out, then a backlog that fits only in its entries.
+
+    A forced release during the backlog would move the ring, and the tied
+    pair at slots 63 and 0 would then pick the other partner.
+    """
+    rng = builder.rng
+    gate = builder.time_gate
+    model = builder.model
+
+    # Ring full of releases, the next one going to slot 63
+    count = WINDOW_SLOTS + (63 - model.ring) % WINDOW_SLOTS
+    builder.now = (builder.now + 5000) & TIME_MASK
+    for index in range(count):
+        builder.oblique_event(builder.now - 2 * count + 2 * index - builder.offset,
+                              rng.randrange(4096), intensities(rng, True)[1])
+    builder.event(builder.now, rng.randrange(4096), intensities(rng, True)[0])
+    assert sum(slot is not None for slot in model.window) == WINDOW_SLOTS
+    assert model.ring % WINDOW_SLOTS == 63
+
+    # Age every slot, then scan once
+    gap(builder, 0.25, "both")
+    builder.now = (builder.now + 100) & TIME_MASK
+    line = builder.event(builder.now, rng.randrange(4096), intensities(rng, False)[0])
+    builder.phase.hints[line]["hold"] = 300
+    assert sum(slot is not None for slot in model.window) == 0
+
+    # Backlog of stale events ahead of the tied pair
+    start = (builder.now + 3 * gate) & TIME_MASK
+    for index in range(size - 2):
+        builder.oblique_event(start + index - builder.offset, rng.randrange(4096),
+                              intensities(rng, True)[1])
+    builder.now = (start + size + 2 * gate) & TIME_MASK
+    position = rng.randrange(4096)
+    normal_values = intensities(rng, True)[0]
+    tied_pair(builder, builder.now, position, normal_values)
+    builder.event(builder.now, position, normal_values, advance=2, cost=COST_EVENT + size)
+    scan = model.scans[-1]
+    assert scan.paired and scan.ties == 2 and scan.slot == 0 and model.peak_in_use < 512
+
+
 def case_backlog(builder, trees):
     rng = builder.rng
     setup(builder, trees, 300, 16, 2000)
@@ -405,6 +459,9 @@ def case_backlog(builder, trees):
                       cost=COST_EVENT + 2 * size)
         assert builder.model.scans[-1].paired
         random_traffic(builder, 10)
+
+    aged_backlog(builder, 500)
+    random_traffic(builder, 10)
     builder.phase.bench.append("Bench: no action")
 
 
@@ -439,6 +496,21 @@ def fill_ring(builder, target):
         builder.oblique_event(time - 50 + index - builder.offset, rng.randrange(4096),
                               intensities(rng, True)[1])
     builder.event(time, rng.randrange(4096), intensities(rng, True)[0])
+
+
+def position_edge(builder, bit, set_bit, dp):
+    """One pair whose oblique position has one bit set or clear."""
+    rng = builder.rng
+    builder.now = (builder.now + 5000) & TIME_MASK
+    place = rng.randrange(4096) | (1 << bit)
+    if not set_bit:
+        place ^= 1 << bit
+    normal_values, oblique_values = intensities(rng, rng.random() < 0.5)
+    bank = builder.model.ring % 8
+    builder.oblique_event(builder.now - builder.offset, place, oblique_values)
+    line = builder.event(builder.now, (place + dp) & 0xFFF, normal_values)
+    assert builder.model.ring % 8 == (bank + 1) % 8
+    return line
 
 
 def case_gates(builder, trees):
@@ -489,6 +561,16 @@ def case_gates(builder, trees):
         isolated(builder, [(10, 0), (-5, 5)], [(0, 0)])
     fill_ring(builder, 62)
     isolated(builder, [(6, 0), (0, 6), (-3, -3)], [(0, 0)])
+
+    # Position edges in every bank, each low position bit set and clear
+    for bit in range(5):
+        for set_bit, dp, paired in ((True, position_gate, True),
+                                    (True, -position_gate - 1, False),
+                                    (False, -position_gate, True),
+                                    (False, position_gate + 1, False)):
+            for _ in range(8):
+                line = position_edge(builder, bit, set_bit, dp)
+                expect.append((line, paired, 0, dp))
 
     random_traffic(builder, 20)
     builder.phase.bench.append("Bench: no action")
@@ -601,9 +683,21 @@ def case_config(builder, trees):
     random_traffic(builder, 10)
 
     # Readbacks with the result FIFO full, while the oblique stream fills
-    # the delay line behind the waiting packet
+    # the delay line behind the waiting packet. Each event is followed by a
+    # time mark, so when the link opens the next event waits right behind
+    # the mark with the delay line full. The stale oblique between two
+    # events is freed by the second, and a forced release of it there would
+    # move the ring for the tied pair at the end.
+    def stale_between(builder, index, time):
+        builder.oblique_event(time + builder.time_gate + 50 - builder.offset, rng.randrange(4096),
+                              intensities(rng, True)[1], strict=False)
+
+    def mark_behind(builder, index, time):
+        builder.mark(time)
+
     stall_line = len(builder.phase.normal)
-    random_traffic(builder, 320)
+    random_traffic(builder, 320, step=(2 * builder.time_gate + 100, 2 * builder.time_gate + 200),
+                   oblique_extras=stale_between, normal_extras=mark_behind)
     builder.register_read(REGISTER_THRESHOLD)
     builder.table_read(2, 17)
     random_traffic(builder, 600, advance=4000, cost=6)
@@ -625,6 +719,15 @@ def case_config(builder, trees):
         builder.normal_discard()
     builder.register_read(REGISTER_STATUS, idle=16)
     random_traffic(builder, 20)
+
+    fill_ring(builder, 63)
+    builder.now = (builder.now + 5000) & TIME_MASK
+    position = rng.randrange(4096)
+    normal_values = intensities(rng, False)[0]
+    tied_pair(builder, builder.now, position, normal_values)
+    builder.event(builder.now, position, normal_values)
+    assert builder.model.scans[-1].ties == 2 and builder.model.scans[-1].slot == 0
+    random_traffic(builder, 10)
     builder.phase.bench.append(
         "Bench: hold result_ready low for 4000 report_clk cycles (80 us) from the "
         "acceptance of normal line %d" % stall_line)
