@@ -1,0 +1,172 @@
+# ----------------------------------------------------------------------
+# clock_tree.tcl
+# Insertion delay and skew of each clock at one corner
+# ----------------------------------------------------------------------
+
+set corner      $::env(CLOCK_TREE_CORNER)
+set report_file $::env(CLOCK_TREE_REPORT)
+set failures    0
+
+proc fail {message} {
+    puts "FAIL $message"
+    incr ::failures
+}
+
+# ----------------------------------------------------------------------
+# Design and parasitics
+# ----------------------------------------------------------------------
+
+foreach lef $::env(CHECK_LEFS) {
+    read_lef $lef
+}
+foreach liberty $::env(CLOCK_TREE_LIBERTY) {
+    read_liberty $liberty
+}
+read_def $::env(CLOCK_TREE_DEF)
+
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_TREE_SDC)
+set_propagated_clock [all_clocks]
+
+# The mode's derates are taken off, so that the figures are those of the
+# tree itself and the early and late arrivals agree.
+unset_timing_derate
+
+# Without extracted parasitics the wires are estimated from placement
+if {$::env(CLOCK_TREE_SPEF) ne ""} {
+    read_spef $::env(CLOCK_TREE_SPEF)
+} else {
+    source $::env(CLOCK_TREE_RC)
+    estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------
+# Buffer levels from the clock port
+# ----------------------------------------------------------------------
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Buffers and inverters between the port and a clock pin. Clock gates
+# pass the clock without counting as a level. -1 means no path to a port.
+proc tree_levels {iterm} {
+    set levels 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return -1
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return $levels
+            }
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return -1
+        }
+        set inst   [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {dlclkp} $master]} {
+            set iterm [$inst findITerm CLK]
+        } elseif {[regexp {__(clk)?(buf|inv|dlybuf|bufinv|bufbuf|dlygate)} $master]} {
+            incr levels
+            set iterm [$inst findITerm A]
+        } else {
+            return -1
+        }
+    }
+    return -1
+}
+
+# ----------------------------------------------------------------------
+# Sinks
+# ----------------------------------------------------------------------
+
+# Register and SRAM clock pins, each under the clock that reaches it
+set sinks [all_registers -clock_pins]
+if {[llength $sinks] == 0} {
+    fail "$corner: the design has no register clock pin"
+}
+
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set arrivals($name) {}
+    set levels($name)   {}
+}
+
+set unreached 0
+foreach pin $sinks {
+    set pin_name [get_full_name $pin]
+    set clocks   [get_property $pin clocks]
+    set level    [tree_levels [sta::sta_to_db_pin $pin]]
+
+    if {[llength $clocks] == 0 || $level < 0} {
+        incr unreached
+        if {$unreached <= 20} {
+            fail "$corner: no clock reaches $pin_name"
+        }
+        continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+        incr unreached
+        fail "$corner: $pin_name has no clock arrival"
+        continue
+    }
+    foreach clock $clocks {
+        lappend arrivals([get_name $clock]) $arrival
+        lappend levels([get_name $clock]) $level
+    }
+}
+if {$unreached > 20} {
+    fail "$corner: [expr {$unreached - 20}] more clock pins unreached"
+}
+
+# ----------------------------------------------------------------------
+# Table
+# ----------------------------------------------------------------------
+
+set rows {}
+foreach clock [lsort [array names arrivals]] {
+    set values $arrivals($clock)
+    if {[llength $values] == 0} {
+        fail "$corner: $clock reaches no register"
+        continue
+    }
+    set deepest [tcl::mathfunc::max {*}$levels($clock)]
+    if {$deepest == 0} {
+        fail "$corner: $clock has no tree, every clock pin hangs on the port net or a clock gate"
+    }
+    set minimum [tcl::mathfunc::min {*}$values]
+    set maximum [tcl::mathfunc::max {*}$values]
+    set mean    [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+    lappend rows [format "%-14s %-11s %6d %4d-%-3d %9.3f %9.3f %9.3f %9.3f" \
+        $corner $clock [llength $values] [tcl::mathfunc::min {*}$levels($clock)] $deepest \
+        $minimum $mean $maximum [expr {$maximum - $minimum}]]
+}
+
+set handle [open $report_file a]
+if {[file size $report_file] == 0} {
+    set header [format "%-14s %-11s %6s %-8s %9s %9s %9s %9s" \
+        Corner Clock Sinks Levels "Min (ns)" "Mean (ns)" "Max (ns)" "Skew (ns)"]
+    puts $handle $header
+    puts $header
+}
+foreach row $rows {
+    puts $handle $row
+    puts $row
+}
+close $handle
+
+if {$failures} {
+    puts "clock tree: $corner FAIL, $failures findings"
+    exit 1
+}
+puts "clock tree: $corner every clock pin reached through a tree"
