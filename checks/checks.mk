@@ -110,3 +110,130 @@ check-faults:
 	@echo "check-faults: every planted fault was found"
 
 include tools/equivalence.mk
+
+# ----------------------------------------------------------------------
+# Scan shift, reset states and clock trees
+# ----------------------------------------------------------------------
+
+include tools/simulation.mk
+
+OWN_DIR           ?= build/checks/own
+SCAN_NETLIST      ?= $(firstword $(wildcard build/dfc/final/dfc.v) build/dfc/place/dfc.v)
+SCAN_CHAIN_REPORT ?= build/dfc/place/place.log
+SCAN_CHAINS       ?= 9
+SCAN_FAULTS       ?= swap cut
+XPROP_RTL         ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+XPROP_SEEDS       ?= 1 2 3
+XPROP_NETLIST     ?= $(SCAN_NETLIST)
+CLOCK_TREE_DEF    ?= build/dfc/cts/dfc.def
+CLOCK_TREE_SPEF   ?=
+CLOCK_TREE_SDC    ?= constraints/dfc_func.sdc
+CLOCK_TREE_RC     ?= $(PLATFORM_DIR)/setRC.tcl
+
+.PHONY: check-scan check-scan-faults check-xprop check-xprop-netlist check-xprop-fault check-clock-tree check-clock-tree-fault
+
+# The kit's SRAM models print every access unless VERBOSE is cleared
+SRAM_MODELS = $(SRAM_NAMES:%=$(OWN_DIR)/models/%.v)
+
+$(OWN_DIR)/models/%.v: $(KIT_REFERENCE)/sky130_sram_macros/verilog/%.v
+	mkdir -p $(@D)
+	sed -e 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $< > $@
+
+# Scan shift: every chain flushed, then a pseudo-random pattern through all
+# of them, on the stitched netlist in shift mode.
+# $(call scan_shift,NETLIST,DIR)
+scan_shift = mkdir -p $(2) && \
+    tclsh checks/scan_lengths.tcl $(SCAN_CHAIN_REPORT) $(1) $(SCAN_CHAINS) > $(2)/lengths.txt && \
+    { $(call run_simulation,scan_tb,$(SRAM_MODELS) $(1) checks/scan_tb.sv,$$(cat $(2)/lengths.txt),$(2)/scan.log); \
+      status=$$?; grep '^scan: chain\|^ERROR' $(2)/scan.log | head -20; \
+      [ $$status -eq 0 ] && grep -q '^scan: all $(SCAN_CHAINS) chains pass' $(2)/scan.log; }
+
+check-scan: $(SRAM_MODELS)
+	test -f $(SCAN_NETLIST)
+	$(call scan_shift,$(SCAN_NETLIST),$(OWN_DIR)/scan)
+	@echo "check-scan: $(SCAN_CHAINS) chains of $(SCAN_NETLIST) shift"
+
+# Four states from an unknown start: the control outputs must be known
+# from the third clock edge after each reset is asserted.
+# $(call xprop_runs,SOURCES,DIR)
+xprop_runs = mkdir -p $(2) && failed=0 && \
+    for seed in $(XPROP_SEEDS); do \
+      $(call run_simulation,xprop_tb,$(SRAM_MODELS) $(1) checks/xprop_tb.sv,+seed=$$seed,$(2)/seed$$seed.log); \
+      status=$$?; grep '^xprop:\|^ERROR' $(2)/seed$$seed.log | head -12; \
+      [ $$status -eq 0 ] && grep -q '^xprop: pass' $(2)/seed$$seed.log || failed=1; \
+    done; [ $$failed -eq 0 ]
+
+check-xprop: $(SRAM_MODELS)
+	test -n "$(XPROP_RTL)"
+	$(call xprop_runs,$(XPROP_RTL),$(OWN_DIR)/xprop)
+	@echo "check-xprop: no control output unknown after reset, seeds $(XPROP_SEEDS)"
+
+# The same on the stitched netlist, where each scan output is driven by the
+# last register of its chain.
+check-xprop-netlist: $(SRAM_MODELS)
+	test -f $(XPROP_NETLIST)
+	$(call xprop_runs,$(XPROP_NETLIST),$(OWN_DIR)/xprop_netlist)
+	@echo "check-xprop-netlist: no control output of $(XPROP_NETLIST) unknown after reset"
+
+# Clock trees at the slow and fast corners. Register and SRAM clock pins
+# are the sinks, and the table goes to clock_tree.rpt.
+# $(call clock_tree,DEF,SDC,CORNER,LIBERTY,REPORT,LOG)
+clock_tree = CHECK_LEFS="$(CHECK_LEFS)" CLOCK_TREE_DEF=$(1) CLOCK_TREE_SDC=$(2) \
+    CLOCK_TREE_CORNER=$(3) CLOCK_TREE_LIBERTY="$(4)" CLOCK_TREE_REPORT=$(5) \
+    CLOCK_TREE_SPEF="$(CLOCK_TREE_SPEF)" CLOCK_TREE_RC=$(CLOCK_TREE_RC) \
+    $(CHECK_OPENROAD) checks/clock_tree.tcl > $(6) 2>&1
+
+check-clock-tree:
+	test -f $(CLOCK_TREE_DEF)
+	mkdir -p $(OWN_DIR)/clock_tree
+	rm -f $(OWN_DIR)/clock_tree.rpt
+	touch $(OWN_DIR)/clock_tree.rpt
+	failed=0; \
+	$(call clock_tree,$(CLOCK_TREE_DEF),$(CLOCK_TREE_SDC),ss_100C_1v60,$(SLOW_LIBERTY) $(MACRO_LIBERTY),$(OWN_DIR)/clock_tree.rpt,$(OWN_DIR)/clock_tree/ss_100C_1v60.log) || failed=1; \
+	$(call clock_tree,$(CLOCK_TREE_DEF),$(CLOCK_TREE_SDC),ff_n40C_1v95,$(FAST_LIBERTY) $(MACRO_LIBERTY),$(OWN_DIR)/clock_tree.rpt,$(OWN_DIR)/clock_tree/ff_n40C_1v95.log) || failed=1; \
+	grep -h '^FAIL\|^clock tree:' $(OWN_DIR)/clock_tree/ss_100C_1v60.log $(OWN_DIR)/clock_tree/ff_n40C_1v95.log; \
+	cat $(OWN_DIR)/clock_tree.rpt; \
+	[ $$failed -eq 0 ]
+	grep -q '^clock tree: ss_100C_1v60 every clock pin reached' $(OWN_DIR)/clock_tree/ss_100C_1v60.log
+	grep -q '^clock tree: ff_n40C_1v95 every clock pin reached' $(OWN_DIR)/clock_tree/ff_n40C_1v95.log
+
+# ----------------------------------------------------------------------
+# Scan, reset-state and clock-tree checks against known bad inputs
+# ----------------------------------------------------------------------
+
+# Two registers exchange their scan inputs, or one chain is cut, in a
+# copy of the netlist. The shift must fail and name a chain.
+check-scan-faults: $(SRAM_MODELS)
+	test -f $(SCAN_NETLIST)
+	mkdir -p $(OWN_DIR)/scan_faults
+	for fault in $(SCAN_FAULTS); do \
+	  awk -v fault=$$fault -f tests/cases/scan_faults/plant.awk $(SCAN_NETLIST) $(SCAN_NETLIST) \
+	    > $(OWN_DIR)/scan_faults/$$fault.v || exit 1; \
+	  if $(call scan_shift,$(OWN_DIR)/scan_faults/$$fault.v,$(OWN_DIR)/scan_faults/$$fault); then \
+	    echo "check-scan-faults: the $$fault fault shifted clean"; exit 1; fi; \
+	  grep -q '^scan: chain .*FAIL' $(OWN_DIR)/scan_faults/$$fault/scan.log \
+	    || { echo "check-scan-faults: the $$fault run failed without naming a chain"; exit 1; }; \
+	done
+	@echo "check-scan-faults: every planted scan fault was found"
+
+# A copy of the RTL with the reset taken off the normal-stream ready flop
+check-xprop-fault: $(SRAM_MODELS)
+	rm -rf $(OWN_DIR)/xprop_fault
+	mkdir -p $(OWN_DIR)/xprop_fault/source
+	cp --parents $(XPROP_RTL) $(OWN_DIR)/xprop_fault/source
+	patch -p1 -d $(OWN_DIR)/xprop_fault/source < tests/cases/xprop_fault/ready_reset.patch
+	if $(call xprop_runs,$(addprefix $(OWN_DIR)/xprop_fault/source/,$(XPROP_RTL)),$(OWN_DIR)/xprop_fault); then \
+	  echo "check-xprop-fault: the unreset ready flop passed"; exit 1; fi
+	grep -q '^ERROR.*xprop: normal_ready is' $(OWN_DIR)/xprop_fault/seed*.log
+	@echo "check-xprop-fault: the unknown ready output was found"
+
+# A hand-written layout: core_clk has no tree and one report_clk register
+# has its clock pin open.
+check-clock-tree-fault:
+	mkdir -p $(OWN_DIR)/clock_tree_fault
+	rm -f $(OWN_DIR)/clock_tree_fault/clock_tree.rpt
+	touch $(OWN_DIR)/clock_tree_fault/clock_tree.rpt
+	! $(call clock_tree,tests/cases/clock_tree_fault/dfc.def,tests/cases/clock_tree_fault/dfc.sdc,ss_100C_1v60,$(SLOW_LIBERTY),$(OWN_DIR)/clock_tree_fault/clock_tree.rpt,$(OWN_DIR)/clock_tree_fault/clock_tree.log)
+	grep -q '^FAIL .*core_clk has no tree' $(OWN_DIR)/clock_tree_fault/clock_tree.log
+	grep -q '^FAIL .*no clock reaches report_open/CLK' $(OWN_DIR)/clock_tree_fault/clock_tree.log
+	@echo "check-clock-tree-fault: the missing tree and the open clock pin were found"
