@@ -152,9 +152,24 @@ $(BUILD)/place/$(BLOCK).png: $(BUILD)/place/$(BLOCK).odb flow/picture.tcl
 	FLOW_PICTURE_STAGE=place $(call run_viewer,flow/picture.tcl,$(BUILD)/place/picture.log)
 
 # ----------------------------------------------------------------------
+# Clock trees and timing repair
+# ----------------------------------------------------------------------
+
+.PHONY: cts
+cts: $(BUILD)/cts/$(BLOCK).odb
+
+CTS_INPUTS := $(BUILD)/place/$(BLOCK).odb $(FLOW_LIBRARY) flow/cts.tcl flow/report.tcl
+
+$(BUILD)/cts/inputs.sum: $(CTS_INPUTS) $(SDC) FORCE
+	$(call stamp)
+
+$(BUILD)/cts/$(BLOCK).odb: $(BUILD)/cts/inputs.sum
+	$(call run_layout,flow/cts.tcl,$(BUILD)/cts/cts.log)
+
+# ----------------------------------------------------------------------
 # Housekeeping
 # ----------------------------------------------------------------------
 
 .PHONY: clean
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(KIT)
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(KIT)

@@ -26,6 +26,16 @@ source [file dirname [info script]]/scan_stitch.tcl
 buffer_ports -inputs -outputs
 global_placement -timing_driven -virtual_cts -incremental -density $place_density
 
+# The unit regions only steer global placement. New cells join no region
+# and could not enter one, so repair buffers and the clock tree would have
+# to drive the region's cells from outside it.
+foreach region [[ord::get_db_block] getRegions] {
+    foreach group [$region getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -26,6 +26,42 @@ proc report_stage {stage} {
         puts $handle [format "%-28s %s" $label $value]
         puts [format "%-28s %s" $label $value]
     }
-    puts $handle [with_output_to_variable area { report_design_area }]
+    with_output_to_variable area { report_design_area }
+    puts $handle $area
     close $handle
+}
+
+# Latency of every SRAM clock pin against the mean of the registers of
+# its clock, at the slow corner
+proc report_clock_balance {stage} {
+    set dir [stage_dir $stage]
+    report_clock_latency -digits 3 > $dir/clock_latency.rpt
+    report_clock_skew -digits 3 > $dir/clock_skew.rpt
+
+    set handle [open $dir/clock_balance.rpt w]
+    set means [dict create]
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        dict set means $name [mean_clock_arrival $name slow]
+        puts $handle [format "%-44s %8.3f ns" "$name registers, mean latency" [dict get $means $name]]
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach pin {clk0 clk1} {
+            set full "[$inst getName]/$pin"
+            with_output_to_variable text [list report_arrival -scene slow -digits 3 [get_pins $full]]
+            if {![regexp {\((\S+) \^\) r ([-\d.]+):([-\d.]+)} $text -> clock early late]} {
+                puts $handle [format "%-44s no arrival" $full]
+                continue
+            }
+            set latency [expr {($early + $late) / 2.0}]
+            puts $handle [format "%-44s %8.3f ns  %+7.3f ns from the mean of %s" \
+                [string map {\\ ""} $full] $latency [expr {$latency - [dict get $means $clock]}] $clock]
+        }
+    }
+    close $handle
+
+    set channel [open $dir/clock_balance.rpt]
+    puts [read $channel]
+    close $channel
 }

@@ -231,8 +231,8 @@ legalize_changed
 
 # The router keeps no global routes of nets that have wires, so repair
 # works on placement estimates from the updated wire values. Cloning,
-# remapping and cell moves would change far more cells than the ECO's
-# budget allows, so repair keeps to sizing and buffering.
+# remapping, buffer removal and cell moves would change far more cells
+# than the ECO's budget allows, so repair keeps to sizing and buffering.
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -241,7 +241,8 @@ repair_design
 # Repair runs only where slack is lost, since it also resizes cells on
 # paths that meet.
 if {[worst_slack -max] < 0} {
-    repair_timing -setup -skip_gate_cloning -skip_remap -skip_size_down -skip_cell_moves -skip_placing_again
+    repair_timing -setup -skip_gate_cloning -skip_remap -skip_size_down -skip_buffer_removal \
+        -skip_cell_moves -skip_placing_again
 }
 if {[worst_slack -min] < 0} {
     repair_timing -hold -skip_size_down -skip_cell_moves -skip_placing_again
