@@ -394,11 +394,12 @@ def tied_pair(builder, time, position, normal_values):
     builder.oblique_event(time + 5 - builder.offset, (position - 5) & 0xFFF, second)
 
 
-def aged_backlog(builder, size):
+def aged_backlog(builder, size, by_event):
     """A full window aged out, then a backlog that fits only in its entries.
 
-    A forced release during the backlog would move the ring, and the tied
-    pair at slots 63 and 0 would then pick the other partner.
+    The window ages at a normal event or at a time mark. A forced release
+    during the backlog would move the ring, and the tied pair at slots 63
+    and 0 would then pick the other partner.
     """
     rng = builder.rng
     gate = builder.time_gate
@@ -414,10 +415,13 @@ def aged_backlog(builder, size):
     assert sum(slot is not None for slot in model.window) == WINDOW_SLOTS
     assert model.ring % WINDOW_SLOTS == 63
 
-    # Age every slot, then scan once
+    # Age every slot
     gap(builder, 0.25, "both")
     builder.now = (builder.now + 100) & TIME_MASK
-    line = builder.event(builder.now, rng.randrange(4096), intensities(rng, False)[0])
+    if by_event:
+        line = builder.event(builder.now, rng.randrange(4096), intensities(rng, False)[0])
+    else:
+        line = builder.mark(builder.now)
     builder.phase.hints[line]["hold"] = 300
     assert sum(slot is not None for slot in model.window) == 0
 
@@ -460,8 +464,9 @@ def case_backlog(builder, trees):
         assert builder.model.scans[-1].paired
         random_traffic(builder, 10)
 
-    aged_backlog(builder, 500)
-    random_traffic(builder, 10)
+    for by_event in (True, False):
+        aged_backlog(builder, 500, by_event)
+        random_traffic(builder, 10)
     builder.phase.bench.append("Bench: no action")
 
 
