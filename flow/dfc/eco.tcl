@@ -5,6 +5,7 @@
 
 source [file dirname [info script]]/../common.tcl
 source [file dirname [info script]]/../report.tcl
+source [file dirname [info script]]/setup.tcl
 
 set kit_dir $::env(ECO_KIT)
 
@@ -25,6 +26,7 @@ set banned_patterns [split [string trim [read $channel]]]
 close $channel
 set_dont_use [concat $::env(FLOW_DONT_USE) $banned_patterns]
 set_layers
+set_placement_padding -masters $tie_cell -left 1 -right 1
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^(VPWR|VPB|vccd1)$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^(VGND|VNB|vssd1)$} -ground
