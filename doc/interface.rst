@@ -261,7 +261,8 @@ order: the k-th release after a core reset goes to slot k mod 64 and
 replaces what that slot held. A clear does not move the ring position.
 
 A slot is aged when R - A > L, with A its aligned time. An aged slot is
-cleared, whenever R or L changes, and never wins.
+cleared at the next scan, which every normal event and every normal time
+mark makes, and never wins.
 
 4.4 Association
 ---------------

@@ -271,6 +271,8 @@ class DfcModel:
             if content is not None and self.is_aged(content[0]):
                 self.window[slot] = None
 
+    # Every normal event and time mark scans the window, which clears the
+    # slots aged under its R. A new age limit waits for the next scan.
     def pass_reference(self, time):
         self.reference = time
         self.clear_aged_slots()
@@ -407,7 +409,6 @@ class DfcModel:
                 self.registers[index] = AGE_LIMIT_CLAMP
             elif index in self.registers:
                 self.registers[index] = data & ((1 << REGISTER_WIDTHS[index]) - 1)
-            self.clear_aged_slots()
 
         elif operation == OPERATION_REGISTER_READ:
             value = self.register_value(address & 15)

@@ -88,15 +88,14 @@ module dfc_assoc (
   logic [29:0] pending_intensity;
   logic        pending_leave;
   logic        pending_from_next;
-  logic        mark_pass;
+  logic        mark_start;
   logic        scan_start;
 
   assign normal_event_ready = ~next_valid;
   assign accept             = normal_event_valid & ~next_valid;
   assign direct             = accept & ~pending_valid;
   assign next_load          = accept & pending_valid;
-  assign mark_pass          = pending_valid & pending_mark;
-  assign pending_leave      = mark_pass | scan_start;
+  assign pending_leave      = mark_start | scan_start;
   assign pending_from_next  = next_valid & (~pending_valid | pending_leave);
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -157,7 +156,7 @@ module dfc_assoc (
   logic [19:0] pending_limit;
   logic [19:0] current_limit;
 
-  assign reference_update = mark_pass | scan_start;
+  assign reference_update = mark_start | scan_start;
   assign pending_limit    = pending_time - {2'd0, age_limit} - 20'd1;
   assign current_limit    = reference_time - {2'd0, age_limit} - 20'd1;
 
@@ -180,6 +179,7 @@ module dfc_assoc (
   // ----------------------------------------------------------------------
 
   logic [7:0]  scan_row;
+  logic        scan_event;
   logic        reading;
   logic        boundary;
   logic [1:0]  outstanding;
@@ -197,12 +197,16 @@ module dfc_assoc (
   assign pair_taken = pair_valid & pair_ready;
   assign scan_start = event_pending & caught_up & boundary & (outstanding != OUTSTANDING_LIMIT);
 
+  // A time mark scans the window too, so that its R clears aged slots, but
+  // it makes no pair and waits for no release.
+  assign mark_start = pending_valid & pending_mark & boundary;
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       scan_row    <= 8'd0;
       outstanding <= 2'd0;
     end else begin
-      scan_row    <= scan_start ? 8'd1 : {scan_row[6:0], 1'b0};
+      scan_row    <= (scan_start | mark_start) ? 8'd1 : {scan_row[6:0], 1'b0};
       outstanding <= outstanding + {1'b0, scan_start} - {1'b0, pair_taken};
     end
   end
@@ -211,6 +215,7 @@ module dfc_assoc (
   // off their enables. Only a scan started at that boundary reads them.
   always_ff @(posedge clock) begin
     if (boundary) begin
+      scan_event     <= ~pending_mark;
       scan_time      <= pending_time;
       scan_position  <= pending_position;
       scan_intensity <= pending_intensity;
@@ -292,6 +297,7 @@ module dfc_assoc (
   logic [7:0]  aged_clear;
   logic [7:0]  stage1_row;
   logic        stage1_on;
+  logic        stage1_event;
   logic        stage1_first;
   logic        stage1_last;
   logic [7:0]  stage1_valid;
@@ -302,11 +308,13 @@ module dfc_assoc (
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       stage1_on    <= 1'b0;
+      stage1_event <= 1'b0;
       stage1_first <= 1'b0;
       stage1_last  <= 1'b0;
       stage1_row   <= 8'd0;
     end else begin
       stage1_on    <= reading;
+      stage1_event <= scan_event;
       stage1_first <= scan_row[0];
       stage1_last  <= scan_row[7];
       stage1_row   <= scan_row;
@@ -360,6 +368,7 @@ module dfc_assoc (
 
   // key = {not a candidate, distance}, smallest wins
   logic        stage2_on;
+  logic        stage2_event;
   logic        stage2_first;
   logic        stage2_last;
   logic [17:0] stage2_key     [8];
@@ -368,10 +377,12 @@ module dfc_assoc (
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       stage2_on    <= 1'b0;
+      stage2_event <= 1'b0;
       stage2_first <= 1'b0;
       stage2_last  <= 1'b0;
     end else begin
       stage2_on    <= stage1_on;
+      stage2_event <= stage1_event;
       stage2_first <= stage1_first;
       stage2_last  <= stage1_last;
     end
@@ -422,6 +433,7 @@ module dfc_assoc (
   logic [17:0] lane_key;
   logic [8:0]  lane_address;
   logic        stage3_on;
+  logic        stage3_event;
   logic        stage3_first;
   logic        stage3_last;
   logic [17:0] stage3_key;
@@ -449,10 +461,12 @@ module dfc_assoc (
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       stage3_on    <= 1'b0;
+      stage3_event <= 1'b0;
       stage3_first <= 1'b0;
       stage3_last  <= 1'b0;
     end else begin
       stage3_on    <= stage2_on;
+      stage3_event <= stage2_event;
       stage3_first <= stage2_first;
       stage3_last  <= stage2_last;
     end
@@ -468,7 +482,7 @@ module dfc_assoc (
   // ----------------------------------------------------------------------
 
   // Rows come in slot order, so a later row replaces the best only when
-  // strictly nearer.
+  // strictly nearer. A time mark's scan ends without a result.
   logic        best_done;
   logic [17:0] best_key;
   logic [8:0]  best_address;
@@ -480,7 +494,7 @@ module dfc_assoc (
     if (!reset_n) begin
       best_done <= 1'b0;
     end else begin
-      best_done <= stage3_on & stage3_last;
+      best_done <= stage3_on & stage3_event & stage3_last;
     end
   end
 
