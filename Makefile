@@ -43,6 +43,7 @@ MACROS        := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x2
 MACRO_LEF     := $(MACROS:%=$(KIT)/%.lef)
 MACRO_LIBERTY := $(MACROS:%=$(KIT)/%.lib)
 MACRO_GDS     := $(MACROS:%=$(SRAM_DIR)/gds/%.gds)
+CELL_GDS      := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
 
 # Probe cells carry shapes on every layer, and the low-power cells
 # need supplies that the block does not have.
@@ -93,6 +94,8 @@ export FLOW_SLOW_LIBERTY    = $(SLOW_LIBERTY)
 export FLOW_TYPICAL_LIBERTY = $(TYPICAL_LIBERTY)
 export FLOW_FAST_LIBERTY    = $(FAST_LIBERTY)
 export FLOW_MACRO_LIBERTY   = $(MACRO_LIBERTY)
+export FLOW_CELL_GDS        = $(CELL_GDS)
+export FLOW_MACRO_GDS       = $(MACRO_GDS)
 export FLOW_DONT_USE        = $(DONT_USE)
 export FLOW_MIN_ROUTING_LAYER = $(MIN_ROUTING_LAYER)
 export FLOW_MAX_ROUTING_LAYER = $(MAX_ROUTING_LAYER)
@@ -167,9 +170,76 @@ $(BUILD)/cts/$(BLOCK).odb: $(BUILD)/cts/inputs.sum
 	$(call run_layout,flow/cts.tcl,$(BUILD)/cts/cts.log)
 
 # ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+.PHONY: route
+route: $(BUILD)/route/$(BLOCK).odb
+
+ROUTE_INPUTS := $(BUILD)/cts/$(BLOCK).odb $(FLOW_LIBRARY) flow/route.tcl flow/report.tcl
+
+$(BUILD)/route/inputs.sum: $(ROUTE_INPUTS) $(SDC) FORCE
+	$(call stamp)
+
+$(BUILD)/route/$(BLOCK).odb: $(BUILD)/route/inputs.sum
+	$(call run_layout,flow/route.tcl,$(BUILD)/route/route.log)
+
+# ----------------------------------------------------------------------
+# Fill, extraction and GDS
+# ----------------------------------------------------------------------
+
+.PHONY: final gds
+final: $(BUILD)/final/$(BLOCK).odb
+gds: $(BUILD)/final/$(BLOCK).gds
+
+FINAL_INPUTS := $(BUILD)/route/$(BLOCK).odb $(FLOW_LIBRARY) flow/finish.tcl flow/report.tcl
+
+$(BUILD)/final/inputs.sum: $(FINAL_INPUTS) $(SDC) FORCE
+	$(call stamp)
+
+$(BUILD)/final/$(BLOCK).odb: $(BUILD)/final/inputs.sum
+	$(call run_layout,flow/finish.tcl,$(BUILD)/final/final.log)
+
+$(BUILD)/final/$(BLOCK).gds: $(BUILD)/final/$(BLOCK).odb flow/gds.py $(MACRO_LEF)
+	$(call run_klayout,flow/gds.py,$(BUILD)/final/gds.log)
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEWS        := $(BUILD)/views
+VIEW_FILES   := $(VIEW_CORNERS:%=$(VIEWS)/$(BLOCK)_%.lib) $(VIEWS)/$(BLOCK).lef \
+    $(VIEWS)/$(BLOCK).gds $(VIEWS)/$(BLOCK).v $(VIEWS)/$(BLOCK).spef $(VIEWS)/$(BLOCK).sdc
+
+liberty_of = $(CELL_DIR)/lib/sky130_fd_sc_hd__$(1).lib
+
+.PHONY: views
+views: $(VIEW_FILES)
+
+$(VIEWS)/view.sdc: $(SDC)
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+
+# The LEF is written in the session of the slow view
+$(VIEWS)/$(BLOCK)_%.lib: $(BUILD)/final/$(BLOCK).odb $(VIEWS)/view.sdc flow/views.tcl
+	FLOW_VIEW_CORNER=$* FLOW_VIEW_LIBERTY=$(call liberty_of,$*) FLOW_VIEW_SDC=$(VIEWS)/view.sdc \
+	FLOW_VIEW_LEF=$(if $(filter ss_%,$*),yes) \
+	$(call run_layout,flow/views.tcl,$(VIEWS)/views_$*.log)
+
+$(VIEWS)/$(BLOCK).lef: $(VIEWS)/$(BLOCK)_ss_100C_1v60.lib
+	test -f $@
+
+$(VIEWS)/$(BLOCK).gds: $(BUILD)/final/$(BLOCK).gds
+	cp $< $@
+
+$(VIEWS)/$(BLOCK).%: $(BUILD)/final/$(BLOCK).odb
+	cp $(BUILD)/final/$(BLOCK).$* $@
+
+# ----------------------------------------------------------------------
 # Housekeeping
 # ----------------------------------------------------------------------
 
 .PHONY: clean
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(KIT)
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/final $(VIEWS) $(KIT)

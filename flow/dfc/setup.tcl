@@ -84,6 +84,15 @@ set setup_margin        0.10      ;# ns kept for the routed wires
 set hold_margin         0.10      ;# ns kept for extraction at the fast corner
 
 # ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+set layer_adjustment    0.20      ;# share of every layer's tracks kept from global routing
+set diode_cell          sky130_fd_sc_hd__diode_2
+set antenna_margin      30        ;# percent kept below each antenna ratio
+set fill_cells          {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
 

@@ -1,0 +1,53 @@
+# ----------------------------------------------------------------------
+# route.tcl
+# Global route, repair, antennas and detailed route
+# ----------------------------------------------------------------------
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/report.tcl
+source [file dirname [info script]]/$block_name/setup.tcl
+
+load_stage cts
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_placement_padding -masters $tie_cell -left 1 -right 1
+set dir [stage_dir route]
+
+# ----------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------
+
+set_global_routing_layer_adjustment $::env(FLOW_MIN_ROUTING_LAYER)-$::env(FLOW_MAX_ROUTING_LAYER) $layer_adjustment
+global_route -verbose -congestion_report_file $dir/congestion.rpt
+
+# ----------------------------------------------------------------------
+# Repair on routed wires
+# ----------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -hold -skip_pin_swap \
+    -setup_margin $setup_margin -hold_margin $hold_margin
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# Diodes on the global routes, with margin below each ratio, because
+# every later antenna fix costs another pass of the detailed router
+repair_antennas $diode_cell -iterations 5 -ratio_margin $antenna_margin
+check_placement
+
+estimate_parasitics -global_routing
+report_stage groute
+
+# ----------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------
+
+detailed_route -bottom_routing_layer $::env(FLOW_MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(FLOW_MAX_ROUTING_LAYER) \
+    -output_drc $dir/drc.rpt
+check_antennas -report_file $dir/antenna.rpt
+
+save_stage route def
