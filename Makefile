@@ -189,7 +189,7 @@ $(BUILD)/route/$(BLOCK).odb: $(BUILD)/route/inputs.sum
 # ----------------------------------------------------------------------
 
 .PHONY: final gds
-final: $(BUILD)/final/$(BLOCK).odb
+final: $(BUILD)/final/$(BLOCK).odb $(BUILD)/final/$(BLOCK).png
 gds: $(BUILD)/final/$(BLOCK).gds
 
 FINAL_INPUTS := $(BUILD)/route/$(BLOCK).odb $(FLOW_LIBRARY) flow/finish.tcl flow/report.tcl
@@ -202,6 +202,9 @@ $(BUILD)/final/$(BLOCK).odb: $(BUILD)/final/inputs.sum
 
 $(BUILD)/final/$(BLOCK).gds: $(BUILD)/final/$(BLOCK).odb flow/gds.py $(MACRO_LEF)
 	$(call run_klayout,flow/gds.py,$(BUILD)/final/gds.log)
+
+$(BUILD)/final/$(BLOCK).png: $(BUILD)/final/$(BLOCK).odb flow/picture.tcl
+	FLOW_PICTURE_STAGE=final $(call run_viewer,flow/picture.tcl,$(BUILD)/final/picture.log)
 
 # ----------------------------------------------------------------------
 # Hand-off views

@@ -15,7 +15,7 @@ read_def $dir/$::env(FLOW_BLOCK).def
 
 # Cells and macros alone. Taps, wiring and the power grid only hide the
 # placement at this scale.
-set hidden {Instances/Physical/Welltap Layers/li1 Layers/met1 Layers/met2 Layers/met3 Layers/met4 Nets/Power Nets/Ground}
+set hidden {Instances/Physical/Welltap {Instances/Physical/Fill cell} Layers/li1 Layers/met1 Layers/met2 Layers/met3 Layers/met4 Nets/Power Nets/Ground}
 set options {}
 foreach control $hidden {
     lappend options -display_option [list $control false]

@@ -34,11 +34,23 @@ Run  Stage       WNS ns   TNS ns   Hold   Overflow  DRC    Area um2 (util)      
 7    place       +0.666   0.000    0.166  0         n/r    430,986 (45.1%)      `floorplan_outline.rst`_
 8    place       -1.945   -5.804   0.166  n/m       n/r    n/m (45.1%)          `placement.rst`_
 9    place       +0.693   0.000    0.166  0         n/r    429,643 (45.1%)      `placement.rst`_
+10   cts         +0.503   0.000    0.099  n/m       n/r    n/m (45%)            `clock_and_route.rst`_
+11   place       +0.743   0.000    0.166  0         n/r    n/m (45.1%)          `clock_and_route.rst`_
+12   cts         +0.633   0.000    0.102  n/m       n/r    n/m (45%)            `clock_and_route.rst`_
+13   route       +0.393   0.000    0.109  41        0      n/m (45%)            `clock_and_route.rst`_
+14   place       +0.948   0.000    0.166  0         n/r    n/m (45.3%)          `clock_and_route.rst`_
+14   cts         +0.709   0.000    0.100  n/m       n/r    447,149 (45.3%)      `clock_and_route.rst`_
+14   route       +0.419   0.000    0.114  8         0      n/m (45.4%)          `clock_and_route.rst`_
+14   final       +0.388   0.000    0.107  8         0      452,697 (45.4%)      `clock_and_route.rst`_
 ===  ==========  =======  =======  =====  ========  =====  ===================  ===========================
 
 In the table, n/m is a figure that the run did not measure and n/r a
-step that the run did not reach. Runs 1 to 9 use ENGINES = 10.
+step that the run did not reach. Every run uses ENGINES = 10. From run 10
+the hold figure is that of the built clock tree, and the route and final
+rows time the global routes and the extracted wires. Run 14 is one pass
+of the flow from synthesis to GDS, listed by stage.
 
 .. _synthesis_size.rst: synthesis_size.rst
 .. _placement.rst: placement.rst
 .. _floorplan_outline.rst: floorplan_outline.rst
+.. _clock_and_route.rst: clock_and_route.rst
