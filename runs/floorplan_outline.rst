@@ -95,4 +95,16 @@ The floorplan check of the placed design passed: utilization 46.2% in
 run 5 and 45.1% from run 7, every macro R0 or MX with a halo, soft
 blockages in the channels, 170 south pins in the written order and 20
 scan pins on the west edge, nine chains, and routing layers met1 to met4.
-The floorplans at six and eight engines were not run with this outline.
+The floorplan stage was also run at six and eight engines, each from its
+own synthesis, and neither was placed. The table gives their outlines.
+
+=======  ====================  ========  ===================================
+ENGINES  Die um                Channels  Macro arrangement
+=======  ====================  ========  ===================================
+6        2,663.40 x 1,775.60   143.4 um  FIFO in the east column's upper slot
+8        2,856.60 x 1,904.40   191.7 um  FIFO in the south-east corner
+10       3,036.00 x 2,024.00   236.6 um  FIFO and node SRAM 4 in the south band
+=======  ====================  ========  ===================================
+
+Every band stayed at or below 60% in both, with the association's band
+at 56%.
