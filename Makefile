@@ -101,7 +101,7 @@ export FLOW_MIN_ROUTING_LAYER = $(MIN_ROUTING_LAYER)
 export FLOW_MAX_ROUTING_LAYER = $(MAX_ROUTING_LAYER)
 export FLOW_MIN_CLOCK_LAYER   = $(MIN_CLOCK_LAYER)
 
-FLOW_LIBRARY := flow/common.tcl flow/$(BLOCK)/setup.tcl
+FLOW_LIBRARY := flow/common.tcl flow/$(BLOCK)/setup.tcl $(FLOW_LAYOUT_HOOK)
 KIT_FILES    := $(MACRO_LEF) $(MACRO_LIBERTY)
 
 # ----------------------------------------------------------------------

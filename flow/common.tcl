@@ -10,6 +10,24 @@ set platform   $::env(FLOW_PLATFORM_DIR)
 set_thread_count $::env(FLOW_THREADS)
 
 # ----------------------------------------------------------------------
+# Tool extensions
+# ----------------------------------------------------------------------
+
+# The stages use OpenROAD's commands. Options that only some tools take
+# come from these procs, which the tool's own hook may redefine.
+proc placement_timing_options {} {
+    return {}
+}
+
+proc clock_tree_limit_options {max_slew max_skew} {
+    return {}
+}
+
+if {[info exists ::env(FLOW_LAYOUT_HOOK)] && $::env(FLOW_LAYOUT_HOOK) ne ""} {
+    source $::env(FLOW_LAYOUT_HOOK)
+}
+
+# ----------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------
 

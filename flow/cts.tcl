@@ -19,7 +19,7 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 # capture from them, so that both sides see one balanced latency.
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -max_slew $clock_max_slew -max_skew $clock_max_skew
+    {*}[clock_tree_limit_options $clock_max_slew $clock_max_skew]
 repair_clock_nets
 detailed_placement
 

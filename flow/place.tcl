@@ -24,7 +24,7 @@ source [file dirname [info script]]/scan_stitch.tcl
 # ----------------------------------------------------------------------
 
 buffer_ports -inputs -outputs
-global_placement -timing_driven -virtual_cts -incremental -density $place_density
+global_placement -timing_driven {*}[placement_timing_options] -incremental -density $place_density
 
 # The unit regions only steer global placement. New cells join no region
 # and could not enter one, so repair buffers and the clock tree would have

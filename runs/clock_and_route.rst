@@ -80,13 +80,8 @@ can use, and run 14 keeps 20% on every layer.
 Run 14 ends the global route with 8 tracks over the reduced capacity on
 eight gcell edges of met1 and met3, each one track over, and every one
 of them with free tracks left (so no edge is over its real track count).
-The detailed router then ends with no violation and no antenna fault:
-
-::
-
-    Number of violations = 0.
-    Found 0 net violations.
-    Found 0 pin violations.
+The detailed router then ends with no rule violation, and the antenna
+check finds no net or pin over its ratio.
 
 The global route reserve was not tried below 20%, so the 8 tracks remain
 in the table as the run's overflow.

@@ -375,6 +375,12 @@ dict for {inst place} $placements {
     lassign [macro_size $inst] width height
     lappend boxes [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
 }
+proc soft_blockage {x0 y0 x1 y1} {
+    set blockage [odb::dbBlockage_create $::block [expr {round($x0 * $::dbu)}] [expr {round($y0 * $::dbu)}] \
+        [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}]]
+    $blockage setSoft
+}
+
 set blockage_count 0
 foreach west_box $boxes {
     lassign $west_box wx0 wy0 wx1 wy1
@@ -393,8 +399,8 @@ foreach west_box $boxes {
     set y0 [expr {max($wy0, $ey0)}]
     set y1 [expr {min($wy1, $ey1)}]
     set depth [expr {min($channel_mouth, ($y1 - $y0) / 2.0)}]
-    create_blockage -region [list $x0 $y0 $x1 [expr {$y0 + $depth}]] -soft
-    create_blockage -region [list $x0 [expr {$y1 - $depth}] $x1 $y1] -soft
+    soft_blockage $x0 $y0 $x1 [expr {$y0 + $depth}]
+    soft_blockage $x0 [expr {$y1 - $depth}] $x1 $y1
     incr blockage_count 2
 }
 note "soft blockages       $blockage_count at channel mouths"
