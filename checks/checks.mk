@@ -128,6 +128,10 @@ XPROP_NETLIST     ?= $(SCAN_NETLIST)
 CLOCK_TREE_DEF    ?= build/dfc/cts/dfc.def
 CLOCK_TREE_SPEF   ?=
 CLOCK_TREE_SDC    ?= constraints/dfc_func.sdc
+CLOCK_SHIFT_SDC   ?= constraints/dfc_shift.sdc
+
+# The constraints' design-wide slew limit, which binds the clock paths too
+CLOCK_SLEW_LIMIT  ?= 0.5
 CLOCK_TREE_RC     ?= $(PLATFORM_DIR)/setRC.tcl
 
 .PHONY: check-scan check-scan-faults check-xprop check-xprop-netlist check-xprop-fault check-clock-tree check-clock-tree-fault
@@ -181,6 +185,7 @@ check-xprop-netlist: $(SRAM_MODELS)
 clock_tree = CHECK_LEFS="$(CHECK_LEFS)" CLOCK_TREE_DEF=$(1) CLOCK_TREE_SDC=$(2) \
     CLOCK_TREE_CORNER=$(3) CLOCK_TREE_LIBERTY="$(4)" CLOCK_TREE_REPORT=$(5) \
     CLOCK_TREE_SPEF="$(CLOCK_TREE_SPEF)" CLOCK_TREE_RC=$(CLOCK_TREE_RC) \
+    CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
     $(CHECK_OPENROAD) checks/clock_tree.tcl > $(6) 2>&1
 
 check-clock-tree:
@@ -191,7 +196,11 @@ check-clock-tree:
 	failed=0; \
 	$(call clock_tree,$(CLOCK_TREE_DEF),$(CLOCK_TREE_SDC),ss_100C_1v60,$(SLOW_LIBERTY) $(MACRO_LIBERTY),$(OWN_DIR)/clock_tree.rpt,$(OWN_DIR)/clock_tree/ss_100C_1v60.log) || failed=1; \
 	$(call clock_tree,$(CLOCK_TREE_DEF),$(CLOCK_TREE_SDC),ff_n40C_1v95,$(FAST_LIBERTY) $(MACRO_LIBERTY),$(OWN_DIR)/clock_tree.rpt,$(OWN_DIR)/clock_tree/ff_n40C_1v95.log) || failed=1; \
-	grep -h '^FAIL\|^clock tree:' $(OWN_DIR)/clock_tree/ss_100C_1v60.log $(OWN_DIR)/clock_tree/ff_n40C_1v95.log; \
+	$(call clock_tree,$(CLOCK_TREE_DEF),$(CLOCK_TREE_SDC),tt_025C_1v80,$(TYPICAL_LIBERTY) $(MACRO_LIBERTY),$(OWN_DIR)/clock_tree_typical.rpt,$(OWN_DIR)/clock_tree/tt_025C_1v80.log) || failed=1; \
+	for corner in ss_100C_1v60:$(SLOW_LIBERTY) tt_025C_1v80:$(TYPICAL_LIBERTY) ff_n40C_1v95:$(FAST_LIBERTY); do \
+	  $(call clock_tree,$(CLOCK_TREE_DEF),$(CLOCK_SHIFT_SDC),$${corner%%:*},$${corner#*:} $(MACRO_LIBERTY),$(OWN_DIR)/clock_tree_shift.rpt,$(OWN_DIR)/clock_tree/shift_$${corner%%:*}.log) || failed=1; \
+	done; \
+	grep -h '^FAIL\|^clock tree:\|^clock slew:' $(OWN_DIR)/clock_tree/*.log; \
 	cat $(OWN_DIR)/clock_tree.rpt; \
 	[ $$failed -eq 0 ]
 	grep -q '^clock tree: ss_100C_1v60 every clock pin reached' $(OWN_DIR)/clock_tree/ss_100C_1v60.log
@@ -236,4 +245,14 @@ check-clock-tree-fault:
 	! $(call clock_tree,tests/cases/clock_tree_fault/dfc.def,tests/cases/clock_tree_fault/dfc.sdc,ss_100C_1v60,$(SLOW_LIBERTY),$(OWN_DIR)/clock_tree_fault/clock_tree.rpt,$(OWN_DIR)/clock_tree_fault/clock_tree.log)
 	grep -q '^FAIL .*core_clk has no tree' $(OWN_DIR)/clock_tree_fault/clock_tree.log
 	grep -q '^FAIL .*no clock reaches report_open/CLK' $(OWN_DIR)/clock_tree_fault/clock_tree.log
-	@echo "check-clock-tree-fault: the missing tree and the open clock pin were found"
+	! $(MAKE) --no-print-directory CLOCK_SLEW_LIMIT=0.02 OWN_DIR=$(OWN_DIR)/clock_slew_fault clock-slew-fault-run
+	grep -q '^FAIL .*slew .* ns over 0.02 ns' $(OWN_DIR)/clock_slew_fault/clock_tree.log
+	@echo "check-clock-tree-fault: the missing tree, the open clock pin and a clock slew over its limit were found"
+
+# The same faulty layout against a slew limit below its clock buffers' own
+.PHONY: clock-slew-fault-run
+clock-slew-fault-run:
+	mkdir -p $(OWN_DIR)
+	rm -f $(OWN_DIR)/clock_tree.rpt
+	touch $(OWN_DIR)/clock_tree.rpt
+	$(call clock_tree,tests/cases/clock_tree_fault/dfc.def,tests/cases/clock_tree_fault/dfc.sdc,ss_100C_1v60,$(SLOW_LIBERTY),$(OWN_DIR)/clock_tree.rpt,$(OWN_DIR)/clock_tree.log)

@@ -130,6 +130,56 @@ if {$unreached > 20} {
 }
 
 # ----------------------------------------------------------------------
+# Clock network slew
+# ----------------------------------------------------------------------
+
+# Every pin on a clock net (tree buffers, clock gates, register and SRAM
+# clock pins) is held to the design's slew limit, which the constraints
+# set for the whole design and so for the clock paths too.
+set slew_limit  $::env(CLOCK_SLEW_LIMIT)
+set slew_pins   0
+set slew_over   0
+set worst_slew  0.0
+set worst_pin   ""
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set pin [sta::find_pin $pin_name]
+        if {$pin eq "NULL" || $pin eq ""} {
+            fail "$corner: clock pin $pin_name is unknown to the timer"
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew]} {
+            fail "$corner: clock pin $pin_name has no slew"
+            continue
+        }
+        incr slew_pins
+        if {$slew > $worst_slew} {
+            set worst_slew $slew
+            set worst_pin  $pin_name
+        }
+        if {$slew > $slew_limit} {
+            incr slew_over
+            if {$slew_over <= 20} {
+                fail "$corner: clock pin $pin_name slew [format %.3f $slew] ns over $slew_limit ns"
+            }
+        }
+    }
+}
+if {$slew_pins == 0} {
+    fail "$corner: no clock net found"
+}
+if {$slew_over > 20} {
+    fail "$corner: [expr {$slew_over - 20}] more clock pins over the slew limit"
+}
+puts [format "clock slew: %s %d pins, worst %.3f ns at %s, limit %s ns" \
+    $corner $slew_pins $worst_slew $worst_pin $slew_limit]
+
+# ----------------------------------------------------------------------
 # Table
 # ----------------------------------------------------------------------
 

@@ -58,9 +58,11 @@ set_load 0.020 [get_ports {result_valid result_data[*]}]
 # ----------------------------------------------------------------------
 
 # The SRAM address and mask pins state a 0.04 ns limit, which is only the
-# end of their timing tables and which no cell meets. Data paths are held
-# to 0.5 ns instead, the limit that the macros give their other inputs.
-set_max_transition -data_path 0.5 [get_clocks {core_clk report_clk}]
+# end of their timing tables and which no cell meets. The whole design is
+# held to 0.5 ns instead, the limit that the macros give their other
+# inputs. The limit binds the clock paths too, and the clock tree report
+# measures every clock pin against it.
+set_max_transition 0.5 [current_design]
 
 # ----------------------------------------------------------------------
 # Port budgets
