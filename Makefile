@@ -161,7 +161,7 @@ $(BUILD)/place/$(BLOCK).png: $(BUILD)/place/$(BLOCK).odb flow/picture.tcl
 .PHONY: cts
 cts: $(BUILD)/cts/$(BLOCK).odb
 
-CTS_INPUTS := $(BUILD)/place/$(BLOCK).odb $(FLOW_LIBRARY) flow/cts.tcl flow/report.tcl
+CTS_INPUTS := $(BUILD)/place/$(BLOCK).odb $(FLOW_LIBRARY) flow/cts.tcl flow/$(BLOCK)/clock.tcl flow/report.tcl
 
 $(BUILD)/cts/inputs.sum: $(CTS_INPUTS) $(SDC) FORCE
 	$(call stamp)

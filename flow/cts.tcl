@@ -14,13 +14,8 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 # Clock trees
 # ----------------------------------------------------------------------
 
-# Both trees start at their ports on the south edge. The SRAM clock pins
-# are sinks of the same trees as the registers that launch into them and
-# capture from them, so that both sides see one balanced latency.
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    {*}[clock_tree_limit_options $clock_max_slew $clock_max_skew]
-repair_clock_nets
+source [file dirname [info script]]/$block_name/clock.tcl
 detailed_placement
 
 # Port delays count from the mean latency of the registers, which only the

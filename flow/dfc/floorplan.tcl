@@ -310,6 +310,20 @@ dict for {name low} $columns_low {
 # Macro placement
 # ----------------------------------------------------------------------
 
+# A macro either stands flush with the core edge or leaves rows of at
+# least the tap distance beside it, because a shorter row gets no tap.
+dict for {inst place} $placements {
+    lassign $place x y
+    lassign [macro_size $inst] width height
+    set gaps [list [expr {$x - $core_left}] [expr {$core_right - $x - $width}] \
+                   [expr {$y - $core_bottom}] [expr {$core_top - $y - $height}]]
+    foreach gap $gaps {
+        if {$gap >= $site_width && $gap < $min_row_gap + $macro_halo} {
+            error [format "floorplan: %s leaves a %.1f um strip to the core edge" [clean_name $inst] $gap]
+        }
+    }
+}
+
 set halo [expr {round($macro_halo * $dbu)}]
 dict for {inst place} $placements {
     lassign $place x y orientation

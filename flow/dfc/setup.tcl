@@ -73,13 +73,9 @@ set tap_distance        14
 set tie_cell            sky130_fd_sc_hd__conb_1
 
 # ----------------------------------------------------------------------
-# Clock tree and repair
+# Timing repair
 # ----------------------------------------------------------------------
 
-set clock_buffers       {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set clock_root_buffer   sky130_fd_sc_hd__clkbuf_16
-set clock_max_slew      0.20      ;# ns at the slow corner, about 0.12 ns at the typical one
-set clock_max_skew      0.20      ;# ns, well inside the port skew allowance
 set setup_margin        0.10      ;# ns kept for the routed wires
 set hold_margin         0.10      ;# ns kept for extraction at the fast corner
 
