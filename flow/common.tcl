@@ -90,3 +90,24 @@ proc save_stage {stage args} {
     }
     write_db $dir/$::block_name.odb
 }
+
+# ----------------------------------------------------------------------
+# Design rules on constant nets
+# ----------------------------------------------------------------------
+
+# Case analysis holds the scan enable and test mode constant in each mode,
+# and the timer then gives their nets no slew. Sign-off still judges those
+# nets, so design rules are repaired and reported with the ports free.
+proc free_constant_ports {} {
+    unset_case_analysis [get_ports $::constant_ports]
+}
+
+proc restore_constraints {} {
+    read_sdc $::env(FLOW_SDC)
+}
+
+proc repair_design_rules {} {
+    free_constant_ports
+    repair_design
+    restore_constraints
+}

@@ -28,7 +28,7 @@ read_sdc $::env(FLOW_SDC)
 # ----------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design
+repair_design_rules
 repair_timing -setup -hold -skip_pin_swap \
     -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement

@@ -37,7 +37,7 @@ foreach region [[ord::get_db_block] getRegions] {
 }
 
 estimate_parasitics -placement
-repair_design
+repair_design_rules
 detailed_placement
 
 # Paths that cross the die, such as the egress credit from the feature

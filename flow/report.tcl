@@ -10,7 +10,9 @@ proc report_stage {stage} {
     report_checks -path_delay max -corner slow -group_path_count 20 \
         -fields {slew capacitance fanout} -digits 3 > $dir/setup.rpt
     report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 > $dir/hold.rpt
+    free_constant_ports
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/design_rules.rpt
+    restore_constraints
 
     set setup_wns [worst_slack -corner slow -max]
     set setup_tns [total_negative_slack -corner slow -max]

@@ -25,7 +25,7 @@ global_route -verbose -congestion_report_file $dir/congestion.rpt
 # ----------------------------------------------------------------------
 
 estimate_parasitics -global_routing
-repair_design
+repair_design_rules
 repair_timing -setup -hold -skip_pin_swap \
     -setup_margin $setup_margin -hold_margin $hold_margin
 

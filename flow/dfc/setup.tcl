@@ -93,6 +93,7 @@ set fill_cells          {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_
 # ----------------------------------------------------------------------
 
 set scan_enable_port    scan_en
+set constant_ports      {scan_en test_mode}   ;# held by case analysis in every mode
 set scan_chain_clocks   {core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk report_clk}
 set scan_row_height     40.0      ;# stitching runs in serpentine strips this high
 set asynchronous_ports  {core_rst_n report_rst_n}
