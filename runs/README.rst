@@ -42,13 +42,22 @@ Run  Stage       WNS ns   TNS ns   Hold   Overflow  DRC    Area um2 (util)      
 14   cts         +0.709   0.000    0.100  n/m       n/r    447,149 (45.3%)      `clock_and_route.rst`_
 14   route       +0.419   0.000    0.114  8         0      n/m (45.4%)          `clock_and_route.rst`_
 14   final       +0.388   0.000    0.107  8         0      452,697 (45.4%)      `clock_and_route.rst`_
+15   place       +0.948   0.000    0.166  0         n/r    n/m (45.1%)          `clock_and_route.rst`_
+15   cts         +0.516   0.000    0.100  n/m       n/r    438,235 (45.1%)      `clock_and_route.rst`_
+15   route       +0.259   0.000    0.110  15        0      n/m (45.2%)          `clock_and_route.rst`_
+15   final       +0.187   0.000    0.099  15        0      440,968 (45.2%)      `clock_and_route.rst`_
+16   place       +0.695   0.000    0.166  n/m       n/r    n/m (45.1%)          `clock_and_route.rst`_
+16   cts         +0.705   0.000    0.100  n/m       n/r    441,176 (45.2%)      `clock_and_route.rst`_
+16   route       +0.470   0.000    0.118  16        0      n/m (45.2%)          `clock_and_route.rst`_
+16   final       +0.497   0.000    0.117  16        0      443,828 (45.2%)      `clock_and_route.rst`_
 ===  ==========  =======  =======  =====  ========  =====  ===================  ===========================
 
 In the table, n/m is a figure that the run did not measure and n/r a
 step that the run did not reach. Every run uses ENGINES = 10. From run 10
 the hold figure is that of the built clock tree, and the route and final
-rows time the global routes and the extracted wires. Run 14 is one pass
-of the flow from synthesis to GDS, listed by stage.
+rows time the global routes and the extracted wires. Runs 14 to 16 are
+passes of the flow from synthesis to GDS, listed by stage, each on the
+RTL of its time.
 
 .. _synthesis_size.rst: synthesis_size.rst
 .. _placement.rst: placement.rst

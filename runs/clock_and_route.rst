@@ -111,3 +111,40 @@ limit is broken.
 
 The GDS merges the cell and SRAM layouts with the routed DEF and copies
 the block pins from datatype 16 to 20. DRC and LVS were not run.
+
+5 Scan enable slew (runs 15 and 16)
+===================================
+
+The sign-off slew check of run 15 failed on the scan enable tree. Its
+timing passed, as did the clock, routing, antenna, grid and placement
+checks.
+
+::
+
+    fail slew/func/ss_100C_1v60: 1045 pins over
+    worst u_assoc.g_lane1[7].u_bank.slot_time[0][17]/SCE  1.117 ns (at most 0.5)
+
+Both modes hold scan_en and test_mode constant by case analysis, and the
+timer then gives their nets no slew, so design repair never saw the scan
+enable tree. One branch had an inv_1 driving 13 scan enable pins over
+190 um. Sign-off still judges those nets. Design repair and the design
+rule report now lift the case analysis on the two ports and read the
+constraints again afterwards.
+
+The table compares the two runs.
+
+=====================================  ==========  ==========
+Figure                                 Run 15      Run 16
+=====================================  ==========  ==========
+Scan enable pin slew at slow (worst)   1.117 ns    repaired
+Flow design rule violations, final     0           0
+Setup WNS at slow, final               +0.187 ns   +0.497 ns
+Hold WNS at fast, final                +0.099 ns   +0.117 ns
+Global route overflow (reduced cap.)   15          16
+Detailed route violations              0           0
+=====================================  ==========  ==========
+
+In run 16 the SRAM clock pins lie between 0.185 ns before and 0.029 ns
+after the mean latency of their clock's registers (3.663 ns for core_clk
+and 1.433 ns for report_clk at the slow corner).
+
