@@ -148,3 +148,10 @@ In run 16 the SRAM clock pins lie between 0.185 ns before and 0.029 ns
 after the mean latency of their clock's registers (3.663 ns for core_clk
 and 1.433 ns for report_clk at the slow corner).
 
+The sign-off command then passed its slack, slew and load, clock,
+routing, antenna, grid and placement checks on the final layout of run
+16, with a setup slack of +0.620 ns and a hold slack of +0.117 ns over
+both modes and all three corners (SRAM paths estimated from their
+typical views). Its other checks, DRC, LVS, power and IR drop among
+them, were not run on this layout.
+
