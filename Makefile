@@ -12,7 +12,7 @@ RTL        ?= $(sort $(wildcard rtl/*.sv))
 PARAMETERS ?= ENGINES=$(ENGINES)
 KEEP_MODULES ?= dfc_ingress dfc_align dfc_assoc dfc_feature dfc_ensemble dfc_tree_engine dfc_egress
 SDC        ?= constraints/$(BLOCK)_func.sdc
-SDC_HELPER_DIR ?= /opt/signoff
+SDC_INCLUDE_DIR ?= /opt/signoff
 
 # Signals stay on met1 to met4, and met5 carries only the power grid
 MIN_ROUTING_LAYER := met1
