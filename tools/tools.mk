@@ -25,7 +25,7 @@ run_synthesis = mkdir -p $(1) && \
     SYNTH_TECH_LEF='$(TECH_LEF)' \
     SYNTH_DONT_USE='$(DONT_USE)' \
     SYNTH_SDC='$(SDC)' \
-    SYNTH_SDC_DIR='$(SDC_HELPER_DIR)' \
+    SYNTH_SDC_DIR='$(SDC_INCLUDE_DIR)' \
     $(SYNTHESIS) tools/synth.tcl > $(1)/synth.log 2>&1 || \
     { tail -20 $(1)/synth.log; exit 1; }
 
