@@ -246,3 +246,5 @@ $(VIEWS)/$(BLOCK).%: $(BUILD)/final/$(BLOCK).odb
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/final $(VIEWS) $(KIT)
+
+include eco/eco.mk
