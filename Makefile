@@ -248,3 +248,32 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/final $(VIEWS) $(KIT)
 
 include eco/eco.mk
+
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+
+# Every level from the sources to GDS, the ECO included, then the sign-off
+# command and the block's own checks. Each step runs even when an earlier
+# one fails, and the target fails at the end if any did.
+SIGNOFF_THREADS ?= 10
+SIGNOFF_STEPS   := signoff-block check-scan check-xprop check-xprop-netlist check-clock-tree \
+                   check-floorplan eco-check signoff-eco
+
+.PHONY: signoff signoff-block signoff-eco
+signoff: gds views
+	failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+signoff-block: gds
+	signoff run signoff/dfc.toml -j $(SIGNOFF_THREADS) --out build/signoff/dfc
+
+signoff-eco: eco
+	signoff run signoff/dfc_eco.toml -j $(SIGNOFF_THREADS) --out build/signoff/dfc_eco
+
+check-clock-tree: CLOCK_TREE_DEF  = $(BUILD)/final/$(BLOCK).def
+check-clock-tree: CLOCK_TREE_SPEF = $(BUILD)/final/$(BLOCK).spef
