@@ -55,11 +55,9 @@ reason = "scan chains are stitched after placement; scan_out is tied low in the 
 # Clock domain crossings
 # ----------------------------------------------------------------------
 
-# Synthesis may share the top bit of each Gray pointer with the equal bit of
-# its binary pointer, so that bit is listed under both names.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_egress.write_gray", "u_egress.read_pointer_gray", "u_egress.write_pointer[8]", "u_egress.read_pointer[8]"]
+from   = ["u_egress.write_gray", "u_egress.read_pointer_gray"]
 reason = "FIFO pointers in Gray code, each into a two-flop synchronizer on the other clock"
 
 [[crossing]]
