@@ -14,8 +14,9 @@ The architecture of dfc was reviewed against the requirements before design
 work began, by working concrete cases through it and recomputing its
 budgets. Only faults shown by a failing case were kept. A second review of
 the revised architecture followed. Every finding was accepted, and no
-requirement was eased. The fixes are in the dfc specification and the dfc
-interface specification.
+requirement was eased. After the second review the backlog run of the bench
+showed one more fault of the planned architecture, which is listed as B-1.
+The fixes are in the dfc specification and the dfc interface specification.
 
 A case is serious when it gives a wrong result, loses a word or a pair,
 corrupts a table, hangs a stream, or misses a sign-off limit. Every case
@@ -26,11 +27,12 @@ below is serious.
 
 The table gives each finding with its fix and the test or run that covers
 it. Test names are runs of the top-level testbench. The status column gives
-the state of that test or run.
+the state of that test or run on the frozen RTL, commit f60430b. A bench run
+given as passed passes both in Verilator and in four-state simulation.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 8 30 16 10
+   :widths: 6 28 8 28 16 14
 
    * - Case
      - Failing case
@@ -49,7 +51,7 @@ the state of that test or run.
        release has caught up for its event and every staged release is
        written, and a slot starts when its event is ready.
      - phases, backlog
-     - Not yet run
+     - phases and backlog pass at f60430b
    * - DR-2
      - An oblique head older than half a wrap of the 20-bit time looks as if
        it lay in the future and blocks release, so every later normal event
@@ -60,7 +62,7 @@ the state of that test or run.
        stream. Heads and slots older than the reference time minus the age
        limit are freed or cleared.
      - wrap
-     - Not yet run
+     - wrap passes at f60430b
    * - DR-3
      - A walk is eight reads in 16 cycles. Events started every eight cycles
        on the same parity asked one node SRAM port for two addresses in half
@@ -69,7 +71,8 @@ the state of that test or run.
      - Event k starts at cycle 8k + (k mod 2), so even and odd events read
        on alternate cycles and each port serves one read a cycle.
      - workload (bit-exact), SRAM port assertion in every run
-     - Not yet run
+     - workload passes bit-exact at f60430b, and the assertion holds in
+       all twelve runs
    * - DR-4
      - A node-table write behind event E1 landed while E1 was still in the
        association, and E1 walked the new node. Register writes changed the
@@ -80,7 +83,7 @@ the state of that test or run.
        normal event has reached the FIFO, and no later event passes until
        its access is done. A readback word takes a FIFO credit.
      - config
-     - Not yet run
+     - config passes at f60430b
    * - DR-5
      - With the result link stalled, the oblique stream kept running. The
        full delay line forced releases that pushed the partners of held
@@ -90,7 +93,7 @@ the state of that test or run.
      - A full delay line releases its head regardless of time only when no
        normal word waits. Otherwise it stops the oblique stream.
      - stall
-     - Not yet run
+     - stall passes at f60430b
    * - DR-6
      - The shared FIFO reset reached each side asynchronously. A core reset
        tore a word on the link, a report reset lost a started event or
@@ -103,7 +106,8 @@ the state of that test or run.
        reset, and an eight-word holding buffer takes finished results. Chip
        selects are forced inactive in reset.
      - reset_core, reset_report, reset_both
-     - Not yet run
+     - reset_core, reset_report and reset_both pass at
+       f60430b
    * - DR-7
      - The window row reads and the engines' operand selects mapped to 928
        to 1,312 mux4 cells. Replacing each in the kit-update ECO would
@@ -115,16 +119,19 @@ the state of that test or run.
        closed on the kit as it stands.
      - Synthesis record in runs/ (banned-cell and projected change counts),
        ECO change count at its sign-off
-     - Not yet run
+     - The synthesis of f60430b has 3 banned xnor3 cells, which imply 9
+       changes, 0.05% of its cells. The ECO has not been run.
    * - DR-8
      - A 200 um west middle band (0.137 mm2) could not hold the association
        (about 0.14 mm2), which would spill into the routing channels.
      - Serious
      - Band heights follow the logic area at no more than 60% local density.
-       The west middle band is about 400 um.
+       The west middle band is 514.96 um high in the frozen floorplan.
      - Band-density report of the floorplan in runs/, global-route overflow
        map of the first placement in runs/
-     - Not yet run
+     - Passes. The floorplan of f60430b holds the west middle band at
+       56.3%. The global route of run 5, the first measured, has no
+       overflow.
    * - DR-9
      - At ENGINES = 10 a fourth column needs 3,032 um against a 2,970 um
        core. At 6 three columns need 2,789 um against 2,601 um, and the
@@ -135,7 +142,8 @@ the state of that test or run.
        stands in the south band beside the FIFO.
      - Floorplan and band-density report at the chosen ENGINES in runs/,
        floorplan check at the other two values
-     - Not yet run
+     - Passes. Floorplans were built at 6, 8 and 10 engines, each with
+       every band at or below 60%. The frozen one is at 10.
    * - R2-1
      - After 600 oblique events with the normal stream quiet, a late normal
        event freed the 448 heads left in the delay line. The 64 entries held
@@ -143,10 +151,11 @@ the state of that test or run.
        blocked, and the scan waited for a later head or an empty skid buffer.
        Both streams hung.
      - Serious
-     - Freeing a head clears the whole window at the next slot boundary,
-       since every slot is older still, and their entries are given back.
+     - Freeing a head clears every slot written before it at the next slot
+       boundary, since each is older still, and their entries are given
+       back.
      - deadlock
-     - Not yet run
+     - deadlock passes at f60430b
    * - R2-2
      - A reset asserted just before a clock edge changed the SRAM address
        pins inside the macro's setup window while chip select was active,
@@ -157,7 +166,7 @@ the state of that test or run.
        clock edges. Chip selects are forced inactive from the same signal and
        in test mode.
      - reset_both (reset during a table write, tables read back intact)
-     - Not yet run
+     - reset_both passes at f60430b
    * - R2-3
      - A readback packet blocked at the ingress did not count as a waiting
        normal word, so a full delay line forced releases and pushed out the
@@ -166,7 +175,7 @@ the state of that test or run.
      - A configuration packet waiting in the block counts as a waiting
        normal word, so a full delay line stops the oblique stream.
      - config
-     - Not yet run
+     - config passes at f60430b
    * - R2-4
      - Oblique time marks advanced the ageing reference and aged out the
        partner of a normal event held by back-pressure.
@@ -175,7 +184,7 @@ the state of that test or run.
        or normal time mark that passed the association. Oblique time marks
        are accepted and discarded.
      - stall
-     - Not yet run
+     - stall passes at f60430b
    * - R2-5
      - An age limit near half a wrap let a stale candidate survive and pair
        a wrap later.
@@ -184,10 +193,34 @@ the state of that test or run.
        262143, so a step of 2^16 between time marks cannot carry a slot past
        half a wrap.
      - wrap (age limit written as 500,000)
-     - Not yet run
+     - wrap passes at f60430b
+   * - B-1
+     - A full window aged by a normal time mark alone kept its 64 aged
+       entries until the next normal event scanned it, because only a scan
+       cleared aged slots. A backlog of 500 oblique events then found the
+       delay line full after 448 of them and forced releases. These moved
+       the ring position, so a tied pair later took the other partner and
+       backlog word 127 came out wrong.
+     - Serious
+     - Every normal time mark runs a scan of the window, which clears the
+       aged slots and makes no pair or payload read.
+     - backlog
+     - backlog passes at f60430b
 
-3 Open points
+3 Verification
+==============
+
+The bench has twelve runs, which are workload, phases, backlog, gates,
+wrap, config, stall, deadlock, reset_core, reset_report, reset_both and
+random. At commit f60430b all twelve pass in Verilator and in four-state
+simulation. The workload run gives 8.000 cycles per pair against the goal
+of at most 8.0. The sign-off command's design, bench, coverage and mutant
+checks pass on the same RTL. Its mutant checks catch 30 of 30 mutants of
+the design and 20 of 20 mutants of its control logic.
+
+4 Open points
 =============
 
-None of the covering tests or runs has been run yet. The status column is
-updated as each one passes or fails.
+Every case except DR-7 is covered by a run that passes on the frozen RTL.
+DR-7 is closed only when the kit-update ECO, which follows sign-off, has
+been run and its change count is known.

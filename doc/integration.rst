@@ -14,7 +14,8 @@ The dfc block is delivered as one hard macro on sky130hd. It sits beside
 the detector front end, which drives both event streams into its south edge,
 and the result link leaves from the same edge. The internal design is given
 in the dfc specification and the behaviour at the ports in the dfc interface
-specification.
+specification. The RTL is frozen at commit f60430b with ``ENGINES`` = 10,
+and the outline is frozen with it.
 
 The table gives the physical figures that the chip floorplan needs.
 
@@ -22,17 +23,22 @@ The table gives the physical figures that the chip floorplan needs.
 Item                         Value
 ===========================  ================================================
 Outline                      3:2 rectangle, long edge south
-Die                          2840 x 1893 um (trial figure until RTL freeze)
+Die                          3040.14 x 2026.76 um
+Core                         (20.24, 21.76) to (3019.90, 2004.64) um
 Signal layers used           met1 to met4
 Power layers                 met4 and met5
-Functional pins              170, south edge
-Scan and test pins           20, west edge
-SRAM macros inside           7
+Supply pins                  VDD and VSS, met5
+Functional pins              170, south edge, met2
+Scan and test pins           20, west edge, met3
+SRAM macros inside           8
+Standard cells               19,779 after synthesis, 30,752 after placement
+                             in run 16
 ===========================  ================================================
 
 The block uses met1 to met4 for its own signals and met4 and met5 for its
 grid, and met5 over the block carries its supply straps, so the chip routes
-no signal across the block.
+no signal across the block. The outline is derived in the dfc specification,
+section 6.1.
 
 2 Pins
 ======
@@ -41,50 +47,58 @@ no signal across the block.
 --------------
 
 The functional pins stand on the south edge in the front end's pin order,
-from west to east. Every bus runs from bit 0 upward. The table gives the
-order, numbered from the west end.
+from west to east. Every bus runs from bit 0 upward, with the data bits of
+each stream ahead of its valid and ready. Each pin is a met2 shape 0.14 um
+wide and 0.49 um deep at the die edge. Within a group the pins are 4.6 um
+apart, and the clocks and resets 13.8 um. The table gives the order,
+numbered from the west end, with the distance of each pin's centre from the
+west edge of the die in the LEF view of run 16.
 
-===========  ===========================================  =======
-Position     Pin                                          Count
-===========  ===========================================  =======
-1            ``oblique_valid``                            1
-2            ``oblique_ready``                            1
-3 to 66      ``oblique_data[0]`` to ``oblique_data[63]``  64
-67           ``normal_valid``                             1
-68           ``normal_ready``                             1
-69 to 132    ``normal_data[0]`` to ``normal_data[63]``    64
-133          ``core_clk``                                 1
-134          ``core_rst_n``                               1
-135          ``report_rst_n``                             1
-136          ``report_clk``                               1
-137          ``result_valid``                             1
-138          ``result_ready``                             1
-139 to 170   ``result_data[0]`` to ``result_data[31]``    32
-===========  ===========================================  =======
+===========  ===========================================  =======  ======================
+Position     Pin                                          Count    x (um)
+===========  ===========================================  =======  ======================
+1 to 64      ``oblique_data[0]`` to ``oblique_data[63]``  64       257.37 to 547.17
+65           ``oblique_valid``                            1        551.77
+66           ``oblique_ready``                            1        556.37
+67 to 130    ``normal_data[0]`` to ``normal_data[63]``    64       560.97 to 850.77
+131          ``normal_valid``                             1        855.37
+132          ``normal_ready``                             1        859.97
+133          ``core_clk``                                 1        1499.37
+134          ``core_rst_n``                               1        1513.17
+135          ``report_rst_n``                             1        1526.97
+136          ``report_clk``                               1        1540.77
+137 to 168   ``result_data[0]`` to ``result_data[31]``    32       2704.11 to 2846.71
+169          ``result_valid``                             1        2851.31
+170          ``result_ready``                             1        2855.91
+===========  ===========================================  =======  ======================
 
-The clocks and resets stand between the front-end streams and the result
-link, so each clock tree starts next to the pins of its own domain. The pin
-coordinates and layers are those of the LEF view.
+The stream pins start below the west macro column, which holds the delay
+line. The clocks and resets stand near the middle of the edge, between the
+front-end streams and the result link, so each clock tree starts next to the
+pins of its own domain. The result link stands below the FIFO in the
+south-east corner.
 
 2.2 West edge
 -------------
 
-The scan and test pins stand on the west edge. The table lists them. Their
-order along the edge is set by the pin placement and is given by the LEF
-view.
+The scan and test pins stand on the west edge. Each is a met3 shape 0.8 um
+deep and 0.3 um wide at the die edge, 13.6 um apart. The table gives them
+from south to north, with the height of each pin's centre above the south
+edge of the die.
 
-=================  =====  ===============================================
-Pin                Width  Use
-=================  =====  ===============================================
-``scan_en``        1      Scan shift enable
-``test_mode``      1      Test mode
-``scan_in``        9      Chain inputs, chains 0 to 7 on ``core_clk``,
-                          chain 8 on ``report_clk``
-``scan_out``       9      Chain outputs
-=================  =====  ===============================================
+===========  ====================================  ==============================
+Position     Pin                                   y (um)
+===========  ====================================  ==============================
+1            ``scan_en``                           883.66
+2            ``test_mode``                         897.26
+3 to 19      ``scan_in[k]``, k = 0 to 8            910.86 + 27.2 k
+4 to 20      ``scan_out[k]``, k = 0 to 8           924.46 + 27.2 k
+===========  ====================================  ==============================
 
-Both ``scan_en`` and ``test_mode`` must be tied or driven low in functional
-operation.
+Each chain's input and output stand next to each other, ``scan_in[k]`` at
+position 3 + 2k and ``scan_out[k]`` at 4 + 2k. Chains 0 to 7 are on
+``core_clk`` and chain 8 on ``report_clk``. Both ``scan_en`` and
+``test_mode`` must be tied or driven low in functional operation.
 
 3 Clocks and resets
 ===================
@@ -102,8 +116,10 @@ Clock           func        shift              Relation
 Each clock tree is built inside the block from its pin. The block's
 insertion delay is part of the arcs of its Liberty view, and the chip's tree
 must balance the block's clock pins with the front end's registers and the
-result link's receiver on that basis. The only crossing between the clocks
-is inside the block.
+result link's receiver on that basis. In the final layout of run 16 the
+mean latency from the pin to the registers at ss_100C_1v60 is 3.663 ns on
+``core_clk`` and 1.433 ns on ``report_clk``. The only crossing between the
+clocks is inside the block.
 
 Both resets are active low and may be asserted and released at any time.
 Each is synchronized inside the block on both clocks, on assertion as well
@@ -141,55 +157,72 @@ output, or 20 fF on ``result_valid`` and ``result_data``.
 5 Power
 =======
 
-The block's supply pins are its met5 straps, VPWR and VGND. The macros
-inside take vccd1 and vssd1 from the same nets through the block's macro
-grid, so the chip connects only the two block supplies.
+The block's supply pins are VDD and VSS, the names of the supply nets of its
+power grid. Each is a set of horizontal met5 straps 1.6 um wide. Of each
+net, 37 straps cross the whole core from x = 20.24 um to 3019.90 um at a
+pitch of 54.4 um, with the VDD and VSS straps alternating, and one shorter
+strap belongs to the macro grid. The standard cells' VPWR and VPB pins
+and the macros' vccd1 pins are on VDD, and VGND, VNB and vssd1 are on VSS,
+through the block's macro grid. The chip therefore connects only the two
+block supplies, on met5.
 
 The static drop inside the block is held to 3% of the supply on each rail,
-taking 5 mW for each SRAM macro, 35 mW for the seven. This is the block's
+taking 5 mW for each SRAM macro, 40 mW for the eight. This is the block's
 share only. The drops of the levels of a hierarchy add, so the chip grid must
 deliver the supply at the block's met5 pins within what the chip's own limit
 leaves after the block's 3%.
 
-The standard-cell power comes from the activity of the sustained workload
-run, and is added to this section when that run has passed.
+The standard-cell power is to come from the activity of the sustained
+workload run, which passes. The power and IR drop checks have not been run
+on the final layout, so this section gives no power figure yet.
 
 6 Hand-off views
 ================
 
-The block's Makefile builds the views listed in the table.
+The Makefile's ``views`` target writes the hand-off views of the final
+layout, which is that of run 16 at present. The table lists them.
 
 ===========  ================================================================
 View         Contents
 ===========  ================================================================
 GDS          Final layout, with the SRAM and standard-cell layouts merged
-LEF          Abstract with the outline, pins, pin layers and blockages
-Liberty      Timing arcs at ss_100C_1v60, tt_025C_1v80 and
-             ff_n40C_1v95
-Netlist      Verilog netlist of the final layout, with scan chains stitched
-SPEF         Parasitics extracted at the max, nominal and min RC corners
-SDC          Constraints of the ``func`` and ``shift`` modes
+             and the block pins copied from datatype 16 to 20
+LEF          Abstract with the outline, the signal and supply pins and
+             their layers, and blockages over the occupied layers
+Liberty      Timing model at each of ss_100C_1v60, tt_025C_1v80 and
+             ff_n40C_1v95, one view a corner, in the ``func`` mode
+Netlist      Verilog netlist of the final layout, with the nine scan chains
+             stitched
+SPEF         Parasitics of the routed wires, extracted once with the kit's
+             extraction rules
+SDC          Constraints of the ``func`` mode as applied to the final layout
 ===========  ================================================================
+
+Each Liberty view is written in a session that holds only its own corner,
+and its constraints leave out the input drivers, which the model would
+otherwise count into every arc from a port. The ``shift`` mode is not part
+of the views. Its constraints stay with the block's sources.
 
 The SRAM macros have a typical Liberty view only, which is used at every
 corner with a 10% derate. Every figure of the block's Liberty view on a path
 through an SRAM is therefore an estimate.
 
-7 Open items
-============
+7 Status and open items
+=======================
+
+Run 16 took the frozen RTL from synthesis to GDS, and the views above are
+written from its final layout. It was placed and routed with no violation
+of the router's check and with positive setup and hold slack at every stage.
+Its figures are given in the dfc specification, section 8.5. They rest on the
+SRAMs' typical views and are estimates. All twelve bench runs of the frozen
+RTL pass in Verilator and in four-state simulation, as the dfc design review
+gives.
 
 The block is not signed off yet, and none of the views above has been built
 from a signed-off database. The list gives what is still open.
 
-- The die size is a trial figure. It is set by trial synthesis and frozen at
-  RTL freeze.
-- The scan chains are stitched after placement. Until then ``scan_out`` is
-  tied low.
-- None of the testbench runs, the floorplan reports or the synthesis record
-  that cover the design review has been run yet.
-- The supply pin names and the pin layers are to be confirmed against the
-  power grid and pin placement scripts.
-- The order of valid, ready and data within each stream is to be confirmed
-  with the front end's pin list.
-- The standard-cell power figure waits for the sustained workload run.
-- The kit-update ECO database and its views follow the block's sign-off.
+- The sign-off of the final layout, with DRC, LVS, power and IR drop among
+  its checks.
+- The standard-cell power figure of section 5, which the power check gives.
+- The kit-update ECO database and its views, which follow the block's
+  sign-off.

@@ -25,7 +25,8 @@ core, and only the read side of the result FIFO and its output register are
 on that clock. What is seen at the ports and registers is given in the dfc
 interface specification, and this document does not repeat it.
 
-The table gives the main figures of the block at ``ENGINES`` = 8.
+The table gives the main figures of the block at ``ENGINES`` = 10, the
+size that is built.
 
 =============================  ==============================================
 Figure                         Value
@@ -35,14 +36,23 @@ Throughput                     One normal event per 8 ``core_clk`` cycles,
 Core latency                   37 or 38 cycles from scan start to the
                                classification word, 39 or 40 to the FIFO
                                write
-Tree engines                   8 (``ENGINES``, even values 6 to 10)
+Tree engines                   10 (``ENGINES``, even values 6 to 10)
 Candidate window               64 slots, 8 compare lanes
 Delay line                     512 oblique events
 Result FIFO                    256 words
-SRAM macros                    7
-Standard cells                 About 36,000 (estimate before synthesis)
-Die                            2840 x 1893 um (trial figure until RTL freeze)
+SRAM macros                    8
+Standard cells                 19,779 after synthesis, of which 8,565
+                               flip-flops and 45 clock gates, and 30,752
+                               after placement in run 16
+Die                            3040.14 x 2026.76 um
+Design state                   RTL frozen at commit f60430b, outline frozen
+                               at 3040.14 x 2026.76 um
 =============================  ==============================================
+
+The RTL is frozen at commit f60430b, the last change to the RTL, and the
+outline is frozen with it. After the freeze an RTL change needs a reason
+from a report, a review or a failing test, and the reason is recorded in the
+dfc implementation runs.
 
 The block has two modes. The functional mode ``func`` runs both clocks at
 speed with ``scan_en`` and ``test_mode`` low. The scan shift mode ``shift``
@@ -93,12 +103,16 @@ intensities into the other. A read-ahead pointer fetches keys from port 1 of
 the key SRAM at up to one per cycle, into a capture register and a two-entry
 queue, so the head key is always in flops. The head rules of the dfc
 interface specification (section 4.2) are evaluated on the head every cycle,
-and a head is released into the window, freed, or kept.
+and a head is released into the window, freed, or kept. Freeing a head
+clears every window slot written before it at the next slot boundary.
 
 Normal events and normal time marks leave the ingress in stream order into a
-one-word pending register of the association. A time mark passes at once and
-sets the reference time. An event waits there until release has caught up
-for it, then starts a scan of the window and sets the reference time. The
+one-word pending register of the association. A time mark leaves it at the
+next slot boundary, sets the reference time and runs a scan of the window,
+which clears the slots that the new reference time has aged. The scan of a
+time mark takes one slot, waits for no release and makes no pair or payload
+read. An event waits in the register until release has caught up for it,
+then starts a scan of the window and sets the reference time. The
 scan result, with the winner's intensities read back from the delay line,
 goes through a three-entry result queue to the feature unit, then to the
 ensemble and the egress.
@@ -132,7 +146,8 @@ A scan starts only in the last cycle of a slot or while no scan runs, only
 when release has caught up for its event and every staged release for it is
 written, and only while fewer than three results are outstanding between
 scan start and the feature unit. A slot therefore starts when its event is
-ready, not on a free-running count.
+ready, not on a free-running count. The scan of a time mark starts at the
+first slot boundary and is bound by none of the other conditions.
 
 2.4 Scan pipeline
 -----------------
@@ -159,7 +174,10 @@ slot is not a candidate, so one unsigned compare orders candidates ahead of
 non-candidates and then by distance. Because rows arrive in slot order and
 lanes are compared lower first, the lowest slot wins a tie. A slot found aged
 in stage 2 is cleared at the closing edge of that cycle, unless its bank was
-written at the boundary just before.
+written at the boundary just before. Aged slots are therefore cleared only
+by a scan, which every normal event and every normal time mark makes. A
+flag carried through the four stages marks the scan of a time mark, which
+ends without a result.
 
 The table gives the timing of one scan, counted from its start cycle.
 
@@ -196,15 +214,15 @@ node address is formed from that capture register in the cycle after. A walk
 of seven decision nodes and one leaf is therefore eight reads in 16 cycles.
 
 Each engine keeps two event contexts, each with its own copy of the eight
-features (208 flops per engine), loaded by a gated clock at the event's start
-so the broadcast stays off the node-walk recurrence. Events alternate between
-the contexts, and a context starts only on a cycle of its own parity and only
-16 cycles after its previous start. In a run of back-to-back events, event k
-therefore starts at cycle 8k + (k mod 2). Even events read on even cycles and
-odd events on odd cycles, so each engine issues exactly one read a cycle.
-Engine 2k reads port 0 and engine 2k+1 port 1 of node SRAM k, and every
-engine steps in lockstep, so each SRAM port serves one read a cycle and never
-two.
+features stored as 13-bit values (208 flops per engine), loaded by a gated
+clock at the event's start so the broadcast stays off the node-walk
+recurrence. Events alternate between the contexts, and a context starts only
+on a cycle of its own parity and only 16 cycles after its previous start. In
+a run of back-to-back events, event k therefore starts at cycle 8k + (k mod
+2). Even events read on even cycles and odd events on odd cycles, so each
+engine issues exactly one read a cycle. Engine 2k reads port 0 and engine
+2k+1 port 1 of node SRAM k, and every engine steps in lockstep, so each SRAM
+port serves one read a cycle and never two.
 
 The table shows the reads on every node SRAM port over cycles 16 to 31 of
 such a run, as event and tree level (L for the leaf). Event 1 started at
@@ -278,7 +296,9 @@ The window holds 64 slots and is compared over eight lanes, so a scan takes
 64 / 8 = 8 cycles and the block classifies 80 MHz / 8 = 10 M events/s. A
 tree walk takes 16 cycles and each engine holds two events, so the ensemble
 accepts one event per 8 cycles and matches the scan. The number of engines
-changes the area only.
+changes the area only. A normal time mark also takes one slot for its scan.
+The front end sends one only after 2^16 quiet time units, so its slot does
+not lower the event rate.
 
 The delay line holds 512 entries, of which up to 64 stay named by window
 slots. The other 448 entries hold oblique events not yet released, which at
@@ -295,19 +315,23 @@ stream, so no pair is lost.
 3 Memories
 ==========
 
-The design holds seven macros at ``ENGINES`` = 8. The table lists them with
-their macro cells and sizes from the kit's abstract views.
+The design holds eight macros at ``ENGINES`` = 10, which are the two
+delay-line SRAMs, five node SRAMs and the FIFO. A node SRAM serves two
+engines, so ``ENGINES`` = 6 and 8 give six and seven macros. The table lists
+the wrapper instances with their macro cells and sizes from the kit's
+abstract views.
 
-=====================================  ==================================  ==================
-Wrapper instance                       Macro                               Size (um)
-=====================================  ==================================  ==================
-``u_align/u_delay_key``                sky130_sram_2kbyte_1rw1r_32x512_8   683.1 x 416.54
-``u_align/u_delay_int``                sky130_sram_2kbyte_1rw1r_32x512_8   683.1 x 416.54
-``u_ensemble/u_node[0..3].u_sram``     sky130_sram_2kbyte_1rw1r_32x512_8   683.1 x 416.54
-``u_egress/u_fifo``                    sky130_sram_1kbyte_1rw1r_32x256_8   479.78 x 397.5
-=====================================  ==================================  ==================
+=========================================  ==================================  ==================
+Wrapper instance                           Macro                               Size (um)
+=========================================  ==================================  ==================
+``u_align.u_delay_key``                    sky130_sram_2kbyte_1rw1r_32x512_8   683.1 x 416.54
+``u_align.u_delay_int``                    sky130_sram_2kbyte_1rw1r_32x512_8   683.1 x 416.54
+``u_ensemble.u_node[0..4].u_sram``         sky130_sram_2kbyte_1rw1r_32x512_8   683.1 x 416.54
+``u_egress.u_fifo``                        sky130_sram_1kbyte_1rw1r_32x256_8   479.78 x 397.5
+=========================================  ==================================  ==================
 
-The macro itself is instance ``u_macro`` inside each wrapper. Port 0 is a
+The macro itself is instance ``u_macro`` inside each wrapper, so the netlist
+names it ``u_ensemble.u_node[k].u_sram.u_macro`` and so on. Port 0 is a
 read-write port and port 1 a read port. Each port registers its address,
 data and controls on the rising edge and drives read data after the next
 falling edge. The table gives the user of every port and its rate.
@@ -317,8 +341,8 @@ Macro                       Port 0                                Port 1
 ==========================  ====================================  ====================================
 ``u_delay_key``             Key write of each oblique event       Read-ahead of head keys, up to one
                                                                   a cycle
-``u_delay_int``             Intensity write of each oblique       Winner's payload read, one per scan
-                            event
+``u_delay_int``             Intensity write of each oblique       Winner's payload read, one per
+                            event                                 event scan
 ``u_node[k]``               Engine 2k walk (lower half), table    Engine 2k+1 walk (upper half), one
                             writes and reads of engines 2k and    read a cycle
                             2k+1, one read a cycle
@@ -435,18 +459,19 @@ controls every reset, and the SRAM chip selects are held inactive.
 
 Clock gates are ``sky130_fd_sc_hd__sdlclkp_2`` cells behind
 ``dfc_clock_gate``, with ``scan_en`` on the test enable so that every gate is
-open while shifting. The table lists the gated groups at ``ENGINES`` = 8.
+open while shifting. The table lists the gated groups at ``ENGINES`` = 10,
+whose total of 45 is the clock gate count of the frozen synthesis.
 
 ===========================================  =======  ======================
 Group                                        Gates    Enable
 ===========================================  =======  ======================
 Window banks                                 8        Release write or clear
-Engine feature contexts                      16       Event start
+Engine feature contexts                      20       Event start
 Feature pipeline stages                      3        Stage load
 Configuration registers                      5        Register write
 Delay-line input register                    1        Oblique accept
 Egress holding buffer entries                8        Entry write
-Total                                        41
+Total                                        45
 ===========================================  =======  ======================
 
 6 Floorplan
@@ -455,19 +480,55 @@ Total                                        41
 6.1 Outline
 -----------
 
-The outline is a 3:2 rectangle with its long edge south, sized so that
-standard cells, taps and macros fill 45% of the core at placement. The six
-512-word macros take 6 x 683.1 x 416.54 um = 1.707 mm2 and the FIFO macro
-0.191 mm2, 1.898 mm2 in all. With an estimated 0.44 mm2 of standard cells the
-core needs (0.44 + 1.898) / 0.45 = 5.20 mm2. A die of width 1.5 H with a
-20 um core margin on each side gives (1.5 H - 40)(H - 40) = 5.20 mm2, so the
-die is 2840 x 1893 um and the core 2800 x 1853 um. This is a trial figure.
-Trial synthesis sets the cell area, and the outline is frozen at RTL freeze.
+The outline is a 3:2 rectangle with its long edge south and a 20 um margin
+from die to core. It is sized so that standard cells, taps and macros fill
+45% of the core at placement, and the floorplan script derives it from the
+synthesized netlist. The table gives the terms for the frozen RTL, from its
+synthesis and floorplan reports.
+
+==========================================  ==============
+Term                                        Value
+==========================================  ==============
+Cells of the netlist, flip-flops at the     349,911 um2
+area of their scan twins
+Growth at placement                         25%
+Cells at placement (C)                      437,388 um2
+Macros, seven 512-word and one 256-word     2,182,482 um2
+(M)
+Tap share of the core outside the macros    1.64%
+(t)
+Target utilization (U)                      45%
+==========================================  ==============
+
+The growth of 25% and the tap share were measured on the first placements
+of the block. The growth is almost all buffers for the 0.5 ns slew limit on
+nets that cross the macro columns. The core area A follows from
+U A = C + M + t (A - M).
+
+    A = (C + M (1 - t)) / (U - t) = (437,388 + 2,146,689) / 0.4336 = 5,959,588 um2
+
+The die width W solves (W - 40)(2W/3 - 40) = A, which gives 3,039.90 um.
+The width is rounded up to three sites (1.38 um) so that the height is
+exactly two thirds of it, and the die is 3040.14 x 2026.76 um. The lower
+left corner of the core moves onto the row and site grid at (20.24, 21.76),
+so the core is 2999.66 x 1982.88 um, or 5,947,966 um2, which is 0.2% below
+A. The macros take 2.18 of the 2.62 mm2 that the sum places in the core, so
+they set the outline far more than the logic does.
+
+The plan estimated 36,000 standard cells. Trial synthesis gave 17,307 cells
+at six engines, 18,199 at eight and 19,282 at ten, so ``ENGINES`` is 10, the
+accepted value nearest the plan. The frozen RTL synthesizes to 19,779
+cells. Nothing was added to reach the plan's figure. After placement the
+block holds 30,752 standard cells without taps in run 16, of which about
+11,000 were added by placement, most of them buffers. Run 16 placed the
+design at 45.1% utilization.
+
+The outline is frozen at this figure with the RTL.
 
 6.2 Macro columns
 -----------------
 
-The macros stand in three columns, each a mirrored pair with the lower macro
+Six macros stand in three columns, each a mirrored pair with the lower macro
 R0 and the upper MX. Both port 1 edges face a middle band and both port 0
 edges face outward, so every engine sits beside the data pins of its own
 port. The table gives the columns from west to east.
@@ -482,75 +543,117 @@ Centre    ``u_node[0]``       ``u_node[1]``       Engines 1 and 3         Engine
 East      ``u_node[2]``       ``u_node[3]``       Engines 5 and 7         Engines 4 and 6
 ========  ==================  ==================  ======================  ====================
 
-Three columns of 683.1 um leave 2800 - 3 x 683.1 = 751 um of core width,
-which is shared by four channels (west edge, two between columns, east edge)
-of about 187 um each.
+Three columns of 683.1 um leave 2999.66 - 3 x 683.1 = 950.4 um of core
+width, which four channels (west edge, two between columns, east edge)
+share at 237.6 um each.
+
+The other two macros stand in the south band. The FIFO is MX, flush with the
+east edge of the core and 85.2 um above its south edge, so its read port
+faces the result link's registers below it, for which at least 80 um are
+kept. The fifth node SRAM, ``u_node[4]``, stands R0 one channel west of the
+FIFO, with engine 8 on its port 0 below it and engine 9 on its port 1 above
+it. The table gives the position of every macro in the frozen floorplan, as
+the lower left corner of the macro in die coordinates.
+
+=========================================  ===========  =====================
+Macro instance                             Orientation  Lower left (um)
+=========================================  ===========  =====================
+``u_align.u_delay_key.u_macro``            MX           257.60, 1543.86
+``u_align.u_delay_int.u_macro``            R0           257.60, 612.36
+``u_ensemble.u_node[1].u_sram.u_macro``    MX           1178.52, 1543.86
+``u_ensemble.u_node[0].u_sram.u_macro``    R0           1178.52, 1081.56
+``u_ensemble.u_node[3].u_sram.u_macro``    MX           2098.98, 1543.86
+``u_ensemble.u_node[2].u_sram.u_macro``    R0           2098.98, 1081.56
+``u_ensemble.u_node[4].u_sram.u_macro``    R0           1619.20, 108.66
+``u_egress.u_fifo.u_macro``                MX           2540.12, 107.00
+=========================================  ===========  =====================
 
 6.3 Bands
 ---------
 
-Band heights follow the area of the logic that each band holds, at no more
-than 60% local density, so the columns need not line up. A band of height h
-across a 683.1 um column holds 0.6 x 683.1 um x h of cells. The table gives
-the planned bands and the cell area that each can hold at 60%.
+Each column is filled from the north edge down. Every band is as high as its
+logic needs at no more than 60% local density, and at least 40 um for
+routing at the SRAM pins, so the columns need not line up. The SRAM top
+edges lie 0.8 um above a multiple of 6.9 um, which rounds each band up to
+that grid. The association's band also keeps a 15 um strip of rows along
+each SRAM edge outside its region, for the buffers of the SRAM outputs. The
+south band holds the rest of the logic. This is the pin registers, the
+ingress, the delay-line writes of ``u_delay_int``, engines 0, 4, 8 and 9,
+the feature unit, the score sum and the egress.
 
-=============================  ===========  ==========================
-Band                           Height (um)  Cell area at 60% (mm2)
-=============================  ===========  ==========================
-West middle                    400          0.164
-West outer (two bands)         100 and 60   0.041 and 0.025
-Node column middle             200          0.082
-Node column outer (each)       150          0.061
-=============================  ===========  ==========================
+The table gives the bands of the frozen floorplan with the logic area that
+each holds, taken from the netlist before placement adds its buffers.
 
-The association is estimated at 0.14 mm2, of which the window's 2,688 scan
-flops (64 slots of 42 bits) are the largest part. At 60% it needs
-0.14 / (0.6 x 683.1 um) = 342 um, and the 400 um band also takes the
-read-ahead and payload-read logic at the port 1 edges of the delay-line
-macros. A node column's middle band holds two engines, so each engine must
-stay within 0.041 mm2. These cell areas are estimates until trial synthesis.
+=============  ===========  ==========  ==========  =======
+Band           Height (um)  Logic um2   Band um2    Density
+=============  ===========  ==========  ==========  =======
+West upper     44.24        2,634       30,220      8.7%
+West middle    514.96       197,948     351,769     56.3%
+Centre upper   44.24        8,300       30,220      27.5%
+Centre middle  45.76        16,553      31,259      53.0%
+East upper     44.24        8,288       30,220      27.4%
+East middle    45.76        16,343      31,259      52.3%
+South          varies       99,844      1,917,400   5.2%
+=============  ===========  ==========  ==========  =======
 
-The west column stacks to 100 + 416.5 + 400 + 416.5 + 60 = 1393 um, leaving a
-south band of 460 um. The node columns stack to 150 + 416.5 + 200 + 416.5 +
-150 = 1333 um, leaving 520 um. The south band holds the pin registers, the
-ingress, the feature unit, the score sum and the egress. The FIFO macro
-stands in its south-east corner, with at least 80 um below it for the result
-link's logic and 520 - 80 - 397.5 = 43 um above it, or about 190 um up to
-``u_node[2]`` with the outer band included. The floorplan script reports the
-density of every band.
+The west middle band holds the association and half of the delay line's
+logic, 197,948 um2 against the 0.14 mm2 estimated before synthesis. At 60%
+across 683.1 um this needs 197,948 / (0.6 x 683.1) = 483.0 um, and the two
+strips raise it to 513.0 um, which the SRAM grid rounds to 514.96 um at a
+density of 56.3%. A node column's middle band holds two engines of about
+8,300 um2 each, which need 40.4 um, and the grid rounds the band to
+45.76 um. The upper bands hold one engine or the delay-line writes, which
+need less than the 40 um minimum. The south band is large because the 45%
+utilization, which the macros dominate, sets the outline.
 
 6.4 Channels, pins and other engine counts
 ------------------------------------------
 
-The channels between macros carry soft placement blockages near their mouths
-so that the placer does not fill them ahead of the router. Macro, pin,
-channel and blockage positions are computed by the floorplan script from the
-macros that it finds by query, and derived from ``ENGINES``.
+The channels between macros carry soft placement blockages at their mouths,
+eight in the frozen floorplan, so that the placer does not fill them ahead
+of the router. Macro, pin, channel and blockage positions are computed by
+the floorplan script from the macros that it finds by query, and derived
+from ``ENGINES``.
 
-The 170 functional pins stand on the south edge in the front end's order,
-and the 20 scan and test pins on the west edge. The pin order is given in the
-dfc integration notes.
+The 170 functional pins stand on the south edge in the front end's order.
+The stream pins start below the west column, the clocks and resets stand
+near the middle of the edge, and the result link lies below the FIFO. The
+20 scan and test pins stand on the west edge. The pin positions are given
+in the dfc integration notes, section 2.
 
-At ``ENGINES`` = 6 three columns with 185 um channels need 2,789 um against a
-core of 2,601 um at 45%. The east column then holds one node SRAM, the FIFO
-moves into its upper slot, and the channels narrow to about 135 um. At
-``ENGINES`` = 10 a fourth column needs at least 3,032 um against a core of
-2,970 um. The fifth node SRAM then stands in the south band beside the FIFO,
-with engines 8 and 9 on its port edges, and the south band grows to about
-650 um.
+``ENGINES`` takes the even values 6 to 10. The floorplan stage was run at
+six and eight engines, each from its own synthesis, and neither was placed.
+The table gives their outlines, as recorded in Outline and band heights,
+section 3, beside the frozen one.
+
+=======  ======  =====================  ==========  ======================================
+ENGINES  Macros  Die (um)               Channels    Macro arrangement
+=======  ======  =====================  ==========  ======================================
+6        6       2,663.40 x 1,775.60    143.4 um    FIFO in the east column's upper slot
+8        7       2,856.60 x 1,904.40    191.7 um    FIFO in the south-east corner
+10       8       3,040.14 x 2,026.76    237.6 um    FIFO and ``u_node[4]`` in the south
+                                                    band
+=======  ======  =====================  ==========  ======================================
+
+Every band stayed at or below 60% at six and eight engines, with the
+association's band at 56%.
 
 7 Power grid
 ============
 
-Standard cells take VPWR and VGND on met1 rails. Vertical met4 straps and
-horizontal met5 straps form the grid over the core. Met4 is kept sparse,
-because it is also the top signal layer. Over each macro a macro grid of
-met5 straps crosses the macro's met4 supply pins (vccd1, vssd1). The block's
-supply pins are its met5 straps.
+The block has two supply nets, VDD and VSS. VDD joins the VPWR and VPB pins
+of the standard cells and the vccd1 pins of the macros, and VSS joins VGND,
+VNB and vssd1. Standard cells take their supply on met1 rails 0.48 um wide.
+Vertical met4 straps 1.6 um wide at a pitch of 108.56 um and horizontal met5
+straps 1.6 um wide at a pitch of 54.4 um form the grid over the core. Met4 is
+kept sparse, because it is also the top signal layer. The met5 straps run on
+over the macros, and a macro grid puts the vias where they cross the macros'
+met4 supply pins. The met5 straps are the block's supply pins, VDD and VSS.
 
 The static drop is held to 3% of the supply on each rail inside the block,
-with 5 mW taken for each SRAM macro, 35 mW for the seven. The standard-cell
-power comes from the activity of the sustained workload run.
+with 5 mW taken for each SRAM macro, 40 mW for the eight. The standard-cell
+power is taken from the activity of the sustained workload run. The power
+and IR drop checks have not been run on the final layout yet.
 
 8 Timing
 ========
@@ -626,19 +729,45 @@ Period                                     12.5
 Margin                                     5.9
 =========================================  ==========
 
-The cell and wire figures are estimates before synthesis, and the setup
-figure rests on the typical SRAM view. The read data that starts the loop is
-driven 0.38 to 0.53 ns after the falling edge in the typical view, or up to
-0.58 ns with the derate, and must reach the capture register within the
-remaining half period of 6.25 ns. The capture registers are therefore placed
-in the band beside their port.
+The cell and wire figures are the budget made before synthesis, and the setup
+figure rests on the typical SRAM view. The node walk is not among the worst
+setup paths recorded for the placement of run 9 or the final layout of run
+14, which lie in the association and the score sum. The read data that starts
+the loop is driven 0.38 to 0.53 ns after the falling edge in the typical
+view, or up to 0.58 ns with the derate, and must reach the capture register
+within the remaining half period of 6.25 ns. The capture registers are
+therefore placed in the band beside their port.
 
 8.4 Placement goal
 ------------------
 
 At placement, with scan, clock gates, derates and uncertainty included, the
-slow-corner worst slack must be within 0.6 ns of zero (5% of the
+slow-corner worst slack must be within 0.625 ns of zero (5% of the
 ``core_clk`` period) before routing starts.
+
+8.5 Layout of the frozen design
+-------------------------------
+
+Run 16 took the frozen RTL from synthesis to GDS. The table gives its
+figures. Slacks are worst slacks, setup at ss_100C_1v60 and hold at
+ff_n40C_1v95, with derates and uncertainty included. Every figure on a path
+through an SRAM rests on the SRAMs' typical views and is an estimate.
+
+=================================  ==========  ==========================================
+Figure                             Run 16      Basis
+=================================  ==========  ==========================================
+Setup slack after placement        +0.695 ns   Ideal clocks
+Setup slack after the clock tree   +0.705 ns   Built trees
+Detailed route violations          0           The router's own check
+Setup slack, final                 +0.497 ns   The flow's own extraction of the routed
+                                               wires
+Hold slack, final                  +0.117 ns   The flow's own extraction of the routed
+                                               wires
+=================================  ==========  ==========================================
+
+The placement slack meets the goal of 8.4 with 1.320 ns to spare. The final
+figures are the flow's estimate and not the sign-off timing. The block is not
+signed off yet.
 
 9 Kit update
 ============
@@ -652,5 +781,9 @@ stands. Its wide selects (the window row reads and the engines' feature
 selects) are one-hot AND-OR structures, so few cells are banned. Every
 synthesis reports the banned-cell count and the ECO change count that it
 implies, taking four changes for a mux4, three for an xor3 or xnor3 and one
-for a delay gate. If that count passes 6% of the cells, the RTL is
-restructured before RTL freeze.
+for a delay gate. If that count had passed 6% of the cells, the RTL would
+have been restructured before RTL freeze. The frozen synthesis holds 3
+xnor3 cells and no other banned cell, which imply 9 changes, 0.05% of its
+19,779 cells against the 6% limit of 1,186. The final layout of run 16
+holds those 3 xnor3 cells and 9 dlygate4sd1 cells added after placement,
+which imply 18 changes. The ECO itself follows sign-off.
