@@ -108,3 +108,23 @@ ENGINES  Die um                Channels  Macro arrangement
 
 Every band stayed at or below 60% in both, with the association's band
 at 56%.
+
+4 Outline at RTL freeze
+=======================
+
+The RTL was frozen at commit f60430b. Its synthesis (19,779 cells) gives
+349,911 um2 of scan-netlist cells, so the same derivation yields a core of
+5,959,588 um2 and the frozen die below. The floorplan report of that build
+gives the other figures.
+
+=====================  ==========================
+Item                   Value
+=====================  ==========================
+Die                    3,040.14 x 2,026.76 um
+Core margin            20 um
+Placed utilization     45.1% (cells, taps, macros)
+West middle band       56.3%
+=====================  ==========================
+
+The outline is frozen at this size. The table of section 3 and the
+derivation of section 1 come from the earlier netlist of run 7.

@@ -66,7 +66,16 @@ at six engines, three changes). The one-hot AND-OR selects of the window
 and the engines leave no mux4, so the projection stays far below the 6%
 at which the RTL would have to be restructured.
 
-3 Not covered
+3 At RTL freeze
+===============
+
+The frozen RTL (commit f60430b) gives 19,779 standard cells with 8,565
+flip-flops and 45 clock gates. Its cell report lists three xnor3 cells,
+which project nine ECO changes (0.05% of the cells). Hold repair after the
+clock tree adds nine dlygate4sd1 cells to the final layout, so the frozen
+layout holds twelve banned cells in all.
+
+4 Not covered
 =============
 
 The counts are before placement. Placement adds about 10,000 buffers
