@@ -26,11 +26,16 @@ proc read_text {path} {
     return $text
 }
 
+# Plain searches, because a lazy regular expression over a whole routed
+# DEF takes far too long
 proc section {text name} {
-    if {![regexp "\n$name \\d+ ;(.*?)\nEND $name" $text -> body]} {
+    set start [string first "\n$name " $text]
+    set end   [string first "\nEND $name" $text $start]
+    if {$start < 0 || $end < 0} {
         error "no $name section"
     }
-    return $body
+    set start [string first ";" $text $start]
+    return [string range $text [expr {$start + 1}] [expr {$end - 1}]]
 }
 
 # {name {master x y orient}} of every component, and
