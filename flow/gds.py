@@ -29,14 +29,16 @@ lef_files += environment["FLOW_MACRO_LEF"].split()
 config.lef_files = [os.path.abspath(path) for path in lef_files]
 config.read_lef_with_def = False
 
-# Cell and SRAM layouts stand in for their LEF abstracts
+# Cell and SRAM layouts stand in for their LEF abstracts. The SRAM LEFs
+# name no FOREIGN cell, so the reader is told to take every macro from the
+# layouts, or it leaves the SRAM cells empty.
 macro_layouts = []
 for path in environment["FLOW_CELL_GDS"].split() + environment["FLOW_MACRO_GDS"].split():
     layout = pya.Layout()
     layout.read(path)
     macro_layouts.append(layout)
 config.macro_layouts = macro_layouts
-config.macro_resolution_mode = 0
+config.macro_resolution_mode = 2
 
 # ----------------------------------------------------------------------
 # Merge
@@ -53,6 +55,14 @@ empty = sorted({layout.cell(instance.cell_index).name
 if empty:
     print("gds: no layout for " + ", ".join(empty[:20]))
     sys.exit(1)
+
+# Each SRAM must carry its own layout, not the abstract of its LEF
+for path in environment["FLOW_MACRO_GDS"].split():
+    name = os.path.splitext(os.path.basename(path))[0]
+    cell = layout.cell(name)
+    if cell is not None and cell.child_cells() == 0:
+        print("gds: the layout of %s was not merged" % name)
+        sys.exit(1)
 
 # Block pins are written on the pin datatype (16) only. A copy on the
 # drawing datatype (20) lets the wires of the next level reach them.
