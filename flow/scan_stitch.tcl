@@ -129,6 +129,10 @@ proc first_stage {inst} {
     return 0
 }
 
+proc has_reset {inst} {
+    expr {[$inst findITerm RESET_B] ne "NULL" || [$inst findITerm SET_B] ne "NULL"}
+}
+
 # ----------------------------------------------------------------------
 # Chain order
 # ----------------------------------------------------------------------
@@ -171,13 +175,14 @@ foreach clock $scan_chain_clocks {
         error "scan_stitch: chain $chain_index on $clock holds no register"
     }
 
-    # The last register that is no first stage moves to the end
+    # The last register that is no first stage and has a reset moves to
+    # the end, so that the scan output is known after a functional reset
     set last [expr {[llength $chain] - 1}]
-    while {$last >= 0 && [first_stage [lindex $chain $last]]} {
+    while {$last >= 0 && ([first_stage [lindex $chain $last]] || ![has_reset [lindex $chain $last]])} {
         incr last -1
     }
     if {$last < 0} {
-        error "scan_stitch: chain $chain_index holds only synchronizer stages"
+        error "scan_stitch: chain $chain_index holds no register with a reset that may end it"
     }
     set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
 
