@@ -106,8 +106,10 @@ proc restore_constraints {} {
     read_sdc $::env(FLOW_SDC)
 }
 
+# The slew target keeps 10% below the limit, because the flow's wire
+# estimate runs a few picoseconds under the sign-off extraction.
 proc repair_design_rules {} {
     free_constant_ports
-    repair_design
+    repair_design -slew_margin 10
     restore_constraints
 }
