@@ -106,10 +106,10 @@ proc restore_constraints {} {
     read_sdc $::env(FLOW_SDC)
 }
 
-# The slew target keeps 10% below the limit, because the flow's wire
-# estimate runs a few picoseconds under the sign-off extraction.
+# The slew target keeps 20% below the limit, because the flow's wire
+# estimate ran up to 13% under the sign-off extraction on long nets.
 proc repair_design_rules {} {
     free_constant_ports
-    repair_design -slew_margin 10
+    repair_design -slew_margin 20
     restore_constraints
 }
