@@ -120,7 +120,10 @@ given as passed passes both in Verilator and in four-state simulation.
      - Synthesis record in runs/ (banned-cell and projected change counts),
        ECO change count at its sign-off
      - The synthesis of f60430b has 3 banned xnor3 cells, which imply 9
-       changes, 0.05% of its cells. The ECO has not been run.
+       changes, 0.05% of its cells. The ECO on the layout of run 19 swapped
+       3 xnor3 and 11 dlygate4sd1 cells and changed 52 of 33,195 cells
+       (0.16%), by its acceptance check. Its sign-off run is recorded in
+       runs/.
    * - DR-8
      - A 200 um west middle band (0.137 mm2) could not hold the association
        (about 0.14 mm2), which would spill into the routing channels.
@@ -221,6 +224,6 @@ the design and 20 of 20 mutants of its control logic.
 4 Open points
 =============
 
-Every case except DR-7 is covered by a run that passes on the frozen RTL.
-DR-7 is closed only when the kit-update ECO, which follows sign-off, has
-been run and its change count is known.
+Every case is covered by a run that passes on the frozen RTL. The
+change count of DR-7 is that of the ECO's own acceptance check. The
+sign-off of the ECO is recorded with the sign-off runs in runs/.
