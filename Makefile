@@ -277,3 +277,12 @@ signoff-eco: eco
 
 check-clock-tree: CLOCK_TREE_DEF  = $(BUILD)/final/$(BLOCK).def
 check-clock-tree: CLOCK_TREE_SPEF = $(BUILD)/final/$(BLOCK).spef
+
+# ----------------------------------------------------------------------
+# Picture of the final layout for the README
+# ----------------------------------------------------------------------
+
+.PHONY: picture
+picture: $(BUILD)/final/$(BLOCK).png
+	mkdir -p doc/images
+	convert $< -resize 760x -colors 64 -strip doc/images/$(BLOCK)_layout.png
