@@ -33,7 +33,8 @@ SIGNOFF_RUN    = signoff run signoff/dfc.toml -j $(CHECK_THREADS)
 # Continuous integration
 # ----------------------------------------------------------------------
 
-ci: check-faults signoff-bench check-eco-projection check-place signoff-early check-floorplan check-equivalence
+ci: check-faults signoff-bench check-eco-projection check-place signoff-early check-floorplan check-equivalence \
+    check-xprop check-xprop-fault check-scan check-scan-faults check-clock-tree-fault
 
 signoff-bench:
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out $(CHECKS_DIR)/signoff-bench
