@@ -50,6 +50,11 @@ Run  Stage       WNS ns   TNS ns   Hold   Overflow  DRC    Area um2 (util)      
 16   cts         +0.705   0.000    0.100  n/m       n/r    441,176 (45.2%)      `clock_and_route.rst`_
 16   route       +0.470   0.000    0.118  16        0      n/m (45.2%)          `clock_and_route.rst`_
 16   final       +0.497   0.000    0.117  16        0      443,828 (45.2%)      `clock_and_route.rst`_
+16   sign-off    +0.620   0.000    0.117  16        0      443,828 (45.2%)      `signoff_runs.rst`_
+17   final       +0.659   0.000    0.100  n/m       0      n/m (45%)            `signoff_runs.rst`_
+18   final       +0.430   0.000    0.108  n/m       0      n/m (45%)            `signoff_runs.rst`_
+19   final       +0.397   0.000    0.107  13        0      n/m (45%)            `signoff_runs.rst`_
+19   sign-off    +0.579   0.000    0.104  13        0      456,859 (45.4%)      `signoff_runs.rst`_
 ===  ==========  =======  =======  =====  ========  =====  ===================  ===========================
 
 In the table, n/m is a figure that the run did not measure and n/r a
@@ -62,4 +67,5 @@ RTL of its time.
 .. _synthesis_size.rst: synthesis_size.rst
 .. _placement.rst: placement.rst
 .. _floorplan_outline.rst: floorplan_outline.rst
+.. _signoff_runs.rst: signoff_runs.rst
 .. _clock_and_route.rst: clock_and_route.rst

@@ -1,0 +1,126 @@
+..  ----------------------------------------------------------------------
+..  signoff_runs.rst
+..  Whole sign-off runs of the frozen block
+..  ----------------------------------------------------------------------
+
+=====================
+Sign-off runs of dfc
+=====================
+
+The whole sign-off command was run on the layout of the frozen RTL
+(commit f60430b). Every timing figure that touches an SRAM rests on the
+macros' typical-only views and is an estimate.
+
+1 First run (layout of run 16)
+==============================
+
+The first whole run passed 27 checks, among them bench, coverage,
+mutants, gate-level simulation, equivalence, the RTL check, slack in both
+modes at all three corners, clocks, electrical, routing, antenna, grid,
+power, IR drop and DRC. Three failed:
+
+::
+
+    FAIL  crossings    4 of 5 items passed
+          fail synchroniser/u_egress.write_gray: u_egress.write_pointer[8],
+          u_egress.read_pointer[8]: matches no crossing that an earlier entry
+          has not taken
+    FAIL  lvs          8 of 9 items passed
+          fail gds/macros: 2 macros differ from their own GDS files:
+          sky130_sram_2kbyte_1rw1r_32x512_8, sky130_sram_1kbyte_1rw1r_32x256_8
+    FAIL  record       runs/signoff.csv has no row for dfc
+
+The crossing entry still named the binary pointers' top bits, which an
+earlier synthesis had merged with the Gray bits. Synthesis now keeps
+every register under its own name, so the names were taken out.
+
+The SRAM cells of the merged GDS were empty. The GDS step took macro
+layouts only for LEF macros with a FOREIGN statement, which the SRAM LEFs
+lack, so the DRC of this run did not see the SRAM layouts and is not
+counted. The merge now takes every macro from its layout and stops when
+an SRAM cell comes out empty. A comparison of the new GDS with the kit's
+showed the same shapes on every layer.
+
+The record check needs a run with ``--record``, which the next runs use.
+
+Two more faults were found beside the run. The four-state netlist check
+saw ``scan_out[7:0]`` unknown after a functional reset, because every
+core chain ended on a register without a reset. The stitch now ends each
+chain on a register with a reset (run 17). A second whole run on that
+layout was stopped once its electrical check failed.
+
+2 Slew at the sign-off extraction (runs 17 to 19)
+=================================================
+
+With the design-wide slew limit of 0.5 ns, the second run found four pins
+over the limit, and the first attempt at a fix left two:
+
+::
+
+    fail slew/func/ss_100C_1v60: 4 pins over; worst u_assoc._08136_/B
+         0.5012 ns (at most 0.5)
+    fail slew/func/ss_100C_1v60: 2 pins over; worst load_slew19248/A
+         0.5103 ns (at most 0.5)
+
+The flow repairs slew on its own wire estimate, which ran up to 13% under
+the sign-off extraction on one long net of the association. Design
+repair now aims 20% under the limit. The electrical check then passed on
+its own (19 of 19 items), and the whole run below was started.
+
+The table gives the flow's own figures of these layouts.
+
+===  ============================  =======  ======  ==========  =========
+Run  Change                        WNS ns   Hold    Router DRC  Slew pins
+===  ============================  =======  ======  ==========  =========
+16   first sign-off layout         +0.497   0.117   0           0
+17   chains end on reset flops     +0.659   0.100   0           4
+18   slew margin 10%               +0.430   0.108   0           2
+19   slew margin 20%               +0.397   0.107   0           0
+===  ============================  =======  ======  ==========  =========
+
+3 Third run (layout of run 19)
+==============================
+
+The third whole run, on the layout of run 19 (the flow of commit 753a574),
+gave SIGNOFF PASS with 29 checks passed and five not applicable
+(frozen, rebuilt, levels, faults, and record, which this run wrote). Its
+figures were written to ``runs/signoff.csv`` with ``--record``. The last
+lines of the report:
+
+::
+
+    PASS  lvs          11 of 11 items passed, 1281 s
+    PASS  drc          3 of 3 items passed
+    figures: bench_cycles_per_pair=8 synth_cells=19779 die_area_um2=6.1616e+06
+      core_area_um2=5.948e+06 cell_area_um2=4.5686e+05 wire_length_um=2.2049e+06
+      power_mw=103.79 period_ns=12.5 setup_slack_ns=0.57874 hold_slack_ns=0.10398
+    SIGNOFF PASS dfc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The table gives the main figures of the run.
+
+==============================================  ==================
+Figure                                          Value
+==============================================  ==================
+Setup slack, func, ss_100C_1v60 (estimate)      +0.579 ns
+Setup slack, shift, ss_100C_1v60                +19.45 ns
+Hold slack, ff_n40C_1v95 (estimate)             +0.104 ns
+Clock skew, core_clk                            0.422 ns
+Clock slew at typical                           141.6 ps
+Port skew                                       0.298 ns
+Power on the workload (estimate)                103.8 mW
+Static IR drop                                  1.37 mV (0.08%)
+Standard cells placed                           33,195
+Utilization                                     45.4%
+Router and DRC violations                       0 and 0
+Line and branch coverage                        99.7% and 99.3%
+Mutants caught                                  100% and 100%
+==============================================  ==================
+
+Power and the SRAM-path slacks rest on the typical-only SRAM views, with
+5 mW added for each macro. The IR drop feeds the grid over the block's 37
+met5 pin shapes of each supply, as a block pin is fed at chip level. The
+real drop depends on the top-level grid that feeds those pins, which is
+not part of this block. The RTL check left 10 of 26,200 compare points of
+the score sum to 20,000 random cycles, which the command accepts with a
+note.
+
