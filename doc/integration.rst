@@ -210,19 +210,18 @@ through an SRAM is therefore an estimate.
 7 Status and open items
 =======================
 
-Run 16 took the frozen RTL from synthesis to GDS, and the views above are
-written from its final layout. It was placed and routed with no violation
-of the router's check and with positive setup and hold slack at every stage.
-Its figures are given in the dfc specification, section 8.5. They rest on the
-SRAMs' typical views and are estimates. All twelve bench runs of the frozen
-RTL pass in Verilator and in four-state simulation, as the dfc design review
-gives.
+The layout of run 19 (the flow of commit 753a574) on the frozen RTL passes
+the whole sign-off of the block, and the views above are written from it.
+Its pins stand where they stood in run 16. The figures of the passing run
+are in the implementation runs (sign-off runs, section 3). Timing and power
+on SRAM paths rest on the SRAMs' typical views and are estimates.
 
-The block is not signed off yet, and none of the views above has been built
-from a signed-off database. The list gives what is still open.
+The list gives what is still open.
 
-- The sign-off of the final layout, with DRC, LVS, power and IR drop among
-  its checks.
-- The standard-cell power figure of section 5, which the power check gives.
-- The kit-update ECO database and its views, which follow the block's
-  sign-off.
+- The kit-update ECO database passes its own acceptance check (no banned
+  cell left, no macro or pin moved, 0.16% of the cells changed). Its
+  sign-off run is recorded in the implementation runs.
+- The IR drop of the block is measured with its met5 pins as ideal
+  sources. The drop of the chip grid that feeds those pins adds to it and
+  must stay within the chip's share of the 3% limit.
+- The SRAM macros' timing and power views are typical only.

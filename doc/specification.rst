@@ -766,8 +766,14 @@ Hold slack, final                  +0.117 ns   The flow's own extraction of the 
 =================================  ==========  ==========================================
 
 The placement slack meets the goal of 8.4 with 1.320 ns to spare. The final
-figures are the flow's estimate and not the sign-off timing. The block is not
-signed off yet.
+figures are the flow's estimate and not the sign-off timing.
+
+Run 19 rebuilt the layout after three fixes that the first sign-off run
+called for (chain ends on registers with a reset, the SRAM layouts in the
+GDS, and a 20% slew margin in design repair). Its whole sign-off run
+passed, with a setup slack of +0.579 ns at ss_100C_1v60 and a hold slack of
++0.104 ns at ff_n40C_1v95, both estimates. The implementation runs record
+the run (sign-off runs, section 3).
 
 9 Kit update
 ============
