@@ -124,3 +124,41 @@ not part of this block. The RTL check left 10 of 26,200 compare points of
 the score sum to 20,000 random cycles, which the command accepts with a
 note.
 
+
+4 Own checks on the layout of run 19
+====================================
+
+The block's own checks ran on the same build. Each was also seen to fail
+on its planted faulty input.
+
+=====================  ==================================================
+Check                  Result
+=====================  ==================================================
+``check-scan``         9 chains of the final netlist shift (8 core_clk
+                       chains of 1,057 or 1,058 registers, one report_clk
+                       chain of 107), flush and random pattern
+``check-xprop``        No control output unknown after either reset, on
+                       the RTL and on the final netlist, seeds 1 to 3
+``check-clock-tree``   Every clock pin reached through a tree. Worst clock
+                       pin slew 0.365 ns at ss_100C_1v60, 0.245 ns at
+                       tt_025C_1v80 and 0.191 ns at ff_n40C_1v95, against
+                       0.5 ns, in both modes
+``eco-check``          No banned cell left, no macro or pin moved, 52 of
+                       33,195 cells changed (0.16%)
+=====================  ==================================================
+
+The table gives the clock tree of run 19 without derates, from the
+flow's extraction.
+
+==============  ==========  =====  ======  ========  =========  ========  =========
+Corner          Clock       Sinks  Levels  Min (ns)  Mean (ns)  Max (ns)  Skew (ns)
+==============  ==========  =====  ======  ========  =========  ========  =========
+ss_100C_1v60    core_clk    8473   8-11    3.415     3.713      3.820     0.406
+ss_100C_1v60    report_clk  108    6       1.699     1.771      1.794     0.095
+ff_n40C_1v95    core_clk    8473   8-11    1.349     1.472      1.540     0.191
+ff_n40C_1v95    report_clk  108    6       0.667     0.700      0.711     0.043
+==============  ==========  =====  ======  ========  =========  ========  =========
+
+The sinks include the 16 SRAM clock pins. ``make signoff`` runs these
+checks after the sign-off command. It has not yet been run as one command
+from a clean checkout.
