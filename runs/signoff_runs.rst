@@ -162,3 +162,43 @@ ff_n40C_1v95    report_clk  108    6       0.667     0.700      0.711     0.043
 The sinks include the 16 SRAM clock pins. ``make signoff`` runs these
 checks after the sign-off command. It has not yet been run as one command
 from a clean checkout.
+
+5 Kit-update ECO (run 20)
+=========================
+
+The kit update raises met1 to met4 capacitance by 10% and bans the xor3,
+xnor3, mux4 and dlygate4sd1 cells. The ECO stage ran on the frozen routed
+database of run 19 with the updated kit. It rebuilt the 3 xnor3 cells as
+xor2 and xnor2 pairs and swapped the 11 dlygate4sd1 cells for
+dlygate4sd2, repaired timing only where slack was negative, and routed the
+changed nets again. Its own acceptance check passed, and the whole run of
+``signoff/dfc_eco.toml`` on the updated kit gave SIGNOFF PASS, with its
+figures written to ``runs/signoff.csv``:
+
+::
+
+    figures: bench_cycles_per_pair=8 synth_cells=33093 die_area_um2=6.1616e+06
+      core_area_um2=5.948e+06 cell_area_um2=4.57e+05 wire_length_um=2.205e+06
+      power_mw=104.5 period_ns=12.5 setup_slack_ns=0.40857 hold_slack_ns=0.11088
+      eco_changed_pct=0.15665
+    SIGNOFF PASS dfc_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The table compares the ECO with the frozen design. Slacks and power rest
+on the typical-only SRAM views and are estimates.
+
+==========================================  ===========  ===========
+Figure                                      Run 19       Run 20 (ECO)
+==========================================  ===========  ===========
+Setup slack, func, ss_100C_1v60             +0.579 ns    +0.409 ns
+Hold slack, ff_n40C_1v95                    +0.104 ns    +0.111 ns
+Banned cells                                14           0
+Cells added, removed, resized, moved        n/a          24, 3, 25, 0
+Share of standard cells changed             n/a          0.16%
+Nets routed again                           n/a          85
+Power on the workload                       103.8 mW     104.5 mW
+Router and DRC violations                   0 and 0      0 and 0
+==========================================  ===========  ===========
+
+The setup slack fell by 0.17 ns with the higher wire capacitance and
+stayed positive. No macro, pin or clock tree cell moved, which the
+frozen checks of the run confirm.
