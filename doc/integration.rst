@@ -218,9 +218,10 @@ on SRAM paths rest on the SRAMs' typical views and are estimates.
 
 The list gives what is still open.
 
-- The kit-update ECO database passes its own acceptance check (no banned
-  cell left, no macro or pin moved, 0.16% of the cells changed). Its
-  sign-off run is recorded in the implementation runs.
+- The kit-update ECO database passes its acceptance check (no banned cell
+  left, no macro or pin moved, 0.16% of the cells changed) and its own
+  sign-off on the updated kit. Its views are written by the ECO stage into
+  ``build/eco`` and are not yet gathered by the ``views`` target.
 - The IR drop of the block is measured with its met5 pins as ideal
   sources. The drop of the chip grid that feeds those pins adds to it and
   must stay within the chip's share of the 3% limit.

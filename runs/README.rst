@@ -55,6 +55,7 @@ Run  Stage       WNS ns   TNS ns   Hold   Overflow  DRC    Area um2 (util)      
 18   final       +0.430   0.000    0.108  n/m       0      n/m (45%)            `signoff_runs.rst`_
 19   final       +0.397   0.000    0.107  13        0      n/m (45%)            `signoff_runs.rst`_
 19   sign-off    +0.579   0.000    0.104  13        0      456,859 (45.4%)      `signoff_runs.rst`_
+20   ECO         +0.409   0.000    0.111  n/m       0      456,998 (45.4%)      `signoff_runs.rst`_
 ===  ==========  =======  =======  =====  ========  =====  ===================  ===========================
 
 In the table, n/m is a figure that the run did not measure and n/r a

@@ -25,9 +25,11 @@ at 3040.14 x 2026.76 um. The layout built by the flow of commit 753a574
 signoff/dfc.toml` gave **SIGNOFF PASS** (29 checks passed, none pending).
 The figures below come from that run and from the commits named.
 
-Open: the sign-off of the kit-update ECO (`signoff/dfc_eco.toml`) is
-recorded in `runs/signoff_runs.rst` and `signoff/pending` as it stands.
-`make signoff` has not yet been run as one command from a clean checkout;
+The kit-update ECO on that database (run 20) passes its own sign-off on
+the updated kit: `signoff run signoff/dfc_eco.toml` gave **SIGNOFF PASS**
+(30 checks passed) with 0.16% of the standard cells changed.
+
+Open: `make signoff` has not yet been run as one command from a clean checkout;
 its steps were run one by one on the build described in `runs/`. The
 block holds about 19,800 cells after synthesis, about half of the planned
 36,000, because ten engines are the most that the parameter allows. Every
@@ -53,7 +55,8 @@ Limits are the specification's. "Sign-off" is the passing run of run 19
 | Line and branch coverage | >= 90% | 99.7%, 99.3% | Sign-off |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | Sign-off |
 | Banned cells, projected ECO changes | <= 6% | 3 xnor3, 9 changes (0.05%) | Synthesis of f60430b |
-| ECO: cells changed | < 10% | 0.16% (52 of 33,195) | ECO acceptance |
+| ECO: cells changed | < 10% | 0.16% (52 of 33,195) | ECO acceptance and sign-off |
+| ECO: setup at ss_100C_1v60, updated kit | slack >= 0 | +0.409 ns (estimate) | ECO sign-off |
 | ECO: banned cells left, macros or pins moved | 0 | 0, 0 | ECO acceptance |
 | Standard cells | about 36,000 | 19,779 synthesized, 33,195 placed | Sign-off |
 
