@@ -206,38 +206,7 @@ $(BUILD)/final/$(BLOCK).gds: $(BUILD)/final/$(BLOCK).odb flow/gds.py $(MACRO_LEF
 $(BUILD)/final/$(BLOCK).png: $(BUILD)/final/$(BLOCK).odb flow/picture.tcl
 	FLOW_PICTURE_STAGE=final $(call run_viewer,flow/picture.tcl,$(BUILD)/final/picture.log)
 
-# ----------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------
-
-VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-VIEWS        := $(BUILD)/views
-VIEW_FILES   := $(VIEW_CORNERS:%=$(VIEWS)/$(BLOCK)_%.lib) $(VIEWS)/$(BLOCK).lef \
-    $(VIEWS)/$(BLOCK).gds $(VIEWS)/$(BLOCK).v $(VIEWS)/$(BLOCK).spef $(VIEWS)/$(BLOCK).sdc
-
-liberty_of = $(CELL_DIR)/lib/sky130_fd_sc_hd__$(1).lib
-
-.PHONY: views
-views: $(VIEW_FILES)
-
-$(VIEWS)/view.sdc: $(SDC)
-	@mkdir -p $(@D)
-	grep -v '^ *set_driving_cell' $< > $@
-
-# The LEF is written in the session of the slow view
-$(VIEWS)/$(BLOCK)_%.lib: $(BUILD)/final/$(BLOCK).odb $(VIEWS)/view.sdc flow/views.tcl
-	FLOW_VIEW_CORNER=$* FLOW_VIEW_LIBERTY=$(call liberty_of,$*) FLOW_VIEW_SDC=$(VIEWS)/view.sdc \
-	FLOW_VIEW_LEF=$(if $(filter ss_%,$*),yes) \
-	$(call run_layout,flow/views.tcl,$(VIEWS)/views_$*.log)
-
-$(VIEWS)/$(BLOCK).lef: $(VIEWS)/$(BLOCK)_ss_100C_1v60.lib
-	test -f $@
-
-$(VIEWS)/$(BLOCK).gds: $(BUILD)/final/$(BLOCK).gds
-	cp $< $@
-
-$(VIEWS)/$(BLOCK).%: $(BUILD)/final/$(BLOCK).odb
-	cp $(BUILD)/final/$(BLOCK).$* $@
+include flow/views.mk
 
 # ----------------------------------------------------------------------
 # Housekeeping
