@@ -34,7 +34,7 @@ SIGNOFF_RUN    = signoff run signoff/dfc.toml -j $(CHECK_THREADS)
 # ----------------------------------------------------------------------
 
 ci: check-faults signoff-bench check-eco-projection check-place signoff-early check-floorplan check-equivalence \
-    check-xprop check-xprop-fault check-scan check-scan-faults check-clock-tree-fault
+    check-xprop check-xprop-fault check-scan check-scan-faults check-clock-tree-fault check-views-fault
 
 signoff-bench:
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out $(CHECKS_DIR)/signoff-bench
@@ -257,3 +257,40 @@ clock-slew-fault-run:
 	rm -f $(OWN_DIR)/clock_tree.rpt
 	touch $(OWN_DIR)/clock_tree.rpt
 	$(call clock_tree,tests/cases/clock_tree_fault/dfc.def,tests/cases/clock_tree_fault/dfc.sdc,ss_100C_1v60,$(SLOW_LIBERTY),$(OWN_DIR)/clock_tree.rpt,$(OWN_DIR)/clock_tree.log)
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+VIEWS_FAULT_CASE ?= tests/cases/views_fault
+
+.PHONY: check-views check-eco-views check-views-fault
+
+check-views:
+	python3 checks/views_check.py --views $(VIEWS) --def $(BUILD)/final/$(BLOCK).def
+
+check-eco-views:
+	python3 checks/views_check.py --views $(ECO_VIEWS) --def $(ECO_DIR)/$(BLOCK).def
+
+# A hand-made views folder: one LEF pin renamed, one Liberty bus a bit
+# wider, an SDC port that the netlist lacks, a manifest that lists a file
+# the folder lacks and leaves out one it holds, and no layout or
+# parasitics at all. The check must fail and name each of them.
+VIEWS_FAULTS = 'FAIL files: .*dfc\.gds, dfc_max\.spef, dfc_min\.spef, dfc_nom\.spef' \
+               'FAIL lef_def: LEF pins not in the DEF: core_reset_n' \
+               'FAIL lef_def: DEF pins missing from the LEF: core_rst_n' \
+               'FAIL liberty: dfc_tt_025C_1v80\.lib has result_data as output \[4:0\]' \
+               'FAIL sdc: dfc_func\.sdc names no port of the netlist: result_ready' \
+               'FAIL manifest: dfc_min\.spef is listed but does not exist' \
+               'FAIL manifest: dfc_shift\.sdc is in the folder but not listed'
+
+check-views-fault:
+	mkdir -p $(CHECKS_DIR)/faults
+	! python3 checks/views_check.py --views $(VIEWS_FAULT_CASE)/views --def $(VIEWS_FAULT_CASE)/dfc.def \
+	    > $(CHECKS_DIR)/faults/views.log 2>&1
+	cat $(CHECKS_DIR)/faults/views.log
+	for fault in $(VIEWS_FAULTS); do \
+	  grep -q "^$$fault" $(CHECKS_DIR)/faults/views.log \
+	    || { echo "check-views-fault: the check missed $$fault"; exit 1; }; \
+	done
+	@echo "check-views-fault: every planted fault was found"
