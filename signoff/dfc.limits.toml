@@ -5,7 +5,7 @@
 
 kind  = "block"
 kit   = "sky130hd"
-cells = 72000                                  # twice the planned 36,000
+cells = 40000                                  # twice the 20,000 that trial synthesis gave
 
 # ----------------------------------------------------------------------
 # Corners
@@ -101,3 +101,9 @@ top_supply_layer = "met5"
 [[goal]]
 figure = "bench_cycles_per_pair"
 max    = 8.0
+
+# outline frozen with the RTL: 3040.14 x 2026.76 um, a 3:2 rectangle at
+# 45% utilization of the frozen synthesis
+[[goal]]
+figure = "die_area_um2"
+max    = 6161700
