@@ -38,10 +38,29 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAM macros have a typical view only, which is used at every corner,
-# so they carry a 10% derate instead of 5%.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_*]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells */sky130_sram_*]
+# The SRAM macros have a typical view only. Their derates at each corner
+# come from the standard-cell Liberty (dfc specification, section 6.4)
+# and scale their arcs and their setup and hold checks. The sign-off timer
+# names the corner's role. The flow's sessions hold both corners and name
+# none, so they take the slow corner's late and the fast corner's early
+# figures together. Checks are only ever made larger, the hold check by
+# the early figure.
+source [file join [file dirname [info script]] dfc_sram_derates.tcl]
+
+if {[info exists ::env(SIGNOFF_ROLE)]} {
+    set sram_figures [dict get $sram_derate_table $::env(SIGNOFF_ROLE)]
+} else {
+    set sram_figures [list \
+        [lindex [dict get $sram_derate_table fast] 0] [lindex [dict get $sram_derate_table slow] 1] \
+        [lindex [dict get $sram_derate_table fast] 2] [lindex [dict get $sram_derate_table slow] 3]]
+}
+lassign $sram_figures sram_early sram_late sram_check_early sram_check_late
+
+set sram_cells [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"]
+set_timing_derate -early $sram_early       -cell_delay $sram_cells
+set_timing_derate -late  $sram_late        -cell_delay $sram_cells
+set_timing_derate -early $sram_check_early -cell_check $sram_cells
+set_timing_derate -late  $sram_check_late  -cell_check $sram_cells
 
 # ----------------------------------------------------------------------
 # Drivers and loads
@@ -56,12 +75,11 @@ set_load 0.020 [get_ports {result_valid result_data[*]}]
 # Design rules
 # ----------------------------------------------------------------------
 
-# The SRAM address and mask pins state a 0.04 ns limit, which is only the
-# end of their timing tables and which no cell meets. The whole design is
-# held to 0.5 ns instead, the limit that the macros give their other
-# inputs. The limit binds the clock paths too, and the clock tree report
-# measures every clock pin against it.
-set_max_transition 0.5 [current_design]
+# Data nets keep to the cells' own 1.5 ns limit. The SRAM inputs are held
+# to 0.5 ns by their views, and the clock networks to 0.5 ns here, against
+# which the clock tree report measures every clock pin.
+set_max_transition 1.5 [current_design]
+set_max_transition -clock_path 0.5 [all_clocks]
 
 # ----------------------------------------------------------------------
 # Port budgets
