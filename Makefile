@@ -44,18 +44,19 @@ MACRO_LEF     := $(MACROS:%=$(KIT)/%.lef)
 MACRO_LIBERTY := $(MACROS:%=$(KIT)/%.lib)
 MACRO_GDS     := $(MACROS:%=$(SRAM_DIR)/gds/%.gds)
 CELL_GDS      := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
+RCX_DIR       := $(PDK_ROOT)/sky130A/libs.tech/openlane
 
 # Probe cells carry shapes on every layer, and the low-power cells
 # need supplies that the block does not have.
 DONT_USE := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
 
-# Run-time copies of the SRAM views. The Liberty loses the 0.04 ns slew
-# limit on the address and mask pins, which no cell can meet, and the
-# LEF gains a gate area on every input pin so that antenna repair sees
-# the nets into the macros.
+# Run-time copies of the SRAM views. The Liberty holds the address and
+# mask pins to 0.5 ns, the limit of the macros' other inputs, in place of
+# a 0.04 ns limit that no cell can meet. The LEF gains a gate area on
+# every input pin so that antenna repair sees the nets into the macros.
 $(KIT)/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 	@mkdir -p $(@D)
-	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
+	sed -e 's/max_transition *: *0\.04 *;/max_transition : 0.5 ;/' $< > $@
 
 $(KIT)/%.lef: $(SRAM_DIR)/lef/%.lef
 	@mkdir -p $(@D)
@@ -87,6 +88,7 @@ export FLOW_BUILD           = $(BUILD)
 export FLOW_THREADS         = $(THREADS)
 export FLOW_SDC             = $(SDC)
 export FLOW_PLATFORM_DIR    = $(PLATFORM_DIR)
+export FLOW_RCX_DIR         = $(RCX_DIR)
 export FLOW_TECH_LEF        = $(TECH_LEF)
 export FLOW_CELL_LEF        = $(CELL_LEF)
 export FLOW_MACRO_LEF       = $(MACRO_LEF)
@@ -246,6 +248,7 @@ signoff-eco: eco
 
 check-clock-tree: CLOCK_TREE_DEF  = $(BUILD)/final/$(BLOCK).def
 check-clock-tree: CLOCK_TREE_SPEF = $(BUILD)/final/$(BLOCK).spef
+check-clock-tree: CLOCK_TREE_FAST_SPEF = $(BUILD)/final/$(BLOCK)_min.spef
 
 # ----------------------------------------------------------------------
 # Picture of the final layout for the README

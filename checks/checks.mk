@@ -128,6 +128,7 @@ XPROP_SEEDS       ?= 1 2 3
 XPROP_NETLIST     ?= $(SCAN_NETLIST)
 CLOCK_TREE_DEF    ?= build/dfc/cts/dfc.def
 CLOCK_TREE_SPEF   ?=
+CLOCK_TREE_FAST_SPEF ?= $(CLOCK_TREE_SPEF)
 CLOCK_TREE_SDC    ?= constraints/dfc_func.sdc
 CLOCK_SHIFT_SDC   ?= constraints/dfc_shift.sdc
 
@@ -185,7 +186,7 @@ check-xprop-netlist: $(SRAM_MODELS)
 # $(call clock_tree,DEF,SDC,CORNER,LIBERTY,REPORT,LOG)
 clock_tree = CHECK_LEFS="$(CHECK_LEFS)" CLOCK_TREE_DEF=$(1) CLOCK_TREE_SDC=$(2) \
     CLOCK_TREE_CORNER=$(3) CLOCK_TREE_LIBERTY="$(4)" CLOCK_TREE_REPORT=$(5) \
-    CLOCK_TREE_SPEF="$(CLOCK_TREE_SPEF)" CLOCK_TREE_RC=$(CLOCK_TREE_RC) \
+    CLOCK_TREE_SPEF="$(if $(7),$(7),$(CLOCK_TREE_SPEF))" CLOCK_TREE_RC=$(CLOCK_TREE_RC) \
     CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
     $(CHECK_OPENROAD) checks/clock_tree.tcl > $(6) 2>&1
 
@@ -196,7 +197,7 @@ check-clock-tree:
 	touch $(OWN_DIR)/clock_tree.rpt
 	failed=0; \
 	$(call clock_tree,$(CLOCK_TREE_DEF),$(CLOCK_TREE_SDC),ss_100C_1v60,$(SLOW_LIBERTY) $(MACRO_LIBERTY),$(OWN_DIR)/clock_tree.rpt,$(OWN_DIR)/clock_tree/ss_100C_1v60.log) || failed=1; \
-	$(call clock_tree,$(CLOCK_TREE_DEF),$(CLOCK_TREE_SDC),ff_n40C_1v95,$(FAST_LIBERTY) $(MACRO_LIBERTY),$(OWN_DIR)/clock_tree.rpt,$(OWN_DIR)/clock_tree/ff_n40C_1v95.log) || failed=1; \
+	$(call clock_tree,$(CLOCK_TREE_DEF),$(CLOCK_TREE_SDC),ff_n40C_1v95,$(FAST_LIBERTY) $(MACRO_LIBERTY),$(OWN_DIR)/clock_tree.rpt,$(OWN_DIR)/clock_tree/ff_n40C_1v95.log,$(CLOCK_TREE_FAST_SPEF)) || failed=1; \
 	$(call clock_tree,$(CLOCK_TREE_DEF),$(CLOCK_TREE_SDC),tt_025C_1v80,$(TYPICAL_LIBERTY) $(MACRO_LIBERTY),$(OWN_DIR)/clock_tree_typical.rpt,$(OWN_DIR)/clock_tree/tt_025C_1v80.log) || failed=1; \
 	for corner in ss_100C_1v60:$(SLOW_LIBERTY) tt_025C_1v80:$(TYPICAL_LIBERTY) ff_n40C_1v95:$(FAST_LIBERTY); do \
 	  $(call clock_tree,$(CLOCK_TREE_DEF),$(CLOCK_SHIFT_SDC),$${corner%%:*},$${corner#*:} $(MACRO_LIBERTY),$(OWN_DIR)/clock_tree_shift.rpt,$(OWN_DIR)/clock_tree/shift_$${corner%%:*}.log) || failed=1; \

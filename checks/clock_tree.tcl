@@ -180,6 +180,44 @@ puts [format "clock slew: %s %d pins, worst %.3f ns at %s, limit %s ns" \
     $corner $slew_pins $worst_slew $worst_pin $slew_limit]
 
 # ----------------------------------------------------------------------
+# Tree cells and clock power
+# ----------------------------------------------------------------------
+
+# Buffers and inverters that drive a clock net, by the clock of their
+# output. Clock gates belong to the netlist and are not counted.
+foreach clock [array names arrivals] {
+    set tree_cells($clock) 0
+}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+        continue
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {![regexp {__(clk)?(buf|inv|dlybuf|bufinv|bufbuf|dlygate)} $master]} {
+        continue
+    }
+    set pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    foreach clock [get_property $pin clocks] {
+        incr tree_cells([get_name $clock])
+    }
+}
+
+# Power of the clock networks with the timer's default activity, at this
+# corner's Liberty
+with_output_to_variable power_text { report_power -digits 6 }
+if {![regexp -line {^Clock\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $power_text -> internal switching leakage total]} {
+    fail "$corner: no clock row in the power report"
+    set clock_power_mw 0.0
+} else {
+    set clock_power_mw [expr {$total * 1e3}]
+}
+puts [format "clock power: %s %.3f mW" $corner $clock_power_mw]
+
+# ----------------------------------------------------------------------
 # Table
 # ----------------------------------------------------------------------
 
@@ -197,15 +235,15 @@ foreach clock [lsort [array names arrivals]] {
     set minimum [tcl::mathfunc::min {*}$values]
     set maximum [tcl::mathfunc::max {*}$values]
     set mean    [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-    lappend rows [format "%-14s %-11s %6d %4d-%-3d %9.3f %9.3f %9.3f %9.3f" \
+    lappend rows [format "%-14s %-11s %6d %4d-%-3d %9.3f %9.3f %9.3f %9.3f %6d" \
         $corner $clock [llength $values] [tcl::mathfunc::min {*}$levels($clock)] $deepest \
-        $minimum $mean $maximum [expr {$maximum - $minimum}]]
+        $minimum $mean $maximum [expr {$maximum - $minimum}] $tree_cells($clock)]
 }
 
 set handle [open $report_file a]
 if {[file size $report_file] == 0} {
-    set header [format "%-14s %-11s %6s %-8s %9s %9s %9s %9s" \
-        Corner Clock Sinks Levels "Min (ns)" "Mean (ns)" "Max (ns)" "Skew (ns)"]
+    set header [format "%-14s %-11s %6s %-8s %9s %9s %9s %9s %6s" \
+        Corner Clock Sinks Levels "Min (ns)" "Mean (ns)" "Max (ns)" "Skew (ns)" Cells]
     puts $handle $header
     puts $header
 }
@@ -213,6 +251,7 @@ foreach row $rows {
     puts $handle $row
     puts $row
 }
+puts $handle [format "%-14s clock power %.3f mW" $corner $clock_power_mw]
 close $handle
 
 if {$failures} {

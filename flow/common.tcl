@@ -23,6 +23,16 @@ proc clock_tree_limit_options {max_slew max_skew} {
     return {}
 }
 
+# Estimates that follow the extraction rules, where the tool can
+proc calibrate_wire_estimates {rules} {
+}
+
+# The last repair, on wires extracted from the detailed routes. OpenROAD
+# itself only extracts here.
+proc repair_on_extraction {rules setup_margin hold_margin} {
+    extract_parasitics -ext_model_file $rules
+}
+
 if {[info exists ::env(FLOW_LAYOUT_HOOK)] && $::env(FLOW_LAYOUT_HOOK) ne ""} {
     source $::env(FLOW_LAYOUT_HOOK)
 }
@@ -49,8 +59,27 @@ proc read_libraries {} {
     }
 }
 
+# ----------------------------------------------------------------------
+# Wires
+# ----------------------------------------------------------------------
+
+# The kit's extraction rules and the via resistances of the sign-off
+# timer, so that the flow's estimates, its last repair and its final
+# timing see the wires as sign-off does
+proc extraction_rules {rc} {
+    return $::env(FLOW_RCX_DIR)/rules.openrcx.sky130A.$rc.calibre
+}
+
+proc set_via_resistance {} {
+    foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+}
+
 proc read_wire_values {} {
     source $::platform/setRC.tcl
+    set_via_resistance
+    calibrate_wire_estimates [extraction_rules max]
     set_dont_use $::env(FLOW_DONT_USE)
 }
 
@@ -106,10 +135,8 @@ proc restore_constraints {} {
     read_sdc $::env(FLOW_SDC)
 }
 
-# The slew target keeps 20% below the limit, because the flow's wire
-# estimate ran up to 13% under the sign-off extraction on long nets.
 proc repair_design_rules {} {
     free_constant_ports
-    repair_design -slew_margin 20
+    repair_design
     restore_constraints
 }

@@ -9,6 +9,7 @@ source [file dirname [info script]]/$block_name/setup.tcl
 
 load_stage place
 set_placement_padding -masters $tie_cell -left 1 -right 1
+file delete [stage_dir cts]/cells.tsv
 
 # ----------------------------------------------------------------------
 # Clock trees
@@ -17,6 +18,7 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 estimate_parasitics -placement
 source [file dirname [info script]]/$block_name/clock.tcl
 detailed_placement
+record_cells cts clock_tree
 
 # Port delays count from the mean latency of the registers, which only the
 # built tree gives, so the constraints are read again.
@@ -29,10 +31,12 @@ read_sdc $::env(FLOW_SDC)
 
 estimate_parasitics -placement
 repair_design_rules
+record_cells cts design_rules
 repair_timing -setup -hold -skip_pin_swap \
     -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 check_placement
+record_cells cts setup_and_hold
 
 # ----------------------------------------------------------------------
 # Reports and hand-over

@@ -27,9 +27,13 @@ save_stage final def verilog
 # Extracted timing
 # ----------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# Each corner on its own rules, as at sign-off
+extract_parasitics -ext_model_file [extraction_rules min]
+write_spef $dir/${block_name}_min.spef
+extract_parasitics -ext_model_file [extraction_rules max]
 write_spef $dir/$block_name.spef
-read_spef $dir/$block_name.spef
+read_spef -corner slow $dir/$block_name.spef
+read_spef -corner fast $dir/${block_name}_min.spef
 report_stage final
 report_clock_balance final
 write_sdc $dir/$block_name.sdc

@@ -9,6 +9,8 @@ source [file dirname [info script]]/$block_name/setup.tcl
 
 load_stage floorplan
 set_placement_padding -masters $tie_cell -left 1 -right 1
+file delete [stage_dir place]/cells.tsv
+record_cells place netlist
 
 # ----------------------------------------------------------------------
 # Scan chains
@@ -24,7 +26,9 @@ source [file dirname [info script]]/scan_stitch.tcl
 # ----------------------------------------------------------------------
 
 buffer_ports -inputs -outputs
+record_cells place port_buffers
 global_placement -timing_driven {*}[placement_timing_options] -incremental -density $place_density
+record_cells place timing_driven_placement
 
 # The unit regions only steer global placement. New cells join no region
 # and could not enter one, so repair buffers and the clock tree would have
@@ -39,6 +43,7 @@ foreach region [[ord::get_db_block] getRegions] {
 estimate_parasitics -placement
 repair_design_rules
 detailed_placement
+record_cells place design_rules
 
 # Paths that cross the die, such as the egress credit from the feature
 # unit, miss by wire alone. Sizing them here lets the clock tree start
@@ -48,6 +53,7 @@ estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement
+record_cells place setup
 
 # ----------------------------------------------------------------------
 # Reports and hand-over

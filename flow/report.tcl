@@ -67,3 +67,39 @@ proc report_clock_balance {stage} {
     puts [read $channel]
     close $channel
 }
+
+# Standard cells by class after a step, so that a stage's log tells which
+# step added them. Fill, taps and macros are left out.
+proc cell_class {name master} {
+    set base [lindex [split $name .] end]
+    foreach {pattern class} {
+        {^clkbuf_|^clkinv_|^clkload}       clock_tree
+        {^hold\d+$}                        hold
+        {^ANTENNA|^antbuf|^antload}        antenna
+        {^input\d|^output\d}               port_buffer
+        {^load_slew|^max_cap|^max_length|^wire\d|^fanout} design_rule
+        {^rebuffer|^split|^gate_clone|^clone} timing
+    } {
+        if {[regexp $pattern $base]} {
+            return $class
+        }
+    }
+    if {[string match *conb_1 $master]} {
+        return tie
+    }
+    return netlist
+}
+
+proc record_cells {stage step} {
+    set counts [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {fill|tapvpwrvgnd|decap} [$master getName]]} continue
+        dict incr counts [cell_class [$inst getName] [$master getName]]
+    }
+    set handle [open [stage_dir $stage]/cells.tsv a]
+    dict for {class count} $counts {
+        puts $handle "$stage\t$step\t$class\t$count"
+    }
+    close $handle
+}
