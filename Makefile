@@ -50,15 +50,17 @@ RCX_DIR       := $(PDK_ROOT)/sky130A/libs.tech/openlane
 # need supplies that the block does not have.
 DONT_USE := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
 
-# Run-time copies of the SRAM views. The Liberty holds the address and
-# mask pins to 0.5 ns, the limit of the macros' other inputs, in place of
-# a 0.04 ns limit that no cell can meet. The LEF gains a gate area on
-# every input pin so that antenna repair sees the nets into the macros.
-$(KIT)/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
+# Run-time copies of the SRAM views. The Liberty states 0.5 ns as its
+# default limit, which the timer applies to outputs only, so every input
+# gets it as its own limit. The address and mask pins lose their 0.04 ns
+# limit, which no cell can meet. The LEF gains a gate area on every input
+# pin so that antenna repair sees the nets into the macros.
+$(KIT)/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib Makefile
 	@mkdir -p $(@D)
-	sed -e 's/max_transition *: *0\.04 *;/max_transition : 0.5 ;/' $< > $@
+	awk '/max_transition *: *0\.04 *;/ { next } { print } \
+	    /direction *: *input *;/ { print "        max_transition : 0.5 ;" }' $< > $@
 
-$(KIT)/%.lef: $(SRAM_DIR)/lef/%.lef
+$(KIT)/%.lef: $(SRAM_DIR)/lef/%.lef Makefile
 	@mkdir -p $(@D)
 	awk '{ print } /DIRECTION INPUT/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< \
 	    | sed -e 's/^VERSION 5\.4 ;/VERSION 5.7 ;/' > $@
