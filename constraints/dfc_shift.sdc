@@ -39,7 +39,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # The SRAM macros have a typical view only. Their derates at each corner
-# come from the standard-cell Liberty (dfc specification, section 6.4)
+# come from the standard-cell Liberty (dfc specification, section 8.4)
 # and scale their arcs and their setup and hold checks. The sign-off timer
 # names the corner's role. The flow's sessions hold both corners and name
 # none, so they take the slow corner's late and the fast corner's early
