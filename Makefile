@@ -81,6 +81,9 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# A recipe that fails leaves no target behind
+.DELETE_ON_ERROR:
+
 # ----------------------------------------------------------------------
 # Flow settings
 # ----------------------------------------------------------------------
@@ -230,11 +233,12 @@ include eco/eco.mk
 # command and the block's own checks. Each step runs even when an earlier
 # one fails, and the target fails at the end if any did.
 SIGNOFF_THREADS ?= 10
+SIGNOFF_FLAGS   ?=
 SIGNOFF_STEPS   := signoff-block check-scan check-xprop check-xprop-netlist check-clock-tree \
-                   check-floorplan eco-check signoff-eco
+                   check-floorplan check-views eco-check eco-own-checks check-eco-views signoff-eco
 
 .PHONY: signoff signoff-block signoff-eco
-signoff: gds views
+signoff: gds views eco eco-views
 	failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
@@ -243,10 +247,10 @@ signoff: gds views
 	echo "make signoff: every step passed"
 
 signoff-block: gds
-	signoff run signoff/dfc.toml -j $(SIGNOFF_THREADS) --out build/signoff/dfc
+	signoff run signoff/dfc.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff/dfc
 
 signoff-eco: eco
-	signoff run signoff/dfc_eco.toml -j $(SIGNOFF_THREADS) --out build/signoff/dfc_eco
+	signoff run signoff/dfc_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff/dfc_eco
 
 check-clock-tree: CLOCK_TREE_DEF  = $(BUILD)/final/$(BLOCK).def
 check-clock-tree: CLOCK_TREE_SPEF = $(BUILD)/final/$(BLOCK).spef

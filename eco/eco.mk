@@ -73,3 +73,20 @@ eco-check: $(ECO_TARGET) $(ECO_KIT_CHECK)
 	tclsh checks/eco_acceptance.tcl $(ECO_START_DEF) $(ECO_DIR)/$(BLOCK).def $(ECO_KIT)/dont_use.txt \
 	    > $(ECO_DIR)/acceptance.txt || { cat $(ECO_DIR)/acceptance.txt; exit 1; }
 	cat $(ECO_DIR)/acceptance.txt
+
+# ----------------------------------------------------------------------
+# The block's own checks on the ECO layout
+# ----------------------------------------------------------------------
+
+# Scan shift, four-state reset, clock trees, floorplan and pins, on the
+# updated kit's views
+.PHONY: eco-own-checks
+eco-own-checks: $(ECO_TARGET)
+	$(MAKE) --no-print-directory check-scan check-xprop-netlist check-clock-tree check-floorplan \
+	    OWN_DIR=build/checks/own_eco CHECKS_DIR=build/checks/eco \
+	    SCAN_NETLIST=$(ECO_DIR)/$(BLOCK).v PLACED_DEF=$(ECO_DIR)/$(BLOCK).def \
+	    CLOCK_TREE_DEF=$(ECO_DIR)/$(BLOCK).def CLOCK_TREE_SPEF=$(ECO_DIR)/$(BLOCK)_slow.spef \
+	    CLOCK_TREE_FAST_SPEF=$(ECO_DIR)/$(BLOCK)_fast.spef \
+	    SLOW_LIBERTY=$(ECO_KIT)/$(notdir $(SLOW_LIBERTY)) \
+	    TYPICAL_LIBERTY=$(ECO_KIT)/$(notdir $(TYPICAL_LIBERTY)) \
+	    FAST_LIBERTY=$(ECO_KIT)/$(notdir $(FAST_LIBERTY)) TECH_LEF=$(ECO_TECH_LEF)
