@@ -131,6 +131,8 @@ set die_width [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 set site_width 0.46
 set die_width  [snap_up $die_width [expr {3 * $site_width}]]
 set die_height [expr {$die_width / $aspect_ratio}]
+note [format "derived die          %.2f x %.2f um" $die_width $die_height]
+lassign $frozen_die die_width die_height
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]] \
@@ -154,6 +156,17 @@ note [format "die                  %.2f x %.2f um" $die_width $die_height]
 # ----------------------------------------------------------------------
 # Macro columns
 # ----------------------------------------------------------------------
+
+# Frozen position of a macro: x, y and orientation
+proc frozen_place {inst} {
+    set name [clean_name $inst]
+    foreach {frozen x y orientation} $::frozen_macros {
+        if {$frozen eq $name} {
+            return [list $x $y $orientation]
+        }
+    }
+    error "floorplan: no frozen position for $name"
+}
 
 proc macro_size {inst} {
     set master [$inst getMaster]
@@ -229,6 +242,13 @@ foreach column $columns {
     }
     set lower_top [sram_top [expr {$upper_y - $middle_band}]]
     set lower_y [expr {$lower_top - $lower_height}]
+    note [format "derived %-12s %.2f, %.2f and %.2f" [dict get $column name] $x $upper_y $lower_y]
+
+    # The frozen positions stand, and the bands follow them
+    lassign [frozen_place [dict get $column upper]] x upper_y
+    lassign [frozen_place [dict get $column lower]] x lower_y
+    set upper_top [expr {$upper_y + $upper_height}]
+    set lower_top [expr {$lower_y + $lower_height}]
 
     dict set placements [dict get $column upper] [list $x $upper_y MX]
     dict set placements [dict get $column lower] [list $x $lower_y R0]
@@ -261,7 +281,9 @@ foreach inst [lreverse $south_macros] {
         dict set south_upper_area $inst [lindex $engine_area 9]
     }
     set top [expr {[sram_top [expr {$core_bottom + $below + $height + $sram_track_period}]]}]
-    dict set placements $inst [list $x [expr {$top - $height}] $orientation]
+    note [format "derived %-12s %.2f, %.2f" [clean_name $inst] $x [expr {$top - $height}]]
+    lassign [frozen_place $inst] x y
+    dict set placements $inst [list $x $y $orientation]
     set south_x [expr {$x - $channel}]
 }
 

@@ -20,6 +20,21 @@ set result_logic_gap    80.0      ;# below the FIFO, for the result link's regis
 set sram_track_period   6.9       ;# SRAM top edges sit this far apart plus the offset
 set sram_track_offset   0.8
 
+# Outline and macro positions frozen with the RTL, as the layout of run 19
+# has them. The derivation above is still made and reported, but a new
+# synthesis of the same RTL no longer moves the die, the pins or a macro.
+set frozen_die          {3040.14 2026.76}
+set frozen_macros {
+    u_align.u_delay_int.u_macro               257.60   612.36  R0
+    u_align.u_delay_key.u_macro               257.60  1543.86  MX
+    u_egress.u_fifo.u_macro                  2540.12   107.00  MX
+    u_ensemble.u_node[0].u_sram.u_macro      1178.52  1081.56  R0
+    u_ensemble.u_node[1].u_sram.u_macro      1178.52  1543.86  MX
+    u_ensemble.u_node[2].u_sram.u_macro      2098.98  1081.56  R0
+    u_ensemble.u_node[3].u_sram.u_macro      2098.98  1543.86  MX
+    u_ensemble.u_node[4].u_sram.u_macro      1619.20   108.66  R0
+}
+
 # Measured on the first placements of the block. Tap cells take this
 # share of the free core, and placement adds this share to the cell area
 # of the scan netlist, almost all of it buffers that hold the 0.5 ns slew
