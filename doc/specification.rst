@@ -41,12 +41,14 @@ Candidate window               64 slots, 8 compare lanes
 Delay line                     512 oblique events
 Result FIFO                    256 words
 SRAM macros                    8
-Standard cells                 19,779 after synthesis, of which 8,565
-                               flip-flops and 45 clock gates, and 30,752
-                               after placement in run 16
+Standard cells                 19,466 after synthesis, of which 8,565
+                               flip-flops and 45 clock gates, and 24,807
+                               placed, in run 25
 Die                            3040.14 x 2026.76 um
 Design state                   RTL frozen at commit f60430b, outline frozen
                                at 3040.14 x 2026.76 um
+Final layout                   Run 25, signed off, with its kit-update ECO
+                               in run 26
 =============================  ==============================================
 
 The RTL is frozen at commit f60430b, the last change to the RTL, and the
@@ -365,7 +367,7 @@ macro therefore needs a routing channel on all four sides. Macros are placed
 R0 or MX only.
 
 The SRAMs have a typical Liberty view only. Every timing figure at their pins
-is an estimate and carries a 10% derate.
+is an estimate and carries the corner derates of section 8.4.
 
 4 Clocks and resets
 ===================
@@ -501,9 +503,8 @@ Target utilization (U)                      45%
 ==========================================  ==============
 
 The growth of 25% and the tap share were measured on the first placements
-of the block. The growth is almost all buffers for the 0.5 ns slew limit on
-nets that cross the macro columns. The core area A follows from
-U A = C + M + t (A - M).
+of the block, which held every net to a slew of 0.5 ns. The core area A
+follows from U A = C + M + t (A - M).
 
     A = (C + M (1 - t)) / (U - t) = (437,388 + 2,146,689) / 0.4336 = 5,959,588 um2
 
@@ -517,13 +518,25 @@ they set the outline far more than the logic does.
 
 The plan estimated 36,000 standard cells. Trial synthesis gave 17,307 cells
 at six engines, 18,199 at eight and 19,282 at ten, so ``ENGINES`` is 10, the
-accepted value nearest the plan. The frozen RTL synthesizes to 19,779
-cells. Nothing was added to reach the plan's figure. After placement the
-block holds 30,752 standard cells without taps in run 16, of which about
-11,000 were added by placement, most of them buffers. Run 16 placed the
-design at 45.1% utilization.
+accepted value nearest the plan. The frozen synthesis of the RTL holds 19,779
+cells, and the outline is derived from it. Nothing was added to reach the
+plan's figure.
 
-The outline is frozen at this figure with the RTL.
+The outline is frozen at this figure with the RTL. The floorplan takes the
+frozen outline and the macro positions of section 6.2 as fixed values, and
+only reports the derivation. A new synthesis of the same RTL under the
+present constraints gives 19,466 cells and would derive a die of
+3038.76 x 2025.84 um, which would move every pin and macro (closure at
+cause, section 1).
+
+Run 25, the final layout, places 24,807 standard cells without taps, of
+which 5,341 were added after synthesis. Run 19 placed 33,195 and added
+13,416. Most of the cells added in run 19 served the design-wide slew limit
+of 0.5 ns, which the repair inside timing-driven placement applied to every
+net. Data nets now keep the cells' own limit of 1.5 ns, and only the SRAM
+inputs and the clock networks are held to 0.5 ns. The implementation runs
+give the added cells of both runs by class (closure at cause, section 4).
+The floorplan check of run 25 measures a utilization of 44.3% of the core.
 
 6.2 Macro columns
 -----------------
@@ -650,10 +663,26 @@ kept sparse, because it is also the top signal layer. The met5 straps run on
 over the macros, and a macro grid puts the vias where they cross the macros'
 met4 supply pins. The met5 straps are the block's supply pins, VDD and VSS.
 
-The static drop is held to 3% of the supply on each rail inside the block,
-with 5 mW taken for each SRAM macro, 40 mW for the eight. The standard-cell
-power is taken from the activity of the sustained workload run. The power
-and IR drop checks have not been run on the final layout yet.
+The static drop may reach 3% of the supply on each rail in total. The drop
+inside the block and the drop of the chip grid up to the block's met5 pins
+add, so the chip grid has 3% less the block's own drop. The SRAMs are taken
+at 5 mW each, 40 mW for the eight, and the standard-cell power is taken from
+the activity of the sustained workload run, without cell delays, so glitch
+power is left out.
+
+The table gives the figures of the sign-off run of run 25, the final layout.
+The drop is computed with the met5 pins as ideal sources.
+
+================================  ===========================================
+Figure                            Run 25
+================================  ===========================================
+Power on the workload             100.85 mW (estimate, with the SRAMs at
+                                  5 mW each)
+SRAM macros                       73.67 mW, the 5 mW each and their Liberty
+                                  power
+Static IR drop, each rail         1.36 mV (0.076%)
+Share left to the chip grid       2.924%
+================================  ===========================================
 
 8 Timing
 ========
@@ -673,8 +702,9 @@ both           shift  50.0         1.5                     0.05
 =============  =====  ===========  ======================  ====================
 
 Setup and hold are met at ss_100C_1v60 and hold also at ff_n40C_1v95, with
-tt_025C_1v80 reported. Cells and nets carry 5% early and late derates, and
-the SRAMs 10% because their typical view is used at every corner.
+tt_025C_1v80 reported. Cells and nets carry 5% early and late derates. The
+SRAMs have a typical view only, which is used at every corner with the
+derates of section 8.4.
 
 8.2 Port budgets
 ----------------
@@ -722,58 +752,129 @@ Address select (walk or table access)      0.4
 Wire to the address pins                   1.0
 Sum                                        5.8
 With 5% late derate                        6.1
-SRAM address setup, with 10% derate        0.11
+SRAM address setup, with its slow derate   0.22
 Setup uncertainty                          0.375
-Required                                   6.6
+Required                                   6.7
 Period                                     12.5
-Margin                                     5.9
+Margin                                     5.8
 =========================================  ==========
 
 The cell and wire figures are the budget made before synthesis, and the setup
 figure rests on the typical SRAM view. The node walk is not among the worst
-setup paths recorded for the placement of run 9 or the final layout of run
+setup paths recorded for the placement of run 9 or the final stage of run
 14, which lie in the association and the score sum. The read data that starts
 the loop is driven 0.38 to 0.53 ns after the falling edge in the typical
-view, or up to 0.58 ns with the derate, and must reach the capture register
-within the remaining half period of 6.25 ns. The capture registers are
-therefore placed in the band beside their port.
+view, or up to 1.01 ns with the slow corner's derate of section 8.4, and
+must reach the capture register within the remaining half period of
+6.25 ns. The capture registers are therefore placed in the band beside
+their port.
 
-8.4 Placement goal
+In run 25, the final layout, the worst address setup slack is +1.805 ns
+(``u_node[1]``) and the worst read data slack +1.743 ns (``u_node[4]``),
+both estimates on the sign-off extraction (closure at cause, section 2),
+against a worst setup slack of +0.520 ns over the whole block at sign-off.
+
+8.4 SRAM corner derates
+-----------------------
+
+The SRAM macros are characterized at tt_025C_1v80 only. Their periphery
+(registered inputs, address decoders, word line drivers, data and output
+buffers) is built from the same devices as the standard cells, so the
+ratio of a corner's delay to the typical delay over a set of cell arcs of
+the same kind stands in for the macros' own. The arcs are the clock to
+output of ``dfxtp_1`` (the registered inputs and the read data latch),
+``buf_2``, ``buf_4`` and ``buf_8`` (address, data and output buffers),
+``inv_2`` and ``inv_4`` (word line drivers), and ``nand2_1``, ``nand3_1``
+and ``nor2_1`` (decoders), each the mean of its rise and fall delay at an
+input slew of 0.15 ns and a load of 10 fF. The setup time of ``dfxtp_1``
+at a data and clock slew of 0.15 ns stands for the macros' setup check.
+The sense amplifiers have no counterpart among the cells.
+
+The table gives the ratios, which ``constraints/sram_derates.py`` reads
+from the kit's Liberty and writes into the constraints.
+
+===============================  ==============  ==============
+Arc                              ss_100C_1v60    ff_n40C_1v95
+===============================  ==============  ==============
+``dfxtp_1`` clock to output      1.891           0.648
+``buf_2``                        1.639           0.700
+``buf_4``                        1.606           0.708
+``buf_8``                        1.575           0.701
+``inv_2``                        1.463           0.700
+``inv_4``                        1.502           0.675
+``nand2_1``                      1.588           0.724
+``nand3_1``                      1.701           0.718
+``nor2_1``                       1.579           0.713
+``dfxtp_1`` setup                2.128           0.763
+===============================  ==============  ==============
+
+The largest slow ratio and the smallest fast ratio bound each corner,
+rounded outward to 0.01, and no figure is less than 10% either way. A
+check is only ever made larger, because a smaller setup or hold
+requirement would relax it, so the hold check keeps the 10% floor at every
+corner. The table gives the derates that the SRAM instances carry.
+
+=============  ==============  ==============  ==============  ==============
+Corner         Delay, early    Delay, late     Check, early    Check, late
+=============  ==============  ==============  ==============  ==============
+ss_100C_1v60   0.90            1.90            1.10            2.13
+tt_025C_1v80   0.90            1.10            1.10            1.10
+ff_n40C_1v95   0.64            1.10            1.10            1.10
+=============  ==============  ==============  ==============  ==============
+
+The sign-off timer names the role of each corner, and the constraints pick
+the row. The flow's sessions hold both corners at once, so they take the
+slow corner's late figures and the fast corner's early figures together,
+which is never less strict than either corner alone. Every SRAM timing
+figure remains an estimate until the macros have views of their own at the
+slow and fast corners.
+
+8.5 Placement goal
 ------------------
 
 At placement, with scan, clock gates, derates and uncertainty included, the
 slow-corner worst slack must be within 0.625 ns of zero (5% of the
 ``core_clk`` period) before routing starts.
 
-8.5 Layout of the frozen design
+8.6 Layout of the frozen design
 -------------------------------
 
-Run 16 took the frozen RTL from synthesis to GDS. The table gives its
-figures. Slacks are worst slacks, setup at ss_100C_1v60 and hold at
-ff_n40C_1v95, with derates and uncertainty included. Every figure on a path
-through an SRAM rests on the SRAMs' typical views and is an estimate.
+Run 25, the flow of commit 0014494, took the frozen RTL from synthesis to
+GDS, and its whole sign-off run passed. It is the final layout of the
+block. The table gives its figures. Slacks are worst slacks, setup at
+ss_100C_1v60 and hold at ff_n40C_1v95, with derates and uncertainty
+included. Every figure on a path through an SRAM rests on the SRAMs'
+typical views and is an estimate.
 
 =================================  ==========  ==========================================
-Figure                             Run 16      Basis
+Figure                             Run 25      Basis
 =================================  ==========  ==========================================
-Setup slack after placement        +0.695 ns   Ideal clocks
-Setup slack after the clock tree   +0.705 ns   Built trees
+Setup slack after placement        +0.442 ns   Ideal clocks, the flow's wire estimate
 Detailed route violations          0           The router's own check
-Setup slack, final                 +0.497 ns   The flow's own extraction of the routed
-                                               wires
-Hold slack, final                  +0.117 ns   The flow's own extraction of the routed
-                                               wires
+Antenna violations                 0           The flow's check after routing
+Setup slack, func                  +0.520 ns   Sign-off, extracted wires (estimate)
+Hold slack, func                   +0.128 ns   Sign-off, extracted wires (estimate)
+Setup slack, shift                 +19.368 ns  Sign-off, extracted wires
+Hold slack, shift                  +0.128 ns   Sign-off, extracted wires
+DRC and LVS                        0, pass     Sign-off
 =================================  ==========  ==========================================
 
-The placement slack meets the goal of 8.4 with 1.320 ns to spare. The final
-figures are the flow's estimate and not the sign-off timing.
+The placement slack meets the goal of 8.5 with 1.067 ns to spare.
 
-Run 19 rebuilt the layout after three fixes that the first sign-off run
-called for (chain ends on registers with a reset, the SRAM layouts in the
-GDS, and a 20% slew margin in design repair). Its whole sign-off run
-passed, with a setup slack of +0.579 ns at ss_100C_1v60 and a hold slack of
-+0.104 ns at ff_n40C_1v95, both estimates. The implementation runs record
-the run (sign-off runs, section 3).
+Runs 21 to 25 took the margins of the earlier layouts to their cause. The
+SRAMs carry the derates of section 8.4 in place of a flat 10%. The flow
+estimates and extracts its wires with the sign-off rules, and its last slew
+repair runs on the extracted routes without a margin. Data nets keep the
+cells' own slew limit of 1.5 ns, while the SRAM inputs and the clock
+networks are held to 0.5 ns. The floorplan takes the frozen outline and
+macro positions of section 6. The implementation runs record the runs
+(closure at cause, sections 1 to 4).
+
+Run 16 was the first layout of the frozen RTL, and run 19, after the fixes
+that the first sign-off run called for, the first whose whole sign-off run
+passed (sign-off runs, sections 1 to 3). Runs 21 and 22 passed as well but
+were not kept, because run 21 left the SRAM inputs without a slew limit and
+run 22 changed the outline and moved every pin and macro.
 
 9 Kit update
 ============
@@ -788,8 +889,26 @@ selects) are one-hot AND-OR structures, so few cells are banned. Every
 synthesis reports the banned-cell count and the ECO change count that it
 implies, taking four changes for a mux4, three for an xor3 or xnor3 and one
 for a delay gate. If that count had passed 6% of the cells, the RTL would
-have been restructured before RTL freeze. The frozen synthesis holds 3
-xnor3 cells and no other banned cell, which imply 9 changes, 0.05% of its
-19,779 cells against the 6% limit of 1,186. The final layout of run 16
-holds those 3 xnor3 cells and 9 dlygate4sd1 cells added after placement,
-which imply 18 changes. The ECO itself follows sign-off.
+have been restructured before RTL freeze. The frozen synthesis held 3
+xnor3 cells and no other banned cell, which implied 9 changes, 0.05% of its
+19,779 cells against the 6% limit of 1,186. The synthesis of run 25 holds
+no banned cell and implies no change. The layout of run 25 holds 5
+dlygate4sd1 cells, all of them hold buffers.
+
+The ECO of run 26 applies the kit update to the database of run 25. The
+table gives its figures by its acceptance check and its sign-off run on the
+updated kit. Slacks are estimates.
+
+=================================  ==========================================
+Figure                             Run 26 (ECO on run 25)
+=================================  ==========================================
+Banned cells                       5 dlygate4sd1 in run 25, all swapped,
+                                   none left
+Standard cells changed             80 of 24,807 (43 added, 37 resized),
+                                   0.32% against the 10% limit
+Nets routed again                  121
+Macros and pins moved              0 of 8 and 0 of 192, outline unchanged
+Sign-off on the updated kit        {ECO_VERDICT}
+Setup slack, func, ss_100C_1v60    {ECO_SETUP}
+Hold slack, func, ff_n40C_1v95     {ECO_HOLD}
+=================================  ==========================================
