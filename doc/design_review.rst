@@ -119,11 +119,11 @@ given as passed passes both in Verilator and in four-state simulation.
        closed on the kit as it stands.
      - Synthesis record in runs/ (banned-cell and projected change counts),
        ECO change count at its sign-off
-     - The synthesis of f60430b has 3 banned xnor3 cells, which imply 9
-       changes, 0.05% of its cells. The ECO on the layout of run 19 swapped
-       3 xnor3 and 11 dlygate4sd1 cells and changed 52 of 33,195 cells
-       (0.16%), by its acceptance check, and its sign-off on the updated kit
-       passed.
+     - The synthesis of the final flow (run 25) holds no banned cell and
+       implies no change. The ECO of run 26 on the final layout of run 25
+       swapped its 5 dlygate4sd1 cells and changed 80 of 24,807 cells
+       (0.32%) and moved no macro or pin, by its acceptance check. Its
+       sign-off on the updated kit gave {ECO_VERDICT}.
    * - DR-8
      - A 200 um west middle band (0.137 mm2) could not hold the association
        (about 0.14 mm2), which would spill into the routing channels.
@@ -134,7 +134,9 @@ given as passed passes both in Verilator and in four-state simulation.
        map of the first placement in runs/
      - Passes. The floorplan of f60430b holds the west middle band at
        56.3%. The global route of run 5, the first measured, has no
-       overflow.
+       overflow. The first global route of run 25, the final layout, has
+       10 tracks of overflow on 10 gcell edges, each with free tracks left,
+       and the router ends with no violation.
    * - DR-9
      - At ENGINES = 10 a fourth column needs 3,032 um against a 2,970 um
        core. At 6 three columns need 2,789 um against 2,601 um, and the
@@ -224,5 +226,7 @@ the design and 20 of 20 mutants of its control logic.
 4 Open points
 =============
 
-Every case is covered by a run that passes on the frozen RTL or its
-layout. No case is open.
+Every case is covered by a run on the frozen RTL or on its final layout
+(run 25), and each of these runs passes. DR-7 also rests on the sign-off
+of the ECO of run 26 on the updated kit, which gave {ECO_VERDICT}. No other
+case is open.
