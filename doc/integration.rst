@@ -1,6 +1,6 @@
 ..  ----------------------------------------------------------------------
 ..  integration.rst
-..  Pins, clocks, power and views for chip integration
+..  Pins, clocks, timing, power and views for chip integration
 ..  ----------------------------------------------------------------------
 
 =========================
@@ -17,13 +17,19 @@ in the dfc specification and the behaviour at the ports in the dfc interface
 specification. The RTL is frozen at commit f60430b with ``ENGINES`` = 10,
 and the outline is frozen with it.
 
-The table gives the physical figures that the chip floorplan needs.
+The final layout is run 25, built by the flow of commit 0014494 from
+synthesis to GDS. The final ECO database is run 26, the kit-update ECO on
+run 25. Both keep the outline, the pins and the macro positions of the
+earlier layout of run 19.
+
+The table gives the physical figures of run 25 that the chip floorplan
+needs. Area and utilization are those of its sign-off run.
 
 ===========================  ================================================
 Item                         Value
 ===========================  ================================================
 Outline                      3:2 rectangle, long edge south
-Die                          3040.14 x 2026.76 um
+Die                          3040.14 x 2026.76 um (6,161,634 um2)
 Core                         (20.24, 21.76) to (3019.90, 2004.64) um
 Signal layers used           met1 to met4
 Power layers                 met4 and met5
@@ -31,8 +37,11 @@ Supply pins                  VDD and VSS, met5
 Functional pins              170, south edge, met2
 Scan and test pins           20, west edge, met3
 SRAM macros inside           8
-Standard cells               19,779 after synthesis, 30,752 after placement
-                             in run 16
+Standard cells               19,466 after synthesis, 24,807 placed
+                             (without fill and tap cells)
+Flip-flops                   8,565
+Clock gates                  45
+Standard-cell area           387,399 um2, 44.2% utilization
 ===========================  ================================================
 
 The block uses met1 to met4 for its own signals and met4 and met5 for its
@@ -52,7 +61,7 @@ each stream ahead of its valid and ready. Each pin is a met2 shape 0.14 um
 wide and 0.49 um deep at the die edge. Within a group the pins are 4.6 um
 apart, and the clocks and resets 13.8 um. The table gives the order,
 numbered from the west end, with the distance of each pin's centre from the
-west edge of the die in the LEF view of run 16.
+west edge of the die in the LEF view of run 25.
 
 ===========  ===========================================  =======  ======================
 Position     Pin                                          Count    x (um)
@@ -96,12 +105,13 @@ Position     Pin                                   y (um)
 ===========  ====================================  ==============================
 
 Each chain's input and output stand next to each other, ``scan_in[k]`` at
-position 3 + 2k and ``scan_out[k]`` at 4 + 2k. Chains 0 to 7 are on
-``core_clk`` and chain 8 on ``report_clk``. Both ``scan_en`` and
-``test_mode`` must be tied or driven low in functional operation.
+position 3 + 2k and ``scan_out[k]`` at 4 + 2k.
 
-3 Clocks and resets
-===================
+3 Clocks, resets and modes
+==========================
+
+3.1 Clocks
+----------
 
 The table gives the clocks at the boundary.
 
@@ -114,21 +124,74 @@ Clock           func        shift              Relation
 ==============  ==========  =================  ===================================
 
 Each clock tree is built inside the block from its pin. The block's
-insertion delay is part of the arcs of its Liberty view, and the chip's tree
-must balance the block's clock pins with the front end's registers and the
-result link's receiver on that basis. In the final layout of run 16 the
-mean latency from the pin to the registers at ss_100C_1v60 is 3.663 ns on
-``core_clk`` and 1.433 ns on ``report_clk``. The only crossing between the
+insertion delay is part of the arcs of its Liberty views, and the chip's
+tree must balance the block's clock pins with the front end's registers and
+the result link's receiver on that basis. The only crossing between the
 clocks is inside the block.
+
+The table gives the insertion delay from each clock pin to the registers
+in run 25, from the block's clock tree check on the final extraction.
+
+==============  ==============  ========  ================  ==========  ==========
+Clock           Corner          Sinks     Insertion (ns)    Mean (ns)   Skew (ns)
+==============  ==============  ========  ================  ==========  ==========
+``core_clk``    ss_100C_1v60    8,473     3.066 to 3.322    3.186       0.256
+``core_clk``    ff_n40C_1v95    8,473     1.126 to 1.242                0.116
+``report_clk``  ss_100C_1v60    108       1.493 to 1.531    1.526       0.038
+==============  ==============  ========  ================  ==========  ==========
+
+The ``core_clk`` tree has 6 to 8 buffer levels, clock gates not counted, and
+613 cells. The ``report_clk`` tree has 4 levels and 14 cells.
+
+3.2 Resets
+----------
 
 Both resets are active low and may be asserted and released at any time.
 Each is synchronized inside the block on both clocks, on assertion as well
 as release, so the chip needs no reset synchronizer of its own for them.
-Each reset must be held for at least the minimum length given in the dfc
-interface specification (section 7.2), and both clocks must run while it is
-asserted. Either reset may be used alone. In test mode the reset pins reach
-the block's registers directly, so the tester must hold them inactive while
-shifting.
+Either reset may be used alone.
+
+A reset pulse must be at least 160 ns long, which is eight ``report_clk``
+cycles (dfc interface specification, section 7.2). The length covers 60 ns
+for the synchronizers to assert on the slower clock, the time both FIFO
+sides must spend in reset together, and a margin. Both clocks must run
+while a reset is asserted, because the synchronizers and the clears act
+only on clock edges. A transfer may be presented in the first cycle after a
+reset ends, and it is accepted within three cycles of the port's clock.
+
+3.3 Modes and scan
+------------------
+
+The block has two modes, which the table gives.
+
+=========  ============  ============  =========  ===========  =======================
+Mode       core_clk      report_clk    scan_en    test_mode    Use
+=========  ============  ============  =========  ===========  =======================
+func       80 MHz        50 MHz        0          0            Operation, at-speed
+                                                               capture
+shift      20 MHz        20 MHz        1          1            Scan shift
+=========  ============  ============  =========  ===========  =======================
+
+Both ``scan_en`` and ``test_mode`` must be tied or driven low in functional
+operation.
+
+Scan is full. Every flip-flop is on one of nine chains, which are stitched
+after placement, and no chain crosses a clock domain. The table gives the
+chains of run 25.
+
+=========  ==============  ===================  ==================================
+Chains     Clock           Flip-flops           Ports
+=========  ==============  ===================  ==================================
+0 to 7     ``core_clk``    1,057 or 1,058 each  ``scan_in[0]`` to ``scan_in[7]``,
+                                                ``scan_out[0]`` to ``scan_out[7]``
+8          ``report_clk``  107                  ``scan_in[8]``, ``scan_out[8]``
+=========  ==============  ===================  ==================================
+
+In test mode the reset synchronizers pass each reset pin straight to the
+register clears, so the tester controls both resets and must hold them
+inactive while shifting. Test mode also holds every SRAM chip select
+inactive, so shifting never writes an array. ``scan_en`` drives the test
+enable of every clock gate, which opens every gate while shifting.
 
 4 Port timing
 =============
@@ -138,91 +201,236 @@ block's port registers, so the block's insertion delay is not part of it.
 The chip must deliver inputs and take outputs within these figures. The
 table gives the budgets in functional mode.
 
-==============================================  ============  =============  =============
-Ports                                           Clock         Input delay    Output delay
-==============================================  ============  =============  =============
-``normal_valid``, ``normal_data``,              core_clk      5.0 ns
-``oblique_valid``, ``oblique_data``
-``normal_ready``, ``oblique_ready``             core_clk                     5.0 ns
-``result_ready``                                report_clk    9.0 ns
-``result_valid``, ``result_data``               report_clk                   9.0 ns
-Scan and test ports                             own clock     20% of period  20% of period
-==============================================  ============  =============  =============
+============  ==============================================  =============  =============
+Clock         Ports                                           Input delay    Output delay
+============  ==============================================  =============  =============
+core_clk      ``normal_valid``, ``normal_data``,              5.0 ns
+              ``oblique_valid``, ``oblique_data``
+core_clk      ``normal_ready``, ``oblique_ready``                            5.0 ns
+report_clk    ``result_ready``                                9.0 ns
+report_clk    ``result_valid``, ``result_data``                              9.0 ns
+own clock     Scan and test ports                             20% of period  20% of period
+============  ==============================================  =============  =============
 
 In shift mode every port has 20% of the 50 ns period (10 ns). The minimum
 delay is zero on every port. The block's timing assumes a
 ``sky130_fd_sc_hd__buf_2`` driving each input, and a load of 10 fF on each
 output, or 20 fF on ``result_valid`` and ``result_data``.
 
-5 Power
-=======
+5 SRAM timing budget
+====================
+
+The SRAM macros have a typical view only. The block was timed at the slow
+and fast corners with that view scaled by the corner derates of the dfc
+specification, section 8.4, which are 1.90 on the macros' delays and 2.13
+on their setup checks at ss_100C_1v60, and 1.10 on their hold checks at
+ff_n40C_1v95.
+
+Each budget below is the derated typical figure that the block was timed
+with, plus the worst slack of that pin group in run 25 (SRAM path report
+on the sign-off extraction). For the read data, for example, the typical
+clock to output of 0.529 ns after the falling edge times 1.90 gives
+1.005 ns, and with the slack of 1.743 ns the block absorbs up to about
+2.75 ns. A chip team that later receives slow and fast views of the macros
+can judge them against these figures without running the block. Each
+budget holds only while that pin group alone takes the slack, and every
+figure is an estimate until views of the macros at those corners decide.
+The table gives the budgets.
+
+====================================  ==============  ===========  ===========  ==========================  ===========
+Macro figure, pin group               Corner          Timed with   Worst        Worst path                  Budget
+                                                      (ns)         slack (ns)                               (ns)
+====================================  ==============  ===========  ===========  ==========================  ===========
+Read data, clock to output            ss_100C_1v60    1.005        +1.743       ``u_node[4]``               2.75
+Setup, address                        ss_100C_1v60    0.219        +1.805       ``u_node[1]``               2.02
+Setup, chip select and write enable   ss_100C_1v60    0.219        +3.013       ``u_align.u_delay_key``     3.23
+Setup, write data and mask            ss_100C_1v60    0.219        +4.657       ``u_node[3]``               4.88
+Hold, every input pin                 ff_n40C_1v95    -0.062       +0.169       ``u_align.u_delay_int``     +0.107
+                                                                                write data
+====================================  ==============  ===========  ===========  ==========================  ===========
+
+The setup figures come from the typical setup time of 0.103 ns times 2.13,
+and the hold figure from the typical hold time of -0.056 ns times 1.10. The
+read data has +6.272 ns of hold slack at ff_n40C_1v95, because it is a
+half-cycle path, so its hold time sets no limit in practice.
+
+6 Power and IR drop
+===================
+
+6.1 Supply pins
+---------------
 
 The block's supply pins are VDD and VSS, the names of the supply nets of its
-power grid. Each is a set of horizontal met5 straps 1.6 um wide. Of each
-net, 37 straps cross the whole core from x = 20.24 um to 3019.90 um at a
-pitch of 54.4 um, with the VDD and VSS straps alternating, and one shorter
-strap belongs to the macro grid. The standard cells' VPWR and VPB pins
-and the macros' vccd1 pins are on VDD, and VGND, VNB and vssd1 are on VSS,
+power grid. Each is a set of horizontal met5 straps 1.6 um wide at a pitch
+of 54.4 um, with the VDD and VSS straps alternating. The straps cross the
+whole core from x = 20.24 um to 3019.90 um, and one shorter strap of each
+net belongs to the macro grid. The standard cells' VPWR and VPB pins and
+the macros' vccd1 pins are on VDD, and VGND, VNB and vssd1 are on VSS,
 through the block's macro grid. The chip therefore connects only the two
 block supplies, on met5.
 
-The static drop inside the block is held to 3% of the supply on each rail,
-taking 5 mW for each SRAM macro, 40 mW for the eight. This is the block's
-share only. The drops of the levels of a hierarchy add, so the chip grid must
-deliver the supply at the block's met5 pins within what the chip's own limit
-leaves after the block's 3%.
+6.2 Power
+---------
 
-The standard-cell power is to come from the activity of the sustained
-workload run, which passes. The power and IR drop checks have not been run
-on the final layout, so this section gives no power figure yet.
+The sign-off run of run 25 gives 100.85 mW on the sustained workload of the
+testbench (324.2 us, 32,696 nJ). The table gives its split. The figure is
+an estimate, because the SRAM part rests on a stated figure.
 
-6 Hand-off views
+==========================================  ============
+Part                                        Power (mW)
+==========================================  ============
+Internal                                    50.17
+Switching                                   10.54
+Leakage                                     0.13
+SRAM macros, stated (8 x 5 mW)              40.00
+Total                                       100.85
+==========================================  ============
+
+The clock network takes 8.27 mW of the total and the SRAM macros 73.67 mW.
+The macro figure is the 5 mW for each of the 8 macros that the block's
+limits take, as the IR drop requirement does, plus what the macros' typical
+Liberty views give. The activity comes from a simulation without cell
+delays, so glitch power is left out.
+
+6.3 IR drop
+-----------
+
+The static IR drop limit is 3% of the supply on each rail, and the drops of
+the levels of a hierarchy add. The sign-off run of run 25 measures the
+block's drop with its met5 pins as ideal sources, at the power of 6.2.
+The table gives the share that this leaves to the chip grid up to the
+block's met5 pins, in millivolts at the nominal supply of 1.8 V.
+
+==========================================  ================  ============
+Drop                                        Supply (%)        mV at 1.8 V
+==========================================  ================  ============
+Limit for every level together              3.000             54.0
+Block, worse rail (sign-off of run 25)      0.076             1.36
+Left to the chip grid                       2.924             52.6
+==========================================  ================  ============
+
+The chip grid must therefore deliver the supply at the block's met5 pins
+within 2.92% (about 52.6 mV) of 1.8 V on each rail. The block's figure
+rests on the power estimate of 6.2 and is an estimate too.
+
+7 Hand-off views
 ================
 
-The Makefile's ``views`` target writes the hand-off views of the final
-layout, which is that of run 16 at present. The table lists them.
+One set of views is delivered for each database. The table gives the make
+target that writes each set, its folder and the target that checks it.
 
-===========  ================================================================
-View         Contents
-===========  ================================================================
-GDS          Final layout, with the SRAM and standard-cell layouts merged
-             and the block pins copied from datatype 16 to 20
-LEF          Abstract with the outline, the signal and supply pins and
-             their layers, and blockages over the occupied layers
-Liberty      Timing model at each of ss_100C_1v60, tt_025C_1v80 and
-             ff_n40C_1v95, one view a corner, in the ``func`` mode
-Netlist      Verilog netlist of the final layout, with the nine scan chains
-             stitched
-SPEF         Parasitics of the routed wires, extracted once with the kit's
-             extraction rules
-SDC          Constraints of the ``func`` mode as applied to the final layout
-===========  ================================================================
+====================  ====  ========  ==================  ====================  ========================
+Database              Run   Kit       Written by          Folder                Checked by
+====================  ====  ========  ==================  ====================  ========================
+Block                 25    original  ``make views``      ``build/dfc/views/``  ``make check-views``
+Kit-update ECO        26    updated   ``make eco-views``  ``build/eco/views/``  ``make check-eco-views``
+====================  ====  ========  ==================  ====================  ========================
 
-Each Liberty view is written in a session that holds only its own corner,
-and its constraints leave out the input drivers, which the model would
-otherwise count into every arc from a port. The ``shift`` mode is not part
-of the views. Its constraints stay with the block's sources.
+The block views are written on the original kit. The ECO views are written
+on the updated kit, with its Liberty, tech LEF and RC rules, so a chip
+closed on the updated kit takes the ECO set. Both folders hold the same
+files, which the table lists.
 
-The SRAM macros have a typical Liberty view only, which is used at every
-corner with a 10% derate. Every figure of the block's Liberty view on a path
-through an SRAM is therefore an estimate.
+=============  =========================  ================================================
+View           File                       Contents
+=============  =========================  ================================================
+Layout         ``dfc.gds``                Final layout with the SRAM layouts merged, and
+                                          the block pins drawn on datatypes 16 and 20
+Abstract       ``dfc.lef``                Signal pins with their layers, obstructions
+                                          layer by layer from li1 to met5, and the VDD
+                                          and VSS pins on met5
+Timing         ``dfc_ss_100C_1v60.lib``   Timing model of the func mode, one file a
+               ``dfc_tt_025C_1v80.lib``   corner
+               ``dfc_ff_n40C_1v95.lib``
+Netlist        ``dfc.v``                  Netlist with the nine scan chains stitched
+Netlist        ``dfc.pg.v``               The same netlist with supply connections
+Parasitics     ``dfc_max.spef``           Routed wires extracted for ss_100C_1v60,
+               ``dfc_nom.spef``           tt_025C_1v80 and ff_n40C_1v95, with the
+               ``dfc_min.spef``           sign-off rules files and cut resistances
+Constraints    ``dfc_func.sdc``           Constraints of both modes, with the lines that
+               ``dfc_shift.sdc``          the chip owner replaces marked
+Pin order      ``dfc_pin_order.txt``      Pin order of both edges
+Manifest       ``manifest.json``          View, corner, mode, kit, size, SHA-256 digest,
+                                          run and commit of every file, and whether the
+                                          checkout held uncommitted changes
+=============  =========================  ================================================
 
-7 Status and open items
+Each Liberty view is written in a session that holds only that corner,
+with the SRAM derates of that corner. Its constraints leave out the input
+drivers, which the model would otherwise count into every arc from a port.
+
+The lines of both SDC files that the chip owner replaces are marked
+``# chip level: replace (input drivers)``, ``(output loads)`` or
+``(port delays)``. The port-delay lines take the mean clock arrival at the
+port registers from the SDC procedures installed with the sign-off command
+(``at_mean_arrival``), which keeps the insertion delay out of the budgets of
+section 4. Those lines are among the marked ones, and the chip-level
+constraints replace them with the delays at chip level.
+
+The view checks hold each set against its database. They compare the LEF
+pins with the DEF and the pin order, the Liberty pins with the netlist, the
+SDC ports with the netlist, the supply pins and the manifest with the
+folder. CI runs the same check on a views folder with planted faults, and it
+must name every one.
+
+8 Not delivered
+===============
+
+The table lists what the hand-off leaves out, and why.
+
+==============================  ===================================================
+Item                            Reason
+==============================  ===================================================
+SRAM views, slow and fast       The kit holds typical views of the macros only.
+                                Section 5 gives the budgets to judge such views by.
+Liberty of the shift mode       The Liberty views model the func mode only. The
+                                shift mode is delivered as ``dfc_shift.sdc``.
+Power-intent view (UPF)         The block has one supply pair, VDD and VSS, whose
+                                connections ``dfc.pg.v`` and the LEF give.
+Density fill                    The GDS holds no density fill, and the sign-off
+                                run did not check density. Fill and the density
+                                check are left to the chip.
+==============================  ===================================================
+
+9 Status and open items
 =======================
 
-The layout of run 19 (the flow of commit 753a574) on the frozen RTL passes
-the whole sign-off of the block, and the views above are written from it.
-Its pins stand where they stood in run 16. The figures of the passing run
-are in the implementation runs (sign-off runs, section 3). Timing and power
-on SRAM paths rest on the SRAMs' typical views and are estimates.
+The table gives what passes on each database.
+
+===================================================  ====  =======================================
+Check                                                Run   Result
+===================================================  ====  =======================================
+Block sign-off                                       25    SIGNOFF PASS, 29 checks passed
+Setup slack, func, ss_100C_1v60                      25    +0.520 ns
+Hold slack, func, ff_n40C_1v95                       25    +0.128 ns
+Setup slack, shift, ss_100C_1v60                     25    +19.368 ns
+DRC, router violations, LVS                          25    0, 0, pass
+Scan shift, four-state reset, clock tree, floorplan  25    Pass
+View checks                                          25    Pass
+ECO acceptance                                       26    Pass, no banned cell left, no macro or
+                                                           pin moved, 80 of 24,807 cells (0.32%)
+                                                           changed
+Scan shift, four-state reset, clock tree, floorplan  26    Pass
+View checks                                          26    Pass
+===================================================  ====  =======================================
+
+The sign-off run of the ECO database of run 26 on the updated kit gives
+{ECO_VERDICT}, with a setup slack of {ECO_SETUP} and a hold slack of
+{ECO_HOLD}.
 
 The list gives what is still open.
 
-- The kit-update ECO database passes its acceptance check (no banned cell
-  left, no macro or pin moved, 0.16% of the cells changed) and its own
-  sign-off on the updated kit. Its views are written by the ECO stage into
-  ``build/eco`` and are not yet gathered by the ``views`` target.
+- The SRAM macros have typical views only, so every figure on an SRAM path
+  (section 5), the SRAM share of the power and the IR drop are estimates.
+- The flow holds every SRAM input to 0.5 ns through a run-time copy of
+  the SRAM views, and its slew report on the sign-off extraction of run 25
+  finds at most 0.419 ns, at an SRAM address pin at ss_100C_1v60. The
+  sign-off command reads the kit's SRAM views and holds the SRAM address
+  and mask pins to the 1.5 ns of the constraints, so the 0.5 ns at the SRAM
+  inputs rests on the flow's report and not on sign-off.
 - The IR drop of the block is measured with its met5 pins as ideal
   sources. The drop of the chip grid that feeds those pins adds to it and
-  must stay within the chip's share of the 3% limit.
-- The SRAM macros' timing and power views are typical only.
+  must stay within the 2.92% of section 6.3.
+- ``make signoff``, which rebuilds both databases and their views and runs
+  sign-off and the block's checks on each, has not yet been run as one
+  command from a clean clone. That run is planned as the release run.
