@@ -177,25 +177,26 @@ The configuration registers are reset by the core reset. The table lists
 each register with its reset value. Writes to a read-only or unassigned
 index are ignored, and reads of an unassigned index return zero.
 
-=====  ===============  =====  ============  ==================================
-Index  Name             Bits   Reset value   Function
-=====  ===============  =====  ============  ==================================
-0      ``time_gate``    16     100           Largest time difference G_t
-1      ``position_gate`` 12    16            Largest position difference G_p
-2      ``offset``       20     0             Oblique delay D, added to the
-                                             oblique time stamp
-3      ``age_limit``    18     131072        Age limit L
-4      ``threshold``    20     0             Decision threshold, signed
-5      ``status``       8      0             Discard count, saturating at
-                                             255, read only
-6      ``identity``     20     see text      Read only
-=====  ===============  =====  ============  ==================================
+=====  =================  =====  ============  ==================================
+Index  Name               Bits   Reset value   Function
+=====  =================  =====  ============  ==================================
+0      ``time_gate``      16     100           Largest time difference G_t
+1      ``position_gate``  12     16            Largest position difference G_p
+2      ``offset``         20     0             Oblique delay D, added to the
+                                               oblique time stamp
+3      ``age_limit``      18     131072        Age limit L
+4      ``threshold``      20     0             Decision threshold, signed
+5      ``status``         8      0             Discard count, saturating at
+                                               255, read only
+6      ``identity``       20     see text      Read only
+=====  =================  =====  ============  ==================================
 
 ``identity`` reads ``ENGINES`` in bits 19:16 and 0xDFC1 in bits 15:0.
 ``age_limit`` is 18 bits wide, so L is below a quarter of the time wrap
-(2^18). A write of a value of 2^18 or more stores 262143. Time stamps advance by at most 2^16 between words of one stream,
-because the front end sends time marks, so a window candidate is always
-aged out before its time difference can pass half a wrap and alias.
+(2^18). A write of a value of 2^18 or more stores 262143. Time stamps
+advance by at most 2^16 between words of one stream, because the front
+end sends time marks, so a window candidate is always aged out before its
+time difference can pass half a wrap and alias.
 
 4 Pairing
 =========
