@@ -34,7 +34,23 @@ SIGNOFF_RUN    = signoff run signoff/dfc.toml -j $(CHECK_THREADS)
 # ----------------------------------------------------------------------
 
 ci: check-faults signoff-bench check-eco-projection check-place signoff-early check-floorplan check-equivalence \
-    check-xprop check-xprop-fault check-scan check-scan-faults check-clock-tree-fault check-views-fault
+    check-xprop check-xprop-fault check-scan check-scan-faults check-clock-tree-fault check-views-fault \
+    check-sram-derates check-sram-derates-fault
+
+# The committed SRAM derates against their derivation from the kit's
+# Liberty, and a copy with one slow figure changed, which must fail
+.PHONY: check-sram-derates check-sram-derates-fault
+check-sram-derates:
+	python3 constraints/sram_derates.py --check > $(CHECKS_DIR)/sram_derates.log 2>&1 \
+	    || { tail -3 $(CHECKS_DIR)/sram_derates.log; exit 1; }
+	tail -1 $(CHECKS_DIR)/sram_derates.log
+
+check-sram-derates-fault:
+	mkdir -p $(CHECKS_DIR)/faults
+	! python3 constraints/sram_derates.py --check --out tests/cases/sram_derates_fault/dfc_sram_derates.tcl \
+	    > $(CHECKS_DIR)/faults/sram_derates.log 2>&1
+	grep -q '^FAIL' $(CHECKS_DIR)/faults/sram_derates.log
+	@echo "check-sram-derates-fault: the changed derate was found"
 
 signoff-bench:
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out $(CHECKS_DIR)/signoff-bench
