@@ -56,6 +56,19 @@ Run  Stage       WNS ns   TNS ns   Hold   Overflow  DRC    Area um2 (util)      
 19   final       +0.397   0.000    0.107  13        0      n/m (45%)            `signoff_runs.rst`_
 19   sign-off    +0.579   0.000    0.104  13        0      456,859 (45.4%)      `signoff_runs.rst`_
 20   ECO         +0.409   0.000    0.111  n/m       0      456,998 (45.4%)      `signoff_runs.rst`_
+21   place       +0.527   0.000    0.166  n/m       n/r    n/m (44%)            `closure.rst`_
+21   final       +0.966   0.000    0.101  24        0      n/m (44%)            `closure.rst`_
+21   sign-off    +1.019   0.000    0.109  24        0      388,372 (44.3%)      `closure.rst`_
+22   place       +0.570   0.000    0.166  n/m       n/r    n/m (44%)            `closure.rst`_
+22   final       +0.804   0.000    0.107  16        0      n/m (44%)            `closure.rst`_
+22   sign-off    +0.856   0.000    0.103  16        0      389,606 (44.3%)      `closure.rst`_
+23   cts         n/m      n/m      n/m    n/m       n/r    n/m                  `closure.rst`_
+24   ECO         +0.725   0.000    0.105  n/m       0      n/m (44%)            `closure.rst`_
+25   place       +0.442   0.000    0.169  n/m       n/r    n/m (44%)            `closure.rst`_
+25   cts         +0.424   0.000    0.101  n/m       n/r    n/m (44%)            `closure.rst`_
+25   final       +0.383   0.000    0.133  10        0      n/m (44%)            `closure.rst`_
+25   sign-off    +0.520   0.000    0.128  10        0      387,399 (44.2%)      `closure.rst`_
+26   ECO         +0.395   0.000    0.134  n/m       0      387,756 (44.2%)      `closure.rst`_
 ===  ==========  =======  =======  =====  ========  =====  ===================  ===========================
 
 In the table, n/m is a figure that the run did not measure and n/r a
@@ -63,10 +76,16 @@ step that the run did not reach. Every run uses ENGINES = 10. From run 10
 the hold figure is that of the built clock tree, and the route and final
 rows time the global routes and the extracted wires. Runs 14 to 16 are
 passes of the flow from synthesis to GDS, listed by stage, each on the
-RTL of its time.
+RTL of its time. From run 21 the final and sign-off rows time the wires
+extracted with the sign-off rules, and the hold column of a place row is
+that of ideal clocks. Run 23 tried clock tree settings on the placement of
+run 22 and kept none, and runs 21, 22 and 24 were not kept (see the
+closure record). Run 25 is the final layout and run 26 its ECO, and the
+row of run 26 gives its sign-off figures on the updated kit.
 
 .. _synthesis_size.rst: synthesis_size.rst
 .. _placement.rst: placement.rst
 .. _floorplan_outline.rst: floorplan_outline.rst
 .. _signoff_runs.rst: signoff_runs.rst
+.. _closure.rst: closure.rst
 .. _clock_and_route.rst: clock_and_route.rst
