@@ -123,7 +123,7 @@ given as passed passes both in Verilator and in four-state simulation.
        implies no change. The ECO of run 26 on the final layout of run 25
        swapped its 5 dlygate4sd1 cells and changed 80 of 24,807 cells
        (0.32%) and moved no macro or pin, by its acceptance check. Its
-       sign-off on the updated kit gave {ECO_VERDICT}.
+       sign-off on the updated kit gave SIGNOFF PASS.
    * - DR-8
      - A 200 um west middle band (0.137 mm2) could not hold the association
        (about 0.14 mm2), which would spill into the routing channels.
@@ -228,5 +228,5 @@ the design and 20 of 20 mutants of its control logic.
 
 Every case is covered by a run on the frozen RTL or on its final layout
 (run 25), and each of these runs passes. DR-7 also rests on the sign-off
-of the ECO of run 26 on the updated kit, which gave {ECO_VERDICT}. No other
+of the ECO of run 26 on the updated kit, which gave SIGNOFF PASS. No other
 case is open.

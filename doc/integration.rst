@@ -415,8 +415,8 @@ View checks                                          26    Pass
 ===================================================  ====  =======================================
 
 The sign-off run of the ECO database of run 26 on the updated kit gives
-{ECO_VERDICT}, with a setup slack of {ECO_SETUP} and a hold slack of
-{ECO_HOLD}.
+SIGNOFF PASS, with a setup slack of +0.395 ns and a hold slack of
++0.134 ns.
 
 The list gives what is still open.
 

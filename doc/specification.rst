@@ -908,7 +908,7 @@ Standard cells changed             80 of 24,807 (43 added, 37 resized),
                                    0.32% against the 10% limit
 Nets routed again                  121
 Macros and pins moved              0 of 8 and 0 of 192, outline unchanged
-Sign-off on the updated kit        {ECO_VERDICT}
-Setup slack, func, ss_100C_1v60    {ECO_SETUP}
-Hold slack, func, ff_n40C_1v95     {ECO_HOLD}
+Sign-off on the updated kit        SIGNOFF PASS
+Setup slack, func, ss_100C_1v60    +0.395 ns
+Hold slack, func, ff_n40C_1v95     +0.134 ns
 =================================  ==========================================
