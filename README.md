@@ -11,7 +11,7 @@ sends one 32-bit result a normal event through a 256-word SRAM FIFO to a
 
 ![Final layout of dfc](doc/images/dfc_layout.png)
 
-The picture shows the final layout of run 19, drawn by `make picture`.
+The picture shows the final layout of run 25, drawn by `make picture`.
 
 The block is described in the dfc specification (`doc/specification.rst`),
 its ports in the dfc interface specification (`doc/interface.rst`), and its
@@ -20,45 +20,75 @@ use at chip level in the integration notes (`doc/integration.rst`).
 ## Status
 
 The RTL is frozen at commit f60430b with ten tree engines, and the outline
-at 3040.14 x 2026.76 um. The layout built by the flow of commit 753a574
-(run 19) passes the whole sign-off of the block: `signoff run
-signoff/dfc.toml` gave **SIGNOFF PASS** (29 checks passed, none pending).
-The figures below come from that run and from the commits named.
+at 3040.14 x 2026.76 um. The layout built by the flow of commit 0014494
+(run 25) passes the whole sign-off of the block: `signoff run
+signoff/dfc.toml --record` gave **SIGNOFF PASS** (29 checks passed, none
+pending). The kit-update ECO on that database (run 26) passes its
+acceptance check, the block's own checks and its own sign-off on the
+updated kit: `signoff run signoff/dfc_eco.toml --record` gave
+**SIGNOFF PASS** (30 checks passed). The figures below come from those runs and from the
+commits named.
 
-The kit-update ECO on that database (run 20) passes its own sign-off on
-the updated kit: `signoff run signoff/dfc_eco.toml` gave **SIGNOFF PASS**
-(30 checks passed) with 0.16% of the standard cells changed.
+Runs 21 to 26 closed four margins at their cause (`runs/closure.rst`). The
+SRAMs carry derates by corner taken from the cell Liberty, design repair
+runs on the sign-off extraction with no slew margin, the 0.5 ns slew limit
+binds only the SRAM inputs and the clock networks, and the outline and
+macro positions are frozen in the floorplan. The block now holds 24,807
+standard cells after placement, where run 19 held 33,195.
 
-Open: `make signoff` has not yet been run as one command from a clean checkout;
-its steps were run one by one on the build described in `runs/`. The
-block holds about 19,800 cells after synthesis, about half of the planned
-36,000, because ten engines are the most that the parameter allows. Every
-timing and power figure on an SRAM path rests on the macros' typical-only
-views and is an estimate.
+Closed: both configurations pass sign-off on the layouts of runs 25 and
+26; the block's own checks (scan shift, four-state reset, clock tree,
+floorplan and pins, ECO acceptance) pass on both; both sets of hand-off
+views are written by `make views` and `make eco-views` and pass the views
+check.
+
+Open:
+
+- `make signoff` has not yet been run as one command from a clean clone,
+  and `signoff run --release` has not been run. Its steps were run one by
+  one on the same build.
+- Every timing and power figure on an SRAM path rests on the macros'
+  typical-only views and is an estimate.
+- The 0.5 ns slew limit at the SRAM inputs is held by the flow and
+  measured by its own slew report, not by the sign-off command, which
+  reads the kit's SRAM views and holds their address and mask pins to the
+  constraints' 1.5 ns.
+- The clock tree depth follows the trunk that the tree builder picks,
+  which changed by two levels between runs of the same settings; no trunk
+  per macro column and band was built.
+- The last repair keeps its hold margin on the slow corner's extraction,
+  which added 559 hold buffers in run 25.
+- The IR drop is measured with the block's met5 pins as ideal sources.
+- The block holds 19,466 cells after synthesis, about half of the first
+  estimate of 36,000, because ten engines are the most that the parameter
+  allows.
 
 ## Targets and results
 
-Limits are the specification's. "Sign-off" is the passing run of run 19
-(`runs/signoff.csv`), "bench" the testbench's workload run.
+Limits are the specification's. "Sign-off" is the passing run of run 25
+(`runs/signoff.csv`), "ECO sign-off" that of run 26, "bench" the
+testbench's workload run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at ss_100C_1v60, func | 80 MHz, slack >= 0 | +0.579 ns (estimate) | Sign-off |
-| Report clock and scan shift | 50 MHz and 20 MHz | met, shift +19.45 ns | Sign-off |
-| Hold at ff_n40C_1v95 | slack >= 0 | +0.104 ns (estimate) | Sign-off |
+| Core clock, setup at ss_100C_1v60, func | 80 MHz, slack >= 0 | +0.520 ns (estimate) | Sign-off |
+| Report clock and scan shift | 50 MHz and 20 MHz | met, shift +19.37 ns | Sign-off |
+| Hold at ff_n40C_1v95 | slack >= 0 | +0.128 ns (estimate) | Sign-off |
 | Throughput | <= 8.0 cycles per pair | 8.000 | Bench, workload |
-| Utilization at placement | 45% | 45.4% (44.9% placed, CI) | Sign-off, CI |
-| Outline | 3:2, long edge south | 3040.14 x 2026.76 um | Sign-off |
-| Static IR drop per rail | <= 3% | 0.08% (pins as ideal sources) | Sign-off |
-| Power on the workload | none | 103.8 mW (estimate) | Sign-off |
+| Utilization at placement | 45% | 44.2% | Sign-off |
+| Outline | 3:2, long edge south, frozen | 3040.14 x 2026.76 um | Sign-off |
+| Static IR drop per rail | <= 3% | 0.076% (pins as ideal sources) | Sign-off |
+| Power on the workload | none | 100.8 mW (estimate) | Sign-off |
 | DRC, LVS, router violations | 0 | 0, pass, 0 | Sign-off |
 | Line and branch coverage | >= 90% | 99.7%, 99.3% | Sign-off |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | Sign-off |
-| Banned cells, projected ECO changes | <= 6% | 3 xnor3, 9 changes (0.05%) | Synthesis of f60430b |
-| ECO: cells changed | < 10% | 0.16% (52 of 33,195) | ECO acceptance and sign-off |
-| ECO: setup at ss_100C_1v60, updated kit | slack >= 0 | +0.409 ns (estimate) | ECO sign-off |
+| Clock skew, core_clk at ss_100C_1v60 | within the port budgets | 0.328 ns (run 19: 0.422 ns) | Sign-off |
+| Banned cells, projected ECO changes | <= 6% | 0 and 0 | Synthesis of run 25 |
+| ECO: cells changed | < 10% | 0.32% (80 of 24,807) | ECO acceptance |
+| ECO: setup at ss_100C_1v60, updated kit | slack >= 0 | +0.395 ns (estimate) | ECO sign-off |
+| ECO: hold at ff_n40C_1v95, updated kit | slack >= 0 | +0.134 ns (estimate) | ECO sign-off |
 | ECO: banned cells left, macros or pins moved | 0 | 0, 0 | ECO acceptance |
-| Standard cells | about 36,000 | 19,779 synthesized, 33,195 placed | Sign-off |
+| Standard cells | about 36,000 | 19,466 synthesized, 24,807 placed | Sign-off |
 
 ## Building and testing
 
@@ -68,14 +98,21 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, synthesis and placement with the checks of the placed design, the
-early sign-off of the placed layout, the kit-update projection and
-equivalence checking of the placed netlist against the RTL. `make signoff`
-rebuilds every result from the sources to GDS, the kit-update ECO included,
-and runs the sign-off command on both configurations and the block's own
-checks (scan shift through every chain, four-state reset state, clock tree
-skew, latency and slew, floorplan and pin order, ECO acceptance).
-`make views` writes the hand-off views (GDS, LEF, Liberty at three corners,
-netlist, SPEF and SDC) to `build/dfc/views/`.
+early sign-off of the placed layout, the kit-update projection,
+equivalence checking of the placed netlist against the RTL, the generated
+SRAM derates against the kit's Liberty, and the own checks on their planted
+faults. `make signoff` rebuilds every result from the sources to GDS, the
+kit-update ECO and both view sets included, and runs the sign-off command
+on both configurations and the block's own checks on both layouts (scan
+shift through every chain, four-state reset state, clock tree skew,
+latency, slew, cells and power, floorplan and pin order, ECO acceptance,
+views). `make signoff SIGNOFF_FLAGS=--release` runs the sign-off command
+with its release bars.
+`make views` and `make eco-views` write the hand-off views of the block
+and of the ECO database (GDS, LEF, Liberty at three corners, netlists with
+and without supplies, SPEF at three extraction corners, SDC of both modes,
+the pin order and a manifest) to `build/dfc/views/` and `build/eco/views/`,
+and `make check-views` and `make check-eco-views` check that they agree.
 
 The project needs the installed `signoff` command, which is its sign-off,
 and the PDK in `$PDK_ROOT`. The other tools, their versions and the step
