@@ -71,10 +71,13 @@ $(KIT)/%.lef: $(SRAM_DIR)/lef/%.lef Makefile
 
 # A stage depends on the stamp of its inputs. The stamp is rewritten only
 # when the content of an input or a setting changes, so that a new date
-# alone never redoes a stage.
+# alone never redoes a stage. Inputs are named without their folder, so a
+# build folder that is moved or linked elsewhere keeps its stamps.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha1sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@{ for file in $(filter-out FORCE,$^); do \
+	     echo "$$(sha1sum < $$file | cut -c1-40)  $$(basename $$file)"; \
+	   done; echo '$(1)'; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp $@ changed"; fi
 endef
 

@@ -90,7 +90,13 @@ check-place: place
 	grep -q '^placed design: all checks pass' $(CHECKS_DIR)/place/shift.log
 	grep -h '^PASS' $(CHECKS_DIR)/place/func.log $(CHECKS_DIR)/place/shift.log
 
-check-floorplan: check-place
+check-floorplan: check-place check-floorplan-def
+
+# The floorplan, pin and scan checks on a DEF alone, which also serve a
+# layout that this build did not place
+.PHONY: check-floorplan-def
+check-floorplan-def:
+	mkdir -p $(CHECKS_DIR)/place
 	CHECK_LEFS="$(CHECK_LEFS)" PLACED_DEF=$(PLACED_DEF) PIN_ORDER=$(PIN_ORDER) \
 	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
 	  $(CHECK_OPENROAD) checks/floorplan.tcl > $(CHECKS_DIR)/place/floorplan.log 2>&1 \

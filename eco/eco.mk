@@ -79,10 +79,11 @@ eco-check: $(ECO_TARGET) $(ECO_KIT_CHECK)
 # ----------------------------------------------------------------------
 
 # Scan shift, four-state reset, clock trees, floorplan and pins, on the
-# updated kit's views
+# updated kit's views. Only checks that read the ECO's files run here,
+# because a flow stage made with these settings would mix the two kits.
 .PHONY: eco-own-checks
 eco-own-checks: $(ECO_TARGET)
-	$(MAKE) --no-print-directory check-scan check-xprop-netlist check-clock-tree check-floorplan \
+	$(MAKE) --no-print-directory check-scan check-xprop-netlist check-clock-tree check-floorplan-def \
 	    OWN_DIR=build/checks/own_eco CHECKS_DIR=build/checks/eco \
 	    SCAN_NETLIST=$(ECO_DIR)/$(BLOCK).v PLACED_DEF=$(ECO_DIR)/$(BLOCK).def \
 	    CLOCK_TREE_DEF=$(ECO_DIR)/$(BLOCK).def CLOCK_TREE_SPEF=$(ECO_DIR)/$(BLOCK)_slow.spef \

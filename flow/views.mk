@@ -52,7 +52,7 @@ clean-views:
 define view_rules
 $(2)/database.sum: FORCE
 	@mkdir -p $(2)
-	@sha1sum $(addprefix $(3)/$(BLOCK),.odb .def .v .gds) > $$@.new \
+	@(cd $(3) && sha1sum $(addprefix $(BLOCK),.odb .def .v .gds)) > $$@.new \
 	    || { echo "the database in $(3) is incomplete"; exit 1; }
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "stamp $$@ changed"; fi
 
