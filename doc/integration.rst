@@ -416,7 +416,10 @@ View checks                                          26    Pass
 
 The sign-off run of the ECO database of run 26 on the updated kit gives
 SIGNOFF PASS, with a setup slack of +0.395 ns and a hold slack of
-+0.134 ns.
++0.134 ns. Release 1.0 (commit 2d12b2a) rebuilt both databases and their
+views from a clean clone with ``make signoff``, which passed as one
+command, and the sign-off command passed both with its release bars. The
+rebuilt layouts equal runs 25 and 26 byte for byte.
 
 The list gives what is still open.
 
@@ -431,6 +434,6 @@ The list gives what is still open.
 - The IR drop of the block is measured with its met5 pins as ideal
   sources. The drop of the chip grid that feeds those pins adds to it and
   must stay within the 2.92% of section 6.3.
-- ``make signoff``, which rebuilds both databases and their views and runs
-  sign-off and the block's checks on each, has not yet been run as one
-  command from a clean clone. That run is planned as the release run.
+- The clock tree's depth follows the trunk that the tree builder picks.
+  Run 25's tree has 6 to 8 levels, but runs of the same settings gave up
+  to 11, and no trunk per macro column and band was built.

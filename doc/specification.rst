@@ -536,7 +536,8 @@ of 0.5 ns, which the repair inside timing-driven placement applied to every
 net. Data nets now keep the cells' own limit of 1.5 ns, and only the SRAM
 inputs and the clock networks are held to 0.5 ns. The implementation runs
 give the added cells of both runs by class (closure at cause, section 4).
-The floorplan check of run 25 measures a utilization of 44.3% of the core.
+The floorplan check of run 25 measures a utilization of 44.0% of the core
+at placement.
 
 6.2 Macro columns
 -----------------

@@ -1,0 +1,55 @@
+..  ----------------------------------------------------------------------
+..  release.rst
+..  Release run of dfc 1.0
+..  ----------------------------------------------------------------------
+
+=====================
+Release run, dfc 1.0
+=====================
+
+A fresh clone of commit 2d12b2a, with ``build/`` linked to a new empty
+folder, ran one command:
+
+::
+
+    make signoff SIGNOFF_FLAGS=--release
+
+It took 87 minutes. It built synthesis, the layout to GDS, the views of
+the block, the kit-update ECO and the views of the ECO database, and then
+ran each step of the sign-off target. Every step passed, and the command
+ended with ``make signoff: every step passed``. The lines below are taken
+from its log.
+
+::
+
+    signoff run signoff/dfc.toml --release -j 10 --out build/signoff/dfc
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 2087 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dfc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    check-scan: 9 chains of build/dfc/final/dfc.v shift
+    check-xprop: no control output unknown after reset, seeds 1 2 3
+    check-xprop-netlist: no control output of build/dfc/final/dfc.v unknown after reset
+    PASS utilization: 44.0% of the core, within 45.0% +/- 2.0
+    PASS pins: 170 functional pins on the south edge and 20 scan pins on the west, in order
+    views check: all checks pass in build/dfc/views
+    PASS   no banned instance remains         0 in the ECO, 5 in the frozen design
+    PASS   no macro moved                     8 macros, 0 changed
+    PASS   no pin moved                       192 pins, 0 changed
+    PASS   under 10% of cells changed         0.32% of 24807
+    check-scan: 9 chains of build/eco/dfc.v shift
+    check-xprop-netlist: no control output of build/eco/dfc.v unknown after reset
+    views check: all checks pass in build/eco/views
+    SIGNOFF PASS dfc_eco: 31 passed; not applicable: rebuilt, levels, faults
+    make signoff: every step passed
+
+The final DEF of the block is byte for byte that of run 25, and the ECO's
+DEF that of run 26. Every figure of both sign-off reports equals the
+recorded runs (``runs/signoff.csv``) except the simulation time of the
+RTL bench. The clock tree check gives the figures of the closure record
+(section 5) for run 25, and for the ECO database at ss_100C_1v60 a
+latency of 3.189 to 3.476 ns and a skew of 0.288 ns, with 613 tree cells.
+
+The clone stood beside the locked limits, so the lock check compared
+them. Each figure of the README's table was compared with this run, and
+none differed.

@@ -37,16 +37,14 @@ macro positions are frozen in the floorplan. The block now holds 24,807
 standard cells after placement, where run 19 held 33,195.
 
 Closed: both configurations pass sign-off on the layouts of runs 25 and
-26; the block's own checks (scan shift, four-state reset, clock tree,
-floorplan and pins, ECO acceptance) pass on both; both sets of hand-off
-views are written by `make views` and `make eco-views` and pass the views
-check.
+26, also with `--release`; the block's own checks (scan shift, four-state
+reset, clock tree, floorplan and pins, ECO acceptance) pass on both; both
+sets of hand-off views are written by `make views` and `make eco-views`
+and pass the views check; `make signoff` passes as one command from a
+clean clone (release 1.0 below).
 
 Open:
 
-- `make signoff` has not yet been run as one command from a clean clone,
-  and `signoff run --release` has not been run. Its steps were run one by
-  one on the same build.
 - Every timing and power figure on an SRAM path rests on the macros'
   typical-only views and is an estimate.
 - The 0.5 ns slew limit at the SRAM inputs is held by the flow and
@@ -89,6 +87,52 @@ testbench's workload run.
 | ECO: hold at ff_n40C_1v95, updated kit | slack >= 0 | +0.134 ns (estimate) | ECO sign-off |
 | ECO: banned cells left, macros or pins moved | 0 | 0, 0 | ECO acceptance |
 | Standard cells | about 36,000 | 19,466 synthesized, 24,807 placed | Sign-off |
+
+## Release 1.0
+
+Release 1.0 is commit 2d12b2a. A fresh clone of it, with `build/` linked
+to a new empty folder, ran `make signoff SIGNOFF_FLAGS=--release` as one
+command. It rebuilt everything from the sources (synthesis, layout, GDS,
+the kit-update ECO and both view sets), ran the sign-off command with its
+release bars on both configurations, and ran the block's own checks on
+both layouts. The verdicts:
+
+| Configuration | Command | Verdict |
+|---|---|---|
+| Block, run 25 | `signoff run signoff/dfc.toml --release` | SIGNOFF PASS, 30 checks, record within 2% |
+| ECO, run 26 | `signoff run signoff/dfc_eco.toml --release` | SIGNOFF PASS, 31 checks, record within 2% |
+| Own checks on both layouts, ECO acceptance, both view checks | `make signoff` steps | every step passed |
+
+The release build's DEF is byte for byte that of run 25, and every
+figure of its block sign-off report equals run 25's, so the table above
+gives the release's figures. The ECO's DEF is that of run 26, and its
+sign-off figures equal run 26's. The run is recorded in
+`runs/release.rst`. Later commits change the
+make stamps, the target of the ECO's own floorplan check, the layout
+picture and the documents, and no input of either layout.
+
+Closed in this release: sign-off of the block and of its ECO, with
+`--release`; the SRAM derates by corner; slew repair on the sign-off
+extraction; the cells added after synthesis, by class and cause; the
+hand-off views of both databases with their check.
+
+Open or noted: the SRAM macros have typical-only views, so every SRAM
+figure is an estimate; the 0.5 ns at the SRAM inputs rests on the flow's
+own slew report; the clock tree's depth depends on the tree builder's
+trunk and no trunk per macro column and band was built; the last repair
+buys hold margin on the slow corner's extraction; the IR drop is measured
+with ideal sources at the met5 pins; the block has 19,466 cells after
+synthesis against the first estimate of 36,000 (the locked limit allows
+40,000).
+
+The hand-off files and the targets that write them:
+
+| Files | Target | Folder |
+|---|---|---|
+| GDS, LEF, Liberty (ss, tt, ff), netlist with and without supplies, SPEF (max, nom, min), SDC (func, shift), pin order, manifest of the block | `make views` | `build/dfc/views/` |
+| The same files of the ECO database, on the updated kit | `make eco-views` | `build/eco/views/` |
+| Checks that the views agree | `make check-views`, `make check-eco-views` | `build/checks/` |
+| Both databases, sign-off and own checks, in one command | `make signoff` | `build/` |
 
 ## Building and testing
 
