@@ -107,7 +107,8 @@ The release build's DEF is byte for byte that of run 25, and every
 figure of its block sign-off report equals run 25's, so the table above
 gives the release's figures. The ECO's DEF is that of run 26, and its
 sign-off figures equal run 26's. The run is recorded in
-`runs/release.rst`. Later commits change the
+`runs/release.rst`. CI (`.ci/run` in a clean clone with an empty HOME)
+passed on commit 2d12b2a and on commit de37782. Later commits change the
 make stamps, the target of the ECO's own floorplan check, the layout
 picture and the documents, and no input of either layout.
 
