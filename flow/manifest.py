@@ -62,7 +62,7 @@ def describe(block, name):
         (escaped + r"_pin_order\.txt", "pin order"),
         (escaped + r"_(?P<corner>(ss|tt|ff)_\w+)\.lib", "timing model"),
         (escaped + r"_(?P<corner>max|nom|min)\.spef", "parasitics"),
-        (escaped + r"_(?P<mode>func|shift)\.sdc", "constraints"),
+        (escaped + r"_(?P<mode>func|shift)_(?P<corner>(ss|tt|ff)_\w+)\.sdc", "constraints"),
     ]
     for pattern, view in kinds:
         found = re.fullmatch(pattern, name)
