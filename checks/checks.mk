@@ -286,31 +286,41 @@ clock-slew-fault-run:
 # ----------------------------------------------------------------------
 
 VIEWS_FAULT_CASE ?= tests/cases/views_fault
+VIEWS_DERATES    ?= constraints/dfc_sram_derates.tcl
 
 .PHONY: check-views check-eco-views check-views-fault
 
 check-views:
-	python3 checks/views_check.py --views $(VIEWS) --def $(BUILD)/final/$(BLOCK).def
+	python3 checks/views_check.py --views $(VIEWS) --def $(BUILD)/final/$(BLOCK).def --derates $(VIEWS_DERATES)
 
 check-eco-views:
-	python3 checks/views_check.py --views $(ECO_VIEWS) --def $(ECO_DIR)/$(BLOCK).def
+	python3 checks/views_check.py --views $(ECO_VIEWS) --def $(ECO_DIR)/$(BLOCK).def --derates $(VIEWS_DERATES)
 
 # A hand-made views folder: one LEF pin renamed, one Liberty bus a bit
 # wider, an SDC port that the netlist lacks, a manifest that lists a file
 # the folder lacks and leaves out one it holds, and no layout or
-# parasitics at all. The check must fail and name each of them.
+# parasitics at all. Its SDCs source the budget procedures, call one of
+# them, read the environment, give an output delay without a clock, and
+# carry the slow SRAM derates at the fast corner. The check must fail and
+# name each of them.
 VIEWS_FAULTS = 'FAIL files: .*dfc\.gds, dfc_max\.spef, dfc_min\.spef, dfc_nom\.spef' \
                'FAIL lef_def: LEF pins not in the DEF: core_reset_n' \
                'FAIL lef_def: DEF pins missing from the LEF: core_rst_n' \
                'FAIL liberty: dfc_tt_025C_1v80\.lib has result_data as output \[4:0\]' \
-               'FAIL sdc: dfc_func\.sdc names no port of the netlist: result_ready' \
+               'FAIL sdc: dfc_func_ss_100C_1v60\.sdc names no port of the netlist: result_ready' \
+               'FAIL sdc_standalone: dfc_func_tt_025C_1v80\.sdc sources /opt/signoff/sdc\.tcl, which is not in the views folder' \
+               'FAIL sdc_standalone: dfc_func_tt_025C_1v80\.sdc calls at_mean_arrival' \
+               'FAIL sdc_standalone: dfc_func_ff_n40C_1v95\.sdc calls mean_clock_arrival' \
+               'FAIL sdc_standalone: dfc_shift_tt_025C_1v80\.sdc reads the environment' \
+               'FAIL sdc_standalone: dfc_shift_ss_100C_1v60\.sdc has a port delay without -clock' \
+               'FAIL sram_derates: dfc_shift_ff_n40C_1v95\.sdc derates the SRAMs late cell_delay by 1\.9 where the fast row gives 1\.1' \
                'FAIL manifest: dfc_min\.spef is listed but does not exist' \
-               'FAIL manifest: dfc_shift\.sdc is in the folder but not listed'
+               'FAIL manifest: dfc_shift_ss_100C_1v60\.sdc is in the folder but not listed'
 
 check-views-fault:
 	mkdir -p $(CHECKS_DIR)/faults
 	! python3 checks/views_check.py --views $(VIEWS_FAULT_CASE)/views --def $(VIEWS_FAULT_CASE)/dfc.def \
-	    > $(CHECKS_DIR)/faults/views.log 2>&1
+	    --derates $(VIEWS_DERATES) > $(CHECKS_DIR)/faults/views.log 2>&1
 	cat $(CHECKS_DIR)/faults/views.log
 	for fault in $(VIEWS_FAULTS); do \
 	  grep -q "^$$fault" $(CHECKS_DIR)/faults/views.log \

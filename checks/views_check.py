@@ -580,6 +580,227 @@ def check_sdc(report, path, ports):
 
 
 # ----------------------------------------------------------------------
+# SDC that stands alone
+# ----------------------------------------------------------------------
+
+BUDGET_PROCEDURES = ("at_mean_arrival", "mean_clock_arrival")
+ROLES = {"ss": "slow", "tt": "typical", "ff": "fast"}
+DERATE_KEYS = [("early", "cell_delay"), ("late", "cell_delay"), ("early", "cell_check"), ("late", "cell_check")]
+
+
+def closing(text, position):
+    """Index just past the brace, bracket or quote group that opens at position."""
+    opening = text[position]
+    if opening == '"':
+        end = position + 1
+        while end < len(text) and text[end] != '"':
+            end += 2 if text[end] == "\\" else 1
+        if end >= len(text):
+            raise ParseError("unclosed quote")
+        return end + 1
+    pairs = {"{": "}", "[": "]"}
+    depth = 0
+    end = position
+    while end < len(text):
+        character = text[end]
+        if character == "\\":
+            end += 2
+            continue
+        if character == opening:
+            depth += 1
+        elif character == pairs[opening]:
+            depth -= 1
+            if depth == 0:
+                return end + 1
+        end += 1
+    raise ParseError("unbalanced %s" % opening)
+
+
+def tcl_commands(text, first_line=1):
+    """(line, words) of each command of a script, words as written, with
+    braces, brackets and quotes kept."""
+    commands = []
+    words = []
+    word = ""
+    position = 0
+    line = first_line
+    start_line = line
+    while position < len(text):
+        character = text[position]
+        if not words and not word and character == "#":
+            end = text.find("\n", position)
+            end = len(text) if end < 0 else end
+            while end > 0 and text[end - 1] == "\\" and end < len(text):
+                end = text.find("\n", end + 1)
+                end = len(text) if end < 0 else end
+            line += text.count("\n", position, end)
+            position = end
+            continue
+        if character == "\\" and text[position:position + 2] == "\\\n":
+            if word:
+                words.append(word)
+                word = ""
+            position += 2
+            line += 1
+            continue
+        if character in " \t":
+            if word:
+                words.append(word)
+                word = ""
+            position += 1
+            continue
+        if character in "\n;":
+            if word:
+                words.append(word)
+                word = ""
+            if words:
+                commands.append((start_line, words))
+                words = []
+            line += character == "\n"
+            position += 1
+            start_line = line
+            continue
+        if not words and not word:
+            start_line = line
+        if character in "{[\"" and (character == "[" or not word):
+            end = closing(text, position)
+            line += text.count("\n", position, end)
+            word += text[position:end]
+            position = end
+            continue
+        if character == "\\":
+            word += text[position:position + 2]
+            position += 2
+            continue
+        word += character
+        position += 1
+    if word:
+        words.append(word)
+    if words:
+        commands.append((start_line, words))
+    return commands
+
+
+def every_command(text, first_line=1):
+    """Commands of a script and of every braced or bracketed word in it."""
+    found = []
+    for line, words in tcl_commands(text, first_line):
+        found.append((line, words))
+        for word in words:
+            if word[:1] in "{[" and word[-1:] in "}]":
+                found.extend(every_command(word[1:-1], line))
+            elif "[" in word:
+                for inner in re.finditer(r"\[([^\[\]]*)\]", word):
+                    found.extend(every_command(inner.group(1), line))
+    return found
+
+
+def plain_number(word):
+    try:
+        return float(word)
+    except ValueError:
+        return None
+
+
+def sram_derate_table(path):
+    """{role: [delay early, delay late, check early, check late]} as the
+    constraints' derate table gives it."""
+    for line, words in tcl_commands(read_text(path)):
+        if words[:2] == ["set", "sram_derate_table"] and len(words) == 3 and words[2].startswith("{"):
+            items = " ".join(words[2][1:-1].split())
+            table = {}
+            for found in re.finditer(r"(\w+)\s*\{([^{}]*)\}", items):
+                figures = [plain_number(word) for word in found.group(2).split()]
+                if len(figures) != 4 or None in figures:
+                    raise ParseError("%s: the %s row does not hold four figures" % (path, found.group(1)))
+                table[found.group(1)] = figures
+            missing = set(ROLES.values()) - set(table)
+            if missing:
+                raise ParseError("%s has no %s row" % (path, listed(missing)))
+            return table
+    raise ParseError("%s sets no sram_derate_table" % path)
+
+
+def check_standalone(report, path, views):
+    """No file outside the views, no environment, no budget procedure, and
+    a clock on every port delay."""
+    label = "sdc_standalone"
+    name = os.path.basename(path)
+    try:
+        commands = every_command(read_text(path))
+    except ParseError as error:
+        report.fail(label, "%s cannot be read: %s" % (name, error))
+        return
+    problems = []
+    home = os.path.realpath(views)
+    for line, words in commands:
+        command = words[0]
+        if command == "source":
+            target = words[-1] if len(words) > 1 else ""
+            where = os.path.realpath(os.path.join(views, target))
+            if not target or target[0] in "[{$\"" or "$" in target:
+                problems.append("sources a file that it names by substitution (line %d)" % line)
+            elif os.path.commonpath([home, where]) != home or not os.path.isfile(where):
+                problems.append("sources %s, which is not in the views folder (line %d)" % (target, line))
+        if command in BUDGET_PROCEDURES:
+            problems.append("calls %s (line %d)" % (command, line))
+        if any("::env(" in word for word in words):
+            problems.append("reads the environment (line %d)" % line)
+        if command in ("set_input_delay", "set_output_delay"):
+            if "-clock" not in words[:-2]:
+                problems.append("has a port delay without -clock (line %d)" % line)
+    problems = list(dict.fromkeys(problems))
+    for problem in problems[:10]:
+        report.fail(label, "%s %s" % (name, problem))
+    if not problems:
+        delays = sum(words[0] in ("set_input_delay", "set_output_delay") for line, words in commands)
+        report.passed(label, "%s: no sourced file, environment or budget procedure, %d port delays each on a clock"
+                      % (name, delays))
+
+
+def check_sram_derates(report, path, corner, table):
+    """The SRAM derates of the corner's row of the table, each once."""
+    label = "sram_derates"
+    name = os.path.basename(path)
+    role = ROLES.get(corner[:2])
+    try:
+        commands = tcl_commands(read_text(path))
+    except ParseError as error:
+        report.fail(label, "%s cannot be read: %s" % (name, error))
+        return
+    found = {}
+    problems = []
+    for line, words in commands:
+        if words[0] != "set_timing_derate" or not any("sky130_sram" in word for word in words[1:]):
+            continue
+        sides = [word[1:] for word in words if word in ("-early", "-late")]
+        kinds = [word[1:] for word in words if word in ("-cell_delay", "-cell_check", "-net_delay")]
+        values = [plain_number(word) for word in words[1:] if plain_number(word) is not None]
+        if len(sides) != 1 or len(kinds) != 1 or len(values) != 1:
+            problems.append("line %d is not one plain SRAM derate" % line)
+            continue
+        key = (sides[0], kinds[0])
+        if key in found:
+            problems.append("derates the SRAMs %s %s twice (line %d)" % (sides[0], kinds[0], line))
+        found[key] = values[0]
+    expected = dict(zip(DERATE_KEYS, table[role])) if role else {}
+    if not role:
+        problems.append("is of corner %s, which has no row in the derate table" % corner)
+    for key in DERATE_KEYS:
+        if role and key not in found:
+            problems.append("has no SRAM derate %s %s" % key)
+        elif role and abs(found[key] - expected[key]) > 1e-9:
+            problems.append("derates the SRAMs %s %s by %g where the %s row gives %g" % (
+                key[0], key[1], found[key], role, expected[key]))
+    for key in sorted(set(found) - set(DERATE_KEYS)):
+        problems.append("derates the SRAMs %s %s, which the table does not give" % key)
+    for problem in problems:
+        report.fail(label, "%s %s" % (name, problem))
+    if not problems:
+        report.passed(label, "%s: the four SRAM derates of the %s row" % (name, role))
+
+
+# ----------------------------------------------------------------------
 # Manifest
 # ----------------------------------------------------------------------
 
@@ -617,8 +838,8 @@ def check_manifest(report, views):
             continue
         if name.endswith((".lib", ".spef")) and not entry.get("corner"):
             problems.append("%s has no corner" % name)
-        if name.endswith(".sdc") and entry.get("mode") not in MODES:
-            problems.append("%s has no mode" % name)
+        if name.endswith(".sdc") and (entry.get("mode") not in MODES or entry.get("corner") not in CORNERS):
+            problems.append("%s has no mode and corner" % name)
         if entry["kit"] not in ("original", "updated") or entry["kit"] != kit:
             problems.append("%s is on kit '%s' in a manifest of kit '%s'" % (name, entry["kit"], kit))
         if name not in present:
@@ -644,6 +865,7 @@ def main():
     parser.add_argument("--views", required=True, help="views folder")
     parser.add_argument("--def", dest="definition", required=True, help="DEF of the database")
     parser.add_argument("--block", default="dfc")
+    parser.add_argument("--derates", required=True, help="SRAM derate table of the constraints")
     options = parser.parse_args()
     views = options.views
     block = options.block
@@ -656,7 +878,7 @@ def main():
                 [".gds", ".lef", ".v", ".pg.v", "_pin_order.txt"]
                 + ["_%s.lib" % corner for corner in CORNERS]
                 + ["_%s.spef" % extraction for extraction in EXTRACTIONS]
-                + ["_%s.sdc" % mode for mode in MODES]] + [MANIFEST]
+                + ["_%s_%s.sdc" % (mode, corner) for mode in MODES for corner in CORNERS]] + [MANIFEST]
     absent = [name for name in expected if not os.path.isfile(os.path.join(views, name))]
     if absent:
         report.fail("files", "views missing from %s: %s" % (views, listed(absent, 20)))
@@ -687,7 +909,23 @@ def main():
         for corner in CORNERS:
             check_liberty(report, view("_%s.lib" % corner), ports, supplies, block)
         for mode in MODES:
-            check_sdc(report, view("_%s.sdc" % mode), ports)
+            for corner in CORNERS:
+                check_sdc(report, view("_%s_%s.sdc" % (mode, corner)), ports)
+
+    try:
+        table = sram_derate_table(options.derates)
+    except ParseError as error:
+        report.fail("sram_derates", str(error))
+        table = None
+    for mode in MODES:
+        for corner in CORNERS:
+            path = view("_%s_%s.sdc" % (mode, corner))
+            if not os.path.isfile(path):
+                report.fail("sdc_standalone", "%s does not exist" % os.path.basename(path))
+                continue
+            check_standalone(report, path, views)
+            if table is not None:
+                check_sram_derates(report, path, corner, table)
 
     check_manifest(report, views)
 
