@@ -316,6 +316,9 @@ rests on the power estimate of 6.2 and is an estimate too.
 7 Hand-off views
 ================
 
+7.1 View sets
+-------------
+
 One set of views is delivered for each database. The table gives the make
 target that writes each set, its folder and the target that checks it.
 
@@ -328,50 +331,104 @@ Kit-update ECO        26    updated   ``make eco-views``  ``build/eco/views/``  
 
 The block views are written on the original kit. The ECO views are written
 on the updated kit, with its Liberty, tech LEF and RC rules, so a chip
-closed on the updated kit takes the ECO set. Both folders hold the same
-files, which the table lists.
+closed on the updated kit takes the ECO set.
 
-=============  =========================  ================================================
-View           File                       Contents
-=============  =========================  ================================================
-Layout         ``dfc.gds``                Final layout with the SRAM layouts merged, and
-                                          the block pins drawn on datatypes 16 and 20
-Abstract       ``dfc.lef``                Signal pins with their layers, obstructions
-                                          layer by layer from li1 to met5, and the VDD
-                                          and VSS pins on met5
-Timing         ``dfc_ss_100C_1v60.lib``   Timing model of the func mode, one file a
-               ``dfc_tt_025C_1v80.lib``   corner
+7.2 Files
+---------
+
+Both folders hold the same files, which the table lists.
+
+=============  ================================  ================================================
+View           File                              Contents
+=============  ================================  ================================================
+Layout         ``dfc.gds``                       Final layout with the SRAM layouts merged, and
+                                                 the block pins drawn on datatypes 16 and 20
+Abstract       ``dfc.lef``                       Signal pins with their layers, obstructions
+                                                 layer by layer from li1 to met5, and the VDD
+                                                 and VSS pins on met5
+Timing         ``dfc_ss_100C_1v60.lib``          Timing model of the func mode, one file a
+               ``dfc_tt_025C_1v80.lib``          corner
                ``dfc_ff_n40C_1v95.lib``
-Netlist        ``dfc.v``                  Netlist with the nine scan chains stitched
-Netlist        ``dfc.pg.v``               The same netlist with supply connections
-Parasitics     ``dfc_max.spef``           Routed wires extracted for ss_100C_1v60,
-               ``dfc_nom.spef``           tt_025C_1v80 and ff_n40C_1v95, with the
-               ``dfc_min.spef``           sign-off rules files and cut resistances
-Constraints    ``dfc_func.sdc``           Constraints of both modes, with the lines that
-               ``dfc_shift.sdc``          the chip owner replaces marked
-Pin order      ``dfc_pin_order.txt``      Pin order of both edges
-Manifest       ``manifest.json``          View, corner, mode, kit, size, SHA-256 digest,
-                                          run and commit of every file, and whether the
-                                          checkout held uncommitted changes
-=============  =========================  ================================================
+Netlist        ``dfc.v``                         Netlist with the nine scan chains stitched
+Netlist        ``dfc.pg.v``                      The same netlist with supply connections
+Parasitics     ``dfc_max.spef``                  Routed wires extracted for ss_100C_1v60,
+               ``dfc_nom.spef``                  tt_025C_1v80 and ff_n40C_1v95, with the
+               ``dfc_min.spef``                  sign-off rules files and cut resistances
+Constraints    ``dfc_func_ss_100C_1v60.sdc``     Constraints of each mode at each corner, with
+               ``dfc_func_tt_025C_1v80.sdc``     the lines that the chip owner replaces marked
+               ``dfc_func_ff_n40C_1v95.sdc``
+               ``dfc_shift_ss_100C_1v60.sdc``
+               ``dfc_shift_tt_025C_1v80.sdc``
+               ``dfc_shift_ff_n40C_1v95.sdc``
+Pin order      ``dfc_pin_order.txt``             Pin order of both edges
+Manifest       ``manifest.json``                 View, corner, mode, kit, size, SHA-256 digest,
+                                                 run and commit of every file, and whether the
+                                                 checkout held uncommitted changes
+=============  ================================  ================================================
 
-Each Liberty view is written in a session that holds only that corner,
-with the SRAM derates of that corner. Its constraints leave out the input
-drivers, which the model would otherwise count into every arc from a port.
+Each Liberty view is written in a session that holds only that corner. Its
+constraints are the func SDC of that corner without the input drivers,
+which the model would otherwise count into every arc from a port, so the
+model carries the SRAM derates of its own corner and the same port delays
+as the SDC.
 
-The lines of both SDC files that the chip owner replaces are marked
+7.3 Constraints
+---------------
+
+Each mode has one SDC for each corner, named after the Liberty view of that
+corner, so ``dfc_func_ss_100C_1v60.sdc`` goes with
+``dfc_ss_100C_1v60.lib``. The three files of a mode differ only in their
+SRAM derates. The macros have a typical view only, and each file derates
+them with the set of its own corner (dfc specification, section 8.4) in
+plain ``set_timing_derate`` lines on the SRAM instances. A timer that reads
+one SDC for each corner therefore never times the SRAMs with the figures of
+two corners at once.
+
+Every command is written out with its figures. The files source no other
+file and read no environment variable, so a timer reads them as they
+stand.
+
+The port delays are written against a register clock pin
+(``-reference_pin``). Each budget of section 4 therefore counts from the
+arrival of the clock at the block's registers, and the insertion delay of
+the block's tree stays out of it. The reference is the register whose
+latency is nearest the mean latency of the tree at every corner. It is
+picked on the final database with the clock trees propagated and the
+parasitics of the views, and the same pin serves both modes and all three
+corners. A comment above each group of port delays gives the mean latency
+of its clock at each corner. The chip's budget for a port counts from the
+clock edge at the block's clock pin delayed by that mean latency.
+
+The table gives the reference pins and the mean latencies of the final
+layout of run 25 and of the ECO database of run 26.
+
+===  ==============  ===============================================================  ============  ============  ============
+Run  Clock           Reference pin                                                    ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+                                                                                      (ns)          (ns)          (ns)
+===  ==============  ===============================================================  ============  ============  ============
+25   ``core_clk``    ``u_assoc.g_lane1[5].u_bank.slot_time[3][7]$_DFFE_PP_/CLK``      3.186         1.754         1.170
+25   ``report_clk``  ``u_egress.result_data[11]$_DFFE_PN0P_/CLK``                     1.526         0.864         0.588
+26   ``core_clk``    ``u_assoc.g_lane1[5].u_bank.slot_position[1][5]$_DFFE_PP_/CLK``  3.307         1.821         1.211
+26   ``report_clk``  ``u_egress.result_data[14]$_DFFE_PN0P_/CLK``                     1.581         0.894         0.607
+===  ==============  ===============================================================  ============  ============  ============
+
+The lines that the chip owner replaces are marked
 ``# chip level: replace (input drivers)``, ``(output loads)`` or
-``(port delays)``. The port-delay lines take the mean clock arrival at the
-port registers from the SDC procedures installed with the sign-off command
-(``at_mean_arrival``), which keeps the insertion delay out of the budgets of
-section 4. Those lines are among the marked ones, and the chip-level
-constraints replace them with the delays at chip level.
+``(port delays)``. The chip-level constraints replace the port delays with
+the delays at chip level.
+
+7.4 Checks
+----------
 
 The view checks hold each set against its database. They compare the LEF
 pins with the DEF and the pin order, the Liberty pins with the netlist, the
 SDC ports with the netlist, the supply pins and the manifest with the
-folder. CI runs the same check on a views folder with planted faults, and it
-must name every one.
+folder. They fail on an SDC that sources a file from outside the views
+folder, reads an environment variable, calls a budget procedure of the
+sign-off command or gives a port delay without a clock. They also fail
+where the SRAM derates of an SDC are not those of its corner in the
+derate table of the constraints. CI runs the same check on a views folder
+with planted faults, and it must name every one.
 
 8 Not delivered
 ===============
