@@ -24,10 +24,26 @@ proc calibrate_wire_estimates {rules} {
 # Repair on extracted wires, which routes and extracts again and takes
 # back a round that does not pay. Nets of ports under case analysis are
 # repaired too, as at the earlier stages.
+# An empty hold margin leaves hold to a later pass.
 proc repair_on_extraction {rules setup_margin hold_margin} {
+    if {$hold_margin eq ""} {
+        set hold {-skip_hold}
+    } else {
+        set hold [list -hold_margin $hold_margin]
+    }
     repair_routed_timing -extract_args [list -ext_model_file $rules] \
-        -setup_margin $setup_margin -hold_margin $hold_margin \
+        -setup_margin $setup_margin {*}$hold \
         -design_args {-case_ports} \
+        -route_args [list -bottom_routing_layer $::env(FLOW_MIN_ROUTING_LAYER) \
+            -top_routing_layer $::env(FLOW_MAX_ROUTING_LAYER)]
+}
+
+# Hold alone, on the fast corner's own extraction. Setup, which looks
+# better on the smaller capacitance, and the design rules, repaired on the
+# slow corner's extraction, are left as they are.
+proc repair_hold_on_extraction {rules hold_margin} {
+    repair_routed_timing -extract_args [list -ext_model_file $rules] \
+        -hold_margin $hold_margin -skip_design \
         -route_args [list -bottom_routing_layer $::env(FLOW_MIN_ROUTING_LAYER) \
             -top_routing_layer $::env(FLOW_MAX_ROUTING_LAYER)]
 }
