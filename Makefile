@@ -95,6 +95,7 @@ export FLOW_BLOCK           = $(BLOCK)
 export FLOW_BUILD           = $(BUILD)
 export FLOW_THREADS         = $(THREADS)
 export FLOW_SDC             = $(SDC)
+export FLOW_CLOCK_SCRIPT    = $(CLOCK_SCRIPT)
 export FLOW_PLATFORM_DIR    = $(PLATFORM_DIR)
 export FLOW_RCX_DIR         = $(RCX_DIR)
 export FLOW_TECH_LEF        = $(TECH_LEF)
@@ -171,7 +172,11 @@ $(BUILD)/place/$(BLOCK).png: $(BUILD)/place/$(BLOCK).odb flow/picture.tcl
 .PHONY: cts
 cts: $(BUILD)/cts/$(BLOCK).odb
 
-CTS_INPUTS := $(BUILD)/place/$(BLOCK).odb $(FLOW_LIBRARY) flow/cts.tcl flow/$(BLOCK)/clock.tcl flow/report.tcl
+# The clock structure of release 1.0; flow/$(BLOCK)/clock_regions.tcl is
+# the region trial of the closure record
+CLOCK_SCRIPT ?= flow/$(BLOCK)/clock.tcl
+
+CTS_INPUTS := $(BUILD)/place/$(BLOCK).odb $(FLOW_LIBRARY) flow/cts.tcl $(CLOCK_SCRIPT) flow/report.tcl
 
 $(BUILD)/cts/inputs.sum: $(CTS_INPUTS) $(SDC) FORCE
 	$(call stamp)
@@ -267,3 +272,11 @@ check-clock-tree: CLOCK_TREE_FAST_SPEF = $(BUILD)/final/$(BLOCK)_min.spef
 picture: $(BUILD)/final/$(BLOCK).png
 	mkdir -p doc/images
 	convert $< -resize 760x -colors 64 -strip doc/images/$(BLOCK)_layout.png
+
+# ----------------------------------------------------------------------
+# A script of one's own in a stage's setting, for analysis
+# ----------------------------------------------------------------------
+
+.PHONY: layout-script
+layout-script:
+	$(call run_layout,$(SCRIPT),$(LOG))

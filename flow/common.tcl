@@ -33,6 +33,10 @@ proc repair_on_extraction {rules setup_margin hold_margin} {
     extract_parasitics -ext_model_file $rules
 }
 
+proc repair_hold_on_extraction {rules hold_margin} {
+    extract_parasitics -ext_model_file $rules
+}
+
 if {[info exists ::env(FLOW_LAYOUT_HOOK)] && $::env(FLOW_LAYOUT_HOOK) ne ""} {
     source $::env(FLOW_LAYOUT_HOOK)
 }

@@ -16,7 +16,7 @@ file delete [stage_dir cts]/cells.tsv
 # ----------------------------------------------------------------------
 
 estimate_parasitics -placement
-source [file dirname [info script]]/$block_name/clock.tcl
+source $::env(FLOW_CLOCK_SCRIPT)
 detailed_placement
 record_cells cts clock_tree
 

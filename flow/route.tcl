@@ -59,8 +59,12 @@ detailed_route -bottom_routing_layer $::env(FLOW_MIN_ROUTING_LAYER) \
 
 # The last repair sees the wires as the sign-off timer extracts them at
 # the slow corner, so the design rules need no margin at earlier stages.
-repair_on_extraction [extraction_rules max] $routed_setup_margin $hold_margin
+repair_on_extraction [extraction_rules max] $routed_setup_margin {}
 record_cells route extracted_repair
+
+# Hold is repaired last, on the fast corner's own extraction
+repair_hold_on_extraction [extraction_rules min] $fast_hold_margin
+record_cells route extracted_hold
 check_antennas -report_file $dir/antenna.rpt
 
 save_stage route def
