@@ -53,10 +53,11 @@ proc driver_of {net} {
     return ""
 }
 
-# Buffers and inverters between the port and a clock pin. Clock gates
-# pass the clock without counting as a level. -1 means no path to a port.
+# Buffers and inverters between the port and a clock pin, and the same
+# with the clock gates counted. -1 means no path to a port.
 proc tree_levels {iterm} {
     set levels 0
+    set gates  0
     for {set depth 0} {$depth < 64} {incr depth} {
         set net [$iterm getNet]
         if {$net eq "NULL"} {
@@ -64,7 +65,7 @@ proc tree_levels {iterm} {
         }
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "INPUT"} {
-                return $levels
+                return [list $levels [expr {$levels + $gates}]]
             }
         }
         set driver [driver_of $net]
@@ -74,6 +75,7 @@ proc tree_levels {iterm} {
         set inst   [$driver getInst]
         set master [[$inst getMaster] getName]
         if {[regexp {dlclkp} $master]} {
+            incr gates
             set iterm [$inst findITerm CLK]
         } elseif {[regexp {__(clk)?(buf|inv|dlybuf|bufinv|bufbuf|dlygate)} $master]} {
             incr levels
@@ -99,13 +101,14 @@ foreach clock [all_clocks] {
     set name [get_name $clock]
     set arrivals($name) {}
     set levels($name)   {}
+    set gated($name)    {}
 }
 
 set unreached 0
 foreach pin $sinks {
     set pin_name [get_full_name $pin]
     set clocks   [get_property $pin clocks]
-    set level    [tree_levels [sta::sta_to_db_pin $pin]]
+    lassign [tree_levels [sta::sta_to_db_pin $pin]] level with_gates
 
     if {[llength $clocks] == 0 || $level < 0} {
         incr unreached
@@ -123,6 +126,7 @@ foreach pin $sinks {
     foreach clock $clocks {
         lappend arrivals([get_name $clock]) $arrival
         lappend levels([get_name $clock]) $level
+        lappend gated([get_name $clock]) $with_gates
     }
 }
 if {$unreached > 20} {
@@ -235,15 +239,16 @@ foreach clock [lsort [array names arrivals]] {
     set minimum [tcl::mathfunc::min {*}$values]
     set maximum [tcl::mathfunc::max {*}$values]
     set mean    [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-    lappend rows [format "%-14s %-11s %6d %4d-%-3d %9.3f %9.3f %9.3f %9.3f %6d" \
+    lappend rows [format "%-14s %-11s %6d %4d-%-3d %4d-%-3d %9.3f %9.3f %9.3f %9.3f %6d" \
         $corner $clock [llength $values] [tcl::mathfunc::min {*}$levels($clock)] $deepest \
+        [tcl::mathfunc::min {*}$gated($clock)] [tcl::mathfunc::max {*}$gated($clock)] \
         $minimum $mean $maximum [expr {$maximum - $minimum}] $tree_cells($clock)]
 }
 
 set handle [open $report_file a]
 if {[file size $report_file] == 0} {
-    set header [format "%-14s %-11s %6s %-8s %9s %9s %9s %9s %6s" \
-        Corner Clock Sinks Levels "Min (ns)" "Mean (ns)" "Max (ns)" "Skew (ns)" Cells]
+    set header [format "%-14s %-11s %6s %-8s %-8s %9s %9s %9s %9s %6s" \
+        Corner Clock Sinks Levels "+ gates" "Min (ns)" "Mean (ns)" "Max (ns)" "Skew (ns)" Cells]
     puts $handle $header
     puts $header
 }
