@@ -94,7 +94,7 @@ set tie_cell            sky130_fd_sc_hd__conb_1
 set setup_margin        0.10      ;# ns kept for the routed wires
 set hold_margin         0.10      ;# ns kept for extraction at the fast corner
 set routed_setup_margin 0.05      ;# ns kept by the repair on extracted wires
-set fast_hold_margin    0.04      ;# ns kept on the fast corner's extraction (specification 8.5)
+set fast_hold_margin    0.04      ;# ns kept on the fast corner's extraction (specification 8.6)
 
 # ----------------------------------------------------------------------
 # Routing
