@@ -69,6 +69,12 @@ Run  Stage       WNS ns   TNS ns   Hold   Overflow  DRC    Area um2 (util)      
 25   final       +0.383   0.000    0.133  10        0      n/m (44%)            `closure.rst`_
 25   sign-off    +0.520   0.000    0.128  10        0      387,399 (44.2%)      `closure.rst`_
 26   ECO         +0.395   0.000    0.134  n/m       0      387,756 (44.2%)      `closure.rst`_
+27   cts         n/m      n/m      n/m    n/m       n/r    n/m                  `release_1_1.rst`_
+28   place       +0.442   0.000    0.166  n/m       n/r    n/m (44%)            `release_1_1.rst`_
+28   cts         +0.424   0.000    0.100  n/m       n/r    n/m (44%)            `release_1_1.rst`_
+28   final       +0.383   0.000    0.070  10        0      n/m (44%)            `release_1_1.rst`_
+28   sign-off    +0.519   0.000    0.058  10        0      384,865 (44.2%)      `release_1_1.rst`_
+29   ECO         +0.392   0.000    0.059  n/m       0      385,222 (44.2%)      `release_1_1.rst`_
 ===  ==========  =======  =======  =====  ========  =====  ===================  ===========================
 
 In the table, n/m is a figure that the run did not measure and n/r a
@@ -80,8 +86,11 @@ RTL of its time. From run 21 the final and sign-off rows time the wires
 extracted with the sign-off rules, and the hold column of a place row is
 that of ideal clocks. Run 23 tried clock tree settings on the placement of
 run 22 and kept none, and runs 21, 22 and 24 were not kept (see the
-closure record). Run 25 is the final layout and run 26 its ECO, and the
-row of run 26 gives its sign-off figures on the updated kit.
+closure record). Runs 25 and 26 are the layouts of release 1.0. Run 27
+tried a clock structure by region and kept none of its versions (see the
+record of release 1.1). Run 28 is the final layout and run 29 its ECO,
+and the rows of runs 26 and 29 give their sign-off figures on the updated
+kit.
 
 .. _synthesis_size.rst: synthesis_size.rst
 .. _placement.rst: placement.rst
@@ -89,3 +98,4 @@ row of run 26 gives its sign-off figures on the updated kit.
 .. _signoff_runs.rst: signoff_runs.rst
 .. _closure.rst: closure.rst
 .. _clock_and_route.rst: clock_and_route.rst
+.. _release_1_1.rst: release_1_1.rst

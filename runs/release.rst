@@ -1,11 +1,14 @@
 ..  ----------------------------------------------------------------------
 ..  release.rst
-..  Release run of dfc 1.0
+..  Release runs of dfc
 ..  ----------------------------------------------------------------------
 
-=====================
-Release run, dfc 1.0
-=====================
+============
+Release runs
+============
+
+1 Release 1.0
+=============
 
 A fresh clone of commit 2d12b2a, with ``build/`` linked to a new empty
 folder, ran one command:
@@ -53,3 +56,21 @@ latency of 3.189 to 3.476 ns and a skew of 0.288 ns, with 613 tree cells.
 The clone stood beside the locked limits, so the lock check compared
 them. Each figure of the README's table was compared with this run, and
 none differed.
+
+Before work on release 1.1 began, the same command ran again from a
+fresh clone of commit 7644a99, the last commit of release 1.0, with
+``build/`` linked to a new empty folder beside the locked limits. It took
+80 minutes, every step passed, and it ended with ``make signoff: every
+step passed``.
+
+::
+
+    SIGNOFF PASS dfc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS dfc_eco: 31 passed; not applicable: rebuilt, levels, faults
+    make signoff: every step passed
+
+Both DEFs were again byte for byte those of runs 25 and 26. Of the 86
+figures of the block's sign-off report and the 92 of the ECO's, every
+one equalled the recorded run but the simulation time of the RTL bench
+(6.04 against 6.00 s, and 6.51 against 4.88 s). Each figure of the
+README's table was compared with this run, and none differed.
