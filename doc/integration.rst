@@ -17,12 +17,12 @@ in the dfc specification and the behaviour at the ports in the dfc interface
 specification. The RTL is frozen at commit f60430b with ``ENGINES`` = 10,
 and the outline is frozen with it.
 
-The final layout is run 25, built by the flow of commit 0014494 from
-synthesis to GDS. The final ECO database is run 26, the kit-update ECO on
-run 25. Both keep the outline, the pins and the macro positions of the
-earlier layout of run 19.
+The final layout is run 28, built by the flow of commit a2cc0d4 from
+synthesis to GDS. The final ECO database is run 29, the kit-update ECO on
+run 28. Both keep the outline, the pins and the macro positions of the
+earlier layouts of runs 19 and 25.
 
-The table gives the physical figures of run 25 that the chip floorplan
+The table gives the physical figures of run 28 that the chip floorplan
 needs. Area and utilization are those of its sign-off run.
 
 ===========================  ================================================
@@ -37,11 +37,11 @@ Supply pins                  VDD and VSS, met5
 Functional pins              170, south edge, met2
 Scan and test pins           20, west edge, met3
 SRAM macros inside           8
-Standard cells               19,466 after synthesis, 24,807 placed
+Standard cells               19,466 after synthesis, 24,163 placed
                              (without fill and tap cells)
 Flip-flops                   8,565
 Clock gates                  45
-Standard-cell area           387,399 um2, 44.2% utilization
+Standard-cell area           384,865 um2, 44.2% utilization
 ===========================  ================================================
 
 The block uses met1 to met4 for its own signals and met4 and met5 for its
@@ -61,7 +61,7 @@ each stream ahead of its valid and ready. Each pin is a met2 shape 0.14 um
 wide and 0.49 um deep at the die edge. Within a group the pins are 4.6 um
 apart, and the clocks and resets 13.8 um. The table gives the order,
 numbered from the west end, with the distance of each pin's centre from the
-west edge of the die in the LEF view of run 25.
+west edge of the die in the LEF view of run 28.
 
 ===========  ===========================================  =======  ======================
 Position     Pin                                          Count    x (um)
@@ -130,7 +130,8 @@ the result link's receiver on that basis. The only crossing between the
 clocks is inside the block.
 
 The table gives the insertion delay from each clock pin to the registers
-in run 25, from the block's clock tree check on the final extraction.
+in run 28, from the block's clock tree check on the final extraction. The
+tree is that of run 25.
 
 ==============  ==============  ========  ================  ==========  ==========
 Clock           Corner          Sinks     Insertion (ns)    Mean (ns)   Skew (ns)
@@ -140,8 +141,10 @@ Clock           Corner          Sinks     Insertion (ns)    Mean (ns)   Skew (ns
 ``report_clk``  ss_100C_1v60    108       1.493 to 1.531    1.526       0.038
 ==============  ==============  ========  ================  ==========  ==========
 
-The ``core_clk`` tree has 6 to 8 buffer levels, clock gates not counted, and
-613 cells. The ``report_clk`` tree has 4 levels and 14 cells.
+The ``core_clk`` tree has 6 to 8 buffer levels, or 7 to 8 with the clock
+gates, and 613 cells. The ``report_clk`` tree has 4 levels and 14 cells.
+The port budgets of section 4 count from the mean latency, which the
+hand-off SDCs give as a reference pin (section 7.3).
 
 3.2 Resets
 ----------
@@ -177,7 +180,7 @@ operation.
 
 Scan is full. Every flip-flop is on one of nine chains, which are stitched
 after placement, and no chain crosses a clock domain. The table gives the
-chains of run 25.
+chains of run 28.
 
 =========  ==============  ===================  ==================================
 Chains     Clock           Flip-flops           Ports
@@ -227,10 +230,10 @@ on their setup checks at ss_100C_1v60, and 1.10 on their hold checks at
 ff_n40C_1v95.
 
 Each budget below is the derated typical figure that the block was timed
-with, plus the worst slack of that pin group in run 25 (SRAM path report
+with, plus the worst slack of that pin group in run 28 (SRAM path report
 on the sign-off extraction). For the read data, for example, the typical
 clock to output of 0.529 ns after the falling edge times 1.90 gives
-1.005 ns, and with the slack of 1.743 ns the block absorbs up to about
+1.005 ns, and with the slack of 1.742 ns the block absorbs up to about
 2.75 ns. A chip team that later receives slow and fast views of the macros
 can judge them against these figures without running the block. Each
 budget holds only while that pin group alone takes the slack, and every
@@ -241,11 +244,11 @@ The table gives the budgets.
 Macro figure, pin group               Corner          Timed with   Worst        Worst path                  Budget
                                                       (ns)         slack (ns)                               (ns)
 ====================================  ==============  ===========  ===========  ==========================  ===========
-Read data, clock to output            ss_100C_1v60    1.005        +1.743       ``u_node[4]``               2.75
-Setup, address                        ss_100C_1v60    0.219        +1.805       ``u_node[1]``               2.02
-Setup, chip select and write enable   ss_100C_1v60    0.219        +3.013       ``u_align.u_delay_key``     3.23
-Setup, write data and mask            ss_100C_1v60    0.219        +4.657       ``u_node[3]``               4.88
-Hold, every input pin                 ff_n40C_1v95    -0.062       +0.169       ``u_align.u_delay_int``     +0.107
+Read data, clock to output            ss_100C_1v60    1.005        +1.742       ``u_node[4]``               2.75
+Setup, address                        ss_100C_1v60    0.219        +1.804       ``u_node[1]``               2.02
+Setup, chip select and write enable   ss_100C_1v60    0.219        +3.017       ``u_align.u_delay_key``     3.24
+Setup, write data and mask            ss_100C_1v60    0.219        +4.652       ``u_node[3]``               4.87
+Hold, every input pin                 ff_n40C_1v95    -0.062       +0.158       ``u_align.u_delay_int``     +0.096
                                                                                 write data
 ====================================  ==============  ===========  ===========  ==========================  ===========
 
@@ -272,18 +275,18 @@ block supplies, on met5.
 6.2 Power
 ---------
 
-The sign-off run of run 25 gives 100.85 mW on the sustained workload of the
-testbench (324.2 us, 32,696 nJ). The table gives its split. The figure is
+The sign-off run of run 28 gives 100.81 mW on the sustained workload of the
+testbench (324.2 us, 32,685 nJ). The table gives its split. The figure is
 an estimate, because the SRAM part rests on a stated figure.
 
 ==========================================  ============
 Part                                        Power (mW)
 ==========================================  ============
-Internal                                    50.17
-Switching                                   10.54
+Internal                                    50.15
+Switching                                   10.53
 Leakage                                     0.13
 SRAM macros, stated (8 x 5 mW)              40.00
-Total                                       100.85
+Total                                       100.81
 ==========================================  ============
 
 The clock network takes 8.27 mW of the total and the SRAM macros 73.67 mW.
@@ -296,7 +299,7 @@ delays, so glitch power is left out.
 -----------
 
 The static IR drop limit is 3% of the supply on each rail, and the drops of
-the levels of a hierarchy add. The sign-off run of run 25 measures the
+the levels of a hierarchy add. The sign-off run of run 28 measures the
 block's drop with its met5 pins as ideal sources, at the power of 6.2.
 The table gives the share that this leaves to the chip grid up to the
 block's met5 pins, in millivolts at the nominal supply of 1.8 V.
@@ -305,7 +308,7 @@ block's met5 pins, in millivolts at the nominal supply of 1.8 V.
 Drop                                        Supply (%)        mV at 1.8 V
 ==========================================  ================  ============
 Limit for every level together              3.000             54.0
-Block, worse rail (sign-off of run 25)      0.076             1.36
+Block, worse rail (sign-off of run 28)      0.076             1.36
 Left to the chip grid                       2.924             52.6
 ==========================================  ================  ============
 
@@ -325,8 +328,8 @@ target that writes each set, its folder and the target that checks it.
 ====================  ====  ========  ==================  ====================  ========================
 Database              Run   Kit       Written by          Folder                Checked by
 ====================  ====  ========  ==================  ====================  ========================
-Block                 25    original  ``make views``      ``build/dfc/views/``  ``make check-views``
-Kit-update ECO        26    updated   ``make eco-views``  ``build/eco/views/``  ``make check-eco-views``
+Block                 28    original  ``make views``      ``build/dfc/views/``  ``make check-views``
+Kit-update ECO        29    updated   ``make eco-views``  ``build/eco/views/``  ``make check-eco-views``
 ====================  ====  ========  ==================  ====================  ========================
 
 The block views are written on the original kit. The ECO views are written
@@ -400,16 +403,19 @@ of its clock at each corner. The chip's budget for a port counts from the
 clock edge at the block's clock pin delayed by that mean latency.
 
 The table gives the reference pins and the mean latencies of the final
-layout of run 25 and of the ECO database of run 26.
+layout of run 28 and of the ECO database of run 29. Run 28 has the clock
+tree of run 25, and the same pins and figures. The ECO's resized cells
+and the updated kit's wires move the mean latency of ``core_clk`` by
+0.12 ns at ss_100C_1v60.
 
 ===  ==============  ===============================================================  ============  ============  ============
 Run  Clock           Reference pin                                                    ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
                                                                                       (ns)          (ns)          (ns)
 ===  ==============  ===============================================================  ============  ============  ============
-25   ``core_clk``    ``u_assoc.g_lane1[5].u_bank.slot_time[3][7]$_DFFE_PP_/CLK``      3.186         1.754         1.170
-25   ``report_clk``  ``u_egress.result_data[11]$_DFFE_PN0P_/CLK``                     1.526         0.864         0.588
-26   ``core_clk``    ``u_assoc.g_lane1[5].u_bank.slot_position[1][5]$_DFFE_PP_/CLK``  3.307         1.821         1.211
-26   ``report_clk``  ``u_egress.result_data[14]$_DFFE_PN0P_/CLK``                     1.581         0.894         0.607
+28   ``core_clk``    ``u_assoc.g_lane1[5].u_bank.slot_time[3][7]$_DFFE_PP_/CLK``      3.186         1.754         1.170
+28   ``report_clk``  ``u_egress.result_data[11]$_DFFE_PN0P_/CLK``                     1.526         0.864         0.588
+29   ``core_clk``    ``u_assoc.g_lane1[5].u_bank.slot_position[4][5]$_DFFE_PP_/CLK``  3.307         1.821         1.211
+29   ``report_clk``  ``u_egress.result_data[14]$_DFFE_PN0P_/CLK``                     1.581         0.894         0.607
 ===  ==============  ===============================================================  ============  ============  ============
 
 The lines that the chip owner replaces are marked
@@ -441,7 +447,8 @@ Item                            Reason
 SRAM views, slow and fast       The kit holds typical views of the macros only.
                                 Section 5 gives the budgets to judge such views by.
 Liberty of the shift mode       The Liberty views model the func mode only. The
-                                shift mode is delivered as ``dfc_shift.sdc``.
+                                shift mode is delivered as its SDC files,
+                                ``dfc_shift_<corner>.sdc``.
 Power-intent view (UPF)         The block has one supply pair, VDD and VSS, whose
                                 connections ``dfc.pg.v`` and the LEF give.
 Density fill                    The GDS holds no density fill, and the sign-off
@@ -457,33 +464,32 @@ The table gives what passes on each database.
 ===================================================  ====  =======================================
 Check                                                Run   Result
 ===================================================  ====  =======================================
-Block sign-off                                       25    SIGNOFF PASS, 29 checks passed
-Setup slack, func, ss_100C_1v60                      25    +0.520 ns
-Hold slack, func, ff_n40C_1v95                       25    +0.128 ns
-Setup slack, shift, ss_100C_1v60                     25    +19.368 ns
-DRC, router violations, LVS                          25    0, 0, pass
-Scan shift, four-state reset, clock tree, floorplan  25    Pass
-View checks                                          25    Pass
-ECO acceptance                                       26    Pass, no banned cell left, no macro or
-                                                           pin moved, 80 of 24,807 cells (0.32%)
+Block sign-off                                       28    SIGNOFF PASS, 29 checks passed
+Setup slack, func, ss_100C_1v60                      28    +0.519 ns
+Hold slack, func and shift, ff_n40C_1v95             28    +0.058 ns
+Setup slack, shift, ss_100C_1v60                     28    +19.367 ns
+DRC, router violations, LVS                          28    0, 0, pass
+Scan shift, four-state reset, clock tree, floorplan  28    Pass
+View checks                                          28    Pass
+ECO acceptance                                       29    Pass, no banned cell left, no macro or
+                                                           pin moved, 75 of 24,163 cells (0.31%)
                                                            changed
-Scan shift, four-state reset, clock tree, floorplan  26    Pass
-View checks                                          26    Pass
+Scan shift, four-state reset, clock tree, floorplan  29    Pass
+View checks                                          29    Pass
 ===================================================  ====  =======================================
 
-The sign-off run of the ECO database of run 26 on the updated kit gives
-SIGNOFF PASS, with a setup slack of +0.395 ns and a hold slack of
-+0.134 ns. Release 1.0 (commit 2d12b2a) rebuilt both databases and their
+The sign-off run of the ECO database of run 29 on the updated kit gives
+SIGNOFF PASS, with a setup slack of +0.392 ns and a hold slack of
++0.059 ns. Release 1.0 (commit 2d12b2a) rebuilt runs 25 and 26 and their
 views from a clean clone with ``make signoff``, which passed as one
-command, and the sign-off command passed both with its release bars. The
-rebuilt layouts equal runs 25 and 26 byte for byte.
+command, and the sign-off command passed both with its release bars.
 
 The list gives what is still open.
 
 - The SRAM macros have typical views only, so every figure on an SRAM path
   (section 5), the SRAM share of the power and the IR drop are estimates.
 - The flow holds every SRAM input to 0.5 ns through a run-time copy of
-  the SRAM views, and its slew report on the sign-off extraction of run 25
+  the SRAM views, and its slew report on the sign-off extraction of run 28
   finds at most 0.419 ns, at an SRAM address pin at ss_100C_1v60. The
   sign-off command reads the kit's SRAM views and holds the SRAM address
   and mask pins to the 1.5 ns of the constraints, so the 0.5 ns at the SRAM
@@ -491,6 +497,12 @@ The list gives what is still open.
 - The IR drop of the block is measured with its met5 pins as ideal
   sources. The drop of the chip grid that feeds those pins adds to it and
   must stay within the 2.92% of section 6.3.
-- The clock tree's depth follows the trunk that the tree builder picks.
-  Run 25's tree has 6 to 8 levels, but runs of the same settings gave up
-  to 11, and no trunk per macro column and band was built.
+- The clock tree is the tree builder's, from the ports. Its depth follows
+  the trunk that the builder picks: the tree of runs 25 and 28 has 6 to 8
+  levels (7 to 8 with the clock gates), but runs of the same settings gave
+  up to 11. A structure by region, drawn from the floorplan, was tried and
+  added 0.7 to 1.3 ns of latency at ss_100C_1v60, more skew, more cells
+  and more clock power, so it was not kept.
+- The hold slack at ff_n40C_1v95 is +0.058 ns, with the hold repair's
+  0.04 ns margin taken on the flow's own extraction. The SRAM inputs keep
+  +0.158 ns (section 5).

@@ -42,13 +42,13 @@ Delay line                     512 oblique events
 Result FIFO                    256 words
 SRAM macros                    8
 Standard cells                 19,466 after synthesis, of which 8,565
-                               flip-flops and 45 clock gates, and 24,807
-                               placed, in run 25
+                               flip-flops and 45 clock gates, and 24,163
+                               placed, in run 28
 Die                            3040.14 x 2026.76 um
 Design state                   RTL frozen at commit f60430b, outline frozen
                                at 3040.14 x 2026.76 um
-Final layout                   Run 25, signed off, with its kit-update ECO
-                               in run 26
+Final layout                   Run 28, signed off, with its kit-update ECO
+                               in run 29
 =============================  ==============================================
 
 The RTL is frozen at commit f60430b, the last change to the RTL, and the
@@ -438,6 +438,65 @@ and the clears act only on clock edges.
 Node tables keep their contents through either reset, and the configuration
 registers return to their reset values.
 
+4.3 Clock trees
+---------------
+
+Both trees are built from their ports by the tree builder of the flow,
+from ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` cells with a
+``clkbuf_16`` at the root. The builder aims at 0.20 ns of slew at the
+register clock pins at ss_100C_1v60 (about 0.12 ns at tt_025C_1v80) and at
+0.20 ns of skew. Every SRAM clock pin is a sink of its port's tree, beside
+the registers that launch into it and capture from it. The clock gates sit
+inside the tree and get the clock early, as their latches need. The table
+gives the trees of the final layout (run 28) from the block's clock tree
+check on the final extraction. Levels count buffers, and the second figure
+counts the clock gates too.
+
+==============  ======  ==========  ==============  =========  =====
+Clock, corner   Levels  With gates  Insertion (ns)  Skew (ns)  Cells
+==============  ======  ==========  ==============  =========  =====
+core_clk, ss    6-8     7-8         3.066-3.322     0.256      613
+core_clk, ff    6-8     7-8         1.126-1.242     0.116      613
+report_clk, ss  4       4           1.493-1.531     0.038      14
+report_clk, ff  4       4           0.568-0.592     0.025      14
+==============  ======  ==========  ==============  =========  =====
+
+The clock networks draw 7.34 mW at ss_100C_1v60 and 10.05 mW at
+ff_n40C_1v95 by the same check, and 8.27 mW on the sustained workload by
+the sign-off run. The SRAM clock pins lie within 0.10 ns of the mean
+latency of the registers.
+
+A structure drawn from the floorplan was also derived and tried on the
+placement of the final layout (run 27), and not kept. It is derived as
+follows. A ``clkbuf_16``, the strongest clock buffer of the library, drives
+up to 1,100 um of met3 and met4 wire at ss_100C_1v60 with about 0.30 ns of
+output slew, inside the 0.5 ns clock limit, at 0.43 to 0.49 ns a stage. The
+farthest large region, the west column's north region, lies about
+2,080 um from the clock pin (measured along the axes), so three stages reach it with no wire over
+1,100 um: a root at the pin, a hub for each macro column where the longer
+of its wires is shortest, and a driver at the centre of each region's
+sinks. A leaf buffer serves 10 to 30 registers at the slew aim, so a region
+of N sinks needs about log20(N) levels under its driver, and a clock gate
+of 336 registers adds itself and three levels. The two large regions, the
+west column's north region (1,923 sinks, 4,747 with the registers behind
+the gates) and the centre part of the south band (629 sinks, 3,224 with
+those registers), need four to five levels. The small regions, under 200 sinks each (the north
+bands of the node columns and the east part of the south band), need one
+to three, so they are reached one trunk stage later. The latency target of
+every region is the mean latency of the latest one, and a region that the
+clock reaches earlier by more than half a stage gets one ``clkbuf_16`` in
+front of its driver for each 0.20 ns.
+
+Built, this structure reached the registers at 3.49 to 4.02 ns with
+0.530 ns of skew at ss_100C_1v60, 788 tree cells and 8.19 mW of clock
+power, against 3.07 to 3.32 ns, 0.256 ns, 613 cells and 7.34 mW of the
+builder's own tree. Its trunk travels over three stages before it fans
+out, while the builder's top levels travel and fan out at once, and the
+leaves under the large regions are as deep as the gates make them. On two
+placements it gave 10 to 12 and 9 to 13 levels with the gates, so it did
+not make the depth independent of the placement either. The runs are
+recorded in the implementation runs (release 1.1, section 2).
+
 5 Modes, scan and clock gating
 ==============================
 
@@ -529,14 +588,14 @@ present constraints gives 19,466 cells and would derive a die of
 3038.76 x 2025.84 um, which would move every pin and macro (closure at
 cause, section 1).
 
-Run 25, the final layout, places 24,807 standard cells without taps, of
-which 5,341 were added after synthesis. Run 19 placed 33,195 and added
-13,416. Most of the cells added in run 19 served the design-wide slew limit
+Run 28, the final layout, places 24,163 standard cells without taps, of
+which 4,697 were added after synthesis. Run 25 placed 24,807 and added
+5,341, and run 19 placed 33,195 and added 13,416. Most of the cells added in run 19 served the design-wide slew limit
 of 0.5 ns, which the repair inside timing-driven placement applied to every
 net. Data nets now keep the cells' own limit of 1.5 ns, and only the SRAM
 inputs and the clock networks are held to 0.5 ns. The implementation runs
 give the added cells of both runs by class (closure at cause, section 4).
-The floorplan check of run 25 measures a utilization of 44.0% of the core
+The floorplan check of run 28 measures a utilization of 44.0% of the core
 at placement.
 
 6.2 Macro columns
@@ -671,13 +730,13 @@ at 5 mW each, 40 mW for the eight, and the standard-cell power is taken from
 the activity of the sustained workload run, without cell delays, so glitch
 power is left out.
 
-The table gives the figures of the sign-off run of run 25, the final layout.
+The table gives the figures of the sign-off run of run 28, the final layout.
 The drop is computed with the met5 pins as ideal sources.
 
 ================================  ===========================================
-Figure                            Run 25
+Figure                            Run 28
 ================================  ===========================================
-Power on the workload             100.85 mW (estimate, with the SRAMs at
+Power on the workload             100.81 mW (estimate, with the SRAMs at
                                   5 mW each)
 SRAM macros                       73.67 mW, the 5 mW each and their Liberty
                                   power
@@ -770,10 +829,11 @@ must reach the capture register within the remaining half period of
 6.25 ns. The capture registers are therefore placed in the band beside
 their port.
 
-In run 25, the final layout, the worst address setup slack is +1.805 ns
-(``u_node[1]``) and the worst read data slack +1.743 ns (``u_node[4]``),
-both estimates on the sign-off extraction (closure at cause, section 2),
-against a worst setup slack of +0.520 ns over the whole block at sign-off.
+In run 28, the final layout, the worst address setup slack is +1.804 ns
+(``u_node[1]``) and the worst read data slack +1.742 ns (``u_node[4]``),
+both estimates on the sign-off extraction (SRAM path report, as in closure
+at cause, section 2), against a worst setup slack of +0.519 ns over the
+whole block at sign-off.
 
 8.4 SRAM corner derates
 -----------------------
@@ -837,28 +897,44 @@ At placement, with scan, clock gates, derates and uncertainty included, the
 slow-corner worst slack must be within 0.625 ns of zero (5% of the
 ``core_clk`` period) before routing starts.
 
-8.6 Layout of the frozen design
+8.6 Hold margin at the fast corner
+----------------------------------
+
+The last hold repair runs on the flow's own extraction of the detailed
+routes with the min rules, which sign-off uses at ff_n40C_1v95. On the
+final layout of run 25, timed by one timer with each extraction in turn,
+the flow's min extraction gave hold slacks at ff_n40C_1v95 above those on
+the sign-off extraction by 0.007 ns on average and by at most 0.037 ns
+over 3,914 endpoints. The repair therefore keeps 0.04 ns of hold slack on
+its extraction. The earlier repairs, at placement and on the global
+routes, keep 0.10 ns on estimated wires.
+
+8.7 Layout of the frozen design
 -------------------------------
 
-Run 25, the flow of commit 0014494, took the frozen RTL from synthesis to
+Run 28, the flow of commit a2cc0d4, took the frozen RTL from synthesis to
 GDS, and its whole sign-off run passed. It is the final layout of the
-block. The table gives its figures. Slacks are worst slacks, setup at
+block. Its placement and clock trees are those of run 25, the final
+layout of release 1.0, and only the last hold repair differs (section
+8.6). The table gives both. Slacks are worst slacks, setup at
 ss_100C_1v60 and hold at ff_n40C_1v95, with derates and uncertainty
 included. Every figure on a path through an SRAM rests on the SRAMs'
 typical views and is an estimate.
 
-=================================  ==========  ==========================================
-Figure                             Run 25      Basis
-=================================  ==========  ==========================================
-Setup slack after placement        +0.442 ns   Ideal clocks, the flow's wire estimate
-Detailed route violations          0           The router's own check
-Antenna violations                 0           The flow's check after routing
-Setup slack, func                  +0.520 ns   Sign-off, extracted wires (estimate)
-Hold slack, func                   +0.128 ns   Sign-off, extracted wires (estimate)
-Setup slack, shift                 +19.368 ns  Sign-off, extracted wires
-Hold slack, shift                  +0.128 ns   Sign-off, extracted wires
-DRC and LVS                        0, pass     Sign-off
-=================================  ==========  ==========================================
+=================================  ==========  ==========  ==========================================
+Figure                             Run 25      Run 28      Basis
+=================================  ==========  ==========  ==========================================
+Setup slack after placement        +0.442 ns   +0.442 ns   Ideal clocks, the flow's wire estimate
+Detailed route violations          0           0           The router's own check
+Antenna violations                 0           0           The flow's check after routing
+Setup slack, func                  +0.520 ns   +0.519 ns   Sign-off, extracted wires (estimate)
+Hold slack, func                   +0.128 ns   +0.058 ns   Sign-off, extracted wires (estimate)
+Setup slack, shift                 +19.368 ns  +19.367 ns  Sign-off, extracted wires
+Hold slack, shift                  +0.128 ns   +0.058 ns   Sign-off, extracted wires
+Placed standard cells              24,807      24,163      Sign-off
+Standard-cell area                 387,399     384,865     Sign-off, um2
+DRC and LVS                        0, pass     0, pass     Sign-off
+=================================  ==========  ==========  ==========================================
 
 The placement slack meets the goal of 8.5 with 1.067 ns to spare.
 
@@ -868,8 +944,10 @@ estimates and extracts its wires with the sign-off rules, and its last slew
 repair runs on the extracted routes without a margin. Data nets keep the
 cells' own slew limit of 1.5 ns, while the SRAM inputs and the clock
 networks are held to 0.5 ns. The floorplan takes the frozen outline and
-macro positions of section 6. The implementation runs record the runs
-(closure at cause, sections 1 to 4).
+macro positions of section 6. Run 28 repairs hold last on the fast
+corner's own extraction, which leaves out the 559 hold buffers that run
+25 added on the slow corner's. The implementation runs record the runs
+(closure at cause, sections 1 to 4, and release 1.1, sections 1 to 3).
 
 Run 16 was the first layout of the frozen RTL, and run 19, after the fixes
 that the first sign-off run called for, the first whose whole sign-off run
@@ -892,24 +970,27 @@ implies, taking four changes for a mux4, three for an xor3 or xnor3 and one
 for a delay gate. If that count had passed 6% of the cells, the RTL would
 have been restructured before RTL freeze. The frozen synthesis held 3
 xnor3 cells and no other banned cell, which implied 9 changes, 0.05% of its
-19,779 cells against the 6% limit of 1,186. The synthesis of run 25 holds
-no banned cell and implies no change. The layout of run 25 holds 5
-dlygate4sd1 cells, all of them hold buffers.
+19,779 cells against the 6% limit of 1,186. The synthesis of run 28 holds
+no banned cell and implies no change, and its layout holds none either.
+The layout of run 25 held 5 dlygate4sd1 cells, all of them hold buffers of
+its last repair, which the hold repair of section 8.6 no longer adds.
 
-The ECO of run 26 applies the kit update to the database of run 25. The
+The ECO of run 29 applies the kit update to the database of run 28. The
 table gives its figures by its acceptance check and its sign-off run on the
-updated kit. Slacks are estimates.
+updated kit, beside those of run 26, the ECO of release 1.0. Slacks are
+estimates.
 
-=================================  ==========================================
-Figure                             Run 26 (ECO on run 25)
-=================================  ==========================================
-Banned cells                       5 dlygate4sd1 in run 25, all swapped,
-                                   none left
-Standard cells changed             80 of 24,807 (43 added, 37 resized),
-                                   0.32% against the 10% limit
-Nets routed again                  121
-Macros and pins moved              0 of 8 and 0 of 192, outline unchanged
-Sign-off on the updated kit        SIGNOFF PASS
-Setup slack, func, ss_100C_1v60    +0.395 ns
-Hold slack, func, ff_n40C_1v95     +0.134 ns
-=================================  ==========================================
+=================================  ==========================  ==========================
+Figure                             Run 29 (ECO on run 28)      Run 26 (ECO on run 25)
+=================================  ==========================  ==========================
+Banned cells                       None in run 28, none left   5 dlygate4sd1 in run 25,
+                                                               all swapped, none left
+Standard cells changed             75 of 24,163 (43 added,     80 of 24,807 (43 added,
+                                   32 resized), 0.31%          37 resized), 0.32%
+Nets routed again                  111                         121
+Macros and pins moved              0 of 8 and 0 of 192,        0 of 8 and 0 of 192,
+                                   outline unchanged           outline unchanged
+Sign-off on the updated kit        SIGNOFF PASS                SIGNOFF PASS
+Setup slack, func, ss_100C_1v60    +0.392 ns                   +0.395 ns
+Hold slack, func, ff_n40C_1v95     +0.059 ns                   +0.134 ns
+=================================  ==========================  ==========================

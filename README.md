@@ -11,7 +11,7 @@ sends one 32-bit result a normal event through a 256-word SRAM FIFO to a
 
 ![Final layout of dfc](doc/images/dfc_layout.png)
 
-The picture shows the final layout of run 25, drawn by `make picture`.
+The picture shows the final layout of run 28, drawn by `make picture`.
 
 The block is described in the dfc specification (`doc/specification.rst`),
 its ports in the dfc interface specification (`doc/interface.rst`), and its
@@ -20,28 +20,32 @@ use at chip level in the integration notes (`doc/integration.rst`).
 ## Status
 
 The RTL is frozen at commit f60430b with ten tree engines, and the outline
-at 3040.14 x 2026.76 um. The layout built by the flow of commit 0014494
-(run 25) passes the whole sign-off of the block: `signoff run
+at 3040.14 x 2026.76 um. The layout built by the flow of commit a2cc0d4
+(run 28) passes the whole sign-off of the block: `signoff run
 signoff/dfc.toml --record` gave **SIGNOFF PASS** (29 checks passed, none
-pending). The kit-update ECO on that database (run 26) passes its
+pending). The kit-update ECO on that database (run 29) passes its
 acceptance check, the block's own checks and its own sign-off on the
 updated kit: `signoff run signoff/dfc_eco.toml --record` gave
-**SIGNOFF PASS** (30 checks passed). The figures below come from those runs and from the
-commits named.
+**SIGNOFF PASS** (30 checks passed). The figures below come from
+those runs and from the commits named. Release 1.1 (below) is the
+current release.
 
-Runs 21 to 26 closed four margins at their cause (`runs/closure.rst`). The
-SRAMs carry derates by corner taken from the cell Liberty, design repair
-runs on the sign-off extraction with no slew margin, the 0.5 ns slew limit
-binds only the SRAM inputs and the clock networks, and the outline and
-macro positions are frozen in the floorplan. The block now holds 24,807
-standard cells after placement, where run 19 held 33,195.
+Runs 21 to 26 closed four margins at their cause (`runs/closure.rst`), and
+runs 27 to 29 took on the clock structure, the hold repair and the
+hand-off constraints (`runs/release_1_1.rst`). The last hold repair now
+runs on the fast corner's own extraction, which leaves out 559 hold
+buffers, and the hand-off SDCs stand alone, one per mode and corner. A
+clock structure drawn by region from the floorplan was tried in seven
+versions and cost more than the tree builder's own tree, so the clock
+tree of release 1.0 stays.
 
-Closed: both configurations pass sign-off on the layouts of runs 25 and
-26, also with `--release`; the block's own checks (scan shift, four-state
-reset, clock tree, floorplan and pins, ECO acceptance) pass on both; both
-sets of hand-off views are written by `make views` and `make eco-views`
-and pass the views check; `make signoff` passes as one command from a
-clean clone (release 1.0 below).
+Closed: both configurations pass sign-off on the layouts of runs 28 and
+29; the block's own checks (scan shift, four-state reset, clock tree,
+floorplan and pins, ECO acceptance) pass on both; both sets of hand-off
+views are written by `make views` and `make eco-views` and pass the views
+check, which also refuses a view SDC that needs a file or variable from
+outside the views; `make signoff` from a clean clone of release 1.0 passed
+again as one command before this work began (`runs/release.rst`).
 
 Open:
 
@@ -51,11 +55,11 @@ Open:
   measured by its own slew report, not by the sign-off command, which
   reads the kit's SRAM views and holds their address and mask pins to the
   constraints' 1.5 ns.
-- The clock tree depth follows the trunk that the tree builder picks,
-  which changed by two levels between runs of the same settings; no trunk
-  per macro column and band was built.
-- The last repair keeps its hold margin on the slow corner's extraction,
-  which added 559 hold buffers in run 25.
+- The clock tree is the tree builder's, from the ports. Its depth follows
+  the trunk that the builder picks, which changed by two levels between
+  runs of the same settings. The region structure that was tried did not
+  fix that either (9 to 13 levels against 10 to 12 on two placements) and
+  cost latency, skew, cells and power (`runs/release_1_1.rst`, section 2).
 - The IR drop is measured with the block's met5 pins as ideal sources.
 - The block holds 19,466 cells after synthesis, about half of the first
   estimate of 36,000, because ten engines are the most that the parameter
@@ -63,15 +67,15 @@ Open:
 
 ## Targets and results
 
-Limits are the specification's. "Sign-off" is the passing run of run 25
-(`runs/signoff.csv`), "ECO sign-off" that of run 26, "bench" the
+Limits are the specification's. "Sign-off" is the passing run of run 28
+(`runs/signoff.csv`), "ECO sign-off" that of run 29, "bench" the
 testbench's workload run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at ss_100C_1v60, func | 80 MHz, slack >= 0 | +0.520 ns (estimate) | Sign-off |
+| Core clock, setup at ss_100C_1v60, func | 80 MHz, slack >= 0 | +0.519 ns (estimate) | Sign-off |
 | Report clock and scan shift | 50 MHz and 20 MHz | met, shift +19.37 ns | Sign-off |
-| Hold at ff_n40C_1v95 | slack >= 0 | +0.128 ns (estimate) | Sign-off |
+| Hold at ff_n40C_1v95 | slack >= 0 | +0.058 ns (estimate) | Sign-off |
 | Throughput | <= 8.0 cycles per pair | 8.000 | Bench, workload |
 | Utilization at placement | 45% | 44.2% | Sign-off |
 | Outline | 3:2, long edge south, frozen | 3040.14 x 2026.76 um | Sign-off |
@@ -81,12 +85,65 @@ testbench's workload run.
 | Line and branch coverage | >= 90% | 99.7%, 99.3% | Sign-off |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | Sign-off |
 | Clock skew, core_clk at ss_100C_1v60 | within the port budgets | 0.328 ns (run 19: 0.422 ns) | Sign-off |
-| Banned cells, projected ECO changes | <= 6% | 0 and 0 | Synthesis of run 25 |
-| ECO: cells changed | < 10% | 0.32% (80 of 24,807) | ECO acceptance |
-| ECO: setup at ss_100C_1v60, updated kit | slack >= 0 | +0.395 ns (estimate) | ECO sign-off |
-| ECO: hold at ff_n40C_1v95, updated kit | slack >= 0 | +0.134 ns (estimate) | ECO sign-off |
+| Banned cells, projected ECO changes | <= 6% | 0 and 0 | Synthesis of run 28 |
+| ECO: cells changed | < 10% | 0.31% (75 of 24,163) | ECO acceptance |
+| ECO: setup at ss_100C_1v60, updated kit | slack >= 0 | +0.392 ns (estimate) | ECO sign-off |
+| ECO: hold at ff_n40C_1v95, updated kit | slack >= 0 | +0.059 ns (estimate) | ECO sign-off |
 | ECO: banned cells left, macros or pins moved | 0 | 0, 0 | ECO acceptance |
-| Standard cells | about 36,000 | 19,466 synthesized, 24,807 placed | Sign-off |
+| Standard cells | about 36,000 | 19,466 synthesized, 24,163 placed | Sign-off |
+
+## Release 1.1
+
+Release 1.1 is the commit that adds this section, on the RTL, outline,
+pins, macro positions and clock tree of release 1.0. Its layouts are run
+28 (block) and run 29 (kit-update ECO), recorded in
+`runs/release_1_1.rst`. What changed from release 1.0:
+
+- The last hold repair runs on the fast corner's own extraction with a
+  margin of 0.04 ns, the most by which the flow's min extraction read hold
+  above the sign-off extraction on run 25 (0.037 ns over 3,914
+  endpoints; specification, section 8.6). Release 1.0 kept 0.10 ns on the
+  slow corner's extraction and added 559 hold buffers there.
+- The hand-off SDCs stand alone: one per mode and corner, with the port
+  delays written out (clock, reference pin at the tree's mean latency,
+  figure) and the SRAM derates of their own corner. No view sources a file
+  from outside the views or reads the environment, and the views check
+  fails on either, as CI sees on planted faults. The integration notes
+  (section 7.3) give the reference pins and mean latencies.
+- The clock tree check counts the levels with the clock gates as well.
+- A clock structure by region, drawn from the floorplan, was tried in
+  seven versions (run 27). Each cost latency, skew, cells and clock power
+  against the tree builder's own tree, so the tree of release 1.0 stays
+  (specification, section 4.3).
+
+| Figure | Release 1.0 (run 25, ECO run 26) | Release 1.1 (run 28, ECO run 29) |
+|---|---|---|
+| Power on the workload | 100.85 mW (estimate) | 100.81 mW (estimate) |
+| Clock network power on the workload | 8.274 mW | 8.271 mW |
+| Clock tree cells, core_clk and report_clk | 613 and 14 | 613 and 14 |
+| Hold buffers added by the last repair | 559 | 0 |
+| Hold cells in the layout | 606 | 47 |
+| Placed standard cells | 24,807 | 24,163 |
+| Standard-cell area | 387,399 um2 | 384,865 um2 |
+| Setup slack, ss_100C_1v60 | +0.520 ns | +0.519 ns |
+| Hold slack, ff_n40C_1v95, func and shift | +0.128 ns | +0.058 ns |
+| Clock skew, core_clk, ss_100C_1v60 (sign-off) | 0.328 ns | 0.328 ns |
+| ECO: cells changed | 80 of 24,807 (0.32%) | 75 of 24,163 (0.31%) |
+| ECO: setup and hold slack, updated kit | +0.395 and +0.134 ns | +0.392 and +0.059 ns |
+
+The area falls by 0.65% and the power by 0.03 mW, because the hold
+buffers that are gone switched little. The clock figures do not move,
+because the clock tree is that of release 1.0.
+
+`make signoff SIGNOFF_FLAGS=--release` from a clean clone of this commit
+is the release run, recorded in `runs/release.rst` when it has run.
+
+Open: the SRAM figures are estimates (typical-only views); the 0.5 ns at
+the SRAM inputs rests on the flow's own slew report; the clock tree's
+depth follows the tree builder's trunk, and the structure by region that
+was tried did not fix it; the IR drop is measured with ideal sources at
+the met5 pins; 19,466 cells after synthesis against the first estimate of
+36,000.
 
 ## Release 1.0
 
@@ -103,34 +160,42 @@ both layouts. The verdicts:
 | ECO, run 26 | `signoff run signoff/dfc_eco.toml --release` | SIGNOFF PASS, 31 checks, record within 2% |
 | Own checks on both layouts, ECO acceptance, both view checks | `make signoff` steps | every step passed |
 
-The release build's DEF is byte for byte that of run 25, and every
-figure of its block sign-off report equals run 25's, so the table above
-gives the release's figures. The ECO's DEF is that of run 26, and its
-sign-off figures equal run 26's. The run is recorded in
+The release build's DEF is byte for byte that of run 25 and the ECO's
+that of run 26, and their sign-off figures equal those runs'. The same
+command from a fresh clone of the release was run again at the start of
+the work on release 1.1 (80 minutes): every step passed, both DEFs were
+again those of runs 25 and 26, and every sign-off figure was equal but
+the simulation time of the RTL bench. The runs are recorded in
 `runs/release.rst`. CI (`.ci/run` in a clean clone with an empty HOME)
-passed on commit 2d12b2a and on commit de37782. Later commits change the
-make stamps, the target of the ECO's own floorplan check, the layout
-picture and the documents, and no input of either layout.
+passed on commit 2d12b2a and on commit de37782.
 
-Closed in this release: sign-off of the block and of its ECO, with
+The figures of release 1.0:
+
+| Figure | Run 25 (block) | Run 26 (ECO) |
+|---|---|---|
+| Setup slack, ss_100C_1v60 | +0.520 ns | +0.395 ns |
+| Hold slack, ff_n40C_1v95 | +0.128 ns | +0.134 ns |
+| Placed standard cells | 24,807 | 24,850 |
+| Standard-cell area | 387,399 um2 | 387,756 um2 |
+| Power on the workload | 100.8 mW | 101.5 mW |
+| Clock skew, core_clk, ss_100C_1v60 | 0.328 ns | 0.368 ns |
+| ECO cells changed | | 80 of 24,807 (0.32%) |
+
+Closed in that release: sign-off of the block and of its ECO, with
 `--release`; the SRAM derates by corner; slew repair on the sign-off
 extraction; the cells added after synthesis, by class and cause; the
-hand-off views of both databases with their check.
-
-Open or noted: the SRAM macros have typical-only views, so every SRAM
-figure is an estimate; the 0.5 ns at the SRAM inputs rests on the flow's
-own slew report; the clock tree's depth depends on the tree builder's
-trunk and no trunk per macro column and band was built; the last repair
-buys hold margin on the slow corner's extraction; the IR drop is measured
-with ideal sources at the met5 pins; the block has 19,466 cells after
-synthesis against the first estimate of 36,000 (the locked limit allows
-40,000).
+hand-off views of both databases with their check. Open then: the SRAM
+figures as estimates; the 0.5 ns at the SRAM inputs resting on the
+flow's own slew report; the clock tree's depth; the last repair buying
+hold margin on the slow corner's extraction; the hand-off SDCs sourcing
+the sign-off command's helper; the IR drop with ideal sources at the met5
+pins; 19,466 cells after synthesis against the first estimate of 36,000.
 
 The hand-off files and the targets that write them:
 
 | Files | Target | Folder |
 |---|---|---|
-| GDS, LEF, Liberty (ss, tt, ff), netlist with and without supplies, SPEF (max, nom, min), SDC (func, shift), pin order, manifest of the block | `make views` | `build/dfc/views/` |
+| GDS, LEF, Liberty (ss, tt, ff), netlist with and without supplies, SPEF (max, nom, min), SDC of both modes at each corner, pin order, manifest of the block | `make views` | `build/dfc/views/` |
 | The same files of the ECO database, on the updated kit | `make eco-views` | `build/eco/views/` |
 | Checks that the views agree | `make check-views`, `make check-eco-views` | `build/checks/` |
 | Both databases, sign-off and own checks, in one command | `make signoff` | `build/` |
@@ -155,7 +220,8 @@ views). `make signoff SIGNOFF_FLAGS=--release` runs the sign-off command
 with its release bars.
 `make views` and `make eco-views` write the hand-off views of the block
 and of the ECO database (GDS, LEF, Liberty at three corners, netlists with
-and without supplies, SPEF at three extraction corners, SDC of both modes,
+and without supplies, SPEF at three extraction corners, SDC of both modes
+at each corner,
 the pin order and a manifest) to `build/dfc/views/` and `build/eco/views/`,
 and `make check-views` and `make check-eco-views` check that they agree.
 
