@@ -480,9 +480,10 @@ View checks                                          29    Pass
 
 The sign-off run of the ECO database of run 29 on the updated kit gives
 SIGNOFF PASS, with a setup slack of +0.392 ns and a hold slack of
-+0.059 ns. Release 1.0 (commit 2d12b2a) rebuilt runs 25 and 26 and their
++0.059 ns. Release 1.1 (commit 18a7711) rebuilt runs 28 and 29 and their
 views from a clean clone with ``make signoff``, which passed as one
-command, and the sign-off command passed both with its release bars.
+command, and the sign-off command passed both with its release bars. The
+rebuilt layouts equal runs 28 and 29 byte for byte.
 
 The list gives what is still open.
 

@@ -74,3 +74,50 @@ figures of the block's sign-off report and the 92 of the ECO's, every
 one equalled the recorded run but the simulation time of the RTL bench
 (6.04 against 6.00 s, and 6.51 against 4.88 s). Each figure of the
 README's table was compared with this run, and none differed.
+
+2 Release 1.1
+=============
+
+A fresh clone of commit 18a7711, with ``build/`` linked to a new empty
+folder beside the locked limits, ran the same command:
+
+::
+
+    make signoff SIGNOFF_FLAGS=--release
+
+It took 101 minutes, part of them beside a CI run on the same machine.
+It built synthesis, the layout to GDS, the views of the block, the
+kit-update ECO and the views of the ECO database, and then ran each step
+of the sign-off target. Every step passed. The lines below are taken
+from its log.
+
+::
+
+    signoff run signoff/dfc.toml --release -j 10 --out build/signoff/dfc
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dfc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    check-scan: 9 chains of build/dfc/final/dfc.v shift
+    check-xprop: no control output unknown after reset, seeds 1 2 3
+    check-xprop-netlist: no control output of build/dfc/final/dfc.v unknown after reset
+    PASS utilization: 44.0% of the core, within 45.0% +/- 2.0
+    PASS pins: 170 functional pins on the south edge and 20 scan pins on the west, in order
+    views check: all checks pass in build/dfc/views
+    PASS   no banned instance remains         0 in the ECO, 0 in the frozen design
+    PASS   no macro moved                     8 macros, 0 changed
+    PASS   no pin moved                       192 pins, 0 changed
+    PASS   under 10% of cells changed         0.31% of 24163
+    check-scan: 9 chains of build/eco/dfc.v shift
+    check-xprop-netlist: no control output of build/eco/dfc.v unknown after reset
+    views check: all checks pass in build/eco/views
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dfc_eco: 31 passed; not applicable: rebuilt, levels, faults
+    make signoff: every step passed
+
+The final DEF of the block is byte for byte that of run 28, and the
+ECO's DEF that of run 29. Of the 86 figures of the block's sign-off
+report and the 92 of the ECO's, every one equals the recorded run but
+the simulation time of the RTL bench. The clock tree check gives the
+figures of run 28 (specification, section 4.3). Each figure of the
+README's table and of its release 1.1 section was compared with this
+run, and none differed.

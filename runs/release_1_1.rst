@@ -53,7 +53,12 @@ leaves under the region drivers. A last loop brings every region's mean
 register latency to that of the latest region by trunk buffers in front
 of its driver. ``report_clk`` gets a root, a repeater and one driver at
 the result link. The trial is run with
-``make cts CLOCK_SCRIPT=flow/dfc/clock_regions.tcl``.
+``make cts CLOCK_SCRIPT=flow/dfc/clock_regions.tcl``. The script as
+committed is version 27e, and 27g differs from it by two settings
+(``max_region_weight`` 600 and ``large_region_sinks`` 100). Versions 27a
+to 27d were earlier states of the script and were not kept. 27f ran 27e
+on the placement of run 22, as built then, without redoing its
+floorplan.
 
 The trial went through seven versions on the placement of run 25 and
 one on that of run 22. The table gives the tree builder's own figures
@@ -79,6 +84,21 @@ Run   Trunk and regions                   Builder's     Builder's latency   Buil
 27g   As 27e, regions over 600 cut,       5-10          2.334-3.899         1,565       9-14, 0.572 ns, 854, 8.960 mW
       93 trunk buffers
 ====  ==================================  ============  ==================  ==========  ================================
+
+The next table gives the versions taken to a final layout at both
+corners, from the same check, and the spread of the SRAM clock pins
+around the mean latency of the registers (the flow's final timing at the
+slow corner).
+
+====  ==================  ==========  ==================  ==========  ===============  ===============
+Run   Insertion, ss (ns)  Skew, ss    Insertion, ff (ns)  Skew, ff    Clock power,     SRAM clock pins
+                          (ns)                            (ns)        ss and ff (mW)   from the mean
+====  ==================  ==========  ==================  ==========  ===============  ===============
+25    3.066-3.322         0.256       1.126-1.242         0.116       7.34, 10.05      -0.056 to +0.096
+27b   4.216-4.582         0.366       1.547-1.713         0.166       8.13, 11.15      -0.115 to +0.216
+27e   3.491-4.022         0.530       1.285-1.485         0.200       8.19, 11.25      -0.112 to +0.187
+27g   3.597-4.169         0.572       1.333-1.557         0.224       8.96, 12.31      -0.118 to +0.258
+====  ==================  ==========  ==================  ==========  ===============  ===============
 
 No version paid off, so run 28 keeps release 1.0's tree. The traces of
 the trial give three causes.

@@ -44,8 +44,9 @@ Closed: both configurations pass sign-off on the layouts of runs 28 and
 floorplan and pins, ECO acceptance) pass on both; both sets of hand-off
 views are written by `make views` and `make eco-views` and pass the views
 check, which also refuses a view SDC that needs a file or variable from
-outside the views; `make signoff` from a clean clone of release 1.0 passed
-again as one command before this work began (`runs/release.rst`).
+outside the views; `make signoff` passes as one command from a clean clone
+of release 1.1, and passed again from one of release 1.0 before this work
+began (`runs/release.rst`).
 
 Open:
 
@@ -94,8 +95,8 @@ testbench's workload run.
 
 ## Release 1.1
 
-Release 1.1 is the commit that adds this section, on the RTL, outline,
-pins, macro positions and clock tree of release 1.0. Its layouts are run
+Release 1.1 is commit 18a7711, on the RTL, outline, pins, macro
+positions and clock tree of release 1.0. Its layouts are run
 28 (block) and run 29 (kit-update ECO), recorded in
 `runs/release_1_1.rst`. What changed from release 1.0:
 
@@ -135,8 +136,21 @@ The area falls by 0.65% and the power by 0.03 mW, because the hold
 buffers that are gone switched little. The clock figures do not move,
 because the clock tree is that of release 1.0.
 
-`make signoff SIGNOFF_FLAGS=--release` from a clean clone of this commit
-is the release run, recorded in `runs/release.rst` when it has run.
+A fresh clone of commit 18a7711, with `build/` linked to a new empty
+folder, ran `make signoff SIGNOFF_FLAGS=--release` as one command in 101
+minutes, and every step passed:
+
+| Configuration | Command | Verdict |
+|---|---|---|
+| Block, run 28 | `signoff run signoff/dfc.toml --release` | SIGNOFF PASS, 30 checks, record within 2% |
+| ECO, run 29 | `signoff run signoff/dfc_eco.toml --release` | SIGNOFF PASS, 31 checks, record within 2% |
+| Own checks on both layouts, ECO acceptance, both view checks | `make signoff` steps | every step passed |
+
+Both DEFs are byte for byte those of runs 28 and 29, and every sign-off
+figure equals the recorded runs but the RTL bench's simulation time, so
+the tables above are the release's figures (`runs/release.rst`). CI
+(`.ci/run` in a clean clone with an empty HOME) passed on commit 18a7711
+in 6.5 minutes.
 
 Open: the SRAM figures are estimates (typical-only views); the 0.5 ns at
 the SRAM inputs rests on the flow's own slew report; the clock tree's
