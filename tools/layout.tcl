@@ -15,6 +15,12 @@ proc clock_tree_limit_options {max_slew max_skew} {
     list -max_slew $max_slew -max_skew $max_skew
 }
 
+# The tree builder copies integrated clock gates by region only where
+# its equivalence check proves the copies.
+proc clock_gate_copy_options {} {
+    list -clone_clock_gates
+}
+
 # Estimates follow the extraction rules that are read here, not only
 # the platform's per-layer values.
 proc calibrate_wire_estimates {rules} {
