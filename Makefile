@@ -172,14 +172,17 @@ $(BUILD)/place/$(BLOCK).png: $(BUILD)/place/$(BLOCK).odb flow/picture.tcl
 .PHONY: cts
 cts: $(BUILD)/cts/$(BLOCK).odb
 
-# The clock structure of release 1.0; flow/$(BLOCK)/clock_regions.tcl is
-# the region trial of the closure record
+# The clock plan; flow/$(BLOCK)/clock_regions.tcl is the region trial of
+# release 1.1. CLOCK_PLAN names parts of the plan to build beside the
+# kept ones, as the trials of release 1.2 did (flow/$(BLOCK)/clock.tcl).
 CLOCK_SCRIPT ?= flow/$(BLOCK)/clock.tcl
+CLOCK_PLAN   ?=
+export FLOW_CLOCK_PLAN = $(CLOCK_PLAN)
 
 CTS_INPUTS := $(BUILD)/place/$(BLOCK).odb $(FLOW_LIBRARY) flow/cts.tcl $(CLOCK_SCRIPT) flow/report.tcl
 
 $(BUILD)/cts/inputs.sum: $(CTS_INPUTS) $(SDC) FORCE
-	$(call stamp)
+	$(call stamp,clock plan: $(CLOCK_PLAN))
 
 $(BUILD)/cts/$(BLOCK).odb: $(BUILD)/cts/inputs.sum
 	$(call run_layout,flow/cts.tcl,$(BUILD)/cts/cts.log)
@@ -272,6 +275,15 @@ check-clock-tree: CLOCK_TREE_FAST_SPEF = $(BUILD)/final/$(BLOCK)_min.spef
 picture: $(BUILD)/final/$(BLOCK).png
 	mkdir -p doc/images
 	convert $< -resize 760x -colors 64 -strip doc/images/$(BLOCK)_layout.png
+
+# The clock nets of the final layout over the floorplan, for the
+# specification's clock plan
+.PHONY: clock-picture
+clock-picture: $(BUILD)/final/$(BLOCK).odb flow/clock_picture.tcl
+	mkdir -p doc/images
+	FLOW_CLOCK_PICTURE=$(abspath $(BUILD))/final/$(BLOCK)_clock.png \
+	    $(call run_viewer,flow/clock_picture.tcl,$(BUILD)/final/clock_picture.log)
+	convert $(BUILD)/final/$(BLOCK)_clock.png -resize 760x -colors 64 -strip doc/images/$(BLOCK)_clock_tree.png
 
 # ----------------------------------------------------------------------
 # A script of one's own in a stage's setting, for analysis

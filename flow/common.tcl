@@ -23,6 +23,12 @@ proc clock_tree_limit_options {max_slew max_skew} {
     return {}
 }
 
+# Copies of the integrated clock gates by region, made by the tree
+# builder where it can prove them. OpenROAD's builder makes none.
+proc clock_gate_copy_options {} {
+    error "clock: the tree builder of this tool copies no clock gates"
+}
+
 # Estimates that follow the extraction rules, where the tool can
 proc calibrate_wire_estimates {rules} {
 }
