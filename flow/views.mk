@@ -59,12 +59,25 @@ clean-views:
 # The views follow the database through a stamp of its files, and never
 # through the rules that made it, so that writing views cannot start the
 # flow or the ECO again.
+#
+# A new database clears both folders before anything is written, and a
+# file of the views folder that no rule writes is removed, so that a
+# reused build folder ends with the same views as a fresh one.
 define view_rules
 $(2)/database.sum: FORCE
-	@mkdir -p $(2)
+	@mkdir -p $(1) $(2)
 	@(cd $(3) && sha1sum $(addprefix $(BLOCK),.odb .def .v .gds)) > $$@.new \
 	    || { echo "the database in $(3) is incomplete"; exit 1; }
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "stamp $$@ changed"; fi
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else \
+	    find $(1) $(2) -mindepth 1 -maxdepth 1 ! -name database.sum.new -exec rm -rf {} +; \
+	    mv $$@.new $$@; echo "stamp $$@ changed: $(1) and $(2) cleared"; fi
+	@for file in $(1)/* $(1)/.[!.]*; do \
+	    [ -e "$$$$file" ] || continue; \
+	    case " $(call view_files,$(1)) $(1)/manifest.json " in \
+	      *" $$$$file "*) ;; \
+	      *) rm -rf "$$$$file"; echo "removed $$$$file, which no rule of the views writes";; \
+	    esac; \
+	done
 
 # Parasitics, one session a corner. The slow session also writes the
 # abstract and the netlists.
