@@ -285,6 +285,12 @@ clock-picture: $(BUILD)/final/$(BLOCK).odb flow/clock_picture.tcl
 	    $(call run_viewer,flow/clock_picture.tcl,$(BUILD)/final/clock_picture.log)
 	convert $(BUILD)/final/$(BLOCK)_clock.png -resize 760x -colors 64 -strip doc/images/$(BLOCK)_clock_tree.png
 
+# Wire by layer and capacitance of the clock nets, by routing rule
+.PHONY: clock-nets
+clock-nets: $(BUILD)/final/$(BLOCK).odb flow/clock_nets.py
+	python3 flow/clock_nets.py $(BUILD)/final/$(BLOCK).def $(BUILD)/final/$(BLOCK).spef \
+	    | tee $(BUILD)/final/clock_nets.txt
+
 # ----------------------------------------------------------------------
 # A script of one's own in a stage's setting, for analysis
 # ----------------------------------------------------------------------

@@ -9,7 +9,8 @@
 # query, derives the plan from them, reports it, and builds the part of
 # it that paid off. The other parts were built on two placements and lost
 # (implementation runs, release 1.2); each can be built again by naming
-# it in CLOCK_PLAN, for example 'make cts CLOCK_PLAN="cluster_size"'.
+# it in CLOCK_PLAN, for example 'make cts CLOCK_PLAN="cluster_size=1"',
+# and a kept part can be left out the same way ("clock_rule=0").
 
 # ----------------------------------------------------------------------
 # Settings
@@ -27,10 +28,10 @@ set clock_max_skew     0.20        ;# ns, well inside the port skew allowance
 set cluster_buffer     sky130_fd_sc_hd__clkbuf_16
 set buffer_drive       0.114       ;# pF
 
-# Wire capacitance per micron, from the kit's per-layer values: the
-# leaves on met1 and met2, the upper levels on met3 and met4 at the rule
+# Wire capacitance per micron: the leaves on met1 and met2 at the default
+# rule, the upper levels on met3 and met4 at the clock rule
 set leaf_wire_cap      0.154e-3    ;# pF/um
-set tree_wire_cap      0.150e-3    ;# pF/um
+set tree_wire_cap      0.134e-3    ;# pF/um
 set steiner_factor     0.7         ;# wire over N random points in area A, over sqrt(N A)
 set branch_fanout      4           ;# tree buffers that one tree buffer drives
 
@@ -46,7 +47,7 @@ set clock_rule_width   {met3:met4 *2}
 set clock_rule_spacing {met1:met4 *2}
 
 # Parts of the plan that the builder is given. 1 builds the part, 0
-# derives and reports it only.
+# derives and reports it only. CLOCK_PLAN sets parts as part=1 or part=0.
 set plan_parts [dict create \
     clock_rule       1 \
     clock_layer_rc   0 \
@@ -58,11 +59,11 @@ set plan_parts [dict create \
     script_copies    0 \
     report_tree      0]
 if {[info exists ::env(FLOW_CLOCK_PLAN)]} {
-    foreach part $::env(FLOW_CLOCK_PLAN) {
-        if {![dict exists $plan_parts $part]} {
-            error "clock: CLOCK_PLAN names '$part', which is no part of the plan ([dict keys $plan_parts])"
+    foreach setting $::env(FLOW_CLOCK_PLAN) {
+        if {![regexp {^(\w+)=([01])$} $setting -> part value] || ![dict exists $plan_parts $part]} {
+            error "clock: CLOCK_PLAN holds '$setting', not part=1 or part=0 of a part of the plan ([dict keys $plan_parts])"
         }
-        dict set plan_parts $part 1
+        dict set plan_parts $part $value
     }
 }
 proc plan_part {part} {
