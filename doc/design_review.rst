@@ -119,10 +119,10 @@ given as passed passes both in Verilator and in four-state simulation.
        closed on the kit as it stands.
      - Synthesis record in runs/ (banned-cell and projected change counts),
        ECO change count at its sign-off
-     - The synthesis of the final flow (run 28) holds no banned cell and
+     - The synthesis of the final flow (run 30) holds no banned cell and
        implies no change, and its layout holds none either. The ECO of
-       run 29 on the final layout of run 28 changed 75 of 24,163 cells
-       (0.31%) and moved no macro or pin, by its acceptance check. Its
+       run 31 on the final layout of run 30 changed 39 of 24,382 cells
+       (0.16%) and moved no macro or pin, by its acceptance check. Its
        sign-off on the updated kit gave SIGNOFF PASS. Release 1.0's ECO
        (run 26) swapped the 5 dlygate4sd1 hold buffers of run 25.
    * - DR-8
@@ -135,7 +135,7 @@ given as passed passes both in Verilator and in four-state simulation.
        map of the first placement in runs/
      - Passes. The floorplan of f60430b holds the west middle band at
        56.3%. The global route of run 5, the first measured, has no
-       overflow. The first global route of run 28, the final layout, has
+       overflow. The first global route of run 30, the final layout, has
        10 tracks of overflow on 10 gcell edges, each with free tracks left,
        and the router ends with no violation.
    * - DR-9
@@ -228,6 +228,6 @@ the design and 20 of 20 mutants of its control logic.
 =============
 
 Every case is covered by a run on the frozen RTL or on its final layout
-(run 28), and each of these runs passes. DR-7 also rests on the sign-off
-of the ECO of run 29 on the updated kit, which gave SIGNOFF PASS. No other
+(run 30), and each of these runs passes. DR-7 also rests on the sign-off
+of the ECO of run 31 on the updated kit, which gave SIGNOFF PASS. No other
 case is open.

@@ -17,12 +17,12 @@ in the dfc specification and the behaviour at the ports in the dfc interface
 specification. The RTL is frozen at commit f60430b with ``ENGINES`` = 10,
 and the outline is frozen with it.
 
-The final layout is run 28, built by the flow of commit a2cc0d4 from
-synthesis to GDS. The final ECO database is run 29, the kit-update ECO on
-run 28. Both keep the outline, the pins and the macro positions of the
+The final layout is run 30, built by the flow of commit 94e5b89 from
+synthesis to GDS. The final ECO database is run 31, the kit-update ECO on
+run 30. Both keep the outline, the pins and the macro positions of the
 earlier layouts of runs 19 and 25.
 
-The table gives the physical figures of run 28 that the chip floorplan
+The table gives the physical figures of run 30 that the chip floorplan
 needs. Area and utilization are those of its sign-off run.
 
 ===========================  ================================================
@@ -37,11 +37,11 @@ Supply pins                  VDD and VSS, met5
 Functional pins              170, south edge, met2
 Scan and test pins           20, west edge, met3
 SRAM macros inside           8
-Standard cells               19,466 after synthesis, 24,163 placed
+Standard cells               19,466 after synthesis, 24,382 placed
                              (without fill and tap cells)
 Flip-flops                   8,565
 Clock gates                  45
-Standard-cell area           384,865 um2, 44.2% utilization
+Standard-cell area           386,341 um2, 44.2% utilization
 ===========================  ================================================
 
 The block uses met1 to met4 for its own signals and met4 and met5 for its
@@ -61,7 +61,7 @@ each stream ahead of its valid and ready. Each pin is a met2 shape 0.14 um
 wide and 0.49 um deep at the die edge. Within a group the pins are 4.6 um
 apart, and the clocks and resets 13.8 um. The table gives the order,
 numbered from the west end, with the distance of each pin's centre from the
-west edge of the die in the LEF view of run 28.
+west edge of the die in the LEF view of run 30.
 
 ===========  ===========================================  =======  ======================
 Position     Pin                                          Count    x (um)
@@ -130,15 +130,16 @@ the result link's receiver on that basis. The only crossing between the
 clocks is inside the block.
 
 The table gives the insertion delay from each clock pin to the registers
-in run 28, from the block's clock tree check on the final extraction. The
-tree is that of run 25.
+in run 30, from the block's clock tree check on the final extraction. The
+tree is the tree builder's, with a routing rule of twice the width and
+spacing on its upper levels (dfc specification, section 4.4).
 
 ==============  ==============  ========  ================  ==========  ==========
 Clock           Corner          Sinks     Insertion (ns)    Mean (ns)   Skew (ns)
 ==============  ==============  ========  ================  ==========  ==========
-``core_clk``    ss_100C_1v60    8,473     3.066 to 3.322    3.186       0.256
-``core_clk``    ff_n40C_1v95    8,473     1.126 to 1.242                0.116
-``report_clk``  ss_100C_1v60    108       1.493 to 1.531    1.526       0.038
+``core_clk``    ss_100C_1v60    8,473     3.263 to 3.527    3.389       0.264
+``core_clk``    ff_n40C_1v95    8,473     1.183 to 1.301                0.118
+``report_clk``  ss_100C_1v60    108       1.606 to 1.644    1.636       0.038
 ==============  ==============  ========  ================  ==========  ==========
 
 The ``core_clk`` tree has 6 to 8 buffer levels, or 7 to 8 with the clock
@@ -180,7 +181,7 @@ operation.
 
 Scan is full. Every flip-flop is on one of nine chains, which are stitched
 after placement, and no chain crosses a clock domain. The table gives the
-chains of run 28.
+chains of run 30.
 
 =========  ==============  ===================  ==================================
 Chains     Clock           Flip-flops           Ports
@@ -230,11 +231,11 @@ on their setup checks at ss_100C_1v60, and 1.10 on their hold checks at
 ff_n40C_1v95.
 
 Each budget below is the derated typical figure that the block was timed
-with, plus the worst slack of that pin group in run 28 (SRAM path report
+with, plus the worst slack of that pin group in run 30 (SRAM path report
 on the sign-off extraction). For the read data, for example, the typical
 clock to output of 0.529 ns after the falling edge times 1.90 gives
-1.005 ns, and with the slack of 1.742 ns the block absorbs up to about
-2.75 ns. A chip team that later receives slow and fast views of the macros
+1.005 ns, and with the slack of 1.411 ns the block absorbs up to about
+2.42 ns. A chip team that later receives slow and fast views of the macros
 can judge them against these figures without running the block. Each
 budget holds only while that pin group alone takes the slack, and every
 figure is an estimate until views of the macros at those corners decide.
@@ -244,17 +245,17 @@ The table gives the budgets.
 Macro figure, pin group               Corner          Timed with   Worst        Worst path                  Budget
                                                       (ns)         slack (ns)                               (ns)
 ====================================  ==============  ===========  ===========  ==========================  ===========
-Read data, clock to output            ss_100C_1v60    1.005        +1.742       ``u_node[4]``               2.75
-Setup, address                        ss_100C_1v60    0.219        +1.804       ``u_node[1]``               2.02
-Setup, chip select and write enable   ss_100C_1v60    0.219        +3.017       ``u_align.u_delay_key``     3.24
-Setup, write data and mask            ss_100C_1v60    0.219        +4.652       ``u_node[3]``               4.87
-Hold, every input pin                 ff_n40C_1v95    -0.062       +0.158       ``u_align.u_delay_int``     +0.096
+Read data, clock to output            ss_100C_1v60    1.005        +1.411       ``u_node[3]``               2.42
+Setup, address                        ss_100C_1v60    0.219        +1.551       ``u_node[4]``               1.77
+Setup, chip select and write enable   ss_100C_1v60    0.219        +1.654       ``u_align.u_delay_key``     1.87
+Setup, write data and mask            ss_100C_1v60    0.219        +4.181       ``u_node[3]``               4.40
+Hold, every input pin                 ff_n40C_1v95    -0.062       +0.159       ``u_align.u_delay_int``     +0.097
                                                                                 write data
 ====================================  ==============  ===========  ===========  ==========================  ===========
 
 The setup figures come from the typical setup time of 0.103 ns times 2.13,
 and the hold figure from the typical hold time of -0.056 ns times 1.10. The
-read data has +6.272 ns of hold slack at ff_n40C_1v95, because it is a
+read data has +6.268 ns of hold slack at ff_n40C_1v95, because it is a
 half-cycle path, so its hold time sets no limit in practice.
 
 6 Power and IR drop
@@ -275,21 +276,21 @@ block supplies, on met5.
 6.2 Power
 ---------
 
-The sign-off run of run 28 gives 100.81 mW on the sustained workload of the
-testbench (324.2 us, 32,685 nJ). The table gives its split. The figure is
+The sign-off run of run 30 gives 100.91 mW on the sustained workload of the
+testbench (324.2 us, 32,716 nJ). The table gives its split. The figure is
 an estimate, because the SRAM part rests on a stated figure.
 
 ==========================================  ============
 Part                                        Power (mW)
 ==========================================  ============
-Internal                                    50.15
-Switching                                   10.53
+Internal                                    50.16
+Switching                                   10.62
 Leakage                                     0.13
 SRAM macros, stated (8 x 5 mW)              40.00
-Total                                       100.81
+Total                                       100.91
 ==========================================  ============
 
-The clock network takes 8.27 mW of the total and the SRAM macros 73.67 mW.
+The clock network takes 8.34 mW of the total and the SRAM macros 73.68 mW.
 The macro figure is the 5 mW for each of the 8 macros that the block's
 limits take, as the IR drop requirement does, plus what the macros' typical
 Liberty views give. The activity comes from a simulation without cell
@@ -299,7 +300,7 @@ delays, so glitch power is left out.
 -----------
 
 The static IR drop limit is 3% of the supply on each rail, and the drops of
-the levels of a hierarchy add. The sign-off run of run 28 measures the
+the levels of a hierarchy add. The sign-off run of run 30 measures the
 block's drop with its met5 pins as ideal sources, at the power of 6.2.
 The table gives the share that this leaves to the chip grid up to the
 block's met5 pins, in millivolts at the nominal supply of 1.8 V.
@@ -308,7 +309,7 @@ block's met5 pins, in millivolts at the nominal supply of 1.8 V.
 Drop                                        Supply (%)        mV at 1.8 V
 ==========================================  ================  ============
 Limit for every level together              3.000             54.0
-Block, worse rail (sign-off of run 28)      0.076             1.36
+Block, worse rail (sign-off of run 30)      0.076             1.37
 Left to the chip grid                       2.924             52.6
 ==========================================  ================  ============
 
@@ -403,19 +404,18 @@ of its clock at each corner. The chip's budget for a port counts from the
 clock edge at the block's clock pin delayed by that mean latency.
 
 The table gives the reference pins and the mean latencies of the final
-layout of run 28 and of the ECO database of run 29. Run 28 has the clock
-tree of run 25, and the same pins and figures. The ECO's resized cells
-and the updated kit's wires move the mean latency of ``core_clk`` by
-0.12 ns at ss_100C_1v60.
+layout of run 30 and of the ECO database of run 31. The ECO's resized
+cells and the updated kit's wires move the mean latency of ``core_clk``
+by 0.14 ns at ss_100C_1v60.
 
 ===  ==============  ===============================================================  ============  ============  ============
 Run  Clock           Reference pin                                                    ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
                                                                                       (ns)          (ns)          (ns)
 ===  ==============  ===============================================================  ============  ============  ============
-28   ``core_clk``    ``u_assoc.g_lane1[5].u_bank.slot_time[3][7]$_DFFE_PP_/CLK``      3.186         1.754         1.170
-28   ``report_clk``  ``u_egress.result_data[11]$_DFFE_PN0P_/CLK``                     1.526         0.864         0.588
-29   ``core_clk``    ``u_assoc.g_lane1[5].u_bank.slot_position[4][5]$_DFFE_PP_/CLK``  3.307         1.821         1.211
-29   ``report_clk``  ``u_egress.result_data[14]$_DFFE_PN0P_/CLK``                     1.581         0.894         0.607
+30   ``core_clk``    ``u_assoc.staged_time[4][9]$_DFFE_PP_/CLK``                      3.390         1.855         1.229
+30   ``report_clk``  ``u_egress.result_data[9]$_DFFE_PN0P_/CLK``                      1.636         0.925         0.628
+31   ``core_clk``    ``u_assoc.stage2_key[0][3]$_DFF_P_/CLK``                         3.532         1.932         1.276
+31   ``report_clk``  ``u_egress.result_data[5]$_DFFE_PN0P_/CLK``                      1.701         0.961         0.652
 ===  ==============  ===============================================================  ============  ============  ============
 
 The lines that the chip owner replaces are marked
@@ -464,46 +464,43 @@ The table gives what passes on each database.
 ===================================================  ====  =======================================
 Check                                                Run   Result
 ===================================================  ====  =======================================
-Block sign-off                                       28    SIGNOFF PASS, 29 checks passed
-Setup slack, func, ss_100C_1v60                      28    +0.519 ns
-Hold slack, func and shift, ff_n40C_1v95             28    +0.058 ns
-Setup slack, shift, ss_100C_1v60                     28    +19.367 ns
-DRC, router violations, LVS                          28    0, 0, pass
-Scan shift, four-state reset, clock tree, floorplan  28    Pass
-View checks                                          28    Pass
-ECO acceptance                                       29    Pass, no banned cell left, no macro or
-                                                           pin moved, 75 of 24,163 cells (0.31%)
+Block sign-off                                       30    SIGNOFF PASS, 29 checks passed
+Setup slack, func, ss_100C_1v60                      30    +0.460 ns
+Hold slack, func and shift, ff_n40C_1v95             30    +0.071 ns
+Setup slack, shift, ss_100C_1v60                     30    +19.036 ns
+DRC, router violations, LVS                          30    0, 0, pass
+Scan shift, four-state reset, clock tree, floorplan  30    Pass
+View checks                                          30    Pass
+ECO acceptance                                       31    Pass, no banned cell left, no macro or
+                                                           pin moved, 39 of 24,382 cells (0.16%)
                                                            changed
-Scan shift, four-state reset, clock tree, floorplan  29    Pass
-View checks                                          29    Pass
+Scan shift, four-state reset, clock tree, floorplan  31    Pass
+View checks                                          31    Pass
 ===================================================  ====  =======================================
 
-The sign-off run of the ECO database of run 29 on the updated kit gives
-SIGNOFF PASS, with a setup slack of +0.392 ns and a hold slack of
-+0.059 ns. Release 1.1 (commit 18a7711) rebuilt runs 28 and 29 and their
-views from a clean clone with ``make signoff``, which passed as one
-command, and the sign-off command passed both with its release bars. The
-rebuilt layouts equal runs 28 and 29 byte for byte.
+The sign-off run of the ECO database of run 31 on the updated kit gives
+SIGNOFF PASS, with a setup slack of +0.371 ns and a hold slack of
++0.066 ns.
 
 The list gives what is still open.
 
 - The SRAM macros have typical views only, so every figure on an SRAM path
   (section 5), the SRAM share of the power and the IR drop are estimates.
 - The flow holds every SRAM input to 0.5 ns through a run-time copy of
-  the SRAM views, and its slew report on the sign-off extraction of run 28
-  finds at most 0.419 ns, at an SRAM address pin at ss_100C_1v60. The
+  the SRAM views, and its slew report on the sign-off extraction of run 30
+  finds at most 0.352 ns, at an SRAM address pin at ss_100C_1v60. The
   sign-off command reads the kit's SRAM views and holds the SRAM address
   and mask pins to the 1.5 ns of the constraints, so the 0.5 ns at the SRAM
   inputs rests on the flow's report and not on sign-off.
 - The IR drop of the block is measured with its met5 pins as ideal
   sources. The drop of the chip grid that feeds those pins adds to it and
   must stay within the 2.92% of section 6.3.
-- The clock tree is the tree builder's, from the ports. Its depth follows
-  the trunk that the builder picks: the tree of runs 25 and 28 has 6 to 8
-  levels (7 to 8 with the clock gates), but runs of the same settings gave
-  up to 11. A structure by region, drawn from the floorplan, was tried and
-  added 0.7 to 1.3 ns of latency at ss_100C_1v60, more skew, more cells
-  and more clock power, so it was not kept.
-- The hold slack at ff_n40C_1v95 is +0.058 ns, with the hold repair's
+- The clock tree is the tree builder's, from the ports, with a routing
+  rule on its upper levels. Its depth follows the trunk that the builder
+  picks: run 30 has 6 to 8 levels (7 to 8 with the clock gates), and the
+  same settings on an earlier placement of the block gave 9 to 11. A
+  structure by region and a clock plan derived for the builder were both
+  tried and not kept (dfc specification, sections 4.3 and 4.4).
+- The hold slack at ff_n40C_1v95 is +0.071 ns, with the hold repair's
   0.04 ns margin taken on the flow's own extraction. The SRAM inputs keep
-  +0.158 ns (section 5).
+  +0.159 ns (section 5).

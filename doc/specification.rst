@@ -42,13 +42,13 @@ Delay line                     512 oblique events
 Result FIFO                    256 words
 SRAM macros                    8
 Standard cells                 19,466 after synthesis, of which 8,565
-                               flip-flops and 45 clock gates, and 24,163
-                               placed, in run 28
+                               flip-flops and 45 clock gates, and 24,382
+                               placed, in run 30
 Die                            3040.14 x 2026.76 um
 Design state                   RTL frozen at commit f60430b, outline frozen
                                at 3040.14 x 2026.76 um
-Final layout                   Run 28, signed off, with its kit-update ECO
-                               in run 29
+Final layout                   Run 30, signed off, with its kit-update ECO
+                               in run 31
 =============================  ==============================================
 
 The RTL is frozen at commit f60430b, the last change to the RTL, and the
@@ -443,59 +443,367 @@ registers return to their reset values.
 
 Both trees are built from their ports by the tree builder of the flow,
 from ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` cells with a
-``clkbuf_16`` at the root. The builder aims at 0.20 ns of slew at the
-register clock pins at ss_100C_1v60 (about 0.12 ns at tt_025C_1v80) and at
-0.20 ns of skew. Every SRAM clock pin is a sink of its port's tree, beside
-the registers that launch into it and capture from it. The clock gates sit
-inside the tree and get the clock early, as their latches need. The table
-gives the trees of the final layout (run 28) from the block's clock tree
-check on the final extraction. Levels count buffers, and the second figure
-counts the clock gates too.
+``clkbuf_16`` at the root, in one build so that the builder balances them
+together. The builder aims at 0.20 ns of slew at the register clock pins
+at ss_100C_1v60 (about 0.12 ns at tt_025C_1v80) and at 0.20 ns of skew.
+Every SRAM clock pin is a sink of its port's tree, beside the registers
+that launch into it and capture from it. The clock gates sit inside the
+tree and get the clock early, as their latches need. The nets of the
+upper levels carry the clock routing rule of section 4.4. The table
+gives the trees of the final layout (run 30) from the block's clock tree
+check on the final extraction. Levels count buffers, and the second
+figure counts the clock gates too.
 
 ==============  ======  ==========  ==============  =========  =====
 Clock, corner   Levels  With gates  Insertion (ns)  Skew (ns)  Cells
 ==============  ======  ==========  ==============  =========  =====
-core_clk, ss    6-8     7-8         3.066-3.322     0.256      613
-core_clk, ff    6-8     7-8         1.126-1.242     0.116      613
-report_clk, ss  4       4           1.493-1.531     0.038      14
-report_clk, ff  4       4           0.568-0.592     0.025      14
+core_clk, ss    6-8     7-8         3.263-3.527     0.264      613
+core_clk, ff    6-8     7-8         1.183-1.301     0.118      613
+report_clk, ss  4       4           1.606-1.644     0.038      14
+report_clk, ff  4       4           0.608-0.632     0.024      14
 ==============  ======  ==========  ==============  =========  =====
 
-The clock networks draw 7.34 mW at ss_100C_1v60 and 10.05 mW at
-ff_n40C_1v95 by the same check, and 8.27 mW on the sustained workload by
-the sign-off run. The SRAM clock pins lie within 0.10 ns of the mean
-latency of the registers.
+The clock networks draw 7.56 mW at ss_100C_1v60 and 10.30 mW at
+ff_n40C_1v95 by the same check, and 8.34 mW on the sustained workload by
+the sign-off run. The SRAM clock pins lie between 0.041 ns before and
+0.128 ns after the mean latency of the registers (the flow's final
+timing at the slow corner), inside the windows of section 4.4.
 
-A structure drawn from the floorplan was also derived and tried on the
-placement of the final layout (run 27), and not kept. It is derived as
-follows. A ``clkbuf_16``, the strongest clock buffer of the library, drives
-up to 1,100 um of met3 and met4 wire at ss_100C_1v60 with about 0.30 ns of
-output slew, inside the 0.5 ns clock limit, at 0.43 to 0.49 ns a stage. The
-farthest large region, the west column's north region, lies about
-2,080 um from the clock pin (measured along the axes), so three stages reach it with no wire over
-1,100 um: a root at the pin, a hub for each macro column where the longer
-of its wires is shortest, and a driver at the centre of each region's
-sinks. A leaf buffer serves 10 to 30 registers at the slew aim, so a region
-of N sinks needs about log20(N) levels under its driver, and a clock gate
-of 336 registers adds itself and three levels. The two large regions, the
-west column's north region (1,923 sinks, 4,747 with the registers behind
-the gates) and the centre part of the south band (629 sinks, 3,224 with
-those registers), need four to five levels. The small regions, under 200 sinks each (the north
-bands of the node columns and the east part of the south band), need one
-to three, so they are reached one trunk stage later. The latency target of
-every region is the mean latency of the latest one, and a region that the
-clock reaches earlier by more than half a stage gets one ``clkbuf_16`` in
-front of its driver for each 0.20 ns.
+A structure drawn by region from the floorplan was derived and tried in
+release 1.1 (run 27) and not kept. A ``clkbuf_16``, the strongest clock
+buffer of the library, drives up to 1,100 um of met3 and met4 wire at
+ss_100C_1v60 with about 0.30 ns of output slew, at 0.43 to 0.49 ns a
+stage. The farthest large region, the west column's north region, lies
+about 2,080 um from the clock pin (measured along the axes), so three
+stages reach it with no wire over 1,100 um: a root at the pin, a hub for
+each macro column where the longer of its wires is shortest, and a driver
+at the centre of each region's sinks. A region of N sinks needs about
+log20(N) levels under its driver, and a clock gate of 336 registers adds
+itself and three levels. The latency target of every region is the mean
+latency of the latest one, and a region that the clock reaches earlier
+by more than half a stage gets one ``clkbuf_16`` in front of its driver
+for each 0.20 ns. Built, this structure reached the registers at 3.49 to
+4.02 ns with 0.530 ns of skew at ss_100C_1v60, 788 tree cells and
+8.19 mW of clock power, against 3.07 to 3.32 ns, 0.256 ns, 613 cells and
+7.34 mW of the builder's own tree: its trunk travels over three stages
+before it fans out, while the builder's top levels travel and fan out at
+once. The runs are recorded in the implementation runs (release 1.1,
+section 2).
 
-Built, this structure reached the registers at 3.49 to 4.02 ns with
-0.530 ns of skew at ss_100C_1v60, 788 tree cells and 8.19 mW of clock
-power, against 3.07 to 3.32 ns, 0.256 ns, 613 cells and 7.34 mW of the
-builder's own tree. Its trunk travels over three stages before it fans
-out, while the builder's top levels travel and fan out at once, and the
-leaves under the large regions are as deep as the gates make them. On two
-placements it gave 10 to 12 and 9 to 13 levels with the gates, so it did
-not make the depth independent of the placement either. The runs are
-recorded in the implementation runs (release 1.1, section 2).
+.. image:: images/dfc_clock_tree.png
+   :alt: Clock nets of run 30 over the floorplan
+
+The picture shows the routed clock nets of run 30 over the macros, drawn
+by ``make clock-picture``. The trunk leaves the two clock pins in the
+middle of the south edge, and the densest leaves lie in the west column's
+middle band (the association) and in the engines south of the centre
+column.
+
+4.4 Clock plan
+--------------
+
+The clock script (``flow/dfc/clock.tcl``) derives a plan from the placed
+database before it builds the trees: it finds the macro columns and their
+bands, the register and SRAM clock pins and the clock gates by query, and
+reports the plan in the clock stage's log. The figures below are from
+that report on the placement of run 30, which is that of run 28, unless a
+source is named. The plan was built part by part on two placements; the
+rule of section 4.4.4 paid off and is built, and the script still
+derives and reports the other parts, which the ``CLOCK_PLAN`` setting of
+the flow builds again. The trials are recorded in the implementation
+runs (release 1.2).
+
+4.4.1 Bands and register density
+''''''''''''''''''''''''''''''''
+
+Macros that share a left edge form a column. Above a column's upper
+macro lies its upper band, between its macros its middle band, and the
+rest of the core is the south band (section 6.3). The local density of a
+sink is the count of register and SRAM clock pins in the 125 um square
+around it.
+
+=====================  =====  ==============================
+Band                   Sinks  Median local density (per um2)
+=====================  =====  ==============================
+West middle            4,464  0.0127
+Centre middle          34     0.0006
+East middle            12     0.0005
+South                  4,071  0.0116
+All, median (rho)      8,581  0.0125
+=====================  =====  ==============================
+
+The upper bands hold no register at this placement. The two bands that
+hold 99% of the sinks have nearly the same density, so one figure serves
+the whole block.
+
+4.4.2 Sink clusters
+'''''''''''''''''''
+
+A sink cluster is driven by a ``clkbuf_16``. With a 0.15 ns edge at its
+input, its output edge reaches the 0.20 ns slew aim at 0.114 pF at
+ss_100C_1v60 (its Liberty tables; a ``clkbuf_8`` reaches it at 0.067 pF).
+A cluster of N sinks at density rho covers N / rho, and the wire of a
+tree over N random points in an area A is about 0.7 sqrt(N A), so each
+sink adds 0.7 / sqrt(rho) = 6.3 um of wire. On met1 and met2 at the
+default rule a micron of wire is 0.154 fF (the mean of the flow
+platform's per-layer values, 0.172 and 0.136 fF/um), and a clock pin is
+1.83 fF on average over the 8,581 sinks (the slow corner's Liberty). A
+sink then loads the cluster buffer with 2.79 fF, and
+
+    N = 0.114 pF / 2.79 fF = 40 sinks, D = 2 sqrt(N / (pi rho)) = 64 um,
+
+where D is the diameter of a circle of the cluster's area. The builder's
+own clusters in run 28 drove 16 sinks at the median and 35 at most over a
+span (width plus height) of 91 um at the median.
+
+4.4.3 Buffer spacing
+''''''''''''''''''''
+
+A tree buffer drives up to four tree buffers at the end of its wire. The
+wire's resistance adds little: on met3 at the rule, 0.078 ohm/um (the
+kit's 0.047 ohm per square over 0.60 um) and 0.154 fF/um give an Elmore
+delay of 0.5 r c L^2 = 6 ps over 1,000 um, against 0.34 to 0.37 ns of
+the buffer. The capacitance sets the spacing. At the rule a micron of
+met3 is 0.154 fF and of met4 0.114 fF (section 4.4.4), 0.134 fF/um on
+average, and the four inputs take 4 x 7.9 fF, so a ``clkbuf_16`` stays
+within the slew aim over
+
+    (0.114 - 0.032) pF / 0.134 fF/um = 615 um.
+
+The builder's own top levels in run 28 drove their farthest load 67 um
+away at the median and up to 1,400 um, at internal edges of up to
+0.41 ns at ss_100C_1v60, inside the clock networks' 0.5 ns limit.
+
+4.4.4 Routing rule and layers
+'''''''''''''''''''''''''''''
+
+The tree builder applies a rule of its own unless told otherwise. In run
+28, 30 clock nets carry it (``CTS_NDR_0``, the upper levels down to the
+fourth): met3 at the default width and 0.705 um spacing and met4 at
+1.24 um, 12.8 mm of wire; the other 644 clock nets are at the default
+rule. The global router already keeps the nets of the upper levels,
+those that reach no register or macro clock pin, on met3 and met4 (the
+flow's clock layers), and the estimates of the clock stage take the
+flow platform's clock layer, met3.
+
+The plan's rule, ``dfc_clock_trunk``, doubles the width on met3 and met4
+(0.60 um) and the spacing on met1 to met4, and goes on every clock net
+whose loads are all tree cells: the 197 nets of the upper levels, 43.8 mm
+of wire in run 30, 99% of it on met3 and met4. Its gain and cost, from
+the kit's technology LEF (resistance per square, area and fringe
+capacitance to the substrate) and the flow platform's per-layer totals
+(the rest of which is taken as the coupling to neighbours at the minimum
+spacing, and halved at twice the spacing):
+
+======================================  ===============  ===============
+Per micron of wire                      met3             met4
+======================================  ===============  ===============
+Resistance, default and rule (ohm)      0.157 and 0.078  0.157 and 0.078
+Ground capacitance (fF)                 0.086 and 0.089  0.076 and 0.078
+Coupling to neighbours (fF)             0.129 and 0.065  0.072 and 0.036
+Total (fF)                              0.215 and 0.154  0.148 and 0.114
+Tracks taken                            1 and 3          1 and 3
+======================================  ===============  ===============
+
+On this estimate a 1,000 um trunk stage gets about 0.05 ns faster (the
+buffer sees 0.05 pF less) and its wire delay falls from 17 to 6 ps; the
+coupling of the upper levels halves; the two more tracks on 43.8 mm take
+0.6% of the met3 and met4 tracks of the core; and the doubled width
+doubles the current that the wires may carry under the kit's
+electromigration rules, which no check of the flow or of the sign-off
+measures. Measured on the extractions of runs 28 and 30 (the flow's
+final SPEF at ss_100C_1v60, the same 197 nets), the coupling of the
+upper levels falls by a fifth while their capacitance to the layers
+above and below grows, because the wider wires overlap more of the
+signal wiring there:
+
+================================  ============  ============
+Upper-level nets (197)            Run 28        Run 30
+================================  ============  ============
+Wire (mm)                         43.3          43.8
+Coupling capacitance (pF)         2.005         1.610
+Other capacitance (pF)            5.060         6.495
+Total (pF)                        7.065         8.105
+All clock nets, coupling (pF)     5.465         5.243
+All clock nets, total (pF)        23.407        25.229
+================================  ============  ============
+
+So the estimate's gain in delay did not come: the tree reaches the
+registers about 0.20 ns later at ss_100C_1v60 (section 4.3), and the
+clock networks draw 0.07 mW (0.8%) more on the workload. The rule is
+kept because the sign-off run passes, the clock power rises by less than
+3%, and the coupling of the clock nets, which the sign-off command does
+not judge, falls. The sign-off report's skew fell from 0.328 ns (run 28)
+to 0.300 ns.
+
+Estimates on the clock layers (``set_wire_rc -clock`` on met3 and met4,
+0.18 fF/um against met3's 0.215 fF/um) would make the estimates of the
+clock stage use the router's layers. Built, they changed the builder's
+tree for the worse on both placements (section 4.4.8), so the estimates
+keep the platform's clock layer. The routed upper-level nets of run 30
+measure 0.185 fF/um, between the two.
+
+4.4.5 Clock gates
+'''''''''''''''''
+
+The 45 clock gates of section 5 with their registers, from the plan's
+report. A gate spans more than a cluster where the larger side of its
+registers' box exceeds 64 um or its registers lie in two bands; 43 do.
+A gate whose registers need more than one branch of clusters (four
+clusters of 40, 160 registers) gets a copy for each further branch; the
+eight window-bank gates do, two copies each. The table is written by
+``flow/clock_gate_table.py`` from the clock stage's log of run 30.
+
+===================================  =========  ================================  =========  =========================  ===============
+Gate                                 Registers  Registers' box (um)               Span (um)  Bands                      Plan
+===================================  =========  ================================  =========  =========================  ===============
+u_align.u_input_gate                 64         302.9, 559.0 to 508.8, 605.2      206        south                      spans
+u_assoc.g_lane1[0].u_bank.u_gate     336        323.6, 1366.8 to 788.7, 1524.6    465        column 1 middle            spans, 2 copies
+u_assoc.g_lane1[1].u_bank.u_gate     336        262.0, 1345.0 to 552.7, 1524.6    291        column 1 middle            spans, 2 copies
+u_assoc.g_lane1[2].u_bank.u_gate     336        260.6, 1168.2 to 575.7, 1309.7    315        column 1 middle            spans, 2 copies
+u_assoc.g_lane1[3].u_bank.u_gate     336        262.0, 1298.8 to 647.9, 1489.2    386        column 1 middle            spans, 2 copies
+u_assoc.g_lane1[4].u_bank.u_gate     336        386.2, 1358.6 to 938.2, 1524.6    552        column 1 middle            spans, 2 copies
+u_assoc.g_lane1[5].u_bank.u_gate     336        423.9, 1258.0 to 938.2, 1410.3    514        column 1 middle            spans, 2 copies
+u_assoc.g_lane1[6].u_bank.u_gate     336        275.8, 1064.9 to 538.0, 1282.5    262        column 1 middle            spans, 2 copies
+u_assoc.g_lane1[7].u_bank.u_gate     336        359.0, 1048.6 to 749.1, 1211.8    390        column 1 middle            spans, 2 copies
+u_egress.u_hold[0].u_gate            32         1537.1, 632.4 to 1669.6, 719.4    132        south                      spans
+u_egress.u_hold[1].u_gate            32         1545.4, 627.0 to 1672.8, 722.2    127        south                      spans
+u_egress.u_hold[2].u_gate            32         1520.1, 640.6 to 1647.0, 716.7    127        south                      spans
+u_egress.u_hold[3].u_gate            32         1517.3, 637.8 to 1642.0, 716.7    125        south                      spans
+u_egress.u_hold[4].u_gate            32         1541.2, 621.5 to 1659.9, 705.8    119        south                      spans
+u_egress.u_hold[5].u_gate            32         1544.5, 621.5 to 1655.3, 705.8    111        south                      spans
+u_egress.u_hold[6].u_gate            32         1528.8, 627.0 to 1636.9, 708.6    108        south                      spans
+u_egress.u_hold[7].u_gate            32         1535.2, 624.2 to 1639.2, 705.8    104        south                      spans
+u_engine[0].u_walk.u_context0_gate   104        1353.5, 817.4 to 1478.2, 928.9    125        south                      spans
+u_engine[0].u_walk.u_context1_gate   104        1313.5, 820.1 to 1481.9, 926.2    168        south                      spans
+u_engine[1].u_walk.u_context0_gate   104        1399.5, 847.3 to 1496.6, 1005.0   158        south                      spans
+u_engine[1].u_walk.u_context1_gate   104        1352.2, 888.1 to 1463.0, 1013.2   125        south                      spans
+u_engine[2].u_walk.u_context0_gate   104        1230.7, 850.0 to 1344.3, 964.2    114        south                      spans
+u_engine[2].u_walk.u_context1_gate   104        1258.3, 831.0 to 1360.5, 961.5    130        south                      spans
+u_engine[3].u_walk.u_context0_gate   104        1176.0, 901.7 to 1303.9, 1035.0   133        south                      spans
+u_engine[3].u_walk.u_context1_gate   104        1173.7, 879.9 to 1374.7, 1018.6   201        south                      spans
+u_engine[4].u_walk.u_context0_gate   104        1489.2, 874.5 to 1589.5, 1007.8   133        south                      spans
+u_engine[4].u_walk.u_context1_gate   104        1482.3, 828.2 to 1550.0, 975.1    147        south                      spans
+u_engine[5].u_walk.u_context0_gate   104        1662.7, 931.6 to 1806.7, 1037.7   144        south                      spans
+u_engine[5].u_walk.u_context1_gate   104        1655.8, 937.0 to 1809.9, 1024.1   154        south                      spans
+u_engine[6].u_walk.u_context0_gate   104        1594.6, 860.9 to 1668.7, 1029.5   169        south                      spans
+u_engine[6].u_walk.u_context1_gate   104        1567.5, 871.8 to 1626.3, 1026.8   155        south                      spans
+u_engine[7].u_walk.u_context0_gate   104        1654.8, 866.3 to 1809.4, 912.6    155        south                      spans
+u_engine[7].u_walk.u_context1_gate   104        1658.5, 893.5 to 1808.0, 956.1    150        south                      spans
+u_engine[8].u_walk.u_context0_gate   104        1521.5, 773.8 to 1607.5, 882.6    109        south                      spans
+u_engine[8].u_walk.u_context1_gate   104        1482.8, 773.8 to 1643.3, 866.3    160        south                      spans
+u_engine[9].u_walk.u_context0_gate   104        1642.0, 771.1 to 1803.9, 866.3    162        south                      spans
+u_engine[9].u_walk.u_context1_gate   104        1656.7, 773.8 to 1808.0, 871.8    151        south                      spans
+u_feature.u_feature_gate             114        1061.5, 934.3 to 1258.1, 1045.8   197        south                      spans
+u_feature.u_input_gate               70         870.8, 1018.6 to 1042.1, 1127.4   171        column 1 middle and south  spans
+u_feature.u_log_gate                 106        1037.5, 958.8 to 1191.6, 1054.0   154        south                      spans
+u_ingress.u_register_gate[0].u_gate  16         952.9, 1111.1 to 1009.9, 1151.9   57         south
+u_ingress.u_register_gate[1].u_gate  12         948.3, 1157.4 to 978.6, 1239.0    82         south                      spans
+u_ingress.u_register_gate[2].u_gate  20         949.7, 1138.3 to 1007.6, 1249.8   112        south                      spans
+u_ingress.u_register_gate[3].u_gate  18         951.5, 1143.8 to 1009.0, 1184.6   58         south
+u_ingress.u_register_gate[4].u_gate  20         1015.2, 1064.9 to 1392.7, 1089.4  378        south                      spans
+===================================  =========  ================================  =========  =========================  ===============
+
+The builder copies clock gates by region itself where its equivalence
+check proves the copies. Allowed to copy every gate that spans more
+than a cluster, it made 338 copies on the placement of run 28, and the
+sign-off command's equivalence check proved every register's clock,
+edge, reset and next state of that netlist equal to the synthesized one
+(trial 30g), but eqcheck could not prove it equal to the RTL: it ended
+without a verdict, finding no partner for the copies' latches. The same
+held for the script's copies (trial 30t). The script's own copies share the gate's clock, enable and
+test enable, and split its registers by place (k-means from a cut along
+the longer side of their box). Neither paid off (section 4.4.8), so the
+built trees hold the 45 gates of the netlist.
+
+4.4.6 SRAM clock pins
+'''''''''''''''''''''
+
+An SRAM's clock pin can come earlier or later than the mean of its
+registers by as much as the slack of the paths that the shift makes
+worse. A later pin clock gives the address, data and select inputs more
+setup time and less hold, and the read data, launched by the macro and
+captured by the registers, less setup and more hold. The window of each
+pin is taken from the paths of run 28 (the flow's final timing; setup at
+ss_100C_1v60, hold at ff_n40C_1v95), as an offset from the mean latency
+of its clock's registers. It is bounded late by the hold of the inputs
+(0.17 to 0.56 ns) and early by the setup of the address (1.75 to 3.5 ns
+on the node and delay SRAMs), so every pin needs a latency near the
+registers' mean: from 1.75 ns before it to 0.19 ns after it, the
+narrowest bounds being port 1 of ``u_node[1]`` early and port 0 of
+``u_delay_int`` late. The SRAM views give no insertion delay, so the
+builder balances each pin to the registers' mean with no setting of its
+own, and run 30 places them 0.041 ns before to 0.128 ns after it.
+
+==========================  =====  ==========  ======================
+Macro                       Port   Run 28      Window (ns)
+==========================  =====  ==========  ======================
+``u_delay_int``             0      +0.030      -3.436 to +0.188
+``u_delay_int``             1      +0.036      -3.506 to +0.305
+``u_delay_key``             0      +0.096      -3.349 to +0.377
+``u_delay_key``             1      -0.056      -3.073 to +0.352
+``u_fifo``                  0      -0.025      -7.280 to +0.222
+``u_fifo`` (report_clk)     1      -0.034      -10.272 to +0.389
+``u_node[0]``               0      +0.016      -2.633 to +0.328
+``u_node[0]``               1      +0.054      -1.773 to +0.317
+``u_node[1]``               0      +0.056      -2.434 to +0.426
+``u_node[1]``               1      +0.054      -1.750 to +0.390
+``u_node[2]``               0      +0.005      -2.161 to +0.367
+``u_node[2]``               1      +0.042      -2.310 to +0.395
+``u_node[3]``               0      +0.094      -2.908 to +0.462
+``u_node[3]``               1      +0.042      -1.801 to +0.407
+``u_node[4]``               0      +0.090      -2.035 to +0.557
+``u_node[4]``               1      -0.024      -2.083 to +0.300
+==========================  =====  ==========  ======================
+
+4.4.7 report_clk
+''''''''''''''''
+
+``report_clk`` clocks 108 sinks in the south-east, three clusters of 40,
+at the end of a trunk of about 1,400 um from its pin. At its own scale
+its root would be a ``clkbuf_8``, whose stage reaches the slew aim over
+(0.067 - 4 x 0.004) pF / 0.134 fF/um = 380 um, and its tree carries the
+same rule on its trunk. Built on its own after the ``core_clk`` tree
+(trial 30l), it reached its registers 0.29 ns later with 0.010 ns more
+skew than in the joint build, so it stays in the joint build under the
+``clkbuf_16`` root, and its upper nets carry the rule.
+
+4.4.8 What was built
+''''''''''''''''''''
+
+Each part was built on the placement of run 28, and the plan as a whole
+and six of its parts on that of run 22, an earlier placement of the same
+RTL whose repairs held every net to 0.5 ns of slew, on which the release
+1.1 script builds 325 more tree cells. Each was judged by the block's clock
+tree check and by the sign-off command's clock, slack and power checks.
+The table gives the main ones from that check (levels with the gates,
+insertion and skew of ``core_clk``, tree cells, clock gates, and clock
+network power at ss_100C_1v60; "Pl." is the run whose placement was
+used); the implementation runs (release 1.2) give them all, with the
+coupling of the clock nets, the slacks and the sign-off figures.
+
+===  ===  =====================================================  ======  =================  =======  =======  =====  =====  ===========
+Run  Pl.  Parts built                                            Levels  Insertion ss (ns)  Skew ss  Skew ff  Cells  Gates  Clock mW ss
+===  ===  =====================================================  ======  =================  =======  =======  =====  =====  ===========
+28   28   release 1.1 script (builder, its own rule on 30 nets)  7-8     3.066-3.322        0.256    0.116    613    45     7.338
+30   28   rule (the kept plan)                                   7-8     3.263-3.527        0.264    0.118    613    45     7.564
+30f  28   tree buffers 615 um apart                              13-16   5.155-5.428        0.273    0.108    790    45     8.155
+30h  28   clusters of 40                                         11-14   4.293-4.521        0.227    0.146    639    45     8.131
+30i  28   estimates on the clock layers                          8-10    3.199-3.537        0.338    0.098    621    45     7.287
+30g  28   builder copies gates                                   8-10    3.333-3.596        0.263    0.129    561    383    9.456
+30b  28   whole plan                                             11-14   3.909-4.380        0.471    0.137    1183   425    15.703
+30m  22   release 1.1 script (builder, its own rule on 45 nets)  9-11    3.602-3.848        0.246    0.117    938    45     7.961
+30o  22   rule (the kept plan)                                   9-11    3.811-4.083        0.272    0.146    938    45     8.175
+30p  22   clusters of 40                                         8-10    3.250-3.489        0.239    0.113    507    45     7.146
+30q  22   estimates on the clock layers                          14-17   5.168-5.712        0.544    0.151    588    45     7.526
+30n  22   whole plan                                             10-13   4.512-5.102        0.590    0.196    965    410    15.308
+===  ===  =====================================================  ======  =================  =======  =======  =====  =====  ===========
+
+The builder's result turns on small changes: estimates on the clock
+layers alone moved run 28's tree from 7-8 to 8-10 levels and run 22's from
+9-11 to 14-17. None of the parts made the figures better on both placements,
+and none kept the depth of the two placements within one level, so the
+built plan is the builder's own tree with the rule on its upper levels.
 
 5 Modes, scan and clock gating
 ==============================
@@ -588,14 +896,14 @@ present constraints gives 19,466 cells and would derive a die of
 3038.76 x 2025.84 um, which would move every pin and macro (closure at
 cause, section 1).
 
-Run 28, the final layout, places 24,163 standard cells without taps, of
-which 4,697 were added after synthesis. Run 25 placed 24,807 and added
-5,341, and run 19 placed 33,195 and added 13,416. Most of the cells added in run 19 served the design-wide slew limit
+Run 30, the final layout, places 24,382 standard cells without taps, of
+which 4,916 were added after synthesis. Run 28 placed 24,163 and added
+4,697, run 25 placed 24,807 and added 5,341, and run 19 placed 33,195 and added 13,416. Most of the cells added in run 19 served the design-wide slew limit
 of 0.5 ns, which the repair inside timing-driven placement applied to every
 net. Data nets now keep the cells' own limit of 1.5 ns, and only the SRAM
 inputs and the clock networks are held to 0.5 ns. The implementation runs
 give the added cells of both runs by class (closure at cause, section 4).
-The floorplan check of run 28 measures a utilization of 44.0% of the core
+The floorplan check of run 30 measures a utilization of 44.0% of the core
 at placement.
 
 6.2 Macro columns
@@ -730,17 +1038,17 @@ at 5 mW each, 40 mW for the eight, and the standard-cell power is taken from
 the activity of the sustained workload run, without cell delays, so glitch
 power is left out.
 
-The table gives the figures of the sign-off run of run 28, the final layout.
+The table gives the figures of the sign-off run of run 30, the final layout.
 The drop is computed with the met5 pins as ideal sources.
 
 ================================  ===========================================
-Figure                            Run 28
+Figure                            Run 30
 ================================  ===========================================
-Power on the workload             100.81 mW (estimate, with the SRAMs at
+Power on the workload             100.91 mW (estimate, with the SRAMs at
                                   5 mW each)
-SRAM macros                       73.67 mW, the 5 mW each and their Liberty
+SRAM macros                       73.68 mW, the 5 mW each and their Liberty
                                   power
-Static IR drop, each rail         1.36 mV (0.076%)
+Static IR drop, each rail         1.37 mV (0.076%)
 Share left to the chip grid       2.924%
 ================================  ===========================================
 
@@ -829,10 +1137,10 @@ must reach the capture register within the remaining half period of
 6.25 ns. The capture registers are therefore placed in the band beside
 their port.
 
-In run 28, the final layout, the worst address setup slack is +1.804 ns
-(``u_node[1]``) and the worst read data slack +1.742 ns (``u_node[4]``),
+In run 30, the final layout, the worst address setup slack is +1.551 ns
+(``u_node[4]``) and the worst read data slack +1.411 ns (``u_node[3]``),
 both estimates on the sign-off extraction (SRAM path report, as in closure
-at cause, section 2), against a worst setup slack of +0.519 ns over the
+at cause, section 2), against a worst setup slack of +0.460 ns over the
 whole block at sign-off.
 
 8.4 SRAM corner derates
@@ -912,29 +1220,30 @@ routes, keep 0.10 ns on estimated wires.
 8.7 Layout of the frozen design
 -------------------------------
 
-Run 28, the flow of commit a2cc0d4, took the frozen RTL from synthesis to
+Run 30, the flow of commit 94e5b89, took the frozen RTL from synthesis to
 GDS, and its whole sign-off run passed. It is the final layout of the
-block. Its placement and clock trees are those of run 25, the final
-layout of release 1.0, and only the last hold repair differs (section
-8.6). The table gives both. Slacks are worst slacks, setup at
+block. Its placement is that of runs 25 and 28, its clock trees are the
+tree builder's with the routing rule of section 4.4.4 on their upper
+levels, and its last hold repair is that of run 28 (section 8.6). The
+table gives runs 25, 28 and 30. Slacks are worst slacks, setup at
 ss_100C_1v60 and hold at ff_n40C_1v95, with derates and uncertainty
 included. Every figure on a path through an SRAM rests on the SRAMs'
 typical views and is an estimate.
 
-=================================  ==========  ==========  ==========================================
-Figure                             Run 25      Run 28      Basis
-=================================  ==========  ==========  ==========================================
-Setup slack after placement        +0.442 ns   +0.442 ns   Ideal clocks, the flow's wire estimate
-Detailed route violations          0           0           The router's own check
-Antenna violations                 0           0           The flow's check after routing
-Setup slack, func                  +0.520 ns   +0.519 ns   Sign-off, extracted wires (estimate)
-Hold slack, func                   +0.128 ns   +0.058 ns   Sign-off, extracted wires (estimate)
-Setup slack, shift                 +19.368 ns  +19.367 ns  Sign-off, extracted wires
-Hold slack, shift                  +0.128 ns   +0.058 ns   Sign-off, extracted wires
-Placed standard cells              24,807      24,163      Sign-off
-Standard-cell area                 387,399     384,865     Sign-off, um2
-DRC and LVS                        0, pass     0, pass     Sign-off
-=================================  ==========  ==========  ==========================================
+=================================  ==========  ==========  ==========  ==========================================
+Figure                             Run 25      Run 28      Run 30      Basis
+=================================  ==========  ==========  ==========  ==========================================
+Setup slack after placement        +0.442 ns   +0.442 ns   +0.442 ns   Ideal clocks, the flow's wire estimate
+Detailed route violations          0           0           0           The router's own check
+Antenna violations                 0           0           0           The flow's check after routing
+Setup slack, func                  +0.520 ns   +0.519 ns   +0.460 ns   Sign-off, extracted wires (estimate)
+Hold slack, func                   +0.128 ns   +0.058 ns   +0.071 ns   Sign-off, extracted wires (estimate)
+Setup slack, shift                 +19.368 ns  +19.367 ns  +19.036 ns  Sign-off, extracted wires
+Hold slack, shift                  +0.128 ns   +0.058 ns   +0.071 ns   Sign-off, extracted wires
+Placed standard cells              24,807      24,163      24,382      Sign-off
+Standard-cell area                 387,399     384,865     386,341     Sign-off, um2
+DRC and LVS                        0, pass     0, pass     0, pass     Sign-off
+=================================  ==========  ==========  ==========  ==========================================
 
 The placement slack meets the goal of 8.5 with 1.067 ns to spare.
 
@@ -946,8 +1255,12 @@ cells' own slew limit of 1.5 ns, while the SRAM inputs and the clock
 networks are held to 0.5 ns. The floorplan takes the frozen outline and
 macro positions of section 6. Run 28 repairs hold last on the fast
 corner's own extraction, which leaves out the 559 hold buffers that run
-25 added on the slow corner's. The implementation runs record the runs
-(closure at cause, sections 1 to 4, and release 1.1, sections 1 to 3).
+25 added on the slow corner's. Run 30 puts the clock rule on the upper
+levels of the trees; the trees reach the registers about 0.20 ns later,
+and run 30 places 219 cells more than run 28: 105 more for timing, 42
+for design rules, 21 for hold and 33 for antennas, and 18 fewer cells of
+the synthesized netlist removed by the repairs. The implementation runs record the runs (closure at
+cause, sections 1 to 4, release 1.1, sections 1 to 3, and release 1.2).
 
 Run 16 was the first layout of the frozen RTL, and run 19, after the fixes
 that the first sign-off run called for, the first whose whole sign-off run
@@ -970,27 +1283,27 @@ implies, taking four changes for a mux4, three for an xor3 or xnor3 and one
 for a delay gate. If that count had passed 6% of the cells, the RTL would
 have been restructured before RTL freeze. The frozen synthesis held 3
 xnor3 cells and no other banned cell, which implied 9 changes, 0.05% of its
-19,779 cells against the 6% limit of 1,186. The synthesis of run 28 holds
+19,779 cells against the 6% limit of 1,186. The synthesis of run 30 holds
 no banned cell and implies no change, and its layout holds none either.
 The layout of run 25 held 5 dlygate4sd1 cells, all of them hold buffers of
 its last repair, which the hold repair of section 8.6 no longer adds.
 
-The ECO of run 29 applies the kit update to the database of run 28. The
+The ECO of run 31 applies the kit update to the database of run 30. The
 table gives its figures by its acceptance check and its sign-off run on the
-updated kit, beside those of run 26, the ECO of release 1.0. Slacks are
-estimates.
+updated kit, beside those of run 29, the ECO of release 1.1, and run 26,
+the ECO of release 1.0. Slacks are estimates.
 
-=================================  ==========================  ==========================
-Figure                             Run 29 (ECO on run 28)      Run 26 (ECO on run 25)
-=================================  ==========================  ==========================
-Banned cells                       None in run 28, none left   5 dlygate4sd1 in run 25,
-                                                               all swapped, none left
-Standard cells changed             75 of 24,163 (43 added,     80 of 24,807 (43 added,
-                                   32 resized), 0.31%          37 resized), 0.32%
-Nets routed again                  111                         121
-Macros and pins moved              0 of 8 and 0 of 192,        0 of 8 and 0 of 192,
-                                   outline unchanged           outline unchanged
-Sign-off on the updated kit        SIGNOFF PASS                SIGNOFF PASS
-Setup slack, func, ss_100C_1v60    +0.392 ns                   +0.395 ns
-Hold slack, func, ff_n40C_1v95     +0.059 ns                   +0.134 ns
-=================================  ==========================  ==========================
+=================================  ==========================  ==========================  ==========================
+Figure                             Run 31 (ECO on run 30)      Run 29 (ECO on run 28)      Run 26 (ECO on run 25)
+=================================  ==========================  ==========================  ==========================
+Banned cells                       None in run 30, none left   None in run 28, none left   5 dlygate4sd1 in run 25,
+                                                                                           all swapped, none left
+Standard cells changed             39 of 24,382 (26 added,     75 of 24,163 (43 added,     80 of 24,807 (43 added,
+                                   13 resized), 0.16%          32 resized), 0.31%          37 resized), 0.32%
+Nets routed again                  61                          111                         121
+Macros and pins moved              0 of 8 and 0 of 192,        0 of 8 and 0 of 192,        0 of 8 and 0 of 192,
+                                   outline unchanged           outline unchanged           outline unchanged
+Sign-off on the updated kit        SIGNOFF PASS                SIGNOFF PASS                SIGNOFF PASS
+Setup slack, func, ss_100C_1v60    +0.371 ns                   +0.392 ns                   +0.395 ns
+Hold slack, func, ff_n40C_1v95     +0.066 ns                   +0.059 ns                   +0.134 ns
+=================================  ==========================  ==========================  ==========================

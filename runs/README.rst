@@ -75,6 +75,12 @@ Run  Stage       WNS ns   TNS ns   Hold   Overflow  DRC    Area um2 (util)      
 28   final       +0.383   0.000    0.070  10        0      n/m (44%)            `release_1_1.rst`_
 28   sign-off    +0.519   0.000    0.058  10        0      384,865 (44.2%)      `release_1_1.rst`_
 29   ECO         +0.392   0.000    0.059  n/m       0      385,222 (44.2%)      `release_1_1.rst`_
+30   cts         n/m      n/m      n/m    n/m       n/m    n/m                  `release_1_2.rst`_
+30   place       +0.442   0.000    0.166  n/m       n/r    n/m (44%)            `release_1_2.rst`_
+30   cts         +0.341   0.000    0.100  n/m       n/r    n/m (44%)            `release_1_2.rst`_
+30   final       +0.393   0.000    0.091  10        0      n/m (44%)            `release_1_2.rst`_
+30   sign-off    +0.460   0.000    0.071  10        0      386,341 (44.2%)      `release_1_2.rst`_
+31   ECO         +0.371   0.000    0.066  n/m       0      386,504 (44.2%)      `release_1_2.rst`_
 ===  ==========  =======  =======  =====  ========  =====  ===================  ===========================
 
 In the table, n/m is a figure that the run did not measure and n/r a
@@ -88,9 +94,11 @@ that of ideal clocks. Run 23 tried clock tree settings on the placement of
 run 22 and kept none, and runs 21, 22 and 24 were not kept (see the
 closure record). Runs 25 and 26 are the layouts of release 1.0. Run 27
 tried a clock structure by region and kept none of its versions (see the
-record of release 1.1). Run 28 is the final layout and run 29 its ECO,
-and the rows of runs 26 and 29 give their sign-off figures on the updated
-kit.
+record of release 1.1). Runs 28 and 29 are the layouts of release 1.1.
+The first row of run 30 stands for its 20 trials of the clock plan, each
+taken to a routed layout from a saved placement (see the record of
+release 1.2). Run 30 is the final layout and run 31 its ECO, and the rows
+of runs 26, 29 and 31 give their sign-off figures on the updated kit.
 
 .. _synthesis_size.rst: synthesis_size.rst
 .. _placement.rst: placement.rst
@@ -99,3 +107,4 @@ kit.
 .. _closure.rst: closure.rst
 .. _clock_and_route.rst: clock_and_route.rst
 .. _release_1_1.rst: release_1_1.rst
+.. _release_1_2.rst: release_1_2.rst

@@ -121,3 +121,21 @@ the simulation time of the RTL bench. The clock tree check gives the
 figures of run 28 (specification, section 4.3). Each figure of the
 README's table and of its release 1.1 section was compared with this
 run, and none differed.
+
+Before work on release 1.2 began, the same command ran again from a
+fresh clone of commit 359595d, the last commit of release 1.1, with
+``build/`` linked to a new empty folder beside the locked limits. It took
+99 minutes, part of them beside clock trials on the same machine, every
+step passed, and it ended with ``make signoff: every step passed``.
+
+::
+
+    SIGNOFF PASS dfc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS dfc_eco: 31 passed; not applicable: rebuilt, levels, faults
+    make signoff: every step passed
+
+Both DEFs were again byte for byte those of runs 28 and 29. Of the 86
+figures of the block's sign-off report and the 92 of the ECO's, every
+one equalled the recorded run but the simulation time of the RTL bench
+(6.16 against 6.12 s, and 5.51 against 5.70 s). Each figure of the
+README's table was compared with this run, and none differed.

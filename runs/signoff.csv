@@ -1,30 +1,30 @@
 name,figure,value
 dfc,bench_cycles_per_pair,8
-dfc,cell_area_um2,384865
+dfc,cell_area_um2,386341
 dfc,core_area_um2,5.94797e+06
 dfc,die_area_um2,6.16163e+06
 dfc,excepted_endpoints,1652
 dfc,exceptions,16
-dfc,hold_slack_ns,0.057728
+dfc,hold_slack_ns,0.070853
 dfc,max_delays_ns,62.5
 dfc,period_ns,12.5
-dfc,power_mw,100.813
-dfc,setup_slack_ns,0.518789
+dfc,power_mw,100.91
+dfc,setup_slack_ns,0.459752
 dfc,synth_cells,19466
 dfc,timed_endpoints,44616
-dfc,wire_length_um,2.07914e+06
+dfc,wire_length_um,2.12264e+06
 dfc_eco,bench_cycles_per_pair,8
-dfc_eco,cell_area_um2,385222
+dfc_eco,cell_area_um2,386504
 dfc_eco,core_area_um2,5.94797e+06
 dfc_eco,die_area_um2,6.16163e+06
-dfc_eco,eco_changed_pct,0.310392
+dfc_eco,eco_changed_pct,0.159954
 dfc_eco,excepted_endpoints,1652
 dfc_eco,exceptions,16
-dfc_eco,hold_slack_ns,0.058618
+dfc_eco,hold_slack_ns,0.066259
 dfc_eco,max_delays_ns,62.5
 dfc_eco,period_ns,12.5
-dfc_eco,power_mw,101.505
-dfc_eco,setup_slack_ns,0.392066
-dfc_eco,synth_cells,24016
+dfc_eco,power_mw,101.616
+dfc_eco,setup_slack_ns,0.370893
+dfc_eco,synth_cells,24229
 dfc_eco,timed_endpoints,44616
-dfc_eco,wire_length_um,2.07963e+06
+dfc_eco,wire_length_um,2.1228e+06

@@ -11,7 +11,7 @@ sends one 32-bit result a normal event through a 256-word SRAM FIFO to a
 
 ![Final layout of dfc](doc/images/dfc_layout.png)
 
-The picture shows the final layout of run 28, drawn by `make picture`.
+The picture shows the final layout of run 30, drawn by `make picture`.
 
 The block is described in the dfc specification (`doc/specification.rst`),
 its ports in the dfc interface specification (`doc/interface.rst`), and its
@@ -20,47 +20,62 @@ use at chip level in the integration notes (`doc/integration.rst`).
 ## Status
 
 The RTL is frozen at commit f60430b with ten tree engines, and the outline
-at 3040.14 x 2026.76 um. The layout built by the flow of commit a2cc0d4
-(run 28) passes the whole sign-off of the block: `signoff run
+at 3040.14 x 2026.76 um. The layout built by the flow of commit 94e5b89
+(run 30) passes the whole sign-off of the block: `signoff run
 signoff/dfc.toml --record` gave **SIGNOFF PASS** (29 checks passed, none
-pending). The kit-update ECO on that database (run 29) passes its
+pending). The kit-update ECO on that database (run 31) passes its
 acceptance check, the block's own checks and its own sign-off on the
 updated kit: `signoff run signoff/dfc_eco.toml --record` gave
 **SIGNOFF PASS** (30 checks passed). The figures below come from
-those runs and from the commits named. Release 1.1 (below) is the
+those runs and from the commits named. Release 1.2 (below) is the
 current release.
 
-Runs 21 to 26 closed four margins at their cause (`runs/closure.rst`), and
+Runs 21 to 26 closed four margins at their cause (`runs/closure.rst`),
 runs 27 to 29 took on the clock structure, the hold repair and the
-hand-off constraints (`runs/release_1_1.rst`). The last hold repair now
-runs on the fast corner's own extraction, which leaves out 559 hold
-buffers, and the hand-off SDCs stand alone, one per mode and corner. A
-clock structure drawn by region from the floorplan was tried in seven
-versions and cost more than the tree builder's own tree, so the clock
-tree of release 1.0 stays.
+hand-off constraints (`runs/release_1_1.rst`), and run 30 gave the tree
+builder a clock plan derived from the floorplan, the registers and the
+clock gates (`runs/release_1_2.rst`). Of the plan, only a routing rule of
+twice the width and spacing on the tree's upper levels paid off: it cuts
+the coupling of the clock nets by 4% and the sign-off skew from 0.328 to
+0.300 ns, for 0.8% more clock power. Sink clusters, buffer spacing, clock
+gate copies, estimates on the clock layers and a tree of its own for
+`report_clk` were each built on two placements and lost, so the trees are
+the tree builder's own, as in release 1.1.
 
-Closed: both configurations pass sign-off on the layouts of runs 28 and
-29; the block's own checks (scan shift, four-state reset, clock tree,
-floorplan and pins, ECO acceptance) pass on both; both sets of hand-off
-views are written by `make views` and `make eco-views` and pass the views
-check, which also refuses a view SDC that needs a file or variable from
-outside the views; `make signoff` passes as one command from a clean clone
-of release 1.1, and passed again from one of release 1.0 before this work
-began (`runs/release.rst`).
+Closed: both configurations pass sign-off on the layouts of runs 30 and
+31; the block's own checks (scan shift, four-state reset, clock tree,
+floorplan and pins, ECO acceptance) pass on both; eqcheck proves run 30's
+final netlist equal to the RTL; both sets of hand-off views are written
+by `make views` and `make eco-views`, which now clear their folders when
+the database changes and remove any file that no rule writes, and pass
+the views check; `make signoff` passed as one command from a clean clone
+of release 1.1 at the start of this work (`runs/release.rst`).
 
 Open:
 
+- The clock plan's aims are not met. The trees reach the registers at
+  3.26 to 3.53 ns at ss_100C_1v60 with 0.264 ns of skew by the block's
+  check (release 1.1: 3.07 to 3.32 ns, 0.256 ns), the clock power on the
+  workload is 8.34 mW (8.27 mW), and the depth still follows the tree
+  builder: 7 to 8 levels on run 28's placement and 9 to 11 on run 22's.
+  No part of the derived plan improved the figures on both placements,
+  because the builder's tree turns on small changes of what it is given
+  (`runs/release_1_2.rst`, section 2).
+- The rule makes the tree 0.20 ns later, and the repairs that follow add
+  219 cells (0.9%) and 1,476 um2; setup slack falls from +0.519 to
+  +0.460 ns. Its gain in coupling is one that the sign-off command does
+  not judge, and its electromigration margin is not measured by any check.
+- Copies of clock gates are not in the design: eqcheck ended INCONCLUSIVE
+  on both kinds of copies that were tried, although the sign-off
+  command's equivalence check proved the builder's.
 - Every timing and power figure on an SRAM path rests on the macros'
-  typical-only views and is an estimate.
+  typical-only views and is an estimate. The SRAM budgets of the
+  integration notes shrank with the new tree (chip select and write
+  enable from 3.24 to 1.87 ns).
 - The 0.5 ns slew limit at the SRAM inputs is held by the flow and
-  measured by its own slew report, not by the sign-off command, which
-  reads the kit's SRAM views and holds their address and mask pins to the
-  constraints' 1.5 ns.
-- The clock tree is the tree builder's, from the ports. Its depth follows
-  the trunk that the builder picks, which changed by two levels between
-  runs of the same settings. The region structure that was tried did not
-  fix that either (9 to 13 levels against 10 to 12 on two placements) and
-  cost latency, skew, cells and power (`runs/release_1_1.rst`, section 2).
+  measured by its own slew report (0.352 ns at most), not by the sign-off
+  command, which reads the kit's SRAM views and holds their address and
+  mask pins to the constraints' 1.5 ns.
 - The IR drop is measured with the block's met5 pins as ideal sources.
 - The block holds 19,466 cells after synthesis, about half of the first
   estimate of 36,000, because ten engines are the most that the parameter
@@ -68,30 +83,95 @@ Open:
 
 ## Targets and results
 
-Limits are the specification's. "Sign-off" is the passing run of run 28
-(`runs/signoff.csv`), "ECO sign-off" that of run 29, "bench" the
+Limits are the specification's. "Sign-off" is the passing run of run 30
+(`runs/signoff.csv`), "ECO sign-off" that of run 31, "bench" the
 testbench's workload run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at ss_100C_1v60, func | 80 MHz, slack >= 0 | +0.519 ns (estimate) | Sign-off |
-| Report clock and scan shift | 50 MHz and 20 MHz | met, shift +19.37 ns | Sign-off |
-| Hold at ff_n40C_1v95 | slack >= 0 | +0.058 ns (estimate) | Sign-off |
+| Core clock, setup at ss_100C_1v60, func | 80 MHz, slack >= 0 | +0.460 ns (estimate) | Sign-off |
+| Report clock and scan shift | 50 MHz and 20 MHz | met, shift +19.04 ns | Sign-off |
+| Hold at ff_n40C_1v95 | slack >= 0 | +0.071 ns (estimate) | Sign-off |
 | Throughput | <= 8.0 cycles per pair | 8.000 | Bench, workload |
 | Utilization at placement | 45% | 44.2% | Sign-off |
 | Outline | 3:2, long edge south, frozen | 3040.14 x 2026.76 um | Sign-off |
 | Static IR drop per rail | <= 3% | 0.076% (pins as ideal sources) | Sign-off |
-| Power on the workload | none | 100.8 mW (estimate) | Sign-off |
+| Power on the workload | none | 100.9 mW (estimate) | Sign-off |
 | DRC, LVS, router violations | 0 | 0, pass, 0 | Sign-off |
 | Line and branch coverage | >= 90% | 99.7%, 99.3% | Sign-off |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | Sign-off |
-| Clock skew, core_clk at ss_100C_1v60 | within the port budgets | 0.328 ns (run 19: 0.422 ns) | Sign-off |
-| Banned cells, projected ECO changes | <= 6% | 0 and 0 | Synthesis of run 28 |
-| ECO: cells changed | < 10% | 0.31% (75 of 24,163) | ECO acceptance |
-| ECO: setup at ss_100C_1v60, updated kit | slack >= 0 | +0.392 ns (estimate) | ECO sign-off |
-| ECO: hold at ff_n40C_1v95, updated kit | slack >= 0 | +0.059 ns (estimate) | ECO sign-off |
+| Clock skew, core_clk at ss_100C_1v60 | within the port budgets | 0.300 ns (run 28: 0.328 ns) | Sign-off |
+| Banned cells, projected ECO changes | <= 6% | 0 and 0 | Synthesis of run 30 |
+| ECO: cells changed | < 10% | 0.16% (39 of 24,382) | ECO acceptance |
+| ECO: setup at ss_100C_1v60, updated kit | slack >= 0 | +0.371 ns (estimate) | ECO sign-off |
+| ECO: hold at ff_n40C_1v95, updated kit | slack >= 0 | +0.066 ns (estimate) | ECO sign-off |
 | ECO: banned cells left, macros or pins moved | 0 | 0, 0 | ECO acceptance |
-| Standard cells | about 36,000 | 19,466 synthesized, 24,163 placed | Sign-off |
+| Standard cells | about 36,000 | 19,466 synthesized, 24,382 placed | Sign-off |
+
+## Release 1.2
+
+Release 1.2 is the commit that adds this section, on the RTL, outline, pins and macro
+positions of release 1.0. Its layouts are run 30 (block) and run 31
+(kit-update ECO), recorded in `runs/release_1_2.rst`. What changed from
+release 1.1:
+
+- The clock script (`flow/dfc/clock.tcl`) finds the macro columns and
+  bands, the register and SRAM clock pins and the 45 clock gates by query
+  and derives a clock plan from them (specification, section 4.4): sink
+  clusters of 40 sinks and 64 um from the register density and a
+  `clkbuf_16`'s drive at the 0.20 ns slew aim, tree buffers 615 um apart
+  from the clock wire's capacitance at the rule, the copies of each clock
+  gate, the windows of the SRAM clock pins, and a root of its own size for
+  `report_clk`. It reports the plan in the clock stage's log, and
+  `CLOCK_PLAN` builds any part of it.
+- Built: a routing rule of twice the width on met3 and met4 and twice the
+  spacing on met1 to met4 on the 197 nets of the upper levels, in place of
+  the builder's own rule on 30 of them. The builder's other settings are
+  those of release 1.1.
+- Not built, each tried on two placements: sink clusters, buffer spacing,
+  cluster buffers, estimates on the clock layers, the builder's and the
+  script's gate copies, a separate `report_clk` tree, and the plan as a
+  whole (20 trials).
+- `make views` and `make eco-views` clear their folders when the database
+  changes and remove a file that no rule writes.
+- `make clock-picture` draws the clock nets over the floorplan
+  (specification, section 4.3), and `make clock-nets` reports clock wire
+  by layer and rule with the clock nets' capacitance from the SPEF.
+
+| Figure | Release 1.1 (run 28, ECO run 29) | Release 1.2 (run 30, ECO run 31) |
+|---|---|---|
+| Clock levels, core_clk, with the gates | 7-8 | 7-8 |
+| Insertion delay, core_clk, ss_100C_1v60 (own check) | 3.066-3.322 ns | 3.263-3.527 ns |
+| Insertion delay, core_clk, ff_n40C_1v95 (own check) | 1.126-1.242 ns | 1.183-1.301 ns |
+| Skew, core_clk, ss_100C_1v60, own check and sign-off | 0.256 and 0.328 ns | 0.264 and 0.300 ns |
+| Skew, core_clk, ff_n40C_1v95 (own check) | 0.116 ns | 0.118 ns |
+| Clock tree cells, core_clk and report_clk | 613 and 14 | 613 and 14 |
+| Clock nets with a routing rule | 30 (builder's) | 197 (twice width and spacing) |
+| Coupling capacitance of the clock nets, ss_100C_1v60 | 5.465 pF | 5.243 pF |
+| Clock network power on the workload | 8.271 mW | 8.341 mW |
+| Power on the workload | 100.81 mW (estimate) | 100.91 mW (estimate) |
+| Placed standard cells | 24,163 | 24,382 |
+| Standard-cell area | 384,865 um2 | 386,341 um2 |
+| Setup slack, ss_100C_1v60 | +0.519 ns | +0.460 ns |
+| Hold slack, ff_n40C_1v95 | +0.058 ns | +0.071 ns |
+| ECO: cells changed | 75 of 24,163 (0.31%) | 39 of 24,382 (0.16%) |
+| ECO: setup and hold slack, updated kit | +0.392 and +0.059 ns | +0.371 and +0.066 ns |
+
+The clock structure has now been tried twice and not kept either time:
+
+| Try | Best figures at ss_100C_1v60 (own check) | Cause |
+|---|---|---|
+| By region, trunk by hand (run 27e, release 1.1) | 3.49-4.02 ns, 0.530 ns skew, 788 cells, 8.19 mW | Trunk stages travel 1,000 um before any fanout; gate branches set the leaf depth |
+| Derived plan for the builder, whole (run 30b) | 3.91-4.38 ns, 0.471 ns skew, 1,183 cells, 15.70 mW | 380 gate copies and clusters forced on the builder |
+| Derived plan, best single part on run 28's placement (30h, clusters of 40) | 4.29-4.52 ns, 0.227 ns skew, 639 cells, 8.13 mW | Five levels more; on run 22's placement the same part gave 431 fewer cells |
+| Builder's own tree (release 1.1, run 28) | 3.07-3.32 ns, 0.256 ns skew, 613 cells, 7.34 mW | |
+
+Open: the clock plan's aims (skew, cells and clock power at or below
+release 1.1's, depth within one level on two placements) are not met;
+the SRAM figures are estimates (typical-only views); the 0.5 ns at the
+SRAM inputs rests on the flow's own slew report; the IR drop is measured
+with ideal sources at the met5 pins; 19,466 cells after synthesis
+against the first estimate of 36,000.
 
 ## Release 1.1
 
@@ -231,7 +311,11 @@ on both configurations and the block's own checks on both layouts (scan
 shift through every chain, four-state reset state, clock tree skew,
 latency, slew, cells and power, floorplan and pin order, ECO acceptance,
 views). `make signoff SIGNOFF_FLAGS=--release` runs the sign-off command
-with its release bars.
+with its release bars. `make cts CLOCK_PLAN="part=1 ..."` builds the clock
+trees with parts of the clock plan that the release leaves out, as the
+trials of release 1.2 did (`flow/dfc/clock.tcl`), `make clock-nets`
+reports the clock wire by layer and routing rule with the clock nets'
+capacitance, and `make clock-picture` draws the routed clock nets.
 `make views` and `make eco-views` write the hand-off views of the block
 and of the ECO database (GDS, LEF, Liberty at three corners, netlists with
 and without supplies, SPEF at three extraction corners, SDC of both modes
