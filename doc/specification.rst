@@ -513,6 +513,19 @@ derives and reports the other parts, which the ``CLOCK_PLAN`` setting of
 the flow builds again. The trials are recorded in the implementation
 runs (release 1.2).
 
+The cells and aims that every part shares are those of section 4.3. The
+tree is built from the library's clock buffers ``clkbuf_4``, ``clkbuf_8``
+and ``clkbuf_16``; ``clkbuf_1`` and ``clkbuf_2`` reach the slew aim at
+0.022 pF or less, eight sinks, and would only add levels. The root is a
+``clkbuf_16``, the strongest, because it drives the longest wire, from
+the pin into the core. The slew aim of 0.20 ns at ss_100C_1v60 keeps the
+register clock pins near 0.12 ns at tt_025C_1v80 (126 ps at most in run
+30's sign-off run), under the sign-off limit of 150 ps there. The skew
+limit of 0.20 ns leaves more than half of the 0.5 ns by which the
+sign-off command's clock check lets a port register stand from the mean
+latency in the functional mode, against which the port budgets of
+section 8.2 count.
+
 4.4.1 Bands and register density
 ''''''''''''''''''''''''''''''''
 
@@ -559,8 +572,9 @@ span (width plus height) of 91 um at the median.
 4.4.3 Buffer spacing
 ''''''''''''''''''''
 
-A tree buffer drives up to four tree buffers at the end of its wire. The
-wire's resistance adds little: on met3 at the rule, 0.078 ohm/um (the
+A tree buffer drives up to four tree buffers at the end of its wire, as
+162 of the 195 nets of the builder's upper levels in run 28 do (three at
+the median). The wire's resistance adds little: on met3 at the rule, 0.078 ohm/um (the
 kit's 0.047 ohm per square over 0.60 um) and 0.154 fF/um give an Elmore
 delay of 0.5 r c L^2 = 6 ps over 1,000 um, against 0.34 to 0.37 ns of
 the buffer. The capacitance sets the spacing. At the rule a micron of
@@ -613,9 +627,10 @@ doubles the current that the wires may carry under the kit's
 electromigration rules, which no check of the flow or of the sign-off
 measures. Measured on the extractions of runs 28 and 30 (the flow's
 final SPEF at ss_100C_1v60, the same 197 nets), the coupling of the
-upper levels falls by a fifth while their capacitance to the layers
-above and below grows, because the wider wires overlap more of the
-signal wiring there:
+upper levels falls by a fifth, while the rest of their capacitance, which
+the extraction gives to ground, grows by 1.4 pF, more than the coupling
+falls. The wider wires face more of the substrate and of the wiring on
+the layers above and below, which the estimate above leaves out:
 
 ================================  ============  ============
 Upper-level nets (197)            Run 28        Run 30
@@ -724,10 +739,11 @@ registers by as much as the slack of the paths that the shift makes
 worse. A later pin clock gives the address, data and select inputs more
 setup time and less hold, and the read data, launched by the macro and
 captured by the registers, less setup and more hold. The window of each
-pin is taken from the paths of run 28 (the flow's final timing; setup at
-ss_100C_1v60, hold at ff_n40C_1v95), as an offset from the mean latency
-of its clock's registers. It is bounded late by the hold of the inputs
-(0.17 to 0.56 ns) and early by the setup of the address (1.75 to 3.5 ns
+pin is taken from run 28, from the SRAM path report on the sign-off
+extraction (setup at ss_100C_1v60, hold at ff_n40C_1v95) and the pin's
+place in the flow's final timing, as an offset from the mean latency of
+its clock's registers. It is bounded late by the hold of the inputs
+(0.19 to 0.56 ns) and early by the setup of the address (1.75 to 3.5 ns
 on the node and delay SRAMs), so every pin needs a latency near the
 registers' mean: from 1.75 ns before it to 0.19 ns after it, the
 narrowest bounds being port 1 of ``u_node[1]`` early and port 0 of

@@ -174,12 +174,12 @@ at 153 ps of slew at tt_025C_1v80 against 150 ps.
 ==============
 
 The rule passes sign-off and raises the clock power on the workload by
-0.07 mW (0.8%, 8.271 to 8.341 mW), so it is kept (specification, section 4.4.4). On run 28's
-placement it cuts the coupling of the clock nets from 5.465 to 5.243 pF
-and that of the 197 upper-level nets from 2.005 to 1.610 pF, and the
-sign-off skew falls from 0.328 to 0.300 ns; but the wider wires add
-1.4 pF over the layers above and below, and the tree reaches the
-registers 0.20 ns later. On run 22's placement it cuts the coupling from
+0.07 mW (0.8%, 8.271 to 8.341 mW), so it is kept (specification, section
+4.4.4). On run 28's placement it cuts the coupling of the clock nets from
+5.465 to 5.243 pF and that of the 197 upper-level nets from 2.005 to
+1.610 pF, and the sign-off skew falls from 0.328 to 0.300 ns; but the
+extraction gives the wider wires 1.4 pF more to ground, and the tree
+reaches the registers 0.20 ns later. On run 22's placement it cuts the coupling from
 6.150 to 5.797 pF, and the sign-off skew rises from 0.257 to 0.278 ns.
 
 No other part improved the figures on both placements, and none held
