@@ -58,12 +58,17 @@ Open:
   check (release 1.1: 3.07 to 3.32 ns, 0.256 ns), the clock power on the
   workload is 8.34 mW (8.27 mW), and the depth still follows the tree
   builder: 7 to 8 levels on run 28's placement and 9 to 11 on run 22's.
-  No part of the derived plan improved the figures on both placements,
-  because the builder's tree turns on small changes of what it is given
+  No part of the derived plan improved the figures on both placements;
+  the builder's tree turned on small changes of what it was given
   (`runs/release_1_2.rst`, section 2).
-- The rule makes the tree 0.20 ns later, and the repairs that follow add
-  219 cells (0.9%) and 1,476 um2; setup slack falls from +0.519 to
-  +0.460 ns. Its gain in coupling is one that the sign-off command does
+- The estimates of the clock stage keep the platform's clock layer,
+  met3, while the router keeps the upper levels on met3 and met4.
+  Estimates on both layers were built and made the trees worse on both
+  placements (skew 0.378 and 0.571 ns at ss_100C_1v60 by the block's
+  check), so the plan's aim of one set of layers for both is not met.
+- With the rule the tree reaches the registers 0.20 ns later, and run 30
+  places 219 cells (0.9%) and 1,476 um2 more than run 28; setup slack
+  falls from +0.519 to +0.460 ns. Its gain in coupling is one that the sign-off command does
   not judge, and its electromigration margin is not measured by any check.
 - Copies of clock gates are not in the design: eqcheck ended INCONCLUSIVE
   on both kinds of copies that were tried, although the sign-off
