@@ -139,3 +139,51 @@ figures of the block's sign-off report and the 92 of the ECO's, every
 one equalled the recorded run but the simulation time of the RTL bench
 (6.16 against 6.12 s, and 5.51 against 5.70 s). Each figure of the
 README's table was compared with this run, and none differed.
+
+3 Release 1.2
+=============
+
+A fresh clone of commit fd13e8d, with ``build/`` linked to a new empty
+folder beside the locked limits, ran the same command:
+
+::
+
+    make signoff SIGNOFF_FLAGS=--release
+
+It took 101 minutes, part of them beside a CI run on the same machine.
+Every step passed. The lines below are taken from its log.
+
+::
+
+    signoff run signoff/dfc.toml --release -j 10 --out build/signoff/dfc
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dfc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    check-scan: 9 chains of build/dfc/final/dfc.v shift
+    check-xprop: no control output unknown after reset, seeds 1 2 3
+    check-xprop-netlist: no control output of build/dfc/final/dfc.v unknown after reset
+    PASS utilization: 44.0% of the core, within 45.0% +/- 2.0
+    PASS pins: 170 functional pins on the south edge and 20 scan pins on the west, in order
+    views check: all checks pass in build/dfc/views
+    PASS   no banned instance remains         0 in the ECO, 0 in the frozen design
+    PASS   no macro moved                     8 macros, 0 changed
+    PASS   no pin moved                       192 pins, 0 changed
+    PASS   under 10% of cells changed         0.16% of 24382
+    check-scan: 9 chains of build/eco/dfc.v shift
+    check-xprop-netlist: no control output of build/eco/dfc.v unknown after reset
+    views check: all checks pass in build/eco/views
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dfc_eco: 31 passed; not applicable: rebuilt, levels, faults
+    make signoff: every step passed
+
+The clone's clock script is that of run 30 with the tree-buffer spacing
+that the plan reports derived anew (615 um for 549 um); the spacing is
+not built, and the final DEF of the block is byte for byte that of run
+30, and the ECO's DEF that of run 31. Of the 86 figures of the block's
+sign-off report and the 92 of the ECO's, every one equals the recorded
+run but the simulation time of the RTL bench (6.48 against 5.90 s, and
+6.19 against 5.40 s). The clock tree check gives the figures of run 30
+(specification, section 4.3). The views that the clone wrote equal those
+of the reused build folder of runs 30 and 31 but for the dates inside
+the GDS (release 1.2 record, section 5). Each figure of the README's
+table and of its release 1.2 section was compared with this run, and
+none differed.

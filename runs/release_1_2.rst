@@ -266,3 +266,12 @@ which pass the views check. Later, with the database unchanged, a planted
 build/dfc/views/dfc_func.sdc, which no rule of the views writes"), and
 nothing else was written.
 
+The views of that reused folder were then compared with those that a
+fresh clone of commit fd13e8d wrote into a new empty build folder, for
+the block and for the ECO database. Both folders hold the same 18 files.
+Sixteen of the 17 views are byte for byte the same; the GDS views differ
+only in the dates of their library and structure records (512 records in
+the block's, 502 in the ECO's), and with those dates blanked they are the
+same. The manifests differ in those GDS checksums and in the commit and
+run that they name.
+

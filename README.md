@@ -48,8 +48,10 @@ floorplan and pins, ECO acceptance) pass on both; eqcheck proves run 30's
 final netlist equal to the RTL; both sets of hand-off views are written
 by `make views` and `make eco-views`, which now clear their folders when
 the database changes and remove any file that no rule writes, and pass
-the views check; `make signoff` passed as one command from a clean clone
-of release 1.1 at the start of this work (`runs/release.rst`).
+the views check, and a reused build folder gives the views of a fresh
+one; `make signoff` passed as one command from a clean clone of release
+1.1 at the start of this work and from one of release 1.2
+(`runs/release.rst`).
 
 Open:
 
@@ -115,7 +117,7 @@ testbench's workload run.
 
 ## Release 1.2
 
-Release 1.2 is the commit that adds this section, on the RTL, outline, pins and macro
+Release 1.2 is commit fd13e8d, on the RTL, outline, pins and macro
 positions of release 1.0. Its layouts are run 30 (block) and run 31
 (kit-update ECO), recorded in `runs/release_1_2.rst`. What changed from
 release 1.1:
@@ -171,8 +173,25 @@ The clock structure has now been tried twice and not kept either time:
 | Derived plan, best single part on run 28's placement (30h, clusters of 40) | 4.29-4.52 ns, 0.227 ns skew, 639 cells, 8.13 mW | Five levels more; on run 22's placement the same part gave 431 fewer cells |
 | Builder's own tree (release 1.1, run 28) | 3.07-3.32 ns, 0.256 ns skew, 613 cells, 7.34 mW | |
 
+A fresh clone of commit fd13e8d, with `build/` linked to a new empty
+folder, ran `make signoff SIGNOFF_FLAGS=--release` as one command in 101
+minutes, and every step passed:
+
+| Configuration | Command | Verdict |
+|---|---|---|
+| Block, run 30 | `signoff run signoff/dfc.toml --release` | SIGNOFF PASS, 30 checks, record within 2% |
+| ECO, run 31 | `signoff run signoff/dfc_eco.toml --release` | SIGNOFF PASS, 31 checks, record within 2% |
+| Own checks on both layouts, ECO acceptance, both view checks | `make signoff` steps | every step passed |
+
+Both DEFs are byte for byte those of runs 30 and 31, and every sign-off
+figure equals the recorded runs but the RTL bench's simulation time, so
+the tables above are the release's figures (`runs/release.rst`). CI
+(`.ci/run` in a clean clone with an empty HOME) passed on commit fd13e8d
+in 8 minutes.
+
 Open: the clock plan's aims (skew, cells and clock power at or below
 release 1.1's, depth within one level on two placements) are not met;
+the clock stage's estimates keep the platform's clock layer;
 the SRAM figures are estimates (typical-only views); the 0.5 ns at the
 SRAM inputs rests on the flow's own slew report; the IR drop is measured
 with ideal sources at the met5 pins; 19,466 cells after synthesis
