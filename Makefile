@@ -6,7 +6,12 @@
 BLOCK   ?= dfc
 ENGINES ?= 10
 THREADS ?= 8
-BUILD   ?= build/$(BLOCK)
+
+# A configuration is one layout of the block: its settings and floorplan
+# stand in flow/$(CONFIG), its build in build/$(CONFIG). dfc is the block
+# as released; dfc_compact is the compact derivative (make compact-TARGET).
+CONFIG  := $(BLOCK)
+BUILD   ?= build/$(CONFIG)
 
 RTL        ?= $(sort $(wildcard rtl/*.sv))
 PARAMETERS ?= ENGINES=$(ENGINES)
@@ -33,6 +38,10 @@ CELL_DIR     := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 SRAM_DIR     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 KIT          := $(BUILD)/kit
 
+# Kit files that the build writes itself, such as the updated kit of the
+# compact derivative, join the stamps of every stage.
+KIT_INPUTS   :=
+
 TECH_LEF        := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 CELL_LEF        := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 SLOW_LIBERTY    := $(CELL_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -45,6 +54,7 @@ MACRO_LIBERTY := $(MACROS:%=$(KIT)/%.lib)
 MACRO_GDS     := $(MACROS:%=$(SRAM_DIR)/gds/%.gds)
 CELL_GDS      := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
 RCX_DIR       := $(PDK_ROOT)/sky130A/libs.tech/openlane
+SET_RC        := $(PLATFORM_DIR)/setRC.tcl
 
 # Probe cells carry shapes on every layer, and the low-power cells
 # need supplies that the block does not have.
@@ -92,12 +102,14 @@ FORCE:
 # ----------------------------------------------------------------------
 
 export FLOW_BLOCK           = $(BLOCK)
+export FLOW_CONFIG          = $(CONFIG)
 export FLOW_BUILD           = $(BUILD)
 export FLOW_THREADS         = $(THREADS)
 export FLOW_SDC             = $(SDC)
 export FLOW_CLOCK_SCRIPT    = $(CLOCK_SCRIPT)
 export FLOW_PLATFORM_DIR    = $(PLATFORM_DIR)
 export FLOW_RCX_DIR         = $(RCX_DIR)
+export FLOW_SET_RC          = $(SET_RC)
 export FLOW_TECH_LEF        = $(TECH_LEF)
 export FLOW_CELL_LEF        = $(CELL_LEF)
 export FLOW_MACRO_LEF       = $(MACRO_LEF)
@@ -112,7 +124,7 @@ export FLOW_MIN_ROUTING_LAYER = $(MIN_ROUTING_LAYER)
 export FLOW_MAX_ROUTING_LAYER = $(MAX_ROUTING_LAYER)
 export FLOW_MIN_CLOCK_LAYER   = $(MIN_CLOCK_LAYER)
 
-FLOW_LIBRARY := flow/common.tcl flow/$(BLOCK)/setup.tcl $(FLOW_LAYOUT_HOOK)
+FLOW_LIBRARY := flow/common.tcl flow/$(CONFIG)/setup.tcl $(FLOW_LAYOUT_HOOK)
 KIT_FILES    := $(MACRO_LEF) $(MACRO_LIBERTY)
 
 # ----------------------------------------------------------------------
@@ -122,7 +134,7 @@ KIT_FILES    := $(MACRO_LEF) $(MACRO_LIBERTY)
 .PHONY: synth
 synth: $(BUILD)/synth/$(BLOCK).v
 
-$(BUILD)/synth/inputs.sum: $(RTL) $(SDC) tools/synth.tcl $(KIT_FILES) FORCE
+$(BUILD)/synth/inputs.sum: $(RTL) $(SDC) tools/synth.tcl $(KIT_FILES) $(KIT_INPUTS) FORCE
 	$(call stamp,$(PARAMETERS) $(DONT_USE) $(KEEP_MODULES))
 
 $(BUILD)/synth/$(BLOCK).v: $(BUILD)/synth/inputs.sum flow/cell_report.tcl
@@ -138,10 +150,14 @@ $(BUILD)/synth/$(BLOCK).v: $(BUILD)/synth/inputs.sum flow/cell_report.tcl
 floorplan: $(BUILD)/floorplan/$(BLOCK).odb
 
 FLOORPLAN_INPUTS := $(BUILD)/synth/$(BLOCK).v $(FLOW_LIBRARY) flow/floorplan.tcl \
-    flow/pdn.tcl flow/scan_swap.tcl flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pin_order.txt
+    flow/pdn.tcl flow/scan_swap.tcl flow/$(CONFIG)/floorplan.tcl flow/$(BLOCK)/pin_order.txt
 
-$(BUILD)/floorplan/inputs.sum: $(FLOORPLAN_INPUTS) $(SDC) $(KIT_FILES) FORCE
-	$(call stamp)
+# Settings of the floorplan script that a configuration takes from make
+FLOORPLAN_SETTINGS :=
+export FLOW_FLOORPLAN_SETTINGS = $(FLOORPLAN_SETTINGS)
+
+$(BUILD)/floorplan/inputs.sum: $(FLOORPLAN_INPUTS) $(SDC) $(KIT_FILES) $(KIT_INPUTS) FORCE
+	$(call stamp,$(if $(FLOORPLAN_SETTINGS),floorplan settings: $(FLOORPLAN_SETTINGS)))
 
 $(BUILD)/floorplan/$(BLOCK).odb: $(BUILD)/floorplan/inputs.sum
 	$(call run_layout,flow/floorplan.tcl,$(BUILD)/floorplan/floorplan.log)
@@ -156,7 +172,7 @@ place: $(BUILD)/place/$(BLOCK).odb $(BUILD)/place/$(BLOCK).png
 PLACE_INPUTS := $(BUILD)/floorplan/$(BLOCK).odb $(FLOW_LIBRARY) flow/place.tcl \
     flow/scan_stitch.tcl flow/report.tcl
 
-$(BUILD)/place/inputs.sum: $(PLACE_INPUTS) $(SDC) FORCE
+$(BUILD)/place/inputs.sum: $(PLACE_INPUTS) $(SDC) $(KIT_INPUTS) FORCE
 	$(call stamp)
 
 $(BUILD)/place/$(BLOCK).odb: $(BUILD)/place/inputs.sum
@@ -181,7 +197,7 @@ export FLOW_CLOCK_PLAN = $(CLOCK_PLAN)
 
 CTS_INPUTS := $(BUILD)/place/$(BLOCK).odb $(FLOW_LIBRARY) flow/cts.tcl $(CLOCK_SCRIPT) flow/report.tcl
 
-$(BUILD)/cts/inputs.sum: $(CTS_INPUTS) $(SDC) FORCE
+$(BUILD)/cts/inputs.sum: $(CTS_INPUTS) $(SDC) $(KIT_INPUTS) FORCE
 	$(call stamp,clock plan: $(CLOCK_PLAN))
 
 $(BUILD)/cts/$(BLOCK).odb: $(BUILD)/cts/inputs.sum
@@ -196,7 +212,7 @@ route: $(BUILD)/route/$(BLOCK).odb
 
 ROUTE_INPUTS := $(BUILD)/cts/$(BLOCK).odb $(FLOW_LIBRARY) flow/route.tcl flow/report.tcl
 
-$(BUILD)/route/inputs.sum: $(ROUTE_INPUTS) $(SDC) FORCE
+$(BUILD)/route/inputs.sum: $(ROUTE_INPUTS) $(SDC) $(KIT_INPUTS) FORCE
 	$(call stamp)
 
 $(BUILD)/route/$(BLOCK).odb: $(BUILD)/route/inputs.sum
@@ -212,7 +228,7 @@ gds: $(BUILD)/final/$(BLOCK).gds
 
 FINAL_INPUTS := $(BUILD)/route/$(BLOCK).odb $(FLOW_LIBRARY) flow/finish.tcl flow/report.tcl
 
-$(BUILD)/final/inputs.sum: $(FINAL_INPUTS) $(SDC) FORCE
+$(BUILD)/final/inputs.sum: $(FINAL_INPUTS) $(SDC) $(KIT_INPUTS) FORCE
 	$(call stamp)
 
 $(BUILD)/final/$(BLOCK).odb: $(BUILD)/final/inputs.sum
@@ -237,6 +253,82 @@ clean:
 include eco/eco.mk
 
 # ----------------------------------------------------------------------
+# Compact derivative
+# ----------------------------------------------------------------------
+
+# dfc_compact is the same RTL, ports, pin order, clocks and constraints in
+# a compact outline, built on the updated kit from synthesis on. Any
+# target of this Makefile runs for it as compact-TARGET, for example
+# 'make compact-place' or 'make compact-gds'. Its own scripts stand in
+# flow/dfc_compact, and the generic stages are the block's.
+COMPACT       := dfc_compact
+COMPACT_BUILD := build/$(COMPACT)
+COMPACT_KIT_INPUTS = $(ECO_TECH_LEF) $(ECO_KIT)/setRC.tcl \
+    $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(ECO_KIT)/sky130_fd_sc_hd__$(corner).lib) \
+    $(foreach rc,min nom max,$(ECO_KIT)/rules.openrcx.sky130A.$(rc).calibre)
+# The cells that the kit update bans, from its own list, are also kept
+# from every step of the derivative, although its Liberty no longer has them
+BANNED_CELLS := $(shell cd eco && python3 -c 'from kit_update import BANNED; print(" ".join(BANNED))')
+
+COMPACT_SETTINGS = CONFIG=$(COMPACT) BUILD=$(COMPACT_BUILD) DONT_USE="$(DONT_USE) $(BANNED_CELLS)" \
+    TECH_LEF=$(ECO_TECH_LEF) SET_RC=$(ECO_KIT)/setRC.tcl RCX_DIR=$(ECO_KIT) \
+    SLOW_LIBERTY=$(ECO_KIT)/$(notdir $(SLOW_LIBERTY)) \
+    TYPICAL_LIBERTY=$(ECO_KIT)/$(notdir $(TYPICAL_LIBERTY)) \
+    FAST_LIBERTY=$(ECO_KIT)/$(notdir $(FAST_LIBERTY)) \
+    KIT_INPUTS="$(COMPACT_KIT_INPUTS)" \
+    VIEW_KIT=updated VIEW_LIBERTY_DIR=$(ECO_KIT) VIEW_RC_RULES=$(ECO_KIT) VIEW_CONFIGURATION=$(COMPACT) \
+    CLOCK_TREE_RC=$(ECO_KIT)/setRC.tcl
+
+.PHONY: compact compact-own-checks check-compact-views signoff-compact
+compact: $(ECO_KIT_CHECK)
+	$(MAKE) --no-print-directory gds views $(COMPACT_SETTINGS)
+
+compact-%: $(ECO_KIT_CHECK) FORCE
+	$(MAKE) --no-print-directory $* $(COMPACT_SETTINGS)
+
+# Crowded places of the placed design and their picture, for comparing
+# arrangements (FLOORPLAN_SETTINGS and COMPACT_BUILD name a trial)
+.PHONY: congestion
+congestion: $(BUILD)/place/$(BLOCK).odb flow/congestion.tcl flow/congestion_picture.tcl
+	$(call run_layout,flow/congestion.tcl,$(BUILD)/place/congestion.log)
+	FLOW_PICTURE_STAGE=place $(call run_viewer,flow/congestion_picture.tcl,$(BUILD)/place/congestion_picture.log)
+
+# The early sign-off of the derivative on its own placement, for CI
+.PHONY: compact-signoff-early
+compact-signoff-early: $(ECO_KIT_CHECK)
+	$(MAKE) --no-print-directory place $(COMPACT_SETTINGS)
+	signoff run signoff/dfc_compact.toml -j $(CHECK_THREADS) --early $(COMPACT_BUILD)/place/$(BLOCK).def \
+	    --out $(CHECKS_DIR)/compact/signoff-early
+
+# The block's own checks on the derivative's layout: scan shift through
+# every chain, four-state reset on the final netlist, clock trees,
+# floorplan, pins and utilization at placement, no banned cell, and the
+# final netlist against the RTL
+COMPACT_CHECK_SETTINGS = CHECKS_DIR=build/checks/compact OWN_DIR=build/checks/own_compact \
+    PLACED_DEF=$(COMPACT_BUILD)/place/dfc.def SYNTH_NETLIST=$(COMPACT_BUILD)/synth/dfc.v \
+    SCAN_NETLIST=$(COMPACT_BUILD)/final/dfc.v SCAN_CHAIN_REPORT=$(COMPACT_BUILD)/place/place.log \
+    CLOCK_TREE_DEF=$(COMPACT_BUILD)/final/dfc.def CLOCK_TREE_SPEF=$(COMPACT_BUILD)/final/dfc.spef \
+    CLOCK_TREE_FAST_SPEF=$(COMPACT_BUILD)/final/dfc_min.spef TARGET_UTILIZATION=65 \
+    EQUIVALENCE_STAGES=$(COMPACT_BUILD)/synth/stages EQUIVALENCE_DEF=$(COMPACT_BUILD)/final/dfc.def \
+    BANNED_NETLIST=$(COMPACT_BUILD)/final/dfc.v SIGNOFF_CONFIG=signoff/dfc_compact.toml \
+    CELL_LIB=$(ECO_KIT)/$(notdir $(SLOW_LIBERTY))
+
+compact-own-checks: $(ECO_KIT_CHECK)
+	failed=""; \
+	for step in check-floorplan check-scan check-xprop-netlist check-clock-tree check-banned-cells check-equivalence; do \
+	  $(MAKE) --no-print-directory $$step $(COMPACT_SETTINGS) $(COMPACT_CHECK_SETTINGS) || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "compact-own-checks: failed:$$failed"; exit 1; fi; \
+	echo "compact-own-checks: every check passed"
+
+check-compact-views: $(ECO_KIT_CHECK)
+	$(MAKE) --no-print-directory check-views $(COMPACT_SETTINGS)
+
+signoff-compact: $(ECO_KIT_CHECK)
+	$(MAKE) --no-print-directory compact-gds
+	signoff run signoff/dfc_compact.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff/dfc_compact
+
+# ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
 
@@ -246,10 +338,11 @@ include eco/eco.mk
 SIGNOFF_THREADS ?= 10
 SIGNOFF_FLAGS   ?=
 SIGNOFF_STEPS   := signoff-block check-scan check-xprop check-xprop-netlist check-clock-tree \
-                   check-floorplan check-views eco-check eco-own-checks check-eco-views signoff-eco
+                   check-floorplan check-views eco-check eco-own-checks check-eco-views signoff-eco \
+                   signoff-compact compact-own-checks check-compact-views
 
 .PHONY: signoff signoff-block signoff-eco
-signoff: gds views eco eco-views
+signoff: gds views eco eco-views compact
 	failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \

@@ -12,6 +12,7 @@ MIN_ROUTING_LAYER ?=
 MAX_ROUTING_LAYER ?=
 FAULT_CASES       ?= tests/cases/layout_faults
 SYNTH_NETLIST     ?= build/dfc/synth/dfc.v
+TARGET_UTILIZATION ?= 45
 
 CHECK_OPENROAD = openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
 
@@ -25,7 +26,8 @@ REFERENCE_LIBERTY = $(KIT_REFERENCE)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100
                     $(SRAM_NAMES:%=$(KIT_REFERENCE)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib)
 CHECK_LEFS       ?= $(if $(TECH_LEF),$(TECH_LEF) $(CELL_LEF) $(MACRO_LEF),$(REFERENCE_LEFS))
 CHECK_LIBERTY    ?= $(if $(SLOW_LIBERTY),$(SLOW_LIBERTY) $(MACRO_LIBERTY),$(REFERENCE_LIBERTY))
-SIGNOFF_RUN    = signoff run signoff/dfc.toml -j $(CHECK_THREADS)
+SIGNOFF_CONFIG ?= signoff/dfc.toml
+SIGNOFF_RUN    = signoff run $(SIGNOFF_CONFIG) -j $(CHECK_THREADS)
 
 .PHONY: ci signoff-bench check-place signoff-early check-floorplan check-eco-projection check-faults
 
@@ -35,7 +37,7 @@ SIGNOFF_RUN    = signoff run signoff/dfc.toml -j $(CHECK_THREADS)
 
 ci: check-faults signoff-bench check-eco-projection check-place signoff-early check-floorplan check-equivalence \
     check-xprop check-xprop-fault check-scan check-scan-faults check-clock-tree-fault check-views-fault \
-    check-sram-derates check-sram-derates-fault
+    check-sram-derates check-sram-derates-fault check-banned-cells-fault compact-signoff-early
 
 # The committed SRAM derates against their derivation from the kit's
 # Liberty, and a copy with one slow figure changed, which must fail
@@ -97,7 +99,7 @@ check-floorplan: check-place check-floorplan-def
 .PHONY: check-floorplan-def
 check-floorplan-def:
 	mkdir -p $(CHECKS_DIR)/place
-	CHECK_LEFS="$(CHECK_LEFS)" PLACED_DEF=$(PLACED_DEF) PIN_ORDER=$(PIN_ORDER) \
+	CHECK_LEFS="$(CHECK_LEFS)" PLACED_DEF=$(PLACED_DEF) PIN_ORDER=$(PIN_ORDER) TARGET_UTILIZATION=$(TARGET_UTILIZATION) \
 	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
 	  $(CHECK_OPENROAD) checks/floorplan.tcl > $(CHECKS_DIR)/place/floorplan.log 2>&1 \
 	  || { grep '^FAIL' $(CHECKS_DIR)/place/floorplan.log | head -50; exit 1; }
@@ -133,6 +135,26 @@ check-faults:
 	@echo "check-faults: every planted fault was found"
 
 include tools/equivalence.mk
+
+# ----------------------------------------------------------------------
+# Banned cells
+# ----------------------------------------------------------------------
+
+# No cell that the updated kit bans in a netlist built on it, and a copy
+# of a netlist with one banned cell planted, which must fail
+BANNED_NETLIST ?= $(firstword $(wildcard build/dfc_compact/final/dfc.v) build/eco/dfc.v)
+
+.PHONY: check-banned-cells check-banned-cells-fault
+check-banned-cells:
+	test -f $(BANNED_NETLIST)
+	python3 checks/banned_cells.py $(BANNED_NETLIST)
+
+check-banned-cells-fault:
+	mkdir -p $(CHECKS_DIR)/faults
+	! python3 checks/banned_cells.py tests/cases/banned_cells/dfc.v > $(CHECKS_DIR)/faults/banned_cells.log 2>&1
+	cat $(CHECKS_DIR)/faults/banned_cells.log
+	grep -q '^FAIL banned: u_feature.planted_xor3 is sky130_fd_sc_hd__xor3_1' $(CHECKS_DIR)/faults/banned_cells.log
+	@echo "check-banned-cells-fault: the planted banned cell was found"
 
 # ----------------------------------------------------------------------
 # Scan shift, reset states and clock trees

@@ -51,9 +51,13 @@ set core  [$block getCoreArea]
 # ----------------------------------------------------------------------
 
 # Standard cells, taps and macros over the core, as sign-off counts it.
-# The outline is sized for 45%, and the tolerance of two points covers
-# about a quarter of the standard-cell area.
+# The block's outline is sized for 45% and the compact derivative's for
+# 65% (TARGET_UTILIZATION); the tolerance of two points covers about a
+# quarter of the block's standard-cell area.
 set target_pct    45.0
+if {[info exists ::env(TARGET_UTILIZATION)] && $::env(TARGET_UTILIZATION) ne ""} {
+    set target_pct $::env(TARGET_UTILIZATION)
+}
 set tolerance_pct 2.0
 
 set used_area 0.0

@@ -7,6 +7,13 @@ set block_name $::env(FLOW_BLOCK)
 set build_dir  $::env(FLOW_BUILD)
 set platform   $::env(FLOW_PLATFORM_DIR)
 
+# The configuration's own scripts: the block's, or a derivative's
+if {[info exists ::env(FLOW_CONFIG)] && $::env(FLOW_CONFIG) ne ""} {
+    set config_dir [file join [file dirname [info script]] $::env(FLOW_CONFIG)]
+} else {
+    set config_dir [file join [file dirname [info script]] $block_name]
+}
+
 set_thread_count $::env(FLOW_THREADS)
 
 # ----------------------------------------------------------------------
@@ -86,8 +93,17 @@ proc set_via_resistance {} {
     }
 }
 
+# The per-layer values of the wire estimates: the platform's, or those of
+# an updated kit
+proc wire_values_file {} {
+    if {[info exists ::env(FLOW_SET_RC)] && $::env(FLOW_SET_RC) ne ""} {
+        return $::env(FLOW_SET_RC)
+    }
+    return $::platform/setRC.tcl
+}
+
 proc read_wire_values {} {
-    source $::platform/setRC.tcl
+    source [wire_values_file]
     set_via_resistance
     calibrate_wire_estimates [extraction_rules max]
     set_dont_use $::env(FLOW_DONT_USE)

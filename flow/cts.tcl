@@ -5,7 +5,7 @@
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/report.tcl
-source [file dirname [info script]]/$block_name/setup.tcl
+source $config_dir/setup.tcl
 
 load_stage place
 set_placement_padding -masters $tie_cell -left 1 -right 1
@@ -17,6 +17,13 @@ file delete [stage_dir cts]/cells.tsv
 
 estimate_parasitics -placement
 source $::env(FLOW_CLOCK_SCRIPT)
+
+# Where the configuration asks for it, clock nets longer than a buffer's
+# reach get buffers, because the builder aims its slew at the register
+# clock pins only
+if {[info exists clock_net_repair] && $clock_net_repair} {
+    repair_clock_nets
+}
 detailed_placement
 record_cells cts clock_tree
 

@@ -5,7 +5,7 @@
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/report.tcl
-source [file dirname [info script]]/$block_name/setup.tcl
+source $config_dir/setup.tcl
 
 load_stage route
 set ::clock_tree_built 1

@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------
 
 source [file dirname [info script]]/common.tcl
-source [file dirname [info script]]/$block_name/setup.tcl
+source $config_dir/setup.tcl
 
 # ----------------------------------------------------------------------
 # Design
@@ -20,7 +20,7 @@ read_wire_values
 # Outline, macros and pins
 # ----------------------------------------------------------------------
 
-source [file dirname [info script]]/$block_name/floorplan.tcl
+source $config_dir/floorplan.tcl
 set_layers
 
 # ----------------------------------------------------------------------

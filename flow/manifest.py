@@ -127,11 +127,15 @@ def write(options):
 
     manifest = {
         "block": options.block,
+    }
+    if options.configuration:
+        manifest["configuration"] = options.configuration
+    manifest.update({
         "kit": options.kit,
         "database": database_digests(options.work),
         "written": origin(options.run),
         "files": files,
-    }
+    })
     with open(os.path.join(options.views, MANIFEST), "w") as handle:
         json.dump(manifest, handle, indent=2)
         handle.write("\n")
@@ -153,6 +157,8 @@ def main():
     write_parser.add_argument("--block", required=True)
     write_parser.add_argument("--kit", required=True, choices=["original", "updated"])
     write_parser.add_argument("--run", required=True)
+    write_parser.add_argument("--configuration", default="",
+                              help="a layout of the block other than its own, such as dfc_compact")
 
     options = parser.parse_args()
     if options.command == "record":

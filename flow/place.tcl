@@ -5,7 +5,7 @@
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/report.tcl
-source [file dirname [info script]]/$block_name/setup.tcl
+source $config_dir/setup.tcl
 
 load_stage floorplan
 set_placement_padding -masters $tie_cell -left 1 -right 1

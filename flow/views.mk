@@ -7,7 +7,13 @@ RUN ?= unrecorded
 
 VIEW_CORNERS  := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES    := func shift
-VIEW_RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane
+VIEW_RC_RULES ?= $(PDK_ROOT)/sky130A/libs.tech/openlane
+
+# Kit of the block's own views: its name in the manifest and the folder of
+# its cell Liberty (the updated kit's for the compact derivative)
+VIEW_KIT         ?= original
+VIEW_LIBERTY_DIR ?= $(CELL_DIR)/lib
+VIEW_CONFIGURATION ?=
 VIEW_SIBLINGS := $(wildcard constraints/*.tcl)
 
 # Extraction corner and timing role of each Liberty corner, and the
@@ -135,7 +141,8 @@ $(1)/$(BLOCK)_pin_order.txt: flow/$(BLOCK)/pin_order.txt
 	python3 flow/manifest.py record --work $(2) --run $(RUN) $$@
 
 $(1)/manifest.json: $(call view_files,$(1)) flow/manifest.py
-	python3 flow/manifest.py write --views $(1) --work $(2) --block $(BLOCK) --kit $(4) --run $(RUN)
+	python3 flow/manifest.py write --views $(1) --work $(2) --block $(BLOCK) --kit $(4) --run $(RUN) \
+	    $(if $(VIEW_CONFIGURATION),--configuration $(VIEW_CONFIGURATION))
 endef
 
 # Hand-off constraints, one file a mode and corner
@@ -152,7 +159,7 @@ endef
 # Block and ECO database
 # ----------------------------------------------------------------------
 
-$(eval $(call view_rules,$(VIEWS),$(VIEWS_WORK),$(BUILD)/final,original,$(CELL_DIR)/lib,$(TECH_LEF),$(VIEW_RC_RULES)))
+$(eval $(call view_rules,$(VIEWS),$(VIEWS_WORK),$(BUILD)/final,$(VIEW_KIT),$(VIEW_LIBERTY_DIR),$(TECH_LEF),$(VIEW_RC_RULES)))
 
 $(eval $(call view_rules,$(ECO_VIEWS),$(ECO_VIEWS_WORK),$(ECO_DIR),updated,$(ECO_KIT),$(ECO_KIT)/$(notdir $(TECH_LEF)),$(ECO_KIT)))
 

@@ -97,9 +97,10 @@ plan_note "parts built: [lmap {part on} $plan_parts {if {$on} {set part} else co
 # Bands by query
 # ----------------------------------------------------------------------
 
-# Macros that share a left edge form a column, a mirrored pair. Above the
-# upper macro lies the column's upper band, between the two its middle
-# band, and everything else in the core is the south band.
+# Macros that share a left edge form a column, a mirrored pair in the
+# block and a stack of three in its compact derivative. Above the upper
+# macro lies the column's upper band, between two macros a middle band,
+# and everything else in the core is the south band.
 set columns [dict create]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -111,13 +112,20 @@ set bands {}
 set column_number 0
 foreach left [lsort -real [dict keys $columns]] {
     set stack [dict get $columns $left]
-    if {[llength $stack] != 2} continue
+    if {[llength $stack] < 2} continue
     set stack [lsort -real -index 1 $stack]
-    lassign [lindex $stack 0] x0 - x1 lower_top
-    lassign [lindex $stack 1] - upper_bottom - upper_top
     incr column_number
+    lassign [lindex $stack end] x0 - x1 upper_top
     lappend bands [list "column $column_number upper" $x0 $upper_top $x1 [microns [$core yMax]]]
-    lappend bands [list "column $column_number middle" $x0 $lower_top $x1 $upper_bottom]
+    for {set index 1} {$index < [llength $stack]} {incr index} {
+        lassign [lindex $stack [expr {$index - 1}]] - - - lower_top
+        lassign [lindex $stack $index] - upper_bottom
+        set name "column $column_number middle"
+        if {[llength $stack] > 2} {
+            append name " $index"
+        }
+        lappend bands [list $name $x0 $lower_top $x1 $upper_bottom]
+    }
 }
 if {$column_number == 0} {
     error "clock: no macro column found"
