@@ -36,6 +36,9 @@ run_synthesis = mkdir -p $(1) && \
 # Options that the flow's OpenROAD scripts take from this tool
 export FLOW_LAYOUT_HOOK := tools/layout.tcl
 
+# The routability check of this tool, for the congestion map
+export FLOW_ROUTABILITY_HOOK := tools/routability.tcl
+
 # $(call run_layout,SCRIPT,LOG)
 run_layout = $(LAYOUT) -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null 2>&1 || \
     { tail -30 $(2); exit 1; }
