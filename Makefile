@@ -289,9 +289,11 @@ compact-%: $(ECO_KIT_CHECK) FORCE
 # Crowded places of the placed design and their picture, for comparing
 # arrangements (FLOORPLAN_SETTINGS and COMPACT_BUILD name a trial)
 .PHONY: congestion
-congestion: $(BUILD)/place/$(BLOCK).odb flow/congestion.tcl flow/congestion_picture.tcl
+congestion: $(BUILD)/place/$(BLOCK).odb flow/congestion.tcl flow/congestion_map.py
 	$(call run_layout,flow/congestion.tcl,$(BUILD)/place/congestion.log)
-	FLOW_PICTURE_STAGE=place $(call run_viewer,flow/congestion_picture.tcl,$(BUILD)/place/congestion_picture.log)
+	python3 flow/congestion_map.py --def $(BUILD)/place/$(BLOCK).def --crowded $(BUILD)/place/crowded.rpt \
+	    --lef $(MACRO_LEF) --out $(BUILD)/place/$(BLOCK)_congestion.ppm
+	convert $(BUILD)/place/$(BLOCK)_congestion.ppm $(BUILD)/place/$(BLOCK)_congestion.png
 
 # The early sign-off of the derivative on its own placement, for CI
 .PHONY: compact-signoff-early
@@ -311,7 +313,7 @@ COMPACT_CHECK_SETTINGS = CHECKS_DIR=build/checks/compact OWN_DIR=build/checks/ow
     CLOCK_TREE_FAST_SPEF=$(COMPACT_BUILD)/final/dfc_min.spef TARGET_UTILIZATION=65 \
     EQUIVALENCE_STAGES=$(COMPACT_BUILD)/synth/stages EQUIVALENCE_DEF=$(COMPACT_BUILD)/final/dfc.def \
     BANNED_NETLIST=$(COMPACT_BUILD)/final/dfc.v SIGNOFF_CONFIG=signoff/dfc_compact.toml \
-    CELL_LIB=$(ECO_KIT)/$(notdir $(SLOW_LIBERTY))
+    CELL_LIB=$(abspath $(ECO_KIT)/$(notdir $(SLOW_LIBERTY)))
 
 compact-own-checks: $(ECO_KIT_CHECK)
 	failed=""; \
@@ -367,7 +369,7 @@ check-clock-tree: CLOCK_TREE_FAST_SPEF = $(BUILD)/final/$(BLOCK)_min.spef
 .PHONY: picture
 picture: $(BUILD)/final/$(BLOCK).png
 	mkdir -p doc/images
-	convert $< -resize 760x -colors 64 -strip doc/images/$(BLOCK)_layout.png
+	convert $< -resize 760x -colors 64 -strip doc/images/$(CONFIG)_layout.png
 
 # The clock nets of the final layout over the floorplan, for the
 # specification's clock plan

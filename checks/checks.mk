@@ -237,7 +237,7 @@ clock_tree = CHECK_LEFS="$(CHECK_LEFS)" CLOCK_TREE_DEF=$(1) CLOCK_TREE_SDC=$(2) 
 check-clock-tree:
 	test -f $(CLOCK_TREE_DEF)
 	mkdir -p $(OWN_DIR)/clock_tree
-	rm -f $(OWN_DIR)/clock_tree.rpt
+	rm -f $(OWN_DIR)/clock_tree.rpt $(OWN_DIR)/clock_tree_typical.rpt $(OWN_DIR)/clock_tree_shift.rpt $(OWN_DIR)/clock_tree/*.log
 	touch $(OWN_DIR)/clock_tree.rpt
 	failed=0; \
 	$(call clock_tree,$(CLOCK_TREE_DEF),$(CLOCK_TREE_SDC),ss_100C_1v60,$(SLOW_LIBERTY) $(MACRO_LIBERTY),$(OWN_DIR)/clock_tree.rpt,$(OWN_DIR)/clock_tree/ss_100C_1v60.log) || failed=1; \

@@ -19,8 +19,9 @@ showed one more fault of the planned architecture, which is listed as B-1.
 The fixes are in the dfc specification and the dfc interface specification.
 
 A case is serious when it gives a wrong result, loses a word or a pair,
-corrupts a table, hangs a stream, or misses a sign-off limit. Every case
-below is serious.
+corrupts a table, hangs a stream, or misses a sign-off limit. Every case of
+the architecture reviews is serious, and section 2.1 gives the severity of
+each case of the compact derivative.
 
 2 Findings
 ==========
@@ -213,6 +214,137 @@ given as passed passes both in Verilator and in four-state simulation.
      - backlog
      - backlog passes at f60430b
 
+2.1 Compact derivative
+----------------------
+
+The plan of ``dfc_compact`` (dfc specification, section 10) was read
+against the requirements before its first kept layout, looking for
+failures across the floorplan, the kit and the constraints. The table
+gives each finding with its failing case, its fix and the run or test that
+shows it fixed. CD-1 and CD-2 are serious; CD-13 was found by the block's
+clock tree check on trial 32f, not by the reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 16 12
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - CD-1
+     - The derivative's own checks and CI ran only the block's early
+       sign-off, on the original kit, the block's netlist and its die
+       goal of 6,161,700 um2, so nothing judged the derivative's
+       placement before routing.
+     - Serious
+     - The early sign-off of ``signoff/dfc_compact.toml`` runs on the
+       derivative's own placement in CI (``compact-signoff-early``), and
+       the check procedures take the configuration by variable.
+     - ``make ci``
+     - Passes on run 32's scripts
+   * - CD-2
+     - The power grid copied the block's straps and only printed a drop
+       estimate. It chose no pitch or width from the current, would have
+       built the same grid at any power density, and left the SRAM
+       current out.
+     - Serious
+     - The floorplan script derives the met4 pitch from the densest
+       current, the block's share of the drop and the rows of the
+       narrowest channel, reports the SRAM current per met5 strap, and
+       fails where no pitch meets the budget.
+     - Floorplan report of run 32; the same script at 100 and 1,000
+       times the power density
+     - 135.70 um derived; 54.28 um at 100 times; fails at 1,000 times
+   * - CD-3
+     - An edge node column's inner channel was sized for half its engine
+       nets, although its other side has no channel, and the west edge
+       channel left out the 20 scan pins.
+     - Minor
+     - An inner channel takes all the engine nets of an edge column; the
+       west edge channel counts the scan pins.
+     - Floorplan report of run 32
+     - Needs 198.3 and 162.7 um, widths 198.7 and 162.8 um
+   * - CD-4
+     - The outline took the block's 25% growth at placement, so the
+       derivative placed at 63.9%, not 65%.
+     - Minor
+     - The growth is the derivative's own (9%), and the outline is set by
+       the channels where they need more than the area.
+     - Floorplan check of run 32
+     - 63.5%, set by the channels (section 10.1)
+   * - CD-5
+     - The clock plan found only columns of two macros, so the node
+       columns of three were counted as the south band.
+     - Minor
+     - Stacks of any height form a column, with a middle band between
+       each pair.
+     - Clock stage log of run 32; the block's DEF of run 30 rebuilt
+       byte for byte
+     - Bands of all three columns found
+   * - CD-6
+     - The equivalence check proved the derivative's netlist against the
+       original Liberty, which still holds the banned cells.
+     - Minor
+     - The check takes the updated ss_100C_1v60 Liberty.
+     - ``make compact-own-checks``
+     - Equivalent (exit 0) on run 32
+   * - CD-7
+     - The banned cells stayed out only because the updated Liberty lacks
+       them; a stage that read another Liberty could have used them.
+     - Minor
+     - Every step of the derivative names them dont-use, from the
+       kit-update script's own list.
+     - Banned-cell check of run 32
+     - None of 230,695 cells banned
+   * - CD-8
+     - New make settings took their values from the environment, so an
+       exported ``CONFIG`` or ``RCX_DIR`` could change the block's build.
+     - Minor
+     - They are set with ``:=`` and change only from the command line.
+     - The block's DEFs of runs 30 and 31 rebuilt byte for byte
+     - Equal
+   * - CD-9
+     - ``make compact`` wrote the layout and the views in two sub-makes,
+       which race under ``make -j``.
+     - Minor
+     - One sub-make writes both.
+     - ``make compact``
+     - Fixed
+   * - CD-10
+     - The comparison of arrangements had no make target.
+     - Minor
+     - ``make compact-congestion`` writes the crowded places and their map,
+       and the implementation runs give the commands of each trial.
+     - Implementation runs, release 1.3
+     - Trial 32w rebuilt by its command
+   * - CD-11
+     - The derivative's views carry the block's name ``dfc``, so two
+       deliveries would hold two different ``dfc`` macros.
+     - Minor
+     - The manifest names the configuration, and the integration notes
+       state which outline each view set holds.
+     - Views check of the derivative
+     - Passes
+   * - CD-12
+     - New checks and cases were untracked, so a commit of the make files
+       alone would fail CI.
+     - Minor
+     - They are committed with the make files.
+     - ``.ci/run`` from a clean clone
+     - Passes
+   * - CD-13
+     - The feature unit's gated clock spans about 1 mm, and its top net
+       reached 0.531 ns of slew at ss_100C_1v60 against the 0.5 ns limit
+       (trial 32f).
+     - Serious
+     - Clock nets longer than a buffer's reach are buffered after the tree
+       is built.
+     - Clock tree check of run 32
+     - Worst clock slew 0.425 ns
+
 3 Verification
 ==============
 
@@ -229,5 +361,6 @@ the design and 20 of 20 mutants of its control logic.
 
 Every case is covered by a run on the frozen RTL or on its final layout
 (run 30), and each of these runs passes. DR-7 also rests on the sign-off
-of the ECO of run 31 on the updated kit, which gave SIGNOFF PASS. No other
-case is open.
+of the ECO of run 31 on the updated kit, which gave SIGNOFF PASS. The
+cases of the compact derivative are covered by run 32 and its sign-off,
+which gave SIGNOFF PASS. No other case is open.

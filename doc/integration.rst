@@ -326,16 +326,18 @@ rests on the power estimate of 6.2 and is an estimate too.
 One set of views is delivered for each database. The table gives the make
 target that writes each set, its folder and the target that checks it.
 
-====================  ====  ========  ==================  ====================  ========================
-Database              Run   Kit       Written by          Folder                Checked by
-====================  ====  ========  ==================  ====================  ========================
-Block                 28    original  ``make views``      ``build/dfc/views/``  ``make check-views``
-Kit-update ECO        29    updated   ``make eco-views``  ``build/eco/views/``  ``make check-eco-views``
-====================  ====  ========  ==================  ====================  ========================
+====================  ====  ========  ======================  ============================  ============================
+Database              Run   Kit       Written by              Folder                        Checked by
+====================  ====  ========  ======================  ============================  ============================
+Block                 30    original  ``make views``          ``build/dfc/views/``          ``make check-views``
+Kit-update ECO        31    updated   ``make eco-views``      ``build/eco/views/``          ``make check-eco-views``
+Compact derivative    32    updated   ``make compact-views``  ``build/dfc_compact/views/``  ``make check-compact-views``
+====================  ====  ========  ======================  ============================  ============================
 
-The block views are written on the original kit. The ECO views are written
-on the updated kit, with its Liberty, tech LEF and RC rules, so a chip
-closed on the updated kit takes the ECO set.
+The block views are written on the original kit. The ECO views and those of
+the compact derivative (section 8) are written on the updated kit, with its
+Liberty, tech LEF and RC rules, so a chip closed on the updated kit takes
+the ECO set, or the derivative's where it takes the compact outline.
 
 7.2 Files
 ---------
@@ -436,7 +438,104 @@ where the SRAM derates of an SDC are not those of its corner in the
 derate table of the constraints. CI runs the same check on a views folder
 with planted faults, and it must name every one.
 
-8 Not delivered
+8 Compact derivative
+====================
+
+``dfc_compact`` is the same block in a compact outline, built on the
+updated kit (dfc specification, section 10). Its function, ports, pin
+order, clocks, modes and port budgets (section 4) are those of the block,
+and this section gives only what differs. Its figures are those of run 32,
+its final layout.
+
+8.1 Outline and pins
+--------------------
+
+The die is 2525.40 x 1683.60 um, with the core 20 um inside on every side,
+against the block's 3040.14 x 2026.76 um. The functional pins keep the
+order and pitches of section 2.1 on the south edge, and the scan pins the
+order and pitch of section 2.2 on the west edge. The table gives their
+positions in the DEF of run 32, as the centre of each pin.
+
+===========  ===========================================  ======================
+Position     Pin                                          Position (um)
+===========  ===========================================  ======================
+1 to 64      ``oblique_data[0]`` to ``oblique_data[63]``  x = 941.39 to 1231.19
+65, 66       ``oblique_valid``, ``oblique_ready``          x = 1235.79, 1240.39
+67 to 130    ``normal_data[0]`` to ``normal_data[63]``    x = 1244.99 to 1534.79
+131, 132     ``normal_valid``, ``normal_ready``            x = 1539.39, 1543.99
+133 to 136   ``core_clk``, ``core_rst_n``,                x = 1562.39 + 13.8 k
+             ``report_rst_n``, ``report_clk``
+137 to 168   ``result_data[0]`` to ``result_data[31]``    x = 2154.87 to 2297.47
+169, 170     ``result_valid``, ``result_ready``            x = 2302.07, 2306.67
+West 1, 2    ``scan_en``, ``test_mode``                    y = 712.3, 725.9
+West 3 to    ``scan_in[k]``, ``scan_out[k]``, k = 0 to 8  y = 739.5 + 27.2 k and
+20                                                        753.1 + 27.2 k
+===========  ===========================================  ======================
+
+The streams start under the centre macro column, which holds the delay
+line, and the result link stands under the FIFO in the south-east.
+
+8.2 Reference pins and latencies
+--------------------------------
+
+The hand-off SDCs of the derivative count the port delays from the
+reference pins in the table, as section 7.3 describes. Its tree is deeper
+than the block's, so its mean latency of ``core_clk`` is 0.66 ns later at
+ss_100C_1v60 than run 30's.
+
+==============  ===============================================  ============  ============  ============
+Clock           Reference pin                                    ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+                                                                 (ns)          (ns)          (ns)
+==============  ===============================================  ============  ============  ============
+``core_clk``    ``u_assoc.stage1_address[2][6]$_DFF_P_/CLK``     4.048         2.218         1.467
+``report_clk``  ``u_egress.read_pointer_gray[8]$_DFF_PN0_/CLK``  1.696         0.945         0.635
+==============  ===============================================  ============  ============  ============
+
+8.3 SRAM timing budget
+----------------------
+
+The budgets are formed as in section 5, from the worst slack of each pin
+group of run 32 on its sign-off extraction. Every figure is an estimate.
+
+====================================  ==============  ===========  ===========  ==========================  ===========
+Macro figure, pin group               Corner          Timed with   Worst        Worst path                  Budget
+                                                      (ns)         slack (ns)                               (ns)
+====================================  ==============  ===========  ===========  ==========================  ===========
+Read data, clock to output            ss_100C_1v60    1.005        +1.443       ``u_node[4]``               2.45
+Setup, address                        ss_100C_1v60    0.219        +1.976       ``u_node[2]``               2.20
+Setup, chip select and write enable   ss_100C_1v60    0.219        +2.674       ``u_node[1]``               2.89
+Setup, write data and mask            ss_100C_1v60    0.219        +4.229       ``u_node[1]``               4.45
+Hold, every input pin                 ff_n40C_1v95    -0.062       +0.125       ``u_align.u_delay_int``     +0.063
+                                                                                write data
+====================================  ==============  ===========  ===========  ==========================  ===========
+
+Every setup budget is wider than the block's, and the hold budget 0.034 ns
+narrower.
+
+8.4 Power and IR drop
+---------------------
+
+The sign-off run of run 32 gives 103.39 mW on the sustained workload, an
+estimate, with the SRAMs at 5 mW each and their typical views, against
+100.91 mW for the block (section 6.2). The clock network takes 9.22 mW of
+it and the SRAM macros 73.68 mW, the 5 mW each and their Liberty power.
+The static drop is 1.37 mV (0.076%) on VDD and 1.29 mV (0.072%) on VSS, with
+the met5 pins as ideal sources, so the chip grid keeps 2.92% as for the
+block (section 6.3). The met4 straps are 1.6 um wide at a pitch of
+135.70 um (dfc specification, section 10.4); the met5 straps, the block's
+supply pins, are those of section 6.1 over the shorter core.
+
+8.5 Views
+---------
+
+``make compact-views`` writes the derivative's views to
+``build/dfc_compact/views/`` on the updated kit, with the files of section
+7.2, and ``make check-compact-views`` checks them. The macro and its files
+keep the name ``dfc``, because the top module is the same, and the manifest
+names the configuration (``"configuration": "dfc_compact"``). A chip takes
+either the block's or the derivative's set, never both.
+
+9 Not delivered
 ===============
 
 The table lists what the hand-off leaves out, and why.
@@ -456,8 +555,8 @@ Density fill                    The GDS holds no density fill, and the sign-off
                                 check are left to the chip.
 ==============================  ===================================================
 
-9 Status and open items
-=======================
+10 Status and open items
+========================
 
 The table gives what passes on each database.
 

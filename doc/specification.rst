@@ -49,6 +49,8 @@ Design state                   RTL frozen at commit f60430b, outline frozen
                                at 3040.14 x 2026.76 um
 Final layout                   Run 30, signed off, with its kit-update ECO
                                in run 31
+Compact derivative             ``dfc_compact``, 2525.40 x 1683.60 um on the
+                               updated kit, run 32 (section 10)
 =============================  ==============================================
 
 The RTL is frozen at commit f60430b, the last change to the RTL, and the
@@ -724,7 +726,7 @@ check proves the copies. Allowed to copy every gate that spans more
 than a cluster, it made 338 copies on the placement of run 28, and the
 sign-off command's equivalence check proved every register's clock,
 edge, reset and next state of that netlist equal to the synthesized one
-(trial 30g), but eqcheck could not prove it equal to the RTL: it ended
+(trial 30g), but the equivalence checker could not prove it equal to the RTL: it ended
 without a verdict, finding no partner for the copies' latches. The same
 held for the script's copies (trial 30t). The script's own copies share the gate's clock, enable and
 test enable, and split its registers by place (k-means from a cut along
@@ -1323,3 +1325,312 @@ Sign-off on the updated kit        SIGNOFF PASS                SIGNOFF PASS     
 Setup slack, func, ss_100C_1v60    +0.371 ns                   +0.392 ns                   +0.395 ns
 Hold slack, func, ff_n40C_1v95     +0.066 ns                   +0.059 ns                   +0.134 ns
 =================================  ==========================  ==========================  ==========================
+
+10 Compact derivative
+=====================
+
+``dfc_compact`` is the block in a compact outline for a product that needs
+the same function and ports in a smaller die. It keeps the RTL frozen at
+f60430b (``ENGINES`` = 10), the ports, the front end's pin order on the
+south edge, both clocks, both modes and the constraints by mode, and it is
+verified with the same testbench. It is built on the updated kit of
+section 9 from synthesis on, with no ECO afterwards, and signed off with
+its own limits, which add a goal of at most 4,275,000 um2 of die area. The
+make targets of the block run for it as ``compact-TARGET`` (for example
+``make compact-gds`` or ``make compact-own-checks``), its settings and
+floorplan script stand in ``flow/dfc_compact``, and the generic stages of
+the flow are the block's. The figures of this section are those of run 32,
+the derivative's layout, unless a trial is named. The trials are recorded
+in the implementation runs (release 1.3).
+
+10.1 Outline
+------------
+
+The floorplan script derives the outline from the synthesized netlist as a
+3:2 rectangle with its long edge south and a 20 um margin, at 65%
+utilization by the block's measure (standard cells, taps and macros over
+the core at placement, section 6.1). The table gives the terms.
+
+==========================================  ==============
+Term                                        Value
+==========================================  ==============
+Cells of the netlist, flip-flops at the     348,345 um2
+area of their scan twins
+Growth at placement                         9%
+Cells at placement (C)                      379,696 um2
+Macros (M)                                  2,182,482 um2
+Tap share of the core outside the macros    1.64%
+(t)
+Target utilization (U)                      65%
+==========================================  ==============
+
+The growth of 9% is that of the derivative's first placement (trial 32f,
+380,006 um2 of cells for 348,345 um2 in the netlist). The block's 25%
+came from placements that held every net to 0.5 ns of slew (section 6.1).
+The core area follows as in section 6.1.
+
+    A = (C + M (1 - t)) / (U - t) = (379,696 + 2,146,689) / 0.6336 = 3,987,351 um2
+
+which gives a die 2,495.6 um wide. The columns and channels of section 10.3
+need a core of 2,483.9 um, and with the margin and two sites of snapping a
+die of 2,524.8 um. The channels therefore set the width. The die is
+2525.40 x 1683.60 um, 4,251,763 um2, 0.5% under the goal, and the core
+2485 x 1640 um. At 65% by area the inner channels would be 29 um short of
+the nets that they carry. The floorplan check of run 32 measures 63.5% at
+placement.
+
+10.2 Macro arrangement
+----------------------
+
+The macros stand in three columns. The delay pair, with the association
+between its two read ports, stands in the centre column, so that the
+association's field lies at the middle of the die, the stream pins and the
+ingress under it, and the engines on both sides. Each node SRAM stands in a
+side column beside the two engines that it serves: the engine on port 0
+(2k) in the band on its port 0 edge and the engine on port 1 (2k + 1) in
+the band on the other. The FIFO stands MX at the foot of the east column,
+its read port over the result pins. Every macro is R0 or MX. The table
+gives the columns from west to east, each from the south up.
+
+========  ==========================================  =========================================
+Column    Macros (orientation, lower left in um)      Bands, south to north
+========  ==========================================  =========================================
+West      ``u_node[4]`` R0 (59.80, 115.56),            engine 8 | engines 9 and 0 |
+          ``u_node[0]`` R0 (59.80, 646.86),            engines 1 and 3 | engine 2
+          ``u_node[1]`` MX (59.80, 1150.56)
+Centre    ``u_delay_int`` R0 (941.62, 184.56),         ingress, feature unit, score sum and
+          ``u_delay_key`` MX (941.62, 1198.86)         egress | association | delay write side
+East      ``u_fifo`` MX (1990.88, 127.70),             result link | engine 4 and the FIFO
+          ``u_node[2]`` R0 (1787.56, 653.76),          write side | engines 5 and 7 | engine 6
+          ``u_node[3]`` MX (1787.56, 1157.46)
+========  ==========================================  =========================================
+
+The band heights come from the logic that each band holds at no more than
+60% of its area, and at least 40 um at an SRAM's pin edge. The centre
+column's south band takes the logic that no other band names, and its
+field band takes what is left of the height. A side column shares its
+spare height over its bands by the SRAM pins that face each band, so the
+bands between two pin edges are the tallest. The field band is a placement
+region for the association. The engines are free: held in their bands
+(trial 32c) they lengthened the wire by 20% and lost 0.28 ns of slack at
+placement, because the feature unit's broadcast then runs to ten places
+across the die. The placer draws them towards the feature unit at the
+mouths of the inner channels.
+
+The block's arrangement of three mirrored pairs and four 236 um channels
+does not fit 2,485 um of core. Two arrangements were compared at placement
+and global route on the same scripts: this one, and one that keeps the
+block's order, with the delay column at the west edge and both node
+columns east of it (trials 32a and 32b). The table gives their figures;
+slacks are at ss_100C_1v60 with scan flops, clock gates, derates and
+uncertainty in, and estimates.
+
+======================================  =====================  =====================
+Figure                                  Delay pair in the      Delay pair at the
+                                        centre (32a)           west edge (32b)
+======================================  =====================  =====================
+Inner channels (um)                     190.0 and 174.3        153.6 and 210.7
+Wire after placement (m)                2.858                  2.728
+Worst setup slack at placement (ns)     +0.822                 +0.776
+Repeaters at placement, timing and      4,074 and 204          3,669 and 136
+design rules
+Tightest place, placement route         119%, 1.7% of the      139%, 2.2% of the
+                                        die over 100%          die over 100%
+Crowded places (routability check)      0                      112
+Overflow, routing stage (tracks)        780, no edge short     2,680, no edge short
+Wire after global route (m)             2.957                  2.800
+Router DRC                              0                      0
+Worst setup slack, final (ns)           +0.440                 +0.357
+======================================  =====================  =====================
+
+The west arrangement has 5% less wire and fewer repeaters, because its
+stream pins and ingress sit under the association. It loses on everything
+that decides a compact outline: its inner channel between the two node
+columns carries the engine nets of both (331 against 187), its crowded
+places sit in that channel and in the field, and its routed slack is
+smaller. The centre arrangement is kept. Under the channel derivation of
+section 10.3 the west arrangement was built once more (trial 32w): it
+reached 2,356 tracks of overflow with 61 edges short, 102 crowded places
+and +0.117 ns of final slack, against run 32's 492 tracks, none short, no
+crowded place and +0.563 ns. The pictures show the crowded places of trial
+32w and run 32 over their macros (``make compact-congestion``).
+
+.. image:: images/dfc_compact_congestion_west.png
+   :alt: Crowded places of the west arrangement, trial 32w
+
+.. image:: images/dfc_compact_congestion.png
+   :alt: Crowded places of the centre arrangement, run 32
+
+10.3 Channels and pins
+----------------------
+
+A channel must carry the SRAM side pins that face it, the nets that leave
+the engines of the node columns beside it, and a row of buffers along each
+pin edge. The router's vertical tracks over a channel are met2 at 0.46 um
+and met4 at 0.92 um, less the 20% that global routing keeps back, 2.61
+tracks per micron. An inner channel takes all the engine nets of a column
+at the die edge, whose other side has no channel for them. The engine nets
+are counted by query: the nets with a pin on an engine of the column and a
+pin outside it. The table gives the derivation.
+
+===============  ================================  =====================  ==========
+Channel          Carries                           Needs (um)             Width (um)
+===============  ================================  =====================  ==========
+West edge        30 side pins, 20 scan pins        halo 5, pin strip 15,  39.6
+                                                   19.2 of tracks
+Inner, west      38 side pins, 375 engine nets     halos 10, pin strips   198.7
+                 of the west column                30, 158.3 of tracks
+Inner, east      32 side pins, 288 engine nets     halos 10, pin strips   162.8
+                 of the east column                30, 122.7 of tracks
+East edge        16 side pins                      halo 5, pin strip 15,  34.0
+                                                   a tap row of 14
+===============  ================================  =====================  ==========
+
+The inner channels get their need and half of the 0.5 um that is left.
+The channel mouths carry soft placement blockages as in the block.
+
+The 170 functional pins keep the front end's order on the south edge, now
+515 um shorter than the block's. The streams start under the centre column
+at x = 941.6 um, the clocks and resets follow at x = 1562.6 um, and the
+result link is centred under the FIFO from x = 2154.9 um. The 20 scan pins
+stand at the middle of the west edge. The floorplan check confirms the
+order and the sides.
+
+10.4 Power grid
+---------------
+
+The grid has the block's structure (section 7), and its met4 pitch is
+derived again from the current that the denser logic draws. The placer
+may fill any part of the core to its density target, so the worst current
+density is the larger of 60% of cells at the workload's power density and
+that of the densest band. The power density is 63.78 mW over 396,827 um2
+of cells, the internal, switching and leakage power of the sign-off run of
+trial 32f. That figure also holds the SRAMs' own Liberty power, about
+34 mW, so it overstates the cells' current about twice, on the safe side. The
+block keeps a tenth of the 3% limit for its own grid, 5.4 mV, and leaves
+the rest to the chip grid. A met1 rail fed by met4 straps on both sides
+drops i r P^2 / 8 at strap pitch P, with i the current per micron of row,
+and a met4 strap fed by the met5 straps every 54.4 um drops in the same way.
+The floorplan script computes these figures and fails where no pitch of at
+least one cell width (27.14 um) meets the budget.
+
+==========================================  ==========================================
+Figure                                      Value
+==========================================  ==========================================
+Densest band                                Centre column's south band, 6.39 mA,
+                                            5.74e-8 A/um2
+Pitch that the drop allows                  971 um
+Rows of the narrowest inner channel         153 um
+met4 straps                                 1.6 um at 135.70 um (five cell widths)
+met5 straps                                 1.6 um at 54.4 um
+Estimated drop, rail and strap              0.178 mV (0.010%)
+SRAM current                                2.78 mA each, over 3 met5 straps of
+                                            each net, 0.79 mA a strap
+Sign-off drop (run 32)                      1.37 mV (0.076%) on VDD,
+                                            1.29 mV on VSS, met5 pins
+                                            as ideal sources
+==========================================  ==========================================
+
+The drop allows a far wider pitch, so the pitch is set by the rows in the
+channels: every channel's rows must cross a strap of each net, and the
+narrowest inner channel holds 153 um of rows. The block's 108.56 um gave
+each channel more straps than it needs. The met5 pitch is kept, because it
+puts three straps of each net over every SRAM's supply pins. With a power
+density 100 times higher the script derives a pitch of 54.28 um, and at
+1,000 times it fails (implementation runs, release 1.3).
+
+10.5 Clock
+----------
+
+The clock plan of the block (section 4.4) runs on the new floorplan. It
+finds the columns by query, now also the stacks of three, and its bands:
+the field band holds 4,550 sinks, the west column's middle bands 625
+and 675 and the east column's 25, and 2,706 lie elsewhere. Its routing rule goes on the 216 nets of the upper levels. The
+feature unit's gated clock spans about 1 mm, because the feature unit's
+registers sit between the west channel and the field, and in trial 32f
+its top net reached 0.531 ns of slew at ss_100C_1v60 against the 0.5 ns
+limit. The derivative therefore buffers clock nets longer than a buffer's
+reach after the tree is built, which brought the worst clock slew to
+0.425 ns. The table compares the trees of run 32 with those of run 30, by
+the block's clock tree check on the final extraction.
+
+==============================  ======================  ======================
+Figure                          Run 32 (dfc_compact)    Run 30 (dfc)
+==============================  ======================  ======================
+Levels, core_clk                8-12                    6-8
+Levels with the clock gates     9-12                    7-8
+Insertion delay, ss (ns)        3.838-4.249             3.263-3.527
+Skew, ss (ns)                   0.411                   0.264
+Insertion delay, ff (ns)        1.386-1.553             1.183-1.301
+Skew, ff (ns)                   0.167                   0.118
+Tree cells, core_clk and        621 and 25              613 and 14
+report_clk
+Clock power, ss (mW)            10.07                   7.56
+Clock power, workload (mW)      9.22                    8.34
+==============================  ======================  ======================
+
+The sign-off command measures 0.320 ns of skew at ss_100C_1v60 on run 32
+against 0.300 ns on run 30, and 0.188 ns at the port registers against the
+0.5 ns allowance. The tree of the derivative is deeper and its skew larger,
+although its die is smaller. The cause was not analysed, and the tree was
+not tuned further; setup and hold are met with it (section 10.7).
+
+10.6 Updated kit in every stage
+-------------------------------
+
+Every stage of the derivative reads the updated kit that the kit-update
+script writes (section 9). The table gives what each stage takes.
+
+==============================  ==============================================
+Stage                           Kit views
+==============================  ==============================================
+Synthesis                       Updated ss_100C_1v60 Liberty and technology
+                                LEF; the banned cells are also dont-use
+Floorplan to final repairs      Updated ss_100C_1v60 and ff_n40C_1v95
+                                Liberty, technology LEF and per-layer wire
+                                values; the banned cells dont-use
+Wire estimates (placement,      The updated max extraction rules, and the
+clock, global route)            updated per-layer values below
+Extraction                      The updated min and max extraction rules
+Hand-off views                  Updated Liberty at three corners, technology
+                                LEF and rules
+Own checks                      Updated Liberty and per-layer values; the
+                                final netlist is proved on the updated
+                                ss_100C_1v60 Liberty
+Sign-off                        Updated Liberty, technology LEF and rules
+==============================  ==============================================
+
+The estimates of placement, the clock stage and global routing follow the
+updated max extraction rules. The per-layer values that stand behind them
+carry the same +10% on met1 to met4, with the resistances unchanged.
+
+=======  ======================  ======================
+Layer    Platform (pF/um)        Updated kit (pF/um)
+=======  ======================  ======================
+met1     1.72375e-4              1.89613e-4
+met2     1.36233e-4              1.49856e-4
+met3     2.14962e-4              2.36458e-4
+met4     1.48128e-4              1.62941e-4
+met5     1.54087e-4              1.54087e-4
+=======  ======================  ======================
+
+A check of the derivative's own finds no banned cell in the final netlist
+of run 32 (230,695 cells with fill), and fails on a copy of a netlist with
+one xor3 planted. Its patterns are the kit-update script's own list.
+
+10.7 Layout of run 32
+---------------------
+
+.. image:: images/dfc_compact_layout.png
+   :alt: Layout of dfc_compact, run 32
+
+The picture shows the final layout of run 32. The association fills the
+centre column between the delay SRAMs, and the engines and the feature
+unit sit at the mouths of the inner channels. The sign-off run of run 32
+(``signoff run signoff/dfc_compact.toml --record``) gave SIGNOFF PASS with
+29 checks passed: setup slack +0.760 ns at ss_100C_1v60, hold slack
++0.097 ns at ff_n40C_1v95, 25,309 placed cells of 400,455 um2, 2.242 m of
+routed wire, no router, DRC or LVS fault, and 103.39 mW on the workload
+(an estimate, with the SRAMs at 5 mW each and their typical views). Its
+sign-off utilization, with the fill and antenna cells out, is 64.1%. The
+README compares the derivative with the block figure by figure.

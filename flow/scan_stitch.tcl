@@ -162,6 +162,39 @@ dict for {clock insts} $members {
     }
 }
 
+# A chain can run through registers that all lack a reset, such as the
+# association's window. It then takes the nearest register that may end
+# a chain from the next chain of its clock, or else from the one before,
+# so that every scan output is known after a functional reset.
+proc may_end {inst} {
+    expr {![first_stage $inst] && [has_reset $inst]}
+}
+
+dict for {clock clock_chains} $chains {
+    for {set part 0} {$part < [llength $clock_chains]} {incr part} {
+        set chain [lindex $clock_chains $part]
+        if {[llength [lmap inst $chain {if {[may_end $inst]} {set inst} else continue}]]} continue
+        set moved 0
+        foreach {neighbour direction} [list [expr {$part + 1}] 1 [expr {$part - 1}] -1] {
+            if {$neighbour < 0 || $neighbour >= [llength $clock_chains]} continue
+            set other [lindex $clock_chains $neighbour]
+            set indices [expr {$direction > 0 ? [lsearch -all $other *] : [lreverse [lsearch -all $other *]]}]
+            foreach index $indices {
+                set inst [lindex $other $index]
+                if {[may_end $inst]} {
+                    lset clock_chains $neighbour [lreplace $other $index $index]
+                    lset clock_chains $part [concat $chain [list $inst]]
+                    puts "scan_stitch: chain part $part of $clock takes [$inst getName] to end on a reset register"
+                    set moved 1
+                    break
+                }
+            }
+            if {$moved} break
+        }
+    }
+    dict set chains $clock $clock_chains
+}
+
 # ----------------------------------------------------------------------
 # Stitching
 # ----------------------------------------------------------------------

@@ -81,6 +81,16 @@ Run  Stage       WNS ns   TNS ns   Hold   Overflow  DRC    Area um2 (util)      
 30   final       +0.393   0.000    0.091  10        0      n/m (44%)            `release_1_2.rst`_
 30   sign-off    +0.460   0.000    0.071  10        0      386,341 (44.2%)      `release_1_2.rst`_
 31   ECO         +0.371   0.000    0.066  n/m       0      386,504 (44.2%)      `release_1_2.rst`_
+32a  final       +0.440   0.000    0.087  780       0      n/m (n/m)            `release_1_3.rst`_
+32b  final       +0.357   0.000    0.113  2,680     0      n/m (n/m)            `release_1_3.rst`_
+32c  place       +0.547   0.000    n/m    n/m       n/r    n/m (n/m)            `release_1_3.rst`_
+32d  place       +0.724   0.000    n/m    n/m       n/r    n/m (n/m)            `release_1_3.rst`_
+32e  place       +0.488   0.000    n/m    n/m       n/r    n/m (n/m)            `release_1_3.rst`_
+32f  sign-off    +0.665   0.000    0.062  661       0      396,827 (64%)        `release_1_3.rst`_
+32w  final       +0.117   0.000    0.095  2,356     0      n/m (n/m)            `release_1_3.rst`_
+32   place       +0.613   0.000    n/m    0         n/r    380,006 (63.5%)      `release_1_3.rst`_
+32   final       +0.563   0.000    0.115  492       0      n/m (64%)            `release_1_3.rst`_
+32   sign-off    +0.760   0.000    0.097  492       0      400,455 (64.1%)      `release_1_3.rst`_
 ===  ==========  =======  =======  =====  ========  =====  ===================  ===========================
 
 In the table, n/m is a figure that the run did not measure and n/r a
@@ -99,6 +109,11 @@ The first row of run 30 stands for its 20 trials of the clock plan, each
 taken to a routed layout from a saved placement (see the record of
 release 1.2). Run 30 is the final layout and run 31 its ECO, and the rows
 of runs 26, 29 and 31 give their sign-off figures on the updated kit.
+Run 32 and its trials 32a to 32w are the compact derivative
+``dfc_compact`` on the updated kit; their overflow column gives the
+tracks over capacity of the routing stage's global route, which keeps 20%
+of every layer back (none of them left an edge short of tracks but 32w,
+with 61).
 
 .. _synthesis_size.rst: synthesis_size.rst
 .. _placement.rst: placement.rst
@@ -108,3 +123,4 @@ of runs 26, 29 and 31 give their sign-off figures on the updated kit.
 .. _clock_and_route.rst: clock_and_route.rst
 .. _release_1_1.rst: release_1_1.rst
 .. _release_1_2.rst: release_1_2.rst
+.. _release_1_3.rst: release_1_3.rst

@@ -123,16 +123,16 @@ Gate copies:
 - The builder's copies (30g, every spanning gate allowed): 338 copies,
   561 tree cells, 9.46 mW against 7.34 mW. The sign-off command's
   equivalence check proved that netlist equal to the synthesized one,
-  every register's clock, edge, reset and next state included. eqcheck
+  every register's clock, edge, reset and next state included. The equivalence checker
   could not prove it against the RTL: it ended INCONCLUSIVE (exit 2),
   finding no partner for the copies' latches and no relation between the
   registers (log of ``make check-equivalence`` on the final DEF of 30g).
 - The script's copies (30t, the eight window-bank gates, 16 copies): 801
-  tree cells, 12 to 15 levels, 4.54 to 4.79 ns. eqcheck ended the same
+  tree cells, 12 to 15 levels, 4.54 to 4.79 ns. The equivalence checker ended the same
   way (INCONCLUSIVE, exit 2, no partner for the 16 copies).
 
 So no copy is in the kept plan, and the final netlist holds the 45 gates
-of synthesis; eqcheck proves run 30's final netlist equal to the RTL
+of synthesis; the equivalence checker proves run 30's final netlist equal to the RTL
 (exit 0).
 
 The sign-off command's clock, slack and power checks ran on the trials
@@ -243,7 +243,7 @@ block's own checks (scan shift through all nine chains, four-state reset
 of the netlist, clock tree, floorplan and pins) pass on both layouts, the
 four-state reset check of the RTL passes, and both sets of hand-off views
 pass the views check.
-eqcheck proves run 30's final netlist equal to the RTL (exit 0). On the
+The equivalence checker proves run 30's final netlist equal to the RTL (exit 0). On the
 ECO database the clock tree check gives 3.406 to 3.701 ns and 0.295 ns of
 skew at ss_100C_1v60 for ``core_clk``, with 613 tree cells.
 

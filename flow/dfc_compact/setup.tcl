@@ -87,9 +87,10 @@ set met5_strap_pitch    54.4      ;# crosses every SRAM's met4 supply pins sever
 set grid_drop_share     0.10      ;# the block's share of the 3% drop limit, the rest is the chip's
 
 # The met4 strap pitch is derived in the floorplan script from the current
-# density. Standard-cell power per um2 of cell area on the sustained
-# workload: 63.78 mW (internal, switching, leakage) over 396,827 um2 of
-# cells in the sign-off run of the derivative's trial 32f.
+# density. Power per um2 of cell area on the sustained workload: 63.78 mW
+# (internal, switching, leakage) over 396,827 um2 of cells in the sign-off
+# run of the derivative's trial 32f. The figure holds the SRAMs' own
+# Liberty power too, so it overstates the cells' current.
 set cell_power_density  [expr {63.78e-3 / 396827.0}]   ;# W/um2
 set grid_power_scale    1.0
 set supply_voltage      1.8

@@ -15,7 +15,9 @@ The picture shows the final layout of run 30, drawn by `make picture`.
 
 The block is described in the dfc specification (`doc/specification.rst`),
 its ports in the dfc interface specification (`doc/interface.rst`), and its
-use at chip level in the integration notes (`doc/integration.rst`).
+use at chip level in the integration notes (`doc/integration.rst`). A
+derivative, `dfc_compact`, holds the same function and ports in a compact
+outline on the updated kit (specification, section 10).
 
 ## Status
 
@@ -27,8 +29,12 @@ pending). The kit-update ECO on that database (run 31) passes its
 acceptance check, the block's own checks and its own sign-off on the
 updated kit: `signoff run signoff/dfc_eco.toml --record` gave
 **SIGNOFF PASS** (30 checks passed). The figures below come from
-those runs and from the commits named. Release 1.2 (below) is the
-current release.
+those runs and from the commits named. The compact derivative's layout,
+built on the updated kit by the flow of release 1.3 (run 32), passes
+its own sign-off: `signoff run signoff/dfc_compact.toml --record` gave
+**SIGNOFF PASS** (29 checks passed) within its die-area goal. Release
+1.3 (below) adds it; release 1.2 is the last release whose
+`make signoff --release` has run from a clean clone.
 
 Runs 21 to 26 closed four margins at their cause (`runs/closure.rst`),
 runs 27 to 29 took on the clock structure, the hold repair and the
@@ -44,7 +50,7 @@ the tree builder's own, as in release 1.1.
 
 Closed: both configurations pass sign-off on the layouts of runs 30 and
 31; the block's own checks (scan shift, four-state reset, clock tree,
-floorplan and pins, ECO acceptance) pass on both; eqcheck proves run 30's
+floorplan and pins, ECO acceptance) pass on both; the equivalence checker proves run 30's
 final netlist equal to the RTL; both sets of hand-off views are written
 by `make views` and `make eco-views`, which now clear their folders when
 the database changes and remove any file that no rule writes, and pass
@@ -72,7 +78,7 @@ Open:
   places 219 cells (0.9%) and 1,476 um2 more than run 28; setup slack
   falls from +0.519 to +0.460 ns. Its gain in coupling is one that the sign-off command does
   not judge, and its electromigration margin is not measured by any check.
-- Copies of clock gates are not in the design: eqcheck ended INCONCLUSIVE
+- Copies of clock gates are not in the design: the equivalence checker ended INCONCLUSIVE
   on both kinds of copies that were tried, although the sign-off
   command's equivalence check proved the builder's.
 - Every timing and power figure on an SRAM path rests on the macros'
@@ -114,6 +120,93 @@ testbench's workload run.
 | ECO: hold at ff_n40C_1v95, updated kit | slack >= 0 | +0.066 ns (estimate) | ECO sign-off |
 | ECO: banned cells left, macros or pins moved | 0 | 0, 0 | ECO acceptance |
 | Standard cells | about 36,000 | 19,466 synthesized, 24,382 placed | Sign-off |
+
+## Release 1.3
+
+Release 1.3 adds `dfc_compact`, a third configuration: the block's frozen
+RTL (f60430b, ten engines), ports, south-edge pin order, clocks, modes and
+constraints in a compact 3:2 outline, built on the updated kit from
+synthesis on with no ECO (specification, section 10; runs in
+`runs/release_1_3.rst`). The block and its ECO are unchanged: after every
+change to a shared flow script, `make gds eco` rebuilt both DEFs byte for
+byte to those of runs 30 and 31. What changed:
+
+- `make compact-TARGET` runs any target of the flow for the derivative,
+  whose setup and floorplan script stand in `flow/dfc_compact` and find
+  every object by query. The generic stages take a configuration's
+  scripts, kit files and wire values by make variable.
+- The floorplan script derives the outline from the netlist at 65%
+  utilization, or wider where the channels need it; three macro columns
+  with the delay pair and the association in the centre and the node
+  SRAMs on both sides; channel widths from the SRAM side pins and the
+  engine nets counted by query; band heights from the logic and the SRAM
+  pins that face each band; the met4 strap pitch from the current density
+  against the block's share of the drop (135.70 um).
+- Two arrangements were compared at placement and global route, with a
+  congestion map of each (`make compact-congestion`); the delay pair in
+  the centre has no crowded place where the block's order has 112.
+- The clock plan of release 1.2 runs on the new floorplan, with its rule
+  on the upper levels; clock nets longer than a buffer's reach get
+  buffers after the tree, because the feature unit's gated clock reached
+  0.531 ns of slew in a trial.
+- Every step of the derivative takes the updated Liberty, technology LEF,
+  extraction rules and per-layer wire values (+10% on met1 to met4) and
+  names the banned cells dont-use; a new check finds no banned cell in
+  its final netlist and fails on a planted one.
+- The scan stitcher moves a register that may end a chain into a chain
+  that has none, which the block's order of columns needed.
+- CI also runs the derivative's early sign-off on its own placement.
+
+The table compares the block with the derivative. "Sign-off" is the
+passing run of each (`runs/signoff.csv`), "own" the block's own checks,
+"flow" the flow's stage records.
+
+| Figure | dfc (run 30) | dfc_compact (run 32) | Source |
+|---|---|---|---|
+| Die | 3040.14 x 2026.76 um, 6,161,700 um2 | 2525.40 x 1683.60 um, 4,251,763 um2 (goal <= 4,275,000) | Sign-off |
+| Core | 5,947,966 um2 | 4,075,666 um2 | Sign-off |
+| Utilization, own check at placement and sign-off | 44.0% and 44.2% | 63.5% and 64.1% | Own, sign-off |
+| Routed wire | 2.123 m | 2.242 m | Sign-off |
+| Placed standard cells | 24,382 | 25,309 | Sign-off |
+| Standard-cell area | 386,341 um2 | 400,455 um2 | Sign-off |
+| Added by placement: port buffers, timing, design rules | 184, 3,631, 210 | 185, 4,034, 273 | Flow |
+| Added by clock and routing: tree, hold, antenna | 627, 68, 211 | 646, 539, 157 | Flow |
+| Setup slack, ss_100C_1v60 | +0.460 ns (estimate) | +0.760 ns (estimate) | Sign-off |
+| Hold slack, ff_n40C_1v95 | +0.071 ns (estimate) | +0.097 ns (estimate) | Sign-off |
+| Power on the workload | 100.91 mW (estimate) | 103.39 mW (estimate) | Sign-off |
+| Clock levels, core_clk, with the gates | 7-8 | 9-12 | Own |
+| Insertion delay, core_clk, ss_100C_1v60 | 3.263-3.527 ns | 3.838-4.249 ns | Own |
+| Skew, core_clk, ss_100C_1v60, own check and sign-off | 0.264 and 0.300 ns | 0.411 and 0.320 ns | Own, sign-off |
+| Clock tree cells, core_clk and report_clk | 613 and 14 | 621 and 25 | Own |
+| Clock network power on the workload | 8.34 mW | 9.22 mW | Sign-off |
+| Static IR drop, worse rail (met5 pins as ideal sources) | 0.076% | 0.076% | Sign-off |
+| Router violations, DRC, LVS | 0, 0, pass | 0, 0, pass | Sign-off |
+| Banned cells in the final netlist | 0 | 0 | Own |
+
+The derivative saves 31% of the die. Its setup slack is larger, its
+clock tree is deeper (9 to 12 levels against 7 to 8) with more skew, its
+last repairs add 471 more hold buffers, and it draws 2.5% more power.
+
+Closed: `dfc_compact` gives SIGNOFF PASS within its die-area goal, and
+the pass is recorded in `runs/signoff.csv`; its own checks pass (scan
+shift through all nine chains, four-state reset on the final netlist,
+clock tree at three corners in both modes, floorplan and pin order,
+utilization, no banned cell, and the equivalence checker proves its final netlist equal
+to the RTL); its views (`make compact-views`) pass the views check; `dfc`
+and `dfc_eco` still rebuild byte for byte to runs 30 and 31.
+
+Open:
+
+- `make signoff SIGNOFF_FLAGS=--release` has not yet run from a clean
+  clone with all three configurations.
+- The utilization is 63.5%, not 65%: the channels, not the area, set the
+  die's width (specification, section 10.1).
+- The engines are not kept beside their SRAMs, because holding them there
+  cost 20% more wire (`runs/release_1_3.rst`, section 3).
+- The derivative's clock tree is deeper and its skew larger than the
+  block's; the cause was not analysed.
+- The SRAM figures are estimates (typical-only views), and the IR drop is
+  measured with ideal sources at the met5 pins, as for the block.
 
 ## Release 1.2
 
@@ -326,12 +419,14 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, synthesis and placement with the checks of the placed design, the
-early sign-off of the placed layout, the kit-update projection,
+early sign-off of the placed layout and of the compact derivative's own
+placement on the updated kit, the kit-update projection,
 equivalence checking of the placed netlist against the RTL, the generated
 SRAM derates against the kit's Liberty, and the own checks on their planted
 faults. `make signoff` rebuilds every result from the sources to GDS, the
-kit-update ECO and both view sets included, and runs the sign-off command
-on both configurations and the block's own checks on both layouts (scan
+kit-update ECO, the compact derivative and their three view sets
+included, and runs the sign-off command on all three configurations and
+the block's own checks on all three layouts (scan
 shift through every chain, four-state reset state, clock tree skew,
 latency, slew, cells and power, floorplan and pin order, ECO acceptance,
 views). `make signoff SIGNOFF_FLAGS=--release` runs the sign-off command
@@ -340,6 +435,10 @@ trees with parts of the clock plan that the release leaves out, as the
 trials of release 1.2 did (`flow/dfc/clock.tcl`), `make clock-nets`
 reports the clock wire by layer and routing rule with the clock nets'
 capacitance, and `make clock-picture` draws the routed clock nets.
+`make compact-TARGET` runs a target for the compact derivative (for
+example `make compact` for its layout and views, `make compact-own-checks`,
+`make signoff-compact`, `make check-compact-views`, and
+`make compact-congestion` for the crowded places of its placement).
 `make views` and `make eco-views` write the hand-off views of the block
 and of the ECO database (GDS, LEF, Liberty at three corners, netlists with
 and without supplies, SPEF at three extraction corners, SDC of both modes
