@@ -1375,7 +1375,7 @@ which gives a die 2,495.6 um wide. The columns and channels of section 10.3
 need a core of 2,483.9 um, and with the margin and two sites of snapping a
 die of 2,524.8 um. The channels therefore set the width. The die is
 2525.40 x 1683.60 um, 4,251,763 um2, 0.5% under the goal, and the core
-2485 x 1640 um. At 65% by area the inner channels would be 29 um short of
+2485 x 1640 um. At 65% by area the inner channels would be 28 um short of
 the nets that they carry. The floorplan check of run 32 measures 63.5% at
 placement.
 
