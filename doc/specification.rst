@@ -1572,8 +1572,12 @@ Clock power, workload (mW)      9.22                    8.34
 The sign-off command measures 0.320 ns of skew at ss_100C_1v60 on run 32
 against 0.300 ns on run 30, and 0.188 ns at the port registers against the
 0.5 ns allowance. The tree of the derivative is deeper and its skew larger,
-although its die is smaller. The cause was not analysed, and the tree was
-not tuned further; setup and hold are met with it (section 10.7).
+although its die is smaller. Counted in the final netlist, its register
+and SRAM clock pins sit behind 8 to 12 buffers (2,494 behind 8, 1,771
+behind 11 or 12, among them the egress holding registers and association
+stages), where run 30's sit behind 6 to 8. The cause was not analysed
+further, and the tree was not tuned; setup and hold are met with it
+(section 10.7).
 
 10.6 Updated kit in every stage
 -------------------------------
