@@ -1419,7 +1419,8 @@ mouths of the inner channels.
 
 The block's arrangement of three mirrored pairs and four 236 um channels
 does not fit 2,485 um of core. Two arrangements were compared at placement
-and global route on the same scripts: this one, and one that keeps the
+and global route with one earlier state of the floorplan script: this one,
+and one that keeps the
 block's order, with the delay column at the west edge and both node
 columns east of it (trials 32a and 32b). The table gives their figures;
 slacks are at ss_100C_1v60 with scan flops, clock gates, derates and
@@ -1443,8 +1444,8 @@ Router DRC                              0                      0
 Worst setup slack, final (ns)           +0.440                 +0.357
 ======================================  =====================  =====================
 
-The west arrangement has 5% less wire and fewer repeaters, because its
-stream pins and ingress sit under the association. It loses on everything
+The west arrangement, with its stream pins and ingress under the
+association, has 5% less wire and fewer repeaters. It loses on everything
 that decides a compact outline: its inner channel between the two node
 columns carries the engine nets of both (331 against 187), its crowded
 places sit in that channel and in the field, and its routed slack is
