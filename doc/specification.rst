@@ -1532,8 +1532,10 @@ Sign-off drop (run 32)                      1.37 mV (0.076%) on VDD,
                                             as ideal sources
 ==========================================  ==========================================
 
-The drop allows a far wider pitch, so the pitch is set by the rows in the
-channels: every channel's rows must cross a strap of each net, and the
+At 135.70 um the rails drop 0.094 mV and the met4 straps 0.084 mV, so the
+drop alone would allow straps far narrower than 1.6 um; they keep the
+block's width, and each carries at most 0.21 mA. The drop allows a far
+wider pitch too, so the pitch is set by the rows in the channels: every channel's rows must cross a strap of each net, and the
 narrowest inner channel holds 153 um of rows. The block's 108.56 um gave
 each channel more straps than it needs. The met5 pitch is kept, because it
 puts three straps of each net over every SRAM's supply pins. With a power
