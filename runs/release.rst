@@ -187,3 +187,36 @@ of the reused build folder of runs 30 and 31 but for the dates inside
 the GDS (release 1.2 record, section 5). Each figure of the README's
 table and of its release 1.2 section was compared with this run, and
 none differed.
+
+4 Release 1.3
+=============
+
+A fresh clone of commit 8bb9d08, with ``build/`` linked to a new empty
+folder beside the locked limits, ran the same command at the end of the
+work on release 1.3. It now also builds the compact derivative and its
+views, signs it off and runs its own checks. It took 134 minutes, part of
+them beside a CI run on the same machine. Every step passed. The lines
+below are taken from its log.
+
+::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dfc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    views check: all checks pass in build/dfc/views
+    views check: all checks pass in build/eco/views
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dfc_eco: 31 passed; not applicable: rebuilt, levels, faults
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dfc_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    compact-own-checks: every check passed
+    views check: all checks pass in build/dfc_compact/views
+    make signoff: every step passed
+
+The final DEF of the block is byte for byte that of run 30, the ECO's
+that of run 31 and the derivative's that of run 32. Of the 172 figures
+of the block's sign-off report, the 184 of the ECO's and the 172 of the
+derivative's, every one equals the recorded run but the simulation time
+of the RTL bench (6.70 against 5.90 s, 6.03 against 5.40 s and 6.24
+against 6.81 s). The derivative's views from the clone equal those of the
+reused build folder but for the dates inside the GDS. Each figure of the
+README's tables was compared with this run, and none differed.

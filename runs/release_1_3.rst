@@ -192,7 +192,15 @@ the workload (``FLOORPLAN_SETTINGS=grid_power_scale=100``) it derives
     grid met4 pitch      54.28 um: the drop allows 59 um, the narrowest channel's rows 153 um
     Error: floorplan.tcl, 23 floorplan: the grid drop allows a met4 pitch of 8.1 um, under the cells' 27.14 um
 
-7 Not done
+7 Release run
+=============
+
+A fresh clone of commit 8bb9d08 ran ``make signoff SIGNOFF_FLAGS=--release``
+as one command in 134 minutes, and every step passed; the three DEFs are
+those of runs 30, 31 and 32, and every sign-off figure equals the recorded
+runs but the RTL bench's simulation time (release record, section 4).
+
+8 Not done
 ==========
 
 - The engines stand where the placer puts them, not in the bands beside
@@ -202,6 +210,8 @@ the workload (``FLOORPLAN_SETTINGS=grid_power_scale=100``) it derives
   skew at ss_100C_1v60 against 6 to 8 and 0.264 ns) and its cause was not
   analysed; the tree was not tuned.
 - The utilization is 63.5%, not 65%, because the channels set the width.
+- The release run was made at the end of the work on release 1.3, not at
+  the start of a session.
 - Trials 32a to 32f were built with earlier states of the floorplan
   script and cannot be rebuilt from the committed one; their settings
   that remain (``arrangement``, ``engine_regions``, ``south_units``,

@@ -33,8 +33,9 @@ those runs and from the commits named. The compact derivative's layout,
 built on the updated kit by the flow of release 1.3 (run 32), passes
 its own sign-off: `signoff run signoff/dfc_compact.toml --record` gave
 **SIGNOFF PASS** (29 checks passed) within its die-area goal. Release
-1.3 (below) adds it; release 1.2 is the last release whose
-`make signoff --release` has run from a clean clone.
+1.3 (below, commit 8bb9d08) adds it, and `make signoff
+SIGNOFF_FLAGS=--release` passed on it from a clean clone with all three
+configurations.
 
 Runs 21 to 26 closed four margins at their cause (`runs/closure.rst`),
 runs 27 to 29 took on the clock structure, the hold repair and the
@@ -123,7 +124,7 @@ testbench's workload run.
 
 ## Release 1.3
 
-Release 1.3 adds `dfc_compact`, a third configuration: the block's frozen
+Release 1.3 is commit 8bb9d08. It adds `dfc_compact`, a third configuration: the block's frozen
 RTL (f60430b, ten engines), ports, south-edge pin order, clocks, modes and
 constraints in a compact 3:2 outline, built on the updated kit from
 synthesis on with no ECO (specification, section 10; runs in
@@ -195,10 +196,27 @@ utilization, no banned cell, and the equivalence checker proves its final netlis
 to the RTL); its views (`make compact-views`) pass the views check; `dfc`
 and `dfc_eco` still rebuild byte for byte to runs 30 and 31.
 
+A fresh clone of commit 8bb9d08, with `build/` linked to a new empty
+folder, ran `make signoff SIGNOFF_FLAGS=--release` as one command in 134
+minutes, at the end of the work on this release, and every step passed:
+
+| Configuration | Command | Verdict |
+|---|---|---|
+| Block, run 30 | `signoff run signoff/dfc.toml --release` | SIGNOFF PASS, 30 checks, record within 2% |
+| ECO, run 31 | `signoff run signoff/dfc_eco.toml --release` | SIGNOFF PASS, 31 checks, record within 2% |
+| Compact derivative, run 32 | `signoff run signoff/dfc_compact.toml --release` | SIGNOFF PASS, 30 checks, record within 2% |
+| Own checks on all three layouts, ECO acceptance, three view checks | `make signoff` steps | every step passed |
+
+The three DEFs are byte for byte those of runs 30, 31 and 32, and every
+sign-off figure equals the recorded runs but the RTL bench's simulation
+time, so the tables above are the release's figures
+(`runs/release.rst`). The derivative's views from the clone equal those
+of the reused build folder but for the dates inside the GDS. CI
+(`.ci/run` in a clean clone with an empty HOME) passed on commit 8bb9d08
+in 10.5 minutes; the commits after it change only documents.
+
 Open:
 
-- `make signoff SIGNOFF_FLAGS=--release` has not yet run from a clean
-  clone with all three configurations.
 - The utilization is 63.5%, not 65%: the channels, not the area, set the
   die's width (specification, section 10.1).
 - The engines are not kept beside their SRAMs, because holding them there
