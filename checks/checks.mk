@@ -349,3 +349,52 @@ check-views-fault:
 	    || { echo "check-views-fault: the check missed $$fault"; exit 1; }; \
 	done
 	@echo "check-views-fault: every planted fault was found"
+
+# ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+
+# Spare groups against the configuration's settings and the placement's
+# plan: the mix and tie of every group, its tie net, its box, the reach
+# from every logic cell and the area share. SPARE_USED names the spares
+# that an ECO has connected, by comma or space.
+SPARE_DEF   ?= $(BUILD)/final/$(BLOCK).def
+SPARE_PLAN  ?= $(BUILD)/place/spares.tsv
+SPARE_SETUP ?= flow/$(CONFIG)/setup.tcl
+SPARE_USED  ?=
+SPARE_LEFS   = $(CELL_LEF) $(MACROS:%=$(SRAM_DIR)/lef/%.lef)
+
+# $(call spare_check,DEF,PLAN,SETUP,USED)
+spare_check = python3 checks/spare_cells.py --def $(1) --plan $(2) --setup $(3) --lef $(SPARE_LEFS) \
+    $(if $(4),--used "$(4)")
+
+.PHONY: check-spares check-spares-fault
+check-spares:
+	mkdir -p $(CHECKS_DIR)
+	$(call spare_check,$(SPARE_DEF),$(SPARE_PLAN),$(SPARE_SETUP),$(SPARE_USED)) > $(CHECKS_DIR)/spares_$(CONFIG).log 2>&1; \
+	  status=$$?; cat $(CHECKS_DIR)/spares_$(CONFIG).log; exit $$status
+
+# Copies of the derivative's placement with one group removed and with one
+# spare input moved onto a logic net. The check must fail on each and
+# give the error that the planted fault implies.
+SPARE_FAULT_DEF   ?= build/dfc_compact/place/dfc.def
+SPARE_FAULT_PLAN  ?= build/dfc_compact/place/spares.tsv
+SPARE_FAULT_SETUP ?= flow/dfc_compact/setup.tcl
+SPARE_FAULTS       = missing_group moved_input
+
+check-spares-fault:
+	mkdir -p $(CHECKS_DIR)/faults
+	for fault in $(SPARE_FAULTS); do \
+	  copy=$(CHECKS_DIR)/faults/spares_$$fault; \
+	  python3 checks/spare_cells.py --def $(SPARE_FAULT_DEF) --plant $$fault --out $$copy.def > $$copy.plant \
+	    || { cat $$copy.plant; exit 1; }; \
+	  expected=$$(sed -n 's/^expect: //p' $$copy.plant); \
+	  test -n "$$expected" || { echo "check-spares-fault: no $$fault fault was planted"; exit 1; }; \
+	  if $(call spare_check,$$copy.def,$(SPARE_FAULT_PLAN),$(SPARE_FAULT_SETUP)) > $$copy.log 2>&1; then \
+	    echo "check-spares-fault: the $$fault copy passed"; exit 1; fi; \
+	  grep -qxF "$$expected" $$copy.log \
+	    || { echo "check-spares-fault: the $$fault copy failed without '$$expected'"; grep '^ERROR\|^FAIL' $$copy.log | head; exit 1; }; \
+	  echo "$$fault: $$expected"; \
+	  rm -f $$copy.def; \
+	done
+	@echo "check-spares-fault: the missing group and the moved input were found"
