@@ -31,12 +31,19 @@ TIE_NET = "spare_%02d_lo"
 ROTATED = {"E", "W", "FE", "FW"}
 REPORT_LIMIT = 20
 
+# tclsh exits 0 after an error in a script read from its input, so
+# every error is caught and ends the run with status 1.
 SETTINGS_SCRIPT = """
-source {%s}
-foreach {master count} $spare_mix { puts "mix $master $count" }
-puts "tie $spare_tie"
-puts "reach $spare_reach"
-puts "share [join $spare_share_limits { }]"
+if {[catch {
+    source {%s}
+    foreach {master count} $spare_mix { puts "mix $master $count" }
+    puts "tie $spare_tie"
+    puts "reach $spare_reach"
+    puts "share [join $spare_share_limits { }]"
+} message]} {
+    puts stderr $message
+    exit 1
+}
 """
 
 
@@ -450,6 +457,7 @@ def check_placement(report, layout, masters, groups, plan, radius):
         band, plan_x, plan_y, plan_cells = plan.get(index, ("-", x, y, None))
         offset = abs(plan_x - x) + abs(plan_y - y)
         worst_offset = max(worst_offset, (offset, index))
+        # The plan's count may include the tie or not
         if plan_cells is not None and plan_cells not in (len(group["cells"]), len(group["cells"]) - 1):
             report.error("plan", "group %02d holds %d cells, the plan %d" % (index, len(group["cells"]), plan_cells))
         rows.append(("%02d" % index, band, "%.1f" % x, "%.1f" % y, len(points), "%.1f" % spread, "%.1f" % offset))
