@@ -733,7 +733,8 @@ def main():
         report.error("reach", "no group is placed, so no distance can be measured")
 
     ruled("Area")
-    print("Standard-cell area counts every standard cell but taps, fill and decap.")
+    print("Standard-cell area counts every standard cell but taps, fill and decap,")
+    print("so logic, spares and antenna diodes.")
     share = check_area(report, layout, masters, spare_names, settings["share"])
 
     ruled("Bands")
