@@ -192,6 +192,18 @@ Index  Name               Bits   Reset value   Function
 =====  =================  =====  ============  ==================================
 
 ``identity`` reads ``ENGINES`` in bits 19:16 and 0xDFC1 in bits 15:0.
+The code in bits 15:0 gives the revision of the block's function, which
+decides the class of a classification word. The table lists both codes.
+
+======  ========  =====================================================
+Code    Revision  Class
+======  ========  =====================================================
+0xDFC1  1         Particle when the score is at least ``threshold``,
+                  paired or not
+0xDFC2  2         As revision 1 for a paired word. An unpaired word
+                  reads class 0 (pit) whatever its score.
+======  ========  =====================================================
+
 ``age_limit`` is 18 bits wide, so L is below a quarter of the time wrap
 (2^18). A write of a value of 2^18 or more stores 262143. Time stamps
 advance by at most 2^16 between words of one stream, because the front
