@@ -21,9 +21,8 @@ REV2_SYNTH_RTL := $(addprefix $(REV2_DIR)/,$(REV2_RTL_FROZEN))
 REV2_TB      := $(REV2_DIR)/tb/dfc_stream_monitor.sv $(REV2_DIR)/tb/dfc_tb.sv
 REV2_TESTS   := $(shell python3 -c 'import json; print(" ".join(run.split("=", 1)[1] for run in json.load(open("design.json"))["bench"]["plusargs"]))')
 
-# Gate-level runs take the short cases, which still hold unpaired words
-# at or above the threshold and an identity readback
-REV2_GATE_TESTS ?= phases gates
+# Gate-level runs take every case too, about 40 s in all
+REV2_GATE_TESTS ?= $(REV2_TESTS)
 REV2_BASE_NETLIST ?= build/dfc_compact/final/dfc.v
 REV2_SYNTH_BUILD  ?= build/dfc_compact_eco
 REV2_SYNTH_THREADS ?= 4
@@ -86,15 +85,16 @@ rev2-bench-frozen: $(REV2_STAMP) $(REV2_SRAM_MODELS)
 # A gate-level netlist with the kit's cell models: the netlist of the
 # ECO must pass, the base netlist must fail at the revision 2 items alone
 NETLIST ?=
-REV2_GATE_DIR = $(REV2_DIR)/gatesim/$(subst /,_,$(basename $(NETLIST)))
+rev2_gate_dir = $(REV2_DIR)/gatesim/$(subst /,_,$(basename $(1)))
 
 rev2-gatesim: $(REV2_STAMP) $(REV2_SRAM_MODELS)
 	@test -n "$(NETLIST)" || { echo "rev2-gatesim: give NETLIST=path"; exit 1; }
 	test -f $(NETLIST)
-	$(call rev2_runs,$(NETLIST),$(REV2_GATE_TESTS),$(REV2_GATE_DIR),$(or $(REV2_GATE_EXPECT),pass))
+	$(call rev2_runs,$(NETLIST),$(REV2_GATE_TESTS),$(call rev2_gate_dir,$(NETLIST)),pass)
 
-rev2-gatesim-base:
-	$(MAKE) --no-print-directory rev2-gatesim NETLIST=$(REV2_BASE_NETLIST) REV2_GATE_EXPECT=revision1
+rev2-gatesim-base: $(REV2_STAMP) $(REV2_SRAM_MODELS)
+	test -f $(REV2_BASE_NETLIST)
+	$(call rev2_runs,$(REV2_BASE_NETLIST),$(REV2_GATE_TESTS),$(call rev2_gate_dir,$(REV2_BASE_NETLIST)),revision1)
 
 # ----------------------------------------------------------------------
 # Synthesis of the patched RTL
