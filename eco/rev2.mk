@@ -24,6 +24,7 @@ REV2_TESTS   := $(shell python3 -c 'import json; print(" ".join(run.split("=", 1
 # Gate-level runs take every case too, about 40 s in all
 REV2_GATE_TESTS ?= $(REV2_TESTS)
 REV2_BASE_NETLIST ?= build/dfc_compact/final/dfc.v
+REV2_BASE_SYNTH   ?= build/dfc_compact/synth/dfc.v
 REV2_SYNTH_BUILD  ?= build/dfc_compact_eco
 REV2_SYNTH_THREADS ?= 4
 
@@ -108,10 +109,11 @@ rev2-gatesim-base: $(REV2_STAMP) $(REV2_SRAM_MODELS)
 rev2-synth: COMPACT_BUILD = $(REV2_SYNTH_BUILD)
 rev2-synth: $(REV2_STAMP)
 	test -f $(ECO_KIT_CHECK)
+	test -f $(REV2_BASE_SYNTH)
 	$(MAKE) --no-print-directory synth $(COMPACT_SETTINGS) \
 	    KIT=$(REV2_DIR)/kit RTL="$(REV2_SYNTH_RTL)" THREADS=$(REV2_SYNTH_THREADS)
 	python3 eco/rev2/cone_diff.py --jobs $(REV2_SYNTH_THREADS) \
 	    $(addprefix --liberty ,$(ECO_KIT)/$(notdir $(SLOW_LIBERTY)) $(SRAM_NAMES:%=$(REV2_DIR)/kit/%.lib)) \
-	    --base build/dfc_compact/synth/$(BLOCK).v --revised $(REV2_SYNTH_BUILD)/synth/$(BLOCK).v \
+	    --base $(REV2_BASE_SYNTH) --revised $(REV2_SYNTH_BUILD)/synth/$(BLOCK).v \
 	    $(addprefix --expect ,$(REV2_CHANGED_CONES)) > $(REV2_DIR)/cone_diff.txt; \
 	    status=$$?; grep -v '^    cell' $(REV2_DIR)/cone_diff.txt; exit $$status

@@ -273,6 +273,8 @@ class Design:
         self.end_points = {}
         self.pins_of = {}
         self.inputs = set(self.ports["input"])
+        # Fill and tap cells have no pins and often no Liberty view
+        self.instances = [instance for instance in self.instances if instance[2]]
         for cell_type, name, pins in self.instances:
             cell = cells.get(cell_type)
             if cell is None:
