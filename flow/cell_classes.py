@@ -18,7 +18,7 @@ import sys
 
 STAGES = ("place", "cts", "route")
 CLASSES = ("netlist", "port_buffer", "timing", "design_rule", "clock_tree",
-           "hold", "tie", "antenna")
+           "hold", "tie", "antenna", "spare")
 
 
 def read_steps(build):

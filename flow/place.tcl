@@ -30,6 +30,13 @@ record_cells place port_buffers
 global_placement -timing_driven {*}[placement_timing_options] -incremental -density $place_density
 record_cells place timing_driven_placement
 
+# Spare cells, where the configuration plans them, join after global
+# placement and ahead of every repair
+if {[info exists spare_mix]} {
+    source [file dirname [info script]]/spares.tcl
+    record_cells place spares
+}
+
 # The unit regions only steer global placement. New cells join no region
 # and could not enter one, so repair buffers and the clock tree would have
 # to drive the region's cells from outside it.

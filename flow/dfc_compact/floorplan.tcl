@@ -362,7 +362,10 @@ set channel_core_width [expr {3 * $column_width + $edge_west + $edge_east + [tcl
 
 # Cells, taps and macros fill the target share of the core at placement.
 # Taps stand only where rows are, outside the macros.
+# The spare cells count at the top of their share.
 set placed_cell_area [expr {$cell_area * (1.0 + $placement_growth)}]
+set spare_area [expr {[lindex $spare_share_limits 1] * $placed_cell_area}]
+set placed_cell_area [expr {$placed_cell_area + $spare_area}]
 set core_area [expr {($placed_cell_area + $macro_area * (1.0 - $tap_share)) / ($target_utilization - $tap_share)}]
 
 # Die W x 2W/3 with the margin inside: (W - 2m)(2W/3 - 2m) = core area
@@ -393,7 +396,8 @@ set core_top    [expr {double([$core yMax]) / $dbu}]
 set core_width  [expr {$core_right - $core_left}]
 set core_height [expr {$core_top - $core_bottom}]
 
-note [format "cell area            %.0f um2 synthesized with scan flops, %.0f um2 at placement" $cell_area $placed_cell_area]
+note [format "cell area            %.0f um2 synthesized with scan flops, %.0f um2 at placement with %.0f um2 of spares" \
+    $cell_area $placed_cell_area $spare_area]
 note [format "macro area           %.0f um2" $macro_area]
 note [format "core area            %.0f um2 needed, %.0f x %.0f um = %.0f um2" $core_area $core_width $core_height [expr {$core_width * $core_height}]]
 note [format "die width            %.1f um at the target utilization, %.1f um for the columns and channels" $area_die_width $channel_die_width]

@@ -108,6 +108,28 @@ set tap_distance        14
 set tie_cell            sky130_fd_sc_hd__conb_1
 
 # ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+
+# One group holds what a small fix of this logic needs, and the groups
+# cover the logic bands within the reach that a fix can afford at ss
+# (specification section 10). The flop is held in reset by the tie.
+set spare_mix {
+    sky130_fd_sc_hd__inv_2     3
+    sky130_fd_sc_hd__nand2_1   3
+    sky130_fd_sc_hd__nor2_1    3
+    sky130_fd_sc_hd__a21oi_1   2
+    sky130_fd_sc_hd__mux2_1    1
+    sky130_fd_sc_hd__buf_4     2
+    sky130_fd_sc_hd__dfrtp_1   1
+}
+set spare_tie           sky130_fd_sc_hd__conb_1
+set spare_free_masters  {sky130_fd_sc_hd__dfrtp_1}
+set spare_share         0.01      ;# of the cell area expected at placement, by logic area
+set spare_share_limits  {0.01 0.02}
+set spare_reach         223.0     ;# um, Manhattan, from any logic cell to its nearest group (flow/spare_reach.py)
+
+# ----------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------
 
