@@ -1641,3 +1641,238 @@ routed wire, no router, DRC or LVS fault, and 103.39 mW on the workload
 (an estimate, with the SRAMs at 5 mW each and their typical views). Its
 sign-off utilization, with the fill and antenna cells out, is 64.1%. The
 README compares the derivative with the block figure by figure.
+
+10.8 Spare cells
+----------------
+
+The base layers of the derivative hold groups of spare cells, so that a
+change of function after tape-out can be made in the metal layers alone.
+A group holds what a small fix of this logic needs. The netlist is mostly
+AND-OR-invert logic, NAND, NOR and inverters around flip-flops with an
+asynchronous reset, with two-input multiplexers at the holding registers.
+A fix most often gates one term (a NAND or NOR with an inverter), turns a
+polarity, adds a term to an AND-OR, selects between two values, or adds a
+register stage. A long new connection needs a repeater. The table gives
+one group. No cell of the kit update's banned list is in it.
+
+===========================  =====  ==========  ===========================================
+Cell                         Count  Area (um2)  Serves
+===========================  =====  ==========  ===========================================
+``inv_2``                    3      11.26       Polarity, and AND or OR from NAND or NOR
+``nand2_1``                  3      11.26       Gating a term, decodes
+``nor2_1``                   3      11.26       Gating a term, decodes
+``a21oi_1``                  2      10.01       A term added to an AND-OR
+``mux2_1``                   1      11.26       A select, or an AND with the tied input
+``buf_4``                    2      15.01       A repeater for a long connection
+``dfrtp_1``                  1      25.02       A register with reset
+``conb_1``                   1      3.75        Tie of the group's inputs
+Group                        16     98.84
+===========================  =====  ==========  ===========================================
+
+Every input of a group's cells is on the low output of the group's tie,
+and every output is open. The flop is therefore held in reset with its
+clock low, takes no part in the clock tree, and is inserted after the scan
+chains are stitched, so that no chain passes it. The gates and the tie
+nets are dont_touch, so that no repair resizes or buffers them. The flop
+is left free, because the tree builder stops at a flop that it may not
+touch, and its pins stay on the tie net all the same.
+
+**Reach.** A fix that moves a gate's work to a spare adds the spare gate
+and two legs of wire, one from the source net to the spare, driven by the
+source's gate, and one from the spare back to the load. The fix may take a
+tenth of the 12.5 ns period at ss_100C_1v60, 1.25 ns. With the mix's
+nand2_1 driving both legs at 0.3 ns input slew, the updated kit's met2 and
+met3 capacitance (0.193 fF/um on average) and met2's resistance, the added
+delay reaches 1.25 ns at 223 um per leg (0.69 ns at 100 um), with 0.73 ns
+of slew at the spare's output. The largest distance from any logic cell to
+the centre of its nearest group is therefore 223 um, Manhattan
+(``flow/spare_reach.py`` derives it from the updated Liberty and wire
+values). Longer connections take one of the group's buffers, which drives
+800 um in 0.75 ns at ss. The plan keeps a tenth of the reach for
+legalization and for the cells that later stages add, so it places the
+groups within 201 um of every logic cell.
+
+**Groups and places.** The placement stage inserts the groups after global
+placement, ahead of every repair (``flow/spares.tcl``). It finds the bands
+by query: each macro column is cut at its macros' edges, including the
+free strip beside the FIFO, and each channel between the columns and at
+the core's edges is a band of its own. Each band first gets its share by
+logic area of 1% of the cell area that placement is expected to reach
+(the placed netlist with the 9% growth of section 10.1), at least one
+group, placed at the weighted medians of its logic. Groups are then added
+where they bring the most cells within the planned reach, until none is
+left beyond it. Columns count from the west (1 is the west column of section 10.2) and
+bands from the south, and channel 0 is the core's west edge. The plan of
+run 33 follows. The thin channels and
+the strips above and below the macros hold little logic over long edges,
+so the reach, not their area, sets their groups.
+
+======================  ==========  =====  =======  ======
+Band                    Logic um2   Share  By area  Groups
+======================  ==========  =====  =======  ======
+channel 0               1,323       0.4%   1        4
+column 1 band 0         384         0.1%   1        2
+column 1 band 1         22,908      6.1%   3        3
+column 1 band 2         23,856      6.4%   3        4
+column 1 band 3         405         0.1%   1        3
+channel 1               59,279      15.9%  5        9
+column 2 band 0         14,074      3.8%   2        5
+column 2 band 1         209,941     56.3%  15       15
+column 2 band 2         272         0.1%   1        2
+channel 2               21,536      5.8%   2        7
+column 3 band 0         3,153       0.8%   1        2
+column 3 band 1         4,508       1.2%   1        2
+column 3 band 2         9,074       2.4%   2        5
+column 3 band 3         1,328       0.4%   1        3
+column 3 band 4         309         0.1%   1        2
+channel 3               778         0.2%   1        2
+Total                   373,128     100%   41       70
+======================  ==========  =====  =======  ======
+
+**Total.** The outline derivation counts the spares at the top of their
+share, 2% of the cells at placement, 7,594 um2. This widens the die that
+the target utilization needs from 2,495.6 um to 2,499.3 um, still
+below the 2,524.8 um that the channels need, so the die stays 2525.40 x
+1683.60 um, 4,251,763 um2, under the goal.
+
+An own check (``make check-spares``) reads the layout's DEF. It counts the
+groups and their cells by type against the plan and the mix, checks that
+every spare input is on its group's tie net, every output open and every
+flop's clock tied, measures the distance from every logic cell to the
+nearest group's centroid, and the spares' share of the standard-cell area,
+which must lie between 1% and 2%. It fails on a copy of the placement with
+one group removed and on one with a spare input moved to a logic net
+(``make check-spares-fault``, in CI).
+
+10.9 Metal-only ECO
+-------------------
+
+Revision 2 (section 11) is made on the routed database of the derivative
+as a metal-only ECO, in the sign-off configuration ``dfc_compact_eco``. It
+starts from the final DEF of run 33 and holds its ports, pins, pin order,
+outline, placement, base layers and clock tree, and every metal and via
+layer that the patch does not need: li1, met4, via3, met5 and via4. The
+patch is routed on met1 to met3 only, so it changes the mcon, met1, via,
+met2, via2 and met3 masks at most.
+
+No tool computes the patch. The patched RTL is synthesized, and its cones
+are compared with the base netlist end point by end point (section 11.2).
+The changed logic is written as a few gates on existing base nets, and a
+script maps each onto the nearest free spare of its type, rewires only the
+spare pins and the nets that the change needs, and routes only those nets,
+while every other wire is held. No cell is added, removed, moved or
+resized, no filler is touched, and no buffer is added. Slew or timing that
+a long new connection breaks is mended with the group's spare buffers. The
+ECO's configuration sets its goals: no cell added, removed, moved or
+resized, the spare cells used, and a bound on the nets rerouted, derived
+from the patch (section 11).
+
+11 Revision 2
+=============
+
+Revision 2 changes the class of an unpaired event. In a classification word
+whose ``paired`` bit is low, the ``class`` bit reads 0 (pit) whatever the
+score, and the ``score`` field still carries the engines' sum. A paired
+word is classified as in revision 1, particle when the score is at least
+the ``threshold`` register. An event that the oblique beam did not see has
+no oblique intensities, so six of its eight features are formed against
+zero, and the trees were not built for such an event. Under dual incidence
+such an event most likely comes from a pit. The ``identity`` register reads
+0xDFC2 in bits 15:0 instead of 0xDFC1, so that software can tell the
+revisions apart, and ``ENGINES`` in bits 19:16 as before (dfc interface
+specification, section 3). Ports, timing, latency, throughput, resets and
+every other field and register are those of revision 1.
+
+11.1 Patches
+------------
+
+The frozen RTL, testbench, model and cases stay as they are, so that make
+still rebuilds the released databases. Revision 2 is made as a metal-only
+ECO on the layout of the compact derivative, in the sign-off configuration
+``dfc_compact_eco``. The function side stands as patches in ``eco/rev2``,
+which ``make rev2`` applies to a copy in ``build/rev2``. The table lists
+them.
+
+===================  =========================================================
+Patch                Change
+===================  =========================================================
+``rtl.patch``        Class bit of the result word in ``dfc_ensemble``, the
+                     compare ANDed with the registered paired flag
+                     (``total_paired``). Identity constant of
+                     ``dfc_ingress``. One line each.
+``model.patch``      The same two rules in the reference model, and its
+                     hand-worked checks: an unpaired event of score 14
+                     against threshold 0 reads pit, and the identity
+                     readback is 0x8068DFC2.
+``tb.patch``         Both rules checked by the testbench on every received
+                     word (section 11.3).
+``interface.patch``  The class rule and the identity code in the dfc
+                     interface specification, sections 2.4 and 3.
+===================  =========================================================
+
+The revised model writes its own cases into the copy. Their stimulus is
+byte for byte that of the frozen cases, and their expected words differ
+only in 914 class bits of unpaired words and in the 16 identity readbacks,
+which ``make rev2`` checks before it uses them. ``eco/rev2/design.json``
+names the patched copies for the sign-off command.
+
+11.2 Netlist changes
+--------------------
+
+``make rev2-synth`` synthesizes the patched RTL with the derivative's own
+settings on the updated kit into ``build/dfc_compact_eco/synth``. It gives
+19,499 cells against 19,498. The same synthesis of the frozen RTL gives the
+derivative's netlist byte for byte, yet the patched netlist is numbered
+afresh and partly restructured far from the change, so the two are compared
+by function. Every input pin of a register, clock gate or macro and every
+output port is an end point, 22,520 in each netlist. Their cones are
+simulated with 8,192 random patterns, and the 5,688 cones that are built
+differently but simulate alike are proven equal by an SMT solver. Exactly
+three end points change, which the table lists with the derivative's
+netlist names. These are the points that the ECO must reach.
+
+=======================================  =====================================  ==========================================
+End point                                Revision 2                             Derivative's netlist
+=======================================  =====================================  ==========================================
+``u_ensemble.result_word[29]`` D         Compare ANDed with ``total_paired``    Net ``u_ensemble._1214_`` from
+                                                                                ``u_ensemble._1803_`` (a22o)
+``u_ingress.readback_data[0]`` D         Register 6 select term removed         Select net ``u_ingress._0262_`` (and4b)
+                                                                                enters at ``u_ingress._0741_`` pin B1
+``u_ingress.readback_data[1]`` D         Register 6 select term added           No such term
+=======================================  =====================================  ==========================================
+
+The class bit then passes unchanged through the egress holding buffer
+(``u_egress.u_hold[k].entry[29]``) and ``u_egress.write_data[29]`` into pin
+``din0[29]`` of the FIFO. A change there instead would also have to leave
+readback words alone, whose bit 29 is an address bit. The register input
+in the ensemble is the smaller change.
+
+11.3 Verification
+-----------------
+
+The patched testbench leaves the class bit of unpaired words and bits 15:0
+of identity readbacks out of its word comparison and checks them by rule
+instead. Every unpaired word must read class 0, and every identity readback
+{``ENGINES``, 0xDFC2}. It follows the ``threshold`` writes of the normal
+stream, counts the unpaired words whose score is at or above the threshold,
+and prints the counts and the misses of each rule. The same testbench run
+on the frozen RTL must therefore fail at these two items and nowhere else,
+which the expected-failure targets check from the logs. The table gives
+the runs, each over the twelve cases of the bench list.
+
+=========================================  ===========================  =============================================
+Target                                     Design                       Result
+=========================================  ===========================  =============================================
+``rev2-bench``                             Patched RTL                  12 of 12 pass. 1,047 unpaired words at or
+                                                                        above the threshold read class 0, and 28
+                                                                        identity readbacks read 0xADFC2.
+``rev2-bench-frozen``                      Frozen RTL                   12 of 12 fail at the two items alone, with
+                                                                        1,047 class misses and 28 identity misses.
+``rev2-gatesim NETLIST=...``               Patched synthesized netlist  12 of 12 pass.
+``rev2-gatesim-base``                      Layout netlist of run 32     12 of 12 fail at the two items alone.
+Sign-off, lock, design and bench groups    ``eco/rev2/design.json``     PASS, 16 of 16 bench items.
+=========================================  ===========================  =============================================
+
+The ECO's final netlist must pass ``rev2-gatesim``, and the equivalence of
+that netlist to the patched RTL is part of the ECO configuration's own
+sign-off. Neither has been run yet.
