@@ -251,6 +251,7 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/final $(VIEWS) $(KIT)
 
 include eco/eco.mk
+include eco/rev2.mk
 
 # ----------------------------------------------------------------------
 # Compact derivative
@@ -304,8 +305,8 @@ compact-signoff-early: $(ECO_KIT_CHECK)
 
 # The block's own checks on the derivative's layout: scan shift through
 # every chain, four-state reset on the final netlist, clock trees,
-# floorplan, pins and utilization at placement, no banned cell, and the
-# final netlist against the RTL
+# floorplan, pins and utilization at placement, no banned cell, the spare
+# groups, and the final netlist against the RTL
 COMPACT_CHECK_SETTINGS = CHECKS_DIR=build/checks/compact OWN_DIR=build/checks/own_compact \
     PLACED_DEF=$(COMPACT_BUILD)/place/dfc.def SYNTH_NETLIST=$(COMPACT_BUILD)/synth/dfc.v \
     SCAN_NETLIST=$(COMPACT_BUILD)/final/dfc.v SCAN_CHAIN_REPORT=$(COMPACT_BUILD)/place/place.log \
@@ -317,7 +318,7 @@ COMPACT_CHECK_SETTINGS = CHECKS_DIR=build/checks/compact OWN_DIR=build/checks/ow
 
 compact-own-checks: $(ECO_KIT_CHECK)
 	failed=""; \
-	for step in check-floorplan check-scan check-xprop-netlist check-clock-tree check-banned-cells check-equivalence; do \
+	for step in check-floorplan check-scan check-xprop-netlist check-clock-tree check-banned-cells check-spares check-equivalence; do \
 	  $(MAKE) --no-print-directory $$step $(COMPACT_SETTINGS) $(COMPACT_CHECK_SETTINGS) || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "compact-own-checks: failed:$$failed"; exit 1; fi; \
