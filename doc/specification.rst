@@ -1679,54 +1679,61 @@ touch, and its pins stay on the tie net all the same.
 
 **Reach.** A fix that moves a gate's work to a spare adds the spare gate
 and two legs of wire, one from the source net to the spare, driven by the
-source's gate, and one from the spare back to the load. The fix may take a
-tenth of the 12.5 ns period at ss_100C_1v60, 1.25 ns. With the mix's
-nand2_1 driving both legs at 0.3 ns input slew, the updated kit's met2 and
-met3 capacitance (0.193 fF/um on average) and met2's resistance, the added
-delay reaches 1.25 ns at 223 um per leg (0.69 ns at 100 um), with 0.73 ns
-of slew at the spare's output. The largest distance from any logic cell to
-the centre of its nearest group is therefore 223 um, Manhattan
+source's gate, and one from the spare back to the load. What a fix can
+afford is the setup slack of the path that it lands on. On the first
+layout with spares (trial 33a, the flow's extraction at ss_100C_1v60),
+98% of the 9,143 register and SRAM data endpoints hold at least 1.5 ns of
+the 12.5 ns period, 99% at least 1.09 ns and the worst 0.42 ns, so a fix
+may add 1.5 ns. With the mix's nand2_1 driving both legs, the spare's
+input at the slew that the source gives its leg, the updated kit's met2
+and met3 capacitance (0.193 fF/um on average) and met2's resistance, the
+added delay reaches 1.5 ns at 231 um per leg (0.74 ns at 100 um), with
+0.78 ns of slew at the spare's output. The largest distance from any logic
+cell to the centre of its nearest group is therefore 231 um, Manhattan
 (``flow/spare_reach.py`` derives it from the updated Liberty and wire
-values). Longer connections take one of the group's buffers, which drives
-800 um in 0.75 ns at ss. The plan keeps a tenth of the reach for
-legalization and for the cells that later stages add, so it places the
-groups within 201 um of every logic cell.
+values). A fix on the tightest 2% of the endpoints, or over a longer
+distance, takes one of the group's buffers, which drives 800 um in 0.75 ns
+at ss. Legalization and the cells that later stages add moved the largest
+distance by 22.8 um on trial 33a (194.5 um planned, 217.3 um placed), so
+the plan keeps 25 um of the reach and places the groups within 206 um of
+every logic cell.
 
 **Groups and places.** The placement stage inserts the groups after global
 placement, ahead of every repair (``flow/spares.tcl``). It finds the bands
 by query: each macro column is cut at its macros' edges, including the
 free strip beside the FIFO, and each channel between the columns and at
-the core's edges is a band of its own. Each band first gets its share by
-logic area of 1% of the cell area that placement is expected to reach
-(the placed netlist with the 9% growth of section 10.1), at least one
-group, placed at the weighted medians of its logic. Groups are then added
-where they bring the most cells within the planned reach, until none is
-left beyond it. Columns count from the west (1 is the west column of section 10.2) and
-bands from the south, and channel 0 is the core's west edge. The plan of
-run 33 follows. The thin channels and
-the strips above and below the macros hold little logic over long edges,
-so the reach, not their area, sets their groups.
+the core's edges is a band of its own. The bands share 1% of the cell area
+that the final layout is expected to hold by their logic area, as groups
+placed at the weighted medians of their logic. The expected area is the
+placed cells' (global placement has grown them already) and 7% for the
+clock tree and later repairs, which added 6.1% on trial 33a. Groups are
+then added where they bring the most cells within the planned reach,
+until none is left beyond it. Columns count from the west (1 is the west
+column of section 10.2) and bands from the south, and channel 0 is the
+core's west edge. The plan of run 33 follows. The thin channels and the
+strips above and below the macros hold little logic over long edges, so
+the reach, not their area, sets their groups.
 
 ======================  ==========  =====  =======  ======
 Band                    Logic um2   Share  By area  Groups
 ======================  ==========  =====  =======  ======
-channel 0               1,323       0.4%   1        4
-column 1 band 0         384         0.1%   1        2
-column 1 band 1         22,908      6.1%   3        3
-column 1 band 2         23,856      6.4%   3        4
-column 1 band 3         405         0.1%   1        3
-channel 1               59,279      15.9%  5        9
-column 2 band 0         14,074      3.8%   2        5
-column 2 band 1         209,941     56.3%  15       15
-column 2 band 2         272         0.1%   1        2
-channel 2               21,536      5.8%   2        7
-column 3 band 0         3,153       0.8%   1        2
-column 3 band 1         4,508       1.2%   1        2
-column 3 band 2         9,074       2.4%   2        5
-column 3 band 3         1,328       0.4%   1        3
-column 3 band 4         309         0.1%   1        2
-channel 3               778         0.2%   1        2
-Total                   373,128     100%   41       70
+Channel 0               1,323       0.4%   0        4
+Column 1 band 0         384         0.1%   0        2
+Column 1 band 1         22,908      6.1%   2        4
+Column 1 band 2         23,856      6.4%   3        3
+Column 1 band 3         405         0.1%   0        2
+Channel 1               59,279      15.9%  6        10
+Column 2 band 0         14,074      3.8%   2        4
+Column 2 band 1         209,941     56.3%  23       23
+Column 2 band 2         272         0.1%   0        2
+Channel 2               21,536      5.8%   2        7
+Column 3 band 0         3,153       0.8%   0        1
+Column 3 band 1         4,508       1.2%   1        2
+Column 3 band 2         9,074       2.4%   1        4
+Column 3 band 3         1,328       0.4%   0        3
+Column 3 band 4         309         0.1%   0        2
+Channel 3               778         0.2%   0        3
+Total                   373,128     100%   40       76
 ======================  ==========  =====  =======  ======
 
 **Total.** The outline derivation counts the spares at the top of their

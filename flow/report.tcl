@@ -73,7 +73,7 @@ proc report_clock_balance {stage} {
 proc cell_class {name master} {
     set base [lindex [split $name .] end]
     foreach {pattern class} {
-        {^spare_}                          spare
+        {^spare_\d+_}                      spare
         {^clkbuf_|^clkinv_|^clkload}       clock_tree
         {^hold\d+$}                        hold
         {^ANTENNA|^antbuf|^antload}        antenna

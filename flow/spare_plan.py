@@ -10,10 +10,9 @@ The core is cut into bands by the macros: each macro column is split at
 its macros' top and bottom edges, and each channel between columns (and
 at the core's edges) is one band of its own. Groups go to the bands in
 proportion to their logic area, and inside a band to the weighted medians
-of its logic, so that the largest Manhattan distance from a logic cell to
-a group stays small. Groups are added where the farthest cell lies until
-that distance is within the reach, or the spares would pass their area
-limit.
+of its logic. Groups are then added where they bring the most cells within
+the planned reach, until every logic cell is within it, or the spares
+would pass their area limit.
 """
 
 import argparse
@@ -193,14 +192,10 @@ def place_far(cells, count):
 # ----------------------------------------------------------------------
 
 def apportion(total, weights):
-    """Largest remainders, at least one for every band that holds logic."""
+    """Largest remainders."""
     whole = sum(weights)
-    counts = [1 if weight > 0 else 0 for weight in weights]
-    left = total - sum(counts)
-    if left < 0:
-        sys.exit(f"spare_plan: {total} groups cannot cover {sum(counts)} bands")
-    shares = [left * weight / whole for weight in weights]
-    counts = [count + int(share) for count, share in zip(counts, shares)]
+    shares = [total * weight / whole for weight in weights]
+    counts = [int(share) for share in shares]
     order = sorted(range(len(weights)), key=lambda i: (-(shares[i] - int(shares[i])), i))
     for index in order[:total - sum(counts)]:
         counts[index] += 1
@@ -217,6 +212,7 @@ def main():
     parser.add_argument("--reach", required=True, type=float, help="um")
     parser.add_argument("--plan-reach", type=float, help="um, the reach less an allowance for later moves")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--bands", required=True, help="band rectangles: name x0 y0 x1 y1 (um)")
     args = parser.parse_args()
 
     cells = [(float(x), float(y), float(area)) for _, x, y, area in read_table(args.cells, 4)]
@@ -232,7 +228,7 @@ def main():
         members[band_of(bands, x, y)].append((x, y, area))
     areas = [sum(area for _, _, area in group) for group in members]
     # Each band gets its share of the groups by logic area, spread over its
-    # logic. Cells that global placement left over a macro's halo count at
+    # logic, and thin bands with little logic get theirs from the reach. Cells that global placement left over a macro's halo count at
     # the band's edge, so that no group is planned inside a macro.
     for index, group in enumerate(members):
         _, x0, y0, x1, y1 = bands[index]
@@ -258,6 +254,11 @@ def main():
     counts = [len(band) for band in centres]
     flat = [centre for band in centres for centre in band]
     worst = max(min(distance((x, y), centre) for centre in flat) for x, y, _ in cells)
+
+    with open(args.bands, "w") as out:
+        out.write("# band x0_um y0_um x1_um y1_um\n")
+        for name, x0, y0, x1, y1 in bands:
+            out.write(f"{name}\t{x0:.2f}\t{y0:.2f}\t{x1:.2f}\t{y1:.2f}\n")
 
     with open(args.out, "w") as out:
         out.write("# group band x_um y_um\n")

@@ -73,7 +73,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("liberty")
     parser.add_argument("set_rc")
-    parser.add_argument("--budget", type=float, default=1.25, help="ns, a tenth of the 12.5 ns period")
+    parser.add_argument("--budget", type=float, default=1.5,
+                        help="ns, the setup slack that 98%% of the endpoints hold at ss")
     parser.add_argument("--slew", type=float, default=0.3, help="ns at the gates' inputs")
     args = parser.parse_args()
 
@@ -92,10 +93,14 @@ def main():
     def gate_delay(load):
         return max(lookup(data, args.slew, load) for data in delay)
 
+    def gate_slew(slew_in, load):
+        return max(lookup(data, slew_in, load) for data in slew)
+
     def added(length):
         leg = cap * length
-        spare = gate_delay(pin_load + leg)
         source = gate_delay(2 * pin_load + leg) - gate_delay(pin_load)
+        source_slew = gate_slew(args.slew, 2 * pin_load + leg)
+        spare = max(lookup(data, source_slew, pin_load + leg) for data in delay)
         wire = 2 * 0.5 * res * cap * length * length
         return spare + source + wire
 
@@ -109,7 +114,7 @@ def main():
         else:
             low = middle
     reach = low
-    out_slew = max(lookup(data, args.slew, pin_load + cap * reach) for data in slew)
+    out_slew = gate_slew(gate_slew(args.slew, 2 * pin_load + cap * reach), pin_load + cap * reach)
 
     print(f"wire             {cap * 1000:.4f} fF/um, {res * 1000:.3f} ohm/um")
     print(f"budget           {args.budget:.3f} ns at {args.slew:.2f} ns input slew")

@@ -44,8 +44,9 @@ close $macros
 # Number of groups
 # ----------------------------------------------------------------------
 
-# The share counts against the cell area that placement is expected to
-# reach, as the outline does
+# The share counts against the cells that the final layout is expected
+# to hold: those placed now, which global placement has already grown,
+# and what the clock tree and the later repairs add
 set group_area 0.0
 set group_cells 1
 foreach {name count} [concat $spare_mix [list $spare_tie 1]] {
@@ -58,25 +59,25 @@ foreach {name count} [concat $spare_mix [list $spare_tie 1]] {
 foreach {name count} $spare_mix {
     incr group_cells $count
 }
-set expected_area [expr {$cell_area * (1.0 + $placement_growth)}]
-set groups     [expr {round([lindex $spare_share 0] * $expected_area / $group_area)}]
-set max_groups [expr {int([lindex $spare_share_limits 1] * $expected_area / $group_area)}]
-puts [format "spares: %d cells of %.1f um2 in a group, %d groups for %.1f%% of %.0f um2, at most %d" \
-    $group_cells $group_area $groups [expr {100.0 * $spare_share}] $expected_area $max_groups]
+set final_area [expr {$cell_area * (1.0 + $spare_later_growth)}]
+set groups     [expr {round($spare_share * $final_area / $group_area)}]
+set max_groups [expr {int([lindex $spare_share_limits 1] * $final_area / $group_area)}]
+puts [format "spares: %d cells of %.1f um2 in a group, %d groups for %.1f%% of %.0f um2 (%.0f um2 placed), at most %d" \
+    $group_cells $group_area $groups [expr {100.0 * $spare_share}] $final_area $cell_area $max_groups]
 
 # ----------------------------------------------------------------------
 # Plan
 # ----------------------------------------------------------------------
 
-# A tenth of the reach is kept for legalization and for the cells that
+# The plan keeps an allowance for legalization and for the cells that
 # later stages add
 set core [$block getCoreArea]
 set plan_file $plan_dir/spare_groups.tsv
 puts [exec python3 [file join [file dirname [info script]] spare_plan.py] \
     --cells $cells_file --macros $macro_file \
     --core [to_um [$core xMin]] [to_um [$core yMin]] [to_um [$core xMax]] [to_um [$core yMax]] \
-    --groups $groups --max-groups $max_groups --reach $spare_reach --plan-reach [expr {0.9 * $spare_reach}] \
-    --out $plan_file]
+    --groups $groups --max-groups $max_groups --reach $spare_reach --plan-reach [expr {$spare_reach - $spare_allowance}] \
+    --out $plan_file --bands $plan_dir/spare_bands.tsv]
 
 # ----------------------------------------------------------------------
 # Groups

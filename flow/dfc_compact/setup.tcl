@@ -125,9 +125,11 @@ set spare_mix {
 }
 set spare_tie           sky130_fd_sc_hd__conb_1
 set spare_free_masters  {sky130_fd_sc_hd__dfrtp_1}
-set spare_share         0.01      ;# of the cell area expected at placement, by logic area
+set spare_share         0.01      ;# of the final cell area, shared by logic area
+set spare_later_growth  0.07      ;# cells added after the spares (6.1% in the first build with them)
 set spare_share_limits  {0.01 0.02}
-set spare_reach         223.0     ;# um, Manhattan, from any logic cell to its nearest group (flow/spare_reach.py)
+set spare_reach         231.0     ;# um, Manhattan, from any logic cell to its nearest group (flow/spare_reach.py)
+set spare_allowance     25.0      ;# um of the reach kept for legalization and later cells
 
 # ----------------------------------------------------------------------
 # Clock trees
