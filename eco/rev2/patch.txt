@@ -1,0 +1,63 @@
+# ----------------------------------------------------------------------
+# patch.txt
+# Revision 2 as spare gates on the base layout's nets
+# ----------------------------------------------------------------------
+#
+# Each gate line names a spare cell type, the net that its output drives
+# and the net on each input. A sink line moves a register input from its
+# old net onto a new one. Nets named eco_* are new, and "tie" leaves an
+# input on the spare group's own tie net (logic 0). Existing nets carry
+# their names in the base layout, which the equivalence proof of the ECO's
+# netlist and the cone comparison check against revision 2.
+#
+# Nets with wire on met4 gain no pin here, so that their wiring and the
+# met4 and via3 masks stay as they are. That rules out the identity select
+# itself (u_ingress._0262_, packet_index == 6), which is routed on met4,
+# and the status register bit u_ingress.status[0].
+
+# ----------------------------------------------------------------------
+# Class bit
+# ----------------------------------------------------------------------
+
+# u_ensemble._1214_ is the threshold compare (total >= threshold) on the
+# D pin of the class bit's register. Revision 2 takes it only when the
+# word is paired: new D = old D AND total_paired, which a mux with its
+# A0 on the tie makes in one cell.
+
+gate class_and  mux2  X=eco_class_paired  S=u_ensemble.total_paired  A1=u_ensemble._1214_  A0=tie
+sink u_ensemble.result_word[29]$_DFF_P_/D  u_ensemble._1214_  eco_class_paired
+
+# ----------------------------------------------------------------------
+# Identity code
+# ----------------------------------------------------------------------
+
+# The D pins of readback_data[0] and [1] take, from the a221o gates
+# _0745_ and _0750_, table read data on a table load, the old value on a
+# hold, and the register read data on a register read. Revision 2 changes
+# only the register read data of index 6 (0xDFC1 becomes 0xDFC2), so
+# with X = (register read load) AND (index == 6):
+#   new D0 = old D0 AND NOT X     (identity bit 0 was 1, is 0)
+#   new D1 = old D1 OR X          (identity bit 1 was 0, is 1)
+#
+# Nets used, as the base netlist builds them:
+#   u_ingress._0261_  and3 of normal_head[3:0] == 0101, index 5
+#   u_ingress._0263_  a21oi, NOT((index 5 AND status[0]) OR index 6)
+#   u_ingress._0265_  or3, NOT (register read load), the B1 input of the
+#                     a41oi and a31oi that gate the register read data
+# Index 5 and index 6 never hold together, so
+#   NOR(_0263_, _0261_) = ((index 5 AND status[0]) OR index 6) AND NOT index 5
+#                       = index 6
+# and X = index 6 AND NOT _0265_.
+
+gate index6     nor2  Y=eco_index6        A=u_ingress._0263_  B=u_ingress._0261_
+gate index6_n   inv   Y=eco_index6_n      A=eco_index6
+gate identity   nor2  Y=eco_identity_read A=eco_index6_n  B=u_ingress._0265_
+
+# Bit 0: a mux passes the old D, or the tie's 0 while X is high
+gate bit0       mux2  X=eco_readback0     S=eco_identity_read  A0=u_ingress._0267_  A1=tie
+sink u_ingress.readback_data[0]$_DFFE_PN0P_/D  u_ingress._0267_  eco_readback0
+
+# Bit 1: an OR of the old D and X, as NOR and inverter
+gate bit1_n     nor2  Y=eco_readback1_n   A=u_ingress._0272_  B=eco_identity_read
+gate bit1       inv   Y=eco_readback1     A=eco_readback1_n
+sink u_ingress.readback_data[1]$_DFFE_PN0P_/D  u_ingress._0272_  eco_readback1
