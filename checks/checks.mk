@@ -37,7 +37,8 @@ SIGNOFF_RUN    = signoff run $(SIGNOFF_CONFIG) -j $(CHECK_THREADS)
 
 ci: check-faults signoff-bench check-eco-projection check-place signoff-early check-floorplan check-equivalence \
     check-xprop check-xprop-fault check-scan check-scan-faults check-clock-tree-fault check-views-fault \
-    check-sram-derates check-sram-derates-fault check-banned-cells-fault compact-signoff-early check-spares-fault
+    check-sram-derates check-sram-derates-fault check-banned-cells-fault compact-signoff-early check-spares-placed \
+    check-spares-fault
 
 # The committed SRAM derates against their derivation from the kit's
 # Liberty, and a copy with one slow figure changed, which must fail
@@ -356,45 +357,58 @@ check-views-fault:
 
 # Spare groups against the configuration's settings and the placement's
 # plan: the mix and tie of every group, its tie net, its box, the reach
-# from every logic cell and the area share. SPARE_USED names the spares
-# that an ECO has connected, by comma or space.
+# from every logic cell, the area share and the groups that each band's
+# logic needs. SPARE_USED names the spares that an ECO has connected, by
+# comma or space, which must then be driven and have a load.
 SPARE_DEF   ?= $(BUILD)/final/$(BLOCK).def
 SPARE_PLAN  ?= $(BUILD)/place/spares.tsv
+SPARE_BANDS ?= $(BUILD)/place/spare_bands.tsv
 SPARE_SETUP ?= flow/$(CONFIG)/setup.tcl
 SPARE_USED  ?=
 SPARE_LEFS   = $(CELL_LEF) $(MACROS:%=$(SRAM_DIR)/lef/%.lef)
 
-# $(call spare_check,DEF,PLAN,SETUP,USED)
-spare_check = python3 checks/spare_cells.py --def $(1) --plan $(2) --setup $(3) --lef $(SPARE_LEFS) \
-    $(if $(4),--used "$(4)")
+# $(call spare_check,DEF,PLAN,BANDS,SETUP,USED)
+spare_check = python3 checks/spare_cells.py --def $(1) --plan $(2) --bands $(3) --setup $(4) --lef $(SPARE_LEFS) \
+    $(if $(5),--used "$(5)")
 
-.PHONY: check-spares check-spares-fault
+.PHONY: check-spares check-spares-placed check-spares-fault
 check-spares:
 	mkdir -p $(CHECKS_DIR)
-	$(call spare_check,$(SPARE_DEF),$(SPARE_PLAN),$(SPARE_SETUP),$(SPARE_USED)) > $(CHECKS_DIR)/spares_$(CONFIG).log 2>&1; \
+	$(call spare_check,$(SPARE_DEF),$(SPARE_PLAN),$(SPARE_BANDS),$(SPARE_SETUP),$(SPARE_USED)) > $(CHECKS_DIR)/spares_$(CONFIG).log 2>&1; \
 	  status=$$?; cat $(CHECKS_DIR)/spares_$(CONFIG).log; exit $$status
 
-# Copies of the derivative's placement with one group removed and with one
-# spare input moved onto a logic net. The check must fail on each and
-# give the error that the planted fault implies.
+# The same on the derivative's placement, which CI has just built
+check-spares-placed:
+	$(MAKE) --no-print-directory check-spares $(COMPACT_SETTINGS) SPARE_DEF=$(COMPACT_BUILD)/place/$(BLOCK).def
+
+# Copies of the derivative's placement with one group removed, one spare
+# input moved onto a logic net, a spare listed as used with an input left
+# floating and its output open, and groups taken from the band with the
+# most logic until it holds fewer than its logic needs. The check must
+# fail on each and give every error that the planted fault implies.
 SPARE_FAULT_DEF   ?= build/dfc_compact/place/dfc.def
 SPARE_FAULT_PLAN  ?= build/dfc_compact/place/spares.tsv
+SPARE_FAULT_BANDS ?= build/dfc_compact/place/spare_bands.tsv
 SPARE_FAULT_SETUP ?= flow/dfc_compact/setup.tcl
-SPARE_FAULTS       = missing_group moved_input
+SPARE_FAULTS       = missing_group moved_input used_open band_shortfall
 
 check-spares-fault:
 	mkdir -p $(CHECKS_DIR)/faults
 	for fault in $(SPARE_FAULTS); do \
 	  copy=$(CHECKS_DIR)/faults/spares_$$fault; \
-	  python3 checks/spare_cells.py --def $(SPARE_FAULT_DEF) --plant $$fault --out $$copy.def > $$copy.plant \
+	  python3 checks/spare_cells.py --def $(SPARE_FAULT_DEF) --plant $$fault --out $$copy.def \
+	    --lef $(SPARE_LEFS) --setup $(SPARE_FAULT_SETUP) --bands $(SPARE_FAULT_BANDS) > $$copy.plant \
 	    || { cat $$copy.plant; exit 1; }; \
-	  expected=$$(sed -n 's/^expect: //p' $$copy.plant); \
-	  test -n "$$expected" || { echo "check-spares-fault: no $$fault fault was planted"; exit 1; }; \
-	  if $(call spare_check,$$copy.def,$(SPARE_FAULT_PLAN),$(SPARE_FAULT_SETUP)) > $$copy.log 2>&1; then \
+	  sed -n 's/^expect: //p' $$copy.plant > $$copy.expect; \
+	  test -s $$copy.expect || { echo "check-spares-fault: no $$fault fault was planted"; exit 1; }; \
+	  used=$$(sed -n 's/^used: //p' $$copy.plant); \
+	  if $(call spare_check,$$copy.def,$(SPARE_FAULT_PLAN),$(SPARE_FAULT_BANDS),$(SPARE_FAULT_SETUP),$$used) > $$copy.log 2>&1; then \
 	    echo "check-spares-fault: the $$fault copy passed"; exit 1; fi; \
-	  grep -qxF "$$expected" $$copy.log \
-	    || { echo "check-spares-fault: the $$fault copy failed without '$$expected'"; grep '^ERROR\|^FAIL' $$copy.log | head; exit 1; }; \
-	  echo "$$fault: $$expected"; \
+	  while read -r expected; do \
+	    grep -qxF "$$expected" $$copy.log \
+	      || { echo "check-spares-fault: the $$fault copy failed without '$$expected'"; grep '^ERROR\|^FAIL' $$copy.log | head; exit 1; }; \
+	    echo "$$fault: $$expected"; \
+	  done < $$copy.expect || exit 1; \
 	  rm -f $$copy.def; \
 	done
-	@echo "check-spares-fault: the missing group and the moved input were found"
+	@echo "check-spares-fault: the missing group, the moved input, the floating used spare and the short band were found"

@@ -11,6 +11,7 @@ writes a copy of a DEF with one planted fault (--plant)."""
 import argparse
 import bisect
 import fnmatch
+import math
 import re
 import subprocess
 import sys
@@ -39,6 +40,7 @@ if {[catch {
     foreach {master count} $spare_mix { puts "mix $master $count" }
     puts "tie $spare_tie"
     puts "reach $spare_reach"
+    puts "target $spare_share"
     puts "share [join $spare_share_limits { }]"
 } message]} {
     puts stderr $message
@@ -107,14 +109,17 @@ def read_settings(path):
                 settings["tie"] = fields[1]
             elif fields[0] == "reach" and len(fields) == 2 and float(fields[1]) > 0:
                 settings["reach"] = float(fields[1])
+            elif fields[0] == "target" and len(fields) == 2 and 0 < float(fields[1]) < 1:
+                settings["target"] = float(fields[1])
             elif fields[0] == "share" and len(fields) == 3 and 0 <= float(fields[1]) < float(fields[2]):
                 settings["share"] = (float(fields[1]), float(fields[2]))
             else:
                 raise ValueError
         except (IndexError, ValueError):
             raise ParseError("unexpected spare setting in %s: '%s'" % (path, line))
-    if not settings["mix"] or len(settings) != 4:
-        raise ParseError("%s lacks a spare setting (spare_mix, spare_tie, spare_reach, spare_share_limits)" % path)
+    if not settings["mix"] or len(settings) != 5:
+        raise ParseError("%s lacks a spare setting (spare_mix, spare_tie, spare_reach, spare_share, "
+                         "spare_share_limits)" % path)
     masters = [master for master, _ in settings["mix"]] + [settings["tie"]]
     if len(set(masters)) != len(masters):
         raise ParseError("spare_mix names a master twice, or the tie cell among the spares")
@@ -155,6 +160,30 @@ def read_plan(path):
     if extra_columns:
         print("plan: %d columns after the cell count are not read" % extra_columns)
     return plan
+
+
+def read_bands(path):
+    """Band rectangles in um, in the order of the file: (name, x0, y0, x1, y1)."""
+    if not Path(path).is_file():
+        raise ParseError("band file %s does not exist" % path)
+    bands = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        fields = [field.strip() for field in line.split("\t")]
+        try:
+            name = fields[0]
+            x0, y0, x1, y1 = (float(value) for value in fields[1:])
+        except ValueError:
+            raise ParseError("%s line %d is not 'name<TAB>x0<TAB>y0<TAB>x1<TAB>y1': '%s'" % (path, number, line))
+        if not name or x1 <= x0 or y1 <= y0:
+            raise ParseError("%s line %d is no named rectangle: '%s'" % (path, number, line))
+        if name in (band[0] for band in bands):
+            raise ParseError("%s line %d repeats band %s" % (path, number, name))
+        bands.append((name, x0, y0, x1, y1))
+    if not bands:
+        raise ParseError("band file %s holds no band" % path)
+    return bands
 
 
 def read_lefs(paths):
@@ -211,7 +240,7 @@ PLACEMENT = re.compile(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)
 def read_def(path):
     if not Path(path).is_file():
         raise ParseError("DEF %s does not exist" % path)
-    layout = {"units": None, "die": None, "components": {}, "nets": {}, "pin_net": {}}
+    layout = {"units": None, "die": None, "components": {}, "pins": {}, "nets": {}, "pin_net": {}}
     declared = {}
     section = None
     statement = []
@@ -236,6 +265,20 @@ def read_def(path):
                 place = PLACEMENT.search(text)
                 location = (int(place.group(2)), int(place.group(3)), place.group(4)) if place else None
                 layout["components"][fields[1]] = (fields[2], location)
+            elif section == "PINS":
+                if stripped == "END PINS":
+                    section = None
+                    continue
+                statement.append(stripped)
+                if not stripped.endswith(";"):
+                    continue
+                text = " ".join(statement)
+                statement = []
+                fields = text.split()
+                if len(fields) < 2 or fields[0] != "-":
+                    raise ParseError("%s line %d: unreadable pin '%s'" % (path, number, text))
+                direction = re.search(r"\+\s*DIRECTION\s+(\w+)", text)
+                layout["pins"][fields[1]] = direction.group(1) if direction else None
             elif section == "NETS":
                 if stripped == "END NETS":
                     section = None
@@ -269,7 +312,7 @@ def read_def(path):
                 if stripped.endswith(";"):
                     net = None
                     collecting = False
-            elif stripped.startswith("COMPONENTS ") or stripped.startswith("NETS "):
+            elif stripped.startswith(("COMPONENTS ", "PINS ", "NETS ")):
                 fields = stripped.split()
                 section = fields[0]
                 declared[section] = int(fields[1])
@@ -282,7 +325,7 @@ def read_def(path):
 
     if section is not None or statement or net is not None:
         raise ParseError("%s ends inside its %s section" % (path, section or "NETS"))
-    for name, key in (("COMPONENTS", "components"), ("NETS", "nets")):
+    for name, key in (("COMPONENTS", "components"), ("PINS", "pins"), ("NETS", "nets")):
         if name not in declared:
             raise ParseError("%s has no %s section" % (path, name))
         if declared[name] != len(layout[key]):
@@ -307,6 +350,20 @@ def centre(layout, masters, name):
 def is_open(layout, connection):
     net = layout["pin_net"].get(connection)
     return net is None or len(layout["nets"][net]) == 1
+
+
+def direction_of(layout, masters, connection):
+    """Direction seen from the net: a block input port drives it, a block
+    output port loads it."""
+    instance, pin = connection
+    if instance == "PIN":
+        return {"INPUT": "OUTPUT", "OUTPUT": "INPUT"}.get(layout["pins"].get(pin), "INOUT")
+    return masters[layout["components"][instance][0]]["pins"].get(pin, [None])[0]
+
+
+def others_on(layout, masters, net, instance, directions):
+    return [connection for connection in layout["nets"][net]
+            if connection[0] != instance and direction_of(layout, masters, connection) in directions]
 
 
 # ----------------------------------------------------------------------
@@ -415,7 +472,10 @@ def check_connections(report, layout, masters, groups, used):
     return tied_inputs
 
 
-def report_used(report, layout, masters, groups, used):
+def check_used(report, layout, masters, groups, used):
+    """A used spare needs every input driven from elsewhere, its group's
+    tie counting as a driver while the input is still tied, and its
+    output on a net with a load and no other driver."""
     spares = {name: master for group in groups.values() for name, master in group["cells"].items()}
     rows = []
     for name in sorted(used):
@@ -424,8 +484,21 @@ def report_used(report, layout, masters, groups, used):
             continue
         nets = []
         for pin, (direction, use) in sorted(masters[spares[name]]["pins"].items()):
-            if use not in ("POWER", "GROUND"):
-                nets.append("%s=%s" % (pin, layout["pin_net"].get((name, pin), "open")))
+            if use in ("POWER", "GROUND"):
+                continue
+            net = layout["pin_net"].get((name, pin))
+            nets.append("%s=%s" % (pin, net or "open"))
+            if direction == "INPUT":
+                if net is None:
+                    report.error("used", "%s/%s is on no net" % (name, pin))
+                elif not others_on(layout, masters, net, name, ("OUTPUT", "INOUT")):
+                    report.error("used", "%s/%s is on %s, which nothing drives" % (name, pin, net))
+            elif direction == "OUTPUT":
+                if net is None or not others_on(layout, masters, net, name, ("INPUT", "INOUT")):
+                    report.error("used", "%s/%s drives no load" % (name, pin))
+                elif others_on(layout, masters, net, name, ("OUTPUT",)):
+                    report.error("used", "%s/%s shares %s with the driver %s/%s"
+                                 % (name, pin, net, *others_on(layout, masters, net, name, ("OUTPUT",))[0]))
         rows.append((name, short_name(spares[name]), " ".join(nets)))
     if rows:
         print()
@@ -486,28 +559,30 @@ def nearest(order, xs, centroids, x, y):
     return best
 
 
-def check_reach(report, layout, masters, centroids, reach, spare_names):
-    order = sorted(centroids, key=lambda index: centroids[index][0])
-    xs = [centroids[index][0] for index in order]
-    distances = []
-    served = {}
-    for name, (master, location) in layout["components"].items():
+def logic_cells(layout, masters, spare_names):
+    """Logic cells with their master and centre, None where unplaced."""
+    for name, (master, _) in layout["components"].items():
         if name in spare_names or not matches(master, STANDARD_CELLS):
             continue
         if matches(master, TAP_CELLS + FILL_CELLS + DECAP_CELLS + ANTENNA_CELLS):
             continue
-        point = centre(layout, masters, name)
+        yield name, master, centre(layout, masters, name)
+
+
+def check_reach(report, layout, masters, centroids, reach, spare_names):
+    order = sorted(centroids, key=lambda index: centroids[index][0])
+    xs = [centroids[index][0] for index in order]
+    distances = []
+    for name, master, point in logic_cells(layout, masters, spare_names):
         if point is None:
             report.error("reach", "logic cell %s is not placed" % name)
             continue
         distance, index = nearest(order, xs, centroids, *point)
-        width, height = masters[master]["size"]
-        served[index] = served.get(index, 0.0) + width * height
         distances.append((distance, name, index))
 
     if not distances:
         report.error("reach", "the layout holds no logic cell")
-        return served
+        return
     distances.sort()
     largest, cell, group = distances[-1]
     percentile = distances[max(0, -(-len(distances) * 99 // 100) - 1)][0]
@@ -522,7 +597,6 @@ def check_reach(report, layout, masters, centroids, reach, spare_names):
         report.error("reach", "%s is %.1f um from group %02d, over the %.1f um reach" % (name, distance, index, reach))
     if over:
         print("Logic cells beyond the reach          %d" % len(over))
-    return served
 
 
 def check_area(report, layout, masters, spare_names, limits):
@@ -548,30 +622,220 @@ def check_area(report, layout, masters, spare_names, limits):
     return share
 
 
-def report_bands(plan, centroids, served):
-    bands = {}
-    for index, (band, _, _, _) in plan.items():
-        entry = bands.setdefault(band, [0, 0.0])
-        entry[0] += 1
-        entry[1] += served.get(index, 0.0)
-    total_groups = sum(entry[0] for entry in bands.values())
-    total_area = sum(served.values()) or 1.0
-    rows = [(band, groups, "%.1f" % (100.0 * groups / total_groups), "%.0f" % area, "%.1f" % (100.0 * area / total_area))
-            for band, (groups, area) in sorted(bands.items())]
-    print("The table gives the groups of each band of the plan and the logic that")
-    print("they serve, which is the area of the logic cells whose nearest group lies")
-    print("in the band, recomputed from the layout.")
-    table(("Band", "Groups", "Groups %", "Logic um2", "Logic %"), rows)
+def band_of(bands, point):
+    """The band whose rectangle holds a point, else the nearest one
+    (Manhattan gap to the rectangle), the first in the file on a tie."""
+    x, y = point
+
+    def gap(band):
+        _, x0, y0, x1, y1 = band
+        return max(x0 - x, 0.0, x - x1) + max(y0 - y, 0.0, y - y1)
+    return min(range(len(bands)), key=lambda index: (gap(bands[index]), index))
+
+
+def group_area(settings, masters):
+    area = 0.0
+    for master, count in settings["mix"] + [(settings["tie"], 1)]:
+        width, height = masters[master]["size"]
+        area += count * width * height
+    return area
+
+
+def band_coverage(layout, masters, settings, bands, centroids, spare_names):
+    """Per band: logic area, groups and the groups that its logic needs,
+    with the logic cells and groups that lie in no band."""
+    logic = [0.0] * len(bands)
+    groups = [[] for _ in bands]
+    outside = {"cells": 0, "groups": 0}
+    for _, master, point in logic_cells(layout, masters, spare_names):
+        if point is None:
+            continue
+        index = band_of(bands, point)
+        width, height = masters[master]["size"]
+        logic[index] += width * height
+        x0, y0, x1, y1 = bands[index][1:]
+        outside["cells"] += not (x0 <= point[0] <= x1 and y0 <= point[1] <= y1)
+    for group, point in sorted(centroids.items()):
+        index = band_of(bands, point)
+        groups[index].append(group)
+        x0, y0, x1, y1 = bands[index][1:]
+        outside["groups"] += not (x0 <= point[0] <= x1 and y0 <= point[1] <= y1)
+    area = group_area(settings, masters)
+    # A small allowance keeps a whole number of groups from rounding down
+    needed = [int(math.floor(settings["target"] * value / area + 1e-9)) for value in logic]
+    return logic, groups, needed, area, outside
+
+
+def check_bands(report, layout, masters, settings, bands, centroids, spare_names):
+    logic, groups, needed, area, outside = band_coverage(layout, masters, settings, bands, centroids, spare_names)
+    total_logic = sum(logic) or 1.0
+    rows = []
+    for (name, *_), band_logic, members, count in zip(bands, logic, groups, needed):
+        share = "%.2f" % (100.0 * len(members) * area / band_logic) if band_logic else "-"
+        rows.append((name, "%.0f" % band_logic, "%.1f" % (100.0 * band_logic / total_logic),
+                     count, len(members), share))
+    print("A band needs floor(%.2f%% x its logic area / %.2f um2) groups. Its logic is" % (100 * settings["target"], area))
+    print("the area of the logic cells whose centre lies in its rectangle, its groups")
+    print("those whose centroid lies there. Cells and groups outside every band count")
+    print("with the nearest one. The last column gives the groups' area over the logic.")
+    table(("Band", "Logic um2", "Logic %", "Needed", "Groups", "Spare %"), rows)
+    print("Logic cells outside every band        %d" % outside["cells"])
+    print("Groups outside every band             %d" % outside["groups"])
+    for (name, *_), band_logic, members, count in zip(bands, logic, groups, needed):
+        if len(members) < count:
+            report.error("bands", "%s holds %d groups, fewer than the %d that %.0f um2 of logic needs"
+                         % (name, len(members), count, band_logic))
 
 
 # ----------------------------------------------------------------------
 # Planted faults
 # ----------------------------------------------------------------------
 
-def plant(path, fault, out):
+PLANTS = ("missing_group", "moved_input", "used_open", "band_shortfall", "spare_registers")
+
+
+def remove_groups(lines, indices):
+    """The DEF lines without the cells of the given groups, their
+    connections and the nets left with none, and the counts removed."""
+    prefix = re.compile(r"spare_(?:%s)_" % "|".join("%02d" % index for index in indices))
+    connection = re.compile(r"\(\s*%s\S+\s+\S+\s*\)\s?" % prefix.pattern)
+    result = []
+    section = None
+    statement = []
+    removed = dropped = 0
+    for line in lines:
+        stripped = line.strip()
+        if re.match(r"^(COMPONENTS|SPECIALNETS|NETS) \d+ ;", stripped):
+            section = stripped.split()[0]
+        elif stripped.startswith("END "):
+            section = None
+        if section == "COMPONENTS" and stripped.startswith("- ") and prefix.match(stripped[2:]):
+            if not stripped.endswith(";"):
+                raise ParseError("component %s spans more than one line" % stripped.split()[1])
+            removed += 1
+            continue
+        if section == "NETS" and not stripped.startswith("NETS "):
+            statement.append(line)
+            if not stripped.endswith(";"):
+                continue
+            text = [connection.sub("", part) if prefix.search(part) else part for part in statement]
+            statement = []
+            head = re.split(r"\s[+;](?=\s|$)", " ".join(text))[0]
+            if not re.search(r"\(\s*\S+\s+\S+\s*\)", head):
+                dropped += 1
+                continue
+            result.extend(text)
+            continue
+        if section == "SPECIALNETS" and prefix.search(line):
+            line = connection.sub("", line)
+        result.append(line)
+    counts = {"COMPONENTS": removed, "NETS": dropped}
+    result = [re.sub(r"^(COMPONENTS|NETS) (\d+) ;", lambda match: "%s %d ;" % (
+        match.group(1), int(match.group(2)) - counts[match.group(1)]), line) for line in result]
+    return result, removed, dropped
+
+
+def net_statement(lines, net):
+    """First and last line numbers of a net in the NETS section."""
+    nets_start = next((number for number, line in enumerate(lines) if line.startswith("NETS ")), len(lines))
+    for number in range(nets_start, len(lines)):
+        fields = lines[number].split()
+        if len(fields) >= 2 and fields[0] == "-" and fields[1] == net:
+            last = number
+            while not lines[last].rstrip().endswith(";"):
+                last += 1
+            return number, last
+    raise ParseError("the layout has no net %s" % net)
+
+
+def group_centroids(layout, masters):
+    points = {}
+    for name in layout["components"]:
+        match = SPARE_NAME.match(name)
+        point = centre(layout, masters, name) if match else None
+        if point is not None:
+            points.setdefault(int(match.group(1)), []).append(point)
+    return {index: (sum(x for x, _ in group) / len(group), sum(y for _, y in group) / len(group))
+            for index, group in points.items()}
+
+
+def plant_spare_registers(lines, masters, options):
+    """A tie and three reset flops added to a layout: one with clock,
+    reset and data on the tie, one clocked from the clock net, and one
+    with a tied clock and its reset on another net."""
+    tie, flop = "sky130_fd_sc_hd__conb_1", "sky130_fd_sc_hd__dfrtp_1"
+    for master in (tie, flop):
+        if master not in masters:
+            raise ParseError("%s is in no LEF given" % master)
+    held, clocked, free = ("spare_90_dfrtp_1_%d" % index for index in range(3))
+    cells = [("spare_90_conb_1_0", tie), (held, flop), (clocked, flop), (free, flop)]
+
+    # Side by side in the middle row, or at the die's centre without rows
+    text = "".join(lines)
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    rows = re.findall(r"^ROW \S+ \S+ (\d+) (\d+) (\w+) DO \d+ BY \d+ STEP (\d+) \d+ ;", text, re.M)
+    if rows:
+        x, y, orientation, step = rows[len(rows) // 2]
+        x, y, step = int(x) + 100 * int(step), int(y), int(step)
+    else:
+        die = [int(value) for value in re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)",
+                                                    text).groups()]
+        x, y, orientation, step = (die[0] + die[2]) // 2, (die[1] + die[3]) // 2, "N", 1
+    components = []
+    for name, master in cells:
+        components.append("    - %s %s + PLACED ( %d %d ) %s ;\n" % (name, master, x, y, orientation))
+        width = int(round(masters[master]["size"][0] * units))
+        x += -(-width // step) * step
+
+    tie_net = ("    - spare_90_lo ( spare_90_conb_1_0 LO ) ( %s CLK ) ( %s D ) ( %s RESET_B ) ( %s D ) ( %s RESET_B )"
+               " ( %s CLK ) ( %s D ) + USE SIGNAL ;\n" % (held, held, held, clocked, clocked, free, free))
+    result = []
+    section = None
+    for line in lines:
+        stripped = line.strip()
+        header = re.match(r"^(COMPONENTS|SPECIALNETS|NETS) (\d+) ;", stripped)
+        if header:
+            section = header.group(1)
+            if section != "SPECIALNETS":
+                added = len(components) if section == "COMPONENTS" else 1
+                line = "%s %d ;\n" % (section, int(header.group(2)) + added)
+        elif stripped == "END COMPONENTS":
+            result.extend(components)
+        elif stripped == "END NETS":
+            result.append(tie_net)
+        if section == "SPECIALNETS" and stripped.startswith("- "):
+            # Supply pins that a net lists one by one get the new cells too
+            for pin in sorted(set(re.findall(r"\(\s*(?!\*)\S+\s+(\w+)\s*\)", line))):
+                if not re.search(r"\(\s*\*\s+%s\s*\)" % pin, line):
+                    line = line.replace(" ( ", " %s( " % "".join("( %s %s ) " % (name, pin) for name, _ in cells), 1)
+        if section == "NETS" and stripped.startswith("- "):
+            name = stripped.split()[1]
+            if name in (options.clock_net, options.reset_net):
+                pin = "CLK" if name == options.clock_net else "RESET_B"
+                target = clocked if name == options.clock_net else free
+                line = line.replace(" %s " % name, " %s ( %s %s ) " % (name, target, pin), 1)
+        if stripped.startswith("END "):
+            section = None
+        result.append(line)
+    for net in (options.clock_net, options.reset_net):
+        if not re.search(r"^\s*- %s\s" % re.escape(net), text, re.M):
+            raise ParseError("the layout has no net %s" % net)
+    return result, held, clocked, free
+
+
+def plant(path, fault, out, options):
     """Writes a copy of the DEF with one fault and prints the error that
     the check must give for it."""
     lines = Path(path).read_text().splitlines(keepends=True)
+    if fault == "spare_registers":
+        if not options.lef or not options.clock_net or not options.reset_net:
+            raise ParseError("spare_registers needs --lef, --clock-net and --reset-net")
+        result, held, clocked, free = plant_spare_registers(lines, read_lefs(options.lef), options)
+        Path(out).write_text("".join(result))
+        print("planted: %s with clock, reset and data tied, %s clocked from %s, %s with its reset on %s"
+              % (held, clocked, options.clock_net, free, options.reset_net))
+        return 0
+
     component_line = re.compile(r"^\s*-\s+(spare_(\d+)_\S+)\s")
     indices = sorted({int(match.group(2)) for line in lines for match in [component_line.match(line)] if match})
     if not indices:
@@ -579,41 +843,7 @@ def plant(path, fault, out):
 
     if fault == "missing_group":
         index = indices[len(indices) // 2]
-        prefix = "spare_%02d_" % index
-        connection = re.compile(r"\(\s*%s\S+\s+\S+\s*\)\s?" % prefix)
-        result = []
-        section = None
-        statement = []
-        removed = dropped = 0
-        for line in lines:
-            stripped = line.strip()
-            if re.match(r"^(COMPONENTS|SPECIALNETS|NETS) \d+ ;", stripped):
-                section = stripped.split()[0]
-            elif stripped.startswith("END "):
-                section = None
-            if section == "COMPONENTS" and stripped.startswith("- " + prefix):
-                if not stripped.endswith(";"):
-                    raise ParseError("component %s spans more than one line" % stripped.split()[1])
-                removed += 1
-                continue
-            if section == "NETS" and not stripped.startswith("NETS "):
-                statement.append(line)
-                if not stripped.endswith(";"):
-                    continue
-                text = [connection.sub("", part) if prefix in part else part for part in statement]
-                statement = []
-                head = re.split(r"\s[+;](?=\s|$)", " ".join(text))[0]
-                if not re.search(r"\(\s*\S+\s+\S+\s*\)", head):
-                    dropped += 1
-                    continue
-                result.extend(text)
-                continue
-            if section == "SPECIALNETS" and prefix in line:
-                line = connection.sub("", line)
-            result.append(line)
-        counts = {"COMPONENTS": removed, "NETS": dropped}
-        result = [re.sub(r"^(COMPONENTS|NETS) (\d+) ;", lambda match: "%s %d ;" % (
-            match.group(1), int(match.group(2)) - counts[match.group(1)]), line) for line in result]
+        result, removed, dropped = remove_groups(lines, [index])
         Path(out).write_text("".join(result))
         print("planted: group %02d removed (%d cells, %d nets)" % (index, removed, dropped))
         print("expect: ERROR groups: group %02d has no cell" % index)
@@ -645,6 +875,65 @@ def plant(path, fault, out):
         Path(out).write_text("".join(lines))
         print("planted: %s/%s moved from %s to %s" % (found.group(1), found.group(2), tie_net, name))
         print("expect: ERROR tie: %s/%s is on %s, not %s" % (found.group(1), found.group(2), name, tie_net))
+
+    elif fault == "used_open":
+        # A used gate with one input taken off the tie and left floating,
+        # and its output still open
+        if not options.lef:
+            raise ParseError("used_open needs --lef")
+        masters = read_lefs(options.lef)
+        layout = read_def(path)
+        index = indices[0]
+        tie_net = TIE_NET % index
+        first, last = net_statement(lines, tie_net)
+        pins = {}
+        for instance, pin in layout["nets"][tie_net]:
+            pins.setdefault(instance, []).append(pin)
+
+        def outputs_open(instance):
+            return all((instance, pin) not in layout["pin_net"]
+                       for pin, (direction, _) in masters[layout["components"][instance][0]]["pins"].items()
+                       if direction == "OUTPUT")
+        name = next((instance for instance in pins if len(pins[instance]) > 1 and outputs_open(instance)), None)
+        if name is None:
+            raise ParseError("no spare on %s has two inputs and its outputs open" % tie_net)
+        floating = pins[name][-1]
+        pattern = re.compile(r"\(\s*%s\s+%s\s*\)\s?" % (re.escape(name), re.escape(floating)))
+        for number in range(first, last + 1):
+            lines[number], count = pattern.subn("", lines[number])
+            if count:
+                break
+        Path(out).write_text("".join(lines))
+        outputs = sorted(pin for pin, (direction, use) in masters[layout["components"][name][0]]["pins"].items()
+                         if direction == "OUTPUT" and use not in ("POWER", "GROUND"))
+        print("planted: %s/%s taken off %s and left floating, %s open" % (name, floating, tie_net, ", ".join(outputs)))
+        print("used: %s" % name)
+        print("expect: ERROR used: %s/%s is on no net" % (name, floating))
+        for pin in outputs:
+            print("expect: ERROR used: %s/%s drives no load" % (name, pin))
+
+    elif fault == "band_shortfall":
+        # Groups taken from the band with the most logic until it holds
+        # fewer than its logic needs, two at least
+        if not options.lef or not options.setup or not options.bands:
+            raise ParseError("band_shortfall needs --lef, --setup and --bands")
+        bands = read_bands(options.bands)
+        settings, masters, layout = read_inputs(options)
+        spare_names = {name for name in layout["components"] if name.startswith(SPARE_PREFIX)}
+        centroids = group_centroids(layout, masters)
+        logic, groups, needed, _, _ = band_coverage(layout, masters, settings, bands, centroids, spare_names)
+        band = max(range(len(bands)), key=lambda index: (logic[index], -index))
+        count = max(2, len(groups[band]) - needed[band] + 1)
+        if count > len(groups[band]):
+            raise ParseError("band %s holds %d groups and needs %d, so no shortfall can be planted"
+                             % (bands[band][0], len(groups[band]), needed[band]))
+        taken = groups[band][-count:]
+        result, removed, dropped = remove_groups(lines, taken)
+        Path(out).write_text("".join(result))
+        print("planted: groups %s of %s removed (%d cells, %d nets)"
+              % (", ".join("%02d" % index for index in taken), bands[band][0], removed, dropped))
+        print("expect: ERROR bands: %s holds %d groups, fewer than the %d that %.0f um2 of logic needs"
+              % (bands[band][0], len(groups[band]) - count, needed[band], logic[band]))
     return 0
 
 
@@ -652,47 +941,57 @@ def plant(path, fault, out):
 # Main
 # ----------------------------------------------------------------------
 
+def read_inputs(options):
+    """Settings, cell views and layout, checked against each other."""
+    settings = read_settings(options.setup)
+    masters = read_lefs(options.lef)
+    for master, _ in settings["mix"] + [(settings["tie"], 1)]:
+        if master not in masters:
+            raise ParseError("spare master %s is in no LEF given" % master)
+    if not {"LO", "HI"} <= set(masters[settings["tie"]]["pins"]):
+        raise ParseError("tie cell %s has no LO and HI pins" % settings["tie"])
+    layout = read_def(options.layout)
+    unknown = {master for master, _ in layout["components"].values()} - set(masters)
+    if unknown:
+        raise ParseError("masters in no LEF given: %s" % ", ".join(sorted(unknown)[:6]))
+    return settings, masters, layout
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--plan")
+    parser.add_argument("--bands", help="band rectangles of the plan: name, x0, y0, x1, y1 (um), by tab")
     parser.add_argument("--setup")
     parser.add_argument("--lef", nargs="+", default=[])
     parser.add_argument("--used", default="", help="spares that the ECO uses, by comma or space")
     parser.add_argument("--used-file", help="spares that the ECO uses, one a line")
     parser.add_argument("--group-radius", type=float, default=60.0, help="um from a group's centroid")
-    parser.add_argument("--plant", choices=("missing_group", "moved_input"))
+    parser.add_argument("--plant", choices=PLANTS)
     parser.add_argument("--out")
+    parser.add_argument("--clock-net", help="spare_registers: the net of the clocked flop")
+    parser.add_argument("--reset-net", help="spare_registers: the net of the flop with a free reset")
     options = parser.parse_args()
 
     if options.plant:
         if not options.out:
             parser.error("--plant needs --out")
         try:
-            return plant(options.layout, options.plant, options.out)
+            return plant(options.layout, options.plant, options.out, options)
         except (OSError, ParseError) as error:
             print("FAIL plant: %s" % error)
             return 1
 
-    if not options.plan or not options.setup or not options.lef:
-        parser.error("the check needs --plan, --setup and --lef")
+    if not options.plan or not options.bands or not options.setup or not options.lef:
+        parser.error("the check needs --plan, --bands, --setup and --lef")
     report = Report()
     try:
         used = set(re.split(r"[,\s]+", options.used.strip())) - {""}
         if options.used_file:
             used |= set(Path(options.used_file).read_text().split())
-        settings = read_settings(options.setup)
         plan = read_plan(options.plan)
-        masters = read_lefs(options.lef)
-        for master, _ in settings["mix"] + [(settings["tie"], 1)]:
-            if master not in masters:
-                raise ParseError("spare master %s is in no LEF given" % master)
-        if not {"LO", "HI"} <= set(masters[settings["tie"]]["pins"]):
-            raise ParseError("tie cell %s has no LO and HI pins" % settings["tie"])
-        layout = read_def(options.layout)
-        unknown = {master for master, _ in layout["components"].values()} - set(masters)
-        if unknown:
-            raise ParseError("masters in no LEF given: %s" % ", ".join(sorted(unknown)[:6]))
+        bands = read_bands(options.bands)
+        settings, masters, layout = read_inputs(options)
     except (OSError, ParseError) as error:
         print("ERROR input: %s" % error)
         print("FAIL spare cells: the inputs could not be read")
@@ -718,7 +1017,7 @@ def main():
 
     ruled("Connections")
     check_connections(report, layout, masters, groups, used)
-    report_used(report, layout, masters, groups, used)
+    check_used(report, layout, masters, groups, used)
 
     ruled("Placement")
     centroids = check_placement(report, layout, masters, groups, plan, options.group_radius)
@@ -728,8 +1027,9 @@ def main():
     for kind, patterns in (("taps", TAP_CELLS), ("fill", FILL_CELLS), ("decap", DECAP_CELLS),
                            ("antenna diodes", ANTENNA_CELLS)):
         print("  %-16s %s" % (kind, " ".join(patterns)))
-    served = check_reach(report, layout, masters, centroids, settings["reach"], spare_names) if centroids else {}
-    if not centroids:
+    if centroids:
+        check_reach(report, layout, masters, centroids, settings["reach"], spare_names)
+    else:
         report.error("reach", "no group is placed, so no distance can be measured")
 
     ruled("Area")
@@ -738,7 +1038,8 @@ def main():
     share = check_area(report, layout, masters, spare_names, settings["share"])
 
     ruled("Bands")
-    report_bands(plan, centroids, served)
+    print("Bands           %s, %d bands" % (options.bands, len(bands)))
+    check_bands(report, layout, masters, settings, bands, centroids, spare_names)
 
     print()
     if report.total():
