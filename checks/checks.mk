@@ -91,7 +91,7 @@ check-place: place
 	  $(CHECK_OPENROAD) checks/placed_design.tcl > $(CHECKS_DIR)/place/shift.log 2>&1 \
 	  || { grep '^FAIL' $(CHECKS_DIR)/place/shift.log; exit 1; }
 	grep -q '^placed design: all checks pass' $(CHECKS_DIR)/place/shift.log
-	grep -h '^PASS' $(CHECKS_DIR)/place/func.log $(CHECKS_DIR)/place/shift.log
+	grep -h '^PASS\|^spare registers:' $(CHECKS_DIR)/place/func.log $(CHECKS_DIR)/place/shift.log
 
 check-floorplan: check-place check-floorplan-def
 
@@ -105,7 +105,7 @@ check-floorplan-def:
 	  $(CHECK_OPENROAD) checks/floorplan.tcl > $(CHECKS_DIR)/place/floorplan.log 2>&1 \
 	  || { grep '^FAIL' $(CHECKS_DIR)/place/floorplan.log | head -50; exit 1; }
 	grep -q '^floorplan: all checks pass' $(CHECKS_DIR)/place/floorplan.log
-	grep '^PASS\|^chain' $(CHECKS_DIR)/place/floorplan.log
+	grep '^PASS\|^chain\|^spare registers:' $(CHECKS_DIR)/place/floorplan.log
 
 # ----------------------------------------------------------------------
 # Checks against known bad layouts
@@ -115,22 +115,46 @@ check-floorplan-def:
 PLACED_FAULTS    = sdc_unmatched unconstrained placement macro supply
 FLOORPLAN_FAULTS = utilization orientation halo blockage pin_side pin_order scan_chain scan_clock layers
 
+# The checks read a copy of the faulty layout with a tie and three reset
+# flops added. spare_90_dfrtp_1_0 has its clock, reset and data on the
+# tie and must pass as a spare. spare_90_dfrtp_1_1 is clocked from
+# core_clk and spare_90_dfrtp_1_2 has a tied clock but its reset on
+# core_rst_n, so neither is a spare and both must fail.
+FAULT_LAYOUT = $(CHECKS_DIR)/faults/layout_faults.def
+
+# $(call spare_registers,DEF,CLOCK NET,RESET NET,COPY)
+spare_registers = python3 checks/spare_cells.py --def $(1) --plant spare_registers --clock-net $(2) --reset-net $(3) \
+    --lef $(REFERENCE_LEFS) --out $(4) > $(4:.def=.plant) || { cat $(4:.def=.plant); exit 1; }
+
+# $(call held_spare_only,LOG,COUNT LINE): the held flop is counted and in no failure
+held_spare_only = grep -q '^$(2)' $(1) || { echo "$(1): no line '$(2)'"; exit 1; }; \
+    ! grep '^FAIL.*spare_90_dfrtp_1_0' $(1)
+
 check-faults:
 	mkdir -p $(CHECKS_DIR)/faults
+	$(call spare_registers,$(FAULT_CASES)/dfc.def,core_clk,core_rst_n,$(FAULT_LAYOUT))
 	! CHECK_LEFS="$(REFERENCE_LEFS)" CHECK_LIBERTY="$(REFERENCE_LIBERTY)" \
-	  PLACED_DEF=$(FAULT_CASES)/dfc.def MODE_SDC=constraints/dfc_func.sdc \
+	  PLACED_DEF=$(FAULT_LAYOUT) MODE_SDC=constraints/dfc_func.sdc \
 	  $(CHECK_OPENROAD) checks/placed_design.tcl > $(CHECKS_DIR)/faults/placed_design.log 2>&1
 	for label in $(PLACED_FAULTS); do \
 	  grep -q "^FAIL $$label:" $(CHECKS_DIR)/faults/placed_design.log \
 	    || { echo "placed design check missed the fault $$label"; exit 1; }; \
 	done
-	! CHECK_LEFS="$(REFERENCE_LEFS)" PLACED_DEF=$(FAULT_CASES)/dfc.def PIN_ORDER=$(FAULT_CASES)/pin_order.txt \
+	grep -q '^FAIL check_setup: unclocked register/latch pins: spare_90_dfrtp_1_2/CLK$$' $(CHECKS_DIR)/faults/placed_design.log \
+	  || { echo "placed design check missed the spare flop with a free reset"; exit 1; }
+	$(call held_spare_only,$(CHECKS_DIR)/faults/placed_design.log,spare registers: 1 with)
+	! CHECK_LEFS="$(REFERENCE_LEFS)" PLACED_DEF=$(FAULT_LAYOUT) PIN_ORDER=$(FAULT_CASES)/pin_order.txt \
 	  MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met5 \
 	  $(CHECK_OPENROAD) checks/floorplan.tcl > $(CHECKS_DIR)/faults/floorplan.log 2>&1
 	for label in $(FLOORPLAN_FAULTS); do \
 	  grep -q "^FAIL $$label:" $(CHECKS_DIR)/faults/floorplan.log \
 	    || { echo "floorplan check missed the fault $$label"; exit 1; }; \
 	done
+	for flop in spare_90_dfrtp_1_1 spare_90_dfrtp_1_2; do \
+	  grep -q "^FAIL scan_chain: register $$flop is on no chain$$" $(CHECKS_DIR)/faults/floorplan.log \
+	    || { echo "floorplan check missed the unchained $$flop"; exit 1; }; \
+	done
+	$(call held_spare_only,$(CHECKS_DIR)/faults/floorplan.log,spare registers: 1 with)
 	tclsh flow/cell_report.tcl tests/cases/eco_projection/dfc.v > $(CHECKS_DIR)/faults/eco_projection.txt
 	grep -q '^ECO projection *over the limit' $(CHECKS_DIR)/faults/eco_projection.txt
 	@echo "check-faults: every planted fault was found"
@@ -247,7 +271,7 @@ check-clock-tree:
 	for corner in ss_100C_1v60:$(SLOW_LIBERTY) tt_025C_1v80:$(TYPICAL_LIBERTY) ff_n40C_1v95:$(FAST_LIBERTY); do \
 	  $(call clock_tree,$(CLOCK_TREE_DEF),$(CLOCK_SHIFT_SDC),$${corner%%:*},$${corner#*:} $(MACRO_LIBERTY),$(OWN_DIR)/clock_tree_shift.rpt,$(OWN_DIR)/clock_tree/shift_$${corner%%:*}.log) || failed=1; \
 	done; \
-	grep -h '^FAIL\|^clock tree:\|^clock slew:' $(OWN_DIR)/clock_tree/*.log; \
+	grep -h '^FAIL\|^clock tree:\|^clock slew:\|^spare registers:' $(OWN_DIR)/clock_tree/*.log; \
 	cat $(OWN_DIR)/clock_tree.rpt; \
 	[ $$failed -eq 0 ]
 	grep -q '^clock tree: ss_100C_1v60 every clock pin reached' $(OWN_DIR)/clock_tree/ss_100C_1v60.log
@@ -284,17 +308,23 @@ check-xprop-fault: $(SRAM_MODELS)
 	@echo "check-xprop-fault: the unknown ready output was found"
 
 # A hand-written layout: core_clk has no tree and one report_clk register
-# has its clock pin open.
+# has its clock pin open. Its copy gains the three spare flops of
+# check-faults, with the free reset on a logic net, and only the flop
+# with the free reset may be reported.
 check-clock-tree-fault:
 	mkdir -p $(OWN_DIR)/clock_tree_fault
 	rm -f $(OWN_DIR)/clock_tree_fault/clock_tree.rpt
 	touch $(OWN_DIR)/clock_tree_fault/clock_tree.rpt
-	! $(call clock_tree,tests/cases/clock_tree_fault/dfc.def,tests/cases/clock_tree_fault/dfc.sdc,ss_100C_1v60,$(SLOW_LIBERTY),$(OWN_DIR)/clock_tree_fault/clock_tree.rpt,$(OWN_DIR)/clock_tree_fault/clock_tree.log)
+	$(call spare_registers,tests/cases/clock_tree_fault/dfc.def,core_clk,core_data,$(OWN_DIR)/clock_tree_fault/dfc.def)
+	! $(call clock_tree,$(OWN_DIR)/clock_tree_fault/dfc.def,tests/cases/clock_tree_fault/dfc.sdc,ss_100C_1v60,$(SLOW_LIBERTY),$(OWN_DIR)/clock_tree_fault/clock_tree.rpt,$(OWN_DIR)/clock_tree_fault/clock_tree.log)
 	grep -q '^FAIL .*core_clk has no tree' $(OWN_DIR)/clock_tree_fault/clock_tree.log
 	grep -q '^FAIL .*no clock reaches report_open/CLK' $(OWN_DIR)/clock_tree_fault/clock_tree.log
+	grep -q '^FAIL .*no clock reaches spare_90_dfrtp_1_2/CLK' $(OWN_DIR)/clock_tree_fault/clock_tree.log
+	! grep '^FAIL .*spare_90_dfrtp_1_1' $(OWN_DIR)/clock_tree_fault/clock_tree.log
+	$(call held_spare_only,$(OWN_DIR)/clock_tree_fault/clock_tree.log,spare registers: ss_100C_1v60 1 with)
 	! $(MAKE) --no-print-directory CLOCK_SLEW_LIMIT=0.02 OWN_DIR=$(OWN_DIR)/clock_slew_fault clock-slew-fault-run
 	grep -q '^FAIL .*slew .* ns over 0.02 ns' $(OWN_DIR)/clock_slew_fault/clock_tree.log
-	@echo "check-clock-tree-fault: the missing tree, the open clock pin and a clock slew over its limit were found"
+	@echo "check-clock-tree-fault: the missing tree, the open clock pin, the spare flop with a free reset and a clock slew over its limit were found"
 
 # The same faulty layout against a slew limit below its clock buffers' own
 .PHONY: clock-slew-fault-run

@@ -88,6 +88,45 @@ proc tree_levels {iterm} {
 }
 
 # ----------------------------------------------------------------------
+# Spare registers
+# ----------------------------------------------------------------------
+
+proc tie_cell {inst} {
+    set outputs 0
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        if {[$mterm getIoType] ne "OUTPUT"} { return 0 }
+        incr outputs
+    }
+    expr {$outputs > 0}
+}
+
+proc constant_net {net} {
+    if {$net eq "NULL"} { return 0 }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT"} { return 0 }
+    }
+    set drivers 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        if {![tie_cell [$iterm getInst]]} { return 0 }
+        incr drivers
+    }
+    expr {$drivers > 0}
+}
+
+# A flop with its clock and reset on tie nets is a spare and no sink of
+# any tree. It is found by its connections rather than its name, so a
+# spare that an ECO has clocked is measured like any other register.
+proc spare_register {inst} {
+    foreach pin {CLK RESET_B} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || ![constant_net [$iterm getNet]]} { return 0 }
+    }
+    return 1
+}
+
+# ----------------------------------------------------------------------
 # Sinks
 # ----------------------------------------------------------------------
 
@@ -105,10 +144,16 @@ foreach clock [all_clocks] {
 }
 
 set unreached 0
+set spare_registers 0
 foreach pin $sinks {
     set pin_name [get_full_name $pin]
     set clocks   [get_property $pin clocks]
-    lassign [tree_levels [sta::sta_to_db_pin $pin]] level with_gates
+    set db_pin   [sta::sta_to_db_pin $pin]
+    if {[spare_register [$db_pin getInst]]} {
+        incr spare_registers
+        continue
+    }
+    lassign [tree_levels $db_pin] level with_gates
 
     if {[llength $clocks] == 0 || $level < 0} {
         incr unreached
@@ -132,6 +177,7 @@ foreach pin $sinks {
 if {$unreached > 20} {
     fail "$corner: [expr {$unreached - 20}] more clock pins unreached"
 }
+puts "spare registers: $corner $spare_registers with a tied clock and reset, outside the clock tree"
 
 # ----------------------------------------------------------------------
 # Clock network slew

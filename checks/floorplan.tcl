@@ -293,12 +293,53 @@ proc source_port {iterm} {
     return ""
 }
 
+# Spare registers
+proc tie_cell {inst} {
+    set outputs 0
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        if {[$mterm getIoType] ne "OUTPUT"} { return 0 }
+        incr outputs
+    }
+    expr {$outputs > 0}
+}
+
+proc constant_net {net} {
+    if {$net eq "NULL"} { return 0 }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT"} { return 0 }
+    }
+    set drivers 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        if {![tie_cell [$iterm getInst]]} { return 0 }
+        incr drivers
+    }
+    expr {$drivers > 0}
+}
+
+# A flop with its clock and reset on tie nets is a spare. It is found by
+# its connections rather than its name, so a spare that an ECO has
+# clocked must be on a chain like any other register.
+proc spare_register {inst} {
+    foreach pin {CLK RESET_B} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || ![constant_net [$iterm getNet]]} { return 0 }
+    }
+    return 1
+}
+
 set registers {}
+set spare_registers 0
 foreach inst [$block getInsts] {
-    if {[regexp {__(s|se|e)?df[a-z]+_\d+$} [[$inst getMaster] getName]]} {
+    if {![regexp {__(s|se|e)?df[a-z]+_\d+$} [[$inst getMaster] getName]]} continue
+    if {[spare_register $inst]} {
+        incr spare_registers
+    } else {
         lappend registers [$inst getName]
     }
 }
+puts "spare registers: $spare_registers with a tied clock and reset, outside the scan chains"
 
 set chained {}
 set chain_failures 0

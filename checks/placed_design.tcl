@@ -108,10 +108,50 @@ proc bounded {direction name} {
     return 0
 }
 
+# Spare registers
+proc tie_cell {inst} {
+    set outputs 0
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        if {[$mterm getIoType] ne "OUTPUT"} { return 0 }
+        incr outputs
+    }
+    expr {$outputs > 0}
+}
+
+proc constant_net {net} {
+    if {$net eq "NULL"} { return 0 }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT"} { return 0 }
+    }
+    set drivers 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        if {![tie_cell [$iterm getInst]]} { return 0 }
+        incr drivers
+    }
+    expr {$drivers > 0}
+}
+
+# A flop with its clock and reset on tie nets is a spare, unclocked by
+# design. It is found by its connections rather than its name, so a
+# spare with a free clock or reset is reported like any other register.
+proc spare_clock_pin {name} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} { return 0 }
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    foreach terminal {CLK RESET_B} {
+        set iterm [$inst findITerm $terminal]
+        if {$iterm eq "NULL" || ![constant_net [$iterm getNet]]} { return 0 }
+    }
+    return 1
+}
+
 with_output_to_variable setup_report {check_setup -verbose}
 
 set category ""
 set setup_failures 0
+set spare_registers 0
 foreach line [split $setup_report "\n"] {
     if {[string trim $line] eq ""} continue
     if {[regexp {^Warning: There (?:are|is) \d+ (.*)\.$} $line -> category]} continue
@@ -129,6 +169,14 @@ foreach line [split $setup_report "\n"] {
                     incr setup_failures
                 }
             }
+            "unclocked register/latch pin*" {
+                if {[spare_clock_pin $name]} {
+                    incr spare_registers
+                } else {
+                    fail check_setup "$category: $name"
+                    incr setup_failures
+                }
+            }
             default {
                 fail check_setup "$category: $name"
                 incr setup_failures
@@ -139,8 +187,9 @@ foreach line [split $setup_report "\n"] {
     fail check_setup "unparsed line: $line"
     incr setup_failures
 }
+puts "spare registers: $spare_registers with a tied clock and reset, unclocked by design"
 if {$setup_failures == 0} {
-    pass unconstrained "check_setup is clean, apart from paths bounded by set_max_delay"
+    pass unconstrained "check_setup is clean, apart from paths bounded by set_max_delay[expr {$spare_registers ? " and the spare registers" : ""}]"
 }
 
 # ----------------------------------------------------------------------
