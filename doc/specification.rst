@@ -1693,47 +1693,51 @@ cell to the centre of its nearest group is therefore 231 um, Manhattan
 (``flow/spare_reach.py`` derives it from the updated Liberty and wire
 values). A fix on the tightest 2% of the endpoints, or over a longer
 distance, takes one of the group's buffers, which drives 800 um in 0.75 ns
-at ss. Legalization and the cells that later stages add moved the largest
-distance by 22.8 um on trial 33a (194.5 um planned, 217.3 um placed), so
-the plan keeps 25 um of the reach and places the groups within 206 um of
-every logic cell.
+at ss.
 
 **Groups and places.** The placement stage inserts the groups after global
 placement, ahead of every repair (``flow/spares.tcl``). It finds the bands
 by query: each macro column is cut at its macros' edges, including the
 free strip beside the FIFO, and each channel between the columns and at
 the core's edges is a band of its own. The bands share 1% of the cell area
-that the final layout is expected to hold by their logic area, as groups
-placed at the weighted medians of their logic. The expected area is the
-placed cells' (global placement has grown them already) and 7% for the
-clock tree and later repairs, which added 6.1% on trial 33a. Groups are
-then added where they bring the most cells within the planned reach,
-until none is left beyond it. Columns count from the west (1 is the west
-column of section 10.2) and bands from the south, and channel 0 is the
-core's west edge. The plan of run 33 follows. The thin channels and the
-strips above and below the macros hold little logic over long edges, so
-the reach, not their area, sets their groups.
+that the final layout is expected to hold by their logic area. The
+expected area is the placed cells' (global placement has grown them
+already) and 7% for the clock tree and later repairs, which added 6.1% on
+trial 33a. A band whose share covers it gets its groups at the weighted
+medians of its logic. A band that holds logic but whose share is too small
+to bring all of it within the reach gets a grid of groups over its whole
+area instead, because the clock tree and the repairs later put cells where
+there were none (on trial 33c a repair inverter stood 247.7 um from the
+nearest group). Groups are then added where they bring the most points of
+the logic bands within the planned reach, until none is left beyond it.
+The plan samples the bands every 6 um and the groups moved by up to 8.3 um
+when legalized (trial 33c), so it keeps 16 um of the reach and places the
+groups within 215 um of every point. Columns count from the west (1 is
+the west column of section 10.2) and bands from the south, and channel 0
+is the core's west edge. The plan of run 33 follows. The thin channels and
+the strips above and below the macros hold little logic over long edges,
+so the reach, not their area, sets their groups.
 
 ======================  ==========  =====  =======  ======
 Band                    Logic um2   Share  By area  Groups
 ======================  ==========  =====  =======  ======
-Channel 0               1,323       0.4%   0        4
-Column 1 band 0         384         0.1%   0        2
-Column 1 band 1         22,908      6.1%   2        4
+Channel 0               1,323       0.4%   0        5
+Column 1 band 0         384         0.1%   0        3
+Column 1 band 1         22,908      6.1%   2        3
 Column 1 band 2         23,856      6.4%   3        3
-Column 1 band 3         405         0.1%   0        2
-Channel 1               59,279      15.9%  6        10
-Column 2 band 0         14,074      3.8%   2        4
+Column 1 band 3         405         0.1%   0        3
+Channel 1               59,279      15.9%  6        7
+Column 2 band 0         14,074      3.8%   2        3
 Column 2 band 1         209,941     56.3%  23       23
 Column 2 band 2         272         0.1%   0        2
-Channel 2               21,536      5.8%   2        7
-Column 3 band 0         3,153       0.8%   0        1
+Channel 2               21,536      5.8%   2        6
+Column 3 band 0         3,153       0.8%   0        3
 Column 3 band 1         4,508       1.2%   1        2
-Column 3 band 2         9,074       2.4%   1        4
-Column 3 band 3         1,328       0.4%   0        3
+Column 3 band 2         9,074       2.4%   1        3
+Column 3 band 3         1,328       0.4%   0        2
 Column 3 band 4         309         0.1%   0        2
-Channel 3               778         0.2%   0        3
-Total                   373,128     100%   40       76
+Channel 3               778         0.2%   0        5
+Total                   373,128     100%   40       75
 ======================  ==========  =====  =======  ======
 
 **Total.** The outline derivation counts the spares at the top of their

@@ -16,6 +16,7 @@ would pass their area limit.
 """
 
 import argparse
+import math
 import sys
 
 
@@ -148,43 +149,39 @@ def place_groups(cells, count):
     return centres
 
 
-def cover_groups(cells, reach):
-    """The fewest groups that bring every cell of a band within the reach:
-    farthest-point centres, each moved to the middle of its cells, which
-    for Manhattan distance is the centre of their box turned by 45 degrees."""
-    count = 1
-    while True:
-        centres = place_far(cells, count)
-        for _ in range(20):
-            members = [[] for _ in centres]
-            for x, y, _ in cells:
-                best = min(range(len(centres)), key=lambda i: (distance((x, y), centres[i]), i))
-                members[best].append((x + y, x - y))
-            moved = []
-            for centre, group in zip(centres, members):
-                if not group:
-                    moved.append(centre)
-                    continue
-                u = (min(u for u, _ in group) + max(u for u, _ in group)) / 2.0
-                v = (min(v for _, v in group) + max(v for _, v in group)) / 2.0
-                moved.append(((u + v) / 2.0, (u - v) / 2.0))
-            if moved == centres:
-                break
-            centres = moved
-        if max(min(distance((x, y), centre) for centre in centres) for x, y, _ in cells) <= reach:
-            return centres
-        count += 1
+def tile_groups(band, reach):
+    """The fewest groups on a regular grid that bring every point of a band
+    within the reach: nx by ny cells of the band, each within the reach of
+    its centre, so W / 2nx + H / 2ny <= reach."""
+    _, x0, y0, x1, y1 = band
+    width, height = x1 - x0, y1 - y0
+    best = None
+    for across in range(1, 200):
+        room = reach - width / (2.0 * across)
+        if room <= 0:
+            continue
+        down = max(1, math.ceil(height / (2.0 * room)))
+        if best is None or across * down < best[0] * best[1]:
+            best = (across, down)
+        if across * 1 >= (best[0] * best[1]):
+            break
+    across, down = best
+    return [(x0 + (i + 0.5) * width / across, y0 + (j + 0.5) * height / down)
+            for j in range(down) for i in range(across)]
 
 
-def place_far(cells, count):
-    first = max(cells, key=lambda cell: (cell[2], -cell[0], -cell[1]))
-    centres = [(first[0], first[1])]
-    nearest = [distance((x, y), centres[0]) for x, y, _ in cells]
-    while len(centres) < count:
-        index = max(range(len(cells)), key=lambda i: (nearest[i], -i))
-        centres.append((cells[index][0], cells[index][1]))
-        nearest = [min(old, distance((x, y), centres[-1])) for old, (x, y, _) in zip(nearest, cells)]
-    return centres
+def band_points(band, step):
+    """Points of a band on a grid, for the cells that later stages may add."""
+    _, x0, y0, x1, y1 = band
+    points = []
+    x = x0 + step / 2.0
+    while x < x1:
+        y = y0 + step / 2.0
+        while y < y1:
+            points.append((x, y))
+            y += step
+        x += step
+    return points
 
 
 # ----------------------------------------------------------------------
@@ -227,33 +224,44 @@ def main():
     for x, y, area in cells:
         members[band_of(bands, x, y)].append((x, y, area))
     areas = [sum(area for _, _, area in group) for group in members]
-    # Each band gets its share of the groups by logic area, spread over its
-    # logic, and thin bands with little logic get theirs from the reach. Cells that global placement left over a macro's halo count at
-    # the band's edge, so that no group is planned inside a macro.
+    # Each band gets its share of the groups by logic area, placed at the
+    # weighted medians of its logic, or, where the reach needs more, a grid
+    # that covers the whole band, since the clock tree and the repairs
+    # later put cells where there were none. Cells that global placement
+    # left over a macro's halo count at the band's edge.
     for index, group in enumerate(members):
         _, x0, y0, x1, y1 = bands[index]
         members[index] = [(min(max(x, x0), x1), min(max(y, y0), y1), area) for x, y, area in group]
     shares = apportion(args.groups, areas)
-    centres = [place_groups(group, share) for group, share in zip(members, shares)]
+    centres = []
+    for band, group, share in zip(bands, members, shares):
+        if not group:
+            centres.append([])
+            continue
+        grid = tile_groups(band, args.plan_reach)
+        centres.append(grid if len(grid) >= share else place_groups(group, share))
 
-    # Then groups go where they bring the most cells within the planned
-    # reach, until none is left beyond it
-    cells = [(x, y, index) for index, group in enumerate(members) for x, y, _ in group]
+    # Then groups go where they bring the most points of the logic bands
+    # within the planned reach, until none is left beyond it
+    points = [(x, y, index) for index, (band, group) in enumerate(zip(bands, members)) if group
+              for x, y in band_points(band, 6.0)]
+    points += [(x, y, index) for index, group in enumerate(members) for x, y, _ in group]
     flat = [centre for band in centres for centre in band]
-    far = [cell for cell in cells if min(distance(cell[:2], centre) for centre in flat) > args.plan_reach]
+    far = [point for point in points if min(distance(point[:2], centre) for centre in flat) > args.plan_reach]
     while far:
         if sum(len(band) for band in centres) >= args.max_groups:
-            sys.exit(f"spare_plan: {sum(len(band) for band in centres)} groups leave {len(far)} cells "
+            sys.exit(f"spare_plan: {sum(len(band) for band in centres)} groups leave {len(far)} points "
                      f"beyond {args.plan_reach:.0f} um, and no more fit in the area limit")
         step = max(1, len(far) // 400)
         best = max(far[::step], key=lambda candidate: (
-            sum(1 for cell in far if distance(cell[:2], candidate[:2]) <= args.plan_reach), -candidate[0], -candidate[1]))
+            sum(1 for point in far if distance(point[:2], candidate[:2]) <= args.plan_reach),
+            -candidate[0], -candidate[1]))
         centres[best[2]].append(best[:2])
-        far = [cell for cell in far if distance(cell[:2], best[:2]) > args.plan_reach]
+        far = [point for point in far if distance(point[:2], best[:2]) > args.plan_reach]
 
     counts = [len(band) for band in centres]
     flat = [centre for band in centres for centre in band]
-    worst = max(min(distance((x, y), centre) for centre in flat) for x, y, _ in cells)
+    worst = max(min(distance((x, y), centre) for centre in flat) for x, y, _ in points)
 
     with open(args.bands, "w") as out:
         out.write("# band x0_um y0_um x1_um y1_um\n")
@@ -272,7 +280,7 @@ def main():
     whole = sum(areas)
     for (name, *_), area, share, count in zip(bands, areas, shares, counts):
         print(f"spare plan: {name:20s} {area:10.0f} {100.0 * area / whole:5.1f}%  {share:7d}  {count:6d}")
-    print(f"spare plan: {sum(counts)} groups, largest distance from a logic cell {worst:.1f} um "
+    print(f"spare plan: {sum(counts)} groups, largest distance from a point of a logic band {worst:.1f} um "
           f"(planned within {args.plan_reach:.0f} um for a reach of {args.reach:.0f} um)")
 
 

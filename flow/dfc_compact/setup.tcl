@@ -129,7 +129,7 @@ set spare_share         0.01      ;# of the final cell area, shared by logic are
 set spare_later_growth  0.07      ;# cells added after the spares (6.1% in the first build with them)
 set spare_share_limits  {0.01 0.02}
 set spare_reach         231.0     ;# um, Manhattan, from any logic cell to its nearest group (flow/spare_reach.py)
-set spare_allowance     25.0      ;# um of the reach kept for legalization and later cells
+set spare_allowance     16.0      ;# um of the reach kept for the 6 um sampling of the bands and legalization
 
 # ----------------------------------------------------------------------
 # Clock trees
