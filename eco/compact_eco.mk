@@ -100,3 +100,92 @@ $(COMPACT_ECO_BUILD)/final/ports_base.rpt: $(COMPACT_ECO_BASE)/$(BLOCK).odb $(CO
 $(COMPACT_ECO_BUILD)/final/ports.rpt: $(COMPACT_ECO_BUILD)/final/$(BLOCK).odb $(COMPACT_ECO_FLOW)/ports.tcl
 	ECO_PORTS_DIR=$(@D) ECO_PORTS_REPORT=$@ \
 	    $(call run_layout,$(COMPACT_ECO_FLOW)/ports.tcl,$(@D)/ports.log)
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+# The views of the ECO database, written with the derivative's settings
+# by the same rules as the base's
+COMPACT_ECO_VIEWS      := $(COMPACT_ECO_BUILD)/views
+COMPACT_ECO_VIEWS_WORK := $(COMPACT_ECO_BUILD)/views_work
+
+$(eval $(call view_rules,$(COMPACT_ECO_VIEWS),$(COMPACT_ECO_VIEWS_WORK),$(COMPACT_ECO_BUILD)/final,$(VIEW_KIT),$(VIEW_LIBERTY_DIR),$(TECH_LEF),$(VIEW_RC_RULES)))
+$(foreach mode,$(VIEW_MODES),$(eval $(call view_sdc_rules,$(COMPACT_ECO_VIEWS),$(COMPACT_ECO_VIEWS_WORK),$(mode))))
+
+compact-eco-views: $(ECO_KIT_CHECK)
+	$(MAKE) --no-print-directory $(COMPACT_ECO_VIEWS)/manifest.json $(COMPACT_ECO_SETTINGS) \
+	    VIEW_CONFIGURATION=$(COMPACT_ECO)
+
+check-compact-eco-views:
+	python3 checks/views_check.py --views $(COMPACT_ECO_VIEWS) --def $(COMPACT_ECO_BUILD)/final/$(BLOCK).def \
+	    --derates $(VIEWS_DERATES)
+
+# ----------------------------------------------------------------------
+# The block's own checks on the ECO layout
+# ----------------------------------------------------------------------
+
+# Revision 2's sources, in the simulator's order
+COMPACT_ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/rev2/design.json"))["files"]))')
+
+# The derivative's checks on the ECO's files: scan and clock trees are the
+# base's own, the final netlist is proved against revision 2's RTL. The
+# base's placement is taken as it stands (make -o), as above.
+COMPACT_ECO_CHECK_SETTINGS = $(COMPACT_CHECK_SETTINGS) KIT=$(COMPACT_ECO_BUILD)/kit CHECKS_DIR=build/checks/compact_eco \
+    OWN_DIR=build/checks/own_compact_eco PLACED_DEF=$(COMPACT_ECO_BUILD)/final/dfc.def \
+    SYNTH_NETLIST=$(COMPACT_ECO_BUILD)/synth/dfc.v SCAN_NETLIST=$(COMPACT_ECO_BUILD)/final/dfc.v \
+    CLOCK_TREE_DEF=$(COMPACT_ECO_BUILD)/final/dfc.def CLOCK_TREE_SPEF=$(COMPACT_ECO_BUILD)/final/dfc.spef \
+    CLOCK_TREE_FAST_SPEF=$(COMPACT_ECO_BUILD)/final/dfc_min.spef \
+    EQUIVALENCE_STAGES=$(COMPACT_ECO_BUILD)/synth/stages EQUIVALENCE_DEF=$(COMPACT_ECO_BUILD)/final/dfc.def \
+    EQUIVALENCE_RTL="$(COMPACT_ECO_RTL)" BANNED_NETLIST=$(COMPACT_ECO_BUILD)/final/dfc.v \
+    SIGNOFF_CONFIG=signoff/dfc_compact_eco.toml \
+    SPARE_DEF=$(COMPACT_ECO_BUILD)/final/dfc.def SPARE_PLAN=$(COMPACT_BUILD)/place/spares.tsv \
+    -o $(COMPACT_BUILD)/place/$(BLOCK).odb -o $(COMPACT_BUILD)/place/$(BLOCK).png
+
+# The spares that the patch took, as the mapping recorded them
+compact_eco_used = $(shell sed -n 's/^\# used //p' $(COMPACT_ECO_BUILD)/patch/spares.tsv 2>/dev/null)
+
+COMPACT_ECO_STEPS := check-floorplan check-scan check-xprop-netlist check-clock-tree check-banned-cells \
+                     check-equivalence check-spares
+
+compact-eco-own-checks: $(ECO_KIT_CHECK)
+	test -f $(COMPACT_ECO_BUILD)/patch/spares.tsv
+	failed=""; \
+	for step in $(COMPACT_ECO_STEPS); do \
+	  $(MAKE) --no-print-directory $$step $(COMPACT_SETTINGS) $(COMPACT_ECO_CHECK_SETTINGS) \
+	      SPARE_USED="$(compact_eco_used)" || failed="$$failed $$step"; \
+	done; \
+	for step in check-compact-eco-base-differs check-compact-eco-ports compact-eco-gatesim; do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "compact-eco-own-checks: failed:$$failed"; exit 1; fi; \
+	echo "compact-eco-own-checks: every check passed"
+
+# The ECO's netlist on revision 2's testbench with the cell models
+.PHONY: compact-eco-gatesim
+compact-eco-gatesim:
+	$(MAKE) --no-print-directory rev2-gatesim NETLIST=$(COMPACT_ECO_BUILD)/final/$(BLOCK).v
+
+# The base's final netlist against revision 2's RTL: equivalence must fail,
+# at the class bit's register and the two identity bits of the readback
+# register alone. Each is then mended by its own gates of the patch in a
+# copy of the netlist, which must take that point away and no other.
+
+check-compact-eco-base-differs: $(ECO_KIT_CHECK)
+	rm -rf build/checks/compact_eco_base/equivalence
+	if $(MAKE) --no-print-directory check-equivalence $(COMPACT_SETTINGS) $(COMPACT_CHECK_SETTINGS) \
+	      KIT=$(COMPACT_ECO_BUILD)/kit CHECKS_DIR=build/checks/compact_eco_base EQUIVALENCE_RTL="$(COMPACT_ECO_RTL)" \
+	      -o $(COMPACT_BUILD)/place/$(BLOCK).odb -o $(COMPACT_BUILD)/place/$(BLOCK).png; then \
+	  echo "check-compact-eco-base-differs: the base netlist passed as revision 2"; exit 1; fi
+	python3 tools/equivalence_points.py build/checks/compact_eco_base/equivalence --patch $(COMPACT_ECO_PATCH) \
+	    --mend class=class_and='u_ensemble\.result_word\[29\]' \
+	    --mend identity0=index6,index6_n,identity,bit0='u_ingress\.readback_data\[0\]' \
+	    --mend identity1=index6,index6_n,identity,bit1_n,bit1='u_ingress\.readback_data\[1\]'
+
+# Port slacks of the ECO against the base: a move of more than a
+# picosecond, the reports' last digit, fails
+check-compact-eco-ports:
+	test -f $(COMPACT_ECO_BUILD)/final/ports_base.rpt
+	test -f $(COMPACT_ECO_BUILD)/final/ports.rpt
+	python3 $(COMPACT_ECO_FLOW)/port_moves.py --tolerance 0.001 \
+	    $(COMPACT_ECO_BUILD)/final/ports_base.rpt $(COMPACT_ECO_BUILD)/final/ports.rpt
