@@ -387,6 +387,18 @@ clock-nets: $(BUILD)/final/$(BLOCK).odb flow/clock_nets.py
 	python3 flow/clock_nets.py $(BUILD)/final/$(BLOCK).def $(BUILD)/final/$(BLOCK).spef \
 	    | tee $(BUILD)/final/clock_nets.txt
 
+# Levels of the core clock's tree by band and clock gate on the final
+# layout, with the gated depth, single-load buffers and upper nets
+.PHONY: clock-depth
+clock-depth: $(BUILD)/final/$(BLOCK).odb flow/clock_dump.tcl flow/clock_depth.py
+	CHECK_LEFS="$(CHECK_LEFS)" CLOCK_TREE_DEF=$(BUILD)/final/$(BLOCK).def CLOCK_TREE_SDC=$(CLOCK_TREE_SDC) \
+	    CLOCK_TREE_LIBERTY="$(SLOW_LIBERTY) $(MACRO_LIBERTY)" CLOCK_TREE_SPEF=$(BUILD)/final/$(BLOCK).spef \
+	    CLOCK_TREE_RC=$(CLOCK_TREE_RC) CLOCK_DEPTH_TABLE=$(BUILD)/final/clock_depth.tsv \
+	    $(CHECK_OPENROAD) flow/clock_dump.tcl > $(BUILD)/final/clock_dump.log 2>&1 \
+	    || { tail -20 $(BUILD)/final/clock_dump.log; exit 1; }
+	python3 flow/clock_depth.py --table $(BUILD)/final/clock_depth.tsv --def $(BUILD)/final/$(BLOCK).def \
+	    --lef $(MACRO_LEF) | tee $(BUILD)/final/clock_depth.rpt
+
 # ----------------------------------------------------------------------
 # A script of one's own in a stage's setting, for analysis
 # ----------------------------------------------------------------------

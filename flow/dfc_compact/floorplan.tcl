@@ -629,6 +629,42 @@ if {[llength $south_units]} {
         $x0 $y0 $x1 [expr {$y1 - $macro_halo - $pin_strip}]]
 }
 
+# Units named in channel_units are kept in the west inner channel beside
+# the lower delay SRAM. Left free, the feature unit's registers stand on
+# both sides of that SRAM, and each of its gated clocks goes round it.
+if {[llength $channel_units]} {
+    lassign [dict get $placements $delay_int] delay_x delay_y
+    set delay_top [expr {$delay_y + [lindex [macro_size $delay_int] 1]}]
+    set west_edge $core_left
+    dict for {inst place} $placements {
+        set right [expr {[lindex $place 0] + [lindex [macro_size $inst] 0]}]
+        if {$right <= $delay_x && $right > $west_edge} {
+            set west_edge $right
+        }
+    }
+    set x0 [expr {$west_edge + $macro_halo}]
+    set x1 [expr {$delay_x - $macro_halo}]
+    set region [odb::dbRegion_create $block channel]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($delay_y * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($delay_top * $dbu)}]
+    set group [odb::dbGroup_create $region channel]
+    set members 0
+    set channel_area 0.0
+    foreach prefix $channel_units {
+        foreach inst [$block getInsts] {
+            if {[string first $prefix [clean_name $inst]] == 0} {
+                $group addInst $inst
+                incr members
+                set channel_area [expr {$channel_area + [master_area [$inst getMaster]]}]
+            }
+        }
+    }
+    note [format "region channel       %d cells of %s, %.0f um2, in (%.1f, %.1f) to (%.1f, %.1f), %.0f%% of it" \
+        $members [join $channel_units {, }] $channel_area $x0 $delay_y $x1 $delay_top \
+        [expr {100.0 * $channel_area / (($x1 - $x0) * ($delay_top - $delay_y))}]]
+}
+
 # ----------------------------------------------------------------------
 # Band densities
 # ----------------------------------------------------------------------

@@ -45,6 +45,10 @@ set engine_regions      0
 set south_units         {}
 set band_share          pins
 
+# Units kept in the west inner channel beside the lower delay SRAM, so
+# that the feature unit's gated clocks do not go round that SRAM
+set channel_units       {}
+
 # Placement adds this share to the cell area of the scan netlist (380,006
 # over 348,345 um2 in the derivative's first placement, the block's took
 # 25%), and taps take this share of the free core.
@@ -174,8 +178,8 @@ set asynchronous_ports  {core_rst_n report_rst_n}
 if {[info exists ::env(FLOW_FLOORPLAN_SETTINGS)]} {
     foreach setting $::env(FLOW_FLOORPLAN_SETTINGS) {
         if {![regexp {^(\w+)=(\S*)$} $setting -> name value] \
-                || $name ni {arrangement engine_regions south_units band_share grid_power_scale}} {
-            error "setup: FLOORPLAN_SETTINGS holds '$setting', not arrangement, engine_regions, south_units, band_share or grid_power_scale=VALUE"
+                || $name ni {arrangement engine_regions south_units band_share channel_units grid_power_scale}} {
+            error "setup: FLOORPLAN_SETTINGS holds '$setting', not arrangement, engine_regions, south_units, band_share, channel_units or grid_power_scale=VALUE"
         }
         set $name [split $value ,]
     }
