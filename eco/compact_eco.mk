@@ -26,7 +26,7 @@ COMPACT_ECO_MAX_LAYER := met3
 COMPACT_ECO_SETTINGS = $(COMPACT_SETTINGS) KIT=$(COMPACT_ECO_BUILD)/kit -o $(COMPACT_ECO_BASE)/$(BLOCK).odb
 
 .PHONY: compact-eco compact-eco-stages compact-eco-own-checks compact-eco-views check-compact-eco-views \
-        signoff-compact-eco check-compact-eco-base-differs check-compact-eco-equivalence
+        signoff-compact-eco check-compact-eco-base-differs check-compact-eco-ports
 
 compact-eco: $(ECO_KIT_CHECK)
 	$(MAKE) --no-print-directory compact-eco-stages $(COMPACT_ECO_SETTINGS)
@@ -46,14 +46,19 @@ $(COMPACT_ECO_BUILD)/%: export ECO_EDITS     = $(COMPACT_ECO_BUILD)/patch/edits.
 $(COMPACT_ECO_BUILD)/%: export ECO_MIN_LAYER = $(COMPACT_ECO_MIN_LAYER)
 $(COMPACT_ECO_BUILD)/%: export ECO_MAX_LAYER = $(COMPACT_ECO_MAX_LAYER)
 
-# Patch gates onto spares, and the connection edits
+# Patch gates onto spares, and the connection edits. The patch may touch
+# no more nets than the bound that the sign-off configuration gives as
+# nets_rerouted (signoff/dfc_compact_eco.toml), which it derives.
+COMPACT_ECO_NET_BOUND := 17
+
 $(COMPACT_ECO_BUILD)/patch/inputs.sum: $(COMPACT_ECO_BASE)/$(BLOCK).def $(COMPACT_ECO_PATCH) \
     $(COMPACT_ECO_FLOW)/map_spares.py FORCE
-	$(call stamp)
+	$(call stamp,net bound $(COMPACT_ECO_NET_BOUND))
 
 $(COMPACT_ECO_BUILD)/patch/edits.tsv: $(COMPACT_ECO_BUILD)/patch/inputs.sum
 	python3 $(COMPACT_ECO_FLOW)/map_spares.py --def $(COMPACT_ECO_BASE)/$(BLOCK).def --lef $(CELL_LEF) \
-	    --patch $(COMPACT_ECO_PATCH) --edits $@.new --report $(@D)/spares.tsv > $(@D)/map.log \
+	    --patch $(COMPACT_ECO_PATCH) --max-nets $(COMPACT_ECO_NET_BOUND) --edits $@.new \
+	    --report $(@D)/spares.tsv --resolved $(@D)/patch.txt > $(@D)/map.log \
 	    || { cat $(@D)/map.log; exit 1; }
 	mv $@.new $@
 	tail -1 $(@D)/map.log
@@ -172,15 +177,17 @@ compact-eco-gatesim:
 # copy of the netlist, which must take that point away and no other.
 
 check-compact-eco-base-differs: $(ECO_KIT_CHECK)
+	test -f $(COMPACT_ECO_BUILD)/patch/patch.txt
 	rm -rf build/checks/compact_eco_base/equivalence
 	if $(MAKE) --no-print-directory check-equivalence $(COMPACT_SETTINGS) $(COMPACT_CHECK_SETTINGS) \
 	      KIT=$(COMPACT_ECO_BUILD)/kit CHECKS_DIR=build/checks/compact_eco_base EQUIVALENCE_RTL="$(COMPACT_ECO_RTL)" \
 	      -o $(COMPACT_BUILD)/place/$(BLOCK).odb -o $(COMPACT_BUILD)/place/$(BLOCK).png; then \
 	  echo "check-compact-eco-base-differs: the base netlist passed as revision 2"; exit 1; fi
-	python3 tools/equivalence_points.py build/checks/compact_eco_base/equivalence --patch $(COMPACT_ECO_PATCH) \
-	    --mend class=class_and='u_ensemble\.result_word\[29\]' \
-	    --mend identity0=index6,index6_n,identity,bit0='u_ingress\.readback_data\[0\]' \
-	    --mend identity1=index6,index6_n,identity,bit1_n,bit1='u_ingress\.readback_data\[1\]'
+	python3 tools/equivalence_points.py build/checks/compact_eco_base/equivalence \
+	    --patch $(COMPACT_ECO_BUILD)/patch/patch.txt \
+	    --mend class='u_ensemble.result_word[29]$$_DFF_P_/D=u_ensemble\.result_word\[29\]' \
+	    --mend identity0='u_ingress.readback_data[0]$$_DFFE_PN0P_/D=u_ingress\.readback_data\[0\]' \
+	    --mend identity1='u_ingress.readback_data[1]$$_DFFE_PN0P_/D=u_ingress\.readback_data\[1\]'
 
 # Port slacks of the ECO against the base: a move of more than a
 # picosecond, the reports' last digit, fails
@@ -189,3 +196,13 @@ check-compact-eco-ports:
 	test -f $(COMPACT_ECO_BUILD)/final/ports.rpt
 	python3 $(COMPACT_ECO_FLOW)/port_moves.py --tolerance 0.001 \
 	    $(COMPACT_ECO_BUILD)/final/ports_base.rpt $(COMPACT_ECO_BUILD)/final/ports.rpt
+
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+
+# Revision 2's design file names the patched copy, and the reference
+# netlist is the synthesis of it
+signoff-compact-eco: $(ECO_KIT_CHECK)
+	$(MAKE) --no-print-directory rev2 rev2-synth compact-eco
+	signoff run signoff/dfc_compact_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff/dfc_compact_eco

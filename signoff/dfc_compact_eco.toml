@@ -62,16 +62,19 @@ figure = "cells_changed"
 value  = "cells_added + cells_removed + cells_moved + cells_resized"
 max    = 0
 
-# The patch (eco/rev2/patch.txt) maps onto 7 spares in two groups. It
-# touches 7 new nets (one a spare output), 4 source nets that gain a spare
-# input, 3 register D nets that hand their register pin to a spare output,
-# and the tie nets of the 2 groups, whose wires reached the spare inputs
-# that leave them: 16 nets in all. The spares used are checked by the
-# spare cell check of the block's own checks, since no figure here counts
-# them.
+# A net is rerouted where the patch touches it: the output net of each
+# spare taken, each existing net that gains a spare input (the index 6
+# select or the two nets that rebuild it, the register read load, the
+# paired flag), each register D net that hands its pin to a spare, and the
+# tie net of each spare group used, whose wire reached the inputs that
+# leave it. The patch (eco/rev2/patch.txt) takes at most 7 spares, and
+# with up to 4 nets that gain an input, the 3 D nets and the tie nets of
+# at most 3 groups that is 17 nets. The mapping counts its own nets and
+# stops over this bound (COMPACT_ECO_NET_BOUND in eco/compact_eco.mk). The spares used are checked by the spare cell
+# check of the block's own checks, since no figure here counts them.
 [[goal]]
 figure = "nets_rerouted"
-max    = 16
+max    = 17
 
 # ----------------------------------------------------------------------
 # Modes

@@ -10,10 +10,10 @@
 # their names in the base layout, which the equivalence proof of the ECO's
 # netlist and the cone comparison check against revision 2.
 #
-# Nets with wire on met4 gain no pin here, so that their wiring and the
-# met4 and via3 masks stay as they are. That rules out the identity select
-# itself (u_ingress._0262_, packet_index == 6), which is routed on met4,
-# and the status register bit u_ingress.status[0].
+# Nets with wire on met4 gain no pin, so that their wiring and the met4
+# and via3 masks stay as they are. Where a signal can be had from more
+# than one net, an either/or block lists the ways, and the mapping takes
+# the first whose nets all stay below met4 in the base at hand.
 
 # ----------------------------------------------------------------------
 # Class bit
@@ -40,17 +40,24 @@ sink u_ensemble.result_word[29]$_DFF_P_/D  u_ensemble._1214_  eco_class_paired
 #   new D1 = old D1 OR X          (identity bit 1 was 0, is 1)
 #
 # Nets used, as the base netlist builds them:
+#   u_ingress._0262_  and4b of normal_head[3:0] == 0110, index 6
 #   u_ingress._0261_  and3 of normal_head[3:0] == 0101, index 5
 #   u_ingress._0263_  a21oi, NOT((index 5 AND status[0]) OR index 6)
 #   u_ingress._0265_  or3, NOT (register read load), the B1 input of the
 #                     a41oi and a31oi that gate the register read data
-# Index 5 and index 6 never hold together, so
+# X = index 6 AND NOT _0265_ = NOR(NOT index 6, _0265_). Index 5 and
+# index 6 never hold together, so where the select itself runs on met4
+# it is rebuilt as
 #   NOR(_0263_, _0261_) = ((index 5 AND status[0]) OR index 6) AND NOT index 5
 #                       = index 6
-# and X = index 6 AND NOT _0265_.
 
-gate index6     nor2  Y=eco_index6        A=u_ingress._0263_  B=u_ingress._0261_
-gate index6_n   inv   Y=eco_index6_n      A=eco_index6
+either
+  gate index6_n   inv   Y=eco_index6_n      A=u_ingress._0262_
+or
+  gate index6     nor2  Y=eco_index6        A=u_ingress._0263_  B=u_ingress._0261_
+  gate index6_n   inv   Y=eco_index6_n      A=eco_index6
+end
+
 gate identity   nor2  Y=eco_identity_read A=eco_index6_n  B=u_ingress._0265_
 
 # Bit 0: a mux passes the old D, or the tie's 0 while X is high

@@ -88,12 +88,27 @@ def read_def(path, sizes):
 
 
 def read_patch(path):
+    """Gates and sinks, with each either/or block as a list of choices."""
     gates, sinks = [], []
+    block = None
     for number, line in enumerate(open(path), 1):
         words = line.split("#", 1)[0].split()
         if not words:
             continue
-        if words[0] == "gate" and len(words) >= 4:
+        if words == ["either"]:
+            if block is not None:
+                raise PatchError("line %d: either inside either" % number)
+            block = [[]]
+        elif words == ["or"]:
+            if block is None:
+                raise PatchError("line %d: or without either" % number)
+            block.append([])
+        elif words == ["end"]:
+            if block is None:
+                raise PatchError("line %d: end without either" % number)
+            gates.append({"choices": block, "line": number})
+            block = None
+        elif words[0] == "gate" and len(words) >= 4:
             name, kind = words[1], words[2]
             if kind not in SHORT_TYPE:
                 raise PatchError("line %d: no spare type %s" % (number, kind))
@@ -102,13 +117,50 @@ def read_patch(path):
             expected = set(OUTPUTS[cell]) | set(INPUTS[cell])
             if set(pins) != expected:
                 raise PatchError("line %d: %s needs the pins %s" % (number, kind, " ".join(sorted(expected))))
-            gates.append({"name": name, "cell": cell, "pins": pins, "line": number})
-        elif words[0] == "sink" and len(words) == 4:
+            gate = {"name": name, "kind": kind, "cell": cell, "pins": pins, "line": number}
+            (block[-1] if block is not None else gates).append(gate)
+        elif words[0] == "sink" and len(words) == 4 and block is None:
             instance, pin = words[1].rsplit("/", 1)
             sinks.append({"instance": instance, "pin": pin, "old": words[2], "new": words[3], "line": number})
         else:
-            raise PatchError("line %d: neither a gate nor a sink: %s" % (number, line.strip()))
+            raise PatchError("line %d: neither a gate, a sink nor a block word: %s" % (number, line.strip()))
+    if block is not None:
+        raise PatchError("either without end")
     return gates, sinks
+
+
+def resolve(gates, nets, routing, held_layers):
+    """The first choice of each block whose old nets all lie in the layout
+    below the held layers. Returns the gates and the choices taken."""
+    resolved, taken = [], []
+    for item in gates:
+        if "choices" not in item:
+            resolved.append(item)
+            continue
+        reasons = []
+        for index, choice in enumerate(item["choices"]):
+            blocked = sorted({net for gate in choice for net in gate["pins"].values()
+                              if net != "tie" and not NEW_NET.match(net)
+                              and (net not in nets or set(routing[net]) & held_layers)})
+            if not blocked:
+                resolved.extend(choice)
+                taken.append((item["line"], index + 1, reasons))
+                break
+            reasons.append("choice %d: %s" % (index + 1, ", ".join(blocked)))
+        else:
+            raise PatchError("block ending at line %d: every choice needs a net that is missing or held (%s)"
+                             % (item["line"], "; ".join(reasons)))
+    return resolved, taken
+
+
+def write_patch(path, gates, sinks):
+    with open(path, "w") as handle:
+        handle.write("# The patch with one choice of each block, as mapped\n")
+        for gate in gates:
+            handle.write("gate %s %s %s\n" % (gate["name"], gate["kind"],
+                                               " ".join("%s=%s" % pin for pin in sorted(gate["pins"].items()))))
+        for sink in sinks:
+            handle.write("sink %s/%s %s %s\n" % (sink["instance"], sink["pin"], sink["old"], sink["new"]))
 
 
 # ----------------------------------------------------------------------
@@ -220,14 +272,21 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell LEFs, for cell sizes")
     parser.add_argument("--patch", required=True)
     parser.add_argument("--held-layers", default="met4 met5", help="layers whose nets may not change")
+    parser.add_argument("--max-nets", type=int, required=True, help="bound on the nets that the patch reroutes")
     parser.add_argument("--edits", required=True, help="connection edits for the layout stage")
     parser.add_argument("--report", required=True, help="spares used and nets touched")
+    parser.add_argument("--resolved", required=True, help="the patch with the choices taken")
     options = parser.parse_args()
 
     try:
         gates, sinks = read_patch(options.patch)
         places, masters, nets, pin_net, routing = read_def(options.def_file, read_sizes(options.lef))
-        errors = check_patch(gates, sinks, nets, pin_net, routing, set(options.held_layers.split()))
+        held_layers = set(options.held_layers.split())
+        gates, taken = resolve(gates, nets, routing, held_layers)
+        for line, choice, reasons in taken:
+            print("block ending at line %d: choice %d%s" % (line, choice,
+                  " (%s)" % "; ".join(reasons) if reasons else ""))
+        errors = check_patch(gates, sinks, nets, pin_net, routing, held_layers)
         if errors:
             raise PatchError("\n".join(errors))
         free = free_spares(masters, pin_net)
@@ -272,6 +331,10 @@ def main():
             handle.write("\t".join(row) + "\n")
 
     bound = len(new_nets) + len(source_nets | sink_nets) + len(tie_nets)
+    if bound > options.max_nets:
+        print("FAIL map spares: the patch reroutes %d nets, over the bound of %d" % (bound, options.max_nets))
+        return 1
+    write_patch(options.resolved, gates, sinks)
     with open(options.report, "w") as handle:
         handle.write("# gate\tspare\tcell\tgroup\tdistance_um\tfarthest_um\n")
         for gate in gates:

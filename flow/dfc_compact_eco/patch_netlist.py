@@ -4,9 +4,10 @@
 # Patch gates as new cells in a flat netlist
 # ----------------------------------------------------------------------
 
-"""Writes a copy of a flat netlist with some gates of the patch added as
-new cells and their register pins moved, for equivalence runs that mend
-one changed point at a time. Tie inputs read 1'b0."""
+"""Writes a copy of a flat netlist with the gates of the patch that feed
+the named register pins added as new cells and those pins moved, for
+equivalence runs that mend one changed point at a time. The patch is the
+one that the mapping resolved. Tie inputs read 1'b0."""
 
 import argparse
 import re
@@ -14,7 +15,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from map_spares import CELL_PREFIX, NEW_NET, PatchError, read_patch  # noqa: E402
+from map_spares import CELL_PREFIX, INPUTS, NEW_NET, OUTPUTS, PatchError, read_patch  # noqa: E402
 
 
 def verilog_name(name):
@@ -27,19 +28,31 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--patch", required=True)
-    parser.add_argument("--gates", default="all", help="gate names by comma, or all")
+    parser.add_argument("--sinks", default="all", help="register pins (INSTANCE/PIN) by comma, or all")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
 
     gates, sinks = read_patch(options.patch)
-    if options.gates != "all":
-        wanted = set(options.gates.split(","))
-        unknown = wanted - {gate["name"] for gate in gates}
+    if any("choices" in gate for gate in gates):
+        raise PatchError("the patch still holds either/or blocks")
+    if options.sinks != "all":
+        wanted = set(options.sinks.split(","))
+        unknown = wanted - {"%s/%s" % (sink["instance"], sink["pin"]) for sink in sinks}
         if unknown:
-            raise PatchError("no gates %s in the patch" % ", ".join(sorted(unknown)))
-        gates = [gate for gate in gates if gate["name"] in wanted]
+            raise PatchError("no sinks %s in the patch" % ", ".join(sorted(unknown)))
+        sinks = [sink for sink in sinks if "%s/%s" % (sink["instance"], sink["pin"]) in wanted]
+
+    # The gates in the fan-in of those sinks, through new nets
+    drivers = {gate["pins"][pin]: gate for gate in gates for pin in OUTPUTS[gate["cell"]]}
+    needed, pending = set(), [sink["new"] for sink in sinks]
+    while pending:
+        gate = drivers.get(pending.pop())
+        if gate is None or gate["name"] in needed:
+            continue
+        needed.add(gate["name"])
+        pending += [net for pin, net in gate["pins"].items() if pin in INPUTS[gate["cell"]] and NEW_NET.match(net)]
+    gates = [gate for gate in gates if gate["name"] in needed]
     driven = {net for gate in gates for net in gate["pins"].values() if NEW_NET.match(net)}
-    sinks = [sink for sink in sinks if sink["new"] in driven]
 
     text = open(options.netlist).read()
     lines = []
