@@ -7,8 +7,8 @@
 """Counts the compare points at which a netlist differs from the RTL, with
 eqcheck's search for open points under registers paired by name, in the
 folder that the project's equivalence check prepared (in/ref.v, in/net.v,
-job.yaml). The netlist is run as it is, with each named mend of the patch
-applied alone, and with the whole patch.
+job.yaml). The netlist is run as it is, with the gates of the patch that
+feed one register pin (a mend) applied alone, and with the whole patch.
 
 It passes when the netlist differs at exactly one point for each mend,
 each mend takes away its own point and no other, and the whole patch
@@ -25,14 +25,14 @@ from pathlib import Path
 PATCHER = Path(__file__).resolve().parent.parent / "flow" / "dfc_compact_eco" / "patch_netlist.py"
 
 
-def run_case(folder, job, patch, label, gates):
+def run_case(folder, job, patch, label, sinks):
     """(exit code, points that differ, points named) of one case."""
     netlist = "in/net_%s.v" % label
-    if gates == []:
+    if sinks == []:
         (folder / netlist).write_text((folder / "in/net.v").read_text())
     else:
         subprocess.run(["python3", str(PATCHER), "--netlist", str(folder / "in/net.v"), "--patch", patch,
-                        "--gates", "all" if gates is None else ",".join(gates), "--out", str(folder / netlist)],
+                        "--sinks", "all" if sinks is None else ",".join(sinks), "--out", str(folder / netlist)],
                        check=True, stdout=subprocess.DEVNULL)
 
     # Registers paired by name, no hints, and one sweep that counts the
@@ -62,15 +62,15 @@ def main():
     parser.add_argument("folder", help="folder of the equivalence check, with in/ref.v, in/net.v and job.yaml")
     parser.add_argument("--patch", required=True)
     parser.add_argument("--mend", action="append", required=True,
-                        help="LABEL=GATE,GATE=PATTERN: gates of the patch that mend the point PATTERN")
+                        help="LABEL=INSTANCE/PIN=PATTERN: the register pin whose gates mend the point PATTERN")
     options = parser.parse_args()
 
     folder = Path(options.folder).resolve()
     job = (folder / "job.yaml").read_text()
     mends = []
     for mend in options.mend:
-        label, gates, pattern = mend.split("=", 2)
-        mends.append((label, gates.split(","), pattern))
+        label, sink, pattern = mend.split("=", 2)
+        mends.append((label, [sink], pattern))
 
     failed = []
     status, count, named = run_case(folder, job, options.patch, "base", [])
@@ -81,8 +81,8 @@ def main():
         if not any(re.search(pattern, point) for _, _, pattern in mends):
             failed.append("the point %s differs, which no mend names" % point)
 
-    for label, gates, pattern in mends:
-        status, count, named = run_case(folder, job, options.patch, label, gates)
+    for label, sinks, pattern in mends:
+        status, count, named = run_case(folder, job, options.patch, label, sinks)
         print("%-20s  %s points differ, named: %s" % (label + " mended:", count, ", ".join(named) or "none"))
         if count != len(mends) - 1:
             failed.append("with %s mended, %s points differ, not %d" % (label, count, len(mends) - 1))
