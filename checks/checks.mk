@@ -38,7 +38,7 @@ SIGNOFF_RUN    = signoff run $(SIGNOFF_CONFIG) -j $(CHECK_THREADS)
 ci: check-faults signoff-bench check-eco-projection check-place signoff-early check-floorplan check-equivalence \
     check-xprop check-xprop-fault check-scan check-scan-faults check-clock-tree-fault check-views-fault \
     check-sram-derates check-sram-derates-fault check-banned-cells-fault compact-signoff-early check-spares-placed \
-    check-spares-fault
+    check-spares-fault check-scan-lengths-fault check-compact-eco-bench
 
 # The committed SRAM derates against their derivation from the kit's
 # Liberty, and a copy with one slow figure changed, which must fail
@@ -283,6 +283,25 @@ check-clock-tree:
 
 # Two registers exchange their scan inputs, or one chain is cut, in a
 # copy of the netlist. The shift must fail and name a chain.
+# The chain lengths pass over the derivative's spare flops, whose clock and
+# reset are tied, and fail on a copy whose spare flop has a free reset or
+# takes the clock
+.PHONY: check-scan-lengths-fault
+SCAN_LENGTH_NETLIST ?= build/dfc_compact/place/dfc.v
+SCAN_LENGTH_REPORT  ?= build/dfc_compact/place/place.log
+check-scan-lengths-fault:
+	mkdir -p $(OWN_DIR)/scan_lengths
+	tclsh checks/scan_lengths.tcl $(SCAN_LENGTH_REPORT) $(SCAN_LENGTH_NETLIST) $(SCAN_CHAINS) > /dev/null
+	for fault in RESET_B:core_rst_n CLK:core_clk; do \
+	  copy=$(OWN_DIR)/scan_lengths/$${fault%%:*}.v; \
+	  python3 checks/plant_spare_flop.py $(SCAN_LENGTH_NETLIST) $${fault%%:*} $${fault#*:} $$copy || exit 1; \
+	  if tclsh checks/scan_lengths.tcl $(SCAN_LENGTH_REPORT) $$copy $(SCAN_CHAINS) > /dev/null 2> $$copy.log; then \
+	    echo "check-scan-lengths-fault: the copy with $$fault passed"; exit 1; fi; \
+	  grep -q '^FAIL scan lengths: register without scan' $$copy.log \
+	    || { echo "check-scan-lengths-fault: the copy with $$fault failed for another reason"; cat $$copy.log; exit 1; }; \
+	done
+	@echo "check-scan-lengths-fault: both planted spare flops were found"
+
 check-scan-faults: $(SRAM_MODELS)
 	test -f $(SCAN_NETLIST)
 	mkdir -p $(OWN_DIR)/scan_faults

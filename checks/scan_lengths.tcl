@@ -4,8 +4,8 @@
 # ----------------------------------------------------------------------
 
 # Usage: tclsh scan_lengths.tcl CHAIN_REPORT NETLIST CHAINS
-# Prints one plusarg per chain. Every register of the netlist must stand
-# in exactly one chain, so the lengths must add up to its register count.
+# Prints one plusarg per chain. Every scan register of the netlist must
+# stand in exactly one chain, so the lengths must add up to their count.
 
 lassign $argv report_file netlist_file chain_count
 
@@ -37,20 +37,51 @@ if {[dict size $lengths] != $chain_count} {
     fail "$report_file reports [dict size $lengths] chains, not $chain_count"
 }
 
-# Registers of the netlist
+# Registers of the netlist, statement by statement. A register whose
+# clock and reset are both on nets that only tie cells drive is a spare,
+# held in reset and kept out of the chains, and is counted apart.
 set handle [open $netlist_file]
-set registers 0
-while {[gets $handle line] >= 0} {
-    if {[regexp {^\s*sky130_fd_sc_hd__(\w+)\s} $line -> cell]} {
-        if {[regexp {^s?e?df} $cell]} {
-            if {![regexp {^se?df} $cell]} {
-                fail "register without scan in $netlist_file: $line"
+set text [read $handle]
+close $handle
+set tie_nets [dict create]
+set flops {}
+foreach statement [split [string map {";" \x01} $text] \x01] {
+    if {![regexp {^\s*sky130_fd_sc_hd__(\w+)\s+(\S+)\s*\((.*)\)\s*$} $statement -> cell name body]} continue
+    set pins [dict create]
+    foreach {- pin net} [regexp -all -inline {\.(\w+)\(\s*([^()]*?)\s*\)} $body] {
+        dict set pins $pin $net
+    }
+    if {[regexp {^conb_} $cell]} {
+        foreach pin {HI LO} {
+            if {[dict exists $pins $pin] && [dict get $pins $pin] ne ""} {
+                dict set tie_nets [dict get $pins $pin] 1
             }
-            incr registers
         }
+    } elseif {[regexp {^s?e?df} $cell]} {
+        lappend flops [list $cell $name $pins]
     }
 }
-close $handle
+
+set registers 0
+set spares 0
+foreach flop $flops {
+    lassign $flop cell name pins
+    if {[regexp {^se?df} $cell]} {
+        incr registers
+        continue
+    }
+    set tied 1
+    foreach pin {CLK RESET_B} {
+        if {![dict exists $pins $pin] || ![dict exists $tie_nets [dict get $pins $pin]]} {
+            set tied 0
+        }
+    }
+    if {!$tied} {
+        fail "register without scan in $netlist_file: $cell $name"
+    }
+    incr spares
+}
+puts stderr "scan lengths: $spares registers with a tied clock and reset are spares outside the chains"
 
 set total 0
 set plusargs {}

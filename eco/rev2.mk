@@ -117,3 +117,14 @@ rev2-synth: $(REV2_STAMP)
 	    --base $(REV2_BASE_SYNTH) --revised $(REV2_SYNTH_BUILD)/synth/$(BLOCK).v \
 	    $(addprefix --expect ,$(REV2_CHANGED_CONES)) > $(REV2_DIR)/cone_diff.txt; \
 	    status=$$?; grep -v '^    cell' $(REV2_DIR)/cone_diff.txt; exit $$status
+
+# ----------------------------------------------------------------------
+# Sign-off of the patched copy, for CI
+# ----------------------------------------------------------------------
+
+# The lock, design and bench groups of the ECO's configuration, which need
+# only the patched copy and no layout
+.PHONY: check-compact-eco-bench
+check-compact-eco-bench: $(REV2_STAMP)
+	signoff run signoff/dfc_compact_eco.toml --only lock,design,bench -j $(CHECK_THREADS) \
+	    --out $(CHECKS_DIR)/compact_eco/bench
