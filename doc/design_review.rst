@@ -345,6 +345,140 @@ clock tree check on trial 32f, not by the reading.
      - Clock tree check of run 32
      - Worst clock slew 0.425 ns
 
+2.2 Spare cells and the metal-only ECO
+--------------------------------------
+
+The spare plan of ``dfc_compact`` and the plan of the ECO that makes
+revision 2 on it (dfc specification, sections 10.8, 10.9 and 11) were
+read against the requirements before the spare base was built for the
+record, looking for faults that a failing case could show. The reading
+used the plan's first build (trial 33a) for its evidence. The table gives
+each finding with its failing case, its fix and the run or test that
+covers it. SP-1 to SP-5 are serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 16 12
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - SP-1
+     - The spare flops are registers with no clock and no chain, so the
+       own scan, placed-design and clock tree checks failed on all 70 of
+       trial 33a, and the chain-length check on the final netlist failed
+       on the first of them.
+     - Serious
+     - The four checks exempt exactly the flops whose clock and reset
+       pins are on nets that only tie cells drive, found by connection,
+       count them, and still fail on any other register off the chains
+       or without a clock.
+     - Planted copies with a spare flop on ``core_clk`` and one with a
+       free reset (``check-faults``, ``check-clock-tree-fault``,
+       ``check-scan-lengths-fault``); own checks of run 33
+     - Pass; 75 spare flops counted apart
+   * - SP-2
+     - The ECO's frozen layers held li1, but the sign-off counts every
+       li1-to-met1 via as an li1 shape, and a spare output that was open
+       needs a new one, so any use of a spare would fail the layer check.
+     - Serious
+     - li1 is left out of the held layers, and the masks that change are
+       counted from the layouts (section 11).
+     - Sign-off of run 34, frozen layers
+     - __SP2__
+   * - SP-3
+     - The reach timed the spare at a fixed 0.3 ns input slew instead of
+       the slew that the source gives the first leg; with that slew the
+       1.25 ns budget gives 188 um, and trial 33a left 30 logic cells
+       beyond it. The budget itself had no reason.
+     - Serious
+     - The derivation carries the source's slew into the spare, and the
+       budget is the setup slack that 98% of the endpoints hold at
+       ss_100C_1v60, 1.5 ns, giving 231 um. The plan keeps an allowance
+       measured on the trials.
+     - ``flow/spare_reach.py``; spare check of run 33
+     - Largest distance 214.3 um
+   * - SP-4
+     - Every band got a group before the rest were shared by area, so the
+       field band, with 56% of the logic, got 15 of 70 groups (0.71% of
+       its logic) while thin bands got up to 73%.
+     - Serious
+     - The bands share 1% of the expected final cell area by logic area
+       with no floor; the reach gives thin bands theirs. The spare check
+       fails on a band below its share.
+     - Spare check, band table; planted band shortfall
+       (``check-spares-fault``)
+     - Field band 23 groups for 21 needed
+   * - SP-5
+     - The spare check passed a used spare with a floating input and an
+       open output, which neither equivalence checking nor LVS would see.
+     - Serious
+     - A used spare must have every input driven from elsewhere and its
+       output loaded.
+     - Planted ``used_open`` copy (``check-spares-fault``); spare check of
+       run 34
+     - __SP5__
+   * - SP-6
+     - The identity select of the first draft, ``packet_index == 6``,
+       lacked the register-read load term, so a patch on it alone would
+       corrupt table readbacks at node index 6 modulo 16, of which the
+       bench reads one and only for bit 0.
+     - Minor
+     - The patch takes the register-read load term into the select, and
+       equivalence checking proves the ECO's netlist against revision 2.
+     - Equivalence of run 34
+     - __SP6__
+   * - SP-7
+     - The ECO holds the clock tree, so a spare flop cannot be used in
+       this configuration.
+     - Minor
+     - Stated in section 10.9: a fix that needs a register must take the
+       clock tree out of the frozen items, with a reason and its own
+       check of the other sinks.
+     - Specification, section 10.9
+     - Stated
+   * - SP-8
+     - The cell classes counted 99 RTL registers named ``spare_*`` as
+       spare cells.
+     - Minor
+     - Only instance names of the groups' pattern count.
+     - Cell records of run 33
+     - 1,200 spare cells counted
+   * - SP-9
+     - Neither CI nor the own checks ran the spare check on a real
+       layout, only on planted copies.
+     - Minor
+     - CI runs it on the derivative's placement, and the own checks on
+       the final layout.
+     - ``make ci`` (``check-spares-placed``); own checks of run 33
+     - Passes on run 33
+   * - SP-10
+     - The spare check never failed on band coverage.
+     - Minor
+     - It recomputes each band's logic from the layout and fails where
+       the groups fall short of the share.
+     - Planted band shortfall (``check-spares-fault``)
+     - Fails as planted
+   * - SP-11
+     - The share was taken against the cells at insertion grown by 9%
+       again, which global placement had already added, so the limit of
+       2% would have let through 2.12% of the placed area.
+     - Minor
+     - The share is of the placed cells and the 7% that later stages
+       add, measured at 6.1% on the trials.
+     - Spare plan of run 33
+     - 1.84% of the final cell area
+   * - SP-12
+     - Section 11 did not give the ECO's spares, the bound on rerouted
+       nets or the masks.
+     - Minor
+     - Section 11 derives them from the patch.
+     - Specification, section 11
+     - __SP12__
+
 3 Verification
 ==============
 

@@ -1749,11 +1749,19 @@ below the 2,524.8 um that the channels need, so the die stays 2525.40 x
 An own check (``make check-spares``) reads the layout's DEF. It counts the
 groups and their cells by type against the plan and the mix, checks that
 every spare input is on its group's tie net, every output open and every
-flop's clock tied, measures the distance from every logic cell to the
-nearest group's centroid, and the spares' share of the standard-cell area,
-which must lie between 1% and 2%. It fails on a copy of the placement with
-one group removed and on one with a spare input moved to a logic net
-(``make check-spares-fault``, in CI).
+flop's clock tied, and that a spare that an ECO has used has every input
+driven from elsewhere and its output loaded. It measures the distance
+from every logic cell to the nearest group's centroid against the reach,
+each band's groups against its share of its logic, and the spares' share
+of the standard-cell area, which must lie between 1% and 2%. It fails on
+copies of the placement with one group removed, with a spare input moved
+to a logic net, with a used spare left open and with a band short of its
+groups (``make check-spares-fault``), and CI runs it on the derivative's
+placement and on those copies. The scan, chain-length, placed-design and
+clock tree checks pass over the spare flops by connection: a register
+whose clock and reset are on nets that only tie cells drive is counted
+apart, and any other register off the chains or without a clock still
+fails them, which planted copies show.
 
 10.9 Metal-only ECO
 -------------------
@@ -1761,10 +1769,13 @@ one group removed and on one with a spare input moved to a logic net
 Revision 2 (section 11) is made on the routed database of the derivative
 as a metal-only ECO, in the sign-off configuration ``dfc_compact_eco``. It
 starts from the final DEF of run 33 and holds its ports, pins, pin order,
-outline, placement, base layers and clock tree, and every metal and via
-layer that the patch does not need: li1, met4, via3, met5 and via4. The
-patch is routed on met1 to met3 only, so it changes the mcon, met1, via,
-met2, via2 and met3 masks at most.
+outline, placement, base layers and clock tree, and the metal and via
+layers that the patch does not need: met4, via3, met5 and via4. The patch
+is routed on met1 to met3 only. li1 is not held by the sign-off's layer
+check, because it counts the li1 square of every li1-to-met1 via as an
+li1 shape, and each spare output that the patch takes needs a new via
+inside its own li1 pin. Section 11 counts the masks that change from the
+two layouts.
 
 No tool computes the patch. The patched RTL is synthesized, and its cones
 are compared with the base netlist end point by end point (section 11.2).
@@ -1776,7 +1787,10 @@ resized, no filler is touched, and no buffer is added. Slew or timing that
 a long new connection breaks is mended with the group's spare buffers. The
 ECO's configuration sets its goals: no cell added, removed, moved or
 resized, the spare cells used, and a bound on the nets rerouted, derived
-from the patch (section 11).
+from the patch (section 11). The clock tree is held, so this configuration
+cannot use a spare flop. A fix that needs a register must take the clock
+tree out of the frozen items, with its reason and a check of the tree's
+other sinks.
 
 11 Revision 2
 =============

@@ -14,19 +14,19 @@ dfc,synth_cells,19466
 dfc,timed_endpoints,44616
 dfc,wire_length_um,2.12264e+06
 dfc_compact,bench_cycles_per_pair,8
-dfc_compact,cell_area_um2,400455
+dfc_compact,cell_area_um2,402853
 dfc_compact,core_area_um2,4.07567e+06
 dfc_compact,die_area_um2,4.25176e+06
 dfc_compact,excepted_endpoints,1652
 dfc_compact,exceptions,16
-dfc_compact,hold_slack_ns,0.097321
+dfc_compact,hold_slack_ns,0.101559
 dfc_compact,max_delays_ns,62.5
 dfc_compact,period_ns,12.5
-dfc_compact,power_mw,103.388
-dfc_compact,setup_slack_ns,0.760185
+dfc_compact,power_mw,103.577
+dfc_compact,setup_slack_ns,0.425768
 dfc_compact,synth_cells,19498
 dfc_compact,timed_endpoints,44616
-dfc_compact,wire_length_um,2.24232e+06
+dfc_compact,wire_length_um,2.22071e+06
 dfc_eco,bench_cycles_per_pair,8
 dfc_eco,cell_area_um2,386504
 dfc_eco,core_area_um2,5.94797e+06
