@@ -15,9 +15,12 @@ COMPACT_ECO_FLOW  := flow/$(COMPACT_ECO)
 COMPACT_ECO_PATCH := eco/rev2/patch.txt
 
 # The router may use these layers for the patch. The rest, li1 and the
-# power grid's met4 and met5 among them, hold the base's shapes.
+# power grid's met4 and met5 among them, hold the base's shapes. New wire
+# stays on met1 and met2, away from the clock trees on met3 and up, whose
+# arrivals (and the port timing with them) moved by 2 ps where new met3
+# wire ran beside them.
 COMPACT_ECO_MIN_LAYER := met1
-COMPACT_ECO_MAX_LAYER := met3
+COMPACT_ECO_MAX_LAYER := met2
 
 # Settings of the derivative, with the ECO's own build folder for the
 # copies of the SRAM views, so that no rule here writes into the base.
@@ -98,7 +101,11 @@ $(COMPACT_ECO_BUILD)/final/$(BLOCK).gds: $(COMPACT_ECO_BUILD)/final/$(BLOCK).odb
 
 # Port slacks of the base and of the ECO in like sessions, and the ports
 # whose slack moved
-$(COMPACT_ECO_BUILD)/final/ports_base.rpt: $(COMPACT_ECO_BASE)/$(BLOCK).odb $(COMPACT_ECO_FLOW)/ports.tcl
+$(COMPACT_ECO_BUILD)/final/ports_base.sum: $(COMPACT_ECO_BASE)/$(BLOCK).odb $(COMPACT_ECO_BASE)/$(BLOCK).spef \
+    $(COMPACT_ECO_BASE)/$(BLOCK)_min.spef $(COMPACT_ECO_FLOW)/ports.tcl $(FLOW_LIBRARY) $(SDC) FORCE
+	$(call stamp)
+
+$(COMPACT_ECO_BUILD)/final/ports_base.rpt: $(COMPACT_ECO_BUILD)/final/ports_base.sum
 	ECO_PORTS_DIR=$(COMPACT_ECO_BASE) ECO_PORTS_REPORT=$@ \
 	    $(call run_layout,$(COMPACT_ECO_FLOW)/ports.tcl,$(@D)/ports_base.log)
 

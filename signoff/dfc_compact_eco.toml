@@ -45,8 +45,10 @@ rcx  = "build/kit_update/rules.openrcx.sky130A.min.calibre"
 
 # A metal-only change: every cell of the base stays where it is with its
 # own master, fill and taps too, and the patch lives on spare cells that
-# the base already holds. The router may use met1 to met3 only, so met4,
-# met5 and the vias above met3 keep the base's shapes.
+# the base already holds. The router may use met1 and met2 only, so met4,
+# met5 and the vias above met3 keep the base's shapes. met3 and via2 are
+# not held: a net that gains a spare input is routed again whole, and
+# loses the met3 wire that it had.
 #
 # li1 is not held. Every spare output was open in the base, so each new
 # driver is reached by a new li1-to-met1 via on its output pin, and the

@@ -91,12 +91,16 @@ set_routing_layers -signal $layers -clock $layers
 # expected and the detailed router settles it.
 global_route -allow_congestion -critical_nets_percentage 0 -verbose
 
-# Antennas are cured by metal alone: a diode would be a new cell.
+# A changed net with wire above the top layer is routed again whole, below
+# it. Antennas are cured by metal alone: a diode would be a new cell.
 detailed_route -bottom_routing_layer $::env(ECO_MIN_LAYER) -top_routing_layer $::env(ECO_MAX_LAYER) \
     -no_timing -bridge_antennas -output_drc $dir/drc.rpt
 
 if {[llength [$block getInsts]] != $cells_before} {
     error "route: the router added [expr {[llength [$block getInsts]] - $cells_before}] cells"
+}
+if {[file size $dir/drc.rpt] > 0} {
+    error "route: the router left violations, see $dir/drc.rpt"
 }
 check_antennas -report_file $dir/antenna.rpt
 
