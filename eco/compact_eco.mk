@@ -10,7 +10,7 @@
 # belongs to rev2-synth.
 COMPACT_ECO       := dfc_compact_eco
 COMPACT_ECO_BUILD := build/$(COMPACT_ECO)
-COMPACT_ECO_BASE  := $(COMPACT_BUILD)/final
+COMPACT_ECO_BASE  := build/dfc_compact/final
 COMPACT_ECO_FLOW  := flow/$(COMPACT_ECO)
 COMPACT_ECO_PATCH := eco/rev2/patch.txt
 

@@ -5,8 +5,10 @@
 #
 # Each gate line names a spare cell type, the net that its output drives
 # and the net on each input. A sink line moves a register input from its
-# old net onto a new one. Nets named eco_* are new, and "tie" leaves an
-# input on the spare group's own tie net (logic 0). Existing nets carry
+# old net onto a new one. Nets named eco_* are new, "tie" leaves an input
+# on the spare group's own tie net (logic 0), and @INSTANCE/PIN is the net
+# on that pin, which names a signal by a gate that reads it, so that the
+# spare joins the copy that repair buffering left nearest. Existing nets carry
 # their names in the base layout, which the equivalence proof of the ECO's
 # netlist and the cone comparison check against revision 2.
 #
@@ -40,11 +42,13 @@ sink u_ensemble.result_word[29]$_DFF_P_/D  u_ensemble._1214_  eco_class_paired
 #   new D1 = old D1 OR X          (identity bit 1 was 0, is 1)
 #
 # Nets used, as the base netlist builds them:
-#   u_ingress._0262_  and4b of normal_head[3:0] == 0110, index 6
+#   u_ingress._0262_  and4b of normal_head[3:0] == 0110, index 6, which
+#                     is also pin B1 of _0741_, the a21oi of bit 0
 #   u_ingress._0261_  and3 of normal_head[3:0] == 0101, index 5
-#   u_ingress._0263_  a21oi, NOT((index 5 AND status[0]) OR index 6)
-#   u_ingress._0265_  or3, NOT (register read load), the B1 input of the
-#                     a41oi and a31oi that gate the register read data
+#   u_ingress._0263_  _0741_'s output, NOT((index 5 AND status[0]) OR index 6)
+#   u_ingress._0265_  or3, NOT (register read load), taken at pin B1 of
+#                     _0744_, the a41oi that gates bit 0 of the register
+#                     read data, beside the readback registers
 # X = index 6 AND NOT _0265_ = NOR(NOT index 6, _0265_). Index 5 and
 # index 6 never hold together, so where the select itself runs on met4
 # it is rebuilt as
@@ -52,13 +56,13 @@ sink u_ensemble.result_word[29]$_DFF_P_/D  u_ensemble._1214_  eco_class_paired
 #                       = index 6
 
 either
-  gate index6_n   inv   Y=eco_index6_n      A=u_ingress._0262_
+  gate index6_n   inv   Y=eco_index6_n      A=@u_ingress._0741_/B1
 or
   gate index6     nor2  Y=eco_index6        A=u_ingress._0263_  B=u_ingress._0261_
   gate index6_n   inv   Y=eco_index6_n      A=eco_index6
 end
 
-gate identity   nor2  Y=eco_identity_read A=eco_index6_n  B=u_ingress._0265_
+gate identity   nor2  Y=eco_identity_read A=eco_index6_n  B=@u_ingress._0744_/B1
 
 # Bit 0: a mux passes the old D, or the tie's 0 while X is high
 gate bit0       mux2  X=eco_readback0     S=eco_identity_read  A0=u_ingress._0267_  A1=tie

@@ -43,3 +43,15 @@ read_spef -corner fast $dir/${block_name}_min.spef
 report_stage final
 report_clock_balance final
 write_sdc $dir/$block_name.sdc
+
+# A spare drives new wire that no repair has seen, so a slew or load over
+# its limit stops the ECO here rather than at sign-off
+free_constant_ports
+with_output_to_variable violations {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+restore_constraints
+if {[string match *VIOLATED* $violations]} {
+    puts $violations
+    error "finish: slew, load or fanout over its limit"
+}

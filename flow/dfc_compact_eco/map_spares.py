@@ -8,11 +8,11 @@
 layout and writes the connection edits that the ECO stage makes.
 
 A spare is free while every input is on its group's tie net and every
-output is open. Gates are taken in the patch's order, and each goes to the
-free spare of its type with the least summed Manhattan distance to the
-nets it joins: the existing pins of each old net, and the spares already
-chosen for new nets. Nothing but the spares' pins and the register pins
-that the patch names is connected anew.
+output is open. Each gate goes to the free spare of its type with the
+least summed Manhattan distance to the nets it joins: the nearest pin of
+each old net, and every other pin of each new net (the registers and the
+other gates of the patch). Nothing but the spares' pins and the register
+pins that the patch names is connected anew.
 """
 
 import argparse
@@ -129,6 +129,19 @@ def read_patch(path):
     return gates, sinks
 
 
+def pin_nets(gates, sinks, pin_net):
+    """Nets written as @INSTANCE/PIN become the net on that pin, so that the
+    patch can name a signal by the gate that reads it, buffered or not."""
+    for gate in [gate for item in gates for gate in
+                 ([gate for choice in item["choices"] for gate in choice] if "choices" in item else [item])]:
+        for pin, net in gate["pins"].items():
+            if net.startswith("@"):
+                instance, other = net[1:].rsplit("/", 1)
+                if (instance, other) not in pin_net:
+                    raise PatchError("line %d: %s is on no net in the layout" % (gate["line"], net))
+                gate["pins"][pin] = pin_net[(instance, other)]
+
+
 def resolve(gates, nets, routing, held_layers):
     """The first choice of each block whose old nets all lie in the layout
     below the held layers. Returns the gates and the choices taken."""
@@ -186,39 +199,59 @@ def distance(a, b):
 
 
 def map_gates(gates, sinks, places, nets, free):
-    """{gate: (spare, {net: distance})} in the patch's order."""
-    chosen = {}
-    taken = set()
-    new_ends = defaultdict(list)  # new net: places of its pins so far
+    """{gate: (spare, {net: distance})}.
+
+    Gates are first placed in the patch's order, each near what it joins
+    so far. Then each in turn is placed again with all the others in
+    place, until no gate moves, so that a gate also sits near the gates
+    that read it. An old net counts by its nearest pin, a new net by the
+    distance to each of its other pins, since it is routed to all of them.
+    """
+    sink_places = defaultdict(list)
     for sink in sinks:
-        new_ends[sink["new"]].append(places[sink["instance"]])
-    for gate in gates:
-        targets = {}
-        for pin, net in gate["pins"].items():
-            if net == "tie":
+        sink_places[sink["new"]].append(places[sink["instance"]])
+
+    def best_spare(gate, chosen):
+        others = defaultdict(list)
+        for name, (spare, _) in chosen.items():
+            if name == gate["name"]:
                 continue
-            if NEW_NET.match(net):
-                if new_ends[net]:
-                    targets[net] = new_ends[net]
-            else:
-                targets[net] = [places[instance] for instance, _ in nets[net] if instance in places]
+            for net in {net for one in gates if one["name"] == name for net in one["pins"].values()}:
+                others[net].append(places[spare])
+        taken = {spare for name, (spare, _) in chosen.items() if name != gate["name"]}
         best = None
         for spare in free[gate["cell"]]:
             if spare in taken:
                 continue
-            spread = {net: min(distance(places[spare], point) for point in points)
-                      for net, points in targets.items()}
+            spread = {}
+            for net in set(gate["pins"].values()) - {"tie"}:
+                if NEW_NET.match(net):
+                    points = sink_places[net] + others[net]
+                    if points:
+                        spread[net] = sum(distance(places[spare], point) for point in points)
+                else:
+                    spread[net] = min(distance(places[spare], places[instance])
+                                      for instance, _ in nets[net] if instance in places)
             cost = sum(spread.values())
-            if best is None or cost < best[0]:
+            if best is None or (cost, spare) < (best[0], best[1]):
                 best = (cost, spare, spread)
         if best is None:
             raise PatchError("no free %s is left for gate %s" % (gate["cell"], gate["name"]))
-        _, spare, spread = best
-        taken.add(spare)
-        chosen[gate["name"]] = (spare, spread)
-        for pin, net in gate["pins"].items():
-            if NEW_NET.match(net):
-                new_ends[net].append(places[spare])
+        return best[1], best[2]
+
+    chosen = {}
+    for gate in gates:
+        chosen[gate["name"]] = best_spare(gate, chosen)
+    for _ in range(20):
+        moved = False
+        for gate in gates:
+            spare, spread = best_spare(gate, chosen)
+            moved |= spare != chosen[gate["name"]][0]
+            chosen[gate["name"]] = (spare, spread)
+        if not moved:
+            break
+    else:
+        raise PatchError("the placement of the gates did not settle in 20 rounds")
     return chosen
 
 
@@ -282,6 +315,7 @@ def main():
         gates, sinks = read_patch(options.patch)
         places, masters, nets, pin_net, routing = read_def(options.def_file, read_sizes(options.lef))
         held_layers = set(options.held_layers.split())
+        pin_nets(gates, sinks, pin_net)
         gates, taken = resolve(gates, nets, routing, held_layers)
         for line, choice, reasons in taken:
             print("block ending at line %d: choice %d%s" % (line, choice,
