@@ -252,6 +252,7 @@ clean:
 
 include eco/eco.mk
 include eco/rev2.mk
+include eco/compact_eco.mk
 
 # ----------------------------------------------------------------------
 # Compact derivative
@@ -342,10 +343,11 @@ SIGNOFF_THREADS ?= 10
 SIGNOFF_FLAGS   ?=
 SIGNOFF_STEPS   := signoff-block check-scan check-xprop check-xprop-netlist check-clock-tree \
                    check-floorplan check-views eco-check eco-own-checks check-eco-views signoff-eco \
-                   signoff-compact compact-own-checks check-compact-views
+                   signoff-compact compact-own-checks check-compact-views \
+                   signoff-compact-eco compact-eco-own-checks check-compact-eco-views
 
 .PHONY: signoff signoff-block signoff-eco
-signoff: gds views eco eco-views compact
+signoff: gds views eco eco-views compact compact-eco compact-eco-views
 	failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
