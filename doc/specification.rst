@@ -1894,10 +1894,70 @@ Target                                     Design                       Result
 ``rev2-bench-frozen``                      Frozen RTL                   12 of 12 fail at the two items alone, with
                                                                         1,047 class misses and 28 identity misses.
 ``rev2-gatesim NETLIST=...``               Patched synthesized netlist  12 of 12 pass.
-``rev2-gatesim-base``                      Layout netlist of run 32     12 of 12 fail at the two items alone.
+``rev2-gatesim-base``                      Layout netlist of run 33     12 of 12 fail at the two items alone.
+``compact-eco-gatesim``                    Final netlist of run 34      12 of 12 pass.
 Sign-off, lock, design and bench groups    ``eco/rev2/design.json``     PASS, 16 of 16 bench items.
 =========================================  ===========================  =============================================
 
-The ECO's final netlist must pass ``rev2-gatesim``, and the equivalence of
-that netlist to the patched RTL is part of the ECO configuration's own
-sign-off. Neither has been run yet.
+Equivalence checking proves the final netlist of the ECO (run 34) equal to
+the patched RTL, in the project's own check and in the sign-off's. It also
+finds the base netlist of run 33 unequal to the patched RTL at exactly the
+three end points of section 11.2, and each point goes away when the gates
+of the patch that feed it are added to a copy of the base netlist, and only
+that point (``make check-compact-eco-base-differs``).
+
+11.4 ECO on the spare cells
+---------------------------
+
+The patch (``eco/rev2/patch.txt``) writes the change as six gates on the
+base's nets. The class bit's register takes the compare through a mux
+whose other input stays on its group's tie, so the register reads the
+compare while ``total_paired`` is high and 0 otherwise. For the identity,
+the register-read load and the index 6 select are taken where they enter
+the bit 0 gates beside the readback registers. Their AND, X, forces bit 0
+to 0 through a second mux and bit 1 to 1 through a NOR and an inverter,
+while the table reads and the hold of the readback register pass as
+before. The index 6 select is the and4b net of the base, unless that net
+runs on met4, in which case the patch rebuilds it from two other decode
+nets. A script maps each gate onto the nearest free spare of its type,
+repeats until no gate moves, and stops if a net of the patch runs on met4
+or the nets would pass the bound below. The table gives the spares that
+run 34 takes, with the Manhattan distance from the spare to the farthest
+pin of the nets that it joins.
+
+====================  =========  =====================  ============
+Spare                 Gate       Group                  Farthest pin
+====================  =========  =====================  ============
+``spare_54_mux2_1_0`` Class AND  54, channel 2          152.3 um
+``spare_43_inv_2_1``  Not index  43, column 2 band 1    145.3 um
+``spare_43_nor2_1_1`` X          43                     119.3 um
+``spare_43_mux2_1_0`` Bit 0      43                     72.1 um
+``spare_43_nor2_1_2`` Bit 1      43                     67.4 um
+``spare_43_inv_2_2``  Bit 1      43                     80.0 um
+====================  =========  =====================  ============
+
+**Nets rerouted.** A net is rerouted where the patch touches it: the
+output net of each spare taken, each existing net that gains a spare
+input, each register input net that hands its pin to a spare, and the tie
+net of each group used. The patch takes at most seven spares (with the
+rebuilt select), four nets can gain an input and three lose a register
+pin, and the spares come from at most three groups, so the bound is 17.
+Run 34 reroutes 14: six new nets, three that gain an input, three that
+lose a register pin and two tie nets.
+
+**Routing and masks.** The changed nets are routed in a session where
+every other net is held as fixed wiring, and their wires are spliced into
+the edited layout. New wire stays on met1 and met2, because new met3 wire
+beside the clock trees' met3 moved clock arrivals by up to 4 ps and every
+port slack by 2 ps. Two nets that gain an input and had met3 wire are
+rerouted whole on met1 and met2, so met3 loses 180.8 um and gains none.
+Met1 gains 689.9 um and met2 592.9 um. A comparison of the two GDS files
+by layer finds six masks changed: mcon, met1, via, met2, via2 and met3.
+li1 differs only by the li1 squares of new vias inside the cells' own li1
+pins, so its mask is unchanged, and via3, met4, via4, met5 and every base
+layer are unchanged.
+
+**Timing.** The ECO leaves setup at +0.426 ns and moves hold at
+ff_n40C_1v95 from +0.1016 to +0.1013 ns (sign-off of runs 33 and 34).
+Every setup and hold slack of the 188 ports stays within 1 ps of the base
+(``make check-compact-eco-ports``).
