@@ -20,7 +20,9 @@ and the outline is frozen with it.
 The final layout is run 30, built by the flow of commit 94e5b89 from
 synthesis to GDS. The final ECO database is run 31, the kit-update ECO on
 run 30. Both keep the outline, the pins and the macro positions of the
-earlier layouts of runs 19 and 25.
+earlier layouts of runs 19 and 25. The compact derivative ``dfc_compact``
+is run 33 (section 8), and revision 2 of the function is made on it as a
+metal-only ECO, run 34 (section 9).
 
 The table gives the physical figures of run 30 that the chip floorplan
 needs. Area and utilization are those of its sign-off run.
@@ -326,23 +328,25 @@ rests on the power estimate of 6.2 and is an estimate too.
 One set of views is delivered for each database. The table gives the make
 target that writes each set, its folder and the target that checks it.
 
-====================  ====  ========  ======================  ============================  ============================
-Database              Run   Kit       Written by              Folder                        Checked by
-====================  ====  ========  ======================  ============================  ============================
-Block                 30    original  ``make views``          ``build/dfc/views/``          ``make check-views``
-Kit-update ECO        31    updated   ``make eco-views``      ``build/eco/views/``          ``make check-eco-views``
-Compact derivative    32    updated   ``make compact-views``  ``build/dfc_compact/views/``  ``make check-compact-views``
-====================  ====  ========  ======================  ============================  ============================
+====================  ====  ========  ==========================  ================================  ================================
+Database              Run   Kit       Written by                  Folder                            Checked by
+====================  ====  ========  ==========================  ================================  ================================
+Block                 30    original  ``make views``              ``build/dfc/views/``              ``make check-views``
+Kit-update ECO        31    updated   ``make eco-views``          ``build/eco/views/``              ``make check-eco-views``
+Compact derivative    33    updated   ``make compact-views``      ``build/dfc_compact/views/``      ``make check-compact-views``
+Revision 2 ECO        34    updated   ``make compact-eco-views``  ``build/dfc_compact_eco/views/``  ``make check-compact-eco-views``
+====================  ====  ========  ==========================  ================================  ================================
 
-The block views are written on the original kit. The ECO views and those of
-the compact derivative (section 8) are written on the updated kit, with its
-Liberty, tech LEF and RC rules, so a chip closed on the updated kit takes
-the ECO set, or the derivative's where it takes the compact outline.
+The block views are written on the original kit. The other sets are
+written on the updated kit, with its Liberty, tech LEF and RC rules, so a
+chip closed on the updated kit takes the ECO set, or the derivative's
+(section 8) where it takes the compact outline, or the revision 2 set
+(section 9) where it also takes revision 2 of the function.
 
 7.2 Files
 ---------
 
-Both folders hold the same files, which the table lists.
+Every folder holds the same files, which the table lists.
 
 =============  ================================  ================================================
 View           File                              Contents
@@ -444,8 +448,10 @@ with planted faults, and it must name every one.
 ``dfc_compact`` is the same block in a compact outline, built on the
 updated kit (dfc specification, section 10). Its function, ports, pin
 order, clocks, modes and port budgets (section 4) are those of the block,
-and this section gives only what differs. Its figures are those of run 32,
-its final layout.
+and this section gives only what differs. Its figures are those of run 33,
+its final layout, which rebuilds the derivative of run 32 with groups of
+spare cells in its base layers (section 8.5). Revision 2 of the function
+is made on run 33 as a metal-only ECO (section 9).
 
 8.1 Outline and pins
 --------------------
@@ -454,7 +460,7 @@ The die is 2525.40 x 1683.60 um, with the core 20 um inside on every side,
 against the block's 3040.14 x 2026.76 um. The functional pins keep the
 order and pitches of section 2.1 on the south edge, and the scan pins the
 order and pitch of section 2.2 on the west edge. The table gives their
-positions in the DEF of run 32, as the centre of each pin.
+positions in the DEF of run 33, as the centre of each pin.
 
 ===========  ===========================================  ======================
 Position     Pin                                          Position (um)
@@ -472,6 +478,9 @@ West 3 to    ``scan_in[k]``, ``scan_out[k]``, k = 0 to 8  y = 739.5 + 27.2 k and
 20                                                        753.1 + 27.2 k
 ===========  ===========================================  ======================
 
+These are the positions of run 32. Each of the 190 signal pins in the DEF
+of run 33 stands where the table places it, with the layer and shape of
+sections 2.1 and 2.2, so a chip floorplan made for run 32 needs no change.
 The streams start under the centre macro column, which holds the delay
 line, and the result link stands under the FIFO in the south-east.
 
@@ -479,64 +488,296 @@ line, and the result link stands under the FIFO in the south-east.
 --------------------------------
 
 The hand-off SDCs of the derivative count the port delays from the
-reference pins in the table, as section 7.3 describes. Its tree is deeper
-than the block's, so its mean latency of ``core_clk`` is 0.66 ns later at
-ss_100C_1v60 than run 30's.
+reference pins in the table, as section 7.3 describes. The table gives
+them with the mean latencies of run 33.
 
-==============  ===============================================  ============  ============  ============
-Clock           Reference pin                                    ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
-                                                                 (ns)          (ns)          (ns)
-==============  ===============================================  ============  ============  ============
-``core_clk``    ``u_assoc.stage1_address[2][6]$_DFF_P_/CLK``     4.048         2.218         1.467
-``report_clk``  ``u_egress.read_pointer_gray[8]$_DFF_PN0_/CLK``  1.696         0.945         0.635
-==============  ===============================================  ============  ============  ============
+==============  ======================================================================  ============  ============  ============
+Clock           Reference pin                                                           ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+                                                                                        (ns)          (ns)          (ns)
+==============  ======================================================================  ============  ============  ============
+``core_clk``    ``u_ensemble.u_engine[8].u_walk.context0_features[102]$_DFF_P_/CLK``    3.952         2.156         1.423
+``report_clk``  ``u_egress.spare_data[13]$_DFFE_PP_/CLK``                               1.406         0.792         0.535
+==============  ======================================================================  ============  ============  ============
+
+The tree of ``core_clk`` has 7 to 12 buffer levels, or 8 to 12 with the
+clock gates, against 6 to 8 in run 30, so its mean latency is 0.56 ns
+later than run 30's at ss_100C_1v60. The feature unit's gated clocks go
+round the lower delay SRAM to reach registers on both sides of it, and
+the tree builder pads the rest of the tree to balance them (implementation
+runs, release 1.4). Run 33's mean latency of ``core_clk`` is 0.10 ns
+earlier than run 32's at ss_100C_1v60, and that of ``report_clk`` 0.29 ns
+earlier.
 
 8.3 SRAM timing budget
 ----------------------
 
 The budgets are formed as in section 5, from the worst slack of each pin
-group of run 32 on its sign-off extraction. Every figure is an estimate.
+group of run 33 on its sign-off extraction (SRAM path report at
+ss_100C_1v60 for setup and ff_n40C_1v95 for hold). Every figure is an
+estimate. The table gives the budgets.
 
 ====================================  ==============  ===========  ===========  ==========================  ===========
 Macro figure, pin group               Corner          Timed with   Worst        Worst path                  Budget
                                                       (ns)         slack (ns)                               (ns)
 ====================================  ==============  ===========  ===========  ==========================  ===========
-Read data, clock to output            ss_100C_1v60    1.005        +1.443       ``u_node[4]``               2.45
-Setup, address                        ss_100C_1v60    0.219        +1.976       ``u_node[2]``               2.20
-Setup, chip select and write enable   ss_100C_1v60    0.219        +2.674       ``u_node[1]``               2.89
-Setup, write data and mask            ss_100C_1v60    0.219        +4.229       ``u_node[1]``               4.45
-Hold, every input pin                 ff_n40C_1v95    -0.062       +0.125       ``u_align.u_delay_int``     +0.063
+Read data, clock to output            ss_100C_1v60    1.005        +1.377       ``u_node[3]``               2.38
+Setup, address                        ss_100C_1v60    0.219        +1.424       ``u_node[0]``               1.64
+Setup, chip select and write enable   ss_100C_1v60    0.219        +1.889       ``u_node[1]``               2.11
+Setup, write data and mask            ss_100C_1v60    0.219        +3.731       ``u_node[1]``               3.95
+Hold, every input pin                 ff_n40C_1v95    -0.062       +0.166       ``u_align.u_delay_int``     +0.104
                                                                                 write data
 ====================================  ==============  ===========  ===========  ==========================  ===========
 
-Every setup budget is wider than the block's, and the hold budget 0.034 ns
-narrower.
+The address budget of 1.64 ns is 0.13 ns narrower than the block's
+(section 5), the read data budget 0.04 ns and the write data budget
+0.45 ns narrower, and the chip select budget 0.24 ns wider. The hold
+budget is 0.007 ns wider. A chip that takes the derivative must therefore
+judge slow and fast views of the macros against this table, not against
+section 5. Run 33 is a new placement, and its setup budgets are 0.07 to
+0.78 ns narrower than those of run 32. The read data keeps +6.318 ns of
+hold slack at ff_n40C_1v95.
 
 8.4 Power and IR drop
 ---------------------
 
-The sign-off run of run 32 gives 103.39 mW on the sustained workload, an
-estimate, with the SRAMs at 5 mW each and their typical views, against
-100.91 mW for the block (section 6.2). The clock network takes 9.22 mW of
-it and the SRAM macros 73.68 mW, the 5 mW each and their Liberty power.
-The static drop is 1.37 mV (0.076%) on VDD and 1.29 mV (0.072%) on VSS, with
-the met5 pins as ideal sources, so the chip grid keeps 2.92% as for the
-block (section 6.3). The met4 straps are 1.6 um wide at a pitch of
-135.70 um (dfc specification, section 10.4); the met5 straps, the block's
+The sign-off run of run 33 gives 103.58 mW on the sustained workload of
+the testbench (324.2 us, 33,581 nJ). The table gives its split beside the
+block's (section 6.2). The figure is an estimate, because the SRAM part
+rests on a stated figure and the macros' typical views.
+
+==========================================  =============  =============
+Part                                        Run 33 (mW)    Run 30 (mW)
+==========================================  =============  =============
+Internal                                    50.97          50.16
+Switching                                   12.47          10.62
+Leakage                                     0.13           0.13
+SRAM macros, stated (8 x 5 mW)              40.00          40.00
+Total                                       103.58         100.91
+Clock network, part of the total            9.65           8.34
+SRAM macros, stated and Liberty             73.65          73.68
+==========================================  =============  =============
+
+The static drop of run 33 is 1.37 mV (0.076%) on VDD, at the upper delay
+SRAM, and 1.29 mV (0.072%) on VSS, with the met5 pins as ideal sources.
+The chip grid therefore keeps 2.92% of the supply as for the block
+(section 6.3). The met4 straps are 1.6 um wide at a pitch of 135.70 um
+(dfc specification, section 10.4), and the met5 straps, the block's
 supply pins, are those of section 6.1 over the shorter core.
 
-8.5 Views
+8.5 Spare cells
+---------------
+
+The base layers of run 33 hold 75 groups of 16 spare cells, 1,200 cells
+of 7,413 um2 in all, which is 1.84% of the standard-cell area. A later
+change of function can then be made by rewiring spare cells in the metal
+and via layers alone, and the base layers and their masks are kept.
+Revision 2 is made this way (section 9). The groups cover all bands of
+the floorplan, so that each logic cell of run 33 lies within 214.3 um of
+the centre of a group, against a planned reach of 231 um. The mix of a
+group, the reach and the plan of the groups by band are derived in the
+dfc specification, section 10.8. The table gives the cells.
+
+==============================  =========  ======
+Cell                            Per group  Total
+==============================  =========  ======
+``sky130_fd_sc_hd__inv_2``      3          225
+``sky130_fd_sc_hd__nand2_1``    3          225
+``sky130_fd_sc_hd__nor2_1``     3          225
+``sky130_fd_sc_hd__a21oi_1``    2          150
+``sky130_fd_sc_hd__mux2_1``     1          75
+``sky130_fd_sc_hd__buf_4``      2          150
+``sky130_fd_sc_hd__dfrtp_1``    1          75
+``sky130_fd_sc_hd__conb_1``     1          75
+Group                           16         1,200
+==============================  =========  ======
+
+The inputs of each spare are tied to the low output of its group's tie
+cell, and its outputs are open. The instances are named
+``spare_<group>_<cell>_<k>`` and the tie nets ``spare_<group>_lo``. The
+gates and the tie nets are dont_touch in the flow, so no repair has
+resized or buffered them. The flip-flops are not, because the tree
+builder stops at a flip-flop that it may not touch, but their clock and
+reset stay on the tie net, so each is held in reset with its clock low.
+They are on no scan chain and in no clock tree.
+
+The spares are part of the macro's netlists (``dfc.v``, ``dfc.pg.v``) and
+of its GDS, so a chip-level LVS sees them. A chip-level scan or test tool
+that reads the netlist finds 75 flip-flops outside the nine chains, with
+their clock and reset tied. They hold no state and need no test. The
+spares draw only leakage, which the power of section 8.4 includes, and
+they are connected to no port and lie on no timing path.
+
+8.6 Views
 ---------
 
-``make compact-views`` writes the derivative's views to
+``make compact-views`` writes the views of run 33 to
 ``build/dfc_compact/views/`` on the updated kit, with the files of section
-7.2, and ``make check-compact-views`` checks them. The macro and its files
-keep the name ``dfc``, because the top module is the same, and the manifest
-names the configuration (``"configuration": "dfc_compact"``). A chip takes
-either the block's or the derivative's set, never both.
+7.2, and ``make check-compact-views`` passes on them. The macro and its
+files keep the name ``dfc``, because the top module is the same, and the
+manifest names the configuration (``"configuration": "dfc_compact"``). A
+chip takes one of the sets of section 7.1 and no other.
 
-9 Not delivered
-===============
+9 Revision 2
+============
+
+9.1 Function
+------------
+
+Revision 2 changes the class of an unpaired event. A classification word
+whose ``paired`` bit is low reads class 0 (pit) whatever its score, and
+its ``score`` field still carries the engines' sum. A paired word is
+classified as in revision 1. The ``identity`` register reads 0xDFC2 in
+bits 15:0 instead of 0xDFC1. Ports, pins, timing, latency, throughput,
+resets and every other field and register are those of revision 1 (dfc
+specification, section 11).
+
+Software tells the revisions apart by the ``identity`` register (index 6).
+A register-read packet on the normal stream returns its value in bits 19:0
+of a readback word on the result link, with ``ENGINES`` in bits 19:16 and
+the code of the revision in bits 15:0 (dfc interface specification,
+section 3, which lists the codes). The table gives what each database
+reads.
+
+====================  ====  ===================  ========  ==============
+Database              Run   Configuration        Revision  ``identity``
+====================  ====  ===================  ========  ==============
+Block                 30    ``dfc``              1         0xADFC1
+Kit-update ECO        31    ``dfc_eco``          1         0xADFC1
+Compact derivative    33    ``dfc_compact``      1         0xADFC1
+Revision 2 ECO        34    ``dfc_compact_eco``  2         0xADFC2
+====================  ====  ===================  ========  ==============
+
+9.2 Database and views
+----------------------
+
+Revision 2 is made on the final layout of run 33 as a metal-only ECO, run
+34, by ``make compact-eco`` (dfc specification, sections 10.9 and 11.4).
+No cell is added, removed, moved or resized. Six spare cells of section
+8.5 take the new gates, two ``mux2_1``, two ``nor2_1`` and two ``inv_2``
+in groups 43 and 54, and 14 nets are routed again on met1 and met2. The
+outline, pins, macros, placement, clock tree, met4 and met5 are those of
+run 33.
+
+``make compact-eco-views`` writes the views of run 34 to
+``build/dfc_compact_eco/views/``, with the files and names of section
+7.2, and ``make check-compact-eco-views`` passes on them. The manifest
+names the configuration (``"configuration": "dfc_compact_eco"``). The LEF
+holds the same pins, obstructions and supply pins as run 33's, written in
+another order, and the pin order file is the same. A chip that takes
+revision 2 replaces the whole set of run 33 with this one.
+
+9.3 Masks
+---------
+
+``make compact-eco-masks`` compares the GDS of run 34 with that of run 33
+layer by layer. The table gives the area of their exclusive-or, with the
+cells' shapes merged in.
+
+==========================================  ====================  ==========
+Layer                                       Difference (um2)      Mask
+==========================================  ====================  ==========
+mcon                                        0.70                  Changed
+met1                                        144.97                Changed
+via                                         4.30                  Changed
+met2                                        141.99                Changed
+via2                                        0.56                  Changed
+met3                                        55.07                 Changed
+li1                                         0                     Unchanged
+via3, met4, via4, met5                      0                     Unchanged
+Wells, diffusion, implants, poly, licon     0                     Unchanged
+and every other base layer
+==========================================  ====================  ==========
+
+Six masks change: mcon, met1, via, met2, via2 and met3. Both layouts hold
+the same 233,186 cell and macro instances in the same places, and all
+differences lie in the top-level wiring and its vias. The 28 li1 to met1
+vias that the ECO adds or moves each put their li1 square inside the li1
+of a cell pin, so the li1 mask is unchanged. No met3 wire is added, and met3 and
+via2 change only where two nets gave up their met3 wire.
+
+9.4 Port timing
+---------------
+
+The ECO must leave the timing at the ports as it was. The table gives the
+worst slack of each port group of both databases, setup at ss_100C_1v60
+and hold at ff_n40C_1v95, on each database's final extraction.
+
+====================================  =====  ===============  ===============  ===============  ===============
+Ports                                 Count  Setup, run 33    Setup, run 34    Hold, run 33     Hold, run 34
+                                             (ns)             (ns)             (ns)             (ns)
+====================================  =====  ===============  ===============  ===============  ===============
+Stream inputs, data and valid         130    +2.371           +2.371           +0.132           +0.132
+``normal_ready``, ``oblique_ready``   2      +5.190           +5.191           +0.250           +0.250
+``result_ready``                      1      +6.836           +6.836           +0.211           +0.211
+``result_valid``, ``result_data``     33     +8.937           +8.937           +0.264           +0.264
+Scan and test ports                   20     +4.876           +4.876           +0.339           +0.339
+====================================  =====  ===============  ===============  ===============  ===============
+
+Of the 370 slacks of the 188 signal ports, 37 move, each by 1 ps, and
+none by more (``make check-compact-eco-ports``, which fails on a move over
+1 ps). The reset ports have no hold check, and their bound of one
+``core_clk`` period keeps +9.571 ns (``core_rst_n``) and +9.851 ns
+(``report_rst_n``) in both.
+
+The hand-off SDCs of the two sets were compared file by file. They are
+the same but for the reference pin of ``core_clk``, which is
+``u_ensemble.u_engine[8].u_walk.context0_features[102]$_DFF_P_/CLK`` in
+run 33 and ``...context0_features[74]$_DFF_P_/CLK`` in run 34, and the
+spaces that align those lines. The mean latencies in the comments (section
+8.2), the port delays and the reference pin of ``report_clk`` are the
+same. The two registers are bits of one register of engine 8, and their
+clock arrivals differ by less than 0.1 ps at each corner in both databases.
+The ECO moves the mean latency of ``core_clk`` by 0.14 ps at
+ss_100C_1v60, which makes the other register the nearest. Both pins exist
+in both netlists, so chip constraints written against either set time
+the same within 0.1 ps.
+
+The Liberty views of the two sets differ by at most 0.33 ps on any setup,
+hold or output arc, and by up to 1.8 ps on the clock tree latency of
+``core_clk`` at ss_100C_1v60. The worst SRAM slacks of run 34 on its
+sign-off extraction differ from run 33's by at most 0.010 ns. Only the
+chip select budget of section 8.3 moves, from 2.11 to 2.10 ns, so that
+table holds for run 34 too.
+
+9.5 Sign-off
+------------
+
+Both databases were signed off with their own configurations and
+recorded. The table gives their figures side by side.
+
+==============================================  ====================  ====================
+Figure                                          Run 33                Run 34
+==============================================  ====================  ====================
+Configuration                                   ``dfc_compact``       ``dfc_compact_eco``
+Verdict                                         SIGNOFF PASS,         SIGNOFF PASS,
+                                                29 checks passed      30 checks passed
+Setup slack, func, ss_100C_1v60 (ns)            +0.426                +0.426
+Hold slack, func and shift, ff_n40C_1v95 (ns)   +0.102                +0.101
+Setup slack, shift, ss_100C_1v60 (ns)           +19.004               +18.996
+Clock skew, ss_100C_1v60 (ns)                   0.381                 0.382
+Port register skew, ``core_clk`` (ns)           0.219                 0.219
+Power on the workload, estimate (mW)            103.58                103.58
+Static IR drop, VDD (mV)                        1.37                  1.37
+Routed wire (um)                                2,220,711             2,221,813
+DRC, router violations, LVS                     0, 0, pass            0, 0, pass
+Cells added, removed, moved or resized                                0 (goal 0)
+Nets rerouted                                                         14 (goal at most 17)
+Frozen items                                                          No change
+==============================================  ====================  ====================
+
+The extra check of run 34 is the frozen check, which finds no change in
+the ports, pins, pin order, outline, placement, base layers and clock
+tree of run 33, nor in met4, via3, met5 and via4. The routed wire grows
+by the 1,102 um that the 14 nets gained. In both runs the sign-off's
+comparison with the RTL leaves 9 or 10 bits of the ensemble's score sum
+(``u_ensemble.total``) to 64 random runs of 20,000 cycles, with no
+difference found. The project's own equivalence check proves the final
+netlist of run 34 equal to revision 2's RTL, and revision 2's testbench
+passes all 12 runs on it, with 1,047 unpaired words at or above the
+threshold reading class 0 and 28 identity readbacks reading 0xADFC2.
+
+10 Not delivered
+================
 
 The table lists what the hand-off leaves out, and why.
 
@@ -544,7 +785,8 @@ The table lists what the hand-off leaves out, and why.
 Item                            Reason
 ==============================  ===================================================
 SRAM views, slow and fast       The kit holds typical views of the macros only.
-                                Section 5 gives the budgets to judge such views by.
+                                Sections 5 and 8.3 give the budgets to judge such
+                                views by.
 Liberty of the shift mode       The Liberty views model the func mode only. The
                                 shift mode is delivered as its SDC files,
                                 ``dfc_shift_<corner>.sdc``.
@@ -555,51 +797,79 @@ Density fill                    The GDS holds no density fill, and the sign-off
                                 check are left to the chip.
 ==============================  ===================================================
 
-10 Status and open items
+11 Status and open items
 ========================
 
 The table gives what passes on each database.
 
-===================================================  ====  =======================================
-Check                                                Run   Result
-===================================================  ====  =======================================
-Block sign-off                                       30    SIGNOFF PASS, 29 checks passed
-Setup slack, func, ss_100C_1v60                      30    +0.460 ns
-Hold slack, func and shift, ff_n40C_1v95             30    +0.071 ns
-Setup slack, shift, ss_100C_1v60                     30    +19.036 ns
-DRC, router violations, LVS                          30    0, 0, pass
-Scan shift, four-state reset, clock tree, floorplan  30    Pass
-View checks                                          30    Pass
-ECO acceptance                                       31    Pass, no banned cell left, no macro or
-                                                           pin moved, 39 of 24,382 cells (0.16%)
-                                                           changed
-Scan shift, four-state reset, clock tree, floorplan  31    Pass
-View checks                                          31    Pass
-===================================================  ====  =======================================
+=====================================================  ====  =========================================
+Check                                                  Run   Result
+=====================================================  ====  =========================================
+Block sign-off                                         30    SIGNOFF PASS, 29 checks passed
+Setup slack, func, ss_100C_1v60                        30    +0.460 ns
+Hold slack, func and shift, ff_n40C_1v95               30    +0.071 ns
+Setup slack, shift, ss_100C_1v60                       30    +19.036 ns
+DRC, router violations, LVS                            30    0, 0, pass
+Scan shift, four-state reset, clock tree, floorplan    30    Pass
+View checks                                            30    Pass
+ECO acceptance                                         31    Pass, no banned cell left, no macro or
+                                                             pin moved, 39 of 24,382 cells (0.16%)
+                                                             changed
+Scan shift, four-state reset, clock tree, floorplan    31    Pass
+View checks                                            31    Pass
+Derivative sign-off                                    33    SIGNOFF PASS, 29 checks passed
+Setup slack, func, ss_100C_1v60                        33    +0.426 ns
+Hold slack, func and shift, ff_n40C_1v95               33    +0.102 ns
+Setup slack, shift, ss_100C_1v60                       33    +19.004 ns
+DRC, router violations, LVS                            33    0, 0, pass
+Die area, goal at most 4,275,000 um2                   33    4,251,763 um2
+Scan shift, four-state reset, clock tree, floorplan,   33    Pass, 75 spare groups
+spare cells
+View checks                                            33    Pass
+Revision 2 ECO sign-off                                34    SIGNOFF PASS, 30 checks passed
+Cells added, removed, moved or resized                 34    0, with 6 spares used and 14 nets
+                                                             rerouted (at most 17)
+Final netlist against revision 2's RTL                 34    Equivalent
+Revision 2 testbench on the final netlist              34    12 of 12 runs pass
+Port slacks against run 33                             34    188 ports within 1 ps
+Scan shift, four-state reset, clock tree, floorplan,   34    Pass, 6 spares used
+spare cells
+View checks                                            34    Pass
+=====================================================  ====  =========================================
 
 The sign-off run of the ECO database of run 31 on the updated kit gives
 SIGNOFF PASS, with a setup slack of +0.371 ns and a hold slack of
-+0.066 ns.
++0.066 ns. Section 9.5 gives the sign-off of runs 33 and 34 side by side.
 
 The list gives what is still open.
 
 - The SRAM macros have typical views only, so every figure on an SRAM path
-  (section 5), the SRAM share of the power and the IR drop are estimates.
+  (sections 5 and 8.3), the SRAM share of the power and the IR drop are
+  estimates for all four databases.
 - The flow holds every SRAM input to 0.5 ns through a run-time copy of
   the SRAM views, and its slew report on the sign-off extraction of run 30
   finds at most 0.352 ns, at an SRAM address pin at ss_100C_1v60. The
   sign-off command reads the kit's SRAM views and holds the SRAM address
   and mask pins to the 1.5 ns of the constraints, so the 0.5 ns at the SRAM
-  inputs rests on the flow's report and not on sign-off.
-- The IR drop of the block is measured with its met5 pins as ideal
-  sources. The drop of the chip grid that feeds those pins adds to it and
-  must stay within the 2.92% of section 6.3.
+  inputs rests on the flow's report and not on sign-off. The sign-off run
+  of run 33 finds at most 0.343 ns, also at an SRAM address pin.
+- The IR drop is measured with the met5 pins as ideal sources, 1.37 mV on
+  VDD in both runs 30 and 33. The drop of the chip grid that feeds those
+  pins adds to it and must stay within the 2.92% of section 6.3.
 - The clock tree is the tree builder's, from the ports, with a routing
   rule on its upper levels. Its depth follows the trunk that the builder
   picks: run 30 has 6 to 8 levels (7 to 8 with the clock gates), and the
   same settings on an earlier placement of the block gave 9 to 11. A
   structure by region and a clock plan derived for the builder were both
   tried and not kept (dfc specification, sections 4.3 and 4.4).
-- The hold slack at ff_n40C_1v95 is +0.071 ns, with the hold repair's
-  0.04 ns margin taken on the flow's own extraction. The SRAM inputs keep
-  +0.159 ns (section 5).
+- The derivative's tree of ``core_clk`` is deeper, 7 to 12 levels in run
+  33, and its mean latency 0.56 ns later than the block's. The cause is
+  recorded (section 8.2) but not removed. A floorplan with no SRAM
+  between the feature unit and the units that it feeds, or a split of the
+  feature unit's clock gates by destination in the frozen RTL, would
+  remove it, and neither was built. Setup and hold are met with the tree
+  as it is, and the hand-off views carry its latency.
+- The hold slack at ff_n40C_1v95 is +0.071 ns in run 30 and +0.102 ns in
+  run 33, with the hold repair's 0.04 ns margin taken on the flow's own
+  extraction. The SRAM inputs keep +0.159 ns in run 30 and +0.166 ns in
+  run 33 (sections 5 and 8.3).
