@@ -91,6 +91,13 @@ Run  Stage       WNS ns   TNS ns   Hold   Overflow  DRC    Area um2 (util)      
 32   place       +0.613   0.000    n/m    0         n/r    380,006 (63.5%)      `release_1_3.rst`_
 32   final       +0.563   0.000    0.115  492       0      n/m (64%)            `release_1_3.rst`_
 32   sign-off    +0.760   0.000    0.097  492       0      400,455 (64.1%)      `release_1_3.rst`_
+33a  final       +0.416   0.000    0.099  n/m       0      n/m (64%)            `release_1_4.rst`_
+33a  sign-off    +0.514   0.000    0.073  n/m       0      405,644 (64.3%)      `release_1_4.rst`_
+33b  final       +0.302   0.000    0.090  n/m       0      n/m (64%)            `release_1_4.rst`_
+33c  final       +0.449   0.000    0.071  n/m       0      n/m (64%)            `release_1_4.rst`_
+33   final       +0.403   0.000    0.111  n/m       0      n/m (64%)            `release_1_4.rst`_
+33   sign-off    +0.426   0.000    0.102  n/m       0      402,853 (64.2%)      `release_1_4.rst`_
+34   ECO         +0.426   0.000    0.101  n/m       0      402,853 (64.2%)      `release_1_4.rst`_
 ===  ==========  =======  =======  =====  ========  =====  ===================  ===========================
 
 In the table, n/m is a figure that the run did not measure and n/r a
@@ -124,3 +131,4 @@ with 61).
 .. _release_1_1.rst: release_1_1.rst
 .. _release_1_2.rst: release_1_2.rst
 .. _release_1_3.rst: release_1_3.rst
+.. _release_1_4.rst: release_1_4.rst

@@ -159,3 +159,116 @@ What would remove the cause is a floorplan in which no SRAM stands between
 the feature unit's consumers (the engines and the score sum), or a split
 of the feature gates by destination in the RTL, which is frozen for the
 derivative. Neither was built.
+
+3 Revision 2 as a metal-only ECO (run 34)
+=========================================
+
+Run 34 makes revision 2 (dfc specification, section 11) on the final
+database of run 33 with ``make compact-eco``, which takes about a minute
+at 8 threads: the mapping of the patch onto spares, the connection edits
+on the base's database, the routing of the changed nets in a session that
+holds every other net as fixed wiring, the splice of their wires into the
+edited layout, then extraction, reports and GDS. Section 11.4 of the
+specification gives the patch, the spares taken and the bound on the
+rerouted nets.
+
+The table compares the ECO with its base.
+
+============================================  ==============  ==============
+Figure                                        Run 33          Run 34
+============================================  ==============  ==============
+Cells added, removed, moved or resized        n/a             0
+Spare cells used                              0               6 (groups 43
+                                                              and 54)
+Nets rerouted (bound 17)                      n/a             14
+Wire on met1, met2, met3 of those nets (um)   338, 206, 181   1,028, 798, 0
+Masks changed                                 n/a             6 (mcon, met1,
+                                                              via, met2,
+                                                              via2, met3)
+Setup slack, ss_100C_1v60 (sign-off)          +0.426 ns       +0.426 ns
+Hold slack, ff_n40C_1v95 (sign-off)           +0.1016 ns      +0.1013 ns
+Port slacks, 188 ports                        n/a             within 1 ps
+Power on the workload (sign-off)              103.58 mW       103.58 mW
+Routed wire (sign-off)                        2.2207 m        2.2218 m
+============================================  ==============  ==============
+
+The attempts that were not kept:
+
+- The index 6 select by its base net on the first base (trial 33a) ran on
+  met4, so the patch rebuilt it from two other decode nets. On run 33 one
+  of those ran on met4 instead, and the mapping stopped and named it. The
+  patch now lists both forms, and the mapping takes the first whose nets
+  stay below met4.
+- li1 among the frozen layers failed with 13 changes on the first base,
+  because the sign-off counts the li1 square of every new li1-to-met1 via
+  as a new li1 shape. The GDS shows the li1 mask unchanged, and li1 is no
+  longer held.
+- A scratch DEF written with the held wiring failed on a 75 x 45 nm patch
+  that has no form as special wiring; the held copies are now removed
+  before the routed nets are written.
+- Port slacks taken from the base's own session and from the ECO's final
+  session stood a uniform 50 ps apart, because the port delays follow the
+  mean clock arrival computed when the constraints are read. Both are now
+  taken in like sessions.
+- New wire on met1 to met3 moved the clock arrivals by up to 4 ps (1 to
+  2 fF of coupling onto clock nets) and every port slack by 2 ps. A keep-out
+  of one track around the clock wires left 4 to 6 router violations after
+  5 to 6 minutes, and guides on met1 and met2 with the router's top at met3
+  still laid 346 um on met3. New wire is kept on met1 and met2.
+- Mapping each gate by its own inputs put the identity NOR in group 28,
+  280 um from its load in group 43, with 70 fF against its 50 fF limit and
+  2.02 ns of slew: the sign-off's electrical check failed in the first
+  whole run, which was stopped. The patch now takes its signals at the bit
+  0 gates beside the readback registers, the mapping repeats until no gate
+  moves, and the ECO's final stage fails on any slew, load or fanout
+  violation, which it was seen to do on that mapping.
+
+4 Checks
+========
+
+The sign-off runs of the table were made with ``--record`` and are in
+``runs/signoff.csv``. ``signoff run signoff/dfc_compact.toml --record``
+on run 33 gave SIGNOFF PASS with 29 checks passed in 30 minutes, and
+``signoff run signoff/dfc_compact_eco.toml --record`` on run 34 gave
+SIGNOFF PASS with 30 checks passed, the frozen check among them (no cell
+added, removed, moved or resized, met4, via3, met5 and via4 unchanged,
+ports, pins, pin order, outline, placement, base layers and clock tree
+held), in 30 minutes. The excerpt is run 34's verdict:
+
+    PASS  frozen       11 of 11 items passed, 371 s
+    PASS  goals        4 of 4 items passed, 0 s
+    figures: ... setup_slack_ns=0.42577 hold_slack_ns=0.10127 ... cells_changed=0
+    SIGNOFF PASS dfc_compact_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The own checks pass on both layouts. On run 33 (``make
+compact-own-checks``, 12 minutes): the nine chains shift, the final
+netlist is known after reset from three random starts, every clock pin is
+reached at three corners in both modes, floorplan, pins and utilization
+(63.7%) pass, no cell is banned, the spare check passes (75 groups, 1.84%,
+largest distance 214.3 um), and the equivalence checker proves the final
+netlist equal to the RTL, with the 75 spare flops counted apart by the
+scan, chain-length, placed-design and clock tree checks. On run 34
+(``make compact-eco-own-checks``, 12 minutes) the same checks pass on the
+ECO's files, with the final netlist proved equal to revision 2's RTL, the
+spare check passing with the six spares used, the base netlist found
+unequal to revision 2 at the three changed points alone, the 188 port
+slacks within 1 ps of the base, and revision 2's testbench passing on the
+final netlist (12 runs). The views of both databases pass the views
+check, and the mask comparison (``make compact-eco-masks``) finds the six
+masks of section 3 changed and the held layers unchanged.
+
+After every change to a shared flow script, ``make gds eco`` in a separate
+checkout rebuilt ``dfc`` and ``dfc_eco`` to DEFs byte for byte those of
+runs 30 and 31 (SHA-1 5ff845bf and 7af1c61e), last at commit bef192b,
+after which no shared flow script changed.
+
+5 Not done
+==========
+
+- The release run from a fresh clone was not made; it must start a
+  session and takes more than two hours.
+- The derivative's clock tree keeps its cause (section 2).
+- The spare flops cannot be used while the ECO's configuration holds the
+  clock tree.
+- Every SRAM figure is an estimate (typical-only views), and the IR drop
+  is measured with ideal sources at the met5 pins.

@@ -27,6 +27,21 @@ dfc_compact,setup_slack_ns,0.425768
 dfc_compact,synth_cells,19498
 dfc_compact,timed_endpoints,44616
 dfc_compact,wire_length_um,2.22071e+06
+dfc_compact_eco,bench_cycles_per_pair,8
+dfc_compact_eco,cell_area_um2,402853
+dfc_compact_eco,cells_changed,0
+dfc_compact_eco,core_area_um2,4.07567e+06
+dfc_compact_eco,die_area_um2,4.25176e+06
+dfc_compact_eco,excepted_endpoints,1652
+dfc_compact_eco,exceptions,16
+dfc_compact_eco,hold_slack_ns,0.101273
+dfc_compact_eco,max_delays_ns,62.5
+dfc_compact_eco,period_ns,12.5
+dfc_compact_eco,power_mw,103.58
+dfc_compact_eco,setup_slack_ns,0.42577
+dfc_compact_eco,synth_cells,19499
+dfc_compact_eco,timed_endpoints,44616
+dfc_compact_eco,wire_length_um,2.22181e+06
 dfc_eco,bench_cycles_per_pair,8
 dfc_eco,cell_area_um2,386504
 dfc_eco,core_area_um2,5.94797e+06

@@ -17,7 +17,9 @@ The block is described in the dfc specification (`doc/specification.rst`),
 its ports in the dfc interface specification (`doc/interface.rst`), and its
 use at chip level in the integration notes (`doc/integration.rst`). A
 derivative, `dfc_compact`, holds the same function and ports in a compact
-outline on the updated kit (specification, section 10).
+outline on the updated kit (specification, section 10), and
+`dfc_compact_eco` is revision 2 of the function made on it as a
+metal-only ECO (specification, section 11).
 
 ## Status
 
@@ -35,7 +37,12 @@ its own sign-off: `signoff run signoff/dfc_compact.toml --record` gave
 **SIGNOFF PASS** (29 checks passed) within its die-area goal. Release
 1.3 (below, commit 8bb9d08) adds it, and `make signoff
 SIGNOFF_FLAGS=--release` passed on it from a clean clone with all three
-configurations.
+configurations. The work of release 1.4 (below) rebuilt the derivative
+with 75 groups of spare cells (run 33, **SIGNOFF PASS**, 29 checks) and
+made revision 2 of the function on it as a metal-only ECO, the
+configuration `dfc_compact_eco` (run 34, **SIGNOFF PASS**, 30 checks); both are recorded in
+`runs/signoff.csv`. Both layouts are built by the flow scripts of commit
+b5521fd, and every figure of this README names the run that made it.
 
 Runs 21 to 26 closed four margins at their cause (`runs/closure.rst`),
 runs 27 to 29 took on the clock structure, the hold repair and the
@@ -121,6 +128,97 @@ testbench's workload run.
 | ECO: hold at ff_n40C_1v95, updated kit | slack >= 0 | +0.066 ns (estimate) | ECO sign-off |
 | ECO: banned cells left, macros or pins moved | 0 | 0, 0 | ECO acceptance |
 | Standard cells | about 36,000 | 19,466 synthesized, 24,382 placed | Sign-off |
+
+## Release 1.4
+
+Release 1.4 is not released yet: its release run (below) is still to be
+made at the start of a session. Its layouts, runs 33 and 34, are built by
+the flow scripts of commit b5521fd. It rebuilds `dfc_compact` with spare
+cells in its base layers (run 33) and makes revision 2 of the function on
+that database as a metal-only ECO, a fourth configuration,
+`dfc_compact_eco` (run 34; specification, sections 10.8, 10.9 and 11;
+runs in `runs/release_1_4.rst`). The frozen RTL, testbench and limits are
+unchanged, and after every change to a shared flow script `make gds eco`
+rebuilt `dfc` and `dfc_eco` byte for byte to the DEFs of runs 30 and 31.
+What changed:
+
+- The placement stage of the derivative inserts 75 groups of 16 spare
+  cells after global placement (three inverters, three NAND2, three NOR2,
+  two AOI21, a mux, two buffers, a reset flop and a tie). The bands,
+  found by query, share 1% of the expected cell area by logic area, and
+  bands that hold little logic over long edges get a grid of groups, so
+  that every logic cell lies within the 231 um that a fix can afford at
+  ss (the 1.5 ns of setup slack that 98% of the endpoints hold). The
+  outline counts the spares at 2% and stays as it was.
+- A spare check counts the groups and cells by type, the ties, the used
+  spares, each band's share and every logic cell's distance to its
+  nearest group, and fails on four planted faults. The scan, chain-length,
+  placed-design and clock tree checks pass over the spare flops by
+  connection and fail on planted ones.
+- Revision 2 (unpaired words read class 0, identity reads 0xDFC2) stands
+  as patches in `eco/rev2`, applied to a copy by `make rev2`; the patched
+  testbench fails on the frozen RTL at those two items alone and passes
+  on the patched RTL and on the ECO's netlist.
+- `make compact-eco` maps the patch onto the nearest spares, rewires only
+  their pins and the nets the change needs, and routes those nets on
+  met1 and met2 while every other wire is held.
+- The derivative's clock tree was analysed (`make clock-depth`): the
+  feature unit's gated clocks go round the lower delay SRAM, and the
+  builder pads the rest of the tree to match. No floorplan or clock
+  setting that was tried won on the whole, so the tree is the builder's.
+- CI also runs the spare check on the derivative's placement, its planted
+  faults, the spare flop faults of the chain-length check, and the lock,
+  design and bench groups of `dfc_compact_eco` on the patched copy.
+
+The table compares the derivative before and with the spares, and the
+ECO. "Sign-off" is the passing run of each (`runs/signoff.csv`), "own" the
+block's own checks.
+
+| Figure | Run 32 (dfc_compact) | Run 33 (dfc_compact, spares) | Run 34 (dfc_compact_eco) | Source |
+|---|---|---|---|---|
+| Spare groups and cells | none | 75 and 1,200 | 75 and 1,200 | Own |
+| Spare area, share of the standard cells | none | 7,413 um2, 1.84% | 7,413 um2, 1.84% | Own |
+| Die | 2525.40 x 1683.60 um, 4,251,763 um2 | the same | the same | Sign-off |
+| Utilization, own check at placement and sign-off | 63.5% and 64.1% | 63.7% and 64.2% | 63.7% and 64.2% | Own, sign-off |
+| Setup slack, ss_100C_1v60 | +0.760 ns (estimate) | +0.426 ns (estimate) | +0.426 ns (estimate) | Sign-off |
+| Hold slack, ff_n40C_1v95 | +0.097 ns (estimate) | +0.102 ns (estimate) | +0.101 ns (estimate) | Sign-off |
+| Power on the workload | 103.39 mW (estimate) | 103.58 mW (estimate) | 103.58 mW (estimate) | Sign-off |
+| Clock levels, core_clk, without and with the gates | 8-12 and 9-12 | 7-12 and 8-12 | the base's tree | Own |
+| Skew, core_clk, ss_100C_1v60, own check and sign-off | 0.411 and 0.320 ns | 0.340 and 0.381 ns | 0.340 and 0.382 ns | Own, sign-off |
+| Spare cells used | none | none | 6 | Own |
+| Nets rerouted | none | none | 14 (bound 17) | Sign-off |
+| Masks changed | none | none | 6 (mcon, met1, via, met2, via2, met3) | GDS comparison |
+| Sign-off verdict | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | Sign-off |
+
+The spares cost 0.33 ns of setup slack against run 32 through a new
+placement, and 0.2% of power. The ECO moves no cell, keeps setup and the
+188 port slacks within 1 ps, and moves hold by 0.3 ps.
+
+Closed: `dfc_compact` with spares and `dfc_compact_eco` each give
+SIGNOFF PASS, recorded in `runs/signoff.csv`; the ECO changes no base
+layer and no cell; the equivalence checker proves the ECO's netlist
+equal to revision 2's RTL and finds the base netlist unequal only at the
+class bit's register and the two identity bits of the readback register;
+the own checks pass on both layouts; both view sets pass the views check;
+the specification derives the spare plan; the clock tree's cause is
+recorded.
+
+Open:
+
+- The release run of release 1.4, `make signoff SIGNOFF_FLAGS=--release`
+  as one command from a fresh clone with all four configurations, was not
+  made: it takes more than two hours and must start a session. Until it
+  passes, the byte-for-byte rebuild of runs 33 and 34 from a clean clone
+  is shown only by the rebuilds within this work (runs 33 and 34 were made
+  by make from the committed scripts, and `dfc` and `dfc_eco` rebuilt to
+  runs 30 and 31).
+- The derivative's clock tree keeps its cause: the feature unit's gated
+  clocks still go round the lower delay SRAM. Removing it needs another
+  arrangement or a split of the gates in the RTL, which is frozen.
+- The ECO's configuration holds the clock tree, so a fix that needs a
+  register cannot use the spare flops under it.
+- The SRAM figures are estimates (typical-only views), and the IR drop is
+  measured with ideal sources at the met5 pins.
 
 ## Release 1.3
 
