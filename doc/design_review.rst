@@ -388,7 +388,7 @@ covers it. SP-1 to SP-5 are serious.
      - li1 is left out of the held layers, and the masks that change are
        counted from the layouts (section 11).
      - Sign-off of run 34, frozen layers
-     - __SP2__
+     - Frozen check passes; the li1 mask is unchanged in the GDS
    * - SP-3
      - The reach timed the spare at a fixed 0.3 ns input slew instead of
        the slew that the source gives the first leg; with that slew the
@@ -420,7 +420,7 @@ covers it. SP-1 to SP-5 are serious.
        output loaded.
      - Planted ``used_open`` copy (``check-spares-fault``); spare check of
        run 34
-     - __SP5__
+     - Passes with six spares used
    * - SP-6
      - The identity select of the first draft, ``packet_index == 6``,
        lacked the register-read load term, so a patch on it alone would
@@ -430,7 +430,7 @@ covers it. SP-1 to SP-5 are serious.
      - The patch takes the register-read load term into the select, and
        equivalence checking proves the ECO's netlist against revision 2.
      - Equivalence of run 34
-     - __SP6__
+     - Equivalent
    * - SP-7
      - The ECO holds the clock tree, so a spare flop cannot be used in
        this configuration.
@@ -477,7 +477,7 @@ covers it. SP-1 to SP-5 are serious.
      - Minor
      - Section 11 derives them from the patch.
      - Specification, section 11
-     - __SP12__
+     - Section 11.4
 
 3 Verification
 ==============
@@ -497,4 +497,6 @@ Every case is covered by a run on the frozen RTL or on its final layout
 (run 30), and each of these runs passes. DR-7 also rests on the sign-off
 of the ECO of run 31 on the updated kit, which gave SIGNOFF PASS. The
 cases of the compact derivative are covered by run 32 and its sign-off,
-which gave SIGNOFF PASS. No other case is open.
+which gave SIGNOFF PASS, and those of its spare cells and of the ECO by
+runs 33 and 34, whose sign-off runs gave SIGNOFF PASS. No other case is
+open.
