@@ -167,7 +167,7 @@ compact-eco-own-checks: $(ECO_KIT_CHECK)
 	  $(MAKE) --no-print-directory $$step $(COMPACT_SETTINGS) $(COMPACT_ECO_CHECK_SETTINGS) \
 	      SPARE_USED="$(compact_eco_used)" || failed="$$failed $$step"; \
 	done; \
-	for step in check-compact-eco-base-differs check-compact-eco-ports compact-eco-gatesim; do \
+	for step in check-compact-eco-base-differs check-compact-eco-ports compact-eco-gatesim compact-eco-masks; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "compact-eco-own-checks: failed:$$failed"; exit 1; fi; \
@@ -203,6 +203,52 @@ check-compact-eco-ports:
 	test -f $(COMPACT_ECO_BUILD)/final/ports.rpt
 	python3 $(COMPACT_ECO_FLOW)/port_moves.py --tolerance 0.001 \
 	    $(COMPACT_ECO_BUILD)/final/ports_base.rpt $(COMPACT_ECO_BUILD)/final/ports.rpt
+
+# ----------------------------------------------------------------------
+# Masks
+# ----------------------------------------------------------------------
+
+# The ECO's GDS against the base's, layer by layer, flattened with the
+# cells. The held layers must not change. li1 is held although the patch
+# adds li1-to-met1 vias, because the li1 square of each lies inside the
+# li1 of the cell pin it lands on, so the li1 mask stays the same.
+COMPACT_ECO_HELD_MASKS := via3 met4 via4 met5 li1
+COMPACT_ECO_MASKS_DIR  := build/checks/compact_eco_masks
+
+# $(call compact_eco_masks,BASE_GDS,ECO_GDS,REPORT,WHOLE_LAYER_AREAS)
+compact_eco_masks = $(KLAYOUT) -zz -rd base=$(1) -rd eco=$(2) -rd report=$(3) -rd areas=$(4) \
+    -rd held="$(COMPACT_ECO_HELD_MASKS)" -rd threads=$(CHECK_THREADS) -r $(COMPACT_ECO_FLOW)/masks.py
+
+.PHONY: compact-eco-masks check-compact-eco-masks-fault
+compact-eco-masks:
+	test -f $(COMPACT_ECO_BASE)/$(BLOCK).gds
+	test -f $(COMPACT_ECO_BUILD)/final/$(BLOCK).gds
+	$(call compact_eco_masks,$(COMPACT_ECO_BASE)/$(BLOCK).gds,$(COMPACT_ECO_BUILD)/final/$(BLOCK).gds,$(COMPACT_ECO_BUILD)/final/masks.rpt,1)
+
+# Copies of the ECO's GDS with a 0.5 um square added: on met4 and on li1
+# at the top, each clear of every shape of its layer, and on li1 inside a
+# cell's own layout. The check must fail on each and name the layer. The
+# whole-layer areas are left out here, since they take two minutes and
+# play no part in finding a planted shape.
+COMPACT_ECO_MASK_FAULTS := met4:top li1:top li1:sky130_fd_sc_hd__tapvpwrvgnd_1
+
+check-compact-eco-masks-fault:
+	mkdir -p $(COMPACT_ECO_MASKS_DIR)
+	for fault in $(COMPACT_ECO_MASK_FAULTS); do \
+	  layer=$${fault%%:*}; cell=$${fault#*:}; copy=$(COMPACT_ECO_MASKS_DIR)/$$layer-$$cell; \
+	  $(KLAYOUT) -zz -rd eco=$(COMPACT_ECO_BUILD)/final/$(BLOCK).gds -rd plant_layer=$$layer \
+	      -rd plant_cell=$$(test $$cell = top || echo $$cell) -rd out=$$copy.gds -r $(COMPACT_ECO_FLOW)/masks.py \
+	      > $$copy.plant 2>&1 || { cat $$copy.plant; exit 1; }; \
+	  if $(call compact_eco_masks,$(COMPACT_ECO_BASE)/$(BLOCK).gds,$$copy.gds,$$copy.rpt,0) > $$copy.log 2>&1; then \
+	    echo "check-compact-eco-masks-fault: the copy with a $$layer square in $$cell passed"; exit 1; fi; \
+	  rm -f $$copy.gds; \
+	  if [ $$cell = top ]; then expected="FAIL masks: $$layer is held and changed"; \
+	  else expected="FAIL masks: cell $$cell differs (shape on $$layer)"; fi; \
+	  grep -F "$$expected" $$copy.log \
+	    || { echo "check-compact-eco-masks-fault: the $$layer square in $$cell failed without '$$expected'"; \
+	         tail -5 $$copy.log; exit 1; }; \
+	done
+	@echo "check-compact-eco-masks-fault: the met4 and li1 squares at the top and the li1 square in a cell were found"
 
 # ----------------------------------------------------------------------
 # Sign-off
