@@ -170,6 +170,21 @@ What changed:
   faults, the spare flop faults of the chain-length check, and the lock,
   design and bench groups of `dfc_compact_eco` on the patched copy.
 
+The testbench patch (`eco/rev2/tb.patch`) changes these lines of the
+frozen `tb/dfc_tb.sv`, and nothing of `tb/dfc_stream_monitor.sv`:
+
+| Frozen lines | Change |
+|---|---|
+| after 147 and after 159 | a flag per expected word, score at or above the threshold in force, and its reader |
+| 185 and 653 | the expected cases are read from the patched copy (`build/rev2/tests/cases/`) |
+| after 254 | a revision 2 section: the identity code 0xDFC2, counters, the word comparison that leaves the class bit of unpaired words and bits 15:0 of identity readbacks to the rules, and the two rules |
+| after 315, 329-330, 333-334, 343, after 346 | the result matching takes the flag and uses that comparison |
+| after 354 | each received word is checked by the rules: class 0 on every unpaired word, identity readback {ENGINES, 0xDFC2} |
+| after 615 | a summary line of unpaired words, those at or above the threshold, class 1 misses and identity reads |
+
+The stimulus, drivers, resets, watchdog, every other field's comparison
+and the BENCH PASS and BENCH FAIL lines are unchanged.
+
 The table compares the derivative before and with the spares, and the
 ECO. "Sign-off" is the passing run of each (`runs/signoff.csv`), "own" the
 block's own checks.
@@ -217,6 +232,11 @@ Open:
   arrangement or a split of the gates in the RTL, which is frozen.
 - The ECO's configuration holds the clock tree, so a fix that needs a
   register cannot use the spare flops under it.
+- The number of spare cells used is not a goal of the ECO's sign-off
+  configuration, because the sign-off command has no figure that counts
+  them; the spare check of the own checks counts them (six) and checks
+  their connections, and the cells changed (0) and nets rerouted (14,
+  bound 17) are the configuration's goals.
 - The SRAM figures are estimates (typical-only views), and the IR drop is
   measured with ideal sources at the met5 pins.
 
