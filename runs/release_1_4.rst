@@ -248,7 +248,7 @@ reached at three corners in both modes, floorplan, pins and utilization
 largest distance 214.3 um), and the equivalence checker proves the final
 netlist equal to the RTL, with the 75 spare flops counted apart by the
 scan, chain-length, placed-design and clock tree checks. On run 34
-(``make compact-eco-own-checks``, 12 minutes) the same checks pass on the
+(``make compact-eco-own-checks``, 16 minutes) the same checks pass on the
 ECO's files, with the final netlist proved equal to revision 2's RTL, the
 spare check passing with the six spares used, the base netlist found
 unequal to revision 2 at the three changed points alone, the 188 port
