@@ -194,12 +194,12 @@ block's own checks.
 | Spare groups and cells | none | 75 and 1,200 | 75 and 1,200 | Own |
 | Spare area, share of the standard cells | none | 7,413 um2, 1.84% | 7,413 um2, 1.84% | Own |
 | Die | 2525.40 x 1683.60 um, 4,251,763 um2 | the same | the same | Sign-off |
-| Utilization, own check at placement and sign-off | 63.5% and 64.1% | 63.7% and 64.2% | 63.7% and 64.2% | Own, sign-off |
+| Utilization, own check and sign-off | 63.5% and 64.1% (placement) | 63.7% and 64.2% (placement) | 64.2% and 64.2% (final) | Own, sign-off |
 | Setup slack, ss_100C_1v60 | +0.760 ns (estimate) | +0.426 ns (estimate) | +0.426 ns (estimate) | Sign-off |
 | Hold slack, ff_n40C_1v95 | +0.097 ns (estimate) | +0.102 ns (estimate) | +0.101 ns (estimate) | Sign-off |
 | Power on the workload | 103.39 mW (estimate) | 103.58 mW (estimate) | 103.58 mW (estimate) | Sign-off |
-| Clock levels, core_clk, without and with the gates | 8-12 and 9-12 | 7-12 and 8-12 | the base's tree | Own |
-| Skew, core_clk, ss_100C_1v60, own check and sign-off | 0.411 and 0.320 ns | 0.340 and 0.381 ns | 0.340 and 0.382 ns | Own, sign-off |
+| Clock levels, core_clk, without and with the gates | 8-12 and 9-12 | 7-12 and 8-12 | 7-12 and 8-12 | Own |
+| Skew, core_clk, ss_100C_1v60, own check and sign-off | 0.411 and 0.320 ns | 0.340 and 0.381 ns | 0.339 and 0.382 ns | Own, sign-off |
 | Spare cells used | none | none | 6 | Own |
 | Nets rerouted | none | none | 14 (bound 17) | Sign-off |
 | Masks changed | none | none | 6 (mcon, met1, via, met2, via2, met3) | GDS comparison |
