@@ -260,13 +260,19 @@ masks of section 3 changed and the held layers unchanged.
 After every change to a shared flow script, ``make gds eco`` in a separate
 checkout rebuilt ``dfc`` and ``dfc_eco`` to DEFs byte for byte those of
 runs 30 and 31 (SHA-1 5ff845bf and 7af1c61e), last at commit bef192b,
-after which no shared flow script changed.
+after which no shared flow script changed. A clean clone of commit
+2ca7648, with ``build/`` linked to a new empty folder, ran ``make compact
+compact-eco`` at 8 threads in 3 minutes 55 seconds, from the kit update
+and synthesis to both GDS files, and gave DEFs byte for byte those of
+runs 33 and 34 (SHA-1 6ffd3e33 and 08a50885). CI (``.ci/run`` in a clean
+clone with an empty HOME) passed on commit 2ca7648 in 10 minutes.
 
 5 Not done
 ==========
 
 - The release run from a fresh clone was not made; it must start a
-  session and takes more than two hours.
+  session and takes more than two hours. The clean clone above rebuilt
+  the two DEFs only, without the sign-off runs and own checks.
 - The derivative's clock tree keeps its cause (section 2).
 - The spare flops cannot be used while the ECO's configuration holds the
   clock tree.

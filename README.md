@@ -222,11 +222,12 @@ Open:
 
 - The release run of release 1.4, `make signoff SIGNOFF_FLAGS=--release`
   as one command from a fresh clone with all four configurations, was not
-  made: it takes more than two hours and must start a session. Until it
-  passes, the byte-for-byte rebuild of runs 33 and 34 from a clean clone
-  is shown only by the rebuilds within this work (runs 33 and 34 were made
-  by make from the committed scripts, and `dfc` and `dfc_eco` rebuilt to
-  runs 30 and 31).
+  made: it takes more than two hours and must start a session. A clean
+  clone of commit 2ca7648 with `build/` linked to a new empty folder ran
+  `make compact compact-eco` in 4 minutes, from the kit update and
+  synthesis to both GDS files, and its two DEFs are byte for byte those
+  of runs 33 and 34 (SHA-1 6ffd3e33 and 08a50885); the sign-off and own
+  checks of that clone were not run.
 - The derivative's clock tree keeps its cause: the feature unit's gated
   clocks still go round the lower delay SRAM. Removing it needs another
   arrangement or a split of the gates in the RTL, which is frozen.
