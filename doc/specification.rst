@@ -1578,9 +1578,18 @@ against 0.300 ns on run 30, and 0.188 ns at the port registers against the
 although its die is smaller. Counted in the final netlist, its register
 and SRAM clock pins sit behind 8 to 12 buffers (2,494 behind 8, 1,771
 behind 11 or 12, among them the egress holding registers and association
-stages), where run 30's sit behind 6 to 8. The cause was not analysed
-further, and the tree was not tuned; setup and hold are met with it
-(section 10.7).
+stages), where run 30's sit behind 6 to 8. The cause is the feature unit's
+gated clocks. Their registers stand on both sides of the lower delay SRAM,
+so ``u_feature.u_feature_gate`` needs 2.214 ns from the gate to its last
+register over 1,163 um, where no gate of run 30 needs more than 1.438 ns,
+and the builder balances the rest of the tree against it with buffers
+that drive a single load (86 of 622 against 29 of 614). Settings of the
+clock plan, other pin places and a region that keeps the feature unit in
+the west inner channel were compared at CTS on the same placement and
+over three placement draws, and none won on the whole (implementation
+runs, release 1.4). The tree is therefore the builder's, and setup and
+hold are met with it (section 10.7). Run 33, with the spare cells, has 7
+to 12 levels and 0.340 ns of skew at ss_100C_1v60 by the same check.
 
 10.6 Updated kit in every stage
 -------------------------------
