@@ -1339,9 +1339,11 @@ its own limits, which add a goal of at most 4,275,000 um2 of die area. The
 make targets of the block run for it as ``compact-TARGET`` (for example
 ``make compact-gds`` or ``make compact-own-checks``), its settings and
 floorplan script stand in ``flow/dfc_compact``, and the generic stages of
-the flow are the block's. The figures of this section are those of run 32,
-the derivative's layout, unless a trial is named. The trials are recorded
-in the implementation runs (release 1.3).
+the flow are the block's. Sections 10.1 to 10.6 give the figures of run
+32, the derivative's layout of release 1.3, unless a trial is named, and
+sections 10.7 to 10.9 those of run 33, the same floorplan with spare
+cells, and of run 34, its ECO. The trials are recorded in the
+implementation runs (releases 1.3 and 1.4).
 
 10.1 Outline
 ------------
@@ -1634,22 +1636,27 @@ A check of the derivative's own finds no banned cell in the final netlist
 of run 32 (230,695 cells with fill), and fails on a copy of a netlist with
 one xor3 planted. Its patterns are the kit-update script's own list.
 
-10.7 Layout of run 32
+10.7 Layout of run 33
 ---------------------
 
 .. image:: images/dfc_compact_layout.png
-   :alt: Layout of dfc_compact, run 32
+   :alt: Layout of dfc_compact, run 33
 
-The picture shows the final layout of run 32. The association fills the
-centre column between the delay SRAMs, and the engines and the feature
-unit sit at the mouths of the inner channels. The sign-off run of run 32
-(``signoff run signoff/dfc_compact.toml --record``) gave SIGNOFF PASS with
-29 checks passed: setup slack +0.760 ns at ss_100C_1v60, hold slack
-+0.097 ns at ff_n40C_1v95, 25,309 placed cells of 400,455 um2, 2.242 m of
-routed wire, no router, DRC or LVS fault, and 103.39 mW on the workload
-(an estimate, with the SRAMs at 5 mW each and their typical views). Its
-sign-off utilization, with the fill and antenna cells out, is 64.1%. The
-README compares the derivative with the block figure by figure.
+The picture shows the final layout of run 33, the derivative with its
+spare cells. The association fills the centre column between the delay
+SRAMs, and the engines and the feature unit sit at the mouths of the inner
+channels. The sign-off run of run 33 (``signoff run
+signoff/dfc_compact.toml --record``) gave SIGNOFF PASS with 29 checks
+passed: setup slack +0.426 ns at ss_100C_1v60, hold slack +0.102 ns at
+ff_n40C_1v95, 26,488 placed cells of 402,853 um2 with the 1,200 spares,
+2.221 m of routed wire, no router, DRC or LVS fault, and 103.58 mW on the
+workload (an estimate, with the SRAMs at 5 mW each and their typical
+views). Its sign-off utilization, with the fill and antenna cells out, is
+64.2%. Run 32, the same floorplan without spares, gave +0.760 ns, +0.097
+ns, 25,309 cells of 400,455 um2, 2.242 m and 103.39 mW; its setup slack
+is that of another placement, since the spares enter at global placement.
+The README compares the derivative with the block, and runs 32, 33 and 34,
+figure by figure.
 
 10.8 Spare cells
 ----------------
