@@ -170,6 +170,11 @@ What changed:
   faults, the spare flop faults of the chain-length check, and the lock,
   design and bench groups of `dfc_compact_eco` on the patched copy.
 
+![Final layout of dfc_compact with spare cells, run 33](doc/images/dfc_compact_layout.png)
+
+The picture shows the final layout of run 33, drawn by `make
+compact-picture`; run 34 differs from it only in 14 nets on met1 to met3.
+
 The testbench patch (`eco/rev2/tb.patch`) changes these lines of the
 frozen `tb/dfc_tb.sv`, and nothing of `tb/dfc_stream_monitor.sv`:
 
