@@ -264,15 +264,21 @@ after which no shared flow script changed. A clean clone of commit
 2ca7648, with ``build/`` linked to a new empty folder, ran ``make compact
 compact-eco`` at 8 threads in 3 minutes 55 seconds, from the kit update
 and synthesis to both GDS files, and gave DEFs byte for byte those of
-runs 33 and 34 (SHA-1 6ffd3e33 and 08a50885). CI (``.ci/run`` in a clean
-clone with an empty HOME) passed on commit 2ca7648 in 10 minutes.
+runs 33 and 34 (SHA-1 6ffd3e33 and 08a50885). On the same clone, pulled
+to commit b2cac6a (documents apart the same), ``make rev2 rev2-synth``
+and ``signoff run signoff/dfc_compact_eco.toml --release`` gave SIGNOFF
+PASS with 31 checks passed, the record check among them (17 of 17
+figures within the release bars), in about 35 minutes. CI (``.ci/run`` in a
+clean clone with an empty HOME) passed on commits 2ca7648, b2cac6a and
+3bfe828 in 10 to 12 minutes.
 
 5 Not done
 ==========
 
 - The release run from a fresh clone was not made; it must start a
   session and takes more than two hours. The clean clone above rebuilt
-  the two DEFs only, without the sign-off runs and own checks.
+  the derivative's two DEFs and passed the ECO's release sign-off, but
+  ran neither the other configurations nor the own checks.
 - The derivative's clock tree keeps its cause (section 2).
 - The spare flops cannot be used while the ECO's configuration holds the
   clock tree.

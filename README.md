@@ -231,8 +231,11 @@ Open:
   clone of commit 2ca7648 with `build/` linked to a new empty folder ran
   `make compact compact-eco` in 4 minutes, from the kit update and
   synthesis to both GDS files, and its two DEFs are byte for byte those
-  of runs 33 and 34 (SHA-1 6ffd3e33 and 08a50885); the sign-off and own
-  checks of that clone were not run.
+  of runs 33 and 34 (SHA-1 6ffd3e33 and 08a50885). On that clone (at
+  commit b2cac6a, documents apart the same), `make rev2 rev2-synth` and
+  `signoff run signoff/dfc_compact_eco.toml --release` gave SIGNOFF PASS
+  with 31 checks, the record within its bars (17 of 17); the other
+  configurations' release runs and the own checks were not run there.
 - The derivative's clock tree keeps its cause: the feature unit's gated
   clocks still go round the lower delay SRAM. Removing it needs another
   arrangement or a split of the gates in the RTL, which is frozen.
