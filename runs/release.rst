@@ -220,3 +220,59 @@ of the RTL bench (6.70 against 5.90 s, 6.03 against 5.40 s and 6.24
 against 6.81 s). The derivative's views from the clone equal those of the
 reused build folder but for the dates inside the GDS. Each figure of the
 README's tables was compared with this run, and none differed.
+
+5 Release 1.4
+=============
+
+Before any other work of the session, a fresh clone of commit b3d53e4,
+with ``build/`` linked to a new empty folder beside the locked limits,
+ran the same command at 8 threads for each layout run and 10 for each
+sign-off. It now also builds the derivative with its spare cells, makes
+revision 2 on it as the metal-only ECO, signs off all four
+configurations, runs each one's own checks and writes and checks each
+one's views. It took 2 hours 58 minutes (8.7 GB of memory at most), with
+nothing else running on the machine. Every step passed. The lines below
+are taken from its log.
+
+::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dfc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    views check: all checks pass in build/dfc/views
+    views check: all checks pass in build/eco/views
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dfc_eco: 31 passed; not applicable: rebuilt, levels, faults
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dfc_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS spare cells: 75 groups, 0 spares used, share 1.84%, every logic cell within 231 um of a group
+    compact-own-checks: every check passed
+    views check: all checks pass in build/dfc_compact/views
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dfc_compact_eco: 31 passed; not applicable: rebuilt, levels, faults
+    PASS spare cells: 75 groups, 6 spares used, share 1.84%, every logic cell within 231 um of a group
+    ports: 188 compared, largest move 0.001 ns setup and 0.001 ns hold, tolerance 0.001 ns
+    masks changed: 6 of 11 (mcon met1 via met2 via2 met3)
+    compact-eco-own-checks: every check passed
+    views check: all checks pass in build/dfc_compact_eco/views
+    make signoff: every step passed
+
+The four final DEFs are byte for byte those of the recorded runs: the
+block's that of run 30 (SHA-1 5ff845bf), the ECO's that of run 31
+(7af1c61e), the derivative's that of run 33 (6ffd3e33) and its ECO's
+that of run 34 (08a50885). Of the 172 figures of the block's sign-off
+report, the 184 of the ECO's, the 172 of the derivative's and the 184 of
+the derivative's ECO, every one equals the reports of the reused build
+folder but the simulation time of the RTL bench (6.97 against 5.90 s,
+6.05 against 5.40 s, 5.84 against 6.08 s and 5.84 against 6.42 s), and
+every figure that ``runs/signoff.csv`` records for the four
+configurations equals this run's. The own checks' reports (clock trees
+at three corners, spare check, port timing, mask comparison, placement
+and floorplan checks) equal those of the reused build folder. The
+equivalence checker's verdicts are the same; its witness for the base
+netlist against revision 2 reached the FIFO's write data at frame 42
+where the reused folder's run reached it at frame 19, a witness depth
+that the check does not judge. The four sets of views from the clone
+equal those of the reused build folder but for the dates inside the GDS
+(and so the GDS checksum and commit in each manifest). Each figure of the
+README's tables and of its release 1.4 section was compared with this
+run, and none differed.

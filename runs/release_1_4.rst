@@ -272,13 +272,19 @@ figures within the release bars), in about 35 minutes. CI (``.ci/run`` in a
 clean clone with an empty HOME) passed on commits 2ca7648, b2cac6a and
 3bfe828 in 10 to 12 minutes.
 
+At the start of the next session, a fresh clone of commit b3d53e4, with
+``build/`` linked to a new empty folder, ran ``make signoff
+SIGNOFF_FLAGS=--release`` as one command in 2 hours 58 minutes. Every
+step passed: the release sign-off of all four configurations (SIGNOFF
+PASS, record within its bars), each one's own checks and each one's
+views check. Its four DEFs are byte for byte those of runs 30, 31, 33 and
+34, and no figure of the sign-off reports, the own checks or the README
+differed from the recorded runs but the RTL bench's simulation time
+(Release runs, section 5).
+
 5 Not done
 ==========
 
-- The release run from a fresh clone was not made; it must start a
-  session and takes more than two hours. The clean clone above rebuilt
-  the derivative's two DEFs and passed the ECO's release sign-off, but
-  ran neither the other configurations nor the own checks.
 - The derivative's clock tree keeps its cause (section 2).
 - The spare flops cannot be used while the ECO's configuration holds the
   clock tree.

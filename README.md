@@ -43,6 +43,10 @@ made revision 2 of the function on it as a metal-only ECO, the
 configuration `dfc_compact_eco` (run 34, **SIGNOFF PASS**, 30 checks); both are recorded in
 `runs/signoff.csv`. Both layouts are built by the flow scripts of commit
 b5521fd, and every figure of this README names the run that made it.
+Release 1.4 is commit b3d53e4: from a clean clone of it, `make signoff
+SIGNOFF_FLAGS=--release` passed as one command with all four
+configurations, their own checks and their views, and rebuilt all four
+DEFs byte for byte (`runs/release.rst`, section 5).
 
 Runs 21 to 26 closed four margins at their cause (`runs/closure.rst`),
 runs 27 to 29 took on the clock structure, the hold repair and the
@@ -131,8 +135,7 @@ testbench's workload run.
 
 ## Release 1.4
 
-Release 1.4 is not released yet: its release run (below) is still to be
-made at the start of a session. Its layouts, runs 33 and 34, are built by
+Release 1.4 is commit b3d53e4. Its layouts, runs 33 and 34, are built by
 the flow scripts of commit b5521fd. It rebuilds `dfc_compact` with spare
 cells in its base layers (run 33) and makes revision 2 of the function on
 that database as a metal-only ECO, a fourth configuration,
@@ -221,21 +224,28 @@ equal to revision 2's RTL and finds the base netlist unequal only at the
 class bit's register and the two identity bits of the readback register;
 the own checks pass on both layouts; both view sets pass the views check;
 the specification derives the spare plan; the clock tree's cause is
-recorded.
+recorded; `dfc` and `dfc_eco` rebuild byte for byte to runs 30 and 31 and
+still pass; `make signoff SIGNOFF_FLAGS=--release` passes as one command
+from a clean clone.
+
+The release run: at the start of a session, a fresh clone of commit
+b3d53e4 with `build/` linked to a new empty folder ran `make signoff
+SIGNOFF_FLAGS=--release` as one command in 2 hours 58 minutes, and every
+step passed (`runs/release.rst`, section 5). Its four DEFs are byte for
+byte those of runs 30, 31, 33 and 34 (SHA-1 5ff845bf, 7af1c61e, 6ffd3e33
+and 08a50885). Every figure of the four sign-off reports equals the
+recorded runs but the RTL bench's simulation time, and no figure of this
+README differed from the run.
+
+| Configuration | Release sign-off | Record | Own checks | Views check |
+|---|---|---|---|---|
+| `dfc` (run 30) | SIGNOFF PASS, 30 checks | 16 of 16 | pass | pass |
+| `dfc_eco` (run 31) | SIGNOFF PASS, 31 checks | 17 of 17 | pass | pass |
+| `dfc_compact` (run 33) | SIGNOFF PASS, 30 checks | 16 of 16 | pass | pass |
+| `dfc_compact_eco` (run 34) | SIGNOFF PASS, 31 checks | 17 of 17 | pass | pass |
 
 Open:
 
-- The release run of release 1.4, `make signoff SIGNOFF_FLAGS=--release`
-  as one command from a fresh clone with all four configurations, was not
-  made: it takes more than two hours and must start a session. A clean
-  clone of commit 2ca7648 with `build/` linked to a new empty folder ran
-  `make compact compact-eco` in 4 minutes, from the kit update and
-  synthesis to both GDS files, and its two DEFs are byte for byte those
-  of runs 33 and 34 (SHA-1 6ffd3e33 and 08a50885). On that clone (at
-  commit b2cac6a, documents apart the same), `make rev2 rev2-synth` and
-  `signoff run signoff/dfc_compact_eco.toml --release` gave SIGNOFF PASS
-  with 31 checks, the record within its bars (17 of 17); the other
-  configurations' release runs and the own checks were not run there.
 - The derivative's clock tree keeps its cause: the feature unit's gated
   clocks still go round the lower delay SRAM. Removing it needs another
   arrangement or a split of the gates in the RTL, which is frozen.
