@@ -276,3 +276,21 @@ equal those of the reused build folder but for the dates inside the GDS
 (and so the GDS checksum and commit in each manifest). Each figure of the
 README's tables and of its release 1.4 section was compared with this
 run, and none differed.
+
+6 CI on the release commits
+===========================
+
+CI (``.ci/run`` in a clean clone with an empty HOME) ran on each release
+commit. The table gives the commits and the time that each run took.
+
+=======  ==========================  ========================================
+Release  Commit                      CI
+=======  ==========================  ========================================
+1.0      2d12b2a and de37782         Passed
+1.1      18a7711                     Passed in 6.5 minutes
+1.2      fd13e8d                     Passed in 8 minutes
+1.3      8bb9d08                     Passed in 10.5 minutes. The commits
+                                     after it change only documents.
+1.4      2ca7648, b2cac6a, 3bfe828   Passed in 10 to 12 minutes (release 1.4
+                                     record, section 4)
+=======  ==========================  ========================================

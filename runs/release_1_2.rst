@@ -275,3 +275,10 @@ the block's, 502 in the ECO's), and with those dates blanked they are the
 same. The manifests differ in those GDS checksums and in the commit and
 run that they name.
 
+
+6 SRAM budgets
+==============
+
+The SRAM timing budgets of the integration notes (section 5) shrank with
+the tree of run 30. The budget of the chip select and write enable inputs
+fell from 3.24 ns in run 28 to 1.87 ns.

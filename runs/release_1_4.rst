@@ -290,3 +290,41 @@ differed from the recorded runs but the RTL bench's simulation time
   clock tree.
 - Every SRAM figure is an estimate (typical-only views), and the IR drop
   is measured with ideal sources at the met5 pins.
+
+6 Testbench patch and spare count
+=================================
+
+The testbench patch (``eco/rev2/tb.patch``) changes the lines of the
+frozen ``tb/dfc_tb.sv`` that the table lists, and nothing of
+``tb/dfc_stream_monitor.sv``.
+
+============================  ==============================================
+Frozen lines                  Change
+============================  ==============================================
+After 147 and after 159       A flag per expected word, score at or above
+                              the threshold in force, and its reader
+185 and 653                   The expected cases are read from the patched
+                              copy (``build/rev2/tests/cases/``)
+After 254                     A revision 2 section: the identity code
+                              0xDFC2, counters, the word comparison that
+                              leaves the class bit of unpaired words and
+                              bits 15:0 of identity readbacks to the rules,
+                              and the two rules
+After 315, 329-330, 333-334,  The result matching takes the flag and uses
+343, after 346                that comparison
+After 354                     Each received word is checked by the rules:
+                              class 0 on every unpaired word, identity
+                              readback {ENGINES, 0xDFC2}
+After 615                     A summary line of unpaired words, those at or
+                              above the threshold, class 1 misses and
+                              identity reads
+============================  ==============================================
+
+The stimulus, drivers, resets, watchdog, every other field's comparison
+and the BENCH PASS and BENCH FAIL lines are unchanged.
+
+The number of spare cells used is not a goal of the ECO's sign-off
+configuration, because the sign-off command has no figure that counts
+them. The spare check of the own checks counts them (six) and checks
+their connections. The configuration's goals are the cells changed (0)
+and the nets rerouted (14, bound 17).
