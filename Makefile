@@ -16,7 +16,9 @@ BUILD   ?= build/$(CONFIG)
 RTL        ?= $(sort $(wildcard rtl/*.sv))
 PARAMETERS ?= ENGINES=$(ENGINES)
 KEEP_MODULES ?= dfc_ingress dfc_align dfc_assoc dfc_feature dfc_ensemble dfc_tree_engine dfc_egress
-SDC        ?= constraints/$(BLOCK)_func.sdc
+# Constraints of each mode stand in MODE_SDC_PREFIX_MODE.sdc
+MODE_SDC_PREFIX ?= constraints/$(BLOCK)
+SDC        ?= $(MODE_SDC_PREFIX)_func.sdc
 SDC_INCLUDE_DIR ?= /opt/signoff
 
 # Signals stay on met1 to met4, and met5 carries only the power grid
@@ -26,6 +28,7 @@ MIN_CLOCK_LAYER   := met3
 
 include tools/tools.mk
 -include checks/checks.mk
+include checks/pins.mk
 
 # ----------------------------------------------------------------------
 # Kit
@@ -333,6 +336,78 @@ signoff-compact: $(ECO_KIT_CHECK)
 	signoff run signoff/dfc_compact.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff/dfc_compact
 
 # ----------------------------------------------------------------------
+# 90 MHz grade
+# ----------------------------------------------------------------------
+
+# dfc_fast is the block at 90 MHz in its outline and pin positions, built
+# on the updated kit from synthesis on. Any target of this Makefile runs
+# for it as fast-TARGET. Its RTL is the file list of design_fast.json: the
+# frozen files, with the grade's changed modules from rtl/fast in place of
+# their frozen namesakes. Its constraints are constraints/dfc_fast_MODE.sdc,
+# its own scripts stand in flow/dfc_fast, and the generic stages are the
+# block's.
+FAST       := dfc_fast
+FAST_BUILD := build/$(FAST)
+FAST_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_fast.json"))["files"]))')
+
+FAST_SETTINGS = CONFIG=$(FAST) BUILD=$(FAST_BUILD) DONT_USE="$(DONT_USE) $(BANNED_CELLS)" \
+    TECH_LEF=$(ECO_TECH_LEF) SET_RC=$(ECO_KIT)/setRC.tcl RCX_DIR=$(ECO_KIT) \
+    SLOW_LIBERTY=$(ECO_KIT)/$(notdir $(SLOW_LIBERTY)) \
+    TYPICAL_LIBERTY=$(ECO_KIT)/$(notdir $(TYPICAL_LIBERTY)) \
+    FAST_LIBERTY=$(ECO_KIT)/$(notdir $(FAST_LIBERTY)) \
+    KIT_INPUTS="$(COMPACT_KIT_INPUTS)" \
+    VIEW_KIT=updated VIEW_LIBERTY_DIR=$(ECO_KIT) VIEW_RC_RULES=$(ECO_KIT) VIEW_CONFIGURATION=$(FAST) \
+    CLOCK_TREE_RC=$(ECO_KIT)/setRC.tcl RTL="$(FAST_RTL)" MODE_SDC_PREFIX=constraints/$(FAST)
+
+.PHONY: fast fast-own-checks check-fast-views signoff-fast fast-signoff-early fast-signoff-bench
+fast: $(ECO_KIT_CHECK)
+	$(MAKE) --no-print-directory gds views $(FAST_SETTINGS)
+
+fast-%: $(ECO_KIT_CHECK) FORCE
+	$(MAKE) --no-print-directory $* $(FAST_SETTINGS)
+
+# The early sign-off of the grade on its own placement, and its lock,
+# design and bench checks on its own RTL, for CI
+fast-signoff-early: $(ECO_KIT_CHECK)
+	$(MAKE) --no-print-directory place $(FAST_SETTINGS)
+	signoff run signoff/dfc_fast.toml -j $(CHECK_THREADS) --early $(FAST_BUILD)/place/$(BLOCK).def \
+	    --out $(CHECKS_DIR)/fast/signoff-early
+
+fast-signoff-bench:
+	signoff run signoff/dfc_fast.toml -j $(CHECK_THREADS) --only lock,design,bench --out $(CHECKS_DIR)/fast/signoff-bench
+
+# The block's own checks on the grade's layout: floorplan, pins and
+# utilization at placement, scan shift through every chain, four-state
+# reset on the final netlist, clock trees, no banned cell, the final
+# netlist against the grade's RTL, and the outline, pins and LEF view
+# against the block's run 30
+FAST_CHECK_SETTINGS = CHECKS_DIR=build/checks/fast OWN_DIR=build/checks/own_fast \
+    PLACED_DEF=$(FAST_BUILD)/place/dfc.def SYNTH_NETLIST=$(FAST_BUILD)/synth/dfc.v \
+    SCAN_NETLIST=$(FAST_BUILD)/final/dfc.v SCAN_CHAIN_REPORT=$(FAST_BUILD)/place/place.log \
+    CLOCK_TREE_DEF=$(FAST_BUILD)/final/dfc.def CLOCK_TREE_SPEF=$(FAST_BUILD)/final/dfc.spef \
+    CLOCK_TREE_FAST_SPEF=$(FAST_BUILD)/final/dfc_min.spef \
+    EQUIVALENCE_STAGES=$(FAST_BUILD)/synth/stages EQUIVALENCE_DEF=$(FAST_BUILD)/final/dfc.def \
+    EQUIVALENCE_RTL="$(FAST_RTL)" \
+    BANNED_NETLIST=$(FAST_BUILD)/final/dfc.v SIGNOFF_CONFIG=signoff/dfc_fast.toml \
+    CELL_LIB=$(abspath $(ECO_KIT)/$(notdir $(SLOW_LIBERTY))) \
+    PIN_DESIGN_DEF=$(FAST_BUILD)/final/dfc.def PIN_DESIGN_LEF=$(FAST_BUILD)/views/dfc.lef
+
+fast-own-checks: $(ECO_KIT_CHECK)
+	failed=""; \
+	for step in check-floorplan check-scan check-xprop-netlist check-clock-tree check-banned-cells check-equivalence check-pins; do \
+	  $(MAKE) --no-print-directory $$step $(FAST_SETTINGS) $(FAST_CHECK_SETTINGS) || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "fast-own-checks: failed:$$failed"; exit 1; fi; \
+	echo "fast-own-checks: every check passed"
+
+check-fast-views: $(ECO_KIT_CHECK)
+	$(MAKE) --no-print-directory check-views $(FAST_SETTINGS)
+
+signoff-fast: $(ECO_KIT_CHECK)
+	$(MAKE) --no-print-directory fast-gds
+	signoff run signoff/dfc_fast.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff/dfc_fast
+
+# ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
 
@@ -344,10 +419,11 @@ SIGNOFF_FLAGS   ?=
 SIGNOFF_STEPS   := signoff-block check-scan check-xprop check-xprop-netlist check-clock-tree \
                    check-floorplan check-views eco-check eco-own-checks check-eco-views signoff-eco \
                    signoff-compact compact-own-checks check-compact-views \
-                   signoff-compact-eco compact-eco-own-checks check-compact-eco-views
+                   signoff-compact-eco compact-eco-own-checks check-compact-eco-views \
+                   signoff-fast fast-own-checks check-fast-views
 
 .PHONY: signoff signoff-block signoff-eco
-signoff: gds views eco eco-views compact compact-eco compact-eco-views
+signoff: gds views eco eco-views compact compact-eco compact-eco-views fast
 	failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
@@ -400,6 +476,44 @@ clock-depth: $(BUILD)/final/$(BLOCK).odb flow/clock_dump.tcl flow/clock_depth.py
 	    || { tail -20 $(BUILD)/final/clock_dump.log; exit 1; }
 	python3 flow/clock_depth.py --table $(BUILD)/final/clock_depth.tsv --def $(BUILD)/final/$(BLOCK).def \
 	    --lef $(MACRO_LEF) | tee $(BUILD)/final/clock_depth.rpt
+
+# ----------------------------------------------------------------------
+# Setup endpoints by unit and path class
+# ----------------------------------------------------------------------
+
+# The worst setup slack of every endpoint under SLACK_MAX ns at the slow
+# corner, by unit and path class with a histogram, on the placement before
+# its timing repair (replayed), the placement, the clock-tree stage and
+# the final layout
+SLACK_STAGES ?= unsized place cts final
+SLACK_MAX    ?= 1.0
+
+.PHONY: slack-classes
+slack-classes: $(BUILD)/final/$(BLOCK).odb flow/slack_classes.tcl flow/slack_classes.py
+	@mkdir -p $(BUILD)/analysis
+	for stage in $(SLACK_STAGES); do \
+	  SLACK_STAGE=$$stage SLACK_MAX=$(SLACK_MAX) SLACK_TABLE=$(BUILD)/analysis/slack_$$stage.tsv \
+	    $(call run_layout,flow/slack_classes.tcl,$(BUILD)/analysis/slack_$$stage.log) || exit 1; \
+	done
+	python3 flow/slack_classes.py $(SLACK_STAGES:%=$(BUILD)/analysis/slack_%.tsv) | tee $(BUILD)/analysis/slack_classes.rpt
+
+# Worst setup and hold slack into and out of every SRAM pin group on the
+# final layout, setup at the slow corner and hold at the fast one, each on
+# its own extraction
+.PHONY: sram-paths
+sram-paths: $(BUILD)/final/$(BLOCK).odb flow/sram_paths.tcl
+	@mkdir -p $(BUILD)/analysis
+	SIGNOFF_ROLE=slow SRAM_PATHS_ODB=$(BUILD)/final/$(BLOCK).odb SRAM_PATHS_SPEF=$(BUILD)/final/$(BLOCK).spef \
+	    SRAM_PATHS_SDC=$(SDC) SRAM_PATHS_LIBERTY="$(SLOW_LIBERTY) $(MACRO_LIBERTY)" \
+	    SRAM_PATHS_REPORT=$(BUILD)/analysis/sram_paths_slow.rpt \
+	    $(call run_layout,flow/sram_paths.tcl,$(BUILD)/analysis/sram_paths_slow.log)
+	SIGNOFF_ROLE=fast SRAM_PATHS_ODB=$(BUILD)/final/$(BLOCK).odb SRAM_PATHS_SPEF=$(BUILD)/final/$(BLOCK)_min.spef \
+	    SRAM_PATHS_SDC=$(SDC) SRAM_PATHS_LIBERTY="$(FAST_LIBERTY) $(MACRO_LIBERTY)" \
+	    SRAM_PATHS_REPORT=$(BUILD)/analysis/sram_paths_fast.rpt \
+	    $(call run_layout,flow/sram_paths.tcl,$(BUILD)/analysis/sram_paths_fast.log)
+	paste $(BUILD)/analysis/sram_paths_slow.rpt $(BUILD)/analysis/sram_paths_fast.rpt \
+	    | awk 'NR > 1 { print $$1, $$2, $$3, "setup_ss", $$4, "hold_ff", $$10 }' | column -t \
+	    | tee $(BUILD)/analysis/sram_paths.rpt
 
 # ----------------------------------------------------------------------
 # A script of one's own in a stage's setting, for analysis

@@ -82,12 +82,12 @@ check-eco-projection: synth
 check-place: place
 	mkdir -p $(CHECKS_DIR)/place
 	CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBERTY="$(CHECK_LIBERTY)" \
-	  PLACED_DEF=$(PLACED_DEF) MODE_SDC=constraints/dfc_func.sdc NETLIST_OUT=$(PLACED_NETLIST) \
+	  PLACED_DEF=$(PLACED_DEF) MODE_SDC=$(MODE_SDC_PREFIX)_func.sdc NETLIST_OUT=$(PLACED_NETLIST) \
 	  $(CHECK_OPENROAD) checks/placed_design.tcl > $(CHECKS_DIR)/place/func.log 2>&1 \
 	  || { grep '^FAIL' $(CHECKS_DIR)/place/func.log; exit 1; }
 	grep -q '^placed design: all checks pass' $(CHECKS_DIR)/place/func.log
 	CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBERTY="$(CHECK_LIBERTY)" \
-	  PLACED_DEF=$(PLACED_DEF) MODE_SDC=constraints/dfc_shift.sdc \
+	  PLACED_DEF=$(PLACED_DEF) MODE_SDC=$(MODE_SDC_PREFIX)_shift.sdc \
 	  $(CHECK_OPENROAD) checks/placed_design.tcl > $(CHECKS_DIR)/place/shift.log 2>&1 \
 	  || { grep '^FAIL' $(CHECKS_DIR)/place/shift.log; exit 1; }
 	grep -q '^placed design: all checks pass' $(CHECKS_DIR)/place/shift.log
@@ -198,8 +198,8 @@ XPROP_NETLIST     ?= $(SCAN_NETLIST)
 CLOCK_TREE_DEF    ?= build/dfc/cts/dfc.def
 CLOCK_TREE_SPEF   ?=
 CLOCK_TREE_FAST_SPEF ?= $(CLOCK_TREE_SPEF)
-CLOCK_TREE_SDC    ?= constraints/dfc_func.sdc
-CLOCK_SHIFT_SDC   ?= constraints/dfc_shift.sdc
+CLOCK_TREE_SDC    ?= $(MODE_SDC_PREFIX)_func.sdc
+CLOCK_SHIFT_SDC   ?= $(MODE_SDC_PREFIX)_shift.sdc
 
 # The constraints' design-wide slew limit, which binds the clock paths too
 CLOCK_SLEW_LIMIT  ?= 0.5

@@ -104,18 +104,18 @@ $(addprefix $(1)/$(BLOCK),.lef .v .pg.v): $(1)/$(BLOCK)_max.spef
 
 # Port-delay references of each mode, in one session with every corner
 # and its parasitics
-$(2)/references_%.txt: $(2)/database.sum constraints/$(BLOCK)_%.sdc $(VIEW_SIBLINGS) flow/views_resolve.tcl \
+$(2)/references_%.txt: $(2)/database.sum $(MODE_SDC_PREFIX)_%.sdc $(VIEW_SIBLINGS) flow/views_resolve.tcl \
     flow/common.tcl $(KIT_FILES) $(6) $(VIEW_CORNERS:%=$(5)/sky130_fd_sc_hd__%.lib) \
     $(foreach corner,$(VIEW_CORNERS),$(1)/$(BLOCK)_$(extraction.$(corner)).spef)
 	FLOW_VIEW_LIBERTIES="$(foreach corner,$(VIEW_CORNERS),$(corner) $(5)/sky130_fd_sc_hd__$(corner).lib)" \
 	FLOW_VIEW_PARASITICS="$(foreach corner,$(VIEW_CORNERS),$(corner) $(1)/$(BLOCK)_$(extraction.$(corner)).spef)" \
 	FLOW_TECH_LEF=$(6) FLOW_VIEW_DATABASE=$(3)/$(BLOCK).odb \
-	FLOW_VIEW_SDC=constraints/$(BLOCK)_$$*.sdc FLOW_VIEW_REFERENCES=$$@ \
+	FLOW_VIEW_SDC=$(MODE_SDC_PREFIX)_$$*.sdc FLOW_VIEW_REFERENCES=$$@ \
 	$$(call run_layout,flow/views_resolve.tcl,$(2)/references_$$*.log)
 	grep 'mean latency' $(2)/references_$$*.log
 
 # Constraints of the timing model, one file a corner
-$(2)/timing_%.sdc: constraints/$(BLOCK)_$(VIEW_MODEL_MODE).sdc $(2)/references_$(VIEW_MODEL_MODE).txt \
+$(2)/timing_%.sdc: $(MODE_SDC_PREFIX)_$(VIEW_MODEL_MODE).sdc $(2)/references_$(VIEW_MODEL_MODE).txt \
     $(VIEW_SIBLINGS) flow/views_sdc.py
 	python3 flow/views_sdc.py --timing --corner $$* --role $$(role.$$*) \
 	    --references $(2)/references_$(VIEW_MODEL_MODE).txt --procedures $(VIEW_PROCEDURES) --output $$@ $$<
@@ -148,7 +148,7 @@ endef
 # Hand-off constraints, one file a mode and corner
 # $(call view_sdc_rules,VIEWS,WORK,MODE)
 define view_sdc_rules
-$(1)/$(BLOCK)_$(3)_%.sdc: constraints/$(BLOCK)_$(3).sdc $(2)/references_$(3).txt $(VIEW_SIBLINGS) flow/views_sdc.py
+$(1)/$(BLOCK)_$(3)_%.sdc: $(MODE_SDC_PREFIX)_$(3).sdc $(2)/references_$(3).txt $(VIEW_SIBLINGS) flow/views_sdc.py
 	@mkdir -p $(1)
 	python3 flow/views_sdc.py --corner $$* --role $$(role.$$*) \
 	    --references $(2)/references_$(3).txt --procedures $(VIEW_PROCEDURES) --output $$@ $$<
