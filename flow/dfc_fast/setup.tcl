@@ -1,10 +1,11 @@
 # ----------------------------------------------------------------------
 # setup.tcl
-# Settings of dfc_fast, the 90 MHz grade of dfc in the block's outline
-# and pin positions on the updated kit, by flow stage
+# Settings of dfc_fast by flow stage
 # ----------------------------------------------------------------------
 
-# The grade starts from the block's settings (flow/dfc/setup.tcl) with
-# their values and reasons; the lines below change only what the grade's
-# timing plan derives (specification, section 12).
+# The grade takes the block's settings with their values and reasons. The
+# timing plan at 11.111 ns (specification, section 12) leaves every one of
+# them as it is: the outline, pins and macro positions are the block's,
+# and the bands, channels, grid, repair margins and routing follow from
+# them and not from the period.
 source [file join [file dirname [info script]] .. dfc setup.tcl]
