@@ -376,6 +376,14 @@ fast-signoff-early: $(ECO_KIT_CHECK)
 fast-signoff-bench:
 	signoff run signoff/dfc_fast.toml -j $(CHECK_THREADS) --only lock,design,bench --out $(CHECKS_DIR)/fast/signoff-bench
 
+# The pin check's planted faults on the grade's placement, for CI, which
+# has no LEF view of its own: the LEF fault takes the hand-made views
+# folder's LEF, whose pins include core_clk
+.PHONY: check-fast-pins-fault
+check-fast-pins-fault: fast-signoff-early
+	$(MAKE) --no-print-directory check-pins-fault PIN_FAULT_DEF=$(FAST_BUILD)/place/$(BLOCK).def \
+	    PIN_FAULT_LEF=$(VIEWS_FAULT_CASE)/views/dfc.lef PIN_FAULT_PIN=core_clk CHECKS_DIR=$(CHECKS_DIR)/fast
+
 # The block's own checks on the grade's layout: floorplan, pins and
 # utilization at placement, scan shift through every chain, four-state
 # reset on the final netlist, clock trees, no banned cell, the final

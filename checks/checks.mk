@@ -38,7 +38,8 @@ SIGNOFF_RUN    = signoff run $(SIGNOFF_CONFIG) -j $(CHECK_THREADS)
 ci: check-faults signoff-bench check-eco-projection check-place signoff-early check-floorplan check-equivalence \
     check-xprop check-xprop-fault check-scan check-scan-faults check-clock-tree-fault check-views-fault \
     check-sram-derates check-sram-derates-fault check-banned-cells-fault compact-signoff-early check-spares-placed \
-    check-spares-fault check-scan-lengths-fault check-compact-eco-bench
+    check-spares-fault check-scan-lengths-fault check-compact-eco-bench \
+    fast-signoff-bench fast-signoff-early check-fast-pins-fault
 
 # The committed SRAM derates against their derivation from the kit's
 # Liberty, and a copy with one slow figure changed, which must fail

@@ -1941,16 +1941,16 @@ or the nets would pass the bound below. The table gives the spares that
 run 34 takes, with the Manhattan distance from the spare to the farthest
 pin of the nets that it joins.
 
-====================  =========  =====================  ============
-Spare                 Gate       Group                  Farthest pin
-====================  =========  =====================  ============
-``spare_54_mux2_1_0`` Class AND  54, channel 2          152.3 um
-``spare_43_inv_2_1``  Not index  43, column 2 band 1    145.3 um
-``spare_43_nor2_1_1`` X          43                     119.3 um
-``spare_43_mux2_1_0`` Bit 0      43                     72.1 um
-``spare_43_nor2_1_2`` Bit 1      43                     67.4 um
-``spare_43_inv_2_2``  Bit 1      43                     80.0 um
-====================  =========  =====================  ============
+=====================  =========  =====================  ============
+Spare                  Gate       Group                  Farthest pin
+=====================  =========  =====================  ============
+``spare_54_mux2_1_0``  Class AND  54, channel 2          152.3 um
+``spare_43_inv_2_1``   Not index  43, column 2 band 1    145.3 um
+``spare_43_nor2_1_1``  X          43                     119.3 um
+``spare_43_mux2_1_0``  Bit 0      43                     72.1 um
+``spare_43_nor2_1_2``  Bit 1      43                     67.4 um
+``spare_43_inv_2_2``   Bit 1      43                     80.0 um
+=====================  =========  =====================  ============
 
 **Nets rerouted.** A net is rerouted where the patch touches it: the
 output net of each spare taken, each existing net that gains a spare
@@ -1977,3 +1977,256 @@ layer are unchanged.
 ff_n40C_1v95 from +0.1016 to +0.1013 ns (sign-off of runs 33 and 34).
 Every setup and hold slack of the 188 ports stays within 1 ps of the base
 (``make check-compact-eco-ports``).
+
+12 90 MHz grade
+===============
+
+``dfc_fast`` is the block at 90 MHz for a scanner stage that needs
+11.25 M events/s. It takes the block's place in the chip: the outline of
+run 30 (3040.14 x 2026.76 um), every pin at run 30's position, layer and
+size, and the same met5 supply pins. ``core_clk`` runs at 11.111 ns with
+0.3334 ns of setup uncertainty (3%, rounded up), while ``report_clk``, scan
+shift, every external port delay, corner, layer and IR limit stay those
+of the block. The grade is built on the updated kit of section 9 from
+synthesis on and keeps the kit update's banned cells out of every step.
+Its limits add a ceiling of 42,000 cells and a goal of at most
+6,161,700 um2 of die area, the block's outline.
+
+The make targets of the block run for it as ``fast-TARGET`` (for example
+``make fast-gds`` or ``make fast-own-checks``), with the constraints
+``dfc_fast_func.sdc`` and ``dfc_fast_shift.sdc``. The functional
+constraints are the block's with the new period, its uncertainty, the
+scan ports' 20% of the period (2.2222 ns) and the one-period bounds of the
+synchronizer and reset paths at 11.111 ns, and the shift constraints are
+the block's. The RTL of the grade is the file list of its design file,
+which takes any module changed for the grade from ``rtl/fast`` in place
+of its frozen namesake. Section 12.3 finds that no module needs a change,
+so the list is the frozen RTL of commit f60430b.
+
+12.1 Budgets by path class
+--------------------------
+
+A path between registers of ``core_clk`` has the period less the setup
+uncertainty, 10.778 ns at 11.111 ns against 12.125 ns in the block, so
+every such path loses 1.347 ns. The SRAMs drive their read data after the
+falling edge, so a read has half the period less the uncertainty,
+5.222 ns against 5.875 ns, and loses 0.653 ns. The front end's inputs and
+outputs keep their 5.0 ns outside the block, so 5.777 ns is left inside
+instead of 7.125 ns. The result link runs on ``report_clk`` and keeps its
+10.4 ns.
+
+The table gives the budget of each path class that the plan follows, the
+worst slack of the class in the block's final layout (run 30, the flow's
+timing on its own extraction at ss_100C_1v60), and that slack less the
+loss at 11.111 ns. A negative figure is the time that the grade's
+synthesis and layout must win back on that class against run 30, whose
+synthesis and repairs aimed at 12.5 ns and stopped once the paths met.
+
+==================================  ===============================  ==========  ==========  ===========
+Path class                          Timed over                       Budget      Run 30      Run 30 less
+                                                                     (ns)        (ns)        loss (ns)
+==================================  ===============================  ==========  ==========  ===========
+Node-walk address                   Period, SRAM address setup       10.778      +1.137      -0.210
+SRAM read data, node SRAMs          Half period from falling edge    5.222       +1.517      +0.864
+SRAM read data, delay and FIFO      Half period from falling edge    5.222       +3.186      +2.533
+Front-end inputs                    Period less 5.0 ns outside       5.777       +3.018      +1.671
+Front-end outputs                   Period less 5.0 ns outside       5.777       +4.856      +3.509
+Association lane minimum            Period                           10.778      +0.838      -0.509
+Association running minimum         Period                           10.778      +5.206      +3.859
+Association, other registers        Period                           10.778      +0.393      -0.954
+Score sum                           Period                           10.778      +0.413      -0.934
+Clock gate enables                  Period less gated insertion      10.778      +0.923      -0.424
+Feature unit                        Period                           10.778      +0.442      -0.905
+Egress credit (crosses the die)     Period                           10.778      +0.528      -0.819
+==================================  ===============================  ==========  ==========  ===========
+
+Six classes would miss at run 30's sizes, by 0.21 to 0.95 ns. All of them
+are logic between registers of one unit, apart from the node walk and the
+egress credit, and all of them were built for 12.5 ns. The lane minimum is
+a three-level tree of 18-bit compares with its address select, the score
+sum adds five 17-bit pair sums, and the association's other registers hold
+its time and position differences and gate compares. Synthesis at
+11.111 ns and the placement's sizing can win back a few tenths of a
+nanosecond on such logic, and a stage would add a cycle of latency to
+every event, so the plan gives none of them a stage before the report of
+section 12.3 says that sizing is not enough.
+
+The node walk has no stage to take. It is fixed at one tree level per two
+cycles (section 2.5), and its address must reach the node SRAM within the
+cycle in which the node word arrives. It closes by placement and clock
+arrival alone: the capture registers and the address logic sit in the
+band beside their macro's pins (section 8.3), and each node SRAM's clock
+pin is placed in time against both its address setup and its read data's
+half period (section 12.5). The clock gate enables lose the insertion of
+the gated tree below their gate, because the gate's clock pin is earlier
+than the registers that launch the enable. They are built as in the block,
+with each gate beside its registers.
+
+No class is named as unable to close by layout alone before the report.
+A class that the report finds failing by more than the placement's sizing
+wins back is the reason for an RTL change, and the change is then recorded
+here with its paths before and after.
+
+12.2 Clock insertion, skew and hold
+-----------------------------------
+
+Port delays count from the mean clock arrival at the port registers
+(section 8.2), so the insertion delay of the tree cancels at the ports
+and is free as long as the spread of the port registers' arrivals stays
+small. The block's tree reaches its registers 3.3 to 3.5 ns after the
+clock pin, about 30% of the new period, and nothing in the grade needs it
+shorter. Only the clock gate enables see insertion, as the difference
+between the launching registers' arrival and the gate's.
+
+The setup uncertainty of 3% holds jitter and what the models leave out,
+and skew is timed on the propagated clocks. Skew therefore takes its
+share from each path's own slack. The placement goal gives 5% of the
+period, 0.556 ns, to the clock tree and the routed wires together. The
+flow keeps 0.10 ns of setup margin for the routed wires, so a local skew
+up to about 0.45 ns between the registers of a path that meets the goal
+at placement with no slack to spare can still close. The block's own-check
+skew of 0.264 ns at ss_100C_1v60 fits that budget, so the block's clock
+plan stands (section 12.5).
+
+Hold does not depend on the period. The hold uncertainty stays 50 ps, the
+minimum external delay of every port stays zero, and the skew at
+ff_n40C_1v95 is that of the same tree. Hold is repaired at
+ff_n40C_1v95 as in the block (section 8.6), with 0.04 ns kept on the
+fast corner's extraction and 0.10 ns on estimated wires.
+
+12.3 Report of the frozen RTL at 11.111 ns
+------------------------------------------
+
+The frozen RTL was synthesized at 11.111 ns on the updated kit and placed
+in the block's floorplan with the block's flow (layout of run 35). The
+report lists the worst setup slack of every endpoint under 2.0 ns at
+ss_100C_1v60 by unit and path class, on the placement before its timing
+repair, after it, after the clock trees, and on the final layout with the
+flow's extraction (``make fast-slack-classes``). The placement before its
+repair is replayed from the floorplan with the place stage's steps.
+
+Before the placement's repair, eight endpoints fail, all in the
+association's lane minimum, and every other class meets:
+
+================  ============================  =========  ====  ===========
+Unit              Path class                    Endpoints  Fail  Worst (ns)
+================  ============================  =========  ====  ===========
+``u_assoc``       Association lane minimum      27         8     -0.197
+``u_assoc``       Association, other            196        0     +0.027
+``u_ensemble``    SRAM read data, node SRAMs    22         0     +0.544
+``u_align``       Other logic                   42         0     +0.546
+``u_feature``     Other logic                   40         0     +0.725
+``u_ensemble``    Score sum                     39         0     +0.741
+``u_ensemble``    SRAM inputs, other            24         0     +0.801
+``u_ingress``     Reset recovery                3          0     +0.895
+``u_ensemble``    Node-walk address             31         0     +0.989
+``u_egress``      Other logic (credit)          1          0     +1.082
+================  ============================  =========  ====  ===========
+
+The failing endpoints are the lane minimum's address and key registers,
+each reached from ``u_assoc.stage2_key[6][0]`` through the three compare
+levels. The histogram counts the endpoints by slack.
+
+=============  =====  ==========  ==========  ==========  ==========  ==========  ==========
+Layout         < 0    0 to 0.1    0.1 to 0.2  0.2 to 0.5  0.5 to 1    1 to 2      Worst (ns)
+=============  =====  ==========  ==========  ==========  ==========  ==========  ==========
+Before repair  8      6           0           26          93          371         -0.197
+Placement      0      0           0           4           42          414         +0.277
+Clock trees    0      0           0           26          159         1,201       +0.277
+Final          0      0           0           34          141         1,064       +0.241
+=============  =====  ==========  ==========  ==========  ==========  ==========  ==========
+
+The placement's sizing takes the lane minimum to +1.019 ns, the clock
+trees leave it +0.734 ns and the final layout +0.629 ns. The classes that section 12.1 expected to
+miss close with 0.24 to 0.63 ns: the clock gate enables at +0.241, the
+association's other registers at +0.281, the egress credit at +0.306, the
+feature unit at +0.334, the score sum at +0.435 and the node walk at
++0.810 ns. No class is left that layout cannot close, so the report names
+no RTL change. The grade's RTL is the frozen RTL, ``rtl/fast`` holds no
+module, and the latency of section 2.7 and the interface are the block's.
+
+12.4 Floorplan at 90 MHz
+------------------------
+
+The outline, the pins and the supply pins are fixed by the drop-in, so
+the floorplan can only move macros, bands and channels inside them, and a
+macro moves only where a path between it and its logic needs the time.
+The classes that run between a macro and its band are the node walk, the
+node SRAMs' read data, the delay line's reads into the association and
+the SRAM inputs, and the egress credit is the one path that crosses the
+die between two units. On the block's floorplan at 11.111 ns they keep
++0.810 ns (node-walk address), +1.068 ns (node read data), +2.885 ns
+(delay line read data), +0.517 ns (SRAM inputs, a chip select from the
+core reset synchronizer) and +0.306 ns (egress credit) at the final
+layout of run 35. The classes with the least slack, the clock gate
+enables, the association's registers, the feature unit and the score sum,
+lie inside one band each, where moving a macro does not shorten them. The
+data flow at 90 MHz therefore calls for no macro move, and the grade keeps
+the block's macro columns and positions (section 6.2).
+
+The bands and channels follow from the macros, the logic area and the
+SRAM pins, and none of them depends on the period. The grade's synthesis
+gives 19,782 cells against the block's 19,466, so the bands take the
+block's shares, and the channels keep their widths for the same pin
+counts. The own floorplan check finds 44.1% of the core used at
+placement, within the block's 45% and its 2% tolerance.
+
+The floorplan was judged at placement and on the global routes of run
+35. At placement the stage's own report gives a worst slow-corner slack of
++0.408 ns with ideal clocks (+0.277 ns when the saved placement is timed
+again, on the reset synchronizer's chip select path to ``u_delay_int``),
+well inside the goal of 0.556 ns below zero. The global router ends with
+16 tracks of overflow on 16 gcell edges and no edge short of tracks, as
+the block's run 30 ends with 10 on 10, and the slack on the global routes
+is +0.171 ns. The layout picture of run 35 is in
+``doc/images/dfc_fast_layout.png``.
+
+12.5 Clock plan at 90 MHz
+-------------------------
+
+The block's clock plan (section 4.4) derives its sink clusters, buffer
+spacing, routing rule and gate table from the slew aim, the register
+density and the wire values, and none of them from the period, so the
+grade builds its trees with the block's clock script unchanged. The
+period enters only through the SRAM clock pins, whose windows shrink with
+the half period of the read data and the full period of the address.
+
+The window of each SRAM clock pin is taken from the SRAM path report of
+run 35 (``make fast-sram-paths``, setup at ss_100C_1v60 on the max
+extraction and hold at ff_n40C_1v95 on the min extraction, both of the
+flow) as the move from the pin's place that the paths allow. An earlier
+pin clock takes setup time from the address, data and select inputs and
+hold time from the read data, and a later one takes hold time from the
+inputs and setup time from the read data. The table gives each window.
+
+==========================  =====  ===========  ==========  ==========  ===================
+Macro                       Port   Input setup  Input hold  Read setup  Window (ns)
+                                   (ns)         (ns)        (ns)
+==========================  =====  ===========  ==========  ==========  ===================
+``u_delay_int``             0      +1.147       +0.155      none        -1.147 to +0.155
+``u_delay_int``             1      +1.848       +0.334      +3.647      -1.848 to +0.334
+``u_delay_key``             0      +1.152       +0.328      none        -1.152 to +0.328
+``u_delay_key``             1      +1.820       +0.453      +2.885      -1.820 to +0.453
+``u_fifo``                  0      +2.298       +0.217      none        -2.298 to +0.217
+``u_fifo`` (report_clk)     1      +14.851      +0.361      +7.127      -10.260 to +0.361
+``u_node[0]``               0      +0.810       +0.388      +2.038      -0.810 to +0.388
+``u_node[0]``               1      +1.370       +0.351      +2.093      -1.370 to +0.351
+``u_node[1]``               0      +1.390       +0.514      +1.068      -1.390 to +0.514
+``u_node[1]``               1      +0.535       +0.305      +2.446      -0.535 to +0.305
+``u_node[2]``               0      +0.950       +0.408      +1.626      -0.950 to +0.408
+``u_node[2]``               1      +0.517       +0.322      +2.730      -0.517 to +0.322
+``u_node[3]``               0      +0.856       +0.354      +1.128      -0.856 to +0.354
+``u_node[3]``               1      +1.107       +0.311      +2.484      -1.107 to +0.311
+``u_node[4]``               0      +1.072       +0.429      +1.203      -1.072 to +0.429
+``u_node[4]``               1      +1.021       +0.339      +3.135      -1.021 to +0.339
+==========================  =====  ===========  ==========  ==========  ===================
+
+Every window holds the pin's place, and the narrowest is 0.839 ns wide
+(port 1 of ``u_node[2]``). The late bound is set by the inputs' hold at
+the fast corner on every pin, never by the read data, whose half period
+keeps at least 1.068 ns. The early bound of the node SRAMs is the
+address setup of the node walk, 0.517 to 1.390 ns. The builder balances
+each pin to the mean of its registers, as in the block, which keeps
+every pin inside its window, and no pin needs a latency of its own. The
+FIFO's read port's early bound is set by the read data's hold on
+``report_clk``.
