@@ -379,10 +379,15 @@ fast-signoff-bench:
 # The pin check's planted faults on the grade's placement, for CI, which
 # has no LEF view of its own: the LEF fault takes the hand-made views
 # folder's LEF, whose pins include core_clk
-.PHONY: check-fast-pins-fault
+.PHONY: check-fast-pins-fault check-fast-pins-placed
 check-fast-pins-fault: fast-signoff-early
 	$(MAKE) --no-print-directory check-pins-fault PIN_FAULT_DEF=$(FAST_BUILD)/place/$(BLOCK).def \
 	    PIN_FAULT_LEF=$(VIEWS_FAULT_CASE)/views/dfc.lef PIN_FAULT_PIN=core_clk CHECKS_DIR=$(CHECKS_DIR)/fast
+
+# The grade's placed outline and pins against run 30's, from the committed
+# excerpt of its DEF, for CI
+check-fast-pins-placed: fast-signoff-early
+	$(MAKE) --no-print-directory check-pins-excerpt PIN_EXCERPT_DESIGN=$(FAST_BUILD)/place/$(BLOCK).def
 
 # The block's own checks on the grade's layout: floorplan, pins and
 # utilization at placement, scan shift through every chain, four-state
@@ -398,11 +403,11 @@ FAST_CHECK_SETTINGS = CHECKS_DIR=build/checks/fast OWN_DIR=build/checks/own_fast
     EQUIVALENCE_RTL="$(FAST_RTL)" \
     BANNED_NETLIST=$(FAST_BUILD)/final/dfc.v SIGNOFF_CONFIG=signoff/dfc_fast.toml \
     CELL_LIB=$(abspath $(ECO_KIT)/$(notdir $(SLOW_LIBERTY))) \
-    PIN_DESIGN_DEF=$(FAST_BUILD)/final/dfc.def PIN_DESIGN_LEF=$(FAST_BUILD)/views/dfc.lef
+    PIN_DESIGN_DEF=$(FAST_BUILD)/final/dfc.def PIN_DESIGN_LEF=$(FAST_BUILD)/views/dfc.lef PLACEMENT_GOAL_NS=0.556
 
 fast-own-checks: $(ECO_KIT_CHECK)
 	failed=""; \
-	for step in check-floorplan check-scan check-xprop-netlist check-clock-tree check-banned-cells check-equivalence check-pins; do \
+	for step in check-placement-goal check-floorplan check-scan check-xprop-netlist check-clock-tree check-banned-cells check-equivalence check-pins; do \
 	  $(MAKE) --no-print-directory $$step $(FAST_SETTINGS) $(FAST_CHECK_SETTINGS) || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "fast-own-checks: failed:$$failed"; exit 1; fi; \
@@ -504,6 +509,18 @@ slack-classes: $(BUILD)/final/$(BLOCK).odb flow/slack_classes.tcl flow/slack_cla
 	    $(call run_layout,flow/slack_classes.tcl,$(BUILD)/analysis/slack_$$stage.log) || exit 1; \
 	done
 	python3 flow/slack_classes.py $(SLACK_STAGES:%=$(BUILD)/analysis/slack_%.tsv) | tee $(BUILD)/analysis/slack_classes.rpt
+
+# The classifier against endpoints whose class is known, and a copy with
+# one class changed, which must fail
+.PHONY: check-slack-classes
+check-slack-classes:
+	mkdir -p $(CHECKS_DIR)/faults
+	python3 flow/slack_classes.py --expect tests/cases/slack_classes/classes.tsv > $(CHECKS_DIR)/slack_classes.log \
+	    || { grep -v '^PASS' $(CHECKS_DIR)/slack_classes.log; exit 1; }
+	sed -e '2s/node-walk address$$/SRAM inputs, other/' tests/cases/slack_classes/classes.tsv > $(CHECKS_DIR)/faults/slack_classes.tsv
+	! python3 flow/slack_classes.py --expect $(CHECKS_DIR)/faults/slack_classes.tsv > $(CHECKS_DIR)/faults/slack_classes.log
+	grep -q '^FAIL .*addr1\[7\].*expected .SRAM inputs, other.' $(CHECKS_DIR)/faults/slack_classes.log
+	@echo "check-slack-classes: every known endpoint in its class, and the changed class was found"
 
 # Worst setup and hold slack into and out of every SRAM pin group on the
 # final layout, setup at the slow corner and hold at the fast one, each on

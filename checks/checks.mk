@@ -39,7 +39,8 @@ ci: check-faults signoff-bench check-eco-projection check-place signoff-early ch
     check-xprop check-xprop-fault check-scan check-scan-faults check-clock-tree-fault check-views-fault \
     check-sram-derates check-sram-derates-fault check-banned-cells-fault compact-signoff-early check-spares-placed \
     check-spares-fault check-scan-lengths-fault check-compact-eco-bench \
-    fast-signoff-bench fast-signoff-early check-fast-pins-fault
+    fast-signoff-bench fast-signoff-early check-fast-pins-fault check-fast-pins-placed check-slack-classes \
+    check-placement-goal check-placement-goal-fault
 
 # The committed SRAM derates against their derivation from the kit's
 # Liberty, and a copy with one slow figure changed, which must fail
@@ -107,6 +108,33 @@ check-floorplan-def:
 	  || { grep '^FAIL' $(CHECKS_DIR)/place/floorplan.log | head -50; exit 1; }
 	grep -q '^floorplan: all checks pass' $(CHECKS_DIR)/place/floorplan.log
 	grep '^PASS\|^chain\|^spare registers:' $(CHECKS_DIR)/place/floorplan.log
+
+# ----------------------------------------------------------------------
+# Placement goal
+# ----------------------------------------------------------------------
+
+# The slow-corner worst setup slack of the placement stage's own report,
+# with ideal clocks, may be no worse than 5% of the core period below
+# zero; a copy of the report with the slack past the goal must fail.
+PLACEMENT_GOAL_NS ?= 0.625
+PLACEMENT_SUMMARY ?= $(BUILD)/place/summary.rpt
+
+placement_goal = python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+    found = re.search(r"^setup WNS at slow \(ns\) +(-?[0-9.]+)$$", text, re.M); \
+    found or sys.exit("FAIL placement goal: %s has no setup WNS line" % sys.argv[1]); \
+    slack = float(found.group(1)); goal = float(sys.argv[2]); \
+    print("%s placement goal: worst setup slack %+.3f ns, goal %+.3f ns or better" % ("PASS" if slack >= -goal else "FAIL", slack, -goal)); \
+    sys.exit(slack < -goal)' $(1) $(PLACEMENT_GOAL_NS)
+
+.PHONY: check-placement-goal check-placement-goal-fault
+check-placement-goal:
+	$(call placement_goal,$(PLACEMENT_SUMMARY))
+
+check-placement-goal-fault:
+	mkdir -p $(CHECKS_DIR)/faults
+	sed -e 's/^\(setup WNS at slow (ns) *\).*/\1-1$(PLACEMENT_GOAL_NS)/' $(PLACEMENT_SUMMARY) > $(CHECKS_DIR)/faults/place_summary.rpt
+	! $(call placement_goal,$(CHECKS_DIR)/faults/place_summary.rpt)
+	@echo "check-placement-goal-fault: a slack past the goal was found"
 
 # ----------------------------------------------------------------------
 # Checks against known bad layouts

@@ -2009,47 +2009,71 @@ so the list is the frozen RTL of commit f60430b.
 A path between registers of ``core_clk`` has the period less the setup
 uncertainty, 10.778 ns at 11.111 ns against 12.125 ns in the block, so
 every such path loses 1.347 ns. The SRAMs drive their read data after the
-falling edge, so a read has half the period less the uncertainty,
-5.222 ns against 5.875 ns, and loses 0.653 ns. The front end's inputs and
-outputs keep their 5.0 ns outside the block, so 5.777 ns is left inside
-instead of 7.125 ns. The result link runs on ``report_clk`` and keeps its
-10.4 ns.
+falling edge, so a read on ``core_clk`` has half the period less the
+uncertainty, 5.222 ns against 5.875 ns, and loses 0.653 ns. The front
+end's inputs and outputs keep their 5.0 ns outside the block, so 5.778 ns
+is left inside instead of 7.125 ns. The scan and test ports take 20% of
+the period outside, so they keep 8.555 ns inside instead of 9.625 ns. The
+result link and the FIFO's read port run on ``report_clk`` and lose
+nothing. A clock gate's enable is captured at the gate's clock pin, which
+the clock reaches before the registers that launch the enable, so its
+budget is the period less the uncertainty and that difference in arrival,
+8.942 ns on the worst enable of run 35 (1.836 ns earlier).
 
-The table gives the budget of each path class that the plan follows, the
-worst slack of the class in the block's final layout (run 30, the flow's
-timing on its own extraction at ss_100C_1v60), and that slack less the
-loss at 11.111 ns. A negative figure is the time that the grade's
-synthesis and layout must win back on that class against run 30, whose
-synthesis and repairs aimed at 12.5 ns and stopped once the paths met.
+The table gives the budget of each path class, the worst slack of the
+class in the block's final layout (run 30, the flow's timing on its own
+extraction at ss_100C_1v60, ``make slack-classes``), and that slack less
+the loss at 11.111 ns. A negative figure is the time that the grade's
+synthesis and layout must win back against run 30, whose synthesis and
+repairs aimed at 12.5 ns and stopped once the paths met. The node walk
+runs on port 0 of a node SRAM for the even engines and on port 1 for the
+odd ones, and both ports are in its class.
 
-==================================  ===============================  ==========  ==========  ===========
-Path class                          Timed over                       Budget      Run 30      Run 30 less
-                                                                     (ns)        (ns)        loss (ns)
-==================================  ===============================  ==========  ==========  ===========
-Node-walk address                   Period, SRAM address setup       10.778      +1.137      -0.210
-SRAM read data, node SRAMs          Half period from falling edge    5.222       +1.517      +0.864
-SRAM read data, delay and FIFO      Half period from falling edge    5.222       +3.186      +2.533
-Front-end inputs                    Period less 5.0 ns outside       5.777       +3.018      +1.671
-Front-end outputs                   Period less 5.0 ns outside       5.777       +4.856      +3.509
-Association lane minimum            Period                           10.778      +0.838      -0.509
-Association running minimum         Period                           10.778      +5.206      +3.859
-Association, other registers        Period                           10.778      +0.393      -0.954
-Score sum                           Period                           10.778      +0.413      -0.934
-Clock gate enables                  Period less gated insertion      10.778      +0.923      -0.424
-Feature unit                        Period                           10.778      +0.442      -0.905
-Egress credit (crosses the die)     Period                           10.778      +0.528      -0.819
-==================================  ===============================  ==========  ==========  ===========
+===================================  ================================  ========  ========  ===========
+Path class                           Timed over                        Budget    Run 30    Run 30 less
+                                                                       (ns)      (ns)      loss (ns)
+===================================  ================================  ========  ========  ===========
+Node-walk address, both ports        Period, SRAM address setup        10.778    +1.137    -0.210
+SRAM read data, node SRAMs           Half period from falling edge     5.222     +1.517    +0.864
+SRAM read data, delay line           Half period from falling edge     5.222     +3.186    +2.533
+SRAM read data, FIFO (report_clk)    Half of report_clk's period       9.400     +7.066    +7.066
+SRAM inputs, other                   Period, SRAM setup                10.778    +2.858    +1.511
+Reset to SRAM chip selects           Period, SRAM setup                10.778    +1.653    +0.306
+Reset recovery                       Period, recovery                  10.778    +1.346    -0.001
+Front-end inputs                     Period less 5.0 ns outside        5.778     +3.018    +1.671
+Front-end outputs                    Period less 5.0 ns outside        5.778     +4.856    +3.509
+Scan and test ports                  Period less 20% outside           8.555     +4.876    +3.807
+Association lane minimum             Period                            10.778    +0.838    -0.509
+Association running minimum          Period                            10.778    +5.206    +3.859
+Association, other registers         Period                            10.778    +0.393    -0.954
+Score sum                            Period                            10.778    +0.413    -0.934
+Clock gate enables                   Period less arrival difference    8.942     +0.923    -0.424
+Feature unit                         Period                            10.778    +0.442    -0.905
+Alignment unit                       Period                            10.778    +0.696    -0.651
+Egress credit (crosses the die)      Period                            10.778    +0.528    -0.819
+Ensemble, other registers            Period                            10.778    +1.543    +0.196
+Ingress, other registers             Period                            10.778    +3.173    +1.826
+===================================  ================================  ========  ========  ===========
 
-Six classes would miss at run 30's sizes, by 0.21 to 0.95 ns. All of them
-are logic between registers of one unit, apart from the node walk and the
-egress credit, and all of them were built for 12.5 ns. The lane minimum is
-a three-level tree of 18-bit compares with its address select, the score
-sum adds five 17-bit pair sums, and the association's other registers hold
-its time and position differences and gate compares. Synthesis at
-11.111 ns and the placement's sizing can win back a few tenths of a
-nanosecond on such logic, and a stage would add a cycle of latency to
-every event, so the plan gives none of them a stage before the report of
-section 12.3 says that sizing is not enough.
+Nine classes would miss at run 30's sizes, by 0.001 to 0.954 ns. Seven of
+them are logic between registers of one unit or two neighbouring units,
+built for 12.5 ns. The lane minimum is a three-level tree of 18-bit
+compares with its address select, the score sum adds five 17-bit pair
+sums, and the association's other registers hold its time and position
+differences and gate compares. Synthesis at 11.111 ns and the placement's
+sizing can win back a few tenths of a nanosecond on such logic, and a
+stage would add a cycle of latency to every event, so the plan gives none
+of them a stage before the report of section 12.3 says that sizing is not
+enough.
+
+The reset recovery is the synchronized core reset, which reaches about
+770 register clears and, as part of each chip select, every SRAM. It
+leaves the synchronizer in the south and crosses the die through a chain
+of about 20 buffers that the repair builds for slew, and the chain takes
+7 to 9 ns of the period. It closes by layout when the repair buffers it
+for the new period. It is the first class that a faster grade would lose,
+and a reset tree bounded by macro column, or a registered copy of the
+reset for each column, is the change that such a grade would make.
 
 The node walk has no stage to take. It is fixed at one tree level per two
 cycles (section 2.5), and its address must reach the node SRAM within the
@@ -2057,10 +2081,11 @@ cycle in which the node word arrives. It closes by placement and clock
 arrival alone: the capture registers and the address logic sit in the
 band beside their macro's pins (section 8.3), and each node SRAM's clock
 pin is placed in time against both its address setup and its read data's
-half period (section 12.5). The clock gate enables lose the insertion of
-the gated tree below their gate, because the gate's clock pin is earlier
-than the registers that launch the enable. They are built as in the block,
-with each gate beside its registers.
+half period (section 12.5). The worst clock gate enable runs about 590 um
+from a configuration register of the ingress unit (``age_limit``) to the
+association's lane gates, so it crosses from the centre channel into the
+west middle band. The gates stay beside their registers, as in the block,
+and the enable closes by sizing.
 
 No class is named as unable to close by layout alone before the report.
 A class that the report finds failing by more than the placement's sizing
@@ -2073,37 +2098,43 @@ here with its paths before and after.
 Port delays count from the mean clock arrival at the port registers
 (section 8.2), so the insertion delay of the tree cancels at the ports
 and is free as long as the spread of the port registers' arrivals stays
-small. The block's tree reaches its registers 3.3 to 3.5 ns after the
-clock pin, about 30% of the new period, and nothing in the grade needs it
-shorter. Only the clock gate enables see insertion, as the difference
-between the launching registers' arrival and the gate's.
+small. The grade's tree reaches its registers 3.67 to 3.91 ns after the
+clock pin at ss_100C_1v60, about a third of the period, and nothing in the
+grade needs it shorter. Only the clock gate enables and the SRAM pins see
+insertion, as the difference between two arrivals (sections 12.1 and
+12.5).
 
 The setup uncertainty of 3% holds jitter and what the models leave out,
-and skew is timed on the propagated clocks. Skew therefore takes its
-share from each path's own slack. The placement goal gives 5% of the
-period, 0.556 ns, to the clock tree and the routed wires together. The
-flow keeps 0.10 ns of setup margin for the routed wires, so a local skew
-up to about 0.45 ns between the registers of a path that meets the goal
-at placement with no slack to spare can still close. The block's own-check
-skew of 0.264 ns at ss_100C_1v60 fits that budget, so the block's clock
-plan stands (section 12.5).
+and skew is timed on the propagated clocks, so skew takes its share from
+each path's own slack. A path that meets at placement with a slack S, with
+ideal clocks, tolerates an adverse local skew of S less the 0.10 ns that
+the flow keeps for the routed wires, before the repair on the built tree
+resizes it. The worst slack at placement is +0.408 ns by the stage's own
+report, or +0.277 ns on the reset path to ``u_delay_int`` when the saved
+placement is timed again, so the tightest paths tolerate 0.18 to 0.31 ns.
+The tree builder aims at 0.20 ns of skew (section 4.3), which fits, and a
+path that a larger local skew breaks is repaired on the built tree. The
+grade's tree has 0.233 ns of skew at ss_100C_1v60 by the own check, and
+the repair after the trees leaves +0.372 ns.
 
-Hold does not depend on the period. The hold uncertainty stays 50 ps, the
-minimum external delay of every port stays zero, and the skew at
-ff_n40C_1v95 is that of the same tree. Hold is repaired at
-ff_n40C_1v95 as in the block (section 8.6), with 0.04 ns kept on the
-fast corner's extraction and 0.10 ns on estimated wires.
+Hold does not depend on the period, apart from the half-period reads,
+whose hold margin is about half a period. The hold uncertainty stays
+50 ps, the minimum external delay of every port stays zero, and the skew
+at ff_n40C_1v95 is that of a tree built by the same plan (0.132 ns in the
+grade, 0.118 ns in the block). Hold is repaired at ff_n40C_1v95 as in the
+block (section 8.6), with 0.04 ns kept on the fast corner's extraction
+and 0.10 ns on estimated wires.
 
 12.3 Report of the frozen RTL at 11.111 ns
 ------------------------------------------
 
 The frozen RTL was synthesized at 11.111 ns on the updated kit and placed
-in the block's floorplan with the block's flow (layout of run 35). The
-report lists the worst setup slack of every endpoint under 2.0 ns at
-ss_100C_1v60 by unit and path class, on the placement before its timing
-repair, after it, after the clock trees, and on the final layout with the
-flow's extraction (``make fast-slack-classes``). The placement before its
-repair is replayed from the floorplan with the place stage's steps.
+in the block's floorplan with the block's flow (run 35). The report lists
+the worst setup slack of every endpoint under 2.0 ns at ss_100C_1v60 by
+unit and path class, on the placement before its timing repair, after it,
+after the clock trees, and on the final layout with the flow's extraction
+(``make fast-slack-classes``). The placement before its repair is
+replayed from the floorplan with the place stage's steps.
 
 Before the placement's repair, eight endpoints fail, all in the
 association's lane minimum, and every other class meets:
@@ -2117,10 +2148,13 @@ Unit              Path class                    Endpoints  Fail  Worst (ns)
 ``u_align``       Other logic                   42         0     +0.546
 ``u_feature``     Other logic                   40         0     +0.725
 ``u_ensemble``    Score sum                     39         0     +0.741
-``u_ensemble``    SRAM inputs, other            24         0     +0.801
+``u_ensemble``    Node-walk address             51         0     +0.801
 ``u_ingress``     Reset recovery                3          0     +0.895
-``u_ensemble``    Node-walk address             31         0     +0.989
 ``u_egress``      Other logic (credit)          1          0     +1.082
+``u_ensemble``    Other logic                   28         0     +1.300
+``u_ensemble``    Reset to SRAM chip selects    4          0     +1.403
+``u_align``       Reset to SRAM chip selects    2          0     +1.425
+``u_ingress``     Front-end inputs              49         0     +1.569
 ================  ============================  =========  ====  ===========
 
 The failing endpoints are the lane minimum's address and key registers,
@@ -2137,11 +2171,14 @@ Final          0      0           0           34          141         1,064     
 =============  =====  ==========  ==========  ==========  ==========  ==========  ==========
 
 The placement's sizing takes the lane minimum to +1.019 ns, the clock
-trees leave it +0.734 ns and the final layout +0.629 ns. The classes that section 12.1 expected to
-miss close with 0.24 to 0.63 ns: the clock gate enables at +0.241, the
-association's other registers at +0.281, the egress credit at +0.306, the
-feature unit at +0.334, the score sum at +0.435 and the node walk at
-+0.810 ns. No class is left that layout cannot close, so the report names
+trees leave it +0.734 ns and the final layout +0.629 ns. At the final
+layout the nine classes that section 12.1 expected to miss close with
+0.24 to 2.45 ns: the clock gate enables at +0.241, the association's other
+registers at +0.281, the egress credit at +0.306, the feature unit at
++0.334, the score sum at +0.435, the node walk at +0.535 (port 1 of
+``u_node[1]``), the alignment unit at +0.564, the lane minimum at +0.629
+and the reset recovery at +2.450 ns. The reset's chip selects keep
++0.517 ns. No class is left that layout cannot close, so the report names
 no RTL change. The grade's RTL is the frozen RTL, ``rtl/fast`` holds no
 module, and the latency of section 2.7 and the interface are the block's.
 
@@ -2153,32 +2190,37 @@ the floorplan can only move macros, bands and channels inside them, and a
 macro moves only where a path between it and its logic needs the time.
 The classes that run between a macro and its band are the node walk, the
 node SRAMs' read data, the delay line's reads into the association and
-the SRAM inputs, and the egress credit is the one path that crosses the
-die between two units. On the block's floorplan at 11.111 ns they keep
-+0.810 ns (node-walk address), +1.068 ns (node read data), +2.885 ns
-(delay line read data), +0.517 ns (SRAM inputs, a chip select from the
-core reset synchronizer) and +0.306 ns (egress credit) at the final
-layout of run 35. The classes with the least slack, the clock gate
-enables, the association's registers, the feature unit and the score sum,
-lie inside one band each, where moving a macro does not shorten them. The
-data flow at 90 MHz therefore calls for no macro move, and the grade keeps
-the block's macro columns and positions (section 6.2).
+the other SRAM inputs. The reset's chip selects and the egress credit
+cross the die between units, and the worst clock gate enable crosses from
+the centre channel into the west middle band. On the block's floorplan at
+11.111 ns these keep +0.535 ns (node walk), +1.068 ns (node read data),
++2.885 ns (delay line read data), +2.828 ns (other SRAM inputs),
++0.517 ns (reset to chip selects), +0.306 ns (egress credit) and
++0.241 ns (clock gate enable) at the final layout of run 35. The other
+classes with little slack, the association's registers, the feature unit
+and the score sum, lie inside one band each, where moving a macro does not
+shorten them. A macro move would shorten the node walk of one column only
+at the expense of another, and none of these classes misses, so the data
+flow at 90 MHz calls for no move, and the grade keeps the block's macro
+columns and positions (section 6.2).
 
 The bands and channels follow from the macros, the logic area and the
-SRAM pins, and none of them depends on the period. The grade's synthesis
-gives 19,782 cells against the block's 19,466, so the bands take the
-block's shares, and the channels keep their widths for the same pin
-counts. The own floorplan check finds 44.1% of the core used at
-placement, within the block's 45% and its 2% tolerance.
+SRAM pins, and none of them depends on the period. Synthesis gives
+19,782 cells by the sign-off's count against the block's 19,466, so the
+bands take the block's shares, and the channels keep their widths for the
+same pin counts. The floorplan script's derivation asks for 5,958,510 um2
+of core, 0.18% more than the frozen outline's 5,947,966 um2, and puts the
+west middle band at 56.6% of its area against the 60% aim. The own
+floorplan check finds 44.1% of the core used at placement, within the
+block's 45% and its 2% tolerance.
 
 The floorplan was judged at placement and on the global routes of run
 35. At placement the stage's own report gives a worst slow-corner slack of
 +0.408 ns with ideal clocks (+0.277 ns when the saved placement is timed
-again, on the reset synchronizer's chip select path to ``u_delay_int``),
-well inside the goal of 0.556 ns below zero. The global router ends with
-16 tracks of overflow on 16 gcell edges and no edge short of tracks, as
-the block's run 30 ends with 10 on 10, and the slack on the global routes
-is +0.171 ns. The layout picture of run 35 is in
+again), inside the goal of no worse than 0.556 ns below zero. The global
+router ends with 16 tracks of overflow on 16 gcell edges and no edge
+short of tracks, as the block's run 30 ends with 10 on 10, and the slack
+on the global routes is +0.171 ns. The layout picture of run 35 is
 ``doc/images/dfc_fast_layout.png``.
 
 12.5 Clock plan at 90 MHz
@@ -2186,47 +2228,78 @@ is +0.171 ns. The layout picture of run 35 is in
 
 The block's clock plan (section 4.4) derives its sink clusters, buffer
 spacing, routing rule and gate table from the slew aim, the register
-density and the wire values, and none of them from the period, so the
-grade builds its trees with the block's clock script unchanged. The
-period enters only through the SRAM clock pins, whose windows shrink with
-the half period of the read data and the full period of the address.
+density and the wire values, and none of them from the period. Of its
+parts only the routing rule is built, and the wire capacitances that the
+script states for the original kit enter only the parts that are derived
+and reported, so the grade builds its trees with the block's clock script
+unchanged. The period enters only through the SRAM clock pins, whose
+windows shrink with the half period of the read data and the full period
+of the address.
 
 The window of each SRAM clock pin is taken from the SRAM path report of
-run 35 (``make fast-sram-paths``, setup at ss_100C_1v60 on the max
-extraction and hold at ff_n40C_1v95 on the min extraction, both of the
-flow) as the move from the pin's place that the paths allow. An earlier
-pin clock takes setup time from the address, data and select inputs and
-hold time from the read data, and a later one takes hold time from the
-inputs and setup time from the read data. The table gives each window.
+run 35 (``make fast-sram-paths``, setup at ss_100C_1v60 on the flow's max
+extraction and hold at ff_n40C_1v95 on its min extraction) as the move
+from the pin's place that the paths allow. An earlier pin clock takes
+setup time from the address, data and select inputs and hold time from
+the read data, and a later one takes hold time from the inputs and setup
+time from the read data. The two bounds are at different corners, where
+a move of the clock is about 2.7 times longer at ss_100C_1v60 than at
+ff_n40C_1v95, so each is given at its own corner and they are not added.
+The table gives each bound and the pin group that sets it.
 
-==========================  =====  ===========  ==========  ==========  ===================
-Macro                       Port   Input setup  Input hold  Read setup  Window (ns)
-                                   (ns)         (ns)        (ns)
-==========================  =====  ===========  ==========  ==========  ===================
-``u_delay_int``             0      +1.147       +0.155      none        -1.147 to +0.155
-``u_delay_int``             1      +1.848       +0.334      +3.647      -1.848 to +0.334
-``u_delay_key``             0      +1.152       +0.328      none        -1.152 to +0.328
-``u_delay_key``             1      +1.820       +0.453      +2.885      -1.820 to +0.453
-``u_fifo``                  0      +2.298       +0.217      none        -2.298 to +0.217
-``u_fifo`` (report_clk)     1      +14.851      +0.361      +7.127      -10.260 to +0.361
-``u_node[0]``               0      +0.810       +0.388      +2.038      -0.810 to +0.388
-``u_node[0]``               1      +1.370       +0.351      +2.093      -1.370 to +0.351
-``u_node[1]``               0      +1.390       +0.514      +1.068      -1.390 to +0.514
-``u_node[1]``               1      +0.535       +0.305      +2.446      -0.535 to +0.305
-``u_node[2]``               0      +0.950       +0.408      +1.626      -0.950 to +0.408
-``u_node[2]``               1      +0.517       +0.322      +2.730      -0.517 to +0.322
-``u_node[3]``               0      +0.856       +0.354      +1.128      -0.856 to +0.354
-``u_node[3]``               1      +1.107       +0.311      +2.484      -1.107 to +0.311
-``u_node[4]``               0      +1.072       +0.429      +1.203      -1.072 to +0.429
-``u_node[4]``               1      +1.021       +0.339      +3.135      -1.021 to +0.339
-==========================  =====  ===========  ==========  ==========  ===================
+==========================  =====  ==============================  ==============================
+Macro                       Port   Earlier by, at ss (ns), set by  Later by, at ff (ns), set by
+==========================  =====  ==============================  ==============================
+``u_delay_int``             0      1.147, reset chip select        0.155, write data hold
+``u_delay_int``             1      1.848, reset chip select        0.334, input hold
+``u_delay_key``             0      1.152, reset chip select        0.328, input hold
+``u_delay_key``             1      1.820, reset chip select        0.453, input hold
+``u_fifo``                  0      2.298, reset chip select        0.217, input hold
+``u_fifo`` (report_clk)     1      10.260, read data hold          0.361, input hold
+``u_node[0]``               0      0.810, node-walk address        0.388, input hold
+``u_node[0]``               1      1.370, node-walk address        0.351, input hold
+``u_node[1]``               0      1.390, node-walk address        0.514, input hold
+``u_node[1]``               1      0.535, node-walk address        0.305, input hold
+``u_node[2]``               0      0.950, reset chip select        0.408, input hold
+``u_node[2]``               1      0.517, reset chip select        0.322, input hold
+``u_node[3]``               0      0.856, reset chip select        0.354, input hold
+``u_node[3]``               1      1.107, node-walk address        0.311, input hold
+``u_node[4]``               0      1.072, node-walk address        0.429, input hold
+``u_node[4]``               1      1.021, reset chip select        0.339, input hold
+==========================  =====  ==============================  ==============================
 
-Every window holds the pin's place, and the narrowest is 0.839 ns wide
-(port 1 of ``u_node[2]``). The late bound is set by the inputs' hold at
-the fast corner on every pin, never by the read data, whose half period
-keeps at least 1.068 ns. The early bound of the node SRAMs is the
-address setup of the node walk, 0.517 to 1.390 ns. The builder balances
-each pin to the mean of its registers, as in the block, which keeps
-every pin inside its window, and no pin needs a latency of its own. The
-FIFO's read port's early bound is set by the read data's hold on
-``report_clk``.
+Every pin's place lies inside its window. A later pin is bounded by the
+hold of its inputs at the fast corner on every pin, never by the read
+data, whose half period keeps at least 1.068 ns at ss_100C_1v60. An
+earlier pin is bounded by the node walk's address on six node ports, by
+the read data's hold on the FIFO's read port, and by the chip select from
+the reset synchronizer on the others. The builder balances each pin
+to the mean of its registers, as in the block, which keeps every pin
+inside its window, and no pin needs a latency of its own.
+
+The table gives the grade's trees on the final layout of run 35 by the
+block's clock tree check, at each corner on its own extraction. Levels
+count buffers, and the second figure counts the clock gates too. The
+worst clock slew at any clock pin is 0.393 ns at ss_100C_1v60, 0.269 ns
+at tt_025C_1v80 and 0.212 ns at ff_n40C_1v95, against the 0.5 ns limit.
+
+================  ======  ==========  ==============  =========  =====
+Clock, corner     Levels  With gates  Insertion (ns)  Skew (ns)  Cells
+================  ======  ==========  ==============  =========  =====
+core_clk, ss      7-11    8-12        3.674-3.906     0.233      794
+core_clk, tt      7-11    8-12        2.090-2.276     0.186      794
+core_clk, ff      7-11    8-12        1.334-1.465     0.132      794
+report_clk, ss    4       4           1.576-1.608     0.032      10
+report_clk, tt    4       4           0.922-0.937     0.015      10
+report_clk, ff    4       4           0.604-0.614     0.010      10
+================  ======  ==========  ==============  =========  =====
+
+The tree of ``core_clk`` is deeper than the block's (6 to 8 levels and
+613 cells in run 30, section 4.3) and draws 10.77 mW at ss_100C_1v60 by
+the same check, against 7.56 mW in run 30. The depth comes with the
+updated kit and not with the period: trial 35a, the frozen RTL
+synthesized and laid out at 12.5 ns on the updated kit with the same
+flow, builds 8 to 11 levels with 843 cells and draws 8.71 mW at
+ss_100C_1v60, as the compact derivative's tree on the same kit is deeper
+too (section 10.5). The grade's tree has the lower skew of the two, and
+its cost is in clock power (section 12.6).

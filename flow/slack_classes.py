@@ -16,13 +16,19 @@ import sys
 # Path classes of the grade's timing plan (specification, section 12),
 # first match wins: (name, test on endpoint and startpoint)
 NODE_MACRO = r"u_ensemble\.u_node\[\d\]\.u_sram\.u_macro"
+RESET_SYNC = r"u_(core|report)_reset_sync\.stage2"
+SCAN_PORT = r"(scan_in|scan_out|scan_en|test_mode)"
 CLASSES = [
     ("reset recovery", lambda e, s: re.search(r"/(RESET_B|SET_B)$", e)),
+    ("reset to SRAM selects", lambda e, s: re.match(RESET_SYNC, s) and re.search(r"\.u_macro/csb", e)),
+    ("reset, other", lambda e, s: re.match(RESET_SYNC, s)),
     ("clock gate enable", lambda e, s: re.search(r"/GATE$", e)),
-    ("node-walk address", lambda e, s: re.match(NODE_MACRO + r"/(addr|csb)0", e)),
+    ("node-walk address", lambda e, s: re.match(NODE_MACRO + r"/(addr|csb)[01]", e)
+        and re.match(r"u_ensemble\.u_engine\[\d+\]\.u_walk\.", s)),
     ("SRAM read data, node", lambda e, s: re.match(NODE_MACRO + "/", s)),
     ("SRAM read data, other", lambda e, s: re.search(r"\.u_macro/", s)),
     ("SRAM inputs, other", lambda e, s: re.search(r"\.u_macro/", e)),
+    ("scan and test ports", lambda e, s: re.match(SCAN_PORT, s) or re.match(SCAN_PORT, e)),
     ("input port", lambda e, s: "/" not in s),
     ("output port", lambda e, s: "/" not in e),
     ("association lane minimum", lambda e, s: re.match(r"u_assoc\.stage3_(key|address)", e)),
@@ -81,11 +87,35 @@ def bin_labels():
     return labels
 
 
+def expect(tables):
+    wrong = 0
+    for path in tables:
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                if line.startswith("#") or not line.strip():
+                    continue
+                fields = line.rstrip("\n").split("\t")
+                if len(fields) != 3:
+                    print("slack_classes: %s line %d does not parse: %s" % (path, number, line.strip()))
+                    return 1
+                found = path_class(fields[0], fields[1])
+                if found != fields[2]:
+                    print("FAIL %s line %d: %s from %s is '%s', expected '%s'" % (path, number, fields[0], fields[1], found, fields[2]))
+                    wrong += 1
+                else:
+                    print("PASS %s from %s: %s" % (fields[0], fields[1], found))
+    return 1 if wrong else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("tables", nargs="+")
     parser.add_argument("--failing", type=int, default=40, help="failing endpoints listed per table")
+    parser.add_argument("--expect", action="store_true",
+                        help="the tables give endpoint, startpoint and the expected class; fail on any other class")
     args = parser.parse_args()
+    if args.expect:
+        sys.exit(expect(args.tables))
     for path in args.tables:
         header, rows = read_table(path)
         print("== %s (%s)" % (path, header))
