@@ -479,6 +479,126 @@ covers it. SP-1 to SP-5 are serious.
      - Specification, section 11
      - Section 11.4
 
+2.3 90 MHz grade
+----------------
+
+The timing plan and floorplan of ``dfc_fast`` (dfc specification,
+sections 12.1 to 12.5) were read against the requirements and the grade's
+limits after the report of the frozen RTL at 11.111 ns and before the
+sign-off run, looking for faults in the budgets at the new period, the
+half-period SRAM paths, hold at the fast corner, the ports and the
+drop-in. The table gives each finding with its failing case, its fix and
+the run or test that covers it. FG-1 and FG-2 are serious. No RTL was
+changed, before or after the reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 16 12
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - FG-1
+     - The endpoint report put only port 0 of a node SRAM in the node
+       walk, so the odd engines' walk on port 1 fell under other SRAM
+       inputs, and chip selects from the reset synchronizer counted as
+       node walk. The plan gave the node walk +0.810 ns where port 1 of
+       ``u_node[1]`` keeps +0.535 ns.
+     - Serious
+     - The class takes both ports and only paths from the walk, and the
+       reset's chip selects are a class of their own. A table of known
+       endpoints, port 1 among them, tests the classifier, and a copy with
+       one class changed must fail.
+     - ``make check-slack-classes`` (in CI); specification, sections
+       12.3 to 12.5
+     - Node walk +0.535 ns in run 35
+   * - FG-2
+     - The synchronized core reset had no budget. It crosses the die
+       through about 20 buffers that take 7 to 9 ns of the period, run
+       30's reset recovery of +1.346 ns becomes -0.001 ns at 11.111 ns,
+       and its chip select to ``u_delay_int`` was the worst path at
+       placement (+0.277 ns).
+     - Serious
+     - Reset recovery and reset to chip selects are rows of the budget,
+       and the plan names a reset tree bounded by macro column as the
+       change that a faster grade would need.
+     - Specification, sections 12.1 and 12.3; sign-off of run 35
+     - Recovery +2.450, chip selects +0.517 ns in run 35
+   * - FG-3
+     - The budget table counted six classes that would miss where its own
+       rows gave seven, left out the alignment unit, the scan ports and
+       the reset, and took the core's loss from the FIFO's read, which
+       runs on ``report_clk``.
+     - Minor
+     - The table is built from every class of run 30's report, with the
+       scan ports at 8.555 ns and the FIFO read on ``report_clk``. Nine
+       classes would miss.
+     - Specification, section 12.1
+     - Stated
+   * - FG-4
+     - The clock gate enables were budgeted at the full 10.778 ns, and
+       the plan placed them inside one band, but the worst enable is
+       captured 1.836 ns early at its gate and runs about 590 um from an
+       ingress configuration register to the association's gates.
+     - Minor
+     - The budget is the period less the arrival difference, 8.942 ns
+       on the worst enable, and the enable is named as a path that
+       crosses bands.
+     - Specification, sections 12.1 and 12.4
+     - +0.241 ns in run 35
+   * - FG-5
+     - The skew budget took the placement goal's 0.556 ns below zero as
+       time that the tree could spend, which has the sign the wrong way
+       round.
+     - Minor
+     - The local skew that a path tolerates is its placement slack less
+       the 0.10 ns kept for the routed wires, 0.18 to 0.31 ns on the
+       tightest paths, against the builder's 0.20 ns aim.
+     - Specification, section 12.2
+     - Skew 0.233 ns at ss in run 35
+   * - FG-6
+     - The plan kept the block's clock script and reported none of the
+       grade's trees, which are deeper (7 to 11 levels, 794 cells) and
+       draw 10.77 mW at ss against 7.56 mW in run 30.
+     - Minor
+     - The grade's trees are given at every corner with their slew, and
+       trial 35a, the frozen RTL at 12.5 ns on the updated kit, shows
+       that the depth comes with the kit (8 to 11 levels, 843 cells).
+     - Own clock tree check of run 35; trial 35a
+     - Stated, not removed
+   * - FG-7
+     - The SRAM clock-pin windows added a setup bound at ss to a hold
+       bound at ff as if they were the same nanoseconds.
+     - Note
+     - Each bound is given at its own corner with the pin group that sets
+       it, and no width is formed.
+     - Specification, section 12.5
+     - Stated
+   * - FG-8
+     - The pin check took whatever the block's build folder held as its
+       reference, so a shared change that moved a pin in both layouts
+       passed, and CI never compared the grade with the block.
+     - Minor
+     - The check requires the reference's SHA-1 to be run 30's, and an
+       excerpt of run 30's outline and pins, generated from that DEF,
+       lets CI compare the grade's placement with it.
+     - ``make fast-own-checks`` (``check-pins``); ``make ci``
+       (``check-fast-pins-placed``)
+     - Passes on run 35, fails on a moved pin
+   * - FG-9
+     - Small figures: the cell count of the grade's synthesis named no
+       source, 5.777 ns was truncated where 5.778 ns is the rounded
+       figure, and no check held the placement goal.
+     - Note
+     - The counts name the sign-off's count, the budget reads 5.778 ns,
+       and an own check compares the placement's slack with the goal,
+       with a planted fault.
+     - ``make check-placement-goal-fault`` (in CI)
+     - Passes on run 35 (+0.408 ns)
+
 3 Verification
 ==============
 
@@ -498,5 +618,7 @@ Every case is covered by a run on the frozen RTL or on its final layout
 of the ECO of run 31 on the updated kit, which gave SIGNOFF PASS. The
 cases of the compact derivative are covered by run 32 and its sign-off,
 which gave SIGNOFF PASS, and those of its spare cells and of the ECO by
-runs 33 and 34, whose sign-off runs gave SIGNOFF PASS. No other case is
-open.
+runs 33 and 34, whose sign-off runs gave SIGNOFF PASS. The cases of the
+90 MHz grade are covered by run 35, its own checks and CI. FG-6 is stated
+but not removed: the grade's deeper tree of the updated kit stays. No
+other case is open.

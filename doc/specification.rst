@@ -1802,8 +1802,9 @@ while every other wire is held. No cell is added, removed, moved or
 resized, no filler is touched, and no buffer is added. Slew or timing that
 a long new connection breaks is mended with the group's spare buffers. The
 ECO's configuration sets its goals: no cell added, removed, moved or
-resized, the spare cells used, and a bound on the nets rerouted, derived
-from the patch (section 11). The clock tree is held, so this configuration
+resized, and a bound on the nets rerouted, derived from the patch
+(section 11). No sign-off figure counts the spare cells used, so the
+block's own spare check counts them. The clock tree is held, so this configuration
 cannot use a spare flop. A fix that needs a register must take the clock
 tree out of the frozen items, with its reason and a check of the tree's
 other sinks.
