@@ -525,14 +525,19 @@ check-slack-classes:
 # Worst setup and hold slack into and out of every SRAM pin group on the
 # final layout, setup at the slow corner and hold at the fast one, each on
 # its own extraction
+# (SRAM_PATHS_SLOW_SPEF and SRAM_PATHS_FAST_SPEF can name the sign-off
+# run's extraction instead)
+SRAM_PATHS_SLOW_SPEF ?= $(BUILD)/final/$(BLOCK).spef
+SRAM_PATHS_FAST_SPEF ?= $(BUILD)/final/$(BLOCK)_min.spef
+
 .PHONY: sram-paths
 sram-paths: $(BUILD)/final/$(BLOCK).odb flow/sram_paths.tcl
 	@mkdir -p $(BUILD)/analysis
-	SIGNOFF_ROLE=slow SRAM_PATHS_ODB=$(BUILD)/final/$(BLOCK).odb SRAM_PATHS_SPEF=$(BUILD)/final/$(BLOCK).spef \
+	SIGNOFF_ROLE=slow SRAM_PATHS_ODB=$(BUILD)/final/$(BLOCK).odb SRAM_PATHS_SPEF=$(SRAM_PATHS_SLOW_SPEF) \
 	    SRAM_PATHS_SDC=$(SDC) SRAM_PATHS_LIBERTY="$(SLOW_LIBERTY) $(MACRO_LIBERTY)" \
 	    SRAM_PATHS_REPORT=$(BUILD)/analysis/sram_paths_slow.rpt \
 	    $(call run_layout,flow/sram_paths.tcl,$(BUILD)/analysis/sram_paths_slow.log)
-	SIGNOFF_ROLE=fast SRAM_PATHS_ODB=$(BUILD)/final/$(BLOCK).odb SRAM_PATHS_SPEF=$(BUILD)/final/$(BLOCK)_min.spef \
+	SIGNOFF_ROLE=fast SRAM_PATHS_ODB=$(BUILD)/final/$(BLOCK).odb SRAM_PATHS_SPEF=$(SRAM_PATHS_FAST_SPEF) \
 	    SRAM_PATHS_SDC=$(SDC) SRAM_PATHS_LIBERTY="$(FAST_LIBERTY) $(MACRO_LIBERTY)" \
 	    SRAM_PATHS_REPORT=$(BUILD)/analysis/sram_paths_fast.rpt \
 	    $(call run_layout,flow/sram_paths.tcl,$(BUILD)/analysis/sram_paths_fast.log)

@@ -23,7 +23,7 @@ on the west edge. The table lists every port.
 =================  =====  =====  ============  ==========================================
 Port               Dir    Width  Clock         Function
 =================  =====  =====  ============  ==========================================
-``core_clk``       in     1                    Core clock, 80 MHz
+``core_clk``       in     1                    Core clock, 80 MHz (90 MHz in section 9)
 ``core_rst_n``     in     1                    Core reset, active low
 ``report_clk``     in     1                    Result link clock, 50 MHz, asynchronous
 ``report_rst_n``   in     1                    Result link reset, active low
@@ -456,3 +456,27 @@ The block classifies one normal event every eight ``core_clk`` cycles
 result link takes words as they come. A configuration packet stalls the
 normal stream until the pipeline has drained, about 40 cycles. The result
 FIFO holds 256 words, which covers 25.6 us of a stalled link at full rate.
+
+9 90 MHz grade
+==============
+
+The 90 MHz grade ``dfc_fast`` is the same design with ``core_clk`` at up
+to 90 MHz (11.111 ns). Its ports, words, registers, pairing, features,
+resets and ordering are those of sections 1 to 8, and it adds no pipeline
+stage, so every latency in ``core_clk`` cycles is the block's and the
+``identity`` register reads the same value. The table gives the figures
+that follow from the clock.
+
+=========================================  =============  =============
+Figure                                     80 MHz         90 MHz
+=========================================  =============  =============
+Events classified per second               10 M           11.25 M
+Scan start to classification word          462.5-475 ns   411.1-422.2 ns
+Scan start to FIFO write                   487.5-500 ns   433.3-444.4 ns
+Reset assertion through the core           37.5 ns        33.3 ns
+synchronizer
+Stalled link covered by the FIFO           25.6 us        22.8 us
+=========================================  =============  =============
+
+The minimum reset length stays 160 ns, because the ``report_clk`` side
+sets it.
