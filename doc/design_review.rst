@@ -593,7 +593,8 @@ changed, before or after the reading.
        source, 5.777 ns was truncated where 5.778 ns is the rounded
        figure, and no check held the placement goal.
      - Note
-     - The counts name the sign-off's count, the budget reads 5.778 ns,
+     - The count is the sign-off's synthesized cells (19,793), the
+       budget reads 5.778 ns,
        and an own check compares the placement's slack with the goal,
        with a planted fault.
      - ``make check-placement-goal-fault`` (in CI)

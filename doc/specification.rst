@@ -2207,7 +2207,8 @@ columns and positions (section 6.2).
 
 The bands and channels follow from the macros, the logic area and the
 SRAM pins, and none of them depends on the period. Synthesis gives
-19,782 cells by the sign-off's count against the block's 19,466, so the
+19,793 cells against the block's 19,466 (the sign-off's synthesized
+cells of runs 35 and 30), so the
 bands take the block's shares, and the channels keep their widths for the
 same pin counts. The floorplan script's derivation asks for 5,958,510 um2
 of core, 0.18% more than the frozen outline's 5,947,966 um2, and puts the

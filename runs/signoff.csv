@@ -57,3 +57,17 @@ dfc_eco,setup_slack_ns,0.370893
 dfc_eco,synth_cells,24229
 dfc_eco,timed_endpoints,44616
 dfc_eco,wire_length_um,2.1228e+06
+dfc_fast,bench_cycles_per_pair,8
+dfc_fast,cell_area_um2,391325
+dfc_fast,core_area_um2,5.94797e+06
+dfc_fast,die_area_um2,6.16163e+06
+dfc_fast,excepted_endpoints,1652
+dfc_fast,exceptions,16
+dfc_fast,hold_slack_ns,0.104504
+dfc_fast,max_delays_ns,61.111
+dfc_fast,period_ns,11.111
+dfc_fast,power_mw,109.964
+dfc_fast,setup_slack_ns,0.438034
+dfc_fast,synth_cells,19793
+dfc_fast,timed_endpoints,44616
+dfc_fast,wire_length_um,2.08848e+06
