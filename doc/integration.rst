@@ -835,6 +835,14 @@ Port slacks against run 33                             34    188 ports within 1 
 Scan shift, four-state reset, clock tree, floorplan,   34    Pass, 6 spares used
 spare cells
 View checks                                            34    Pass
+90 MHz grade sign-off                                  35    SIGNOFF PASS, 29 checks passed
+Setup slack, func, ss_100C_1v60, at 11.111 ns          35    +0.438 ns
+Hold slack, func and shift, ff_n40C_1v95               35    +0.105 ns
+DRC, router violations, LVS                            35    0, 0, pass
+Outline, pins and LEF view against run 30              35    Equal
+Scan shift, four-state reset, clock tree, floorplan,   35    Pass
+placement goal
+View checks                                            35    Pass
 =====================================================  ====  =========================================
 
 The sign-off run of the ECO database of run 31 on the updated kit gives
@@ -845,7 +853,7 @@ The list gives what is still open.
 
 - The SRAM macros have typical views only, so every figure on an SRAM path
   (sections 5 and 8.3), the SRAM share of the power and the IR drop are
-  estimates for all four databases.
+  estimates for all five databases.
 - The flow holds every SRAM input to 0.5 ns through a run-time copy of
   the SRAM views, and its slew report on the sign-off extraction of run 30
   finds at most 0.352 ns, at an SRAM address pin at ss_100C_1v60. The
@@ -869,7 +877,170 @@ The list gives what is still open.
   feature unit's clock gates by destination in the frozen RTL, would
   remove it, and neither was built. Setup and hold are met with the tree
   as it is, and the hand-off views carry its latency.
+- The 90 MHz grade's SRAM setup budgets are 0.38 to 1.19 ns narrower
+  than the block's (section 12.4), and its tree of ``core_clk`` is as
+  deep as the derivative's (7 to 11 levels in run 35), which the updated
+  kit brings. Its power at 90 MHz keeps the stated 5 mW of each macro.
 - The hold slack at ff_n40C_1v95 is +0.071 ns in run 30 and +0.102 ns in
   run 33, with the hold repair's 0.04 ns margin taken on the flow's own
   extraction. The SRAM inputs keep +0.159 ns in run 30 and +0.166 ns in
   run 33 (sections 5 and 8.3).
+
+12 90 MHz grade
+===============
+
+``dfc_fast`` is the block at 90 MHz on the updated kit (dfc specification,
+section 12). Its RTL is the frozen RTL of the block, so its function,
+ports, registers, modes, resets and latency in cycles are those of
+sections 1 to 4, and this section gives only what the clock and the
+layout change. Its figures are those of run 35, whose sign-off run gave
+SIGNOFF PASS.
+
+12.1 Drop-in
+------------
+
+The grade takes the block's place in the chip. The die is the block's
+3040.14 x 2026.76 um, every one of the 190 signal pins stands at run 30's
+position with run 30's layer and size (section 2), and the supply pins
+are the same met5 straps of VDD and VSS (section 6.1). The macros sit at
+run 30's positions. The own pin check (``make fast-own-checks``, step
+``check-pins``) compares the outline, every pin and both supply pins of
+run 35's DEF with the DEF of run 30, which it takes only with run 30's
+SHA-1, and the LEF view of the grade with the block's. It passes with no
+difference in the DEF, and the LEF views differ only in the antenna
+figures of the pins, which follow the routing. A chip floorplan made for
+the block therefore needs no change.
+
+12.2 Port timing at 90 MHz
+--------------------------
+
+The external delays of section 4 stay as they are in nanoseconds, so the
+chip delivers and takes the front end's words within the same 5.0 ns of
+the clock edge, and the block absorbs the shorter period. The scan and
+test ports keep 20% of the period, 2.222 ns at 11.111 ns. The table gives
+the budgets in functional mode.
+
+============  ==============================================  =============  =============
+Clock         Ports                                           Input delay    Output delay
+============  ==============================================  =============  =============
+core_clk      ``normal_valid``, ``normal_data``,              5.0 ns
+              ``oblique_valid``, ``oblique_data``
+core_clk      ``normal_ready``, ``oblique_ready``                            5.0 ns
+report_clk    ``result_ready``                                9.0 ns
+report_clk    ``result_valid``, ``result_data``                              9.0 ns
+core_clk      Scan and test ports                             2.222 ns       2.222 ns
+report_clk    ``scan_in[8]``, ``scan_out[8]``                 4.0 ns         4.0 ns
+============  ==============================================  =============  =============
+
+The hand-off SDCs count the port delays from a reference pin of each
+clock, as section 7.3 describes. The table gives the reference pins of
+run 35 with their mean latencies.
+
+==============  ==================================================  ============  ============  ============
+Clock           Reference pin                                       ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+                                                                    (ns)          (ns)          (ns)
+==============  ==================================================  ============  ============  ============
+``core_clk``    ``u_assoc.staged_time[0][9]$_DFFE_PP_/CLK``         3.738         2.050         1.366
+``report_clk``  ``u_egress.read_pointer[8]$_DFF_PN0_/CLK``          1.580         0.897         0.609
+==============  ==================================================  ============  ============  ============
+
+The tree of ``core_clk`` has 7 to 11 buffer levels, or 8 to 12 with the
+clock gates, against 6 to 8 in run 30, so its mean latency at
+ss_100C_1v60 is 0.35 ns later than run 30's 3.390 ns (section 7.3). The
+depth comes with the updated kit, not with the period (dfc
+specification, section 12.5).
+
+12.3 Latency and throughput
+---------------------------
+
+Every latency in ``core_clk`` cycles is the block's, because the grade
+adds no pipeline stage. At 11.111 ns an event's classification word is
+ready 411.1 to 422.2 ns after its scan starts and written into the FIFO
+433.3 to 444.4 ns after, against 462.5 to 500 ns at 80 MHz. The block
+classifies 11.25 M events/s, and the sign-off bench measures 8.0 cycles a
+pair on the sustained workload at 11.11 ns. The result FIFO covers
+22.8 us of a stalled link at that rate, and the delay line a lead of the
+oblique beam of 448 / 11.25 M/s = 39.8 us. The result link at 50 MHz
+empties the FIFO at 4.4 times the event rate (dfc interface
+specification, section 9).
+
+12.4 SRAM timing budget
+-----------------------
+
+The budgets are formed as in section 5, from the worst slack of each pin
+group of run 35 on its sign-off extraction (SRAM path report at
+ss_100C_1v60 for setup and ff_n40C_1v95 for hold). Every figure is an
+estimate. The table gives the budgets.
+
+====================================  ==============  ===========  ===========  ==========================  ===========
+Macro figure, pin group               Corner          Timed with   Worst        Worst path                  Budget
+                                                      (ns)         slack (ns)                               (ns)
+====================================  ==============  ===========  ===========  ==========================  ===========
+Read data, clock to output            ss_100C_1v60    1.005        +1.037       ``u_node[1]``               2.04
+Setup, address                        ss_100C_1v60    0.219        +0.698       ``u_node[1]``               0.92
+Setup, chip select and write enable   ss_100C_1v60    0.219        +0.460       ``u_node[2]``               0.68
+Setup, write data and mask            ss_100C_1v60    0.219        +2.648       ``u_node[3]``               2.87
+Hold, every input pin                 ff_n40C_1v95    -0.062       +0.139       ``u_align.u_delay_int``     +0.077
+                                                                                write data
+====================================  ==============  ===========  ===========  ==========================  ===========
+
+The shorter period takes most of the setup budgets. The address budget of
+0.92 ns is 0.85 ns narrower than the block's (section 5), the chip select
+budget 1.19 ns and the read data budget 0.38 ns narrower, and the hold
+budget 0.020 ns narrower. The address budget is set by the node walk on
+port 1 of ``u_node[1]`` and the chip select budget by the synchronized
+reset, which reaches every SRAM's chip select (dfc specification, section
+12.1). A chip that takes the grade must therefore judge slow and fast
+views of the macros against this table, and the grade leaves less room
+for macro views slower than the derated typical ones than the block does.
+The read data keeps +5.629 ns of hold slack at ff_n40C_1v95.
+
+12.5 Power and IR drop at 90 MHz
+--------------------------------
+
+The sign-off run of run 35 gives 109.96 mW on the sustained workload of
+the testbench at 90 MHz (288.5 us, 31,722 nJ). The table gives its split
+beside the block's at 80 MHz (section 6.2). The figure is an estimate,
+because the SRAM part rests on a stated figure and the macros' typical
+views.
+
+==========================================  =============  =============
+Part                                        Run 35 (mW)    Run 30 (mW)
+==========================================  =============  =============
+Internal                                    56.96          50.16
+Switching                                   12.87          10.62
+Leakage                                     0.13           0.13
+SRAM macros, stated (8 x 5 mW)              40.00          40.00
+Total                                       109.96         100.91
+Clock network, part of the total            10.34          8.34
+SRAM macros, stated and Liberty             77.72          73.68
+==========================================  =============  =============
+
+The logic's power rises by 9.2 mW, about as the clock (12.5%) and the
+deeper tree of the updated kit add. The stated 5 mW of each macro is the
+block's figure and is not scaled with the clock, so the total is an
+estimate that the macros' own views must confirm. The static drop of run
+35 is 1.44 mV (0.080%) on VDD, at ``u_node[4]``, and 1.35 mV (0.075%) on
+VSS, at ``u_node[1]``, with the met5 pins as ideal sources, so the chip
+grid keeps 2.92% of the supply as for the block (section 6.3).
+
+12.6 Telling the grades apart
+-----------------------------
+
+The two grades have the same RTL, so the ``identity`` register reads the
+same value in both, and software cannot tell them apart and does not need
+to: their function is the same at any ``core_clk`` up to the grade's
+frequency. A chip tells them apart by the views that it integrates, whose
+manifest names the configuration (``"configuration": "dfc_fast"``), and by
+the clock that it gives the block. The grade is signed off at 11.111 ns
+only. At a longer period every setup check of the grade gains time and no
+hold check changes, but no sign-off run of the grade at 12.5 ns was made.
+
+12.7 Views
+----------
+
+``make fast-views`` writes the views of run 35 to
+``build/dfc_fast/views/`` on the updated kit, with the files of section
+7.2, and ``make check-fast-views`` passes on them. The constraints of the
+views are those of the grade, with ``core_clk`` at 11.111 ns. A chip
+takes one of the sets of section 7.1 or this one, and no other.
