@@ -51,6 +51,9 @@ Final layout                   Run 30, signed off, with its kit-update ECO
                                in run 31
 Compact derivative             ``dfc_compact``, 2525.40 x 1683.60 um on the
                                updated kit, run 32 (section 10)
+90 MHz grade                   ``dfc_fast``, the block's outline and pins at
+                               11.111 ns on the updated kit, run 35
+                               (section 12)
 =============================  ==============================================
 
 The RTL is frozen at commit f60430b, the last change to the RTL, and the
@@ -2305,3 +2308,41 @@ flow, builds 8 to 11 levels with 843 cells and draws 8.71 mW at
 ss_100C_1v60, as the compact derivative's tree on the same kit is deeper
 too (section 10.5). The grade's tree has the lower skew of the two, and
 its cost is in clock power (section 12.6).
+
+12.6 Layout of run 35
+---------------------
+
+Run 35 is the grade's layout: the frozen RTL synthesized at 11.111 ns on
+the updated kit, the block's floorplan and clock plan, and the block's
+flow from synthesis to GDS (``make fast``), whose sign-off run gave
+SIGNOFF PASS. The table gives it beside the block's run 30. Slacks are
+worst slacks by the sign-off run, setup at ss_100C_1v60 and hold at
+ff_n40C_1v95, with derates and uncertainty included. Every figure on a
+path through an SRAM, and the power, rest on the SRAMs' typical views and
+are estimates.
+
+=================================  ==============  ==============  ======================================
+Figure                             Run 30          Run 35          Basis
+=================================  ==============  ==============  ======================================
+Period of ``core_clk``             12.5 ns         11.111 ns       Sign-off
+Setup slack after placement        +0.442 ns       +0.408 ns       The placement stage's report
+Setup slack, func                  +0.460 ns       +0.438 ns       Sign-off
+Hold slack, func and shift         +0.071 ns       +0.105 ns       Sign-off
+Synthesized standard cells         19,466          19,793          Sign-off
+Placed standard cells              24,382          25,118          Sign-off
+Standard-cell area                 386,341 um2     391,325 um2     Sign-off
+Utilization                        44.2%           44.3%           Sign-off
+Routed wire                        2.123 m         2.088 m         Sign-off
+Clock levels, core_clk             6-8 (7-8)       7-11 (8-12)     Own check, buffers (with gates)
+Skew, core_clk, ss_100C_1v60       0.264 ns        0.233 ns        Own check
+Skew, core_clk, sign-off           0.300 ns        0.193 ns        Sign-off
+Power on the workload              100.91 mW       109.96 mW       Sign-off, tt_025C_1v80
+Clock network power                8.34 mW         10.34 mW        Sign-off, tt_025C_1v80
+Static IR drop, worse rail         0.076%          0.080%          Sign-off, met5 pins as ideal sources
+DRC, router violations, LVS        0, 0, pass      0, 0, pass      Sign-off
+=================================  ==============  ==============  ======================================
+
+The grade meets 11.111 ns with the block's RTL, floorplan and clock plan.
+It places 736 cells and 4,984 um2 more than run 30, of which synthesis at
+11.111 ns gives 327 cells and the repairs the rest, the sizing and
+buffering that section 12.3 found the nine classes to need.
