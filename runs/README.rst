@@ -98,6 +98,11 @@ Run  Stage       WNS ns   TNS ns   Hold   Overflow  DRC    Area um2 (util)      
 33   final       +0.403   0.000    0.111  n/m       0      n/m (64%)            `release_1_4.rst`_
 33   sign-off    +0.426   0.000    0.102  n/m       0      402,853 (64.2%)      `release_1_4.rst`_
 34   ECO         +0.426   0.000    0.101  n/m       0      402,853 (64.2%)      `release_1_4.rst`_
+35   place       +0.408   0.000    0.130  n/m       n/r    n/m (44.1%)          `release_1_5.rst`_
+35   cts         +0.372   0.000    0.101  n/m       n/r    n/m (44%)            `release_1_5.rst`_
+35   final       +0.241   0.000    0.121  16        0      n/m (44%)            `release_1_5.rst`_
+35   sign-off    +0.438   0.000    0.105  16        0      391,325 (44.3%)      `release_1_5.rst`_
+35a  final       +0.627   0.000    0.102  n/m       0      n/m (44%)            `release_1_5.rst`_
 ===  ==========  =======  =======  =====  ========  =====  ===================  ===========================
 
 In the table, n/m is a figure that the run did not measure and n/r a
@@ -121,6 +126,8 @@ Run 32 and its trials 32a to 32w are the compact derivative
 tracks over capacity of the routing stage's global route, which keeps 20%
 of every layer back (none of them left an edge short of tracks but 32w,
 with 61).
+Run 35 is the 90 MHz grade ``dfc_fast`` at 11.111 ns, whose slacks are
+timed against that period, and trial 35a the same flow at 12.5 ns.
 
 .. _synthesis_size.rst: synthesis_size.rst
 .. _placement.rst: placement.rst
@@ -132,3 +139,4 @@ with 61).
 .. _release_1_2.rst: release_1_2.rst
 .. _release_1_3.rst: release_1_3.rst
 .. _release_1_4.rst: release_1_4.rst
+.. _release_1_5.rst: release_1_5.rst
