@@ -12,13 +12,15 @@ sends one 32-bit result a normal event through a 256-word SRAM FIFO to a
 The block is described in the dfc specification, its ports in the dfc
 interface specification and its use at chip level in the dfc integration
 notes. The derivative `dfc_compact` holds the same function in a compact
-outline on the updated kit (section 10 of the specification), and
-`dfc_compact_eco` is revision 2 made on it as a metal-only ECO (section 11).
+outline on the updated kit (section 10 of the specification),
+`dfc_compact_eco` is revision 2 made on it as a metal-only ECO (section 11),
+and `dfc_fast` is the 90 MHz grade of the block in its own outline and pin
+positions on the updated kit (section 12).
 
 ## Status
 
 The RTL is frozen at commit f60430b with ten tree engines, and the outline
-at 3040.14 x 2026.76 um. The four configurations pass their own sign-off,
+at 3040.14 x 2026.76 um. The five configurations pass their own sign-off,
 and each pass is recorded in `runs/signoff.csv`:
 
 | Configuration | Layout | `signoff run signoff/<configuration>.toml --record` |
@@ -27,9 +29,11 @@ and each pass is recorded in `runs/signoff.csv`:
 | `dfc_eco`, the kit-update ECO on run 30 | Run 31 | SIGNOFF PASS, 30 checks passed |
 | `dfc_compact`, with 75 groups of spare cells | Run 33 | SIGNOFF PASS, 29 checks passed |
 | `dfc_compact_eco`, revision 2 on run 33 | Run 34 | SIGNOFF PASS, 30 checks passed |
+| `dfc_fast`, the 90 MHz grade at 11.111 ns | Run 35 | SIGNOFF PASS, 29 checks passed |
 
-Run 30 is built by the flow of commit 94e5b89, and runs 33 and 34 by the
-flow scripts of commit b5521fd. Release 1.4 is commit b3d53e4. From a clean
+Run 30 is built by the flow of commit 94e5b89, runs 33 and 34 by the
+flow scripts of commit b5521fd, and run 35 by those of commit d3aa956,
+whose sign-off run gave the grade's figures in this README. Release 1.4 is commit b3d53e4. From a clean
 clone of it, `make signoff SIGNOFF_FLAGS=--release` passed as one command
 with all four configurations, their own checks and their views, and
 rebuilt all four DEFs byte for byte (release runs, section 5). Every
@@ -61,6 +65,13 @@ Open:
   register cannot use a spare flop.
 - The block holds 19,466 cells after synthesis against the first estimate
   of 36,000, because ten engines are the most that the parameter allows.
+- The 90 MHz grade's tree of `core_clk` is deeper than the block's (7 to
+  11 levels, 794 cells, against 6 to 8 and 613), which the updated kit
+  brings (implementation runs, release 1.5, section 3), and its SRAM
+  setup budgets are 0.38 to 1.19 ns narrower than the block's
+  (integration notes, section 12.4).
+- No release run of all five configurations from a clean clone has been
+  made yet for release 1.5.
 
 ## Targets and results
 
@@ -88,12 +99,16 @@ testbench's workload run.
 | ECO: hold at ff_n40C_1v95, updated kit | slack >= 0 | +0.066 ns (estimate) | ECO sign-off |
 | ECO: banned cells left, macros or pins moved | 0 | 0, 0 | ECO acceptance |
 | Standard cells | about 36,000 | 19,466 synthesized, 24,382 placed | Sign-off |
+| 90 MHz grade: setup at ss_100C_1v60, 11.111 ns | slack >= 0 | +0.438 ns (estimate) | Sign-off of run 35 |
+| 90 MHz grade: outline, pins and LEF view | equal to run 30's | equal | Own pin check of run 35 |
 
 ## Final layout
 
 ![Final layout of dfc](doc/images/dfc_layout.png)
 
-The picture shows the final layout of run 30, drawn by `make picture`.
+The picture shows the final layout of run 30, drawn by `make picture`. The
+90 MHz grade's layout of run 35 (`make fast-picture`) is in
+`doc/images/dfc_fast_layout.png`.
 
 ## Building and testing
 
@@ -113,6 +128,8 @@ planted faults. The main targets are listed below.
 | `make signoff SIGNOFF_FLAGS=--release` | The same, with the release bars |
 | `make views`, `make check-views` | Hand-off views of the block and their check (`eco-views` for the ECO) |
 | `make compact-TARGET` | A target for the derivative, such as `make compact` |
+| `make fast-TARGET`, `make fast-own-checks` | A target for the 90 MHz grade, such as `make fast`, and its own checks |
+| `make slack-classes`, `make fast-slack-classes` | Setup endpoints by unit and path class with a slack histogram |
 | `make rev2`, `make compact-eco` | Revision 2's patched copy and its metal-only ECO |
 | `make cts CLOCK_PLAN="part=1 ..."` | Clock trees with parts of the clock plan left out of the release |
 | `make clock-nets`, `make clock-picture` | Clock wire by layer and rule, and a picture of the clock nets |
@@ -138,6 +155,37 @@ The project needs the installed `signoff` command, which is its sign-off,
 and the PDK in `$PDK_ROOT`. The other tools, their versions and the step
 that each runs are listed in the README of `tools/`. `build/` holds every
 generated file and is never committed.
+
+## Release 1.5
+
+Release 1.5 adds `dfc_fast`, the block at 90 MHz (11.111 ns) on the
+updated kit, in the block's outline, pin positions and supply pins (run
+35). Synthesized and placed at 11.111 ns, the frozen RTL failed at eight
+endpoints of the association's lane minimum by up to 0.197 ns before the
+placement's repair and nowhere after it, so no RTL was changed, and the
+block's floorplan and clock plan stand (specification, section 12). The
+own pin check finds the grade's outline, pins and LEF view equal to run
+30's. The four released DEFs rebuild byte for byte to runs 30, 31, 33 and
+34. The runs are recorded in the implementation runs, release 1.5. The
+table compares the block with the grade.
+
+| Figure | dfc (run 30) | dfc_fast (run 35) | Source |
+|---|---|---|---|
+| Period of `core_clk` | 12.5 ns (80 MHz) | 11.111 ns (90 MHz) | Sign-off |
+| Setup slack, ss_100C_1v60 | +0.460 ns (estimate) | +0.438 ns (estimate) | Sign-off |
+| Hold slack, ff_n40C_1v95 | +0.071 ns (estimate) | +0.105 ns (estimate) | Sign-off |
+| Cells, synthesized and placed | 19,466 and 24,382 | 19,793 and 25,118 | Sign-off |
+| Standard-cell area | 386,341 um2 | 391,325 um2 | Sign-off |
+| Utilization | 44.2% | 44.3% | Sign-off |
+| Power on the workload | 100.91 mW (estimate) | 109.96 mW (estimate) | Sign-off |
+| Clock levels, core_clk, with the gates | 7-8 | 8-12 | Own |
+| Skew, core_clk, ss_100C_1v60, own check and sign-off | 0.264 and 0.300 ns | 0.233 and 0.193 ns | Own, sign-off |
+| Latency, scan start to FIFO write | 39-40 cycles, 487.5-500 ns | 39-40 cycles, 433.3-444.4 ns | Specification, section 2.7 |
+| Cycles per pair, pairs per second | 8.0, 10 M | 8.0, 11.25 M | Bench, workload |
+| Sign-off verdict | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | Sign-off |
+
+Open: the grade's deeper clock tree and narrower SRAM budgets (see the
+status above), and the release run of all five configurations.
 
 ## Release 1.4
 
