@@ -2059,9 +2059,10 @@ Ensemble, other registers            Period                            10.778   
 Ingress, other registers             Period                            10.778    +3.173    +1.826
 ===================================  ================================  ========  ========  ===========
 
-Nine classes would miss at run 30's sizes, by 0.001 to 0.954 ns. Seven of
-them are logic between registers of one unit or two neighbouring units,
-built for 12.5 ns. The lane minimum is a three-level tree of 18-bit
+Nine classes would miss at run 30's sizes, by 0.001 to 0.954 ns. Apart
+from the node walk, the reset and the egress credit, they are logic
+between registers of one unit or two neighbouring units, built for
+12.5 ns. The lane minimum is a three-level tree of 18-bit
 compares with its address select, the score sum adds five 17-bit pair
 sums, and the association's other registers hold its time and position
 differences and gate compares. Synthesis at 11.111 ns and the placement's
