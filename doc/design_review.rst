@@ -565,8 +565,11 @@ changed, before or after the reading.
        draw 10.77 mW at ss against 7.56 mW in run 30.
      - Minor
      - The grade's trees are given at every corner with their slew, and
-       trial 35a, the frozen RTL at 12.5 ns on the updated kit, shows
-       that the depth comes with the kit (8 to 11 levels, 843 cells).
+       trial 35a, the frozen RTL at 12.5 ns on the updated kit (8 to 11
+       levels, 843 cells), a clock stage with the original kit's wire
+       values (the same 804 cells) and the clock depth report part the
+       cause: the association's lane gates spread wider and the builder
+       pads the other branches.
      - Own clock tree check of run 35; trial 35a
      - Stated, not removed
    * - FG-7

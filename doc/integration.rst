@@ -879,8 +879,8 @@ The list gives what is still open.
   as it is, and the hand-off views carry its latency.
 - The 90 MHz grade's SRAM setup budgets are 0.38 to 1.19 ns narrower
   than the block's (section 12.4), and its tree of ``core_clk`` is as
-  deep as the derivative's (7 to 11 levels in run 35), which the updated
-  kit brings. Its power at 90 MHz keeps the stated 5 mW of each macro.
+  deep as the derivative's (7 to 11 levels in run 35), padded to balance
+  the association's lane gates. Its power at 90 MHz keeps the stated 5 mW of each macro.
 - The hold slack at ff_n40C_1v95 is +0.071 ns in run 30 and +0.102 ns in
   run 33, with the hold repair's 0.04 ns margin taken on the flow's own
   extraction. The SRAM inputs keep +0.159 ns in run 30 and +0.166 ns in
@@ -947,8 +947,9 @@ Clock           Reference pin                                       ss_100C_1v60
 The tree of ``core_clk`` has 7 to 11 buffer levels, or 8 to 12 with the
 clock gates, against 6 to 8 in run 30, so its mean latency at
 ss_100C_1v60 is 0.35 ns later than run 30's 3.390 ns (section 7.3). The
-depth comes with the updated kit, not with the period (dfc
-specification, section 12.5).
+tree builder pads its branches to balance the association's lane gates,
+whose registers the grade's placement spreads wider (dfc specification,
+section 12.5).
 
 12.3 Latency and throughput
 ---------------------------

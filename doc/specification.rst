@@ -2302,13 +2302,21 @@ report_clk, ff    4       4           0.604-0.614     0.010      10
 
 The tree of ``core_clk`` is deeper than the block's (6 to 8 levels and
 613 cells in run 30, section 4.3) and draws 10.77 mW at ss_100C_1v60 by
-the same check, against 7.56 mW in run 30. The depth comes with the
-updated kit and not with the period: trial 35a, the frozen RTL
-synthesized and laid out at 12.5 ns on the updated kit with the same
-flow, builds 8 to 11 levels with 843 cells and draws 8.71 mW at
-ss_100C_1v60, as the compact derivative's tree on the same kit is deeper
-too (section 10.5). The grade's tree has the lower skew of the two, and
-its cost is in clock power (section 12.6).
+the same check, against 7.56 mW in run 30. The depth does not come with
+the period: trial 35a, the frozen RTL synthesized and laid out at 12.5 ns
+on the updated kit with the same flow, builds 8 to 11 levels with 843
+cells. Nor does it come with the updated kit's wire values: the clock
+stage of run 35 rebuilt with the original kit's values builds the same
+804 cells. The clock depth report (``make fast-clock-depth`` against
+``make clock-depth``) gives the cause. The eight clock gates of the
+association's compare lanes, 336 registers each, sit one level lower in
+run 35 (level 5 against 4), their registers spread over up to 826 um
+against 718 um, and the deepest needs 1.528 ns from the gate to its last
+register against 1.438 ns. The builder balances every branch against
+them and pads the others with buffers that drive a single load, 87 of
+796 tree buffers against 29 of 614, so most registers of the south band
+sit at 8 to 11 levels against 6 to 8. The grade's tree has the lower skew
+of the two, and its cost is in clock power (section 12.6).
 
 12.6 Layout of run 35
 ---------------------

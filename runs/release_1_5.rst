@@ -97,10 +97,31 @@ of ``core_clk`` came out deeper and larger than run 30's (7 to 11 levels,
 794 cells, 10.77 mW at ss_100C_1v60 by the own check, against 6 to 8, 613
 and 7.56 mW). Trial 35a asked whether the tighter period caused it: at
 12.5 ns on the same kit and flow the tree has 8 to 11 levels and 843
-cells, so the depth comes with the updated kit and its new synthesis and
-placement. The clock script's wire capacitances of the original kit feed
-only parts of the plan that are derived and not built, so they are not
-the cause. The tree was kept, because its skew is lower than run 30's
+cells, so the depth does not come with the period. The clock stage of
+run 35 rebuilt at 4 threads with the original kit's wire values
+(``SET_RC`` of the platform) builds the same 804 tree cells, so it does
+not come with the kit's wire values either, and the clock script's wire
+capacitances of the original kit feed only parts of the plan that are
+derived and not built. The clock depth report of both layouts
+(``make fast-clock-depth``, ``make clock-depth``) gives the cause:
+
+==================================================  ============  ============
+Figure                                              Run 35        Run 30
+==================================================  ============  ============
+Tree buffers that drive a single load               87 of 796     29 of 614
+of them over less than 60 um of wire                76            16
+Level of the association's lane gates               5, one 6      4, one 5
+Span of a lane gate's 336 registers                 427-826 um    456-718 um
+Deepest gate, gate to last register                 1.528 ns      1.438 ns
+Levels of the south band's clock pins               8-11          6-8
+==================================================  ============  ============
+
+The association's compare lanes are spread wider in the grade's
+placement, their gates sit a level lower, and the builder pads the other
+branches to balance them, as it did for the feature unit's gates in the
+compact derivative (release 1.4, section 2). A placement that keeps each
+lane's 336 registers together would remove the padding; it was not tried,
+because the grade meets every slack with the tree as it is. The tree was kept, because its skew is lower than run 30's
 (0.233 against 0.264 ns by the own check, 0.193 against 0.300 ns by
 sign-off) and every slack is met. The SRAM clock pins lie inside their
 windows at 11.111 ns (specification, section 12.5).

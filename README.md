@@ -66,8 +66,9 @@ Open:
 - The block holds 19,466 cells after synthesis against the first estimate
   of 36,000, because ten engines are the most that the parameter allows.
 - The 90 MHz grade's tree of `core_clk` is deeper than the block's (7 to
-  11 levels, 794 cells, against 6 to 8 and 613), which the updated kit
-  brings (implementation runs, release 1.5, section 3), and its SRAM
+  11 levels, 794 cells, against 6 to 8 and 613), padded to balance the
+  association's lane gates (implementation runs, release 1.5, section 3),
+  and its SRAM
   setup budgets are 0.38 to 1.19 ns narrower than the block's
   (integration notes, section 12.4).
 - No release run of all five configurations from a clean clone has been
