@@ -118,9 +118,11 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, synthesis and placement, the early sign-off of both placements,
-the kit-update projection, equivalence checking of the placed netlist,
-the spare cell check, revision 2's bench, and the own checks on their
+checks, synthesis and placement, the early sign-off of the block's, the
+derivative's and the 90 MHz grade's placements, the grade's lock, design
+and bench checks, the kit-update projection, equivalence checking of the
+placed netlist, the spare cell check, revision 2's bench, the grade's
+pins against run 30, the placement goal, and the own checks on their
 planted faults. The main targets are listed below.
 
 | Command | Result |
