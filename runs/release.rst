@@ -277,6 +277,56 @@ equal those of the reused build folder but for the dates inside the GDS
 README's tables and of its release 1.4 section was compared with this
 run, and none differed.
 
+7 Release 1.5
+=============
+
+A fresh clone of commit d3aa956, with ``build/`` linked to a new empty
+folder beside the locked limits, ran ``make signoff
+SIGNOFF_FLAGS=--release`` as one command at 8 threads for each layout run
+and 10 for each sign-off. It now also builds the 90 MHz grade
+``dfc_fast``, signs it off, runs its own checks and writes and checks its
+views. The run was made in the session that built the grade, after the
+grade's sign-off run and not at the start of a session, with CI running
+beside it for part of the time. It took 3 hours 28 minutes (8.8 GB of
+memory at most), and every step passed. The lines below are taken from
+its log.
+
+::
+
+    SIGNOFF PASS dfc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    views check: all checks pass in build/dfc/views
+    views check: all checks pass in build/eco/views
+    SIGNOFF PASS dfc_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS dfc_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    compact-own-checks: every check passed
+    views check: all checks pass in build/dfc_compact/views
+    SIGNOFF PASS dfc_compact_eco: 31 passed; not applicable: rebuilt, levels, faults
+    compact-eco-own-checks: every check passed
+    views check: all checks pass in build/dfc_compact_eco/views
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dfc_fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS placement goal: worst setup slack +0.408 ns, goal -0.556 ns or better
+    pin_compare: PASS, 190 pins, 2 supply pins, outline 3040.14 x 2026.76 um, LEF view with 192 pins
+    fast-own-checks: every check passed
+    views check: all checks pass in build/dfc_fast/views
+    make signoff: every step passed
+
+The five final DEFs are byte for byte those of the recorded runs: run 30
+(SHA-1 5ff845bf), run 31 (7af1c61e), run 33 (6ffd3e33), run 34
+(08a50885) and the grade's run 35 (0913e428). Of the 172 figures of the
+block's, the derivative's and the grade's sign-off reports and the 184 of
+each ECO's, every one equals the reports of the reused build folder but
+the simulation time of the RTL bench (4.77 against 5.90 s, 4.88 against
+5.40 s, 5.69 against 6.08 s, 4.12 against 6.42 s and 5.16 against
+5.80 s), and the grade's record check finds its figures within the
+recorded ones. The grade's own-check reports (clock trees at three
+corners in both modes, pin comparison) equal those of the reused build
+folder. The five sets of views from the clone equal those of the reused
+build folder but for the dates inside the GDS, checked record by record
+with the date fields blanked, and the GDS checksums, dates and commit in
+each manifest. Each figure of the README's tables and of its release 1.5
+section was compared with this run, and none differed.
+
 6 CI on the release commits
 ===========================
 
@@ -293,4 +343,9 @@ Release  Commit                      CI
                                      after it change only documents.
 1.4      2ca7648, b2cac6a, 3bfe828   Passed in 10 to 12 minutes (release 1.4
                                      record, section 4)
+1.5      36501f3, 340edfd            Passed in 13 and 15 minutes, with the
+                                     release run of section 7 using 10 of
+                                     the machine's 15 cores at the time.
+                                     The commits after d3aa956 change only
+                                     documents and records.
 =======  ==========================  ========================================

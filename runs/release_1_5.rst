@@ -177,12 +177,26 @@ of the released configurations. After the change ``make gds eco
 compact-gds compact-eco`` left the four DEFs byte for byte those of runs
 30, 31, 33 and 34 (SHA-1 5ff845bf, 7af1c61e, 6ffd3e33, 08a50885).
 
-7 Not done
+7 Release run
+=============
+
+A fresh clone of commit d3aa956 ran ``make signoff SIGNOFF_FLAGS=--release``
+over all five configurations in 3 hours 28 minutes, and every step
+passed. The grade's sign-off with the release bars gave SIGNOFF PASS with
+30 checks (its record check now applies, 16 of 16 figures within the
+recorded ones), its own checks and views check passed, and its DEF is
+byte for byte run 35's (0913e428), beside the four released DEFs of runs
+30, 31, 33 and 34. The release runs, section 7, give the log lines and
+the comparisons.
+
+8 Not done
 ==========
 
 - No floorplan or clock trial other than 35a was built, because no path
   class needed one. The clock tree's depth on the updated kit stays.
 - The grade is signed off at 11.111 ns only, and not at 12.5 ns.
+- The release run was made in the session that built the grade, after its
+  sign-off run, and not at the start of a session.
 - The SRAM budgets at 90 MHz are 0.38 to 1.19 ns narrower than the
   block's (integration notes, section 12.4), and every one is an
   estimate.

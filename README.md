@@ -32,17 +32,18 @@ and each pass is recorded in `runs/signoff.csv`:
 | `dfc_fast`, the 90 MHz grade at 11.111 ns | Run 35 | SIGNOFF PASS, 29 checks passed |
 
 Run 30 is built by the flow of commit 94e5b89, runs 33 and 34 by the
-flow scripts of commit b5521fd, and run 35 by those of commit d3aa956,
-whose sign-off run gave the grade's figures in this README. Release 1.4 is commit b3d53e4. From a clean
-clone of it, `make signoff SIGNOFF_FLAGS=--release` passed as one command
-with all four configurations, their own checks and their views, and
-rebuilt all four DEFs byte for byte (release runs, section 5). Every
-figure of this README names the run that made it.
+flow scripts of commit b5521fd, and run 35 by those of commit d3aa956.
+Release 1.5 is commit d3aa956. From a clean clone of it, `make signoff
+SIGNOFF_FLAGS=--release` passed as one command with all five
+configurations, their own checks and their views, and rebuilt all five
+DEFs byte for byte (release runs, section 7). Every figure of this README
+names the run that made it.
 
 The own checks pass on every layout (scan shift, four-state reset, clock
-tree, floorplan and pins, ECO acceptance, spare cells), equivalence
-checking proves run 30's final netlist equal to the RTL and run 34's equal
-to revision 2's RTL, and every view set passes the views check.
+tree, floorplan and pins, ECO acceptance, spare cells, and the grade's
+outline and pins against run 30), equivalence checking proves the final
+netlists of runs 30 and 35 equal to the RTL and run 34's equal to
+revision 2's RTL, and every view set passes the views check.
 
 Open:
 
@@ -71,8 +72,6 @@ Open:
   and its SRAM
   setup budgets are 0.38 to 1.19 ns narrower than the block's
   (integration notes, section 12.4).
-- No release run of all five configurations from a clean clone has been
-  made yet for release 1.5.
 
 ## Targets and results
 
@@ -161,7 +160,7 @@ generated file and is never committed.
 
 ## Release 1.5
 
-Release 1.5 adds `dfc_fast`, the block at 90 MHz (11.111 ns) on the
+Release 1.5 is commit d3aa956. It adds `dfc_fast`, the block at 90 MHz (11.111 ns) on the
 updated kit, in the block's outline, pin positions and supply pins (run
 35). Synthesized and placed at 11.111 ns, the frozen RTL failed at eight
 endpoints of the association's lane minimum by up to 0.197 ns before the
@@ -187,8 +186,16 @@ table compares the block with the grade.
 | Cycles per pair, pairs per second | 8.0, 10 M | 8.0, 11.25 M | Bench, workload |
 | Sign-off verdict | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | Sign-off |
 
+From a clean clone of release 1.5, commit d3aa956, `make signoff
+SIGNOFF_FLAGS=--release` passed as one command in 3 hours 28 minutes with
+all five configurations, their own checks and their views: SIGNOFF PASS
+with the release bars on `dfc` (30 checks), `dfc_eco` (31), `dfc_compact`
+(30), `dfc_compact_eco` (31) and `dfc_fast` (30), and the five DEFs byte
+for byte those of runs 30, 31, 33, 34 and 35 (release runs, section 7).
+The commits after d3aa956 change only documents and records.
+
 Open: the grade's deeper clock tree and narrower SRAM budgets (see the
-status above), and the release run of all five configurations.
+status above).
 
 ## Release 1.4
 
