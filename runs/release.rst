@@ -343,9 +343,10 @@ Release  Commit                      CI
                                      after it change only documents.
 1.4      2ca7648, b2cac6a, 3bfe828   Passed in 10 to 12 minutes (release 1.4
                                      record, section 4)
-1.5      36501f3, 340edfd            Passed in 13 and 15 minutes, with the
-                                     release run of section 7 using 10 of
-                                     the machine's 15 cores at the time.
-                                     The commits after d3aa956 change only
-                                     documents and records.
+1.5      36501f3, 340edfd, da90583   Passed in 13, 15 and 15 minutes, the
+                                     first two with the release run of
+                                     section 7 using 10 of the machine's
+                                     15 cores at the time. The commits
+                                     after d3aa956 change only documents
+                                     and records.
 =======  ==========================  ========================================
