@@ -421,6 +421,49 @@ signoff-fast: $(ECO_KIT_CHECK)
 	signoff run signoff/dfc_fast.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff/dfc_fast
 
 # ----------------------------------------------------------------------
+# Low-power revision
+# ----------------------------------------------------------------------
+
+# dfc_lp is the block at 80 MHz in its outline and pin positions with its
+# SRAM ports' clocks gated, built on the updated kit from synthesis on. Any
+# target of this Makefile runs for it as lp-TARGET. Its RTL is the file
+# list of design_lp.json: the frozen files, with the revision's changed
+# modules from rtl/lp in place of their frozen namesakes. Its constraints
+# are the block's, its own scripts stand in flow/dfc_lp, and the generic
+# stages are the block's.
+LP       := dfc_lp
+LP_BUILD := build/$(LP)
+LP_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_lp.json"))["files"]))')
+
+LP_SETTINGS = CONFIG=$(LP) BUILD=$(LP_BUILD) DONT_USE="$(DONT_USE) $(BANNED_CELLS)" \
+    TECH_LEF=$(ECO_TECH_LEF) SET_RC=$(ECO_KIT)/setRC.tcl RCX_DIR=$(ECO_KIT) \
+    SLOW_LIBERTY=$(ECO_KIT)/$(notdir $(SLOW_LIBERTY)) \
+    TYPICAL_LIBERTY=$(ECO_KIT)/$(notdir $(TYPICAL_LIBERTY)) \
+    FAST_LIBERTY=$(ECO_KIT)/$(notdir $(FAST_LIBERTY)) \
+    KIT_INPUTS="$(COMPACT_KIT_INPUTS)" \
+    VIEW_KIT=updated VIEW_LIBERTY_DIR=$(ECO_KIT) VIEW_RC_RULES=$(ECO_KIT) VIEW_CONFIGURATION=$(LP) \
+    CLOCK_TREE_RC=$(ECO_KIT)/setRC.tcl RTL="$(LP_RTL)"
+
+.PHONY: lp lp-signoff-early lp-signoff-bench
+lp: $(ECO_KIT_CHECK)
+	$(MAKE) --no-print-directory gds views $(LP_SETTINGS)
+
+lp-%: $(ECO_KIT_CHECK) FORCE
+	$(MAKE) --no-print-directory $* $(LP_SETTINGS)
+
+# The early sign-off of the revision on its own placement, and its lock,
+# design and bench checks on its own RTL, for CI
+lp-signoff-early: $(ECO_KIT_CHECK)
+	$(MAKE) --no-print-directory place $(LP_SETTINGS)
+	signoff run signoff/dfc_lp.toml -j $(CHECK_THREADS) --early $(LP_BUILD)/place/$(BLOCK).def \
+	    --out $(CHECKS_DIR)/lp/signoff-early
+
+lp-signoff-bench:
+	signoff run signoff/dfc_lp.toml -j $(CHECK_THREADS) --only lock,design,bench --out $(CHECKS_DIR)/lp/signoff-bench
+
+include tb_lp/lp_bench.mk
+
+# ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
 
@@ -544,6 +587,46 @@ sram-paths: $(BUILD)/final/$(BLOCK).odb flow/sram_paths.tcl
 	paste $(BUILD)/analysis/sram_paths_slow.rpt $(BUILD)/analysis/sram_paths_fast.rpt \
 	    | awk 'NR > 1 { print $$1, $$2, $$3, "setup_ss", $$4, "hold_ff", $$10 }' | column -t \
 	    | tee $(BUILD)/analysis/sram_paths.rpt
+
+# ----------------------------------------------------------------------
+# Power by unit, kind and SRAM port
+# ----------------------------------------------------------------------
+
+# The instance power of a sign-off run (POWER_RUN, its folder) grouped by
+# unit and kind, with each SRAM port's clock edges and accesses on the
+# workload, written beside the run
+POWER_RUN ?= build/signoff/$(CONFIG)
+
+.PHONY: power-groups check-power-groups
+power-groups: flow/power_groups.py
+	python3 flow/power_groups.py --netlist $(POWER_RUN)/layout/final.v \
+	    --instances $(POWER_RUN)/power/instances.tsv --activity $(POWER_RUN)/activity/activity.tcl \
+	    --liberty $(POWER_RUN)/power/macro0.lib $(POWER_RUN)/power/macro1.lib \
+	    --report $(POWER_RUN)/report.json > $(POWER_RUN)/power_groups.rpt.new
+	mv $(POWER_RUN)/power_groups.rpt.new $(POWER_RUN)/power_groups.rpt
+	cat $(POWER_RUN)/power_groups.rpt
+
+# The grouping against a small netlist whose groups are known, then a
+# table with one group changed and a copy of the script that takes SRAM
+# port gates for register gates, each of which must fail
+check-power-groups: flow/power_groups.py
+	mkdir -p $(CHECKS_DIR)/faults
+	python3 flow/power_groups.py --netlist tests/cases/power_groups/netlist.v \
+	    --expect tests/cases/power_groups/groups.tsv > $(CHECKS_DIR)/power_groups.log \
+	    || { grep -v '^PASS' $(CHECKS_DIR)/power_groups.log; exit 1; }
+	sed -e 's/^hold12\ttop\tlogic$$/hold12\ttop\tclock buffer/' tests/cases/power_groups/groups.tsv \
+	    > $(CHECKS_DIR)/faults/power_groups.tsv
+	! cmp -s tests/cases/power_groups/groups.tsv $(CHECKS_DIR)/faults/power_groups.tsv
+	! python3 flow/power_groups.py --netlist tests/cases/power_groups/netlist.v \
+	    --expect $(CHECKS_DIR)/faults/power_groups.tsv > $(CHECKS_DIR)/faults/power_groups_table.log
+	grep -q '^FAIL hold12: grouped top / logic, expected top / clock buffer' $(CHECKS_DIR)/faults/power_groups_table.log
+	sed -e 's/network\[inst\] = "SRAM port gate"/network[inst] = "clock gate"/' flow/power_groups.py \
+	    > $(CHECKS_DIR)/faults/power_groups.py
+	! cmp -s flow/power_groups.py $(CHECKS_DIR)/faults/power_groups.py
+	! python3 $(CHECKS_DIR)/faults/power_groups.py --netlist tests/cases/power_groups/netlist.v \
+	    --expect tests/cases/power_groups/groups.tsv > $(CHECKS_DIR)/faults/power_groups_script.log
+	grep -q '^FAIL u_align.u_delay_key.u_gate0.u_cell: grouped u_align / clock gate' $(CHECKS_DIR)/faults/power_groups_script.log
+	@echo "check-power-groups: every known instance in its group, and both planted wrong groupings were found"
 
 # ----------------------------------------------------------------------
 # A script of one's own in a stage's setting, for analysis
