@@ -2355,3 +2355,223 @@ The grade meets 11.111 ns with the block's RTL, floorplan and clock plan.
 It places 736 cells and 4,984 um2 more than run 30, of which synthesis at
 11.111 ns gives 327 cells and the repairs the rest, the sizing and
 buffering that section 12.3 found the nine classes to need.
+
+13 Low-power revision
+=====================
+
+``dfc_lp`` is the block at 80 MHz for a scanner whose power budget asks
+the classifier for 10% less power at the same speed and in the same
+place. Its function at the ports is the block's, cycle for cycle, with
+the same latency and identity, so the dfc interface specification stands
+unchanged. It takes the outline of run 30 (3040.14 x 2026.76 um), every
+pin at run 30's position, layer and size, and the same met5 supply pins.
+Its limits are the block's at 12.5 ns, with a ceiling of 40,000 cells, a
+goal of at most 6,161,700 um2 of die area and a goal of at most 91.4 mW
+on the sustained workload, 10% below the 101.616 mW of the block on the
+updated kit (run 31), with each SRAM at its stated 5 mW. The revision is
+built on the updated kit of section 9 from synthesis on and keeps the kit
+update's banned cells out of every step.
+
+The make targets of the block run for it as ``lp-TARGET`` (for example
+``make lp-gds``), with the block's constraints. Its RTL is the file list
+of its design file, which takes each changed module from ``rtl/lp`` in
+place of its frozen namesake. Its power is measured by the sign-off
+command's power check on the block's workload, bench, cases and length,
+and grouped by unit, kind and SRAM port with ``make power-groups``.
+
+13.1 Power by part
+------------------
+
+The frozen RTL was laid out in the revision's flow on the updated kit
+(trial 36a) and measured by the sign-off power check: 103.739 mW on the
+workload, 2.12 mW above run 31. Run 31 is the ECO of run 30 and keeps its
+clock tree, while trial 36a builds a new tree on the updated kit, which
+draws 1.42 mW more (section 12.5 gives the cause of the deeper tree). The
+table gives the parts. Every SRAM figure is an estimate, because it rests
+on the typical-only SRAM views and on the stated 5 mW.
+
+============================  ========  ======================================
+Part                          mW        Holds
+============================  ========  ======================================
+SRAMs, stated                 40.000    5 mW for each of the 8 macros
+SRAM ports, views             33.424    Clock edge energy of 16 ports
+SRAMs, other, views           0.245     Output switching and leakage
+Clock buffers                 9.946     Both trees
+Clock gates                   0.106     45 register gates
+Registers                     13.137    8,565 flip-flops and latches
+Logic                         6.881     Combinational cells and repair buffers
+Total                         103.739   Sign-off figure of trial 36a
+============================  ========  ======================================
+
+Each macro's view charges 13.808 pJ (32x512) or 9.59 pJ (32x256) on
+every rising and falling edge of each port's clock, whether the port is
+selected or not, so a port clocked in every cycle of ``core_clk`` draws
+2.209 mW (32x512) or 1.534 mW (32x256), and the FIFO's read port on
+``report_clk`` 0.959 mW. The sixteen ports are clocked in every cycle,
+and the workload accesses them in 5% to 51% of their cycles:
+
+==========================  =====  =======  ==========  ===========
+Ports                       Count  Cycles   Accesses    Accessed
+==========================  =====  =======  ==========  ===========
+Delay line, writes (port 0) 2      25,937   1,862       7.2%
+``u_delay_key`` reads       1      25,937   1,862       7.2%
+``u_delay_int`` reads       1      25,937   1,314       5.1%
+FIFO writes (``core_clk``)  1      25,937   1,608       6.2%
+FIFO reads (``report_clk``) 1      16,211   1,608       9.9%
+Node SRAMs, port 0          5      25,937   13,310      51.3%
+Node SRAMs, port 1          5      25,937   12,800      49.4%
+==========================  =====  =======  ==========  ===========
+
+The delay line is written once for every oblique event and read once
+when the entry is fetched ahead, and the payload port once for every
+paired winner, so the workload's 1,862 oblique events and 1,314 pairs
+set their counts. A node port reads once for each tree level of each
+event, eight reads in the sixteen cycles of a walk, with configuration
+accesses on port 0 besides.
+
+Of the 8,565 registers, 3,097 are clocked straight from the tree and
+draw 12.5 mW, most of it on their clock pins. The 1,685 of them in the
+association draw 6.79 mW and change their output 0.068 times a cycle on
+average, and the 645 in the ensemble 2.86 mW at 0.226. The others sit
+behind the block's 45 clock gates and draw 0.6 mW.
+
+13.2 Candidates
+---------------
+
+The revision must find 12.34 mW against trial 36a to reach 91.4 mW. The
+table gives each candidate that the report bears, its estimate from the
+report, and its cost. A gated SRAM port saves its clock energy in the
+cycles that it is not accessed, less its gate's own power, about 3 uW at
+80 MHz from the block's gates in trial 36a.
+
+===  ===================================  ========  =============================================
+No.  Candidate                            Estimate  Cost
+                                          (mW)
+===  ===================================  ========  =============================================
+1    Gate the four delay-line ports to    8.25      Four gates. The enables come from registers
+     their access cycles                            (``write_pending``, the fetch compare, the
+                                                    winner's payload read). No test change.
+2    Gate both FIFO ports                 2.30      Two gates, the read port's on ``report_clk``
+                                                    with its enable from ``report_clk``
+                                                    registers.
+3    Gate the ten node SRAM ports         10.97     Ten gates on the node walk's macros. Their
+                                                    enables come from registered walk state
+                                                    and the configuration access, and are due
+                                                    a gate delay before the chip select.
+4    Enables on the association's tree-   up to 4   A change across the association's compare
+     clocked registers                              stages. New gates in the lane minimum's
+                                                    clock, where the tree is already deepest
+                                                    (section 12.5), and enables on its tightest
+                                                    class (+0.393 ns in run 30).
+5    Enables on the ensemble's tree-      about 1   The walk registers change in most cycles,
+     clocked registers                              so little is held.
+6    A shallower clock tree               up to     A placement that keeps each lane's
+                                          1.4       registers together (section 12.5). No RTL
+                                                    change, but a new tree at every corner.
+===  ===================================  ========  =============================================
+
+Candidates 1 to 3 are one change, a gate on each port inside the SRAM
+wrappers, and together estimate 21.52 mW, which would leave about
+82.3 mW. Candidates 1 and 2 alone give 10.55 mW, which would not reach
+the goal from trial 36a's 103.739 mW, so the node ports are needed.
+Candidates 4 to 6 are not taken: each costs more in timing, clock tree or
+test than 1 to 3, and the goal does not need them.
+
+The ranking is 1, 2, 3, 6, 4, 5, by saving for the cost. The revision
+takes 1, 2 and 3. The 40 mW that the limits state for the macros is fixed
+and cannot be reduced by the design, and the clock buffers, registers and
+logic keep their 30 mW.
+
+13.3 SRAM port clock gates
+--------------------------
+
+Each SRAM wrapper gets one clock gate for each port, behind the block's
+clock gate wrapper. The gate's enable is the port's chip select, the
+select of the unit with the reset and ``test_mode`` (section 3), so a
+port is clocked in exactly the cycles in which it is accessed. The gate
+takes ``scan_en`` as its test enable, as the block's register gates do.
+No register is added and no path changes its cycle, so the revision
+needs no new timing exception.
+
+The enable of each port comes from registered state:
+
+==========================  =====  ==========================================
+Macro                       Port   Enable (before the reset and test terms)
+==========================  =====  ==========================================
+``u_delay_key``             0      ``write_pending``, a register
+``u_delay_int``             0      ``write_pending``, a register
+``u_delay_key``             1      The fetch compare of the write and fetch
+                                   pointers and the fetched count
+``u_delay_int``             1      The winner's done flag and key sign bit
+``u_node[k]``               0      Walk start or step of engine 2k, or a
+                                   configuration access
+``u_node[k]``               1      Walk start or step of engine 2k+1
+``u_fifo``                  0      ``write_valid``, a register
+``u_fifo`` (report_clk)     1      The read issue: read pointer, the
+                                   synchronized write pointer and the stage
+                                   count, all on ``report_clk``
+==========================  =====  ==========================================
+
+A walk's start is the feature unit's valid register with the ensemble's
+ready, and its step is the engine's response valid and level registers.
+The walk's compare decides the next node's address, never its select, so
+no enable waits for the node word.
+
+A gate latches its enable while its clock is low and passes the rising
+edge, so the enable is captured at the gate's clock pin. The clock reaches
+the gate before the SRAM pin by the gate's own delay, so an enable has the
+period less the uncertainty and that difference, against the chip
+select's period less the uncertainty and the macro's setup. The chip
+selects kept at least 1.6 ns in run 30 (section 12.1), and the gates'
+delay is about 0.3 ns at ss_100C_1v60.
+
+The revision's own bench counts each port's clocked cycles and accesses
+on the workload. The allowance is zero: a port clocked in a cycle without
+an access, or accessed with its clock stopped, fails the bench.
+
+13.4 Read data after a cycle without a clock
+--------------------------------------------
+
+The SRAM views promise read data from the falling edge of a selected
+cycle up to the next rising edge of the port's clock. The macro's model
+makes the data unknown after every rising edge, selected or not, and
+neither the Liberty view nor the model says what the pins hold through a
+cycle in which the clock does not toggle. The revision therefore relies
+on read data only at the rising edge that closes the cycle after its read,
+as the frozen RTL does: the delay line's key capture, the winner's
+payload, the node word and the table readback are taken at that edge, and
+the FIFO's read side loads its spare or output register from it. The
+revision's own bench gives the macros a model that makes the read data
+unknown at that edge's time plus a hold, whether the gated clock rises or
+not, so any use of older read data shows as an unknown output.
+
+13.5 Scan, resets and the FIFO's read side
+------------------------------------------
+
+In scan shift ``scan_en`` is high, so every new gate passes its clock.
+No register sits behind an SRAM gate, so the nine scan chains keep their
+flops, order and lengths. ``test_mode`` keeps every port deselected, so
+shifting never writes a macro.
+
+The enable holds the reset, as the chip select does. While a reset is
+asserted its ports are deselected and their clocks stopped. The reset is
+released at a clock edge, and in the cycle after it every enable is the
+select of registers that the reset cleared, so the first access after a
+reset is clocked like any other. The FIFO's write side is held by the
+core reset and the synchronized report reset, and its read side by the
+report reset and the synchronized core reset, so each reset alone stops
+the ports that it deselects and no other. The read port's gate takes
+``report_clk`` and an enable from ``report_clk`` registers only.
+
+13.6 Floorplan and clock
+------------------------
+
+The outline, pins, supply pins, macro positions, bands and channels are
+the block's (section 6), because the gates add 16 cells and change no
+path between a macro and its logic. Each gate stands in a 20 um square in
+front of its macro's clock pin, just outside the 5 um halo, found by
+query in the floorplan script, so that the gated clock net is a few
+microns long. Three of the squares lie in a channel mouth, whose soft
+blockage is cut around them. The tree builder takes each gate as a clock
+gate and balances the SRAM pin behind it to the mean of its registers, as
+it balanced the pin itself in the block (section 4.4.6).

@@ -23,6 +23,7 @@ proc pin_box {iterm} {
 
 set sram_gates 0
 set ungated    0
+set gate_boxes {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
@@ -78,8 +79,43 @@ foreach inst [$block getInsts] {
         odb::dbBox_create $region {*}$box
         set group [odb::dbGroup_create $region $region_name]
         $group addInst $driver
+        lappend gate_boxes $box
         note [format "gate %-44s %-5s of %s/%s, region (%.1f %.1f) (%.1f %.1f)" [clean_name $driver] $side \
             [clean_name $inst] $pin {*}[lmap value $box {expr {double($value) / $dbu}}]]
     }
 }
 note "$sram_gates SRAM port clock gates, each in a region at its pin; $ungated SRAM clock pins on the tree itself"
+
+# A channel mouth's soft blockage leaves out every gate region that it
+# overlaps, because the placer finds no room for a region inside one
+proc overlaps {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
+}
+
+set split_blockages 0
+foreach gate_box $gate_boxes {
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft]} continue
+        set bbox [$blockage getBBox]
+        set outer [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+        if {![overlaps $outer $gate_box]} continue
+        lassign $outer ox0 oy0 ox1 oy1
+        lassign $gate_box gx0 gy0 gx1 gy1
+        odb::dbBlockage_destroy $blockage
+        set pieces [list \
+            [list $ox0 $oy0 [expr {min($gx0, $ox1)}] $oy1] \
+            [list [expr {max($gx1, $ox0)}] $oy0 $ox1 $oy1] \
+            [list [expr {max($gx0, $ox0)}] $oy0 [expr {min($gx1, $ox1)}] [expr {min($gy0, $oy1)}]] \
+            [list [expr {max($gx0, $ox0)}] [expr {max($gy1, $oy0)}] [expr {min($gx1, $ox1)}] $oy1]]
+        foreach piece $pieces {
+            lassign $piece px0 py0 px1 py1
+            if {$px1 > $px0 && $py1 > $py0} {
+                [odb::dbBlockage_create $block $px0 $py0 $px1 $py1] setSoft
+            }
+        }
+        incr split_blockages
+    }
+}
+note "$split_blockages channel-mouth blockages cut around gate regions"
