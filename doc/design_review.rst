@@ -603,6 +603,104 @@ changed, before or after the reading.
      - ``make check-placement-goal-fault`` (in CI)
      - Passes on run 35 (+0.408 ns)
 
+2.4 Low-power revision
+----------------------
+
+The power plan and floorplan of ``dfc_lp`` (dfc specification, sections
+13.1 to 13.6) were read against the requirements and the revision's
+limits after the report of the frozen RTL in the revision's flow and
+before the RTL change was committed, looking for faults in the gate
+enables' timing, the read data after a cycle without a clock, scan,
+resets, the FIFO's read side and savings that the report does not bear
+out. The reading took the draft RTL and its trial layout (trial 36b) as
+its evidence. No case is serious. The table gives each finding with its
+failing case, its fix and the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 16 12
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - LP-1
+     - Every gate enable holds the synchronized core reset, so reset to
+       the gate enables is the revision's tightest class: in trial 36b the
+       worst setup path of the layout runs from ``u_core_reset_sync`` to
+       the FIFO write port's gate with +0.669 ns, and the FIFO's chip
+       select keeps +0.866 ns, not the 1.6 ns that the plan gave. The
+       gates' clock insertion is 0.34 to 0.39 ns, not 0.3.
+     - Minor
+     - The plan gives the reset to the gate enables as a class of its own
+       with the trial's figures, and names a registered reset copy for
+       each macro column as the change if it shrinks. The reset stays in
+       the enable, so that no first access after a reset loses its clock.
+     - Specification, section 13.3; sign-off slack of run 36
+     - Stated
+   * - LP-2
+     - The SRAM clock pin windows were not derived again, and the gate
+       adds a bound: the FIFO write port's early bound falls from 7.28 ns
+       to about 0.7 ns, set by its enable. The typical corner had no
+       windows.
+     - Minor
+     - The SRAM path report gives the setup and hold of each port gate's
+       enable, and a window script gives each pin's window at all three
+       corners, failing on a pin outside it.
+     - ``make lp-sram-windows`` on run 36's extraction; specification,
+       section 13.6
+     - Run 36
+   * - LP-3
+     - The placement is timed with ideal clocks, where the gate's clock is
+       not ahead of the launching registers, so the placement goal could
+       not see the gate enables, which become the worst class at the
+       clock-tree stage.
+     - Minor
+     - An own check times every SRAM port gate's enable at placement less
+       an estimated lead of 1.0 ns (0.8 ns in trial 36b) against the
+       placement goal, and fails on a lead far beyond it.
+     - ``make check-lp-gate-enables`` and its fault, in the revision's
+       own checks
+     - Run 36
+   * - LP-4
+     - The port 1 squares of the two macros of each node column overlap by
+       4.2 um across the 45.76 um channel.
+     - Note
+     - A square slides along its macro's edge by whole squares until it
+       is clear, and the floorplan script fails when none is.
+     - Floorplan log of run 36
+     - Fixed
+   * - LP-5
+     - The kit's SRAM model holds the read data through a cycle without a
+       clock, so the sign-off's bench and netlist simulation cannot see a
+       design that relies on stale read data, and the plan said that the
+       model gives nothing for such a cycle.
+     - Note
+     - The plan says what the model does and what the views promise, and
+       the revision's own benches take a model that makes the read data
+       unknown after its promise ends, with a planted fault in CI.
+     - Specification, section 13.4; ``make lp-lockstep``
+     - Fixed
+   * - LP-6
+     - The plan counted 3,097 registers on the tree clock where the report
+       sums 3,101, and gave about 3 uW for a gate against 3.75 uW measured
+       in trial 36b.
+     - Note
+     - The figures are the report's, with the four reset synchronizer
+       flops named.
+     - Specification, sections 13.1 and 13.2
+     - Fixed
+   * - LP-7
+     - The plan did not describe the lock-step comparison or say whether
+       equivalence checking could prove the change.
+     - Note
+     - The plan gives the lock-step bench, the duty monitor, their faults
+       and run lengths, and what equivalence checking proves.
+     - Specification, section 13.7
+     - Fixed
+
 3 Verification
 ==============
 
@@ -624,5 +722,7 @@ cases of the compact derivative are covered by run 32 and its sign-off,
 which gave SIGNOFF PASS, and those of its spare cells and of the ECO by
 runs 33 and 34, whose sign-off runs gave SIGNOFF PASS. The cases of the
 90 MHz grade are covered by run 35, its own checks and CI. FG-6 is stated
-but not removed: the grade's deeper tree of the updated kit stays. No
-other case is open.
+but not removed: the grade's deeper tree of the updated kit stays. The
+cases of the low-power revision are covered by run 36, its own checks and
+CI, and LP-1 is stated: the reset stays in the gate enables. No other case
+is open.

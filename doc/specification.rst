@@ -2429,8 +2429,9 @@ set their counts. A node port reads once for each tree level of each
 event, eight reads in the sixteen cycles of a walk, with configuration
 accesses on port 0 besides.
 
-Of the 8,565 registers, 3,097 are clocked straight from the tree and
-draw 12.5 mW, most of it on their clock pins. The 1,685 of them in the
+Of the 8,565 registers, 3,101 are clocked straight from the tree and
+draw 12.5 mW, most of it on their clock pins (3,097 in the units and the
+four flops of the two reset synchronizers at the top). The 1,685 of them in the
 association draw 6.79 mW and change their output 0.068 times a cycle on
 average, and the 645 in the ensemble 2.86 mW at 0.226. The others sit
 behind the block's 45 clock gates and draw 0.6 mW.
@@ -2441,8 +2442,8 @@ behind the block's 45 clock gates and draw 0.6 mW.
 The revision must find 12.34 mW against trial 36a to reach 91.4 mW. The
 table gives each candidate that the report bears, its estimate from the
 report, and its cost. A gated SRAM port saves its clock energy in the
-cycles that it is not accessed, less its gate's own power, about 3 uW at
-80 MHz from the block's gates in trial 36a.
+cycles that it is not accessed, less its gate's own power, about 2.4 uW
+at 80 MHz for the block's 45 gates in trial 36a.
 
 ===  ===================================  ========  =============================================
 No.  Candidate                            Estimate  Cost
@@ -2519,11 +2520,30 @@ no enable waits for the node word.
 
 A gate latches its enable while its clock is low and passes the rising
 edge, so the enable is captured at the gate's clock pin. The clock reaches
-the gate before the SRAM pin by the gate's own delay, so an enable has the
-period less the uncertainty and that difference, against the chip
-select's period less the uncertainty and the macro's setup. The chip
-selects kept at least 1.6 ns in run 30 (section 12.1), and the gates'
-delay is about 0.3 ns at ss_100C_1v60.
+the gate before the SRAM pin by the gate's own delay, 0.34 to 0.39 ns at
+ss_100C_1v60 in trial 36b (the draft of this change laid out in the
+revision's flow), so an enable has the period less the uncertainty and
+that difference, against the chip select's period less the uncertainty
+and the macro's setup.
+
+Every enable also holds the synchronized core reset, which leaves the
+synchronizer in the south and reaches the macros through the buffer chain
+of section 12.1, 8 to 11 ns of the period. Reset to the gate enables is
+therefore a class of its own and the tightest of the revision. In trial
+36b its worst path runs from ``u_core_reset_sync`` to the gate of the
+FIFO's write port with +0.669 ns at ss_100C_1v60, the worst setup path of
+the layout, and the FIFO's chip select keeps +0.866 ns. Every other
+enable keeps at least 2.57 ns, and hold on the enables at least 0.446 ns
+at ff_n40C_1v95. The reset stays in the enable, because a reset timed
+elsewhere could stop the clock of the first access after it. If the class
+shrinks, a registered copy of the reset for each macro column, which
+section 12.1 names for a faster grade, is the change to make.
+
+At placement the clocks are ideal, so the gate's early clock is not seen
+and the class keeps about 1.4 ns more than on the built tree. The own
+check of the revision therefore judges the gate enables at placement less
+an estimated lead of 1.0 ns of the gate's clock over the launching
+registers (0.8 ns in trial 36b), against the same placement goal.
 
 The revision's own bench counts each port's clocked cycles and accesses
 on the workload. The allowance is zero: a port clocked in a cycle without
@@ -2533,10 +2553,13 @@ an access, or accessed with its clock stopped, fails the bench.
 --------------------------------------------
 
 The SRAM views promise read data from the falling edge of a selected
-cycle up to the next rising edge of the port's clock. The macro's model
-makes the data unknown after every rising edge, selected or not, and
-neither the Liberty view nor the model says what the pins hold through a
-cycle in which the clock does not toggle. The revision therefore relies
+cycle up to the next rising edge of the port's clock. The Liberty view
+says nothing about the pins through a cycle in which the clock does not
+toggle. The kit's behavioural model makes the data unknown only after a
+rising edge, so on a gated port it holds the old word, which the real
+macro is not promised to do, and a bench with the kit's model (the
+sign-off's bench and netlist simulation) cannot see a design that relies
+on it. The revision therefore relies
 on read data only at the rising edge that closes the cycle after its read,
 as the frozen RTL does: the delay line's key capture, the winner's
 payload, the node word and the table readback are taken at that edge, and
@@ -2571,7 +2594,41 @@ the block's (section 6), because the gates add 16 cells and change no
 path between a macro and its logic. Each gate stands in a 20 um square in
 front of its macro's clock pin, just outside the 5 um halo, found by
 query in the floorplan script, so that the gated clock net is a few
-microns long. Three of the squares lie in a channel mouth, whose soft
-blockage is cut around them. The tree builder takes each gate as a clock
+microns long. The port 1 pins of the two macros of a node column face
+each other across a 45.76 um channel, where two centred squares would
+overlap by 4.2 um, so a square slides along its edge by whole squares
+until it is clear, and the script fails when none is. Three of the
+squares lie in a channel mouth, whose soft blockage is cut around them. The tree builder takes each gate as a clock
 gate and balances the SRAM pin behind it to the mean of its registers, as
 it balanced the pin itself in the block (section 4.4.6).
+
+13.7 Verification
+-----------------
+
+The locked testbench runs unchanged on the revision's RTL and its final
+netlist in the sign-off run, with the bench, coverage, mutant and netlist
+simulation checks.
+
+A lock-step bench runs the revision's RTL and the frozen RTL side by side
+in one four-state simulation, with the frozen modules renamed at build
+time, and compares every output port in every cycle of its clock. Both
+streams carry random events with back-pressure, configuration packets
+write and read registers and node tables, the result link is stalled at
+random, and each reset is asserted alone and together in mid-traffic.
+Both designs take the SRAM model of section 13.4. A short run is part of
+CI and a long one of the sign-off target. A planted fault that drops a
+node port's gate enable in some selected cycles must fail it.
+
+The same model and a duty monitor run the locked bench's workload on the
+revision's RTL. The monitor counts, for each SRAM port, the cycles of its
+clock, the cycles in which the gated pin rose and the accesses, and fails
+on a clocked cycle without an access beyond the allowance of zero, or on
+an access with the clock stopped. Planted faults with one gate enable tied
+high and one dropped must fail it. A mutant that only leaves a clock
+running changes no function, so this bench, not the locked testbench,
+catches it.
+
+Equivalence checking proves the final netlist against the revision's RTL,
+as for the block. It compares the macros at their pins, so it cannot
+prove the revision against the frozen RTL, whose macro clock pins differ
+by the gates. The lock-step comparison stands for that proof.

@@ -5,7 +5,8 @@
 
 # Reads one layout, one corner's Liberty and extraction and one mode's
 # constraints, and lists the worst setup and hold slack into and out of
-# every SRAM pin group. SIGNOFF_ROLE is set as the sign-off timer sets it.
+# every SRAM pin group, and into the enable of a clock gate that drives an
+# SRAM clock pin. SIGNOFF_ROLE is set as the sign-off timer sets it.
 set odb     $::env(SRAM_PATHS_ODB)
 set spef    $::env(SRAM_PATHS_SPEF)
 set sdc     $::env(SRAM_PATHS_SDC)
@@ -43,6 +44,18 @@ foreach inst [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] {
         if {[llength $pins] == 0} continue
         puts $handle [format "%-46s %-8s %9s %9s" $name "to $label" \
             [worst max -to $pins] [worst min -to $pins]]
+    }
+    # The clock gate of each port, where a gate drives the pin
+    foreach port {0 1} {
+        set net [get_nets -quiet -of_objects [get_pins -quiet $name/clk$port]]
+        if {[llength $net] == 0} continue
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            set gate [get_cells -of_objects $driver]
+            if {![string match *dlclkp* [get_property $gate ref_name]]} continue
+            set enable [get_pins [get_full_name $gate]/GATE]
+            puts $handle [format "%-46s %-8s %9s %9s" $name "to gate$port" \
+                [worst max -to $enable] [worst min -to $enable]]
+        }
     }
     foreach {label pattern} $outputs {
         set pins [get_pins -quiet $name/$pattern]

@@ -14,8 +14,14 @@ source [file join [file dirname [info script]] .. dfc floorplan.tcl]
 
 # Every clock gate whose gated clock reaches an SRAM clock pin is kept in a
 # region of its own in front of that pin, outside the macro's halo, found
-# by query. A gate drives one pin. A layout of the frozen RTL has no such
+# by query, and no two squares overlap. A gate drives one pin. A layout of the frozen RTL has no such
 # gate, and the script counts its SRAM clock pins as ungated.
+proc overlaps {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
+}
+
 proc pin_box {iterm} {
     set box [$iterm getBBox]
     list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
@@ -68,6 +74,32 @@ foreach inst [$block getInsts] {
             north { set box [list [expr {$pcx - $half}] [expr {$my1 + $gap}] [expr {$pcx + $half}] [expr {$my1 + $gap + $size}]] }
         }
 
+        # Squares of facing pins across a narrow channel would overlap, so
+        # a square slides along its edge by whole squares until it is clear
+        set step [expr {$side in {north south} ? [list $size 0] : [list 0 $size]}]
+        set shifts {0 1 -1 2 -2}
+        set placed 0
+        foreach shift $shifts {
+            set trial [list [expr {[lindex $box 0] + $shift * [lindex $step 0]}] \
+                            [expr {[lindex $box 1] + $shift * [lindex $step 1]}] \
+                            [expr {[lindex $box 2] + $shift * [lindex $step 0]}] \
+                            [expr {[lindex $box 3] + $shift * [lindex $step 1]}]]
+            set clear 1
+            foreach other $gate_boxes {
+                if {[overlaps $trial $other]} {
+                    set clear 0
+                }
+            }
+            if {$clear} {
+                set box $trial
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            error "floorplan: no free square for the gate of [clean_name $inst]/$pin"
+        }
+
         # The gate leaves any unit region for its own
         set old [$driver getGroup]
         if {$old ne "NULL"} {
@@ -88,11 +120,6 @@ note "$sram_gates SRAM port clock gates, each in a region at its pin; $ungated S
 
 # A channel mouth's soft blockage leaves out every gate region that it
 # overlaps, because the placer finds no room for a region inside one
-proc overlaps {a b} {
-    lassign $a ax0 ay0 ax1 ay1
-    lassign $b bx0 by0 bx1 by1
-    expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
-}
 
 set split_blockages 0
 foreach gate_box $gate_boxes {
