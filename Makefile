@@ -463,6 +463,73 @@ lp-signoff-bench:
 
 include tb_lp/lp_bench.mk
 
+# The pin check's planted faults on the revision's placement, and its
+# placed outline and pins against run 30's from the committed excerpt, for
+# CI, as for the grade
+.PHONY: check-lp-pins-fault check-lp-pins-placed
+check-lp-pins-fault: lp-signoff-early
+	$(MAKE) --no-print-directory check-pins-fault PIN_FAULT_DEF=$(LP_BUILD)/place/$(BLOCK).def \
+	    PIN_FAULT_LEF=$(VIEWS_FAULT_CASE)/views/dfc.lef PIN_FAULT_PIN=core_clk CHECKS_DIR=$(CHECKS_DIR)/lp
+
+check-lp-pins-placed: lp-signoff-early
+	$(MAKE) --no-print-directory check-pins-excerpt PIN_EXCERPT_DESIGN=$(LP_BUILD)/place/$(BLOCK).def
+
+# The block's own checks on the revision's layout: the placement goal,
+# floorplan, pins and utilization at placement, scan shift through every
+# chain, four-state reset on the final netlist, clock trees, no banned
+# cell, the final netlist against the revision's RTL, the outline, pins and
+# LEF view against run 30, and the lock-step comparison with the frozen RTL
+LP_CHECK_SETTINGS = CHECKS_DIR=build/checks/lp OWN_DIR=build/checks/own_lp \
+    PLACED_DEF=$(LP_BUILD)/place/dfc.def SYNTH_NETLIST=$(LP_BUILD)/synth/dfc.v \
+    SCAN_NETLIST=$(LP_BUILD)/final/dfc.v SCAN_CHAIN_REPORT=$(LP_BUILD)/place/place.log \
+    CLOCK_TREE_DEF=$(LP_BUILD)/final/dfc.def CLOCK_TREE_SPEF=$(LP_BUILD)/final/dfc.spef \
+    CLOCK_TREE_FAST_SPEF=$(LP_BUILD)/final/dfc_min.spef \
+    EQUIVALENCE_STAGES=$(LP_BUILD)/synth/stages EQUIVALENCE_DEF=$(LP_BUILD)/final/dfc.def \
+    EQUIVALENCE_RTL="$(LP_RTL)" \
+    BANNED_NETLIST=$(LP_BUILD)/final/dfc.v SIGNOFF_CONFIG=signoff/dfc_lp.toml \
+    CELL_LIB=$(abspath $(ECO_KIT)/$(notdir $(SLOW_LIBERTY))) \
+    PIN_DESIGN_DEF=$(LP_BUILD)/final/dfc.def PIN_DESIGN_LEF=$(LP_BUILD)/views/dfc.lef PLACEMENT_GOAL_NS=0.625
+
+# The SRAM port gates' enables at placement, less the estimated lead of
+# the gates' clock (specification, section 13.3), and a lead far beyond it,
+# which must fail
+GATE_LEAD_NS ?= 1.0
+
+.PHONY: check-lp-gate-enables check-lp-gate-enables-fault
+check-lp-gate-enables: $(ECO_KIT_CHECK)
+	@mkdir -p $(LP_BUILD)/analysis
+	$(MAKE) --no-print-directory layout-script $(LP_SETTINGS) SCRIPT=flow/gate_enables.tcl \
+	    LOG=$(LP_BUILD)/analysis/gate_enables.log GATE_LEAD_NS=$(GATE_LEAD_NS) PLACEMENT_GOAL_NS=0.625
+	grep '^PASS gate enables' $(LP_BUILD)/analysis/gate_enables.log
+
+check-lp-gate-enables-fault: $(ECO_KIT_CHECK)
+	@mkdir -p $(LP_BUILD)/analysis
+	! $(MAKE) --no-print-directory layout-script $(LP_SETTINGS) SCRIPT=flow/gate_enables.tcl \
+	    LOG=$(LP_BUILD)/analysis/gate_enables_fault.log GATE_LEAD_NS=20 PLACEMENT_GOAL_NS=0.625 > /dev/null
+	grep -q '^FAIL gate enables' $(LP_BUILD)/analysis/gate_enables_fault.log
+	@echo "check-lp-gate-enables-fault: a lead far beyond the estimate fails the goal"
+
+.PHONY: lp-own-checks check-lp-views signoff-lp
+lp-own-checks: $(ECO_KIT_CHECK)
+	failed=""; \
+	for step in check-placement-goal check-floorplan check-scan check-xprop-netlist check-clock-tree check-banned-cells check-equivalence check-pins; do \
+	  $(MAKE) --no-print-directory $$step $(LP_SETTINGS) $(LP_CHECK_SETTINGS) || failed="$$failed $$step"; \
+	done; \
+	for step in check-lp-gate-enables check-lp-gate-enables-fault; do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	$(MAKE) --no-print-directory lp-lockstep-long || failed="$$failed lp-lockstep-long"; \
+	$(MAKE) --no-print-directory lp-duty || failed="$$failed lp-duty"; \
+	if [ -n "$$failed" ]; then echo "lp-own-checks: failed:$$failed"; exit 1; fi; \
+	echo "lp-own-checks: every check passed"
+
+check-lp-views: $(ECO_KIT_CHECK)
+	$(MAKE) --no-print-directory check-views $(LP_SETTINGS)
+
+signoff-lp: $(ECO_KIT_CHECK)
+	$(MAKE) --no-print-directory lp-gds
+	signoff run signoff/dfc_lp.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff/dfc_lp
+
 # ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
@@ -476,10 +543,11 @@ SIGNOFF_STEPS   := signoff-block check-scan check-xprop check-xprop-netlist chec
                    check-floorplan check-views eco-check eco-own-checks check-eco-views signoff-eco \
                    signoff-compact compact-own-checks check-compact-views \
                    signoff-compact-eco compact-eco-own-checks check-compact-eco-views \
-                   signoff-fast fast-own-checks check-fast-views
+                   signoff-fast fast-own-checks check-fast-views \
+                   signoff-lp lp-own-checks check-lp-views
 
 .PHONY: signoff signoff-block signoff-eco
-signoff: gds views eco eco-views compact compact-eco compact-eco-views fast
+signoff: gds views eco eco-views compact compact-eco compact-eco-views fast lp
 	failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
@@ -587,6 +655,27 @@ sram-paths: $(BUILD)/final/$(BLOCK).odb flow/sram_paths.tcl
 	paste $(BUILD)/analysis/sram_paths_slow.rpt $(BUILD)/analysis/sram_paths_fast.rpt \
 	    | awk 'NR > 1 { print $$1, $$2, $$3, "setup_ss", $$4, "hold_ff", $$10 }' | column -t \
 	    | tee $(BUILD)/analysis/sram_paths.rpt
+
+# The window of each SRAM clock pin at every corner, from the SRAM path
+# reports on a sign-off run's extraction of each corner (SRAM_WINDOW_RUN,
+# its folder)
+SRAM_WINDOW_RUN ?= build/signoff/$(CONFIG)
+
+.PHONY: sram-windows
+sram-windows: $(BUILD)/final/$(BLOCK).odb flow/sram_paths.tcl flow/sram_windows.py
+	@mkdir -p $(BUILD)/analysis
+	for corner in ss_100C_1v60:slow:$(SLOW_LIBERTY) tt_025C_1v80:typical:$(TYPICAL_LIBERTY) \
+	    ff_n40C_1v95:fast:$(FAST_LIBERTY); do \
+	  name=$${corner%%:*}; rest=$${corner#*:}; role=$${rest%%:*}; liberty=$${rest#*:}; \
+	  SIGNOFF_ROLE=$$role SRAM_PATHS_ODB=$(BUILD)/final/$(BLOCK).odb \
+	    SRAM_PATHS_SPEF=$(SRAM_WINDOW_RUN)/parasitics/$$name.spef \
+	    SRAM_PATHS_SDC=$(SDC) SRAM_PATHS_LIBERTY="$$liberty $(MACRO_LIBERTY)" \
+	    SRAM_PATHS_REPORT=$(BUILD)/analysis/sram_paths_$$name.rpt \
+	    $(call run_layout,flow/sram_paths.tcl,$(BUILD)/analysis/sram_paths_$$name.log) || exit 1; \
+	done
+	python3 flow/sram_windows.py ss_100C_1v60=$(BUILD)/analysis/sram_paths_ss_100C_1v60.rpt \
+	    tt_025C_1v80=$(BUILD)/analysis/sram_paths_tt_025C_1v80.rpt \
+	    ff_n40C_1v95=$(BUILD)/analysis/sram_paths_ff_n40C_1v95.rpt | tee $(BUILD)/analysis/sram_windows.rpt
 
 # ----------------------------------------------------------------------
 # Power by unit, kind and SRAM port
