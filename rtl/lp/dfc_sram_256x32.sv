@@ -21,12 +21,14 @@ module dfc_sram_256x32 (
 );
 
   // Both ports stay deselected in reset and in test mode, so scan shifting
-  // never writes the array.
+  // never writes the array. test_mode stays out of the gate enables,
+  // because timing would take a constant enable for a stopped clock even
+  // where the test enable passes it.
   logic enable0;
   logic enable1;
 
-  assign enable0 = select0 & reset0_n & ~test_mode;
-  assign enable1 = select1 & reset1_n & ~test_mode;
+  assign enable0 = select0 & reset0_n;
+  assign enable1 = select1 & reset1_n;
 
   // Port clocks
   // Each port is clocked only in the cycles that it is selected, because
@@ -51,14 +53,14 @@ module dfc_sram_256x32 (
 
   sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
     .clk0   (gated_clock0),
-    .csb0   (~enable0),
+    .csb0   (~(enable0 & ~test_mode)),
     .web0   (~write0),
     .wmask0 (4'hf),
     .addr0  (address0),
     .din0   (write_data0),
     .dout0  (read_data0),
     .clk1   (gated_clock1),
-    .csb1   (~enable1),
+    .csb1   (~(enable1 & ~test_mode)),
     .addr1  (address1),
     .dout1  (read_data1)
   );
