@@ -71,3 +71,17 @@ dfc_fast,setup_slack_ns,0.438034
 dfc_fast,synth_cells,19793
 dfc_fast,timed_endpoints,44616
 dfc_fast,wire_length_um,2.08848e+06
+dfc_lp,bench_cycles_per_pair,8
+dfc_lp,cell_area_um2,395562
+dfc_lp,core_area_um2,5.94797e+06
+dfc_lp,die_area_um2,6.16163e+06
+dfc_lp,excepted_endpoints,1710
+dfc_lp,exceptions,16
+dfc_lp,hold_slack_ns,0.113964
+dfc_lp,max_delays_ns,62.5
+dfc_lp,period_ns,12.5
+dfc_lp,power_mw,81.3548
+dfc_lp,setup_slack_ns,0.67044
+dfc_lp,synth_cells,19458
+dfc_lp,timed_endpoints,44661
+dfc_lp,wire_length_um,2.08419e+06
