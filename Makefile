@@ -535,25 +535,47 @@ signoff-lp: $(ECO_KIT_CHECK)
 # ----------------------------------------------------------------------
 
 # Every level from the sources to GDS, the ECO included, then the sign-off
-# command and the block's own checks. Each step runs even when an earlier
-# one fails, and the target fails at the end if any did.
-SIGNOFF_THREADS ?= 10
-SIGNOFF_FLAGS   ?=
-SIGNOFF_STEPS   := signoff-block check-scan check-xprop check-xprop-netlist check-clock-tree \
-                   check-floorplan check-views eco-check eco-own-checks check-eco-views signoff-eco \
-                   signoff-compact compact-own-checks check-compact-views \
-                   signoff-compact-eco compact-eco-own-checks check-compact-eco-views \
-                   signoff-fast fast-own-checks check-fast-views \
-                   signoff-lp lp-own-checks check-lp-views
+# command and the block's own checks. The layouts and views are built
+# first, one after another. Then each configuration's sign-off run, own
+# checks and views check run in a group of their own, SIGNOFF_JOBS groups
+# side by side, each sign-off run at SIGNOFF_GROUP_THREADS threads. Every
+# step runs even when an earlier one fails, its log stands in
+# build/signoff_steps, and the target fails at the end if any step did.
+SIGNOFF_THREADS       ?= 10
+SIGNOFF_JOBS          ?= 3
+SIGNOFF_GROUP_THREADS ?= 5
+SIGNOFF_FLAGS         ?=
+SIGNOFF_STEP_LOGS     := build/signoff_steps
 
-.PHONY: signoff signoff-block signoff-eco
+SIGNOFF_GROUP_lp          := signoff-lp lp-own-checks check-lp-views
+SIGNOFF_GROUP_block       := signoff-block check-scan check-xprop check-xprop-netlist check-clock-tree \
+                             check-floorplan check-views
+SIGNOFF_GROUP_fast        := signoff-fast fast-own-checks check-fast-views
+SIGNOFF_GROUP_compact     := signoff-compact compact-own-checks check-compact-views
+SIGNOFF_GROUP_compact_eco := signoff-compact-eco compact-eco-own-checks check-compact-eco-views
+SIGNOFF_GROUP_eco         := eco-check eco-own-checks check-eco-views signoff-eco
+SIGNOFF_GROUPS            := lp block fast compact compact_eco eco
+
+.PHONY: signoff signoff-block signoff-eco $(SIGNOFF_GROUPS:%=signoff-group-%)
 signoff: gds views eco eco-views compact compact-eco compact-eco-views fast lp
-	failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every step passed"
+	rm -rf $(SIGNOFF_STEP_LOGS)
+	mkdir -p $(SIGNOFF_STEP_LOGS)
+	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(SIGNOFF_GROUPS:%=signoff-group-%) \
+	    SIGNOFF_THREADS=$(SIGNOFF_GROUP_THREADS)
+	@if ls $(SIGNOFF_STEP_LOGS)/*.failed > /dev/null 2>&1; then \
+	  echo "make signoff: failed: $$(cat $(SIGNOFF_STEP_LOGS)/*.failed | tr '\n' ' ')"; exit 1; fi
+	@echo "make signoff: every step passed"
+
+$(SIGNOFF_GROUPS:%=signoff-group-%): signoff-group-%:
+	@for step in $(SIGNOFF_GROUP_$*); do \
+	  echo "make signoff: $$step started $$(date -u +%H:%M:%S)"; \
+	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_STEP_LOGS)/$$step.log 2>&1; then \
+	    echo "make signoff: $$step passed $$(date -u +%H:%M:%S), $$(tail -1 $(SIGNOFF_STEP_LOGS)/$$step.log)"; \
+	  else \
+	    echo "make signoff: $$step FAILED, see $(SIGNOFF_STEP_LOGS)/$$step.log"; \
+	    echo $$step >> $(SIGNOFF_STEP_LOGS)/$*.failed; \
+	  fi; \
+	done
 
 signoff-block: gds
 	signoff run signoff/dfc.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff/dfc

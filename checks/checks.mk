@@ -41,7 +41,8 @@ ci: check-faults signoff-bench check-eco-projection check-place signoff-early ch
     check-spares-fault check-scan-lengths-fault check-compact-eco-bench \
     fast-signoff-bench fast-signoff-early check-fast-pins-fault check-fast-pins-placed check-slack-classes \
     check-placement-goal check-placement-goal-fault \
-    lp-signoff-bench lp-signoff-early check-lp-pins-placed lp-lockstep check-power-groups
+    lp-signoff-bench lp-signoff-early check-lp-pins-placed check-lp-gate-enables check-lp-gate-enables-fault \
+    lp-benches check-power-groups
 
 # The committed SRAM derates against their derivation from the kit's
 # Liberty, and a copy with one slow figure changed, which must fail
