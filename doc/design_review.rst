@@ -700,6 +700,18 @@ failing case, its fix and the run or test that covers it.
        and run lengths, and what equivalence checking proves.
      - Specification, section 13.7
      - Fixed
+   * - LP-8
+     - Found after the reading, by the own placed-design check in shift
+       mode on the first layout of the committed RTL: with ``test_mode`` in
+       the gate enables, case analysis holds every enable at 0, timing
+       takes the SRAM clocks for stopped although ``scan_en`` passes them,
+       and 284 endpoints behind the SRAMs are unconstrained in shift mode.
+     - Minor
+     - ``test_mode`` leaves the gate enables and stays in the chip selects,
+       so functional mode is unchanged and shift mode times the SRAM
+       clocks as in the block.
+     - ``make lp-own-checks`` (placed-design check in both modes); run 36
+     - Fixed
 
 3 Verification
 ==============

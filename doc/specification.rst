@@ -2487,10 +2487,11 @@ logic keep their 30 mW.
 --------------------------
 
 Each SRAM wrapper gets one clock gate for each port, behind the block's
-clock gate wrapper. The gate's enable is the port's chip select, the
-select of the unit with the reset and ``test_mode`` (section 3), so a
-port is clocked in exactly the cycles in which it is accessed. The gate
-takes ``scan_en`` as its test enable, as the block's register gates do.
+clock gate wrapper. The gate's enable is the select of the unit with the
+reset, the port's chip select less its ``test_mode`` term (section 3), so
+in functional mode a port is clocked in exactly the cycles in which it is
+accessed. The gate takes ``scan_en`` as its test enable, as the block's
+register gates do.
 No register is added and no path changes its cycle, so the revision
 needs no new timing exception.
 
@@ -2573,8 +2574,13 @@ not, so any use of older read data shows as an unknown output.
 
 In scan shift ``scan_en`` is high, so every new gate passes its clock.
 No register sits behind an SRAM gate, so the nine scan chains keep their
-flops, order and lengths. ``test_mode`` keeps every port deselected, so
-shifting never writes a macro.
+flops, order and lengths. ``test_mode`` keeps every port deselected
+through its chip select, so shifting never writes a macro. It stays out
+of the gate enables: with it there, the shift mode's case analysis holds
+every enable at 0, and timing then takes the SRAM clocks for stopped, as
+it ignores the test enable of a gate whose enable is constant, and leaves
+the paths behind the SRAMs unconstrained. In capture a port whose select
+rises is clocked with its chip select high, which touches no data.
 
 The enable holds the reset, as the chip select does. While a reset is
 asserted its ports are deselected and their clocks stopped. The reset is
