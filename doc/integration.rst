@@ -843,6 +843,16 @@ Outline, pins and LEF view against run 30              35    Equal
 Scan shift, four-state reset, clock tree, floorplan,   35    Pass
 placement goal
 View checks                                            35    Pass
+Low-power revision sign-off                            36    SIGNOFF PASS, 29 checks passed
+Power on the workload, goal at most 91.4 mW            36    81.355 mW (estimate)
+Setup slack, func, ss_100C_1v60                        36    +0.670 ns
+Hold slack, func and shift, ff_n40C_1v95               36    +0.114 ns
+DRC, router violations, LVS                            36    0, 0, pass
+Outline, pins and LEF view against run 30              36    Equal
+Scan shift, four-state reset, clock tree, floorplan,   36    Pass
+placement goal, gate enables
+Lock-step with the frozen RTL, SRAM port duty          36    Pass
+View checks                                            36    Pass
 =====================================================  ====  =========================================
 
 The sign-off run of the ECO database of run 31 on the updated kit gives
@@ -881,6 +891,12 @@ The list gives what is still open.
   than the block's (section 12.4), and its tree of ``core_clk`` is as
   deep as the derivative's (7 to 11 levels in run 35), padded to balance
   the association's lane gates. Its power at 90 MHz keeps the stated 5 mW of each macro.
+- The low-power revision's tree of ``core_clk`` is the deepest of the
+  configurations, 10 to 14 levels in run 36 with 4.79 to 5.06 ns of
+  insertion at ss_100C_1v60, and its sign-off skew is 0.412 ns (section
+  13.2). Every slack is met and the views carry the latency. Its power
+  saving rests on the SRAM views' edge energy and on what the real macro
+  does with a clock held low, which the views do not state.
 - The hold slack at ff_n40C_1v95 is +0.071 ns in run 30 and +0.102 ns in
   run 33, with the hold repair's 0.04 ns margin taken on the flow's own
   extraction. The SRAM inputs keep +0.159 ns in run 30 and +0.166 ns in
@@ -1045,3 +1061,111 @@ hold check changes, but no sign-off run of the grade at 12.5 ns was made.
 7.2, and ``make check-fast-views`` passes on them. The constraints of the
 views are those of the grade, with ``core_clk`` at 11.111 ns. A chip
 takes one of the sets of section 7.1 or this one, and no other.
+
+13 Low-power revision
+=====================
+
+``dfc_lp`` is the block at 80 MHz on the updated kit with each SRAM
+port's clock gated to the cycles in which the port is accessed (dfc
+specification, section 13). Its figures are those of run 36, whose
+sign-off run gave SIGNOFF PASS. Every power figure on the SRAMs is an
+estimate, because it rests on the macros' typical-only views and on the
+stated 5 mW of each macro.
+
+13.1 Drop-in
+------------
+
+The revision takes the block's place in the chip. The die is the block's
+3040.14 x 2026.76 um, every one of the 190 signal pins stands at run 30's
+position with run 30's layer and size (section 2), the supply pins are the
+same met5 straps of VDD and VSS (section 6.1), and the macros sit at run
+30's positions. The own pin check (``make lp-own-checks``, step
+``check-pins``) compares the outline, every pin and both supply pins of
+run 36's DEF with run 30's, and the LEF view of the revision with the
+block's, and passes. The ports, registers, modes, resets and latency in
+cycles are those of sections 1 to 4 and the dfc interface specification,
+so a chip floorplan, netlist and software made for the block need no
+change.
+
+13.2 Power and IR drop
+----------------------
+
+The sign-off run of run 36 gives 81.355 mW on the sustained workload of
+the testbench (324.2 us, 26,376 nJ), against 101.616 mW for the block on
+the updated kit (run 31) and the goal of at most 91.4 mW. The table gives
+both by part, grouped from the sign-off's instance power by
+``make power-groups``.
+
+===========================================  =============  =============
+Part                                         Run 31 (mW)    Run 36 (mW)
+===========================================  =============  =============
+SRAM macros, stated (8 x 5 mW)               40.000         40.000
+SRAM ports, clock edges of the views         33.424         11.899
+SRAM macros, other power of the views        0.264          0.233
+Clock buffers                                8.527          9.470
+Clock gates of registers                     0.106          0.106
+Clock gates of SRAM ports                    0.000          0.061
+Registers                                    13.038         13.156
+Logic                                        6.257          6.431
+Total                                        101.616        81.355
+===========================================  =============  =============
+
+The saving is 20.26 mW (19.9%), all of it at the SRAM ports, whose clocks
+run in 5.1% to 51.3% of their cycles instead of every cycle. Run 31
+keeps run 30's clock tree, while run 36 builds its own on the updated
+kit, which draws 0.94 mW more. The static drop of run 36 is 1.08 mV
+(0.060%) on VDD and 0.98 mV on VSS, with the met5 pins as ideal sources,
+against 1.37 mV (0.076%) in run 31, so the chip grid keeps 2.94% of the
+supply.
+
+13.3 SRAM clock gating and SRAM budgets
+---------------------------------------
+
+Each SRAM port has a clock gate of the kit's latch type next to its clock
+pin, enabled by the port's select and reset, and passed by ``scan_en`` in
+scan shift. The SRAM clock pins therefore see a clock only in the cycles
+of their accesses, and the chip must not rely on an SRAM clock being
+free-running. The tree balances each SRAM pin behind its gate to the
+mean of its registers, as in the block.
+
+The budgets are formed as in section 5, from the worst slack of each pin
+group of run 36 on its sign-off extraction (SRAM path report at
+ss_100C_1v60 for setup and ff_n40C_1v95 for hold). Every figure is an
+estimate. The table gives the budgets.
+
+====================================  ==============  ===========  ===========  ==========================  ===========
+Macro figure, pin group               Corner          Timed with   Worst        Worst path                  Budget
+                                                      (ns)         slack (ns)                               (ns)
+====================================  ==============  ===========  ===========  ==========================  ===========
+Read data, clock to output            ss_100C_1v60    1.005        +1.603       ``u_node[3]``               2.61
+Setup, address                        ss_100C_1v60    0.219        +1.394       ``u_node[3]``               1.61
+Setup, chip select and write enable   ss_100C_1v60    0.219        +1.191       ``u_align.u_delay_key``     1.41
+Setup, write data and mask            ss_100C_1v60    0.219        +4.954       ``u_node[3]``               5.17
+Hold, every input pin                 ff_n40C_1v95    -0.062       +0.155       ``u_align.u_delay_int``     +0.093
+                                                                                write data
+====================================  ==============  ===========  ===========  ==========================  ===========
+
+The address budget is 0.16 ns and the chip select budget 0.46 ns
+narrower than the block's, the read data budget 0.19 ns and the write
+data budget 0.77 ns wider, and the hold budget 0.004 ns narrower. The
+gates' enables keep +1.149 ns of setup slack at ss_100C_1v60 and
++0.419 ns of hold slack at ff_n40C_1v95. The window of each SRAM clock
+pin at every corner is given in the dfc specification, section 13.6.
+
+13.4 Telling the revision from the block
+----------------------------------------
+
+The revision has the block's function and the same ``identity`` register
+value, so software cannot tell the two apart and does not need to. A chip
+tells them apart by the views that it integrates, whose manifest names
+the configuration (``"configuration": "dfc_lp"``), and by its power.
+
+13.5 Views
+----------
+
+``make lp-views`` writes the views of run 36 to ``build/dfc_lp/views/``
+on the updated kit, with the files of section 7.2, and ``make
+check-lp-views`` passes on them. The constraints of the views are the
+block's. A chip takes one of the sets of section 7.1, 12.7 or this one,
+and no other.
+

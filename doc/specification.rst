@@ -54,6 +54,9 @@ Compact derivative             ``dfc_compact``, 2525.40 x 1683.60 um on the
 90 MHz grade                   ``dfc_fast``, the block's outline and pins at
                                11.111 ns on the updated kit, run 35
                                (section 12)
+Low-power revision             ``dfc_lp``, the block's outline and pins at
+                               12.5 ns on the updated kit with its SRAM
+                               port clocks gated, run 36 (section 13)
 =============================  ==============================================
 
 The RTL is frozen at commit f60430b, the last change to the RTL, and the
@@ -2410,17 +2413,17 @@ selected or not, so a port clocked in every cycle of ``core_clk`` draws
 ``report_clk`` 0.959 mW. The sixteen ports are clocked in every cycle,
 and the workload accesses them in 5% to 51% of their cycles:
 
-==========================  =====  =======  ==========  ===========
-Ports                       Count  Cycles   Accesses    Accessed
-==========================  =====  =======  ==========  ===========
-Delay line, writes (port 0) 2      25,937   1,862       7.2%
-``u_delay_key`` reads       1      25,937   1,862       7.2%
-``u_delay_int`` reads       1      25,937   1,314       5.1%
-FIFO writes (``core_clk``)  1      25,937   1,608       6.2%
-FIFO reads (``report_clk``) 1      16,211   1,608       9.9%
-Node SRAMs, port 0          5      25,937   13,310      51.3%
-Node SRAMs, port 1          5      25,937   12,800      49.4%
-==========================  =====  =======  ==========  ===========
+=============================  =====  =======  ==========  ===========
+Ports                          Count  Cycles   Accesses    Accessed
+=============================  =====  =======  ==========  ===========
+Delay line, writes (port 0)    2      25,937   1,862       7.2%
+``u_delay_key`` reads          1      25,937   1,862       7.2%
+``u_delay_int`` reads          1      25,937   1,314       5.1%
+FIFO writes (``core_clk``)     1      25,937   1,608       6.2%
+FIFO reads (``report_clk``)    1      16,211   1,608       9.9%
+Node SRAMs, port 0             5      25,937   13,310      51.3%
+Node SRAMs, port 1             5      25,937   12,800      49.4%
+=============================  =====  =======  ==========  ===========
 
 The delay line is written once for every oblique event and read once
 when the entry is fetched ahead, and the payload port once for every
@@ -2608,6 +2611,73 @@ squares lie in a channel mouth, whose soft blockage is cut around them. The tree
 gate and balances the SRAM pin behind it to the mean of its registers, as
 it balanced the pin itself in the block (section 4.4.6).
 
+The window of each SRAM clock pin is taken at every corner from the SRAM
+path report of run 36 on its sign-off extraction of that corner
+(``make lp-sram-windows``), as the move from the pin's place that the
+paths allow. An earlier pin clock takes setup time from the address,
+data and select inputs, hold time from the read data and, behind a gate,
+setup time from the gate's enable, because the gate's clock moves with
+the pin's. A later one takes hold time from the inputs and the enable and
+setup time from the read data. The script fails when a path of a port
+fails, which would put its pin outside the window. The table gives both
+bounds at each corner.
+
+====================  ====  ======================  ======================  ======================
+Macro                 Port  ss_100C_1v60 (ns)       tt_025C_1v80 (ns)       ff_n40C_1v95 (ns)
+                            earlier / later         earlier / later         earlier / later
+====================  ====  ======================  ======================  ======================
+``u_delay_int``       0     1.149 / 0.516           6.199 / 0.249           8.236 / 0.155
+``u_delay_int``       1     4.222 / 0.848           6.347 / 0.464           6.324 / 0.298
+``u_delay_key``       0     1.191 / 1.242           6.201 / 0.652           8.175 / 0.426
+``u_delay_key``       1     3.198 / 0.577           6.496 / 0.282           6.421 / 0.184
+``u_fifo``            0     1.911 / 0.613           6.699 / 0.313           8.634 / 0.204
+``u_fifo`` (report)   1     10.608 / 1.233          10.419 / 0.644          10.258 / 0.421
+``u_node[0]``         0     2.209 / 1.161           6.418 / 0.604           6.380 / 0.382
+``u_node[0]``         1     1.802 / 0.905           6.391 / 0.474           6.360 / 0.303
+``u_node[1]``         0     1.712 / 1.075           6.892 / 0.513           6.675 / 0.328
+``u_node[1]``         1     2.061 / 0.877           6.611 / 0.457           6.502 / 0.296
+``u_node[2]``         0     2.129 / 1.187           6.737 / 0.616           6.580 / 0.400
+``u_node[2]``         1     1.738 / 1.072           6.684 / 0.573           6.545 / 0.377
+``u_node[3]``         0     1.781 / 1.537           6.841 / 0.797           6.672 / 0.514
+``u_node[3]``         1     1.394 / 1.103           6.391 / 0.587           6.365 / 0.379
+``u_node[4]``         0     2.384 / 1.186           6.938 / 0.680           6.713 / 0.460
+``u_node[4]``         1     1.492 / 0.941           6.404 / 0.495           6.357 / 0.326
+====================  ====  ======================  ======================  ======================
+
+Every pin lies inside its window at every corner. At ss_100C_1v60 the
+earlier bound is set by the address on ten ports, by the gate's enable on
+four (the delay line's and the FIFO's write ports and ``u_delay_key``'s
+reads, with ``u_delay_int``'s write port the narrowest at 1.149 ns) and
+by a chip select or the read data on the others. At tt_025C_1v80 and
+ff_n40C_1v95 the read data's hold bounds most ports, at 6 ns or more.
+The later bound is set by the hold of the address or the write data at
+every corner, narrowest on ``u_delay_int``'s write port (0.155 ns at
+ff_n40C_1v95), and never by the read data.
+
+The table gives the revision's trees on the final layout of run 36 by the
+block's clock tree check, at each corner on its own extraction. Levels
+count buffers, and the second figure counts the clock gates too. The
+worst clock slew at any clock pin is 0.440 ns at ss_100C_1v60, 0.295 ns
+at tt_025C_1v80 and 0.201 ns at ff_n40C_1v95, against the 0.5 ns limit.
+
+================  ======  ==========  ==============  =========  =====
+Clock, corner     Levels  With gates  Insertion (ns)  Skew (ns)  Cells
+================  ======  ==========  ==============  =========  =====
+core_clk, ss      10-14   11-14       4.786-5.062     0.275      726
+core_clk, tt      10-14   11-14       2.756-2.939     0.184      726
+core_clk, ff      10-14   11-14       1.739-1.871     0.133      726
+report_clk, ss    4-5     5           1.787-1.843     0.056      21
+report_clk, tt    4-5     5           1.027-1.038     0.010      21
+report_clk, ff    4-5     5           0.667-0.680     0.013      21
+================  ======  ==========  ==============  =========  =====
+
+The tree of ``core_clk`` is two to three levels deeper than that of the
+frozen RTL in the same flow (trial 36a: 8 to 11 levels, 4.03 to 4.26 ns,
+844 cells), because the builder balances each SRAM pin behind its gate,
+0.30 to 0.37 ns from the gate's clock pin, against the registers' mean.
+It has fewer cells and draws less than trial 36a's (section 13.8), and
+every slack is met with it.
+
 13.7 Verification
 -----------------
 
@@ -2635,6 +2705,43 @@ running changes no function, so this bench, not the locked testbench,
 catches it.
 
 Equivalence checking proves the final netlist against the revision's RTL,
-as for the block. It compares the macros at their pins, so it cannot
-prove the revision against the frozen RTL, whose macro clock pins differ
-by the gates. The lock-step comparison stands for that proof.
+as for the block. Run once against the frozen RTL, it ends NOT-EQUIVALENT
+at the 16 SRAM clock pins and finds no other difference: it compares the
+macros at their pins, where the gates make the clocks differ, so it
+cannot prove the change. The lock-step comparison stands for that proof.
+
+13.8 Layout of run 36
+---------------------
+
+Run 36 is the revision's layout: the committed RTL on the updated kit,
+the block's floorplan with the gate squares, the block's clock plan and
+the block's flow from synthesis to GDS (``make lp``), whose sign-off run
+gave SIGNOFF PASS with the power goal met. The table gives it beside the
+block on the updated kit (run 31). Slacks are worst slacks by the
+sign-off run, setup at ss_100C_1v60 and hold at ff_n40C_1v95. Every
+figure on a path through an SRAM, and the power, rest on the SRAMs'
+typical views and are estimates.
+
+=================================  ==============  ==============  ======================================
+Figure                             Run 31          Run 36          Basis
+=================================  ==============  ==============  ======================================
+Power on the workload              101.616 mW      81.355 mW       Sign-off, tt_025C_1v80
+SRAM ports, views                  33.424 mW       11.899 mW       ``make power-groups``
+SRAM port clock duty               100%            5.1% to 51.3%   ``make power-groups``, ``make lp-duty``
+Clock network power                8.63 mW         9.64 mW         Sign-off, tt_025C_1v80
+Setup slack, func                  +0.371 ns       +0.670 ns       Sign-off
+Hold slack, func and shift         +0.066 ns       +0.114 ns       Sign-off
+Placed standard cells              24,408          25,159          Sign-off
+Standard-cell area                 386,504 um2     395,562 um2     Sign-off
+Utilization                        44.2%           44.4%           Sign-off
+Clock levels, core_clk             6-8 (7-8)       10-14 (11-14)   Own check, buffers (with gates)
+Skew, core_clk, sign-off           0.337 ns        0.412 ns        Sign-off
+Static IR drop, worse rail         0.076%          0.060%          Sign-off, met5 pins as ideal sources
+DRC, router violations, LVS        0, 0, pass      0, 0, pass      Sign-off
+=================================  ==============  ==============  ======================================
+
+The revision draws 20.26 mW (19.9%) less than run 31, 10.05 mW under the
+goal, and every part of the saving is at the SRAM ports. Its 751 more
+placed cells are the 16 gates and the repair of a layout built anew,
+while run 31 is an ECO of run 30. Run 31's clock levels are run 30's,
+whose tree it keeps.

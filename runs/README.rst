@@ -103,6 +103,14 @@ Run  Stage       WNS ns   TNS ns   Hold   Overflow  DRC    Area um2 (util)      
 35   final       +0.241   0.000    0.121  16        0      n/m (44%)            `release_1_5.rst`_
 35   sign-off    +0.438   0.000    0.105  16        0      391,325 (44.3%)      `release_1_5.rst`_
 35a  final       +0.627   0.000    0.102  n/m       0      n/m (44%)            `release_1_5.rst`_
+36b  place       +0.709   0.000    0.167  n/m       n/r    n/m (44%)            `release_1_6.rst`_
+36b  final       +0.669   0.000    0.110  n/m       0      n/m (44%)            `release_1_6.rst`_
+36b  sign-off    +0.771   0.000    0.087  n/m       0      394,789 (44.4%)      `release_1_6.rst`_
+36c  final       +0.901   0.000    0.099  n/m       0      n/m (44%)            `release_1_6.rst`_
+36   place       +0.804   0.000    0.167  n/m       n/r    n/m (44.1%)          `release_1_6.rst`_
+36   cts         +0.502   0.000    0.100  n/m       n/r    n/m (44%)            `release_1_6.rst`_
+36   final       +0.596   0.000    0.114  8         0      n/m (44%)            `release_1_6.rst`_
+36   sign-off    +0.670   0.000    0.114  8         0      395,562 (44.4%)      `release_1_6.rst`_
 ===  ==========  =======  =======  =====  ========  =====  ===================  ===========================
 
 In the table, n/m is a figure that the run did not measure and n/r a
@@ -128,6 +136,9 @@ of every layer back (none of them left an edge short of tracks but 32w,
 with 61).
 Run 35 is the 90 MHz grade ``dfc_fast`` at 11.111 ns, whose slacks are
 timed against that period, and trial 35a the same flow at 12.5 ns.
+Run 36 is the low-power revision ``dfc_lp``, trials 36b and 36c its
+drafts, and trial 36a (the frozen RTL in its flow, the power baseline) is
+given in the record of release 1.6, as its only figure is the power.
 
 .. _synthesis_size.rst: synthesis_size.rst
 .. _placement.rst: placement.rst
@@ -140,3 +151,4 @@ timed against that period, and trial 35a the same flow at 12.5 ns.
 .. _release_1_3.rst: release_1_3.rst
 .. _release_1_4.rst: release_1_4.rst
 .. _release_1_5.rst: release_1_5.rst
+.. _release_1_6.rst: release_1_6.rst

@@ -14,14 +14,17 @@ interface specification and its use at chip level in the dfc integration
 notes. The derivative `dfc_compact` holds the same function in a compact
 outline on the updated kit (section 10 of the specification),
 `dfc_compact_eco` is revision 2 made on it as a metal-only ECO (section 11),
-and `dfc_fast` is the 90 MHz grade of the block in its own outline and pin
-positions on the updated kit (section 12).
+`dfc_fast` is the 90 MHz grade of the block in its own outline and pin
+positions on the updated kit (section 12), and `dfc_lp` is the low-power
+revision at 80 MHz in the same place, with its SRAM port clocks gated
+(section 13).
 
 ## Status
 
 The RTL is frozen at commit f60430b with ten tree engines, and the outline
-at 3040.14 x 2026.76 um. The five configurations pass their own sign-off,
-and each pass is recorded in `runs/signoff.csv`:
+at 3040.14 x 2026.76 um. The low-power revision takes five changed modules
+from `rtl/lp`. The six configurations pass their own sign-off, and each
+pass is recorded in `runs/signoff.csv`:
 
 | Configuration | Layout | `signoff run signoff/<configuration>.toml --record` |
 |---|---|---|
@@ -30,20 +33,21 @@ and each pass is recorded in `runs/signoff.csv`:
 | `dfc_compact`, with 75 groups of spare cells | Run 33 | SIGNOFF PASS, 29 checks passed |
 | `dfc_compact_eco`, revision 2 on run 33 | Run 34 | SIGNOFF PASS, 30 checks passed |
 | `dfc_fast`, the 90 MHz grade at 11.111 ns | Run 35 | SIGNOFF PASS, 29 checks passed |
+| `dfc_lp`, the low-power revision, 81.355 mW | Run 36 | SIGNOFF PASS, 29 checks passed |
 
 Run 30 is built by the flow of commit 94e5b89, runs 33 and 34 by the
-flow scripts of commit b5521fd, and run 35 by those of commit d3aa956.
-Release 1.5 is commit d3aa956. From a clean clone of it, `make signoff
-SIGNOFF_FLAGS=--release` passed as one command with all five
-configurations, their own checks and their views, and rebuilt all five
-DEFs byte for byte (release runs, section 7). Every figure of this README
-names the run that made it.
+flow scripts of commit b5521fd, run 35 by those of commit d3aa956 and run
+36 by those of commit bbc3146. Release 1.6 is commit bbc3146 (see its
+section below for its release run). Every figure of this README names the
+run that made it.
 
 The own checks pass on every layout (scan shift, four-state reset, clock
 tree, floorplan and pins, ECO acceptance, spare cells, and the grade's
 outline and pins against run 30), equivalence checking proves the final
-netlists of runs 30 and 35 equal to the RTL and run 34's equal to
-revision 2's RTL, and every view set passes the views check.
+netlists of runs 30 and 35 equal to the RTL, run 34's equal to revision
+2's RTL and run 36's equal to the revision's RTL, the revision's RTL runs
+in lock-step with the frozen RTL, and every view set passes the views
+check.
 
 Open:
 
@@ -69,9 +73,12 @@ Open:
 - The 90 MHz grade's tree of `core_clk` is deeper than the block's (7 to
   11 levels, 794 cells, against 6 to 8 and 613), padded to balance the
   association's lane gates (implementation runs, release 1.5, section 3),
-  and its SRAM
-  setup budgets are 0.38 to 1.19 ns narrower than the block's
-  (integration notes, section 12.4).
+  and its SRAM setup budgets are 0.38 to 1.19 ns narrower than the
+  block's (integration notes, section 12.4).
+- The low-power revision's tree is deeper still (10 to 14 levels, 4.79 to
+  5.06 ns at ss_100C_1v60, sign-off skew 0.412 ns), and its saving rests
+  on the SRAM views' edge energy; no view says what a macro draws or holds
+  with its clock stopped (implementation runs, release 1.6).
 
 ## Targets and results
 
@@ -101,6 +108,9 @@ testbench's workload run.
 | Standard cells | about 36,000 | 19,466 synthesized, 24,382 placed | Sign-off |
 | 90 MHz grade: setup at ss_100C_1v60, 11.111 ns | slack >= 0 | +0.438 ns (estimate) | Sign-off of run 35 |
 | 90 MHz grade: outline, pins and LEF view | equal to run 30's | equal | Own pin check of run 35 |
+| Low-power revision: power on the workload | <= 91.4 mW | 81.355 mW (estimate) | Sign-off of run 36 |
+| Low-power revision: setup and hold, 12.5 ns | slack >= 0 | +0.670 and +0.114 ns (estimate) | Sign-off of run 36 |
+| Low-power revision: outline, pins and LEF view | equal to run 30's | equal | Own pin check of run 36 |
 
 ## Final layout
 
@@ -108,7 +118,8 @@ testbench's workload run.
 
 The picture shows the final layout of run 30, drawn by `make picture`. The
 90 MHz grade's layout of run 35 (`make fast-picture`) is in
-`doc/images/dfc_fast_layout.png`.
+`doc/images/dfc_fast_layout.png`, and the low-power revision's of run 36
+(`make lp-picture`) in `doc/images/dfc_lp_layout.png`.
 
 ## Building and testing
 
@@ -122,7 +133,10 @@ derivative's and the 90 MHz grade's placements, the grade's lock, design
 and bench checks, the kit-update projection, equivalence checking of the
 placed netlist, the spare cell check, revision 2's bench, the grade's
 pins against run 30, the placement goal, and the own checks on their
-planted faults. The main targets are listed below.
+planted faults, and for the low-power revision its lock, design and bench
+checks, early sign-off, pins, gate enables, short lock-step run, SRAM port
+duty and power grouping with their planted faults. The main targets are
+listed below.
 
 | Command | Result |
 |---|---|
@@ -131,6 +145,8 @@ planted faults. The main targets are listed below.
 | `make views`, `make check-views` | Hand-off views of the block and their check (`eco-views` for the ECO) |
 | `make compact-TARGET` | A target for the derivative, such as `make compact` |
 | `make fast-TARGET`, `make fast-own-checks` | A target for the 90 MHz grade, such as `make fast`, and its own checks |
+| `make lp-TARGET`, `make lp-own-checks` | A target for the low-power revision, such as `make lp`, and its own checks |
+| `make power-groups`, `make lp-sram-windows` | Sign-off power by unit, kind and SRAM port; SRAM clock pin windows at every corner |
 | `make slack-classes`, `make fast-slack-classes` | Setup endpoints by unit and path class with a slack histogram |
 | `make rev2`, `make compact-eco` | Revision 2's patched copy and its metal-only ECO |
 | `make cts CLOCK_PLAN="part=1 ..."` | Clock trees with parts of the clock plan left out of the release |
@@ -140,8 +156,9 @@ planted faults. The main targets are listed below.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog of the block, one module per file |
+| `rtl/` | SystemVerilog of the block, one module per file; `rtl/lp` the revision's changed modules |
 | `tb/` | Self-checking top-level testbench |
+| `tb_lp/` | The low-power revision's lock-step and SRAM port duty benches |
 | `model/` | Reference model and the generator of `tests/cases/` |
 | `tests/cases/` | Test inputs written by the project, faulty inputs of the own checks |
 | `constraints/` | SDC of the functional and scan shift modes |
@@ -158,44 +175,49 @@ and the PDK in `$PDK_ROOT`. The other tools, their versions and the step
 that each runs are listed in the README of `tools/`. `build/` holds every
 generated file and is never committed.
 
+## Release 1.6
+
+Release 1.6 is commit bbc3146. It adds `dfc_lp`, the block at 80 MHz on
+the updated kit in the block's outline, pins and supply pins, with a clock
+gate on each SRAM port enabled by its select, so that each port is clocked
+only in its access cycles (run 36). The frozen RTL in the same flow draws
+103.739 mW (trial 36a); the plan took the three SRAM port gating
+candidates of its report, estimated at 21.52 mW, and they saved 21.52 mW
+as measured (specification, section 13). The revision's RTL passes the
+locked testbench and runs in lock-step with the frozen RTL, and its
+outline, pins and LEF view equal run 30's. The five released DEFs rebuild
+byte for byte. The runs are recorded in the implementation runs, release
+1.6. The table compares the block on the updated kit with the revision.
+
+| Figure | dfc_eco (run 31) | dfc_lp (run 36) | Source |
+|---|---|---|---|
+| Power on the workload | 101.616 mW | 81.355 mW | Sign-off (estimate) |
+| SRAMs, stated | 40.000 mW | 40.000 mW | `make power-groups` (estimate) |
+| SRAMs, from their views | 33.688 mW | 12.132 mW | `make power-groups` (estimate) |
+| Clock network (buffers and gates) | 8.633 mW | 9.637 mW | `make power-groups` |
+| Registers | 13.038 mW | 13.156 mW | `make power-groups` |
+| Logic | 6.257 mW | 6.431 mW | `make power-groups` |
+| SRAM port clock duty | 100% | 5.1% to 51.3% | `make power-groups`, `make lp-duty` |
+| Setup slack, ss_100C_1v60 | +0.371 ns | +0.670 ns | Sign-off (estimate) |
+| Hold slack, ff_n40C_1v95 | +0.066 ns | +0.114 ns | Sign-off (estimate) |
+| Cells, placed | 24,408 | 25,159 | Sign-off |
+| Standard-cell area, utilization | 386,504 um2, 44.2% | 395,562 um2, 44.4% | Sign-off |
+| Clock levels with the gates, core_clk | 7-8 (run 30's tree) | 11-14 | Own check |
+| Skew, core_clk, sign-off | 0.337 ns | 0.412 ns | Sign-off |
+| Cycles per pair | 8.0 | 8.0 | Bench, workload |
+| Sign-off verdict | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks | Sign-off |
+
+Open: the revision's deeper clock tree, and the SRAM power's reliance on
+the views (see the status above).
+
 ## Release 1.5
 
-Release 1.5 is commit d3aa956. It adds `dfc_fast`, the block at 90 MHz (11.111 ns) on the
-updated kit, in the block's outline, pin positions and supply pins (run
-35). Synthesized and placed at 11.111 ns, the frozen RTL failed at eight
-endpoints of the association's lane minimum by up to 0.197 ns before the
-placement's repair and nowhere after it, so no RTL was changed, and the
-block's floorplan and clock plan stand (specification, section 12). The
-own pin check finds the grade's outline, pins and LEF view equal to run
-30's. The four released DEFs rebuild byte for byte to runs 30, 31, 33 and
-34. The runs are recorded in the implementation runs, release 1.5. The
-table compares the block with the grade.
-
-| Figure | dfc (run 30) | dfc_fast (run 35) | Source |
-|---|---|---|---|
-| Period of `core_clk` | 12.5 ns (80 MHz) | 11.111 ns (90 MHz) | Sign-off |
-| Setup slack, ss_100C_1v60 | +0.460 ns (estimate) | +0.438 ns (estimate) | Sign-off |
-| Hold slack, ff_n40C_1v95 | +0.071 ns (estimate) | +0.105 ns (estimate) | Sign-off |
-| Cells, synthesized and placed | 19,466 and 24,382 | 19,793 and 25,118 | Sign-off |
-| Standard-cell area | 386,341 um2 | 391,325 um2 | Sign-off |
-| Utilization | 44.2% | 44.3% | Sign-off |
-| Power on the workload | 100.91 mW (estimate) | 109.96 mW (estimate) | Sign-off |
-| Clock levels, core_clk, with the gates | 7-8 | 8-12 | Own |
-| Skew, core_clk, ss_100C_1v60, own check and sign-off | 0.264 and 0.300 ns | 0.233 and 0.193 ns | Own, sign-off |
-| Latency, scan start to FIFO write | 39-40 cycles, 487.5-500 ns | 39-40 cycles, 433.3-444.4 ns | Specification, section 2.7 |
-| Cycles per pair, pairs per second | 8.0, 10 M | 8.0, 11.25 M | Bench, workload |
-| Sign-off verdict | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | Sign-off |
-
-From a clean clone of release 1.5, commit d3aa956, `make signoff
-SIGNOFF_FLAGS=--release` passed as one command in 3 hours 28 minutes with
-all five configurations, their own checks and their views: SIGNOFF PASS
-with the release bars on `dfc` (30 checks), `dfc_eco` (31), `dfc_compact`
-(30), `dfc_compact_eco` (31) and `dfc_fast` (30), and the five DEFs byte
-for byte those of runs 30, 31, 33, 34 and 35 (release runs, section 7).
-The commits after d3aa956 change only documents and records.
-
-Open: the grade's deeper clock tree and narrower SRAM budgets (see the
-status above).
+Release 1.5 is commit d3aa956. It adds `dfc_fast`, the block at 90 MHz
+(11.111 ns) on the updated kit in the block's outline, pins and supply
+pins (run 35, SIGNOFF PASS, setup +0.438 ns, 109.96 mW), with the frozen
+RTL and the block's floorplan and clock plan. Its clean-clone release run
+passed on five configurations in 3 hours 28 minutes (implementation runs,
+release 1.5).
 
 ## Release 1.4
 
