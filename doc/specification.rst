@@ -2538,7 +2538,10 @@ therefore a class of its own and the tightest of the revision. In trial
 FIFO's write port with +0.669 ns at ss_100C_1v60, the worst setup path of
 the layout, and the FIFO's chip select keeps +0.866 ns. Every other
 enable keeps at least 2.57 ns, and hold on the enables at least 0.446 ns
-at ff_n40C_1v95. The reset stays in the enable, because a reset timed
+at ff_n40C_1v95. In run 36 the class keeps +1.144 ns, from
+``u_core_reset_sync`` to the gate of ``u_delay_int``'s write port, by the
+sign-off run, and the layout's worst setup path is the score sum
+(+0.670 ns). The reset stays in the enable, because a reset timed
 elsewhere could stop the clock of the first access after it. If the class
 shrinks, a registered copy of the reset for each macro column, which
 section 12.1 names for a faster grade, is the change to make.
