@@ -520,6 +520,17 @@ module lockstep_tb;
   int report_resets = 0;
   int both_resets   = 0;
 
+  // Kind of the latest reset (0 core, 1 report, 2 both), -1 at power-on
+  int reset_kind = -1;
+
+  function automatic string reset_kind_name(input int kind);
+    return kind == 0 ? "core" : kind == 1 ? "report" : "both";
+  endfunction
+
+  function automatic string reset_kind_title(input int kind);
+    return kind == 0 ? "core reset" : kind == 1 ? "report reset" : "both resets";
+  endfunction
+
   // One reset in each stretch of the traffic, at a random cycle and a
   // random point of the period, at least the minimum length. The kinds
   // take turns from a random start, so every run of three or more resets
@@ -530,8 +541,8 @@ module lockstep_tb;
     int  order     = random_below(3);
 
     #(real'(random_below(12_500)) / 1000.0);
-    $display("reset %0.3f ns: %s for %0.3f ns", $realtime,
-             kind == 0 ? "core" : kind == 1 ? "report" : "both", length_ns);
+    $display("reset %0.3f ns: %s for %0.3f ns", $realtime, reset_kind_name(kind), length_ns);
+    reset_kind = kind;
     case (kind)
       0: begin
         core_rst_n = 1'b0;
@@ -568,12 +579,149 @@ module lockstep_tb;
   endtask
 
   // ====================================================================
+  // SRAM port clocks of the revision
+  // ====================================================================
+
+  // Every port of every macro, clk0 and csb0 on the wrapper's clock0 and
+  // reset0_n, clk1 and csb1 on clock1 and reset1_n. Port index 2m + p is
+  // port p of macro m, in the order below.
+  localparam int MEMORIES     = ENGINES / 2;
+  localparam int SRAM_PORTS   = 2 * (MEMORIES + 3);
+  localparam int RESET_KINDS  = 3;
+  localparam int RESET_WINDOW = 8;
+
+  function automatic string sram_port_name(input int index);
+    if (index < 2)
+      return $sformatf("u_align.u_delay_key port %0d", index % 2);
+    if (index < 4)
+      return $sformatf("u_align.u_delay_int port %0d", index % 2);
+    if (index < SRAM_PORTS - 2)
+      return $sformatf("u_ensemble.u_node[%0d] port %0d", index / 2 - 2, index % 2);
+    return $sformatf("u_egress.u_fifo port %0d", index % 2);
+  endfunction
+
+  logic functional;
+  assign functional = scan_en === 1'b0 && test_mode === 1'b0;
+
+  longint clock_cycles          [SRAM_PORTS];
+  int     clock_findings        [SRAM_PORTS];
+  string  clock_first_finding   [SRAM_PORTS];
+  int     clock_releases        [SRAM_PORTS][RESET_KINDS];
+  int     clock_first_accesses  [SRAM_PORTS][RESET_KINDS];
+  int     clock_window_accesses [SRAM_PORTS][RESET_KINDS];
+  int     clock_earliest_access [SRAM_PORTS][RESET_KINDS];
+
+  `define SRAM_PORT_CLOCK(INSTANCE, INDEX, WRAPPER, PORT) \
+    sram_port_clock #( \
+      .NAME   (sram_port_name(INDEX)), \
+      .KINDS  (RESET_KINDS), \
+      .WINDOW (RESET_WINDOW) \
+    ) INSTANCE ( \
+      .clock           (WRAPPER.clock``PORT), \
+      .gated_clock     (WRAPPER.u_macro.clk``PORT), \
+      .chip_select_n   (WRAPPER.u_macro.csb``PORT), \
+      .reset_n         (WRAPPER.reset``PORT``_n), \
+      .functional      (functional), \
+      .reset_kind      (reset_kind), \
+      .cycles          (clock_cycles[INDEX]), \
+      .findings        (clock_findings[INDEX]), \
+      .first_finding   (clock_first_finding[INDEX]), \
+      .releases        (clock_releases[INDEX]), \
+      .first_accesses  (clock_first_accesses[INDEX]), \
+      .window_accesses (clock_window_accesses[INDEX]), \
+      .earliest_access (clock_earliest_access[INDEX]) \
+    );
+
+  `SRAM_PORT_CLOCK(u_clock_key0, 0, u_lp.u_align.u_delay_key, 0)
+  `SRAM_PORT_CLOCK(u_clock_key1, 1, u_lp.u_align.u_delay_key, 1)
+  `SRAM_PORT_CLOCK(u_clock_int0, 2, u_lp.u_align.u_delay_int, 0)
+  `SRAM_PORT_CLOCK(u_clock_int1, 3, u_lp.u_align.u_delay_int, 1)
+
+  for (genvar memory = 0; memory < MEMORIES; memory++) begin : u_clock_node
+    `SRAM_PORT_CLOCK(u_port0, 4 + 2 * memory, u_lp.u_ensemble.u_node[memory].u_sram, 0)
+    `SRAM_PORT_CLOCK(u_port1, 5 + 2 * memory, u_lp.u_ensemble.u_node[memory].u_sram, 1)
+  end
+
+  `SRAM_PORT_CLOCK(u_clock_fifo0, SRAM_PORTS - 2, u_lp.u_egress.u_fifo, 0)
+  `SRAM_PORT_CLOCK(u_clock_fifo1, SRAM_PORTS - 1, u_lp.u_egress.u_fifo, 1)
+
+  // Accesses after each port's reset released, by the kind of the reset,
+  // and the findings of every port. A kind with no access in cycle 1 or
+  // in the window is stated but does not fail the run. Returns the number
+  // of ports with a finding or with no cycle checked.
+  function automatic int report_sram_clocks();
+    int     failed_ports = 0;
+    longint checked      = 0;
+    int     releases        [RESET_KINDS] = '{default: 0};
+    int     released_ports  [RESET_KINDS] = '{default: 0};
+    int     first_accesses  [RESET_KINDS] = '{default: 0};
+    int     window_accesses [RESET_KINDS] = '{default: 0};
+    int     earliest        [RESET_KINDS] = '{default: 0};
+    int     port_earliest;
+    string  line;
+
+    $display("SRAM port accesses after the port's reset released, by kind of reset");
+    $display("%-28s %-29s %-29s %s", "", reset_kind_title(0), reset_kind_title(1), reset_kind_title(2));
+    line = $sformatf("%-28s", "Port");
+    for (int kind = 0; kind < RESET_KINDS; kind++)
+      line = {line, $sformatf(" %8s %9s %10s", "Releases", "Cycle 1", $sformatf("Cycles 1-%0d", RESET_WINDOW))};
+    $display("%s", line);
+
+    for (int port = 0; port < SRAM_PORTS; port++) begin
+      line = $sformatf("%-28s", sram_port_name(port));
+      for (int kind = 0; kind < RESET_KINDS; kind++) begin
+        line = {line, $sformatf(" %8d %9d %10d", clock_releases[port][kind], clock_first_accesses[port][kind],
+                                clock_window_accesses[port][kind])};
+        releases[kind]        += clock_releases[port][kind];
+        first_accesses[kind]  += clock_first_accesses[port][kind];
+        window_accesses[kind] += clock_window_accesses[port][kind];
+        if (clock_releases[port][kind] > 0)
+          released_ports[kind]++;
+        port_earliest = clock_earliest_access[port][kind];
+        if (port_earliest > 0 && (earliest[kind] == 0 || port_earliest < earliest[kind]))
+          earliest[kind] = port_earliest;
+      end
+      $display("%s", line);
+      checked += clock_cycles[port];
+    end
+
+    for (int kind = 0; kind < RESET_KINDS; kind++) begin
+      $display("CLOCK FIRST %s: %0d releases on %0d ports, %0d accesses in cycle 1, %0d in cycles 1-%0d%s",
+               reset_kind_title(kind), releases[kind], released_ports[kind], first_accesses[kind],
+               window_accesses[kind], RESET_WINDOW,
+               earliest[kind] > 0 ? $sformatf(", the earliest in cycle %0d", earliest[kind]) : "");
+      if (first_accesses[kind] == 0)
+        $display("CLOCK NOTE %s: no SRAM port was accessed in cycle 1 after its reset released",
+                 reset_kind_title(kind));
+      if (window_accesses[kind] == 0)
+        $display("CLOCK NOTE %s: no SRAM port was accessed in cycles 1-%0d after its reset released",
+                 reset_kind_title(kind), RESET_WINDOW);
+    end
+
+    for (int port = 0; port < SRAM_PORTS; port++)
+      if (clock_cycles[port] == 0) begin
+        failed_ports++;
+        $display("CLOCK FAIL %s: no cycle was checked", sram_port_name(port));
+      end else if (clock_findings[port] > 0) begin
+        failed_ports++;
+        $display("CLOCK FAIL %s: %0d findings, the first %s", sram_port_name(port), clock_findings[port],
+                 clock_first_finding[port]);
+      end
+    if (failed_ports == 0)
+      $display("CLOCK PASS %0d SRAM ports, %0d port cycles checked through %0d resets", SRAM_PORTS, checked,
+               core_resets + report_resets + both_resets);
+    return failed_ports;
+  endfunction
+
+  // ====================================================================
   // Main sequence
   // ====================================================================
 
   task automatic finish_run();
-    int failures = mismatches + unknowns + other_failures;
+    int failures;
     string counts;
+    other_failures += report_sram_clocks();
+    failures = mismatches + unknowns + other_failures;
     counts = $sformatf("seed %0d: %0d core cycles, %0d report cycles, %0d events (%0d normal, %0d oblique), %0d packets, %0d other words, %0d result words (%0d paired, %0d readback), %0d resets (%0d core, %0d report, %0d both), cycles held by back-pressure %0d normal, %0d oblique, %0d result",
                        seed, core_cycles, report_cycles, normal_events + oblique_events, normal_events,
                        oblique_events, packets, other_words, result_words, paired_words, readback_words,

@@ -27,9 +27,13 @@ lp-bench-sources:
 # ----------------------------------------------------------------------
 
 # Frozen and revised RTL in one simulation on the same stimulus, every
-# output compared in every cycle of its clock. The frozen copy has every
-# module renamed and is written at build time. lp-lockstep takes about a
-# minute and lp-lockstep-long about 13 minutes on 4 threads.
+# output compared in every cycle of its clock. Every SRAM port clock of the
+# revision is checked against its chip select and its reset in every
+# cycle, through every reset, and the accesses in the first cycles after
+# each port's reset released are counted by kind of reset (CLOCK lines).
+# The frozen copy has every module renamed and is written at build time.
+# lp-lockstep takes one to two minutes and lp-lockstep-long about 13
+# minutes on 4 threads.
 LP_LOCKSTEP_SEEDS       ?= 1 2 3
 LP_LOCKSTEP_CYCLES      ?= 600000
 LP_LOCKSTEP_LONG_SEEDS  ?= 11 12 13 14 15 16
@@ -41,23 +45,26 @@ $(LP_FROZEN_COPY)/files.f: design.json $(LP_FROZEN_RTL) tb_lp/rename_frozen.py
 	rm -rf $(LP_FROZEN_COPY)
 	python3 tb_lp/rename_frozen.py design.json $(LP_FROZEN_COPY)
 
+LP_LOCKSTEP_SOURCES = tb_lp/sram_port_clock.sv tb_lp/lockstep_tb.sv
+
 # $(call lockstep_runs,REVISION SOURCES,SEEDS,CYCLES,DIR,RESETS)
 lockstep_runs = mkdir -p $(4) && failed=0 && \
     for seed in $(2); do \
       rm -f $(4)/seed$$seed.log; \
-      $(call run_simulation,lockstep_tb,$(LP_SRAM_MODELS) $(1) -f $(LP_FROZEN_COPY)/files.f tb_lp/lockstep_tb.sv,+seed=$$seed +cycles=$(3) +resets=$(5),$(4)/seed$$seed.log); \
-      status=$$?; grep '^MISS\|^LOCKSTEP\|^ERROR\|^Error\|error:' $(4)/seed$$seed.log | head -12; \
+      $(call run_simulation,lockstep_tb,$(LP_SRAM_MODELS) $(1) -f $(LP_FROZEN_COPY)/files.f $(LP_LOCKSTEP_SOURCES),+seed=$$seed +cycles=$(3) +resets=$(5),$(4)/seed$$seed.log); \
+      status=$$?; grep '^CLOCK' $(4)/seed$$seed.log; \
+      grep '^MISS\|^LOCKSTEP\|^ERROR\|^Error\|error:' $(4)/seed$$seed.log | head -12; \
       [ $$status -eq 0 ] && tail -5 $(4)/seed$$seed.log | grep -q '^LOCKSTEP PASS' \
         || { echo "lock-step seed $$seed failed or did not run (exit $$status), see $(4)/seed$$seed.log"; failed=1; }; \
     done; [ $$failed -eq 0 ]
 
 lp-lockstep: lp-bench-sources $(LP_FROZEN_COPY)/files.f
 	$(call lockstep_runs,$(LP_BENCH_RTL),$(LP_LOCKSTEP_SEEDS),$(LP_LOCKSTEP_CYCLES),$(LP_BENCH_DIR)/lockstep,$(LP_LOCKSTEP_RESETS))
-	@echo "lp-lockstep: the revision matches the frozen RTL at every output, seeds $(LP_LOCKSTEP_SEEDS)"
+	@echo "lp-lockstep: the revision matches the frozen RTL at every output and clocks its SRAM ports only for their accesses, seeds $(LP_LOCKSTEP_SEEDS)"
 
 lp-lockstep-long: lp-bench-sources $(LP_FROZEN_COPY)/files.f
 	$(call lockstep_runs,$(LP_BENCH_RTL),$(LP_LOCKSTEP_LONG_SEEDS),$(LP_LOCKSTEP_LONG_CYCLES),$(LP_BENCH_DIR)/lockstep_long,$(LP_LOCKSTEP_LONG_RESETS))
-	@echo "lp-lockstep-long: the revision matches the frozen RTL at every output, seeds $(LP_LOCKSTEP_LONG_SEEDS)"
+	@echo "lp-lockstep-long: the revision matches the frozen RTL at every output and clocks its SRAM ports only for their accesses, seeds $(LP_LOCKSTEP_LONG_SEEDS)"
 
 # Two copies of the revision, each of which must fail at result_data. In
 # the first, one node port's gate enable drops in some of its selected
