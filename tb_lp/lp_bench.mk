@@ -13,9 +13,10 @@ LP_FROZEN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open(
 LP_SRAM_MODELS = tb_lp/sram_models.sv
 LP_FROZEN_COPY = $(LP_BENCH_DIR)/frozen
 
-.PHONY: lp-benches lp-lockstep lp-lockstep-long lp-duty check-lp-lockstep-fault check-lp-duty-fault lp-bench-sources
+.PHONY: lp-benches lp-lockstep lp-lockstep-long lp-duty check-lp-lockstep-fault check-lp-duty-fault \
+        check-lp-reset-fault lp-bench-sources
 
-lp-benches: lp-lockstep lp-duty check-lp-lockstep-fault check-lp-duty-fault
+lp-benches: lp-lockstep lp-duty check-lp-lockstep-fault check-lp-duty-fault check-lp-reset-fault
 
 lp-bench-sources:
 	@test -n "$(filter rtl/lp/%,$(LP_BENCH_RTL))" \
@@ -90,6 +91,31 @@ check-lp-lockstep-fault: lp-bench-sources $(LP_FROZEN_COPY)/files.f
 	$(call lockstep_fault,node_read_lost)
 	$(call lockstep_fault,held_read_data)
 	@echo "check-lp-lockstep-fault: the lost node reads and the spare word taken from the macro were found"
+
+# Two copies of the revision, each of which must fail in the lock-step
+# bench's SRAM port clock check, on its own port and for its own reason.
+# In the first, the FIFO write port gets no clock for its first access
+# after its reset released, which is the earliest access that a reset
+# leaves (cycle 1 after a release never has one). In the second, the FIFO
+# read port is clocked throughout its reset, which no output shows.
+LP_RESET_FAULT_DIR = $(LP_BENCH_DIR)/reset_fault
+
+# $(call reset_fault,PATCH NAME,FINDING)
+reset_fault = mkdir -p $(LP_RESET_FAULT_DIR)/$(1)/source && \
+    cp --parents $(LP_BENCH_RTL) $(LP_RESET_FAULT_DIR)/$(1)/source && \
+    patch -p1 -d $(LP_RESET_FAULT_DIR)/$(1)/source < tests/cases/lp_faults/$(1).patch && \
+    if $(call lockstep_runs,$(addprefix $(LP_RESET_FAULT_DIR)/$(1)/source/,$(LP_BENCH_RTL)),$(LP_LOCKSTEP_FAULT_SEED),$(LP_LOCKSTEP_CYCLES),$(LP_RESET_FAULT_DIR)/$(1),$(LP_LOCKSTEP_RESETS)); then \
+      echo "check-lp-reset-fault: the $(1) fault passed"; exit 1; fi && \
+    grep -q '^MISS [0-9.]* ns sram clock: $(2)$$' $(LP_RESET_FAULT_DIR)/$(1)/seed$(LP_LOCKSTEP_FAULT_SEED).log \
+    && grep -q '^CLOCK FAIL ' $(LP_RESET_FAULT_DIR)/$(1)/seed$(LP_LOCKSTEP_FAULT_SEED).log \
+    && grep -q '^LOCKSTEP FAIL' $(LP_RESET_FAULT_DIR)/$(1)/seed$(LP_LOCKSTEP_FAULT_SEED).log \
+      || { echo "check-lp-reset-fault: the $(1) run did not report '$(2)'"; exit 1; }
+
+check-lp-reset-fault: lp-bench-sources $(LP_FROZEN_COPY)/files.f
+	rm -rf $(LP_RESET_FAULT_DIR)
+	$(call reset_fault,reset_first_access,u_egress.u_fifo port 0: access with the clock stopped)
+	$(call reset_fault,clock_in_reset,u_egress.u_fifo port 1: clock rose with its reset low)
+	@echo "check-lp-reset-fault: the first access after a reset without its clock and the clock running in reset were found"
 
 # ----------------------------------------------------------------------
 # SRAM port clock duty
