@@ -2592,10 +2592,15 @@ The enable holds the reset, as the chip select does. While a reset is
 asserted its ports are deselected and their clocks stopped. The reset is
 released at a clock edge, and in the cycle after it every enable is the
 select of registers that the reset cleared, so the first access after a
-reset is clocked like any other. The FIFO's write side is held by the
-core reset and the synchronized report reset, and its read side by the
-report reset and the synchronized core reset, so each reset alone stops
-the ports that it deselects and no other. The read port's gate takes
+reset is clocked like any other. Every select comes from registers that
+the same synchronized reset clears, so no port is accessed in the first
+cycle after its reset ends: the lock-step bench finds the earliest access
+in the third cycle after a report reset (the FIFO's write port draining
+its holding buffer) and the fourth after a core reset (the delay line's
+writes), each with its clock. The FIFO's write side is held by the core
+reset and the synchronized report reset, and its read side by the report
+reset and the synchronized core reset, so each reset alone stops the
+ports that it deselects and no other. The read port's gate takes
 ``report_clk`` and an enable from ``report_clk`` registers only.
 
 13.6 Floorplan and clock
@@ -2694,9 +2699,15 @@ time, and compares every output port in every cycle of its clock. Both
 streams carry random events with back-pressure, configuration packets
 write and read registers and node tables, the result link is stalled at
 random, and each reset is asserted alone and together in mid-traffic.
-Both designs take the SRAM model of section 13.4. A short run is part of
-CI and a long one of the sign-off target. A planted fault that drops a
-node port's gate enable in some selected cycles must fail it.
+Both designs take the SRAM model of section 13.4. On all sixteen ports
+of the revision the bench also checks, through every reset, that a port
+is clocked exactly in its accessed cycles, never while its reset is
+asserted, and counts the accesses in the cycles after each kind of reset.
+A short run is part of CI and a long one of the sign-off target. Planted
+faults must fail it: a node port's gate enable dropped in some selected
+cycles, a FIFO spare word taken from the macro long after its read, the
+FIFO's write port unclocked on its first access after a reset, and its
+read port clocked through its reset, which no output shows.
 
 The same model and a duty monitor run the locked bench's workload on the
 revision's RTL. The monitor counts, for each SRAM port, the cycles of its

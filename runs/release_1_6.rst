@@ -219,7 +219,16 @@ against run 30, the long lock-step run and the SRAM port duty:
     lp-duty: every SRAM port clocked only for its accesses
 
 The long lock-step run covers six seeds of 3.5 to 3.7 million core
-cycles each. Its planted faults (a node port's gate enable dropped in
+cycles each. A later commit added a clock check of all sixteen SRAM ports
+through every reset to the lock-step bench (specification, section 13.7).
+On the short run's three seeds no port is accessed in the first cycle
+after its reset releases, and 11 to 23 accesses a seed fall in the first
+eight cycles after each kind of reset, the earliest in cycle 3 (FIFO
+write, after a report reset) and cycle 4 (after a core reset); the node
+ports and ``u_delay_int``'s read port see no access within eight cycles
+of a reset. Its faults (the FIFO's write port unclocked on its first
+access after a reset, and its read port clocked through its reset, which
+no output shows) both end in LOCKSTEP FAIL naming the port. Its planted faults (a node port's gate enable dropped in
 some selected cycles, and a FIFO spare word taken from the macro pins
 long after its read) both end in LOCKSTEP FAIL. The second passes with
 the kit's SRAM model, which holds read data through a cycle without a
