@@ -222,58 +222,20 @@ release 1.5).
 ## Release 1.4
 
 Release 1.4 is commit b3d53e4. It rebuilds `dfc_compact` with 75 groups of
-16 spare cells (run 33) and makes revision 2 on it as a metal-only ECO,
-`dfc_compact_eco` (run 34). The block and its ECO still rebuild byte for
-byte to runs 30 and 31. The runs are recorded in the implementation runs,
-release 1.4, and the release run in the release runs, section 5. The table
-compares the derivative without and with the spares, and the ECO. "Own"
-is the block's own checks.
-
-| Figure | Run 32 (dfc_compact) | Run 33 (dfc_compact, spares) | Run 34 (dfc_compact_eco) | Source |
-|---|---|---|---|---|
-| Spare groups and cells | none | 75 and 1,200 | 75 and 1,200 | Own |
-| Spare area, share of the standard cells | none | 7,413 um2, 1.84% | 7,413 um2, 1.84% | Own |
-| Die | 2525.40 x 1683.60 um, 4,251,763 um2 | the same | the same | Sign-off |
-| Utilization, own check and sign-off | 63.5% and 64.1% (placement) | 63.7% and 64.2% (placement) | 64.2% and 64.2% (final) | Own, sign-off |
-| Setup slack, ss_100C_1v60 | +0.760 ns (estimate) | +0.426 ns (estimate) | +0.426 ns (estimate) | Sign-off |
-| Hold slack, ff_n40C_1v95 | +0.097 ns (estimate) | +0.102 ns (estimate) | +0.101 ns (estimate) | Sign-off |
-| Power on the workload | 103.39 mW (estimate) | 103.58 mW (estimate) | 103.58 mW (estimate) | Sign-off |
-| Clock levels, core_clk, without and with the gates | 8-12 and 9-12 | 7-12 and 8-12 | 7-12 and 8-12 | Own |
-| Skew, core_clk, ss_100C_1v60, own check and sign-off | 0.411 and 0.320 ns | 0.340 and 0.381 ns | 0.339 and 0.382 ns | Own, sign-off |
-| Spare cells used | none | none | 6 | Own |
-| Nets rerouted | none | none | 14 (bound 17) | Sign-off |
-| Masks changed | none | none | 6 (mcon, met1, via, met2, via2, met3) | GDS comparison |
-| Sign-off verdict | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | Sign-off |
+16 spare cells (run 33, SIGNOFF PASS, setup +0.426 ns, 103.58 mW) and
+makes revision 2 on it as a metal-only ECO, `dfc_compact_eco` (run 34,
+SIGNOFF PASS, 6 spare cells used, 14 nets rerouted, 6 masks changed). Its
+runs are recorded in the implementation runs, release 1.4, and its
+release run in the release runs, section 5.
 
 ## Release 1.3
 
 Release 1.3 is commit 8bb9d08. It adds `dfc_compact`, the frozen block in
-a compact 3:2 outline, built on the updated kit from synthesis on (run 32).
-The runs are recorded in the implementation runs, release 1.3, and the
-release run in the release runs, section 4. The table compares the block
-with the derivative. "Flow" is the flow's stage records.
-
-| Figure | dfc (run 30) | dfc_compact (run 32) | Source |
-|---|---|---|---|
-| Die | 3040.14 x 2026.76 um, 6,161,700 um2 | 2525.40 x 1683.60 um, 4,251,763 um2 (goal <= 4,275,000) | Sign-off |
-| Core | 5,947,966 um2 | 4,075,666 um2 | Sign-off |
-| Utilization, own check at placement and sign-off | 44.0% and 44.2% | 63.5% and 64.1% | Own, sign-off |
-| Routed wire | 2.123 m | 2.242 m | Sign-off |
-| Placed standard cells | 24,382 | 25,309 | Sign-off |
-| Standard-cell area | 386,341 um2 | 400,455 um2 | Sign-off |
-| Added by placement: port buffers, timing, design rules | 184, 3,631, 210 | 185, 4,034, 273 | Flow |
-| Added by clock and routing: tree, hold, antenna | 627, 68, 211 | 646, 539, 157 | Flow |
-| Setup slack, ss_100C_1v60 | +0.460 ns (estimate) | +0.760 ns (estimate) | Sign-off |
-| Hold slack, ff_n40C_1v95 | +0.071 ns (estimate) | +0.097 ns (estimate) | Sign-off |
-| Power on the workload | 100.91 mW (estimate) | 103.39 mW (estimate) | Sign-off |
-| Clock levels, core_clk, with the gates | 7-8 | 9-12 | Own |
-| Insertion delay, core_clk, ss_100C_1v60 | 3.263-3.527 ns | 3.838-4.249 ns | Own |
-| Skew, core_clk, ss_100C_1v60, own check and sign-off | 0.264 and 0.300 ns | 0.411 and 0.320 ns | Own, sign-off |
-| Clock tree cells, core_clk and report_clk | 613 and 14 | 621 and 25 | Own |
-| Clock network power on the workload | 8.34 mW | 9.22 mW | Sign-off |
-| Static IR drop, worse rail (met5 pins as ideal sources) | 0.076% | 0.076% | Sign-off |
-| Router violations, DRC, LVS | 0, 0, pass | 0, 0, pass | Sign-off |
-| Banned cells in the final netlist | 0 | 0 | Own |
+a compact 2525.40 x 1683.60 um outline (4,251,763 um2 against the goal of
+4,275,000) on the updated kit (run 32, SIGNOFF PASS, setup +0.760 ns,
+103.39 mW, 63.5% of the core used at placement). Its runs are recorded in
+the implementation runs, release 1.3, and its release run in the release
+runs, section 4.
 
 ## Release 1.2
 
