@@ -349,4 +349,55 @@ Release  Commit                      CI
                                      15 cores at the time. The commits
                                      after d3aa956 change only documents
                                      and records.
+1.6      6a54d58, af5c0dc            Passed in 25.8 and 20.5 minutes, the
+                                     first beside three sign-off runs of
+                                     the release run of section 8 and a
+                                     long lock-step run, the second beside
+                                     its last sign-off run.
 =======  ==========================  ========================================
+
+8 Release 1.6
+=============
+
+A fresh clone of commit bbc3146, with ``build/`` linked to a new empty
+folder beside the locked limits, ran ``make signoff
+SIGNOFF_FLAGS=--release`` as one command. It now also builds the
+low-power revision ``dfc_lp``, signs it off, runs its own checks (the
+long lock-step run and the SRAM port duty among them) and writes and
+checks its views. The layouts and views were built one after another at 8
+threads, and the six configurations' sign-off runs, own checks and views
+checks then ran in three groups side by side, each sign-off run at 5
+threads. The run was made in the session that built the revision, after
+its sign-off run and not at the start of a session, with CI and a long
+lock-step run beside it for part of the time. It took 2 hours 11 minutes
+(at most about 29 GB of memory in use when sampled), and every step
+passed. The lines below are taken from its step logs.
+
+::
+
+    SIGNOFF PASS dfc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS dfc_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS dfc_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS dfc_compact_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS dfc_fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS dfc_lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       16 of 16 items passed, 0 s
+    make signoff: lp-own-checks passed 12:59:44, lp-own-checks: every check passed
+    make signoff: check-lp-views passed 12:59:51, views check: all checks pass in build/dfc_lp/views
+    make signoff: every step passed
+
+The six final DEFs are byte for byte those of the recorded runs: run 30
+(SHA-1 5ff845bf), run 31 (7af1c61e), run 33 (6ffd3e33), run 34
+(08a50885), run 35 (0913e428) and the revision's run 36 (7934c3bc). Of
+the 172 figures of each of the block's, the derivative's, the grade's and
+the revision's sign-off reports and the 184 of each ECO's, every one
+equals the reports of the reused build folder but the simulation time of
+the RTL bench, and every record check finds its figures within the
+recorded ones. The revision's own-check reports (clock trees at three
+corners, pin comparison, SRAM port duty) equal those of the reused build
+folder. The six sets of views from the clone equal those of the reused
+build folder but for the dates inside the GDS, checked record by record
+with the date fields blanked, and the GDS checksums, dates, commit and
+run label in each manifest. Each figure of the README's tables and of
+its release 1.6 section was compared with this run, and none differed.
+

@@ -258,7 +258,22 @@ eco compact-gds compact-eco fast-gds`` left the five DEFs byte for byte
 those of runs 30, 31, 33, 34 and 35 (SHA-1 5ff845bf, 7af1c61e, 6ffd3e33,
 08a50885, 0913e428).
 
-8 Not done
+8 Release run
+=============
+
+A fresh clone of commit bbc3146 ran ``make signoff SIGNOFF_FLAGS=--release``
+as one command over all six configurations in 2 hours 11 minutes, with the
+six groups of sign-off run, own checks and views check three at a time.
+Every step passed, the revision's sign-off with the release bars gave
+SIGNOFF PASS with 30 checks (its record check now applies, 16 of 16
+figures within the recorded ones), and its DEF is byte for byte run 36's
+(7934c3bc), beside the five released DEFs. The release runs, section 8,
+give the log lines and the comparisons. Commits after bbc3146 change
+documents, records and the revision's own lock-step bench, which gained
+its SRAM port clock check through every reset (section 6); CI and a long
+lock-step run passed on them.
+
+9 Not done
 ==========
 
 - Register enables and a shallower clock tree were estimated and not
@@ -269,3 +284,8 @@ those of runs 30, 31, 33, 34 and 35 (SHA-1 5ff845bf, 7af1c61e, 6ffd3e33,
   stated 5 mW; nothing states what the macro draws, or holds, with its
   clock stopped.
 - The IR drop is measured with the met5 pins as ideal sources.
+- The release run was made in the session that built the revision, after
+  its sign-off run, and not at the start of a session.
+- CI took 25.8 and 20.5 minutes with the release run beside it, over the
+  20-minute aim; its time on an otherwise idle machine is in the release
+  runs, section 6.

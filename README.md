@@ -37,9 +37,11 @@ pass is recorded in `runs/signoff.csv`:
 
 Run 30 is built by the flow of commit 94e5b89, runs 33 and 34 by the
 flow scripts of commit b5521fd, run 35 by those of commit d3aa956 and run
-36 by those of commit bbc3146. Release 1.6 is commit bbc3146 (see its
-section below for its release run). Every figure of this README names the
-run that made it.
+36 by those of commit bbc3146. Release 1.6 is commit bbc3146. From a
+clean clone of it, `make signoff SIGNOFF_FLAGS=--release` passed as one
+command with all six configurations, their own checks and their views,
+and rebuilt all six DEFs byte for byte (release runs, section 8). Every
+figure of this README names the run that made it.
 
 The own checks pass on every layout (scan shift, four-state reset, clock
 tree, floorplan and pins, ECO acceptance, spare cells, and the grade's
@@ -206,6 +208,17 @@ byte for byte. The runs are recorded in the implementation runs, release
 | Skew, core_clk, sign-off | 0.337 ns | 0.412 ns | Sign-off |
 | Cycles per pair | 8.0 | 8.0 | Bench, workload |
 | Sign-off verdict | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks | Sign-off |
+
+From a clean clone of commit bbc3146, `make signoff SIGNOFF_FLAGS=--release`
+passed as one command in 2 hours 11 minutes, with the six configurations'
+sign-off runs, own checks and views checks three at a time: SIGNOFF PASS
+with the release bars on `dfc` (30 checks), `dfc_eco` (31), `dfc_compact`
+(30), `dfc_compact_eco` (31), `dfc_fast` (30) and `dfc_lp` (30), and the
+six DEFs byte for byte those of runs 30, 31, 33, 34, 35 and 36 (release
+runs, section 8). It was made in the session that built the revision, not
+at the start of one. The commits after bbc3146 change documents, records
+and the revision's own lock-step bench, which gained an SRAM port clock
+check through every reset; CI passed on them.
 
 Open: the revision's deeper clock tree, and the SRAM power's reliance on
 the views (see the status above).
