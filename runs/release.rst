@@ -349,11 +349,15 @@ Release  Commit                      CI
                                      15 cores at the time. The commits
                                      after d3aa956 change only documents
                                      and records.
-1.6      6a54d58, af5c0dc            Passed in 25.8 and 20.5 minutes, the
-                                     first beside three sign-off runs of
+1.6      6a54d58, af5c0dc, 193a00a,  Passed in 25.8 and 20.5 minutes, the
+         420e237                     first beside three sign-off runs of
                                      the release run of section 8 and a
                                      long lock-step run, the second beside
-                                     its last sign-off run.
+                                     its last sign-off run; in 20.2
+                                     minutes on an otherwise idle machine
+                                     at 4 threads (193a00a), and in 19.8
+                                     minutes with the layout steps at 8
+                                     threads (420e237).
 =======  ==========================  ========================================
 
 8 Release 1.6

@@ -286,6 +286,5 @@ lock-step run passed on them.
 - The IR drop is measured with the met5 pins as ideal sources.
 - The release run was made in the session that built the revision, after
   its sign-off run, and not at the start of a session.
-- CI took 25.8 and 20.5 minutes with the release run beside it, over the
-  20-minute aim; its time on an otherwise idle machine is in the release
-  runs, section 6.
+- CI takes 19.8 minutes on an otherwise idle machine with its layout
+  steps at 8 threads (20.2 at 4), at the edge of the 20-minute aim.

@@ -81,6 +81,9 @@ Open:
   5.06 ns at ss_100C_1v60, sign-off skew 0.412 ns), and its saving rests
   on the SRAM views' edge energy; no view says what a macro draws or holds
   with its clock stopped (implementation runs, release 1.6).
+- The release run of release 1.6 was made in the session that built the
+  revision, not at the start of one, and CI takes 19.8 minutes, at the
+  edge of its 20-minute aim (release runs, sections 6 and 8).
 
 ## Targets and results
 
