@@ -152,8 +152,12 @@ $(BUILD)/synth/$(BLOCK).v: $(BUILD)/synth/inputs.sum flow/cell_report.tcl
 .PHONY: floorplan
 floorplan: $(BUILD)/floorplan/$(BLOCK).odb
 
+# Shared scripts that a configuration's floorplan script sources
+FLOORPLAN_SCRIPTS ?=
+
 FLOORPLAN_INPUTS := $(BUILD)/synth/$(BLOCK).v $(FLOW_LIBRARY) flow/floorplan.tcl \
-    flow/pdn.tcl flow/scan_swap.tcl flow/$(CONFIG)/floorplan.tcl flow/$(BLOCK)/pin_order.txt
+    flow/pdn.tcl flow/scan_swap.tcl flow/$(CONFIG)/floorplan.tcl flow/$(BLOCK)/pin_order.txt \
+    $(FLOORPLAN_SCRIPTS)
 
 # Settings of the floorplan script that a configuration takes from make
 FLOORPLAN_SETTINGS :=
@@ -442,7 +446,7 @@ LP_SETTINGS = CONFIG=$(LP) BUILD=$(LP_BUILD) DONT_USE="$(DONT_USE) $(BANNED_CELL
     FAST_LIBERTY=$(ECO_KIT)/$(notdir $(FAST_LIBERTY)) \
     KIT_INPUTS="$(COMPACT_KIT_INPUTS)" \
     VIEW_KIT=updated VIEW_LIBERTY_DIR=$(ECO_KIT) VIEW_RC_RULES=$(ECO_KIT) VIEW_CONFIGURATION=$(LP) \
-    CLOCK_TREE_RC=$(ECO_KIT)/setRC.tcl RTL="$(LP_RTL)"
+    CLOCK_TREE_RC=$(ECO_KIT)/setRC.tcl RTL="$(LP_RTL)" FLOORPLAN_SCRIPTS=flow/sram_gate_regions.tcl
 
 .PHONY: lp lp-signoff-early lp-signoff-bench
 lp: $(ECO_KIT_CHECK)
@@ -529,6 +533,52 @@ check-lp-views: $(ECO_KIT_CHECK)
 signoff-lp: $(ECO_KIT_CHECK)
 	$(MAKE) --no-print-directory lp-gds
 	signoff run signoff/dfc_lp.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff/dfc_lp
+
+# ----------------------------------------------------------------------
+# Derivative with a 1,024-event delay line
+# ----------------------------------------------------------------------
+
+# dfc_deep is the low-power revision with its delay line doubled to 1,024
+# entries in four SRAMs, in an outline of its own at 45% derived from its
+# synthesis, built on the updated kit. Any target of this Makefile runs for
+# it as deep-TARGET. Its RTL is the file list of design_deep.json: the
+# revision's files, with the derivative's changed modules from rtl/deep.
+DEEP       := dfc_deep
+DEEP_BUILD := build/$(DEEP)
+DEEP_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_deep.json"))["files"]))' 2>/dev/null)
+
+DEEP_SETTINGS = CONFIG=$(DEEP) BUILD=$(DEEP_BUILD) DONT_USE="$(DONT_USE) $(BANNED_CELLS)" \
+    TECH_LEF=$(ECO_TECH_LEF) SET_RC=$(ECO_KIT)/setRC.tcl RCX_DIR=$(ECO_KIT) \
+    SLOW_LIBERTY=$(ECO_KIT)/$(notdir $(SLOW_LIBERTY)) \
+    TYPICAL_LIBERTY=$(ECO_KIT)/$(notdir $(TYPICAL_LIBERTY)) \
+    FAST_LIBERTY=$(ECO_KIT)/$(notdir $(FAST_LIBERTY)) \
+    KIT_INPUTS="$(COMPACT_KIT_INPUTS)" \
+    VIEW_KIT=updated VIEW_LIBERTY_DIR=$(ECO_KIT) VIEW_RC_RULES=$(ECO_KIT) VIEW_CONFIGURATION=$(DEEP) \
+    CLOCK_TREE_RC=$(ECO_KIT)/setRC.tcl RTL="$(DEEP_RTL)" FLOORPLAN_SCRIPTS=flow/sram_gate_regions.tcl
+
+.PHONY: deep deep-signoff-early deep-signoff-bench deep-sources
+deep-sources:
+	@test -n "$(filter rtl/deep/%,$(DEEP_RTL))" \
+	  || { echo "FAIL dfc_deep: design_deep.json names no rtl/deep file"; exit 1; }
+
+deep: $(ECO_KIT_CHECK) deep-sources
+	$(MAKE) --no-print-directory gds views $(DEEP_SETTINGS)
+
+deep-%: $(ECO_KIT_CHECK) deep-sources FORCE
+	$(MAKE) --no-print-directory $* $(DEEP_SETTINGS)
+
+# The early sign-off of the derivative on its own placement, and its lock,
+# design and bench checks on its own RTL, for CI
+deep-signoff-early: $(ECO_KIT_CHECK) deep-sources
+	$(MAKE) --no-print-directory place $(DEEP_SETTINGS)
+	signoff run signoff/dfc_deep.toml -j $(CHECK_THREADS) --early $(DEEP_BUILD)/place/$(BLOCK).def \
+	    --out $(CHECKS_DIR)/deep/signoff-early
+
+deep-signoff-bench:
+	signoff run signoff/dfc_deep.toml -j $(CHECK_THREADS) --only lock,design,bench --out $(CHECKS_DIR)/deep/signoff-bench
+
+-include tb_deep/cases.mk
+-include tb_deep/deep_bench.mk
 
 # ----------------------------------------------------------------------
 # Sign-off
