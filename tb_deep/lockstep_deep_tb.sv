@@ -715,14 +715,14 @@ module lockstep_deep_tb;
     string  line;
 
     $display("SRAM port accesses after the port's reset released, by kind of reset");
-    $display("%-28s %-29s %-29s %s", "", reset_kind_title(0), reset_kind_title(1), reset_kind_title(2));
-    line = $sformatf("%-28s", "Port");
+    $display("%-36s %-29s %-29s %s", "", reset_kind_title(0), reset_kind_title(1), reset_kind_title(2));
+    line = $sformatf("%-36s", "Port");
     for (int kind = 0; kind < RESET_KINDS; kind++)
       line = {line, $sformatf(" %8s %9s %10s", "Releases", "Cycle 1", $sformatf("Cycles 1-%0d", RESET_WINDOW))};
     $display("%s", line);
 
     for (int port = 0; port < SRAM_PORTS; port++) begin
-      line = $sformatf("%-28s", sram_port_name(port));
+      line = $sformatf("%-36s", sram_port_name(port));
       for (int kind = 0; kind < RESET_KINDS; kind++) begin
         line = {line, $sformatf(" %8d %9d %10d", clock_releases[port][kind], clock_first_accesses[port][kind],
                                 clock_window_accesses[port][kind])};
