@@ -423,8 +423,16 @@ module dfc_ingress #(
 
   logic [19:0] identity;
   logic [6:0]  read_select;
+  logic        capacity_select;
 
-  assign identity = {4'(ENGINES), 16'hdfd1};
+  assign identity = {4'(ENGINES), 16'hdfc1};
+
+  // Index 8 reads the delay line's capacity, by which software tells the
+  // derivative from the block, whose index 8 is unassigned and reads zero.
+  // Index 7 stays unassigned as in the block.
+  localparam logic [19:0] DELAY_ENTRIES = 20'd1024;
+
+  assign capacity_select = packet_index == 4'd8;
 
   for (genvar index = 0; index < 7; index++) begin : u_read_decode
     assign read_select[index] = packet_index == 4'(index);
@@ -436,6 +444,7 @@ module dfc_ingress #(
                             | {20{read_select[3]}} & {2'd0, age_limit}
                             | {20{read_select[4]}} & threshold
                             | {20{read_select[5]}} & {12'd0, status}
-                            | {20{read_select[6]}} & identity;
+                            | {20{read_select[6]}} & identity
+                            | {20{capacity_select}} & DELAY_ENTRIES;
 
 endmodule
