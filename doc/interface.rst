@@ -480,3 +480,44 @@ Stalled link covered by the FIFO           25.6 us        22.8 us
 
 The minimum reset length stays 160 ns, because the ``report_clk`` side
 sets it.
+
+10 1,024-event derivative
+=========================
+
+The derivative ``dfc_deep`` is the block with a delay line of twice the
+length, for scanner heads whose wider beam separation holds more oblique
+events ahead of their normal partners. Its ports, words, pairing,
+features, resets, ordering and latencies are those of sections 1 to 8,
+with the delay-line length that register index 8 reads in place of 512 in
+section 4.2. While fewer entries are taken than the block holds, every
+output equals the block's in every ``core_clk`` cycle. Beyond that the
+derivative keeps accepting oblique events where the block lowers
+``oblique_ready``, and it lowers ``oblique_ready`` under the rule of
+section 4.2 when all its entries are taken, counting the entries still
+held by window slots.
+
+Software tells the derivative from the block by register index 8, which
+the derivative adds. Index 8 is unassigned in the block and reads zero
+there. The ``identity`` register reads the same value in both, because its
+code names the revision of the classification function, which the
+derivative does not change. The table gives the added register.
+
+=====  =================  =====  ============  ==================================
+Index  Name               Bits   Value         Function
+=====  =================  =====  ============  ==================================
+8      ``delay_entries``  20     1024          Delay-line length in entries,
+                                               read only
+=====  =================  =====  ============  ==================================
+
+Up to 64 entries stay named by window slots, and the rest hold oblique
+events not yet released. The table gives the lead of the oblique beam that
+this covers at full rate, which grows in proportion at a lower oblique
+event rate.
+
+=========================================  =============  =============
+Figure                                     Block          Derivative
+=========================================  =============  =============
+Entries for events not yet released        448            960
+Lead of the oblique beam covered at        44.8 us        96.0 us
+10 M oblique events/s
+=========================================  =============  =============
