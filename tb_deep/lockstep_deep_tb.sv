@@ -820,8 +820,29 @@ module lockstep_deep_tb;
     end
   end
 
-  // Peak occupancy and crossings. Returns the number of failures: the
-  // capacity reached, or a boundary that a pointer never crossed.
+  // Payload reads by bank, and cycles in which a write meets a payload or
+  // key read in the other bank
+  longint payload_reads [2] = '{default: 0};
+  longint split_payload     = 0;
+  longint split_key         = 0;
+
+  always @(negedge core_clk)
+    if (judged) begin
+      logic write_bank;
+      write_bank = u_deep.u_align.write_pointer[9];
+      if (u_deep.u_align.payload_read === 1'b1)
+        payload_reads[u_deep.u_align.payload_address[9]]++;
+      if (u_deep.u_align.write_pending === 1'b1 && u_deep.u_align.payload_read === 1'b1
+          && u_deep.u_align.payload_address[9] !== write_bank)
+        split_payload++;
+      if (u_deep.u_align.write_pending === 1'b1 && u_deep.u_align.fetch === 1'b1
+          && u_deep.u_align.fetch_pointer[9] !== write_bank)
+        split_key++;
+    end
+
+  // Peak occupancy, crossings and payload reads. Returns the number of
+  // failures: the capacity reached, a boundary that a pointer never
+  // crossed, or a bank that never served a payload read.
   function automatic int report_delay_line();
     int failures = 0;
 
@@ -839,6 +860,13 @@ module lockstep_deep_tb;
         failures++;
         $display("BANKS FAIL %s: a bank boundary was never crossed", pointer_name(pointer));
       end
+    end
+
+    $display("BANKS payload reads: %0d in bank 0, %0d in bank 1; cycles with a write and a read in the other bank: %0d payload, %0d key",
+             payload_reads[0], payload_reads[1], split_payload, split_key);
+    if (payload_reads[0] == 0 || payload_reads[1] == 0) begin
+      failures++;
+      $display("BANKS FAIL payload reads: a bank never served one");
     end
     return failures;
   endfunction
