@@ -2759,3 +2759,180 @@ goal, and every part of the saving is at the SRAM ports. Its 751 more
 placed cells are the 16 gates and the repair of a layout built anew,
 while run 31 is an ECO of run 30. Run 31's clock levels are run 30's,
 whose tree it keeps.
+
+14 1,024-event derivative
+=========================
+
+``dfc_deep`` is the low-power revision with its delay line doubled to
+1,024 entries, for scanner heads whose wider beam separation holds more
+oblique events ahead of their normal partners (dfc interface
+specification, section 10). It is a product of its own: it has its own
+outline, derived at 45% from its synthesis as section 6.1 derives the
+block's, and it need not take the block's place in the chip. Its limits
+are the block's at 12.5 ns, with a ceiling of 40,000 cells and a goal of
+at most 7,520,000 um2 of die area. It has no power goal. It is built on
+the updated kit of section 9 from synthesis on and keeps the kit update's
+banned cells out of every step.
+
+The make targets of the block run for it as ``deep-TARGET`` (for example
+``make deep-gds``), with the block's constraints. Its RTL is the file list
+of its design file, the revision's list with the changed modules of the
+table taken from ``rtl/deep``.
+
+14.1 Function and RTL changes
+-----------------------------
+
+The delay line holds 1,024 entries in four 32x512 macros, as two banks of
+the block's pair: a key macro for bits 63:32 of the event and a payload
+macro for bits 31:0. Entry e stands in bank e[9] at address e[8:0], so
+bank 0 holds entries 0 to 511 and bank 1 entries 512 to 1,023, and the
+entry index is 10 bits wherever it travels. Every SRAM port keeps its
+clock gate of section 13.3, and its chip select now includes the bank, so
+a port of the bank that an access does not name stays unclocked. The
+table names every changed module.
+
+=======================  ===================================================
+Module                   Change and reason
+=======================  ===================================================
+``dfc_align``            Two banks of key and payload macros. Pointers of
+                         11 bits (the 10-bit index and a wrap bit), and an
+                         occupancy of 11 bits that lowers ``oblique_ready``
+                         and forces releases at 1,024 taken entries.
+                         Writes select the write pointer's bank, key
+                         fetches the fetch pointer's and payload reads the
+                         payload index's. The bank bit of each read is
+                         registered with it and selects the read data in
+                         the next cycle, when the macro drives it.
+``dfc_assoc``            The 10-bit index through the staged releases, the
+                         compare stages, the lane and row minimum and the
+                         payload read.
+``dfc_assoc_bank``       10-bit slot addresses in the window's banks.
+``dfc_ingress``          Register index 8 reads the delay-line length.
+``dfc``                  10-bit release and payload indices between the
+                         units.
+=======================  ===================================================
+
+Each bank select is a pointer bit or a registered copy of one, through an
+inverter and the AND of the chip select, so no compare or adder stands in
+front of a select, an address or the read data that the block did not
+have. The read data passes one 2:1 multiplexer between the macro and the
+capture register.
+
+While fewer than 512 entries are taken, the derivative's outputs equal the
+block's in every cycle. The capacity reaches the ports only through
+``oblique_ready`` and the forced release of a full line, and both depend
+on the occupancy alone, which is the same in both designs below 512. The
+pointers advance on the same write, fetch and pop in both, and their
+distances never exceed the occupancy, so the tests for a fetch and an
+empty line agree whether the pointers wrap at 1,024 or 2,048. An entry is
+read from where it was written and is not overwritten before it is given
+back, and each macro drives its data in the cycle after the read as in
+the block, so every fetch and payload read returns the same event at the
+same edge.
+
+The ``identity`` register keeps the code 0xDFC1, because the code names
+the revision of the classification function, which the derivative does
+not change, and every case of the block reads it, so the block's cases
+stay valid on the derivative. Software reads the delay-line length at
+index 8, which the block leaves unassigned (zero). Index 7 stays
+unassigned, because the block's configuration case reads it as such.
+
+14.2 Outline
+------------
+
+The outline follows section 6.1 with the derivative's synthesis (19,793
+cells) and its ten macros. The growth at placement and the tap share are
+the block's measured values.
+
+==========================================  ==============
+Term                                        Value
+==========================================  ==============
+Cells of the netlist, flip-flops at the     353,161 um2
+area of their scan twins
+Growth at placement                         25%
+Cells at placement (C)                      441,452 um2
+Macros, nine 512-word and one 256-word      2,751,559 um2
+(M)
+Tap share of the core outside the macros    1.64%
+(t)
+Target utilization (U)                      45%
+==========================================  ==============
+
+    A = (C + M (1 - t)) / (U - t) = (441,452 + 2,706,433) / 0.4336 = 7,259,882 um2
+
+The die width W solves (W - 40)(2W/3 - 40) = A and is rounded up to three
+sites, which gives a die of 3350.64 x 2233.76 um, or 7,484,526 um2, 0.47%
+under the goal. The two added macros take 569,082 um2 and account for
+1,290,936 um2 of the core's growth, and the added logic, 4,628 um2 of
+cells over the revision's synthesis, accounts for 13,342 um2.
+
+14.3 Macro columns, bands and channels
+--------------------------------------
+
+The macros stand as in the block, in mirrored column pairs with both
+port 1 edges facing the middle band, but in four columns. From the west,
+one column per bank of the delay line stands over the oblique stream's
+pins, with the key macro above and the payload macro below, then the
+centre and east node columns. The fifth node macro and the FIFO stand in
+the south band, the FIFO flush with the east edge of the core over the
+result link's pins. The floorplan script finds every macro by its
+instance under the alignment, the ensemble's node wrappers and the
+egress, and derives each position from the bands and channels below. The
+table gives the positions of the lower left corners.
+
+=====================================  ======  ==============  ==============
+Macro                                  Orient  x (um)          y (um)
+=====================================  ======  ==============  ==============
+``u_bank[0].u_delay_key``              MX      135.70          1,750.86
+``u_bank[0].u_delay_int``              R0      135.70          1,074.66
+``u_bank[1].u_delay_key``              MX      934.26          1,750.86
+``u_bank[1].u_delay_int``              R0      934.26          1,074.66
+``u_node[1]``                          MX      1,732.82        1,750.86
+``u_node[0]``                          R0      1,732.82        1,288.56
+``u_node[3]``                          MX      2,531.38        1,750.86
+``u_node[2]``                          R0      2,531.38        1,288.56
+``u_node[4]``                          R0      2,051.60        108.66
+``u_fifo``                             MX      2,850.62        107.00
+=====================================  ======  ==============  ==============
+
+The four columns share the core's width evenly with five channels of
+115.6 um, against the block's 237.6 um with three. Both delay columns
+share one middle band, so their macros stand level. The band holds the
+association and half the delay line's logic, 201,921 um2, over both
+columns and the channel between them (384,728 um2, 52.5%). At the band
+density of 60% that takes 227 um, and with the two 15 um pin strips and
+the SRAM edges' routing grid the band is 259.6 um high, against the
+block's 515 um over one column. The association's region spans the band less its pin strips.
+The outer bands take the other half of the delay line's logic between
+the two columns, and the node columns take their engines as in the block.
+
+Below the lower macros the south band is 1,053 um high under the delay
+columns and holds the ingress, the feature unit, the ensemble's
+accumulation and the egress at 3.0%. That leaves the fan-in of the 170
+south pins room to spread before it reaches a macro: the 132 stream pins
+enter under the delay columns, below the 1,074.66 um edge of the payload
+macros, and the result link's 34 pins under the FIFO. Channel mouths
+keep the soft blockages of the block (14), cut around the gate squares
+of section 13.6 that fall into them (6).
+
+14.4 Pins
+---------
+
+Every signal pin stays on the south edge in the block's pin order (section
+6.4), with the clocks and resets at the middle of the edge, and the scan
+and test pins on the west edge. The streams start at the west edge of the
+first delay column (135.7 um), the clocks and resets at 1,654.6 um, and
+the result link is centred under the FIFO from 3,014.6 um. The pin order
+file and the floorplan check hold the order and the sides. The pins are
+not at the block's positions, so the derivative does not drop into the
+block's place.
+
+14.5 Power grid and IR drop
+---------------------------
+
+The power grid is the block's (section 7) over the larger core: met4
+straps every 108.56 um and met5 straps every 54.4 um, with the SRAMs' met4
+supply pins crossed by met5. With each of the ten macros at its stated
+5 mW the macros draw 50 mW of the sum, 10 mW more than the block's eight,
+spread over two more columns of straps. The sign-off's IR check judges the
+drop against the 3% limit.
