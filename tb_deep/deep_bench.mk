@@ -29,12 +29,13 @@ deep-bench-sources:
 # ----------------------------------------------------------------------
 
 # Frozen and derivative RTL in one simulation on the same stimulus, every
-# output compared in every cycle of its clock, with the identity readback
-# the only word that differs. The traffic keeps the frozen copy's delay
-# line below 512 entries, and reaching 512 fails the run. All 20 SRAM
-# port clocks of the derivative are checked against their chip selects
-# and resets in every cycle (CLOCK lines), and the derivative's pointers
-# must cross both bank boundaries (BANKS lines). The frozen copy has
+# output compared in every cycle of its clock, with the readback of the
+# delay-line length (register index 8) the only word that differs. The
+# traffic keeps the frozen copy's delay line below 512 entries, and
+# reaching 512 fails the run. All 20 SRAM port clocks of the derivative
+# are checked against their chip selects and resets in every cycle (CLOCK
+# lines), and the derivative's pointers must cross both bank boundaries
+# and both banks serve payload reads (BANKS lines). The frozen copy has
 # every module renamed and is written at build time.
 DEEP_LOCKSTEP_SEEDS       ?= 1 2 3
 DEEP_LOCKSTEP_CYCLES      ?= 600000
@@ -109,7 +110,9 @@ deep-duty: deep-bench-sources deep-duty-case
 
 # Each fault is a patch on a copy of the derivative's RTL, run on the
 # first seed of the short lock-step run or on the duty bench, and each
-# must fail for its own reason. The line that shows it is printed.
+# must fail for its own reason: the first MISS line of a lock-step run
+# must be the fault's own finding, so that a derivative that already
+# differs cannot pass the check. The line that shows it is printed.
 DEEP_FAULT_DIR  = $(DEEP_BENCH_DIR)/faults
 DEEP_FAULT_SEED = $(firstword $(DEEP_LOCKSTEP_SEEDS))
 
@@ -119,24 +122,26 @@ deep_fault_source = rm -rf $(DEEP_FAULT_DIR)/$(1) && mkdir -p $(DEEP_FAULT_DIR)/
     patch -p1 -d $(DEEP_FAULT_DIR)/$(1)/source < tests/cases/deep_faults/$(2).patch
 deep_fault_rtl = $(addprefix $(DEEP_FAULT_DIR)/$(1)/source/,$(DEEP_BENCH_RTL))
 
-# $(call deep_lockstep_fault,CHECK,RUN NAME,SOURCES,MORE PLUSARGS,FINDING)
+# $(call deep_lockstep_fault,CHECK,RUN NAME,SOURCES,MORE PLUSARGS,FIRST MISS)
 deep_lockstep_fault = \
     if $(call deep_lockstep_runs,$(3),$(DEEP_FAULT_SEED),$(DEEP_LOCKSTEP_CYCLES),$(DEEP_FAULT_DIR)/$(2),$(DEEP_LOCKSTEP_RESETS),$(4)); then \
       echo "$(1): the $(2) fault passed"; exit 1; fi && \
     grep -q '^LOCKSTEP FAIL' $(DEEP_FAULT_DIR)/$(2)/seed$(DEEP_FAULT_SEED).log \
-    && grep -m 1 '$(5)' $(DEEP_FAULT_DIR)/$(2)/seed$(DEEP_FAULT_SEED).log | sed 's/^/$(1): $(2) found by: /' | grep . \
-      || { echo "$(1): the $(2) run failed without '$(5)'"; exit 1; }
+    && grep -m 1 '^MISS' $(DEEP_FAULT_DIR)/$(2)/seed$(DEEP_FAULT_SEED).log | grep -E '$(5)' \
+      | sed 's/^/$(1): $(2) found by: /' | grep . \
+      || { echo "$(1): the $(2) run did not fail first on '$(5)'"; exit 1; }
 
 # Two faults in the bank select that only the outputs can show. Payload
 # reads go to the bank of the write pointer, so a winner in the other
-# bank reads a macro that was not selected. Bank 1's key reads are
-# selected by entry bit 8, so the read-ahead misses every bank 1 entry
-# with bit 8 low.
+# bank reads a macro that was not selected and its result is unknown.
+# Bank 1's key reads are selected by entry bit 8, so the read-ahead
+# captures unknown keys for the bank 1 entries with bit 8 low, and the
+# head decisions go wrong.
 check-deep-lockstep-fault: deep-bench-sources $(DEEP_FROZEN_COPY)/files.f
 	$(call deep_fault_source,payload_bank,payload_bank)
-	$(call deep_lockstep_fault,$@,payload_bank,$(call deep_fault_rtl,payload_bank),,^MISS [0-9.]* ns [a-z]*: result_data )
+	$(call deep_lockstep_fault,$@,payload_bank,$(call deep_fault_rtl,payload_bank),,^MISS [0-9.]* ns mismatch: result_data is [0-9a-fxXzZ]*[xX])
 	$(call deep_fault_source,key_read_bank,key_read_bank)
-	$(call deep_lockstep_fault,$@,key_read_bank,$(call deep_fault_rtl,key_read_bank),,^MISS [0-9.]* ns [a-z]*: )
+	$(call deep_lockstep_fault,$@,key_read_bank,$(call deep_fault_rtl,key_read_bank),,^MISS [0-9.]* ns (mismatch|unknown): (normal_ready|oblique_ready|result_valid|result_data) )
 	@echo "$@: both faults in the bank select were found"
 
 # Bank 1's key write port clocked on every write, so also while bank 0 is
@@ -145,6 +150,8 @@ check-deep-clock-fault: deep-bench-sources $(DEEP_FROZEN_COPY)/files.f
 	$(call deep_fault_source,other_bank_clock,other_bank_clock)
 	$(call deep_lockstep_fault,$@,other_bank_clock,$(call deep_fault_rtl,other_bank_clock),,^MISS [0-9.]* ns sram clock: u_align.u_bank\[1\].u_delay_key port 0: clocked without an access$$)
 	grep -q '^CLOCK FAIL u_align.u_bank\[1\].u_delay_key port 0:' $(DEEP_FAULT_DIR)/other_bank_clock/seed$(DEEP_FAULT_SEED).log
+	grep -q '^LOCKSTEP FAIL 0 mismatches, 0 unknown outputs, 1 other failures' $(DEEP_FAULT_DIR)/other_bank_clock/seed$(DEEP_FAULT_SEED).log \
+	  || { echo "$@: an output differed, or another check failed"; exit 1; }
 	@echo "$@: the port clocked while the other bank is written was found"
 
 # The derivative unchanged, with the traffic let past 512 entries. The
@@ -152,12 +159,11 @@ check-deep-clock-fault: deep-bench-sources $(DEEP_FROZEN_COPY)/files.f
 # of any output that differs.
 check-deep-occupancy-fault: deep-bench-sources $(DEEP_FROZEN_COPY)/files.f
 	$(call deep_lockstep_fault,$@,occupancy,$(DEEP_BENCH_RTL),+occupancy_limit=2048,^MISS [0-9.]* ns occupancy: )
-	grep -m 1 '^MISS' $(DEEP_FAULT_DIR)/occupancy/seed$(DEEP_FAULT_SEED).log | grep -q ' occupancy: ' \
-	  || { echo "$@: an output differed before the guard"; exit 1; }
 	grep -q '^OCCUPANCY FAIL' $(DEEP_FAULT_DIR)/occupancy/seed$(DEEP_FAULT_SEED).log
 	@echo "$@: the guard stopped the traffic let past 512 entries"
 
-# The clock fault above on the duty bench, which must fail on that port.
+# The clock fault above on the duty bench, which must fail on that port
+# while the testbench passes.
 check-deep-duty-fault: deep-bench-sources deep-duty-case
 	$(call deep_fault_source,duty_other_bank_clock,other_bank_clock)
 	if $(call deep_duty_run,$(call deep_fault_rtl,duty_other_bank_clock),$(DEEP_FAULT_DIR)/duty_other_bank_clock/run); then \
@@ -166,3 +172,5 @@ check-deep-duty-fault: deep-bench-sources deep-duty-case
 	  $(DEEP_FAULT_DIR)/duty_other_bank_clock/run/duty.log | sed 's/^/$@: other_bank_clock found by: /' | grep . \
 	  && grep -q '^DUTY FAIL' $(DEEP_FAULT_DIR)/duty_other_bank_clock/run/duty.log \
 	  || { echo "$@: the other_bank_clock run did not report its port"; exit 1; }
+	grep -q '^BENCH PASS' $(DEEP_FAULT_DIR)/duty_other_bank_clock/run/duty.log \
+	  || { echo "$@: the testbench failed too, so the run says nothing of the duty check"; exit 1; }

@@ -173,18 +173,18 @@ module lockstep_deep_tb;
       report_miss("unknown", $sformatf("%s is %h in both", NAME, DEEP)); \
     end
 
-  // The identity readback is the one word that differs: the derivative
-  // reads its own code where the frozen RTL reads the block's. Register
-  // index 6 is bits 23:20 of a register readback word.
-  localparam logic [15:0] FROZEN_IDENTITY = 16'hdfc1;
-  localparam logic [15:0] DEEP_IDENTITY   = 16'hdfd1;
+  // The readback of register index 8 (delay_entries) is the one word that
+  // differs: the derivative reads its delay-line length where the index
+  // is unassigned in the block and reads zero. The register index is bits
+  // 23:20 of a register readback word, and identity reads the same in both.
+  localparam logic [19:0] DEEP_ENTRIES = 20'd1024;
 
-  function automatic bit identity_word(input logic [31:0] word);
-    return word[31:30] === 2'b10 && word[23:20] === 4'd6 && word[15:0] === FROZEN_IDENTITY;
+  function automatic bit entries_word(input logic [31:0] word);
+    return word[31:30] === 2'b10 && word[23:20] === 4'd8 && word[19:0] === 20'd0;
   endfunction
 
   function automatic logic [31:0] expected_result(input logic [31:0] frozen);
-    return identity_word(frozen) ? {frozen[31:16], DEEP_IDENTITY} : frozen;
+    return entries_word(frozen) ? {frozen[31:20], DEEP_ENTRIES} : frozen;
   endfunction
 
   always @(negedge core_clk)
@@ -217,7 +217,7 @@ module lockstep_deep_tb;
   int     other_words      = 0;
   int     result_words     = 0;
   int     readback_words   = 0;
-  int     identity_words   = 0;
+  int     entries_words    = 0;
   int     paired_words     = 0;
   int     oblique_sent     = 0;
   longint normal_held      = 0;
@@ -261,8 +261,8 @@ module lockstep_deep_tb;
         readback_words++;
       else if (result_data_deep[30])
         paired_words++;
-      if (identity_word(result_data_frozen))
-        identity_words++;
+      if (entries_word(result_data_frozen))
+        entries_words++;
       last_transfer = core_cycles;
     end
 
@@ -881,9 +881,9 @@ module lockstep_deep_tb;
     other_failures += report_sram_clocks();
     other_failures += report_delay_line();
     failures = mismatches + unknowns + other_failures;
-    counts = $sformatf("seed %0d: %0d core cycles, %0d report cycles, %0d events (%0d normal, %0d oblique), %0d packets, %0d other words, %0d result words (%0d paired, %0d readback, %0d identity), %0d resets (%0d core, %0d report, %0d both), cycles held by back-pressure %0d normal, %0d oblique, %0d result",
+    counts = $sformatf("seed %0d: %0d core cycles, %0d report cycles, %0d events (%0d normal, %0d oblique), %0d packets, %0d other words, %0d result words (%0d paired, %0d readback, %0d delay_entries), %0d resets (%0d core, %0d report, %0d both), cycles held by back-pressure %0d normal, %0d oblique, %0d result",
                        seed, core_cycles, report_cycles, normal_events + oblique_events, normal_events,
-                       oblique_events, packets, other_words, result_words, paired_words, readback_words, identity_words,
+                       oblique_events, packets, other_words, result_words, paired_words, readback_words, entries_words,
                        core_resets + report_resets + both_resets, core_resets, report_resets, both_resets,
                        normal_held, oblique_held, results_held);
     if (failures == 0) begin
@@ -949,9 +949,9 @@ module lockstep_deep_tb;
       other_failures++;
       report_miss("traffic", "no event or no result word was transferred");
     end
-    if (identity_words == 0) begin
+    if (entries_words == 0) begin
       other_failures++;
-      report_miss("traffic", "no identity readback was transferred");
+      report_miss("traffic", "no delay_entries readback was transferred");
     end
     finish_run();
   end
