@@ -158,10 +158,22 @@ class Scan:
 
 class DfcModel:
 
-    def __init__(self, engines=8):
+    # capacity_register names a read-only index that reads the capacity,
+    # which the block leaves unassigned
+    def __init__(self, engines=8, capacity=DELAY_ENTRIES, identity=IDENTITY_CODE,
+                 capacity_register=None):
         if not 1 <= engines <= 15:
             raise ModelError("ENGINES must be 1 to 15")
+        if capacity <= WINDOW_SLOTS:
+            raise ModelError("the delay line must hold more entries than the window has slots")
+        if not 0 <= identity <= 0xFFFF:
+            raise ModelError("the identity code is 16 bits")
+        if capacity_register is not None and not REGISTER_IDENTITY < capacity_register <= 15:
+            raise ModelError("the capacity register must be an unassigned index")
         self.engines = engines
+        self.capacity = capacity
+        self.identity = identity
+        self.capacity_register = capacity_register
         self.tables = [[None] * TREE_WORDS for _ in range(engines)]
         self.reset_core()
 
@@ -285,7 +297,7 @@ class DfcModel:
             if self.is_aged(self.aligned_head()):
                 self.free_head()
                 self.aged_frees += 1
-            elif self.in_use() >= DELAY_ENTRIES:
+            elif self.in_use() >= self.capacity:
                 self.release_head()
                 self.forced_releases += 1
             else:
@@ -393,7 +405,9 @@ class DfcModel:
         if index == REGISTER_STATUS:
             return self.status
         if index == REGISTER_IDENTITY:
-            return (self.engines << 16) | IDENTITY_CODE
+            return (self.engines << 16) | self.identity
+        if index == self.capacity_register:
+            return self.capacity
         return 0
 
     def packet(self, word):

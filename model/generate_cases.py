@@ -7,6 +7,7 @@
 import argparse
 import bisect
 import filecmp
+import multiprocessing
 import os
 import random
 import sys
@@ -14,6 +15,7 @@ import tempfile
 
 from dfc_model import (
     DfcModel, ModelError, TIME_MASK, WINDOW_SLOTS, KIND_PACKET, KIND_OTHER,
+    DELAY_ENTRIES, IDENTITY_CODE,
     OPERATION_REGISTER_WRITE, OPERATION_REGISTER_READ,
     OPERATION_TABLE_WRITE, OPERATION_TABLE_READ,
     REGISTER_TIME_GATE, REGISTER_POSITION_GATE, REGISTER_OFFSET,
@@ -65,11 +67,16 @@ class Builder:
     plus the time gate is delivered before that normal word.
     """
 
-    def __init__(self, name, seed, engines):
+    def __init__(self, name, seed, engines, **variant):
         self.name = name
+        self.procedure = name.split("/")[-1]
         self.rng = random.Random(seed)
         self.engines = engines
-        self.model = DfcModel(engines)
+        self.variant = variant
+        self.model = DfcModel(engines, **variant)
+        self.capacity = self.model.capacity
+        self.forced_allowed = False
+        self.flood_line = None
         self.phases = [Phase()]
         self.pending = []
         self.frontier = None
@@ -760,15 +767,16 @@ def case_deadlock(builder, trees):
     lines = random_traffic(builder, 40)
     builder.phase.hints[lines[-1]]["hold"] = 1000
 
-    # Oblique-only flood with the normal stream quiet
+    # Oblique-only flood with the normal stream quiet, 88 events past full
     builder.now = (builder.now + 3000) & TIME_MASK
     first = builder.now
-    for index in range(600):
+    flood = builder.capacity + 88
+    for index in range(flood):
         builder.oblique_event(first + 3 * index - builder.offset, rng.randrange(4096),
                               intensities(rng, True)[1])
-    builder.now = (first + 3 * 600 + builder.time_gate + 50) & TIME_MASK
+    builder.now = (first + 3 * flood + builder.time_gate + 50) & TIME_MASK
     line = builder.event(builder.now, rng.randrange(4096), intensities(rng, False)[0],
-                         advance=2, cost=COST_EVENT + 600)
+                         advance=2, cost=COST_EVENT + flood)
     assert not builder.model.scans[-1].paired
 
     # Later releases land on ring slots shifted by the forced releases
@@ -776,6 +784,8 @@ def case_deadlock(builder, trees):
     random_traffic(builder, 80, decoy_probability=0.0)
     builder.phase.hints[line]["hold"] = 2000
     builder.phase.bench.append("Bench: no action")
+    builder.forced_allowed = True
+    builder.flood_line = line
     return line
 
 
@@ -918,6 +928,216 @@ def case_random(builder, trees):
     builder.phase.bench.append("Bench: no action")
 
 
+# ----------------------------------------------------------------------
+# Cases of a delay line in two banks
+# ----------------------------------------------------------------------
+
+# The delay line is taken as two banks of half the capacity each, entry e
+# standing in bank e // (capacity / 2). At the block's capacity the same
+# cases keep their traffic in proportion, so their expected words show
+# which capacity they were written for.
+
+
+def deliver_ahead(builder, entries):
+    """Oblique words ahead of need, until the delay line holds entries."""
+    model = builder.model
+    while builder.pending and len(model.delay_line) < entries:
+        time, word = builder.pending.pop(0)
+        builder.phase.oblique.append([0, word])
+        model.oblique_word(word)
+        if builder.frontier is None or time_difference(time, builder.frontier) > 0:
+            builder.frontier = time
+
+
+def lead_traffic(builder, count, lead, **options):
+    """Random pairs with the oblique stream lead(index) entries ahead."""
+    def ahead(builder, index, time):
+        deliver_ahead(builder, lead(index + 1))
+
+    return random_traffic(builder, count, normal_extras=ahead, **options)
+
+
+def ramp(step, peak):
+    return lambda index: min(peak, step * index)
+
+
+def read_capacity(builder):
+    if builder.model.capacity_register is not None:
+        builder.register_read(builder.model.capacity_register)
+
+
+def flood_to_full(builder, spare):
+    """Every slot holding an entry, then an oblique-only flood to full.
+
+    The normal stream is quiet during the flood, so once the taken entries,
+    slots included, reach the capacity, the head is released into the
+    window regardless of time. How many such releases follow depends on
+    when the overwritten slots give their entries back, so only the oldest
+    slots are sure to be overwritten and the newest to stay. Two normal
+    events then look for a partner in one of each: the first finds none,
+    and would pair with a rewritten entry if the slots were not counted,
+    and the second reads its payload intact.
+    """
+    rng = builder.rng
+    model = builder.model
+    gate = builder.time_gate
+    builder.now = (builder.now + 5000) & TIME_MASK
+    time = builder.now
+    oldest = rng.randrange(4096)
+    newest = (oldest + 2048) & 0xFFF
+    for index in range(WINDOW_SLOTS):
+        if index == 2:
+            position = oldest
+        elif index == WINDOW_SLOTS - 1:
+            position = newest
+        else:
+            position = (oldest + 1024 + 2048 * rng.randrange(2) + rng.randint(-400, 400)) & 0xFFF
+        builder.oblique_event(time - 80 + 2 * index - builder.offset, position,
+                              intensities(rng, True)[1])
+    line = builder.event(time, newest, intensities(rng, True)[0])
+    assert all(slot is not None for slot in model.window)
+    builder.phase.hints[line]["hold"] = 1000
+
+    first = (time + gate + 100) & TIME_MASK
+    flood = builder.capacity - WINDOW_SLOTS + spare
+    for index in range(flood):
+        builder.oblique_event(first + 3 * index - builder.offset,
+                              (oldest + 1024 + rng.randrange(2048)) & 0xFFF,
+                              intensities(rng, True)[1])
+    forced = model.forced_releases
+    builder.flush()
+    flood_line = builder.event((time + 10) & TIME_MASK, oldest, intensities(rng, False)[0],
+                               advance=2, cost=COST_EVENT + flood)
+    assert model.forced_releases - forced == spare + 1 and not model.scans[-1].paired
+    builder.phase.hints[flood_line]["hold"] = 2000
+    builder.event((time + 20) & TIME_MASK, newest, intensities(rng, True)[0])
+    assert model.scans[-1].paired and model.scans[-1].ties == 1
+
+    # The rest of the flood is freed
+    builder.now = (first + 3 * flood + gate + 50) & TIME_MASK
+    builder.event(builder.now, rng.randrange(4096), intensities(rng, False)[0])
+    assert not model.delay_line
+    return flood_line
+
+
+def anchored_groups(builder, groups, size, lead):
+    """Groups of normal events at one position, each won by one anchor.
+
+    The anchor stays the winner of its group while the fillers' releases
+    move the head on, so its payload is read after the head has left it.
+    Fillers are released, never freed, and are never candidates.
+    """
+    rng = builder.rng
+    gate = builder.time_gate
+    events = []
+    for _ in range(groups):
+        builder.now = (builder.now + 2 * gate) & TIME_MASK
+        start = builder.now
+        position = rng.randrange(4096)
+        particle = rng.random() < 0.5
+        normal_values, oblique_values = intensities(rng, particle)
+        builder.oblique_event(start + 3 * size - builder.offset, position, oblique_values)
+        for index in range(size):
+            time = (start + 12 * index) & TIME_MASK
+            events.append((time, (position + rng.randint(-2, 2)) & 0xFFF, normal_values))
+            for _ in range(2):
+                builder.oblique_event(time - rng.randint(0, gate // 2) - builder.offset,
+                                      (position + 2048 + rng.randint(-900, 900)) & 0xFFF,
+                                      intensities(rng, not particle)[1])
+        builder.now = (start + 12 * size) & TIME_MASK
+
+    # Each event's oblique words arrive at a varied point of the previous
+    # event's scan, so that their writes meet its releases and payload read
+    lines = []
+    for index, (time, position, values) in enumerate(events):
+        deliver_ahead(builder, lead(index))
+        lines.append(builder.event(time, position, values, cost=6, advance=rng.randint(0, 8)))
+    return lines
+
+
+def case_banks(builder, trees):
+    rng = builder.rng
+    setup(builder, trees, 150, 24, 800)
+    read_capacity(builder)
+    builder.now = rng.randrange(WRAP)
+    random_traffic(builder, 20)
+
+    # Half the capacity ahead, so the write pointer stands in the other bank
+    # from the head, while payloads are read from either. At 1,024 entries
+    # both pointers cross entry 511 and entry 1023.
+    clears = builder.model.window_clears
+    anchored_groups(builder, 100, 8, ramp(8, builder.capacity // 2))
+    assert builder.model.window_clears - clears <= 1
+    random_traffic(builder, 20)
+    builder.finish_phase()
+
+    # Full at the capacity, slots included
+    builder.flood_line = flood_to_full(builder, 8)
+    builder.forced_allowed = True
+    builder.now = (builder.now + 5000) & TIME_MASK
+    random_traffic(builder, 20, decoy_probability=0.0)
+    builder.phase.bench.append("Bench: no action")
+
+
+def case_reset_core_banks(builder, trees):
+    rng = builder.rng
+    time_gate, position_gate, offset = random_gates(rng)
+    setup(builder, trees, time_gate, position_gate, offset)
+    builder.now = rng.randrange(WRAP)
+    busy = dict(decoy_probability=1.0, orphan_probability=1.0, cost=6)
+    lines = lead_traffic(builder, 450, ramp(8, builder.capacity // 2 + 150), **busy)
+    reset_line = lines[200]
+
+    builder.next_phase(core_reset=True)
+    builder.register_read(REGISTER_TIME_GATE)
+    builder.register_read(REGISTER_STATUS)
+    for engine in range(builder.engines):
+        builder.table_read(engine, rng.randrange(255))
+    setup(builder, trees, time_gate + 20, position_gate, offset, load=False)
+    read_capacity(builder)
+    builder.now = rng.randrange(WRAP)
+    lead_traffic(builder, 450, ramp(12, builder.capacity // 2 + 150), **busy)
+    builder.phases[0].bench.append(
+        "Bench: hold result_ready low from the acceptance of normal line %d, so a word "
+        "waits on the link; 100 core_clk cycles later assert core_rst_n for 160 ns (the "
+        "minimum) at a varied report_clk phase and drop the remaining phase 0 lines; raise "
+        "result_ready 100 report_clk cycles after core_rst_n rises" % reset_line)
+    builder.phases[1].bench.append(
+        "Bench: present normal line 0 and oblique line 0 in the first core_clk cycle "
+        "after core_rst_n rises; phase 1 can be run again after any further core reset")
+    return reset_line
+
+
+def case_reset_report_banks(builder, trees):
+    rng = builder.rng
+    time_gate, position_gate, offset = random_gates(rng)
+    setup(builder, trees, time_gate, position_gate, offset)
+    builder.now = rng.randrange(WRAP)
+    busy = dict(decoy_probability=1.0, orphan_probability=1.0, cost=6)
+    lines = lead_traffic(builder, 900, ramp(8, builder.capacity // 2 + 150), **busy)
+    stall_line, word_reset_line = lines[80], lines[500]
+
+    builder.next_phase(core_reset=False)
+    setup(builder, trees, time_gate, position_gate, offset, load=False)
+    read_capacity(builder)
+    builder.table_read(1, rng.randrange(255))
+    random_traffic(builder, 250, cost=6)
+    builder.phases[0].bench.append(
+        "Bench: hold result_ready low from the acceptance of normal line %d; 5000 core_clk "
+        "cycles later, with the result FIFO full, assert report_rst_n for 160 ns (the "
+        "minimum) and raise result_ready in the first report_clk cycle after it rises" % stall_line)
+    builder.phases[0].bench.append(
+        "Bench: from the acceptance of normal line %d hold result_ready low for 20 "
+        "report_clk cycles, so a word waits on the link, then assert report_rst_n for "
+        "160 ns and raise result_ready in the first report_clk cycle after it rises" % word_reset_line)
+    builder.phases[0].bench.append(
+        "Bench: vary the core_clk phase of each reset and deliver every phase 0 line")
+    builder.phases[1].bench.append(
+        "Bench: start phase 1 when every phase 0 line is accepted and the result link "
+        "has been idle for 1000 report_clk cycles")
+    return stall_line, word_reset_line
+
+
 CASES = (
     ("workload", case_workload),
     ("phases", case_phases),
@@ -933,6 +1153,12 @@ CASES = (
     ("random", case_random),
 )
 
+DERIVATIVE_CASES = (
+    ("banks", case_banks),
+    ("both_banks/reset_core", case_reset_core_banks),
+    ("both_banks/reset_report", case_reset_report_banks),
+)
+
 CORE_RESET = {"reset_core": True, "reset_report": False, "reset_both": True}
 
 
@@ -942,12 +1168,12 @@ CORE_RESET = {"reset_core": True, "reset_report": False, "reset_both": True}
 
 def simulate(builder, delivery=None):
     """Runs every phase in a fresh model and returns results and models."""
-    model = DfcModel(builder.engines)
+    model = DfcModel(builder.engines, **builder.variant)
     results = []
     records = []
     for index, phase in enumerate(builder.phases):
         if index:
-            if CORE_RESET[builder.name]:
+            if CORE_RESET[builder.procedure]:
                 model.reset_core()
         normal = phase.normal if delivery is None else delivery[index]
         results.append(model.run(normal, phase.oblique))
@@ -1022,12 +1248,11 @@ def pace(phase, records):
 # ----------------------------------------------------------------------
 
 def check_case(builder, results, records, plans):
-    name = builder.name
     problems = []
 
     for index, phase in enumerate(builder.phases):
         scans, forced, peak = records[index]
-        if forced and name != "deadlock":
+        if forced and not builder.forced_allowed:
             problems.append("phase %d: %d forced releases" % (index, forced))
 
         # Status reads need every oblique discard of the phase ahead of them
@@ -1061,19 +1286,19 @@ def check_case(builder, results, records, plans):
                          enumerate(zip(early_results[index], results[index]))
                          if pair[0] != pair[1])
             problems.append("phase %d: early oblique delivery changes word %d" % (index, first))
-        if early_records[index][1] and name != "deadlock":
+        if early_records[index][1] and not builder.forced_allowed:
             problems.append("phase %d: early oblique delivery forces releases" % index)
 
-    if name == "deadlock":
+    if builder.flood_line is not None:
         scans = records[0][0]
-        flood = builder.deadlock_line
+        flood = builder.flood_line
         for scan in scans:
             if scan.line > flood and scan.ties > 1:
                 problems.append("line %d: distance tie after forced releases" % scan.line)
-        if not records[0][1]:
-            problems.append("no forced release")
+    if builder.forced_allowed and not any(record[1] for record in records):
+        problems.append("no forced release")
 
-    if name == "gates":
+    if builder.procedure == "gates":
         scans = {scan.line: scan for scan in records[0][0]}
         for line, paired, dt, dp in builder.gate_expectations:
             if scans[line].paired != paired:
@@ -1116,14 +1341,12 @@ def write_case(directory, builder, results):
                      "%08x" % len(results[index])])
 
 
-def build_case(name, function, engines):
+def build_case(name, function, engines, **variant):
     seed = sum((index + 1) * ord(character) for index, character in enumerate(name))
-    builder = Builder(name, seed, engines)
+    builder = Builder(name, seed, engines, **variant)
     trees = random_trees(random.Random(seed + 1), engines)
     outcome = function(builder, trees)
     builder.finish_phase()
-    if name == "deadlock":
-        builder.deadlock_line = outcome
     if name == "gates":
         builder.gate_expectations = outcome
 
@@ -1150,22 +1373,34 @@ def summary(name, builder, results, records, plans):
     return "%-13s %s" % (name, "\n              ".join(parts))
 
 
-def generate(target, engines, verbose):
+def write_one(job):
+    name, function, target, engines, variant = job
+    builder, results, records, plans, problems = build_case(name, function, engines, **variant)
+    write_case(os.path.join(target, name), builder, results)
+    return summary(name, builder, results, records, plans), problems
+
+
+def generate(target, engines, verbose, cases=CASES, jobs=1, variant=None):
+    work = [(name, function, target, engines, variant or {}) for name, function in cases]
+    if jobs > 1:
+        with multiprocessing.Pool(jobs) as pool:
+            outcomes = pool.map(write_one, work, chunksize=1)
+    else:
+        outcomes = [write_one(job) for job in work]
+
     failed = False
-    for name, function in CASES:
-        builder, results, records, plans, problems = build_case(name, function, engines)
-        write_case(os.path.join(target, name), builder, results)
+    for (name, _), (text, problems) in zip(cases, outcomes):
         if verbose:
-            print(summary(name, builder, results, records, plans))
+            print(text)
         for problem in problems:
             print("%s: %s" % (name, problem), file=sys.stderr)
             failed = True
     return not failed
 
 
-def compare(reference, candidate):
+def compare(reference, candidate, cases=CASES):
     differences = []
-    for name, _ in CASES:
+    for name, _ in cases:
         left = os.path.join(reference, name)
         right = os.path.join(candidate, name)
         left_files = set(os.listdir(left)) if os.path.isdir(left) else set()
@@ -1179,28 +1414,56 @@ def compare(reference, candidate):
     return differences
 
 
+def report_differences(reference, candidate, cases):
+    differences = compare(reference, candidate, cases)
+    for difference in differences:
+        print("differs from the generator: %s" % os.path.join(reference, difference),
+              file=sys.stderr)
+    if differences:
+        names = {name for name, _ in cases for path in differences
+                 if path.startswith(name + os.sep)}
+        print("FAIL %d of %d cases differ from %s" % (len(names), len(cases), reference))
+        return 1
+    print("%d cases match %s byte for byte" % (len(cases), reference))
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the dfc test cases.")
     parser.add_argument("--check", action="store_true",
-                        help="regenerate into a temporary folder and compare")
+                        help="regenerate into a temporary folder and compare with --output")
+    parser.add_argument("--compare", metavar="REFERENCE",
+                        help="write into --output, then compare with the cases in REFERENCE")
     parser.add_argument("--engines", type=int, default=10)
+    parser.add_argument("--capacity", type=int, default=DELAY_ENTRIES,
+                        help="delay line entries (%(default)s)")
+    parser.add_argument("--identity", type=lambda text: int(text, 0), default=IDENTITY_CODE,
+                        help="identity code in bits 15:0 (0x%X)" % IDENTITY_CODE)
+    parser.add_argument("--capacity-register", type=int, metavar="INDEX",
+                        help="read-only register index that reads the capacity (none)")
+    parser.add_argument("--derivative", action="store_true",
+                        help="add the cases of a delay line in two banks")
     parser.add_argument("--output", default=CASES_DIRECTORY)
+    parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("--quiet", action="store_true")
     arguments = parser.parse_args()
 
+    cases = CASES + DERIVATIVE_CASES if arguments.derivative else CASES
+    variant = dict(capacity=arguments.capacity, identity=arguments.identity,
+                   capacity_register=arguments.capacity_register)
+    settings = dict(cases=cases, jobs=arguments.jobs, variant=variant)
+
     if arguments.check:
         with tempfile.TemporaryDirectory() as scratch:
-            if not generate(scratch, arguments.engines, False):
+            if not generate(scratch, arguments.engines, False, **settings):
                 return 1
-            differences = compare(arguments.output, scratch)
-        for difference in differences:
-            print("differs from the generator: %s" % difference, file=sys.stderr)
-        if differences:
-            return 1
-        print("%d cases match the generator" % len(CASES))
-        return 0
+            return report_differences(arguments.output, scratch, cases)
 
-    return 0 if generate(arguments.output, arguments.engines, not arguments.quiet) else 1
+    if not generate(arguments.output, arguments.engines, not arguments.quiet, **settings):
+        return 1
+    if arguments.compare:
+        return report_differences(arguments.compare, arguments.output, cases)
+    return 0
 
 
 if __name__ == "__main__":

@@ -11,7 +11,7 @@ import unittest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from dfc_model import (  # noqa: E402
-    DfcModel, log_fixed, event_word, mark_word, packet_word, table_address,
+    DfcModel, ModelError, log_fixed, event_word, mark_word, packet_word, table_address,
     OPERATION_REGISTER_WRITE, OPERATION_REGISTER_READ,
     OPERATION_TABLE_WRITE, OPERATION_TABLE_READ,
     REGISTER_TIME_GATE, REGISTER_POSITION_GATE, REGISTER_AGE_LIMIT,
@@ -174,6 +174,39 @@ class PacketTest(unittest.TestCase):
         model.normal_word(event_word(10, 0, (0, 0, 0)))
         self.assertEqual(model.results[-1] & 0xFFFFF, (-5) & 0xFFFFF)
         self.assertEqual((model.results[-1] >> 29) & 1, 0)
+
+
+class CapacityTest(unittest.TestCase):
+
+    def test_forced_release_at_1024(self):
+        # As at 512: 64 releases into empty slots keep the line full, and
+        # the 65th overwrites slot 0 and gives its entry back
+        model = DfcModel(capacity=1024)
+        for index in range(1023):
+            model.oblique_word(event_word(10 * index, 0, (1, 1, 1)))
+        self.assertEqual(model.forced_releases, 0)
+        model.oblique_word(event_word(10230, 0, (1, 1, 1)))
+        self.assertEqual(model.forced_releases, 65)
+        self.assertEqual(len(model.delay_line), 959)
+        self.assertEqual(model.in_use(), 1023)
+
+    def test_capacity_register(self):
+        model = DfcModel(engines=10, capacity=1024, identity=0xDFC1, capacity_register=8)
+        model.normal_word(packet_word(OPERATION_REGISTER_WRITE, 8, 5))
+        for index in (REGISTER_IDENTITY, 8, 7):
+            model.normal_word(packet_word(OPERATION_REGISTER_READ, index))
+        self.assertEqual(model.results, [0x806ADFC1, 0x80800400, 0x80700000])
+
+        # The block leaves index 8 unassigned
+        block = DfcModel(engines=10, identity=0xDFD1)
+        for index in (REGISTER_IDENTITY, 8):
+            block.normal_word(packet_word(OPERATION_REGISTER_READ, index))
+        self.assertEqual(block.results, [0x806ADFD1, 0x80800000])
+
+    def test_parameter_limits(self):
+        for settings in ({"capacity": 64}, {"identity": 0x1DFC1}, {"capacity_register": 6}):
+            with self.assertRaises(ModelError):
+                DfcModel(**settings)
 
 
 if __name__ == "__main__":
