@@ -95,6 +95,7 @@ module dfc_align (
 
   // write, fetch and head pointers carry one wrap bit above the entry index
   logic [10:0] write_pointer;
+  logic [10:0] write_pointer_next;
   logic [10:0] fetch_pointer;
   logic [10:0] head_pointer;
   logic        fetch;
@@ -105,13 +106,15 @@ module dfc_align (
 
   assign fetch = (fetch_pointer != write_pointer) & (fetched <= 3'd3);
 
+  assign write_pointer_next = write_pointer + {10'd0, write_pending};
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       write_pointer <= 11'd0;
       fetch_pointer <= 11'd0;
       head_pointer  <= 11'd0;
     end else begin
-      write_pointer <= write_pointer + {10'd0, write_pending};
+      write_pointer <= write_pointer_next;
       fetch_pointer <= realign ? head_pointer : fetch_pointer + {10'd0, fetch};
       head_pointer  <= head_pointer + {10'd0, pop};
     end
@@ -123,29 +126,53 @@ module dfc_align (
 
   // Entry e lives in bank e[9] at address e[8:0]. Each access selects only
   // the bank that it names, so the other bank's port clock stays stopped.
-  logic [1:0]  write_bank;
+  logic [1:0]  write_select;
   logic [1:0]  fetch_bank;
   logic [1:0]  payload_bank;
+  logic [1:0]  bank_reset_n;
   logic [31:0] key_bank_data [2];
   logic [31:0] payload_bank_data [2];
 
-  assign write_bank   = {write_pointer[9], ~write_pointer[9]};
   assign fetch_bank   = {fetch_pointer[9], ~fetch_pointer[9]};
   assign payload_bank = {payload_address[9], ~payload_address[9]};
+
+  // Write selects by bank, registered with the write itself, so that a
+  // chip select is one flop and the reset, as in the block
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      write_select <= 2'b00;
+    end else begin
+      write_select <= {2{accept}} & {write_pointer_next[9], ~write_pointer_next[9]};
+    end
+  end
+
+  // Each bank's macros take a copy of the core reset that asserts with it
+  // and releases one cycle later, placed near the bank. The core reset
+  // travels about 2 mm from its synchronizer, which would leave the chip
+  // selects and gate enables behind it short of time. No delay-line access
+  // comes earlier than the third cycle after a core reset, and every select
+  // is cleared by the reset itself, so the ports see no change.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      bank_reset_n <= 2'b00;
+    end else begin
+      bank_reset_n <= 2'b11;
+    end
+  end
 
   // Port 0 of every macro only writes and its read data is left open.
   /* verilator lint_off PINCONNECTEMPTY */
   for (genvar b = 0; b < 2; b++) begin : u_bank
     dfc_sram_512x32 u_delay_key (
       .clock0      (clock),
-      .reset0_n    (reset_n),
-      .select0     (write_pending & write_bank[b]),
+      .reset0_n    (bank_reset_n[b]),
+      .select0     (write_select[b]),
       .write0      (1'b1),
       .address0    (write_pointer[8:0]),
       .write_data0 (write_event[63:32]),
       .read_data0  (),
       .clock1      (clock),
-      .reset1_n    (reset_n),
+      .reset1_n    (bank_reset_n[b]),
       .select1     (fetch & fetch_bank[b]),
       .address1    (fetch_pointer[8:0]),
       .read_data1  (key_bank_data[b]),
@@ -155,14 +182,14 @@ module dfc_align (
 
     dfc_sram_512x32 u_delay_int (
       .clock0      (clock),
-      .reset0_n    (reset_n),
-      .select0     (write_pending & write_bank[b]),
+      .reset0_n    (bank_reset_n[b]),
+      .select0     (write_select[b]),
       .write0      (1'b1),
       .address0    (write_pointer[8:0]),
       .write_data0 (write_event[31:0]),
       .read_data0  (),
       .clock1      (clock),
-      .reset1_n    (reset_n),
+      .reset1_n    (bank_reset_n[b]),
       .select1     (payload_read & payload_bank[b]),
       .address1    (payload_address[8:0]),
       .read_data1  (payload_bank_data[b]),
