@@ -443,6 +443,10 @@ module lockstep_deep_tb;
 
   bit tables_loaded = 1'b0;
 
+  // Scenes are also generated with the oblique queue full while the normal
+  // queue is empty. The delay line limit can hold the oblique stream, and
+  // below full only a normal word lets the delay line drain, so both
+  // streams would stop.
   initial begin
     @(posedge core_rst_n);
     generate_tables();
@@ -450,7 +454,7 @@ module lockstep_deep_tb;
       @(posedge core_clk);
     tables_loaded = 1'b1;
     while (generating) begin
-      while (generating && normal_queue.size() < 32 && oblique_queue.size() < 1024)
+      while (generating && normal_queue.size() < 32 && (oblique_queue.size() < 1024 || normal_queue.size() == 0))
         generate_scene();
       @(posedge core_clk);
     end
@@ -934,11 +938,20 @@ module lockstep_deep_tb;
     while (core_cycles - start < traffic_cycles)
       @(posedge core_clk);
 
-    // drain with the link open
+    // Drain with the link open. Oblique events that the limit holds once
+    // the normal words have run out wait for normal time marks, which age
+    // the delay line out. A mark goes at most every 100 cycles, so that the
+    // reference time stays within half a wrap of every entry.
     generating = 1'b0;
     link_open  = 1'b1;
-    while (normal_queue.size() > 0 || oblique_queue.size() > 0 || normal_valid || oblique_valid)
+    while (normal_queue.size() > 0 || oblique_queue.size() > 0 || normal_valid || oblique_valid) begin
+      if (normal_queue.size() == 0 && !normal_valid && delay_line_limited()) begin
+        now_time = (now_time + random_between(30_000, 65_536)) % (1 << 20);
+        push_normal(mark_word(now_time));
+        repeat (100) @(posedge core_clk);
+      end
       @(posedge core_clk);
+    end
     quiet = 0;
     while (quiet < 2000) begin
       @(posedge report_clk);
