@@ -149,6 +149,9 @@ note [format "cell area            %.0f um2 synthesized with scan flops, %.0f um
 note [format "macro area           %.0f um2" $macro_area]
 note [format "core area            %.0f um2 needed, %.0f x %.0f um = %.0f um2" $core_area $core_width $core_height [expr {$core_width * $core_height}]]
 note [format "die                  %.2f x %.2f um = %.0f um2" $die_width $die_height [expr {$die_width * $die_height}]]
+if {$die_width * $die_height > $die_area_limit} {
+    error [format "floorplan: the derived die of %.0f um2 exceeds the specification's %.0f um2" [expr {$die_width * $die_height}] $die_area_limit]
+}
 
 # ----------------------------------------------------------------------
 # Macro columns
@@ -194,50 +197,91 @@ lappend columns [dict create name east delay 0 lower [lindex $nodes 2] upper [li
     upper_area [lindex $engine_area 6]]
 set south_macros [list [lindex $nodes 4] $fifo]
 
-# Channels share the width left by the columns evenly, beside and between
+# The two edge channels hold a gate square and a tap row beside the outer
+# macros. The inner channels share the rest of the width by their weights,
+# which follow the routing demand that each carried in the first layout.
 set columns_width 0.0
 foreach column $columns {
     set columns_width [expr {$columns_width + [lindex [macro_size [dict get $column lower]] 0]}]
 }
-set channel [expr {($core_width - $columns_width) / ([llength $columns] + 1)}]
-if {$channel < $min_row_gap + 2 * $macro_halo} {
-    error [format "floorplan: channels of %.1f um between the macro columns are too narrow" $channel]
+if {[llength $channel_weights] != [llength $columns] - 1} {
+    error "floorplan: [llength $channel_weights] channel weights for [expr {[llength $columns] - 1}] inner channels"
 }
-note [format "channels             %.1f um" $channel]
+set inner_width [expr {$core_width - $columns_width - 2 * $edge_channel}]
+set channels [list $edge_channel]
+foreach weight $channel_weights {
+    lappend channels [expr {$inner_width * $weight / [tcl::mathop::+ {*}$channel_weights]}]
+}
+lappend channels $edge_channel
+foreach channel $channels {
+    if {$channel < $min_row_gap + 2 * $macro_halo} {
+        error [format "floorplan: a channel of %.1f um between the macro columns is too narrow" $channel]
+    }
+}
+note "channels             [join [lmap channel $channels {format %.1f $channel}] {, }] um"
 
-# The delay columns share one middle band, so their macros stand level.
-# It holds the association and half the delay line, across both columns
-# and the channel between them, plus a pin strip at each SRAM edge.
-set delay_span [expr {2 * [lindex [macro_size [lindex $delay_ints 0]] 0] + $channel}]
+# The association stands in a region centred on the channel between the
+# delay columns, as wide as that channel and half of each column. Its
+# cells cannot spread beyond it, so it is sized at the placement density.
+# The shared middle band holds the region with a halo and a pin strip at
+# each SRAM edge, and half the delay line's logic beside it.
+set delay_width   [lindex [macro_size [lindex $delay_ints 0]] 0]
+set seam_channel  [lindex $channels 1]
+set region_width  [expr {$seam_channel + $delay_width}]
+set region_area   [logic_area $delay_region_units]
+set region_height [expr {$region_area / ($place_density * $region_width)}]
+set delay_middle_band [expr {max($min_band, $region_height + 2 * ($macro_halo + $pin_strip))}]
 set delay_middle_area [logic_area $delay_middle_units]
-set delay_middle_band [expr {max($min_band, [band_height $delay_middle_area $delay_span]) + 2 * $pin_strip}]
+note [format "delay region         %.0f um2 of cells in %.1f x %.1f um" $region_area $region_width $region_height]
+
 set delay_upper_band $min_band
 foreach column $columns {
     if {[dict get $column delay]} {
-        set width [lindex [macro_size [dict get $column upper]] 0]
-        set delay_upper_band [expr {max($delay_upper_band, [band_height [dict get $column upper_area] $width])}]
+        set delay_upper_band [expr {max($delay_upper_band, [band_height [dict get $column upper_area] $delay_width])}]
+    }
+}
+
+# From the north edge down: outer band, upper macro, middle band, lower macro
+proc column_rows {column} {
+    lassign [macro_size [dict get $column upper]] width upper_height
+    lassign [macro_size [dict get $column lower]] lower_width lower_height
+    if {[dict get $column delay]} {
+        set upper_band  $::delay_upper_band
+        set middle_band $::delay_middle_band
+    } else {
+        set upper_band  [expr {max($::min_band, [band_height [dict get $column upper_area] $width])}]
+        set middle_band [expr {max($::min_band, [band_height [dict get $column middle_area] $width])}]
+    }
+    set upper_y [expr {[sram_top [expr {$::core_top - $upper_band}]] - $upper_height}]
+    set lower_y [expr {[sram_top [expr {$upper_y - $middle_band}]] - $lower_height}]
+    list $upper_y $lower_y
+}
+
+# The association's nets to the ensemble and the feature unit leave the
+# middle band eastwards between the delay and node columns' lower macros,
+# so the delay columns' lower macros stand at least a corridor below the
+# node columns' lower macros.
+set node_lower_floor $core_top
+foreach column $columns {
+    if {![dict get $column delay]} {
+        set node_lower_floor [expr {min($node_lower_floor, [lindex [column_rows $column] 1])}]
     }
 }
 
 set placements [dict create]
 set bands {}
 set columns_low [dict create]
-set x [expr {$core_left + $channel}]
+set x [expr {$core_left + [lindex $channels 0]}]
+set column_index 0
 foreach column $columns {
     set x [snap_down $x $site_width $core_left]
     lassign [macro_size [dict get $column upper]] width upper_height
     lassign [macro_size [dict get $column lower]] lower_width lower_height
-
-    # From the north edge down: outer band, upper macro, middle band, lower macro
+    lassign [column_rows $column] upper_y lower_y
     if {[dict get $column delay]} {
-        set upper_band  $delay_upper_band
-        set middle_band $delay_middle_band
-    } else {
-        set upper_band  [expr {max($min_band, [band_height [dict get $column upper_area] $width])}]
-        set middle_band [expr {max($min_band, [band_height [dict get $column middle_area] $width])}]
+        set corridor_top [sram_top [expr {$node_lower_floor - $delay_corridor}]]
+        set lower_y [expr {min($lower_y, $corridor_top - $lower_height)}]
     }
-    set upper_y   [expr {[sram_top [expr {$core_top - $upper_band}]] - $upper_height}]
-    set lower_y   [expr {[sram_top [expr {$upper_y - $middle_band}]] - $lower_height}]
     set upper_top [expr {$upper_y + $upper_height}]
     set lower_top [expr {$lower_y + $lower_height}]
 
@@ -253,7 +297,8 @@ foreach column $columns {
     }
     dict set columns_low $name [list $x $lower_y [dict get $column lower_area] $width]
     note [format "column %-13s x %.2f, upper at %.2f, lower at %.2f" $name $x $upper_y $lower_y]
-    set x [expr {$x + $width + $channel}]
+    incr column_index
+    set x [expr {$x + $width + [lindex $channels $column_index]}]
 }
 
 # The shared middle band spans from the first delay column's west edge to
@@ -262,7 +307,10 @@ lassign [dict get $columns_low bank0] delay_west
 lassign [dict get $columns_low bank[expr {$delay_banks - 1}]] last_x - - last_width
 lassign $delay_middle_box middle_bottom middle_top
 lappend bands [list "delay middle" $delay_west $middle_bottom [expr {$last_x + $last_width}] $middle_top $delay_middle_area]
-set band_units [dict create {delay middle} $delay_middle_units]
+set region_x [expr {$delay_west + $delay_width + $seam_channel / 2.0 - $region_width / 2.0}]
+set region_boxes [dict create {delay middle} [list $region_x [expr {$middle_bottom + $macro_halo + $pin_strip}] \
+    [expr {$region_x + $region_width}] [expr {$middle_top - $macro_halo - $pin_strip}]]]
+set band_units [dict create {delay middle} $delay_region_units]
 
 # ----------------------------------------------------------------------
 # South band
@@ -287,7 +335,7 @@ foreach inst [lreverse $south_macros] {
     set y [expr {[sram_top [expr {$core_bottom + $below + $height + $sram_track_period}]] - $height}]
     dict set placements $inst [list $x $y $orientation]
     note [format "south %-14s x %.2f, at %.2f" [clean_name $inst] $x $y]
-    set south_x [expr {$x - $channel}]
+    set south_x [expr {$x - [lindex $channels end-1]}]
 }
 
 # Each lower macro must clear the south macros beneath it by its own band
@@ -368,9 +416,9 @@ foreach band $bands {
     set region_name [string map {" " _} $name]
     set region [odb::dbRegion_create $block $region_name]
     $region setRegionType INCLUSIVE
-    set inset [expr {$macro_halo + $pin_strip}]
-    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round(($y0 + $inset) * $dbu)}] \
-        [expr {round($x1 * $dbu)}] [expr {round(($y1 - $inset) * $dbu)}]
+    lassign [dict get $region_boxes $name] rx0 ry0 rx1 ry1
+    odb::dbBox_create $region [expr {round($rx0 * $dbu)}] [expr {round($ry0 * $dbu)}] \
+        [expr {round($rx1 * $dbu)}] [expr {round($ry1 * $dbu)}]
     set group [odb::dbGroup_create $region $region_name]
     set members 0
     foreach {prefix share} [dict get $band_units $name] {
@@ -382,7 +430,7 @@ foreach band $bands {
             }
         }
     }
-    note [format "region %-13s %d cells" $region_name $members]
+    note [format "region %-13s %d cells in (%.1f %.1f) (%.1f %.1f)" $region_name $members $rx0 $ry0 $rx1 $ry1]
 }
 
 # ----------------------------------------------------------------------
@@ -438,6 +486,18 @@ foreach west_box $boxes {
     incr blockage_count 2
 }
 note "soft blockages       $blockage_count at channel mouths"
+
+# The port 0 edges of the lower macros face the open south band, where the
+# ensemble's logic gathers under the centre column. A soft blockage strip
+# along each of them keeps the band's cells off the pins, as the pin strips
+# do beside the association's region.
+set strip_count 0
+dict for {name low} $columns_low {
+    lassign $low x lower_y - width
+    soft_blockage $x [expr {$lower_y - $macro_halo - $pin_strip}] [expr {$x + $width}] [expr {$lower_y - $macro_halo}]
+    incr strip_count
+}
+note "soft blockages       $strip_count pin strips under the lower macros"
 
 # ----------------------------------------------------------------------
 # Pins
