@@ -577,8 +577,66 @@ deep-signoff-early: $(ECO_KIT_CHECK) deep-sources
 deep-signoff-bench:
 	signoff run signoff/dfc_deep.toml -j $(CHECK_THREADS) --only lock,design,bench --out $(CHECKS_DIR)/deep/signoff-bench
 
--include tb_deep/cases.mk
--include tb_deep/deep_bench.mk
+include tb_deep/cases.mk
+include tb_deep/deep_bench.mk
+-include tb_deep/capacity.mk
+
+# The block's own checks on the derivative's layout: the placement goal,
+# floorplan, pins and utilization at placement, scan shift through every
+# chain, four-state reset on the final netlist, clock trees, no banned
+# cell and the final netlist against the derivative's RTL. Its pins are
+# its own, so it has no pin check against run 30.
+DEEP_CHECK_SETTINGS = CHECKS_DIR=build/checks/deep OWN_DIR=build/checks/own_deep \
+    PLACED_DEF=$(DEEP_BUILD)/place/dfc.def SYNTH_NETLIST=$(DEEP_BUILD)/synth/dfc.v \
+    SCAN_NETLIST=$(DEEP_BUILD)/final/dfc.v SCAN_CHAIN_REPORT=$(DEEP_BUILD)/place/place.log \
+    CLOCK_TREE_DEF=$(DEEP_BUILD)/final/dfc.def CLOCK_TREE_SPEF=$(DEEP_BUILD)/final/dfc.spef \
+    CLOCK_TREE_FAST_SPEF=$(DEEP_BUILD)/final/dfc_min.spef \
+    EQUIVALENCE_STAGES=$(DEEP_BUILD)/synth/stages EQUIVALENCE_DEF=$(DEEP_BUILD)/final/dfc.def \
+    EQUIVALENCE_RTL="$(DEEP_RTL)" \
+    BANNED_NETLIST=$(DEEP_BUILD)/final/dfc.v SIGNOFF_CONFIG=signoff/dfc_deep.toml \
+    CELL_LIB=$(abspath $(ECO_KIT)/$(notdir $(SLOW_LIBERTY))) PLACEMENT_GOAL_NS=0.625
+
+# The SRAM port gates' enables at placement, less the gates' estimated
+# lead, as for the revision, and a lead far beyond it, which must fail
+.PHONY: check-deep-gate-enables check-deep-gate-enables-fault
+check-deep-gate-enables: $(ECO_KIT_CHECK) deep-sources
+	@mkdir -p $(DEEP_BUILD)/analysis
+	$(MAKE) --no-print-directory layout-script $(DEEP_SETTINGS) SCRIPT=flow/gate_enables.tcl \
+	    LOG=$(DEEP_BUILD)/analysis/gate_enables.log GATE_LEAD_NS=$(GATE_LEAD_NS) PLACEMENT_GOAL_NS=0.625
+	grep '^PASS gate enables' $(DEEP_BUILD)/analysis/gate_enables.log
+
+check-deep-gate-enables-fault: $(ECO_KIT_CHECK) deep-sources
+	@mkdir -p $(DEEP_BUILD)/analysis
+	! $(MAKE) --no-print-directory layout-script $(DEEP_SETTINGS) SCRIPT=flow/gate_enables.tcl \
+	    LOG=$(DEEP_BUILD)/analysis/gate_enables_fault.log GATE_LEAD_NS=20 PLACEMENT_GOAL_NS=0.625 > /dev/null
+	grep -q '^FAIL gate enables' $(DEEP_BUILD)/analysis/gate_enables_fault.log
+	@echo "check-deep-gate-enables-fault: a lead far beyond the estimate fails the goal"
+
+# The derivative's cases on its final netlist, with the kit's cell models
+.PHONY: deep-case-bench-final
+deep-case-bench-final:
+	$(MAKE) --no-print-directory deep-case-bench-netlist NETLIST=$(DEEP_BUILD)/final/dfc.v
+
+.PHONY: deep-own-checks check-deep-views signoff-deep
+deep-own-checks: $(ECO_KIT_CHECK) deep-sources
+	failed=""; \
+	for step in check-placement-goal check-floorplan check-scan check-xprop-netlist check-clock-tree check-banned-cells check-equivalence; do \
+	  $(MAKE) --no-print-directory $$step $(DEEP_SETTINGS) $(DEEP_CHECK_SETTINGS) || failed="$$failed $$step"; \
+	done; \
+	for step in check-deep-gate-enables check-deep-gate-enables-fault deep-lockstep-long deep-duty \
+	            deep-case-bench deep-case-bench-final deep-capacity-bench; do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "deep-own-checks: failed:$$failed"; exit 1; fi; \
+	echo "deep-own-checks: every check passed"
+
+check-deep-views: $(ECO_KIT_CHECK) deep-sources
+	$(MAKE) --no-print-directory check-views $(DEEP_SETTINGS)
+
+signoff-deep: $(ECO_KIT_CHECK) deep-sources
+	$(MAKE) --no-print-directory deep-gds
+	signoff run signoff/dfc_deep.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff/dfc_deep
+
 
 # ----------------------------------------------------------------------
 # Sign-off

@@ -713,6 +713,140 @@ failing case, its fix and the run or test that covers it.
      - ``make lp-own-checks`` (placed-design check in both modes); run 36
      - Fixed
 
+2.5 1,024-event derivative
+--------------------------
+
+The plan of ``dfc_deep`` (dfc specification, sections 14.1 to 14.5, and
+dfc interface specification, section 10) was read against the
+requirements with the derivative's RTL and its first layout (trial 37a)
+before the RTL and floorplan were settled, looking for faults in the
+index widths and their wraps, full and empty at 1,024 entries with
+entries held by window slots, bank conflicts in one cycle, resets while
+both banks hold entries, the outline derivation, the pins on the longer
+edge, IR with ten macros and SRAM timing with the longer wires. The
+reading found the index widths, wraps, full and empty rules, bank
+conflicts, resets mid-fill, identity, outline, pins and IR sound, each
+with its own bench or figure. Three cases are serious. A tenth case came
+from the first trial sign-off. The table gives each finding with its
+failing case, its fix and the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 16 12
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DD-1
+     - The channels shared the core width evenly (115.6 um), with no
+       demand behind the width. The route stage's global routing of trial
+       37a was 782 tracks short, 407 of them on vertical edges of the
+       channel between the second delay column and the centre node
+       column, where 308 tracks were needed and 272 fitted.
+     - Serious
+     - Edge channels of 80 um and inner channels weighted by the measured
+       demand, the association's region centred on the bank seam, a lower
+       placement density, pin strips under the lower macros and a 150 um
+       corridor between the delay and node columns' lower macros, each
+       judged at the route stage's global routing (trials 37b to 37f).
+     - Specification, section 14.3; implementation runs, release 1.7
+     - Fixed
+   * - DD-2
+     - The core reset reached the delay line's chip selects and gate
+       enables through about 40 buffers, and the placed timing report
+       named the bank select: the write port's chip select of bank 0 kept
+       +0.386 ns, and the gate enable check at placement was 0.061 ns
+       from its goal (-0.564 ns after the 1.0 ns lead).
+     - Serious
+     - The write selects are registered by bank with the write, and each
+       bank takes a copy of the core reset that releases one cycle later,
+       placed near its macros. No access comes in the first two cycles
+       after a reset, so no output changes.
+     - Gate enable check of the derivative's own checks; lock-step
+       bench, first accesses after each reset
+     - Fixed
+   * - DD-3
+     - The sign-off bench ran only the block's cases, none of which takes
+       the delay line past 512 entries, so a derivative with 512 entries
+       passed it. A case under the folder of the derivative gets the
+       plain procedure of the locked testbench, so its reset cases would
+       pass without a reset.
+     - Serious
+     - The bench takes the derivative's ``banks`` case, which fills the
+       line to 1,024. The reset cases with both banks holding entries
+       and the derivative's deadlock case are listed as misses of the
+       locked testbench and run in the derivative's case bench. The
+       sign-off plants delay lines of 512 and 1,023 entries, which its
+       bench must fail.
+     - Sign-off faults of ``dfc_deep``; ``make deep-case-bench``
+     - Fixed
+   * - DD-4
+     - The association's region spanned the whole middle band
+       (1,481.7 x 219.6 um), so each window bank's gated clock reached
+       registers up to 1,643 um apart, and the tree ran 11 to 15 levels
+       with 0.455 ns of skew.
+     - Minor
+     - A region 809.7 um wide centred on the bank seam, sized at the
+       placement density.
+     - Clock tree check of run 37 against the clock plan
+     - Fixed
+   * - DD-5
+     - The capture registers of the read data sat at the east end of the
+       band, so bank 0's read data crossed 1.0 to 1.35 mm and kept +2.018
+       ns (payload) against run 36's +4.115 ns.
+     - Minor
+     - The region centred on the seam takes the capture logic between
+       both banks' port 1 pins.
+     - SRAM windows of run 37
+     - Fixed
+   * - DD-6
+     - The interface specification said every output equals the block's
+       below 512 entries, but a read of register index 8 differs.
+     - Minor
+     - Section 10 of the interface specification and section 14.1 name
+       that readback as the one difference.
+     - Lock-step bench, which excuses that word alone
+     - Fixed
+   * - DD-7
+     - The middle band was sized without the macro halos, so the
+       region stood at 61% at placement against the 60% of the rule.
+     - Minor
+     - The region is sized at the placement density and the band holds
+       it with a halo and a pin strip at each SRAM edge.
+     - Floorplan report of run 37
+     - Fixed
+   * - DD-8
+     - The outline had 0.47% of headroom under the goal, and the
+       floorplan script never compared it with the goal.
+     - Minor
+     - The script fails when the derived die exceeds 7,520,000 um2, and
+       section 14.2 gives the headroom.
+     - Floorplan of run 37
+     - Fixed
+   * - DD-9
+     - The plan said the stream pins enter under both delay columns, gave
+       no IR figure, and the design file named the revision's flow
+       settings.
+     - Note
+     - Sections 14.3 and 14.5 corrected, and the design file names the
+       derivative's settings.
+     - Specification, section 14
+     - Fixed
+   * - DD-10
+     - Found by the first trial sign-off: synthesis folded the reset
+       synchronizers' scan bypass into the FIFO gates' enables, so that
+       ``core_rst_n`` reached the read port's gate enable past the
+       test-mode select, and the crossing check failed.
+     - Serious
+     - The bypass is a library multiplexer instance in the derivative's
+       reset synchronizer, so the asynchronous port meets only its
+       deselected input in functional mode.
+     - Crossing check of run 37
+     - Fixed
+
 3 Verification
 ==============
 
@@ -736,5 +870,6 @@ runs 33 and 34, whose sign-off runs gave SIGNOFF PASS. The cases of the
 90 MHz grade are covered by run 35, its own checks and CI. FG-6 is stated
 but not removed: the grade's deeper tree of the updated kit stays. The
 cases of the low-power revision are covered by run 36, its own checks and
-CI, and LP-1 is stated: the reset stays in the gate enables. No other case
-is open.
+CI, and LP-1 is stated: the reset stays in the gate enables. The cases of
+the 1,024-event derivative are covered by run 37, its own checks and CI.
+No other case is open.

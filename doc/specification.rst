@@ -2791,44 +2791,67 @@ clock gate of section 13.3, and its chip select now includes the bank, so
 a port of the bank that an access does not name stays unclocked. The
 table names every changed module.
 
-=======================  ===================================================
-Module                   Change and reason
-=======================  ===================================================
-``dfc_align``            Two banks of key and payload macros. Pointers of
-                         11 bits (the 10-bit index and a wrap bit), and an
-                         occupancy of 11 bits that lowers ``oblique_ready``
-                         and forces releases at 1,024 taken entries.
-                         Writes select the write pointer's bank, key
-                         fetches the fetch pointer's and payload reads the
-                         payload index's. The bank bit of each read is
-                         registered with it and selects the read data in
-                         the next cycle, when the macro drives it.
-``dfc_assoc``            The 10-bit index through the staged releases, the
-                         compare stages, the lane and row minimum and the
-                         payload read.
-``dfc_assoc_bank``       10-bit slot addresses in the window's banks.
-``dfc_ingress``          Register index 8 reads the delay-line length.
-``dfc``                  10-bit release and payload indices between the
-                         units.
-=======================  ===================================================
+==========================  ================================================
+Module                      Change and reason
+==========================  ================================================
+``dfc_align``               Two banks of key and payload macros. Pointers
+                            of 11 bits (the 10-bit index and a wrap bit),
+                            and an occupancy of 11 bits that lowers
+                            ``oblique_ready`` and forces releases at 1,024
+                            taken entries. The write selects are registered
+                            by bank with the write, key fetches select the
+                            fetch pointer's bank and payload reads the
+                            payload index's. The bank bit of each read is
+                            registered with it and selects the read data in
+                            the next cycle, when the macro drives it. Each
+                            bank's macros take a copy of the core reset.
+``dfc_assoc``               The 10-bit index through the staged releases,
+                            the compare stages, the lane and row minimum and
+                            the payload read.
+``dfc_assoc_bank``          10-bit slot addresses in the window's banks.
+``dfc_ingress``             Register index 8 reads the delay-line length.
+``dfc_reset_sync``          The scan bypass is a library multiplexer.
+``dfc``                     10-bit release and payload indices between the
+                            units.
+==========================  ================================================
 
-Each bank select is a pointer bit or a registered copy of one, through an
-inverter and the AND of the chip select, so no compare or adder stands in
-front of a select, an address or the read data that the block did not
-have. The read data passes one 2:1 multiplexer between the macro and the
-capture register.
+Each chip select is a registered write select, or the fetch or payload
+read with a pointer bit or a registered copy of one, through one AND with
+the bank's reset. No compare or adder stands in front of a select, an
+address or the read data that the block did not have, and the read data
+passes one 2:1 multiplexer between the macro and its capture register.
+
+The core reset comes from its synchronizer at the clock and reset pins
+and reaches the delay columns about 2 mm away. In the first layout (trial
+37a) the reset arrived through about 40 buffers, the write port's chip
+select of bank 0 kept +0.386 ns at placement, and the gate enable check of
+section 13.3 came within 0.061 ns of its goal. Each bank therefore takes a
+copy of the core reset in a flop that clears with it and releases one
+cycle later, and the placer puts the flop beside its macros. A bank's
+ports see their reset release one cycle after the rest of the core, which
+changes nothing at the ports, because every select is cleared by the
+reset itself and no delay-line access comes before the third cycle after
+a core reset (section 14.8).
+
+Synthesis of the first layout folded the reset synchronizers' scan bypass
+(``test_mode`` selects the reset port) into the logic of the FIFO's port
+gates, so that ``core_rst_n`` reached the read port's gate enable past the
+test-mode select and the sign-off's crossing check failed. The
+derivative's synchronizer takes the bypass as a library multiplexer
+instance, which synthesis keeps, so the asynchronous port meets only the
+deselected input of that cell in functional mode.
 
 While fewer than 512 entries are taken, the derivative's outputs equal the
-block's in every cycle. The capacity reaches the ports only through
-``oblique_ready`` and the forced release of a full line, and both depend
-on the occupancy alone, which is the same in both designs below 512. The
-pointers advance on the same write, fetch and pop in both, and their
-distances never exceed the occupancy, so the tests for a fetch and an
-empty line agree whether the pointers wrap at 1,024 or 2,048. An entry is
-read from where it was written and is not overwritten before it is given
-back, and each macro drives its data in the cycle after the read as in
-the block, so every fetch and payload read returns the same event at the
-same edge.
+block's in every cycle, but for a read of register index 8. The capacity
+reaches the other outputs only through ``oblique_ready`` and the forced
+release of a full line, and both depend on the occupancy alone, which is
+the same in both designs below 512. The pointers advance on the same
+write, fetch and pop in both, and their distances never exceed the
+occupancy, so the tests for a fetch and an empty line agree whether the
+pointers wrap at 1,024 or 2,048. An entry is read from where it was
+written and is not overwritten before it is given back, and each macro
+drives its data in the cycle after the read as in the block, so every
+fetch and payload read returns the same event at the same edge.
 
 The ``identity`` register keeps the code 0xDFC1, because the code names
 the revision of the classification function, which the derivative does
@@ -2840,17 +2863,17 @@ unassigned, because the block's configuration case reads it as such.
 14.2 Outline
 ------------
 
-The outline follows section 6.1 with the derivative's synthesis (19,793
+The outline follows section 6.1 with the derivative's synthesis (19,809
 cells) and its ten macros. The growth at placement and the tap share are
 the block's measured values.
 
 ==========================================  ==============
 Term                                        Value
 ==========================================  ==============
-Cells of the netlist, flip-flops at the     353,161 um2
+Cells of the netlist, flip-flops at the     353,533 um2
 area of their scan twins
 Growth at placement                         25%
-Cells at placement (C)                      441,452 um2
+Cells at placement (C)                      441,916 um2
 Macros, nine 512-word and one 256-word      2,751,559 um2
 (M)
 Tap share of the core outside the macros    1.64%
@@ -2858,13 +2881,17 @@ Tap share of the core outside the macros    1.64%
 Target utilization (U)                      45%
 ==========================================  ==============
 
-    A = (C + M (1 - t)) / (U - t) = (441,452 + 2,706,433) / 0.4336 = 7,259,882 um2
+    A = (C + M (1 - t)) / (U - t) = (441,916 + 2,706,433) / 0.4336 = 7,260,953 um2
 
 The die width W solves (W - 40)(2W/3 - 40) = A and is rounded up to three
-sites, which gives a die of 3350.64 x 2233.76 um, or 7,484,526 um2, 0.47%
-under the goal. The two added macros take 569,082 um2 and account for
-1,290,936 um2 of the core's growth, and the added logic, 4,628 um2 of
-cells over the revision's synthesis, accounts for 13,342 um2.
+sites, which gives a die of 3350.64 x 2233.76 um, or 7,484,526 um2. The
+core moves onto the row and site grid at (20.24, 21.76) and is 3310.16 x
+2189.60 um, or 7,247,926 um2, 0.18% below A. The two added macros take
+569,082 um2 and account for 1,290,936 um2 of the core's growth, and the
+added logic, 5,000 um2 of cells over the revision's synthesis, for
+14,414 um2. The die stays 35,474 um2 (0.47%) under the goal of
+7,520,000 um2, which about 11,500 um2 more cells would use up, and the
+floorplan script fails when the derived die exceeds the goal.
 
 14.3 Macro columns, bands and channels
 --------------------------------------
@@ -2883,37 +2910,61 @@ table gives the positions of the lower left corners.
 =====================================  ======  ==============  ==============
 Macro                                  Orient  x (um)          y (um)
 =====================================  ======  ==============  ==============
-``u_bank[0].u_delay_key``              MX      135.70          1,750.86
-``u_bank[0].u_delay_int``              R0      135.70          1,074.66
-``u_bank[1].u_delay_key``              MX      934.26          1,750.86
-``u_bank[1].u_delay_int``              R0      934.26          1,074.66
-``u_node[1]``                          MX      1,732.82        1,750.86
-``u_node[0]``                          R0      1,732.82        1,288.56
-``u_node[3]``                          MX      2,531.38        1,750.86
-``u_node[2]``                          R0      2,531.38        1,288.56
-``u_node[4]``                          R0      2,051.60        108.66
+``u_bank[0].u_delay_key``              MX      99.82           1,750.86
+``u_bank[0].u_delay_int``              R0      99.82           715.86
+``u_bank[1].u_delay_key``              MX      909.42          1,750.86
+``u_bank[1].u_delay_int``              R0      909.42          715.86
+``u_node[1]``                          MX      1,756.74        1,750.86
+``u_node[0]``                          R0      1,756.74        1,288.56
+``u_node[3]``                          MX      2,566.34        1,750.86
+``u_node[2]``                          R0      2,566.34        1,288.56
+``u_node[4]``                          R0      2,040.56        108.66
 ``u_fifo``                             MX      2,850.62        107.00
 =====================================  ======  ==============  ==============
 
-The four columns share the core's width evenly with five channels of
-115.6 um, against the block's 237.6 um with three. Both delay columns
-share one middle band, so their macros stand level. The band holds the
-association and half the delay line's logic, 201,921 um2, over both
-columns and the channel between them (384,728 um2, 52.5%). At the band
-density of 60% that takes 227 um, and with the two 15 um pin strips and
-the SRAM edges' routing grid the band is 259.6 um high, against the
-block's 515 um over one column. The association's region spans the band less its pin strips.
-The outer bands take the other half of the delay line's logic between
-the two columns, and the node columns take their engines as in the block.
+The four columns leave 577.8 um of the core's width to five channels. The
+first layout shared it evenly (115.6 um each), and the route stage's
+global routing was then 782 tracks short, 407 of them on the vertical
+edges of the channel between the second delay column and the centre
+column, which needed 308 tracks where 272 fitted at its narrowest row.
+The two edge channels now hold only a 20 um gate square beside a macro's
+halo and a tap row, 80 um, and the three inner channels share the rest by
+weights of 1.0, 1.3 and 1.0 from the west, which gives 126.6, 164.6 and
+126.6 um. The channel between the delay and node columns takes 164.6 um
+against the 147 um that its demand asked for at 90% use.
 
-Below the lower macros the south band is 1,053 um high under the delay
-columns and holds the ingress, the feature unit, the ensemble's
-accumulation and the egress at 3.0%. That leaves the fan-in of the 170
-south pins room to spread before it reaches a macro: the 132 stream pins
-enter under the delay columns, below the 1,074.66 um edge of the payload
-macros, and the result link's 34 pins under the FIFO. Channel mouths
-keep the soft blockages of the block (14), cut around the gate squares
-of section 13.6 that fall into them (6).
+The association stands in a region centred on the channel between the
+two delay columns, as wide as that channel and half of each column
+(809.7 um), and tall enough for its 195,533 um2 of cells at the
+placement density of 50% (483.0 um), so that each window bank's gated
+clock and the read data of both banks stay within about 400 um of the
+seam. A first region over the whole band (1,481.7 x 219.6 um) let the
+placer spread every window bank across it and reached 61% at placement.
+Both delay columns share one middle band, so their macros stand level.
+The band holds the region with a 5 um halo and a 15 um pin strip at each
+SRAM edge, and half the delay line's logic beside it. The outer bands
+take the other half of the delay line's logic between the two columns,
+and the node columns take their engines as in the block.
+
+The association's nets to the ensemble and the feature unit leave the
+middle band eastwards, between the lower macros of the second delay
+column and the centre column. With the band sized for the region alone
+that corridor was 66 um high and 8 tracks short at both ends (trial 37e),
+so the delay columns' lower macros stand at least 150 um below the node
+columns' lower macros. The band grows to 618.5 um, and the region, which
+spans it less the halos and pin strips, to 578.5 um, where its cells fill
+41.7%. The ensemble's logic
+gathers under the centre column's lower macro, so the derivative places
+at a density of 50% instead of the block's 60%, and a 15 um soft blockage
+strip under each lower macro's port 0 edge keeps the south band's cells
+off its pins. The south band is 694 um high under the delay columns and
+3.8% full. The 132 stream pins enter under the first delay column, below
+the 715.86 um edge of its payload macro, and the result link's 34 pins
+under the FIFO. Channel mouths keep the soft blockages of the block (12),
+cut around the gate squares of section 13.6 that fall into them (5).
+The route stage's global routing of the committed floorplan is 1 track
+short on one gcell edge, against 782 in trial 37a (implementation runs,
+release 1.7).
 
 14.4 Pins
 ---------
@@ -2921,11 +2972,11 @@ of section 13.6 that fall into them (6).
 Every signal pin stays on the south edge in the block's pin order (section
 6.4), with the clocks and resets at the middle of the edge, and the scan
 and test pins on the west edge. The streams start at the west edge of the
-first delay column (135.7 um), the clocks and resets at 1,654.6 um, and
-the result link is centred under the FIFO from 3,014.6 um. The pin order
-file and the floorplan check hold the order and the sides. The pins are
-not at the block's positions, so the derivative does not drop into the
-block's place.
+first delay column (99.8 um), the clocks and resets at 1,654.6 um, and the
+result link is centred under the FIFO from 3,014.6 um. The pin order file
+and the floorplan check hold the order and the sides. The pins are not at
+the block's positions, so the derivative does not drop into the block's
+place.
 
 14.5 Power grid and IR drop
 ---------------------------
@@ -2935,4 +2986,4 @@ straps every 108.56 um and met5 straps every 54.4 um, with the SRAMs' met4
 supply pins crossed by met5. With each of the ten macros at its stated
 5 mW the macros draw 50 mW of the sum, 10 mW more than the block's eight,
 spread over two more columns of straps. The sign-off's IR check judges the
-drop against the 3% limit.
+drop against the 3% limit (section 14.9).

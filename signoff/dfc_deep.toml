@@ -110,3 +110,17 @@ reason = "test mode bypasses the reset synchronizers, so the ports drive the reg
 
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------
+
+# The block's cases never take the delay line past 512 entries, so the
+# bench must show that the derivative's own case tells its length apart
+[[fault]]
+patch = "tests/faults/deep_capacity_512.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/deep_capacity_1023.patch"
+fails = "bench"
