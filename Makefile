@@ -655,6 +655,7 @@ SIGNOFF_GROUP_THREADS ?= 5
 SIGNOFF_FLAGS         ?=
 SIGNOFF_STEP_LOGS     := build/signoff_steps
 
+SIGNOFF_GROUP_deep        := signoff-deep deep-own-checks check-deep-views
 SIGNOFF_GROUP_lp          := signoff-lp lp-own-checks check-lp-views
 SIGNOFF_GROUP_block       := signoff-block check-scan check-xprop check-xprop-netlist check-clock-tree \
                              check-floorplan check-views
@@ -662,10 +663,10 @@ SIGNOFF_GROUP_fast        := signoff-fast fast-own-checks check-fast-views
 SIGNOFF_GROUP_compact     := signoff-compact compact-own-checks check-compact-views
 SIGNOFF_GROUP_compact_eco := signoff-compact-eco compact-eco-own-checks check-compact-eco-views
 SIGNOFF_GROUP_eco         := eco-check eco-own-checks check-eco-views signoff-eco
-SIGNOFF_GROUPS            := lp block fast compact compact_eco eco
+SIGNOFF_GROUPS            := deep lp block fast compact compact_eco eco
 
 .PHONY: signoff signoff-block signoff-eco $(SIGNOFF_GROUPS:%=signoff-group-%)
-signoff: gds views eco eco-views compact compact-eco compact-eco-views fast lp
+signoff: gds views eco eco-views compact compact-eco compact-eco-views fast lp deep
 	rm -rf $(SIGNOFF_STEP_LOGS)
 	mkdir -p $(SIGNOFF_STEP_LOGS)
 	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(SIGNOFF_GROUPS:%=signoff-group-%) \

@@ -116,11 +116,15 @@ workload = "test=workload"
 # ----------------------------------------------------------------------
 
 # The block's cases never take the delay line past 512 entries, so the
-# bench must show that the derivative's own case tells its length apart
+# bench must show that the derivative's own case tells its length apart.
+# One entry less is not visible in the result words, because the RTL gives
+# entries back some cycles after the reference model does, so the
+# derivative's capacity bench counts the oblique words taken at the port.
 [[fault]]
 patch = "tests/faults/deep_capacity_512.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/deep_capacity_1023.patch"
-fails = "bench"
+patch   = "tests/faults/deep_capacity_1023.patch"
+command = "make deep-capacity-bench"
+says    = "CAPACITY FAIL"
