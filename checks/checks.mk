@@ -35,14 +35,90 @@ SIGNOFF_RUN    = signoff run $(SIGNOFF_CONFIG) -j $(CHECK_THREADS)
 # Continuous integration
 # ----------------------------------------------------------------------
 
-ci: check-faults signoff-bench check-eco-projection check-place signoff-early check-floorplan check-equivalence \
-    check-xprop check-xprop-fault check-scan check-scan-faults check-clock-tree-fault check-views-fault \
-    check-sram-derates check-sram-derates-fault check-banned-cells-fault compact-signoff-early check-spares-placed \
-    check-spares-fault check-scan-lengths-fault check-compact-eco-bench \
-    fast-signoff-bench fast-signoff-early check-fast-pins-fault check-fast-pins-placed check-slack-classes \
-    check-placement-goal check-placement-goal-fault \
-    lp-signoff-bench lp-signoff-early check-lp-pins-placed check-lp-gate-enables check-lp-gate-enables-fault \
-    lp-benches check-power-groups
+# The steps run in groups, CI_JOBS groups side by side, each group's steps
+# one after another and every step at CI_THREADS threads, so that CI asks
+# for no more threads than the machine has cores. A layout is the same at
+# any thread count. A group holds a configuration's layout with the steps
+# that read it, and no folder is written by two groups. The inputs that
+# steps of several groups read are built once, before the groups start.
+# Every step runs even when an earlier one fails, its log and time stand
+# in build/ci_steps, and the target fails at the end unless every step
+# passed.
+CI_JOBS      ?= 5
+CI_THREADS   ?= 3
+CI_STEP_LOGS := build/ci_steps
+
+# Shared inputs: the updated kit, the renamed frozen copies of both
+# lock-step benches, and the quiet SRAM models and patched testbench of the
+# own simulations
+CI_SHARED = $(ECO_KIT_CHECK) $(LP_FROZEN_COPY)/files.f $(DEEP_FROZEN_COPY)/files.f $(SRAM_MODELS) \
+            $(DEEP_CASE_TB) $(DEEP_CASE_MODELS)
+
+# Groups, longest first. A step may read what an earlier step of its
+# group built, such as a placement. The block's group also holds the
+# compact derivative's placement and the checks on known bad inputs,
+# because its spare and scan length checks write into build/checks/faults
+# and build/checks/own beside them.
+CI_GROUP_block         := place check-eco-projection check-place signoff-early check-floorplan check-equivalence \
+                          check-scan check-scan-faults check-placement-goal check-placement-goal-fault \
+                          compact-signoff-early check-spares-placed check-spares-fault check-scan-lengths-fault \
+                          check-faults check-xprop check-xprop-fault check-clock-tree-fault check-views-fault \
+                          check-sram-derates check-sram-derates-fault check-banned-cells-fault check-slack-classes \
+                          check-power-groups
+CI_GROUP_deep          := deep-signoff-early check-deep-gate-enables check-deep-gate-enables-fault deep-signoff-bench
+CI_GROUP_lp            := lp-signoff-early check-lp-pins-placed check-lp-gate-enables check-lp-gate-enables-fault \
+                          lp-signoff-bench
+CI_GROUP_fast          := fast-signoff-early check-fast-pins-fault check-fast-pins-placed fast-signoff-bench
+CI_GROUP_signoff_bench := signoff-bench check-compact-eco-bench
+CI_GROUP_lp_benches    := lp-benches
+CI_GROUP_deep_benches  := deep-benches
+CI_GROUP_deep_cases    := check-model-block-cases-fault check-deep-case-bench-fault deep-capacity-bench \
+                          check-deep-capacity-fault
+CI_GROUPS              := block deep lp fast signoff_bench lp_benches deep_benches deep_cases
+
+CI_STEPS = $(foreach group,$(CI_GROUPS),$(CI_GROUP_$(group)))
+
+.PHONY: $(CI_GROUPS:%=ci-group-%)
+
+# The model's byte-for-byte checks at both capacities take seconds and
+# run before the groups.
+ci: check-model-block-cases check-deep-cases
+	@test $(words $(CI_STEPS)) -eq $(words $(sort $(CI_STEPS))) \
+	  || { echo "make ci: a step is named in more than one group"; exit 1; }
+	rm -rf $(CI_STEP_LOGS)
+	mkdir -p $(CI_STEP_LOGS)
+	$(MAKE) --no-print-directory $(CI_SHARED)
+	@echo "make ci: $(words $(CI_STEPS)) steps in $(words $(CI_GROUPS)) groups, $(CI_JOBS) side by side at $(CI_THREADS) threads"
+	$(MAKE) --no-print-directory -j $(CI_JOBS) $(CI_GROUPS:%=ci-group-%)
+	@sort -n -r $(CI_STEP_LOGS)/groups.txt | awk '{ printf "make ci: group %-14s %5d s\n", $$2, $$1 }'
+	@failed=""; \
+	for step in $(CI_STEPS); do \
+	  test -f $(CI_STEP_LOGS)/$$step.passed || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make ci: failed or not run:$$failed"; exit 1; fi; \
+	echo "make ci: all $(words $(CI_STEPS)) steps passed"
+
+# Each step's own make runs alone (-j1) at the group's thread count and
+# takes every earlier step of its group as done (-o), so that a pin check,
+# for example, does not run its configuration's early sign-off again.
+$(CI_GROUPS:%=ci-group-%): ci-group-%:
+	@group_start=$$(date +%s); done=""; \
+	for step in $(CI_GROUP_$*); do \
+	  log=$(CI_STEP_LOGS)/$$step.log; start=$$(date +%s); \
+	  echo "make ci: $$step started $$(date -u +%H:%M:%S) in group $*"; \
+	  if OMP_NUM_THREADS=$(CI_THREADS) $(MAKE) --no-print-directory -j1 $$step $$done \
+	       THREADS=$(CI_THREADS) CHECK_THREADS=$(CI_THREADS) CASE_JOBS=$(CI_THREADS) > $$log 2>&1; then \
+	    touch $(CI_STEP_LOGS)/$$step.passed; verdict=passed; \
+	    echo "make ci: $$step passed in $$(($$(date +%s) - start)) s, $$(tail -1 $$log | cut -c1-100)"; \
+	  else \
+	    verdict=FAILED; \
+	    echo "make ci: $$step FAILED in $$(($$(date +%s) - start)) s, see $$log"; \
+	    tail -15 $$log | sed 's/^/    /'; \
+	  fi; \
+	  echo "$* $$step $$(($$(date +%s) - start)) $$verdict" >> $(CI_STEP_LOGS)/steps.txt; \
+	  done="$$done -o $$step"; \
+	done; \
+	echo "$$(($$(date +%s) - group_start)) $*" >> $(CI_STEP_LOGS)/groups.txt
 
 # The committed SRAM derates against their derivation from the kit's
 # Liberty, and a copy with one slow figure changed, which must fail
