@@ -585,7 +585,9 @@ include tb_deep/deep_bench.mk
 # floorplan, pins and utilization at placement, scan shift through every
 # chain, four-state reset on the final netlist, clock trees, no banned
 # cell and the final netlist against the derivative's RTL. Its pins are
-# its own, so it has no pin check against run 30.
+# its own, so it has no pin check against run 30. The clock tree check
+# reports core_clk against the clock plan's aim (specification, section
+# 14.6) and fails where it is missed.
 DEEP_CHECK_SETTINGS = CHECKS_DIR=build/checks/deep OWN_DIR=build/checks/own_deep \
     PLACED_DEF=$(DEEP_BUILD)/place/dfc.def SYNTH_NETLIST=$(DEEP_BUILD)/synth/dfc.v \
     SCAN_NETLIST=$(DEEP_BUILD)/final/dfc.v SCAN_CHAIN_REPORT=$(DEEP_BUILD)/place/place.log \
@@ -594,7 +596,8 @@ DEEP_CHECK_SETTINGS = CHECKS_DIR=build/checks/deep OWN_DIR=build/checks/own_deep
     EQUIVALENCE_STAGES=$(DEEP_BUILD)/synth/stages EQUIVALENCE_DEF=$(DEEP_BUILD)/final/dfc.def \
     EQUIVALENCE_RTL="$(DEEP_RTL)" \
     BANNED_NETLIST=$(DEEP_BUILD)/final/dfc.v SIGNOFF_CONFIG=signoff/dfc_deep.toml \
-    CELL_LIB=$(abspath $(ECO_KIT)/$(notdir $(SLOW_LIBERTY))) PLACEMENT_GOAL_NS=0.625
+    CELL_LIB=$(abspath $(ECO_KIT)/$(notdir $(SLOW_LIBERTY))) PLACEMENT_GOAL_NS=0.625 \
+    CLOCK_AIM_LEVELS=11 CLOCK_AIM_SS_NS=4.50 CLOCK_AIM_TT_NS=2.60 CLOCK_AIM_FF_NS=1.70
 
 # The SRAM port gates' enables at placement, less the gates' estimated
 # lead, as for the revision, and a lead far beyond it, which must fail

@@ -312,6 +312,15 @@ CLOCK_SHIFT_SDC   ?= $(MODE_SDC_PREFIX)_shift.sdc
 CLOCK_SLEW_LIMIT  ?= 0.5
 CLOCK_TREE_RC     ?= $(PLATFORM_DIR)/setRC.tcl
 
+# An aim for the tree of one clock, off unless set: the most buffer levels
+# to a clock pin and the latest insertion delay at each corner (ns). The
+# functional-mode runs report against it and fail where it is missed.
+CLOCK_AIM_CLOCK   ?= core_clk
+CLOCK_AIM_LEVELS  ?=
+CLOCK_AIM_SS_NS   ?=
+CLOCK_AIM_TT_NS   ?=
+CLOCK_AIM_FF_NS   ?=
+
 .PHONY: check-scan check-scan-faults check-xprop check-xprop-netlist check-xprop-fault check-clock-tree check-clock-tree-fault
 
 # The kit's SRAM models print every access unless VERBOSE is cleared
@@ -359,11 +368,12 @@ check-xprop-netlist: $(SRAM_MODELS)
 
 # Clock trees at the slow and fast corners. Register and SRAM clock pins
 # are the sinks, and the table goes to clock_tree.rpt.
-# $(call clock_tree,DEF,SDC,CORNER,LIBERTY,REPORT,LOG)
+# $(call clock_tree,DEF,SDC,CORNER,LIBERTY,REPORT,LOG[,SPEF,AIM_LEVELS,AIM_NS])
 clock_tree = CHECK_LEFS="$(CHECK_LEFS)" CLOCK_TREE_DEF=$(1) CLOCK_TREE_SDC=$(2) \
     CLOCK_TREE_CORNER=$(3) CLOCK_TREE_LIBERTY="$(4)" CLOCK_TREE_REPORT=$(5) \
     CLOCK_TREE_SPEF="$(if $(7),$(7),$(CLOCK_TREE_SPEF))" CLOCK_TREE_RC=$(CLOCK_TREE_RC) \
     CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
+    CLOCK_AIM_CLOCK=$(CLOCK_AIM_CLOCK) CLOCK_AIM_LEVELS="$(8)" CLOCK_AIM_INSERTION="$(9)" \
     $(CHECK_OPENROAD) checks/clock_tree.tcl > $(6) 2>&1
 
 check-clock-tree:
@@ -372,13 +382,13 @@ check-clock-tree:
 	rm -f $(OWN_DIR)/clock_tree.rpt $(OWN_DIR)/clock_tree_typical.rpt $(OWN_DIR)/clock_tree_shift.rpt $(OWN_DIR)/clock_tree/*.log
 	touch $(OWN_DIR)/clock_tree.rpt
 	failed=0; \
-	$(call clock_tree,$(CLOCK_TREE_DEF),$(CLOCK_TREE_SDC),ss_100C_1v60,$(SLOW_LIBERTY) $(MACRO_LIBERTY),$(OWN_DIR)/clock_tree.rpt,$(OWN_DIR)/clock_tree/ss_100C_1v60.log) || failed=1; \
-	$(call clock_tree,$(CLOCK_TREE_DEF),$(CLOCK_TREE_SDC),ff_n40C_1v95,$(FAST_LIBERTY) $(MACRO_LIBERTY),$(OWN_DIR)/clock_tree.rpt,$(OWN_DIR)/clock_tree/ff_n40C_1v95.log,$(CLOCK_TREE_FAST_SPEF)) || failed=1; \
-	$(call clock_tree,$(CLOCK_TREE_DEF),$(CLOCK_TREE_SDC),tt_025C_1v80,$(TYPICAL_LIBERTY) $(MACRO_LIBERTY),$(OWN_DIR)/clock_tree_typical.rpt,$(OWN_DIR)/clock_tree/tt_025C_1v80.log) || failed=1; \
+	$(call clock_tree,$(CLOCK_TREE_DEF),$(CLOCK_TREE_SDC),ss_100C_1v60,$(SLOW_LIBERTY) $(MACRO_LIBERTY),$(OWN_DIR)/clock_tree.rpt,$(OWN_DIR)/clock_tree/ss_100C_1v60.log,,$(CLOCK_AIM_LEVELS),$(CLOCK_AIM_SS_NS)) || failed=1; \
+	$(call clock_tree,$(CLOCK_TREE_DEF),$(CLOCK_TREE_SDC),ff_n40C_1v95,$(FAST_LIBERTY) $(MACRO_LIBERTY),$(OWN_DIR)/clock_tree.rpt,$(OWN_DIR)/clock_tree/ff_n40C_1v95.log,$(CLOCK_TREE_FAST_SPEF),$(CLOCK_AIM_LEVELS),$(CLOCK_AIM_FF_NS)) || failed=1; \
+	$(call clock_tree,$(CLOCK_TREE_DEF),$(CLOCK_TREE_SDC),tt_025C_1v80,$(TYPICAL_LIBERTY) $(MACRO_LIBERTY),$(OWN_DIR)/clock_tree_typical.rpt,$(OWN_DIR)/clock_tree/tt_025C_1v80.log,,$(CLOCK_AIM_LEVELS),$(CLOCK_AIM_TT_NS)) || failed=1; \
 	for corner in ss_100C_1v60:$(SLOW_LIBERTY) tt_025C_1v80:$(TYPICAL_LIBERTY) ff_n40C_1v95:$(FAST_LIBERTY); do \
 	  $(call clock_tree,$(CLOCK_TREE_DEF),$(CLOCK_SHIFT_SDC),$${corner%%:*},$${corner#*:} $(MACRO_LIBERTY),$(OWN_DIR)/clock_tree_shift.rpt,$(OWN_DIR)/clock_tree/shift_$${corner%%:*}.log) || failed=1; \
 	done; \
-	grep -h '^FAIL\|^clock tree:\|^clock slew:\|^spare registers:' $(OWN_DIR)/clock_tree/*.log; \
+	grep -h '^FAIL\|^clock tree:\|^clock slew:\|^clock aim:\|^spare registers:' $(OWN_DIR)/clock_tree/*.log; \
 	cat $(OWN_DIR)/clock_tree.rpt; \
 	[ $$failed -eq 0 ]
 	grep -q '^clock tree: ss_100C_1v60 every clock pin reached' $(OWN_DIR)/clock_tree/ss_100C_1v60.log
@@ -450,7 +460,11 @@ check-clock-tree-fault:
 	$(call held_spare_only,$(OWN_DIR)/clock_tree_fault/clock_tree.log,spare registers: ss_100C_1v60 1 with)
 	! $(MAKE) --no-print-directory CLOCK_SLEW_LIMIT=0.02 OWN_DIR=$(OWN_DIR)/clock_slew_fault clock-slew-fault-run
 	grep -q '^FAIL .*slew .* ns over 0.02 ns' $(OWN_DIR)/clock_slew_fault/clock_tree.log
-	@echo "check-clock-tree-fault: the missing tree, the open clock pin, the spare flop with a free reset and a clock slew over its limit were found"
+	! $(MAKE) --no-print-directory CLOCK_AIM_CLOCK=report_clk OWN_DIR=$(OWN_DIR)/clock_aim_fault clock-aim-fault-run
+	grep -q '^clock aim: ss_100C_1v60 report_clk levels 1-1 against at most 0' $(OWN_DIR)/clock_aim_fault/clock_tree.log
+	grep -q '^FAIL .*deepest clock pin of report_clk lies at buffer level 1, over its aim of 0$$' $(OWN_DIR)/clock_aim_fault/clock_tree.log
+	grep -q '^FAIL .*last clock pin of report_clk is reached at .* ns, over its aim of 0.001 ns' $(OWN_DIR)/clock_aim_fault/clock_tree.log
+	@echo "check-clock-tree-fault: the missing tree, the open clock pin, the spare flop with a free reset, a clock slew over its limit and a tree over its aim were found"
 
 # The same faulty layout against a slew limit below its clock buffers' own
 .PHONY: clock-slew-fault-run
@@ -459,6 +473,14 @@ clock-slew-fault-run:
 	rm -f $(OWN_DIR)/clock_tree.rpt
 	touch $(OWN_DIR)/clock_tree.rpt
 	$(call clock_tree,tests/cases/clock_tree_fault/dfc.def,tests/cases/clock_tree_fault/dfc.sdc,ss_100C_1v60,$(SLOW_LIBERTY),$(OWN_DIR)/clock_tree.rpt,$(OWN_DIR)/clock_tree.log)
+
+# The same faulty layout against an aim of no buffer level and 1 ps
+.PHONY: clock-aim-fault-run
+clock-aim-fault-run:
+	mkdir -p $(OWN_DIR)
+	rm -f $(OWN_DIR)/clock_tree.rpt
+	touch $(OWN_DIR)/clock_tree.rpt
+	$(call clock_tree,tests/cases/clock_tree_fault/dfc.def,tests/cases/clock_tree_fault/dfc.sdc,ss_100C_1v60,$(SLOW_LIBERTY),$(OWN_DIR)/clock_tree.rpt,$(OWN_DIR)/clock_tree.log,,0,0.001)
 
 # ----------------------------------------------------------------------
 # Hand-off views

@@ -303,6 +303,50 @@ foreach row $rows {
     puts $row
 }
 puts $handle [format "%-14s clock power %.3f mW" $corner $clock_power_mw]
+
+# ----------------------------------------------------------------------
+# Aim
+# ----------------------------------------------------------------------
+
+# A configuration may set an aim for the tree of one clock: the most buffer
+# levels to a clock pin and the latest insertion delay at this corner.
+# Without an aim nothing is reported here.
+proc aim_setting {name} {
+    if {![info exists ::env($name)]} {
+        return ""
+    }
+    string trim $::env($name)
+}
+
+set aim_clock     [aim_setting CLOCK_AIM_CLOCK]
+set aim_levels    [aim_setting CLOCK_AIM_LEVELS]
+set aim_insertion [aim_setting CLOCK_AIM_INSERTION]
+if {$aim_levels ne "" || $aim_insertion ne ""} {
+    if {($aim_levels ne "" && ![string is integer -strict $aim_levels])
+        || ($aim_insertion ne "" && ![string is double -strict $aim_insertion])} {
+        fail "$corner: the clock aim of '$aim_levels' levels and '$aim_insertion' ns is not a number"
+    } elseif {![info exists arrivals($aim_clock)] || [llength $arrivals($aim_clock)] == 0} {
+        fail "$corner: the clock aim names '$aim_clock', which reaches no register"
+    } else {
+        set shallowest [tcl::mathfunc::min {*}$levels($aim_clock)]
+        set deepest    [tcl::mathfunc::max {*}$levels($aim_clock)]
+        set earliest   [tcl::mathfunc::min {*}$arrivals($aim_clock)]
+        set latest     [tcl::mathfunc::max {*}$arrivals($aim_clock)]
+        set line [format "%s levels %d-%d against %s, insertion %.3f-%.3f ns against %s, worst clock slew %.3f ns against %s ns" \
+            $aim_clock $shallowest $deepest [expr {$aim_levels eq "" ? "none" : "at most $aim_levels"}] \
+            $earliest $latest [expr {$aim_insertion eq "" ? "none" : "at most $aim_insertion ns"}] \
+            $worst_slew $slew_limit]
+        puts "clock aim: $corner $line"
+        puts $handle [format "%-14s clock aim %s" $corner $line]
+        if {$aim_levels ne "" && $deepest > $aim_levels} {
+            fail "$corner: the deepest clock pin of $aim_clock lies at buffer level $deepest, over its aim of $aim_levels"
+        }
+        if {$aim_insertion ne "" && $latest > $aim_insertion} {
+            fail [format "%s: the last clock pin of %s is reached at %.3f ns, over its aim of %s ns" \
+                $corner $aim_clock $latest $aim_insertion]
+        }
+    }
+}
 close $handle
 
 if {$failures} {

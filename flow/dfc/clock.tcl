@@ -20,7 +20,11 @@
 set clock_buffers      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_buffer  sky130_fd_sc_hd__clkbuf_16
 set clock_max_slew     0.20        ;# ns at the register clock pins, ss_100C_1v60
-set clock_max_skew     0.20        ;# ns, well inside the port skew allowance
+# A configuration may set its own skew limit in its settings (the
+# derivative's, specification section 14.6)
+if {![info exists clock_max_skew]} {
+    set clock_max_skew 0.20        ;# ns, well inside the port skew allowance
+}
 
 # Drive of a clkbuf_16, the cluster and tree buffer: the load at which
 # its output edge reaches the slew aim at ss_100C_1v60, with a 0.15 ns

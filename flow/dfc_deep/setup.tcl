@@ -53,3 +53,15 @@ set die_area_limit      7520000.0 ;# um2
 # cells spread at a lower density cost little wire. The association's
 # region is sized at this density too, because its cells cannot leave it.
 set place_density       0.50
+
+# ----------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------
+
+# Each SRAM port gate needs its clock 0.30 to 0.40 ns ahead of the
+# registers' mean. Under the block's 0.20 ns skew limit the builder keeps
+# the gated pins at the mean and pads every other branch with single-load
+# buffers high in the tree, which made run 36's tree 2 to 3 levels deeper
+# than the frozen RTL's. At 0.30 ns it leaves a gated pin up to 0.3 ns late
+# instead (specification, section 14.6).
+set clock_max_skew      0.30      ;# ns
