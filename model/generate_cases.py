@@ -443,17 +443,18 @@ def aged_backlog(builder, size, by_event):
     tied_pair(builder, builder.now, position, normal_values)
     builder.event(builder.now, position, normal_values, advance=2, cost=COST_EVENT + size)
     scan = model.scans[-1]
-    assert scan.paired and scan.ties == 2 and scan.slot == 0 and model.peak_in_use < 512
+    assert scan.paired and scan.ties == 2 and scan.slot == 0
+    assert model.peak_in_use < builder.capacity
 
 
-def case_backlog(builder, trees):
+def case_backlog(builder, trees, long_size=448, aged_size=500):
     rng = builder.rng
     setup(builder, trees, 300, 16, 2000)
     builder.now = rng.randrange(WRAP)
     random_traffic(builder, 20)
 
     for size, stale, idle in ((20, False, 0), (20, False, 5), (20, True, 13), (20, False, 30),
-                              (448, False, 0), (448, True, 0), (448, False, 9)):
+                              (long_size, False, 0), (long_size, True, 0), (long_size, False, 9)):
         # Clear the window first, so the backlog fits beside it
         builder.now = (builder.now + 5000) & TIME_MASK
         builder.oblique_event(builder.now - 4 * builder.time_gate - builder.offset,
@@ -472,7 +473,7 @@ def case_backlog(builder, trees):
         random_traffic(builder, 10)
 
     for by_event in (True, False):
-        aged_backlog(builder, 500, by_event)
+        aged_backlog(builder, aged_size, by_event)
         random_traffic(builder, 10)
     builder.phase.bench.append("Bench: no action")
 
@@ -647,7 +648,7 @@ def case_wrap(builder, trees):
     builder.phase.bench.append("Bench: no action")
 
 
-def case_config(builder, trees):
+def case_config(builder, trees, stall_events=320, later_events=600, later_advance=4000):
     rng = builder.rng
     setup(builder, trees, 250, 32, 1200)
     builder.now = rng.randrange(WRAP)
@@ -708,11 +709,12 @@ def case_config(builder, trees):
         builder.mark(time)
 
     stall_line = len(builder.phase.normal)
-    random_traffic(builder, 320, step=(2 * builder.time_gate + 100, 2 * builder.time_gate + 200),
+    random_traffic(builder, stall_events,
+                   step=(2 * builder.time_gate + 100, 2 * builder.time_gate + 200),
                    oblique_extras=stale_between, normal_extras=mark_behind)
     builder.register_read(REGISTER_THRESHOLD)
     builder.table_read(2, 17)
-    random_traffic(builder, 600, advance=4000, cost=6)
+    random_traffic(builder, later_events, advance=later_advance, cost=6)
 
     # Discarded kinds, counted once all oblique discards are ahead
     def oblique_discards(builder, index, time):
@@ -1138,6 +1140,19 @@ def case_reset_report_banks(builder, trees):
     return stall_line, word_reset_line
 
 
+# The block's backlog and configuration cases with their long backlogs and
+# their stall traffic in proportion to the delay line, so that the aged
+# window's entries and the stall's full delay line are reached at any
+# capacity. At 1,024 entries the block's own cases reach neither.
+def case_backlog_full(builder, trees):
+    case_backlog(builder, trees, builder.capacity - WINDOW_SLOTS, builder.capacity - 12)
+
+
+def case_config_full(builder, trees):
+    scale = builder.capacity // DELAY_ENTRIES
+    case_config(builder, trees, 320 * scale, 600 * scale, 4000 * scale)
+
+
 CASES = (
     ("workload", case_workload),
     ("phases", case_phases),
@@ -1157,6 +1172,8 @@ DERIVATIVE_CASES = (
     ("banks", case_banks),
     ("both_banks/reset_core", case_reset_core_banks),
     ("both_banks/reset_report", case_reset_report_banks),
+    ("full_line/backlog", case_backlog_full),
+    ("full_line/config", case_config_full),
 )
 
 CORE_RESET = {"reset_core": True, "reset_report": False, "reset_both": True}
