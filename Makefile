@@ -579,7 +579,8 @@ deep-signoff-bench:
 
 include tb_deep/cases.mk
 include tb_deep/deep_bench.mk
--include tb_deep/capacity.mk
+include tb_deep/capacity.mk
+include tb_deep/mutants.mk
 
 # The block's own checks on the derivative's layout: the placement goal,
 # floorplan, pins and utilization at placement, scan shift through every
@@ -627,7 +628,7 @@ deep-own-checks: $(ECO_KIT_CHECK) deep-sources
 	  $(MAKE) --no-print-directory $$step $(DEEP_SETTINGS) $(DEEP_CHECK_SETTINGS) || failed="$$failed $$step"; \
 	done; \
 	for step in check-deep-gate-enables check-deep-gate-enables-fault deep-lockstep-long deep-duty \
-	            deep-case-bench deep-case-bench-final deep-capacity-bench; do \
+	            deep-case-bench deep-case-bench-final deep-capacity-bench check-deep-mutants; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "deep-own-checks: failed:$$failed"; exit 1; fi; \

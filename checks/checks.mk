@@ -73,7 +73,7 @@ CI_GROUP_signoff_bench := signoff-bench check-compact-eco-bench
 CI_GROUP_lp_benches    := lp-benches
 CI_GROUP_deep_benches  := deep-benches
 CI_GROUP_deep_cases    := check-model-block-cases-fault check-deep-case-bench-fault deep-capacity-bench \
-                          check-deep-capacity-fault
+                          check-deep-capacity-fault check-deep-mutants check-deep-mutants-fault
 CI_GROUPS              := block deep lp fast signoff_bench lp_benches deep_benches deep_cases
 
 CI_STEPS = $(foreach group,$(CI_GROUPS),$(CI_GROUP_$(group)))

@@ -83,7 +83,8 @@ FROZEN_CASE_RTL  := $(shell python3 -c 'import json; print(" ".join(json.load(op
 # Every derivative case. A name with a folder runs from that folder, under
 # the procedure of its last part.
 DEEP_CASE_RUNS ?= workload phases backlog gates wrap config stall deadlock reset_core reset_report \
-                  reset_both random banks both_banks/reset_core both_banks/reset_report
+                  reset_both random banks both_banks/reset_core both_banks/reset_report \
+                  full_line/backlog full_line/config
 
 $(DEEP_CASE_TB): tb/dfc_tb.sv tb_deep/case_bench.py
 	python3 tb_deep/case_bench.py patch tb/dfc_tb.sv $@
