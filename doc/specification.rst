@@ -2987,3 +2987,131 @@ supply pins crossed by met5. With each of the ten macros at its stated
 5 mW the macros draw 50 mW of the sum, 10 mW more than the block's eight,
 spread over two more columns of straps. The sign-off's IR check judges the
 drop against the 3% limit (section 14.9).
+
+14.6 Clock plan
+---------------
+
+The derivative takes the block's clock plan (section 4.4) and the
+revision's gates (section 13.3), with one change: the tree builder's skew
+limit is 0.30 ns instead of 0.20 ns.
+
+Run 36's tree of ``core_clk`` is 10 to 14 buffer levels deep and reaches
+its clock pins 4.79 to 5.06 ns after the port at ss_100C_1v60, 2 to 3
+levels and 0.75 ns more than the frozen RTL in the same flow (trial 36a).
+The clock depth report of run 36 shows the cause. The travelling part of
+the tree is 8 to 9 levels in both, and the difference is padding high in
+the tree: run 36 has a median of 3 buffers on a pin's path that each drive
+a single load within 60 um (0.74 ns), against trial 36a's 1 (0.37 ns). Its
+root drives one load to a hub at the die's centre, whose three branches
+each drive a single load, and a pin at 14 levels passes six buffers that
+drive one load no more than 17 um away, which add 1.38 ns. Each SRAM port
+gate needs its clock 0.30 to 0.37 ns ahead of the registers' mean, so that
+its macro pin, behind the gate, lands at the mean. With a limit of
+0.20 ns the builder keeps 0.36 to 0.43 ns of it back for what cells and
+wires may add, places every gated pin at the mean and pads every other
+branch to meet the gates' lead. Three trials at the clock-tree stage on
+copies of run 36's placement show that the lead, not the gate cells,
+squares or loads, is the cause. Removing the 16 gates gives 7 to 10 levels
+(3.20 to 3.47 ns), a lead of 0.33 ns declared on the SRAM pins with no
+gate gives the depth back (9 to 12 levels), and a limit of 0.30 ns with
+the gates in place removes the padding on all four placements tried,
+because the builder then leaves a gated pin up to 0.3 ns late instead. A
+limit of 0.25 ns builds the same tree as 0.20 ns.
+
+The aim for ``core_clk`` is at most 11 buffer levels to any clock pin and
+a latest clock pin at most 4.50 ns after the port at ss_100C_1v60, 2.60 ns
+at tt_025C_1v80 and 1.70 ns at ff_n40C_1v95, with the clock slew within
+0.5 ns at every clock pin. The frozen RTL needs 8 to 11 levels in this
+flow, and every padded tree exceeds 11. Without a lead to meet, the
+block's tree reaches its last pin at 3.70 to 4.26 ns at ss. The
+derivative's farthest SRAM pin lies 3,680 um from the clock pin in x plus
+y, against 3,160 um in the block, and at 0.43 to 0.49 ns per 1,100 um
+stage the 520 um add about 0.2 ns, which gives 4.50 ns. The tt and ff aims
+scale it by the corner ratios that every tree here shows (0.58 and 0.37).
+The own clock tree check reports ``core_clk`` against the aim at each
+corner on the final extraction and fails where it is missed (``make
+deep-own-checks``).
+
+A late gated pin eats into its SRAM's hold and setup windows, which are
+taken at every corner on the derivative's own layout (section 14.7). The
+builder's result moves by several levels from one placement to the next,
+so the tree is judged on the placement that is routed. Trial 37f, the
+committed floorplan with the 0.20 ns limit, built 689 tree buffers, 8 to
+12 levels and 3.92 to 4.30 ns at ss, one level over the aim. Run 37, the
+same placement with the 0.30 ns limit, built 1,001 tree buffers, 8 to 11
+levels and 3.81 to 4.15 ns, within the aim. Why the builder made more and
+smaller branches at 0.30 ns on this placement was not analysed, and the
+clock power of both is given in section 14.9.
+
+14.8 Verification
+-----------------
+
+The reference model takes the delay-line length, the identity code and
+the register that reads the length as parameters. At 512 entries, the
+block's code and no length register it writes every case of the block
+byte for byte (``make check-model-block-cases``, in CI, which fails when
+given 511 entries or another code). At 1,024 entries it writes the
+derivative's cases into ``tests/cases/deep``, which ``make
+check-deep-cases`` writes again and compares. They hold the block's twelve
+cases, of which eleven are byte for byte the block's because none fills
+512 entries in the model and none reads index 8, and the block's
+``deadlock``, whose flood is the length plus 88 events. Three more take
+the delay line past 512 entries:
+
+===========================  ====================================================
+Case                         Traffic
+===========================  ====================================================
+``banks``                    The oblique stream 512 entries ahead, so that the
+                             write pointer and the head stand in different banks,
+                             with writes, releases and payload reads in one cycle
+                             (33 such cycles with accesses in both banks), both
+                             bank boundaries crossed, payload reads of window
+                             slots that name the other bank, then a flood to full
+                             at 1,024 taken entries with every window slot held
+``both_banks/reset_core``    Core resets while both banks hold entries (up to 735
+                             taken), each followed by traffic from the first
+                             cycle after the reset ends
+``both_banks/reset_report``  Report resets while both banks hold entries, the
+                             first with the result FIFO full
+===========================  ====================================================
+
+The locked testbench reads a case from ``tests/cases/<name>/`` and takes
+its procedure (workload figure, link stall, reset, link pattern) from the
+exact name. The sign-off bench therefore runs the eleven block cases that
+are byte for byte the derivative's under their own names and ``banks`` as
+``deep/banks``, twelve runs, the most that the sign-off allows. Three
+cases are misses of the locked testbench: ``deadlock``, whose burst
+pattern comes only with the block's name and folder, and the two reset
+cases, which under another name would run without their resets. The
+derivative's case bench runs all fifteen with their own procedures,
+through a copy of the locked testbench written at build time in which only
+the case folder is a plusarg (``make deep-case-bench``, and on the final
+netlist ``make deep-case-bench-final``).
+
+No case written by the model tells a delay line of 1,023 entries from one
+of 1,024, because the RTL gives entries back some cycles after the model
+does. The capacity bench counts instead, at the ports, the oblique words
+that the design takes while a normal event waits with the result link
+stalled: 1,026 (1,024 entries and the two-word skid buffer), 1,025 with
+1,023 entries and 514 for the block (``make deep-capacity-bench``). The
+sign-off plants a length of 512, which its bench fails, and one of 1,023,
+which the capacity bench fails.
+
+The lock-step bench runs the derivative against the frozen RTL as section
+13.7 describes, with traffic held below 512 taken entries of the frozen
+copy, a guard that fails at 512, and every output compared in every cycle
+but a read of index 8. Both bank boundaries are crossed by every pointer
+(76 to 91 times in each short seed, 527 to 599 in each long seed), and
+every one of the 20 SRAM ports is checked to be clocked exactly in its
+accessed cycles through every reset. No port is accessed before the third
+cycle after any kind of reset. The short run (3 seeds of 600,000 cycles)
+is part of CI and the long run (6 seeds of 4,000,000 cycles) of the
+sign-off target. Planted faults must fail it: payload reads sent to the
+write pointer's bank, bank 1's key reads selected by the wrong index bit,
+bank 1's key write port clocked on bank 0's writes, which no output shows,
+and traffic let past 512 entries. The duty bench runs the workload over
+all 20 ports with an allowance of zero.
+
+Equivalence checking proves the final netlist against the derivative's
+RTL, and the sign-off's coverage and mutant checks run on it with the
+twelve runs of its bench.
