@@ -3055,7 +3055,7 @@ derivative's cases into ``tests/cases/deep``, which ``make
 check-deep-cases`` writes again and compares. They hold the block's twelve
 cases, of which eleven are byte for byte the block's because none fills
 512 entries in the model and none reads index 8, and the block's
-``deadlock``, whose flood is the length plus 88 events. Three more take
+``deadlock``, whose flood is the length plus 88 events. Five more take
 the delay line past 512 entries:
 
 ===========================  ====================================================
@@ -3073,17 +3073,27 @@ Case                         Traffic
                              cycle after the reset ends
 ``both_banks/reset_report``  Report resets while both banks hold entries, the
                              first with the result FIFO full
+``full_line/backlog``        The block's ``backlog`` scaled to 1,024 entries
+                             (1,012 taken at the peak, no forced release), so
+                             that aged slots must be cleared and given back
+``full_line/config``         The block's ``config`` scaled to 1,024 entries
+                             (full, no forced release), with time marks and
+                             events waiting behind a full line
 ===========================  ====================================================
 
 The locked testbench reads a case from ``tests/cases/<name>/`` and takes
 its procedure (workload figure, link stall, reset, link pattern) from the
-exact name. The sign-off bench therefore runs the eleven block cases that
-are byte for byte the derivative's under their own names and ``banks`` as
-``deep/banks``, twelve runs, the most that the sign-off allows. Three
-cases are misses of the locked testbench: ``deadlock``, whose burst
-pattern comes only with the block's name and folder, and the two reset
-cases, which under another name would run without their resets. The
-derivative's case bench runs all fifteen with their own procedures,
+exact name. The sign-off bench therefore runs ten block cases that are
+byte for byte the derivative's under their own names, and ``banks`` and
+``full_line/backlog`` under the plain procedure, twelve runs, the most
+that the sign-off allows. ``full_line/backlog`` takes the place of the
+block's ``backlog``, because it reaches the aged-slot clears that the
+block's case no longer reaches at 1,024 entries. The block's ``backlog``
+and ``deadlock`` need their link patterns, which come only with their
+names and the block's folders, and the two reset cases need their reset
+procedures, so these four, and ``full_line/config``, which needs the link
+stall of ``config``, are misses of the locked testbench. The derivative's
+case bench runs all seventeen with their own procedures,
 through a copy of the locked testbench written at build time in which only
 the case folder is a plusarg (``make deep-case-bench``, and on the final
 netlist ``make deep-case-bench-final``).
@@ -3114,4 +3124,13 @@ all 20 ports with an allowance of zero.
 
 Equivalence checking proves the final netlist against the derivative's
 RTL, and the sign-off's coverage and mutant checks run on it with the
-twelve runs of its bench.
+twelve runs of its bench. Four mutants of the first sign-off's draw
+survived the bench of that run (trial 37f): the report reset's scan bypass
+stuck on, a window bank's write guard inverted, a window bank's aged clear
+stuck off and the release inhibit behind a time mark stuck off. Each is
+planted as a patch that one of the derivative's own benches must fail
+(``make check-deep-mutants``, in CI): the lock-step bench fails on the
+first two and the two ``full_line`` cases on the other two. With
+``full_line/backlog`` in the sign-off bench the second and third are
+caught there too, and the bypass and the inhibit stay caught by the own
+benches alone.
