@@ -3043,6 +3043,53 @@ levels and 3.81 to 4.15 ns, within the aim. Why the builder made more and
 smaller branches at 0.30 ns on this placement was not analysed, and the
 clock power of both is given in section 14.9.
 
+14.7 SRAM clock pin windows
+---------------------------
+
+The window of each SRAM clock pin is taken at every corner from the SRAM
+path report of run 37 on its sign-off extraction of that corner, with each
+gate's enable, as section 13.6 takes the revision's (``make
+deep-sram-windows``). The table gives both bounds at each corner. Every
+figure rests on the typical-only SRAM views and is an estimate.
+
+=========================  ====  ======================  ======================  ======================
+Macro                      Port  ss_100C_1v60 (ns)       tt_025C_1v80 (ns)       ff_n40C_1v95 (ns)
+                                 earlier / later         earlier / later         earlier / later
+=========================  ====  ======================  ======================  ======================
+``u_bank[0].u_delay_int``  0     7.047 / 0.517           9.425 / 0.261           10.339 / 0.167
+``u_bank[0].u_delay_int``  1     7.191 / 0.975           6.910 / 0.501           6.663 / 0.316
+``u_bank[0].u_delay_key``  0     5.686 / 1.727           8.631 / 0.877           9.868 / 0.556
+``u_bank[0].u_delay_key``  1     6.444 / 0.995           7.180 / 0.506           6.825 / 0.331
+``u_bank[1].u_delay_int``  0     8.131 / 1.206           10.090 / 0.650          10.765 / 0.415
+``u_bank[1].u_delay_int``  1     6.624 / 1.671           6.565 / 0.861           6.461 / 0.559
+``u_bank[1].u_delay_key``  0     5.228 / 0.993           8.398 / 0.509           9.725 / 0.329
+``u_bank[1].u_delay_key``  1     6.189 / 1.370           6.534 / 0.681           6.427 / 0.435
+``u_fifo``                 0     3.451 / 0.563           7.598 / 0.282           9.213 / 0.182
+``u_fifo`` (report)        1     10.535 / 1.303          10.377 / 0.708          10.228 / 0.460
+``u_node[0]``              0     1.946 / 1.151           6.327 / 0.597           6.316 / 0.375
+``u_node[0]``              1     1.795 / 1.064           6.340 / 0.559           6.322 / 0.364
+``u_node[1]``              0     2.138 / 1.145           6.977 / 0.597           6.719 / 0.383
+``u_node[1]``              1     1.677 / 0.883           6.325 / 0.446           6.313 / 0.285
+``u_node[2]``              0     2.435 / 1.350           6.826 / 0.706           6.634 / 0.457
+``u_node[2]``              1     1.691 / 1.095           6.770 / 0.584           6.631 / 0.371
+``u_node[3]``              0     2.041 / 1.269           7.014 / 0.650           6.745 / 0.411
+``u_node[3]``              1     1.595 / 1.023           6.401 / 0.530           6.362 / 0.342
+``u_node[4]``              0     2.234 / 1.393           6.960 / 0.705           6.722 / 0.449
+``u_node[4]``              1     1.968 / 0.915           6.702 / 0.478           6.549 / 0.308
+=========================  ====  ======================  ======================  ======================
+
+Every pin lies inside its window at every corner, and no port fails a
+path. At ss_100C_1v60 the earlier bound is narrowest on the node ports
+(1.595 ns on ``u_node[3]`` port 1, set by the address), as in the
+revision, and the delay line's ports keep 5.2 ns or more, with their
+chip selects starting from the registered write selects and the banks'
+reset copies. The later bound is
+set by the hold of the address or the write data at every corner,
+narrowest on bank 0's payload write port (0.167 ns at ff_n40C_1v95,
+against 0.155 ns on the revision's ``u_delay_int``), and never by the read
+data, so a gated pin that the 0.30 ns skew limit leaves late (section
+14.6) takes no window below the revision's.
+
 14.8 Verification
 -----------------
 
