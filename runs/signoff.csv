@@ -42,6 +42,20 @@ dfc_compact_eco,setup_slack_ns,0.42577
 dfc_compact_eco,synth_cells,19499
 dfc_compact_eco,timed_endpoints,44616
 dfc_compact_eco,wire_length_um,2.22181e+06
+dfc_deep,bench_cycles_per_pair,8
+dfc_deep,cell_area_um2,400454
+dfc_deep,core_area_um2,7.24793e+06
+dfc_deep,die_area_um2,7.48453e+06
+dfc_deep,excepted_endpoints,1712
+dfc_deep,exceptions,16
+dfc_deep,hold_slack_ns,0.09909
+dfc_deep,max_delays_ns,62.5
+dfc_deep,period_ns,12.5
+dfc_deep,power_mw,92.0214
+dfc_deep,setup_slack_ns,0.553818
+dfc_deep,synth_cells,19809
+dfc_deep,timed_endpoints,45430
+dfc_deep,wire_length_um,2.5019e+06
 dfc_eco,bench_cycles_per_pair,8
 dfc_eco,cell_area_um2,386504
 dfc_eco,core_area_um2,5.94797e+06
