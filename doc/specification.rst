@@ -57,6 +57,10 @@ Compact derivative             ``dfc_compact``, 2525.40 x 1683.60 um on the
 Low-power revision             ``dfc_lp``, the block's outline and pins at
                                12.5 ns on the updated kit with its SRAM
                                port clocks gated, run 36 (section 13)
+1,024-event derivative         ``dfc_deep``, the revision with a delay line of
+                               1,024 entries in four SRAMs, 3350.64 x
+                               2233.76 um on the updated kit, run 37
+                               (section 14)
 =============================  ==============================================
 
 The RTL is frozen at commit f60430b, the last change to the RTL, and the
@@ -3181,3 +3185,45 @@ first two and the two ``full_line`` cases on the other two. With
 ``full_line/backlog`` in the sign-off bench the second and third are
 caught there too, and the bypass and the inhibit stay caught by the own
 benches alone.
+
+14.9 Layout of run 37
+---------------------
+
+Run 37 is the derivative's layout: the committed RTL on the updated kit,
+the floorplan of sections 14.2 to 14.4, the clock plan of section 14.6 and
+the block's flow from synthesis to GDS (``make deep``), whose sign-off run
+gave SIGNOFF PASS with the outline goal met. The table gives it beside the
+revision (run 36). Slacks are worst slacks by the sign-off run, setup at
+ss_100C_1v60 and hold at ff_n40C_1v95. Every figure on a path through an
+SRAM, and the power, rest on the SRAMs' typical views and are estimates.
+
+=================================  ==============  ==============  ======================================
+Figure                             Run 36          Run 37          Basis
+=================================  ==============  ==============  ======================================
+Die                                6,161,634 um2   7,484,526 um2   Sign-off, goal 7,520,000 um2
+Macros, delay-line entries         8, 512          10, 1,024       Design
+Power on the workload              81.355 mW       92.021 mW       Sign-off, tt_025C_1v80
+SRAMs, stated                      40.000 mW       50.000 mW       ``make power-groups``
+SRAM ports, views                  11.899 mW       11.899 mW       ``make power-groups``
+Clock network power                9.64 mW         10.02 mW        Sign-off, tt_025C_1v80
+Setup slack, func                  +0.670 ns       +0.554 ns       Sign-off
+Hold slack, func and shift         +0.114 ns       +0.099 ns       Sign-off
+Placed standard cells              25,159          26,066          Sign-off
+Standard-cell area                 395,562 um2     400,454 um2     Sign-off
+Utilization                        44.4%           44.5%           Sign-off
+Clock levels, core_clk             10-14 (11-14)   8-11 (9-11)     Own check, buffers (with gates)
+Insertion, core_clk, ss            4.786-5.062 ns  3.811-4.151 ns  Own check
+Skew, core_clk, sign-off           0.412 ns        0.318 ns        Sign-off
+Static IR drop, worse rail         0.060%          0.067%          Sign-off, met5 pins as ideal sources
+DRC, router violations, LVS        0, 0, pass      0, 0, pass      Sign-off
+=================================  ==============  ==============  ======================================
+
+The derivative draws 10.67 mW more than the revision, 10 mW of it the two
+added macros at their stated 5 mW. Its SRAM ports draw the same 11.899 mW,
+because the workload writes and reads the same entries, now shared out
+between the banks, and every port is clocked only in its accessed cycles.
+The drop is 1.21 mV (0.067%) on the worse rail, so the chip grid keeps
+2.93% of the 3% limit with ten macros. Its tree is three levels shallower
+and 0.9 ns earlier than the revision's, because the 0.30 ns skew limit
+removes the padding of section 14.6, and its sign-off skew is 0.094 ns
+smaller.
