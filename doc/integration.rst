@@ -22,7 +22,9 @@ synthesis to GDS. The final ECO database is run 31, the kit-update ECO on
 run 30. Both keep the outline, the pins and the macro positions of the
 earlier layouts of runs 19 and 25. The compact derivative ``dfc_compact``
 is run 33 (section 8), and revision 2 of the function is made on it as a
-metal-only ECO, run 34 (section 9).
+metal-only ECO, run 34 (section 9). The 90 MHz grade is run 35 (section
+12), the low-power revision run 36 (section 13), and the 1,024-event
+derivative ``dfc_deep``, in an outline of its own, run 37 (section 14).
 
 The table gives the physical figures of run 30 that the chip floorplan
 needs. Area and utilization are those of its sign-off run.
@@ -1169,3 +1171,141 @@ check-lp-views`` passes on them. The constraints of the views are the
 block's. A chip takes one of the sets of section 7.1, 12.7 or this one,
 and no other.
 
+
+14 1,024-event derivative
+=========================
+
+``dfc_deep`` is the low-power revision with a delay line of 1,024 entries
+in four SRAMs, in an outline of its own on the updated kit (dfc
+specification, section 14, and dfc interface specification, section 10).
+Its figures are those of run 37, whose sign-off run gave SIGNOFF PASS.
+Every power and SRAM figure is an estimate, because it rests on the
+macros' typical-only views and on the stated 5 mW of each macro.
+
+14.1 Outline and pins
+---------------------
+
+The derivative does not drop into the block's place. Its die is
+3350.64 x 2233.76 um (7,484,526 um2), with the core at (20.24, 21.76) to
+(3330.40, 2211.36) um, and it holds ten macros. Its 190 signal pins keep
+the block's order, sides, layers, shapes and pitches (section 2), but
+stand at the positions of the table, and its supply pins are met5 straps
+of VDD and VSS at 54.4 um pitch across the larger core. The table gives
+each group's pin centres from the west or south edge of the die.
+
+===========================================  =======  =====  ====================
+Pins                                         Count    Edge   Position (um)
+===========================================  =======  =====  ====================
+``oblique_data[0]`` to ``oblique_data[63]``  64       south  99.59 to 389.39
+``oblique_valid``, ``oblique_ready``         2        south  393.99, 398.59
+``normal_data[0]`` to ``normal_data[63]``    64       south  403.19 to 692.99
+``normal_valid``, ``normal_ready``           2        south  697.59, 702.19
+``core_clk``, ``core_rst_n``,                4        south  1654.39 to 1695.79
+``report_rst_n``, ``report_clk``
+``result_data[0]`` to ``result_data[31]``    32       south  3014.61 to 3157.21
+``result_valid``, ``result_ready``           2        south  3161.81, 3166.41
+``scan_en``, ``test_mode``                   2        west   987.02, 1000.62
+``scan_in[k]``, ``scan_out[k]``, k = 0 to 8  18       west   1014.22 + 27.2 k,
+                                                             1027.82 + 27.2 k
+===========================================  =======  =====  ====================
+
+The ports, modes, resets, scan chains and port timing are those of
+sections 2 to 4. The own floorplan check holds the pin order and sides
+(``make deep-own-checks``), and the LEF view of the derivative is written
+with its views (section 14.6).
+
+14.2 Identity and capacity
+--------------------------
+
+The ``identity`` register reads the block's value, ``ENGINES`` and the
+code 0xDFC1, because the classification function is the block's. Register
+index 8 reads the delay line's length, 1024, where the block reads zero,
+and this is how software tells the two apart (dfc interface
+specification, section 10). The derivative accepts oblique events up to
+1,024 taken entries before it lowers ``oblique_ready``, and with a normal
+event waiting it takes 1,026 oblique words, against the block's 514, which
+covers a lead of the oblique beam of 96.0 us at 10 M events/s.
+
+14.3 Power and IR drop
+----------------------
+
+The sign-off run of run 37 gives 92.021 mW on the sustained workload of
+the testbench (324.2 us, 29,835 nJ), against 81.355 mW for the revision
+(run 36). It has no power goal. The table gives both by part, grouped from
+the sign-off's instance power by ``make power-groups``.
+
+===========================================  =============  =============
+Part                                         Run 36 (mW)    Run 37 (mW)
+===========================================  =============  =============
+SRAM macros, stated (5 mW each)              40.000         50.000
+SRAM ports, clock edges of the views         11.899         11.899
+SRAM macros, other power of the views        0.233          0.269
+Clock buffers                                9.470          9.848
+Clock gates of registers                     0.106          0.105
+Clock gates of SRAM ports                    0.061          0.063
+Registers                                    13.156         13.205
+Logic                                        6.431          6.631
+Total                                        81.355         92.021
+===========================================  =============  =============
+
+The two added macros account for 10 mW of the 10.67 mW more. Their ports
+add nothing on the workload, because the same writes and reads are shared
+out between the two banks and every port is clocked only in its accessed
+cycles. The static drop of run 37 is 1.21 mV (0.067%) on the worse rail,
+with the ten macros at 5 mW each and the met5 pins as ideal sources, so
+the chip grid keeps 2.93% of the supply.
+
+14.4 SRAM budgets
+-----------------
+
+The budgets are formed as in section 5, from the worst slack of each pin
+group of run 37 on its sign-off extraction (SRAM path report at
+ss_100C_1v60 for setup and ff_n40C_1v95 for hold). Every figure is an
+estimate. The table gives the budgets.
+
+====================================  ==============  ===========  ===========  ==========================  ===========
+Macro figure, pin group               Corner          Timed with   Worst        Worst path                  Budget
+                                                      (ns)         slack (ns)                               (ns)
+====================================  ==============  ===========  ===========  ==========================  ===========
+Read data, clock to output            ss_100C_1v60    1.005        +1.315       ``u_node[1]``               2.32
+Setup, address                        ss_100C_1v60    0.219        +1.595       ``u_node[3]``               1.81
+Setup, chip select and write enable   ss_100C_1v60    0.219        +2.889       ``u_node[4]``               3.11
+Setup, write data and mask            ss_100C_1v60    0.219        +3.520       ``u_node[3]``               3.74
+Hold, every input pin                 ff_n40C_1v95    -0.062       +0.167       ``u_bank[0].u_delay_int``   +0.105
+                                                                                write data
+====================================  ==============  ===========  ===========  ==========================  ===========
+
+The read data budget is 0.29 ns and the write data budget 1.43 ns
+narrower than the revision's (section 13.3), the address budget 0.20 ns
+and the chip select budget 1.70 ns wider, and the hold budget 0.012 ns
+wider. The gates'
+enables keep +2.648 ns of setup slack at ss_100C_1v60 and +0.493 ns of
+hold slack at ff_n40C_1v95. The window of each SRAM clock pin at every
+corner is given in the dfc specification, section 14.7.
+
+14.5 What differs from the block
+--------------------------------
+
+=====================================  ==================================  ==================================
+Figure                                 Block (``dfc_lp``, run 36)          Derivative (run 37)
+=====================================  ==================================  ==================================
+Die                                    3040.14 x 2026.76 um                3350.64 x 2233.76 um
+Macros                                 8 (7 of 512 words, 1 of 256)        10 (9 of 512 words, 1 of 256)
+Delay-line entries                     512                                 1,024
+Register index 8                       unassigned, reads zero              reads 1024
+Pin positions                          run 30's                            the table of section 14.1
+Clock tree skew limit                  0.20 ns                             0.30 ns
+=====================================  ==================================  ==================================
+
+The function, latency in cycles, ports, registers 0 to 6 and modes are
+the block's. The derivative's views are its own and do not replace the
+block's.
+
+14.6 Views
+----------
+
+``make deep-views`` writes the views of run 37 to ``build/dfc_deep/views/``
+on the updated kit, with the files of section 7.2, and ``make
+check-deep-views`` passes on them. The constraints of the views are the
+block's. A chip takes one of the sets of section 7.1, 12.7, 13.5 or this
+one, and no other.
