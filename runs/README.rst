@@ -111,6 +111,18 @@ Run  Stage       WNS ns   TNS ns   Hold   Overflow  DRC    Area um2 (util)      
 36   cts         +0.502   0.000    0.100  n/m       n/r    n/m (44%)            `release_1_6.rst`_
 36   final       +0.596   0.000    0.114  8         0      n/m (44%)            `release_1_6.rst`_
 36   sign-off    +0.670   0.000    0.114  8         0      395,562 (44.4%)      `release_1_6.rst`_
+37a  place       +0.281   0.000    0.167  n/m       n/r    n/m (44.7%)          `release_1_7.rst`_
+37a  final       +0.734   0.000    0.106  782       0      n/m (45%)            `release_1_7.rst`_
+37b  cts         +0.236   0.000    0.100  27        n/r    n/m (45%)            `release_1_7.rst`_
+37c  cts         +0.282   0.000    0.100  14        n/r    n/m (45%)            `release_1_7.rst`_
+37d  cts         +0.419   0.000    0.100  14        n/r    n/m (45%)            `release_1_7.rst`_
+37e  cts         +0.284   0.000    0.101  8         n/r    n/m (45%)            `release_1_7.rst`_
+37f  place       +0.666   0.000    0.166  n/m       n/r    n/m (44.7%)          `release_1_7.rst`_
+37f  final       +0.562   0.000    0.097  1         0      n/m (45%)            `release_1_7.rst`_
+37f  sign-off    +0.656   0.000    0.084  1         0      401,018 (44.5%)      `release_1_7.rst`_
+37   cts         +0.348   0.000    0.100  n/m       n/r    n/m (44%)            `release_1_7.rst`_
+37   final       +0.438   0.000    0.101  3         0      n/m (45%)            `release_1_7.rst`_
+37   sign-off    +0.554   0.000    0.099  3         0      400,454 (44.5%)      `release_1_7.rst`_
 ===  ==========  =======  =======  =====  ========  =====  ===================  ===========================
 
 In the table, n/m is a figure that the run did not measure and n/r a
@@ -139,6 +151,10 @@ timed against that period, and trial 35a the same flow at 12.5 ns.
 Run 36 is the low-power revision ``dfc_lp``, trials 36b and 36c its
 drafts, and trial 36a (the frozen RTL in its flow, the power baseline) is
 given in the record of release 1.6, as its only figure is the power.
+Run 37 is the 1,024-event derivative ``dfc_deep`` and trials 37a to 37f its
+drafts; from trial 37a their overflow is that of the route stage's global
+routing, which keeps 20% of every layer back, run on the clock-tree
+stage's database for trials 37b to 37e.
 
 .. _synthesis_size.rst: synthesis_size.rst
 .. _placement.rst: placement.rst
@@ -152,3 +168,4 @@ given in the record of release 1.6, as its only figure is the power.
 .. _release_1_4.rst: release_1_4.rst
 .. _release_1_5.rst: release_1_5.rst
 .. _release_1_6.rst: release_1_6.rst
+.. _release_1_7.rst: release_1_7.rst
