@@ -358,6 +358,12 @@ Release  Commit                      CI
                                      at 4 threads (193a00a), and in 19.8
                                      minutes with the layout steps at 8
                                      threads (420e237).
+1.7      7143a83, 1640151            Passed in 8.6 and 12.4 minutes on
+                                     7143a83 and in 8.7 minutes on
+                                     1640151, with the steps in eight
+                                     groups, five side by side at 3
+                                     threads, each beside sign-off or
+                                     layout runs (load 10 to 15).
 =======  ==========================  ========================================
 
 8 Release 1.6
@@ -405,3 +411,22 @@ with the date fields blanked, and the GDS checksums, dates, commit and
 run label in each manifest. Each figure of the README's tables and of
 its release 1.6 section was compared with this run, and none differed.
 
+
+9 Release 1.7
+=============
+
+Release 1.7 adds ``dfc_deep`` (run 37) as a seventh configuration to
+``make signoff``, whose group runs first because its long lock-step run
+takes about 20 minutes. Its release run, ``make signoff
+SIGNOFF_FLAGS=--release`` as one command from a clean clone with
+``build/`` linked to a new empty folder, is left to the start of the next
+session, so that it is not made after the builds of the session that
+made the derivative. It must rebuild the six released DEFs byte for byte
+(5ff845bf, 7af1c61e, 6ffd3e33, 08a50885, 0913e428 and 7934c3bc) and the
+derivative's to run 37's (1469a253), and every README figure is to be
+compared with it.
+
+A failed step of CI fails the whole run: with ``PLACEMENT_GOAL_NS=-1``
+set, ``check-placement-goal`` failed in the middle of the block's group,
+every other step still ran, and ``.ci/run`` exited 2 with ``make ci:
+failed or not run: check-placement-goal``.

@@ -15,16 +15,18 @@ notes. The derivative `dfc_compact` holds the same function in a compact
 outline on the updated kit (section 10 of the specification),
 `dfc_compact_eco` is revision 2 made on it as a metal-only ECO (section 11),
 `dfc_fast` is the 90 MHz grade of the block in its own outline and pin
-positions on the updated kit (section 12), and `dfc_lp` is the low-power
+positions on the updated kit (section 12), `dfc_lp` is the low-power
 revision at 80 MHz in the same place, with its SRAM port clocks gated
-(section 13).
+(section 13), and `dfc_deep` is that revision with a 1,024-entry delay
+line in four SRAMs, in an outline of its own (section 14).
 
 ## Status
 
 The RTL is frozen at commit f60430b with ten tree engines, and the outline
 at 3040.14 x 2026.76 um. The low-power revision takes five changed modules
-from `rtl/lp`. The six configurations pass their own sign-off, and each
-pass is recorded in `runs/signoff.csv`:
+from `rtl/lp`, and the derivative six more from `rtl/deep`. The seven
+configurations pass their own sign-off, and each pass is recorded in
+`runs/signoff.csv`:
 
 | Configuration | Layout | `signoff run signoff/<configuration>.toml --record` |
 |---|---|---|
@@ -34,10 +36,11 @@ pass is recorded in `runs/signoff.csv`:
 | `dfc_compact_eco`, revision 2 on run 33 | Run 34 | SIGNOFF PASS, 30 checks passed |
 | `dfc_fast`, the 90 MHz grade at 11.111 ns | Run 35 | SIGNOFF PASS, 29 checks passed |
 | `dfc_lp`, the low-power revision, 81.355 mW | Run 36 | SIGNOFF PASS, 29 checks passed |
+| `dfc_deep`, 1,024-entry delay line, 7,484,526 um2 | Run 37 | SIGNOFF PASS, 30 checks passed |
 
 Run 30 is built by the flow of commit 94e5b89, runs 33 and 34 by the
-flow scripts of commit b5521fd, run 35 by those of commit d3aa956 and run
-36 by those of commit bbc3146. Release 1.6 is commit bbc3146. From a
+flow scripts of commit b5521fd, run 35 by those of commit d3aa956, run
+36 by those of commit bbc3146 and run 37 by those of commit 6561f83. Release 1.6 is commit bbc3146. From a
 clean clone of it, `make signoff SIGNOFF_FLAGS=--release` passed as one
 command with all six configurations, their own checks and their views,
 and rebuilt all six DEFs byte for byte (release runs, section 8). Every
@@ -47,9 +50,9 @@ The own checks pass on every layout (scan shift, four-state reset, clock
 tree, floorplan and pins, ECO acceptance, spare cells, and the grade's
 outline and pins against run 30), equivalence checking proves the final
 netlists of runs 30 and 35 equal to the RTL, run 34's equal to revision
-2's RTL and run 36's equal to the revision's RTL, the revision's RTL runs
-in lock-step with the frozen RTL, and every view set passes the views
-check.
+2's RTL, run 36's equal to the revision's RTL and run 37's equal to the
+derivative's, the revision's and the derivative's RTL run in lock-step
+with the frozen RTL, and every view set passes the views check.
 
 Open:
 
@@ -81,9 +84,10 @@ Open:
   5.06 ns at ss_100C_1v60, sign-off skew 0.412 ns), and its saving rests
   on the SRAM views' edge energy; no view says what a macro draws or holds
   with its clock stopped (implementation runs, release 1.6).
-- The release run of release 1.6 was made in the session that built the
-  revision, not at the start of one, and CI takes 19.8 minutes, at the
-  edge of its 20-minute aim (release runs, sections 6 and 8).
+- The release run of release 1.7, over seven configurations from a clean
+  clone, is left to the start of the next session; release 1.6's was made
+  mid-session.
+- The derivative's open items are listed in its release section below.
 
 ## Targets and results
 
@@ -116,6 +120,9 @@ testbench's workload run.
 | Low-power revision: power on the workload | <= 91.4 mW | 81.355 mW (estimate) | Sign-off of run 36 |
 | Low-power revision: setup and hold, 12.5 ns | slack >= 0 | +0.670 and +0.114 ns (estimate) | Sign-off of run 36 |
 | Low-power revision: outline, pins and LEF view | equal to run 30's | equal | Own pin check of run 36 |
+| Derivative: die area | <= 7,520,000 um2 | 7,484,526 um2 | Sign-off of run 37 |
+| Derivative: setup and hold, 12.5 ns | slack >= 0 | +0.554 and +0.099 ns (estimate) | Sign-off of run 37 |
+| Derivative: cycles per pair, IR drop | <= 8.0, <= 3% | 8.000, 0.067% | Sign-off of run 37 |
 
 ## Final layout
 
@@ -124,7 +131,9 @@ testbench's workload run.
 The picture shows the final layout of run 30, drawn by `make picture`. The
 90 MHz grade's layout of run 35 (`make fast-picture`) is in
 `doc/images/dfc_fast_layout.png`, and the low-power revision's of run 36
-(`make lp-picture`) in `doc/images/dfc_lp_layout.png`.
+(`make lp-picture`) in `doc/images/dfc_lp_layout.png`, and the
+derivative's of run 37 (`make deep-picture`) in
+`doc/images/dfc_deep_layout.png`.
 
 ## Building and testing
 
@@ -140,8 +149,15 @@ placed netlist, the spare cell check, revision 2's bench, the grade's
 pins against run 30, the placement goal, and the own checks on their
 planted faults, and for the low-power revision its lock, design and bench
 checks, early sign-off, pins, gate enables, short lock-step run, SRAM port
-duty and power grouping with their planted faults. The main targets are
-listed below.
+duty and power grouping with their planted faults. For the 1,024-event
+derivative it adds its lock, design and bench checks, early sign-off, gate
+enables, the model's byte-for-byte checks at 512 and 1,024 entries, the
+short lock-step run, the capacity bench and the own checks of its
+surviving mutants, with their planted faults. `make ci` runs its steps in
+eight groups, five side by side at 3 threads each, and fails unless every
+step passed; it took 8 min 40 s on a clean clone of commit 1640151 beside
+a sign-off run (release runs, section 6). The main targets are listed
+below.
 
 | Command | Result |
 |---|---|
@@ -151,6 +167,7 @@ listed below.
 | `make compact-TARGET` | A target for the derivative, such as `make compact` |
 | `make fast-TARGET`, `make fast-own-checks` | A target for the 90 MHz grade, such as `make fast`, and its own checks |
 | `make lp-TARGET`, `make lp-own-checks` | A target for the low-power revision, such as `make lp`, and its own checks |
+| `make deep-TARGET`, `make deep-own-checks` | A target for the 1,024-event derivative, such as `make deep`, and its own checks |
 | `make power-groups`, `make lp-sram-windows` | Sign-off power by unit, kind and SRAM port; SRAM clock pin windows at every corner |
 | `make slack-classes`, `make fast-slack-classes` | Setup endpoints by unit and path class with a slack histogram |
 | `make rev2`, `make compact-eco` | Revision 2's patched copy and its metal-only ECO |
@@ -161,9 +178,9 @@ listed below.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog of the block, one module per file; `rtl/lp` the revision's changed modules |
+| `rtl/` | SystemVerilog of the block, one module per file; `rtl/lp` and `rtl/deep` the revision's and the derivative's changed modules |
 | `tb/` | Self-checking top-level testbench |
-| `tb_lp/` | The low-power revision's lock-step and SRAM port duty benches |
+| `tb_lp/`, `tb_deep/` | The revision's and the derivative's own benches |
 | `model/` | Reference model and the generator of `tests/cases/` |
 | `tests/cases/` | Test inputs written by the project, faulty inputs of the own checks |
 | `constraints/` | SDC of the functional and scan shift modes |
@@ -180,51 +197,68 @@ and the PDK in `$PDK_ROOT`. The other tools, their versions and the step
 that each runs are listed in the README of `tools/`. `build/` holds every
 generated file and is never committed.
 
+## Release 1.7
+
+Release 1.7 adds `dfc_deep`, the low-power revision with its delay line
+doubled to 1,024 entries in four 32x512 SRAMs (two banks of key and
+payload macros), in an outline of its own derived at 45% on the updated
+kit (run 37, specification section 14). Its outputs equal the block's in
+every cycle while fewer than 512 entries are taken, and beyond that it
+accepts oblique events where the block stalls. Software reads the length
+at register index 8 (1024; zero in the block), and the identity is
+unchanged. The plan was reviewed before the RTL and floorplan were settled
+(design review, section 2.5). The tree builder's skew limit of 0.30 ns
+removes the padding that made run 36's tree deeper (specification, section
+14.6). The six released DEFs rebuild byte for byte. The table compares
+run 36 with run 37.
+
+| Figure | dfc_lp (run 36) | dfc_deep (run 37) | Source |
+|---|---|---|---|
+| Die, core | 3040.14 x 2026.76 um, 2999.66 x 1982.88 um | 3350.64 x 2233.76 um (7,484,526 um2), 3310.16 x 2189.60 um | Sign-off |
+| Utilization | 44.4% | 44.5% | Sign-off |
+| Macros, delay-line entries | 8, 512 | 10, 1,024 | Design |
+| Cells, synthesized and placed | 19,458 and 25,159 | 19,809 and 26,066 | Sign-off |
+| Setup slack, ss_100C_1v60 | +0.670 ns | +0.554 ns | Sign-off (estimate) |
+| Hold slack, ff_n40C_1v95 | +0.114 ns | +0.099 ns | Sign-off (estimate) |
+| Power on the workload | 81.355 mW | 92.021 mW | Sign-off (estimate) |
+| SRAMs stated, SRAM ports | 40.000, 11.899 mW | 50.000, 11.899 mW | `make power-groups` (estimate) |
+| Clock buffers, registers, logic | 9.470, 13.156, 6.431 mW | 9.848, 13.205, 6.631 mW | `make power-groups` |
+| Static IR drop, worse rail | 0.060% | 0.067% | Sign-off, met5 pins as ideal sources |
+| Clock levels (with gates), core_clk | 10-14 (11-14) | 8-11 (9-11) | Own check |
+| Insertion at ss, core_clk | 4.786-5.062 ns | 3.811-4.151 ns | Own check |
+| Skew, core_clk, sign-off | 0.412 ns | 0.318 ns | Sign-off |
+| Cycles per pair | 8.0 | 8.0 | Bench, workload |
+| Sign-off verdict | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | Sign-off |
+
+Release 1.7 is the last commit of the session that built run 37; its
+release run, `make signoff SIGNOFF_FLAGS=--release` from a clean clone over
+seven configurations, is left to the start of the next session.
+
+Open:
+
+- The release run of release 1.7 has not been made.
+- The locked testbench takes five of the derivative's 17 cases only as
+  misses, because it picks its procedure by the exact case name; they run
+  in the derivative's case bench on the RTL and the final netlist.
+- Two mutants of the sign-off's draw (the report reset's scan bypass stuck
+  on, and the release inhibit behind a time mark) survive the sign-off
+  bench and are caught by the own benches only.
+- Detailed routing of run 37 started with 3 tracks short on three edges
+  of the route stage's global routing; why the builder made 1,001 tree
+  buffers at 0.30 ns, against 689 at 0.20 ns, was not analysed.
+- Every power and SRAM figure rests on the typical-only views and the
+  stated 5 mW; IR takes the met5 pins as ideal sources.
+
 ## Release 1.6
 
 Release 1.6 is commit bbc3146. It adds `dfc_lp`, the block at 80 MHz on
 the updated kit in the block's outline, pins and supply pins, with a clock
-gate on each SRAM port enabled by its select, so that each port is clocked
-only in its access cycles (run 36). The frozen RTL in the same flow draws
-103.739 mW (trial 36a); the plan took the three SRAM port gating
-candidates of its report, estimated at 21.52 mW, and they saved 21.52 mW
-as measured (specification, section 13). The revision's RTL passes the
-locked testbench and runs in lock-step with the frozen RTL, and its
-outline, pins and LEF view equal run 30's. The five released DEFs rebuild
-byte for byte. The runs are recorded in the implementation runs, release
-1.6. The table compares the block on the updated kit with the revision.
-
-| Figure | dfc_eco (run 31) | dfc_lp (run 36) | Source |
-|---|---|---|---|
-| Power on the workload | 101.616 mW | 81.355 mW | Sign-off (estimate) |
-| SRAMs, stated | 40.000 mW | 40.000 mW | `make power-groups` (estimate) |
-| SRAMs, from their views | 33.688 mW | 12.132 mW | `make power-groups` (estimate) |
-| Clock network (buffers and gates) | 8.633 mW | 9.637 mW | `make power-groups` |
-| Registers | 13.038 mW | 13.156 mW | `make power-groups` |
-| Logic | 6.257 mW | 6.431 mW | `make power-groups` |
-| SRAM port clock duty | 100% | 5.1% to 51.3% | `make power-groups`, `make lp-duty` |
-| Setup slack, ss_100C_1v60 | +0.371 ns | +0.670 ns | Sign-off (estimate) |
-| Hold slack, ff_n40C_1v95 | +0.066 ns | +0.114 ns | Sign-off (estimate) |
-| Cells, placed | 24,408 | 25,159 | Sign-off |
-| Standard-cell area, utilization | 386,504 um2, 44.2% | 395,562 um2, 44.4% | Sign-off |
-| Clock levels with the gates, core_clk | 7-8 (run 30's tree) | 11-14 | Own check |
-| Skew, core_clk, sign-off | 0.337 ns | 0.412 ns | Sign-off |
-| Cycles per pair | 8.0 | 8.0 | Bench, workload |
-| Sign-off verdict | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks | Sign-off |
-
-From a clean clone of commit bbc3146, `make signoff SIGNOFF_FLAGS=--release`
-passed as one command in 2 hours 11 minutes, with the six configurations'
-sign-off runs, own checks and views checks three at a time: SIGNOFF PASS
-with the release bars on `dfc` (30 checks), `dfc_eco` (31), `dfc_compact`
-(30), `dfc_compact_eco` (31), `dfc_fast` (30) and `dfc_lp` (30), and the
-six DEFs byte for byte those of runs 30, 31, 33, 34, 35 and 36 (release
-runs, section 8). It was made in the session that built the revision, not
-at the start of one. The commits after bbc3146 change documents, records
-and the revision's own lock-step bench, which gained an SRAM port clock
-check through every reset; CI passed on them.
-
-Open: the revision's deeper clock tree, and the SRAM power's reliance on
-the views (see the status above).
+gate on each SRAM port enabled by its select (run 36, SIGNOFF PASS,
+81.355 mW against the 91.4 mW goal and 101.616 mW for run 31, setup
++0.670 ns, hold +0.114 ns). The three SRAM port gating candidates of its
+plan saved 21.52 mW, as estimated (specification, section 13). Its
+clean-clone release run passed on six configurations in 2 hours 11
+minutes, in the session that built it (release runs, section 8).
 
 ## Release 1.5
 
