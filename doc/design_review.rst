@@ -775,13 +775,16 @@ failing case, its fix and the run or test that covers it.
        plain procedure of the locked testbench, so its reset cases would
        pass without a reset.
      - Serious
-     - The bench takes the derivative's ``banks`` case, which fills the
-       line to 1,024. The reset cases with both banks holding entries
-       and the derivative's deadlock case are listed as misses of the
-       locked testbench and run in the derivative's case bench. The
-       sign-off plants delay lines of 512 and 1,023 entries, which its
-       bench must fail.
-     - Sign-off faults of ``dfc_deep``; ``make deep-case-bench``
+     - The bench takes the derivative's ``banks`` and
+       ``full_line/backlog`` cases, which fill the line to 1,024 and
+       reach the aged slots' clears. The reset cases with both banks
+       holding entries, the derivative's deadlock and ``full_line/config``
+       are listed as misses of the locked testbench and run in the
+       derivative's case bench. The sign-off plants a delay line of 512
+       entries, which its bench must fail, and one of 1,023, which the
+       capacity bench at the ports must fail.
+     - Sign-off faults of ``dfc_deep``; ``make deep-case-bench``,
+       ``make deep-capacity-bench``
      - Fixed
    * - DD-4
      - The association's region spanned the whole middle band
