@@ -358,12 +358,14 @@ Release  Commit                      CI
                                      at 4 threads (193a00a), and in 19.8
                                      minutes with the layout steps at 8
                                      threads (420e237).
-1.7      7143a83, 1640151            Passed in 8.6 and 12.4 minutes on
+1.7      7143a83, 1640151, e0e7d99   Passed in 8.6 and 12.4 minutes on
                                      7143a83 and in 8.7 minutes on
                                      1640151, with the steps in eight
                                      groups, five side by side at 3
                                      threads, each beside sign-off or
-                                     layout runs (load 10 to 15).
+                                     layout runs (load 10 to 15); in 9.8
+                                     minutes on e0e7d99 on an otherwise
+                                     idle machine.
 =======  ==========================  ========================================
 
 8 Release 1.6

@@ -155,8 +155,9 @@ enables, the model's byte-for-byte checks at 512 and 1,024 entries, the
 short lock-step run, the capacity bench and the own checks of its
 surviving mutants, with their planted faults. `make ci` runs its steps in
 eight groups, five side by side at 3 threads each, and fails unless every
-step passed; it took 8 min 40 s on a clean clone of commit 1640151 beside
-a sign-off run (release runs, section 6). The main targets are listed
+step passed; it took 9 min 46 s on a clean clone of commit e0e7d99 on an
+otherwise idle machine, its slowest group the block's at 554 s (release
+runs, section 6). The main targets are listed
 below.
 
 | Command | Result |
