@@ -3043,9 +3043,12 @@ so the tree is judged on the placement that is routed. Trial 37f, the
 committed floorplan with the 0.20 ns limit, built 689 tree buffers, 8 to
 12 levels and 3.92 to 4.30 ns at ss, one level over the aim. Run 37, the
 same placement with the 0.30 ns limit, built 1,001 tree buffers, 8 to 11
-levels and 3.81 to 4.15 ns, within the aim. Why the builder made more and
-smaller branches at 0.30 ns on this placement was not analysed, and the
-clock power of both is given in section 14.9.
+levels and 3.81 to 4.15 ns, within the aim. The extra buffers are all
+leaves: the builder's report gives 802 leaf buffers against 510, most of
+them driving 5 to 8 clock pins instead of 12 to 27, and the tree draws
+0.42 mW less clock power (sections 14.9 and the implementation runs,
+release 1.7). Why the builder splits its leaves at the wider limit was not
+traced further.
 
 14.7 SRAM clock pin windows
 ---------------------------

@@ -161,8 +161,19 @@ reports it:
 
 Run 37 meets the aim at every corner. On this placement the builder made
 1,001 tree buffers at 0.30 ns against 689 at 0.20 ns, with 39 and 38 of
-them driving a single load, so the extra buffers are not padding. Why it
-built more and smaller branches was not analysed.
+them driving a single load, so the extra buffers are not padding. They are
+leaves, by the builder's own report at the clock-tree stage:
+
+::
+
+    0.20 ns   Leaf buffers 510   Path depth 9 - 12   Latency 3700.7 - 3955.4 ps, skew 254.7 ps
+              fanout 12:21, 13:22, 14:28, 15:38, 16:39, 17:30, 18:33, 19:37, 20:30 ...
+    0.30 ns   Leaf buffers 802   Path depth 9 - 11   Latency 3544.1 - 3893.2 ps, skew 349.1 ps
+              fanout 5:64, 6:102, 7:145, 8:73 ...
+
+The smaller leaves draw less: the sign-off's clock network power is
+10.02 mW against trial 37f's 10.44 mW. Why the builder splits its leaves
+at the wider limit was not traced further.
 
 5 Review and trial sign-off
 ===========================
@@ -249,8 +260,8 @@ and the block's clock script taking a configuration's skew limit):
   SRAM views and are estimates; IR takes the met5 pins as ideal sources.
 - Detailed routing of trial 37f and run 37 started with 1 and 3 tracks
   short at the route stage's global routing.
-- Why the builder made 1,001 tree buffers at 0.30 ns on run 37's
-  placement, against 689 at 0.20 ns, was not analysed.
+- Why the builder splits its leaves at the 0.30 ns limit (802 leaf
+  buffers against 510 at 0.20 ns on the same placement) was not traced.
 - Mutants 10 (the report reset's bypass stuck on) and 107 (the release
   inhibit behind a time mark) survive the sign-off bench and are caught by
   the derivative's own benches only.

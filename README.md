@@ -245,8 +245,9 @@ Open:
   on, and the release inhibit behind a time mark) survive the sign-off
   bench and are caught by the own benches only.
 - Detailed routing of run 37 started with 3 tracks short on three edges
-  of the route stage's global routing; why the builder made 1,001 tree
-  buffers at 0.30 ns, against 689 at 0.20 ns, was not analysed.
+  of the route stage's global routing, and why the tree builder splits its
+  leaves at the 0.30 ns limit (1,001 tree buffers against 689 at 0.20 ns,
+  with 0.42 mW less clock power) was not traced.
 - Every power and SRAM figure rests on the typical-only views and the
   stated 5 mW; IR takes the met5 pins as ideal sources.
 
