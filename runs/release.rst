@@ -428,6 +428,12 @@ made the derivative. It must rebuild the six released DEFs byte for byte
 derivative's to run 37's (1469a253), and every README figure is to be
 compared with it.
 
+The derivative's group of ``make signoff`` was run once on commit 73350a6
+in the build folder of run 37, to try the group before the release run:
+``signoff-deep`` passed in 39 minutes (SIGNOFF PASS, 31 checks, its record
+check within run 37's figures), ``deep-own-checks`` in 30 minutes, the
+long lock-step run among them, and ``check-deep-views`` in 10 seconds.
+
 A failed step of CI fails the whole run: with ``PLACEMENT_GOAL_NS=-1``
 set, ``check-placement-goal`` failed in the middle of the block's group,
 every other step still ran, and ``.ci/run`` exited 2 with ``make ci:
