@@ -723,6 +723,22 @@ module dfc_tb;
       $display("FIGURE cycles_per_pair %0.3f", real'(measure_end - measure_start) / real'(measure_events));
   endtask
 
+  // The full FIFO must leave at one word a report_clk cycle once the
+  // link is open again. Sampled before the edge's updates, as the result
+  // monitor samples.
+  task automatic check_link_drain();
+    int taken = 0;
+    repeat (4) @(posedge report_clk);
+    for (int cycle = 0; cycle < 200; cycle++) begin
+      @(posedge report_clk);
+      if (result_valid === 1'b1 && result_ready === 1'b1)
+        taken++;
+    end
+    $display("link drain: %0d words in 200 report cycles after the stall", taken);
+    if (taken < 200)
+      miss($sformatf("the link took %0d words in 200 report cycles after a stall, not one a cycle", taken));
+  endtask
+
   // The link stalls from a stated line, for 200 us in the stall case and
   // 80 us in the configuration case, while both streams keep offering.
   task automatic run_link_stall(input int cycles);
@@ -734,6 +750,7 @@ module dfc_tb;
     hold_link(cycles);
     $display("link stall ends %0.1f ns: %0d report cycles, %0d normal words taken meanwhile",
              $realtime, cycles, normal_sent - taken_before);
+    check_link_drain();
     wait_traffic();
     finish_results();
   endtask

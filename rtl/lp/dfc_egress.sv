@@ -255,14 +255,17 @@ module dfc_egress (
     .data_out (write_gray_report)
   );
 
-  // A read is issued only when the output register and the spare entry
-  // can hold every word already on its way, because the macro's read data
-  // is only valid up to the edge after the read.
+  // A read is issued only when at most one word stays in the output
+  // register and the spare entry after this edge, counting the word on
+  // its way and not the word that the link takes at this edge, because
+  // the macro's read data is only valid up to the edge after the read.
+  // With the link taking a word at every edge, a read is issued at every
+  // edge.
   assign fifo_empty        = read_pointer_gray == write_gray_report;
-  assign stage_count       = {1'b0, result_valid} + {1'b0, spare_valid} + {1'b0, read_pending};
+  assign result_take       = result_valid & result_ready;
+  assign stage_count       = {1'b0, result_valid & ~result_ready} + {1'b0, spare_valid} + {1'b0, read_pending};
   assign read_issue        = ~fifo_empty & (stage_count < 2'd2);
   assign read_pointer_next = read_pointer + {8'd0, read_issue};
-  assign result_take       = result_valid & result_ready;
   assign output_load       = ~result_valid | result_take;
 
   always_ff @(posedge report_clock or negedge read_reset_n) begin
