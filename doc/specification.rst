@@ -277,10 +277,15 @@ ensemble one walking and one being summed per context), so eight entries
 hold every one.
 
 The FIFO pointers are nine bits in Gray code, each passed to the other clock
-through a two-flop ``dfc_sync``. The read side issues a read only when the
-output register and a one-word spare register can take every word already
-requested, because the macro holds its read data only until the next rising
-edge. Back-pressure reaches the streams through the feature unit, the
+through a two-flop ``dfc_sync``. The macro holds its read data only until
+the next rising edge, so the read side has an output register and a
+one-word spare register, and it issues a read at an edge when the FIFO is
+not empty and at most one word stays in the two registers after that edge:
+the words in the output register that the link does not take at it, in
+the spare register and on their way from the read before, together fewer
+than two. While words wait and ``result_ready`` is high, a read is issued
+at every edge and the link takes one word every ``report_clk`` cycle.
+Back-pressure reaches the streams through the feature unit, the
 association's result queue and the pending register.
 
 2.7 Latency
