@@ -326,7 +326,7 @@ COMPACT_CHECK_SETTINGS = CHECKS_DIR=build/checks/compact OWN_DIR=build/checks/ow
 
 compact-own-checks: $(ECO_KIT_CHECK)
 	failed=""; \
-	for step in check-floorplan check-scan check-xprop-netlist check-clock-tree check-banned-cells check-spares check-equivalence; do \
+	for step in check-floorplan check-scan check-xprop-netlist check-clock-tree check-sram-slew check-banned-cells check-spares check-equivalence; do \
 	  $(MAKE) --no-print-directory $$step $(COMPACT_SETTINGS) $(COMPACT_CHECK_SETTINGS) || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "compact-own-checks: failed:$$failed"; exit 1; fi; \
@@ -411,7 +411,7 @@ FAST_CHECK_SETTINGS = CHECKS_DIR=build/checks/fast OWN_DIR=build/checks/own_fast
 
 fast-own-checks: $(ECO_KIT_CHECK)
 	failed=""; \
-	for step in check-placement-goal check-floorplan check-scan check-xprop-netlist check-clock-tree check-banned-cells check-equivalence check-pins; do \
+	for step in check-placement-goal check-floorplan check-scan check-xprop-netlist check-clock-tree check-sram-slew check-banned-cells check-equivalence check-pins; do \
 	  $(MAKE) --no-print-directory $$step $(FAST_SETTINGS) $(FAST_CHECK_SETTINGS) || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "fast-own-checks: failed:$$failed"; exit 1; fi; \
@@ -516,7 +516,7 @@ check-lp-gate-enables-fault: $(ECO_KIT_CHECK)
 .PHONY: lp-own-checks check-lp-views signoff-lp
 lp-own-checks: $(ECO_KIT_CHECK)
 	failed=""; \
-	for step in check-placement-goal check-floorplan check-scan check-xprop-netlist check-clock-tree check-banned-cells check-equivalence check-pins; do \
+	for step in check-placement-goal check-floorplan check-scan check-xprop-netlist check-clock-tree check-sram-slew check-banned-cells check-equivalence check-pins; do \
 	  $(MAKE) --no-print-directory $$step $(LP_SETTINGS) $(LP_CHECK_SETTINGS) || failed="$$failed $$step"; \
 	done; \
 	for step in check-lp-gate-enables check-lp-gate-enables-fault; do \
@@ -624,7 +624,7 @@ deep-case-bench-final:
 .PHONY: deep-own-checks check-deep-views signoff-deep
 deep-own-checks: $(ECO_KIT_CHECK) deep-sources
 	failed=""; \
-	for step in check-placement-goal check-floorplan check-scan check-xprop-netlist check-clock-tree check-banned-cells check-equivalence; do \
+	for step in check-placement-goal check-floorplan check-scan check-xprop-netlist check-clock-tree check-sram-slew check-banned-cells check-equivalence; do \
 	  $(MAKE) --no-print-directory $$step $(DEEP_SETTINGS) $(DEEP_CHECK_SETTINGS) || failed="$$failed $$step"; \
 	done; \
 	for step in check-deep-gate-enables check-deep-gate-enables-fault deep-lockstep-long deep-duty \
@@ -662,7 +662,7 @@ SIGNOFF_STEP_LOGS     := build/signoff_steps
 SIGNOFF_GROUP_deep        := signoff-deep deep-own-checks check-deep-views
 SIGNOFF_GROUP_lp          := signoff-lp lp-own-checks check-lp-views
 SIGNOFF_GROUP_block       := signoff-block check-scan check-xprop check-xprop-netlist check-clock-tree \
-                             check-floorplan check-views
+                             check-floorplan check-sram-slew check-sram-slew-fault check-views
 SIGNOFF_GROUP_fast        := signoff-fast fast-own-checks check-fast-views
 SIGNOFF_GROUP_compact     := signoff-compact compact-own-checks check-compact-views
 SIGNOFF_GROUP_compact_eco := signoff-compact-eco compact-eco-own-checks check-compact-eco-views

@@ -466,6 +466,55 @@ check-clock-tree-fault:
 	grep -q '^FAIL .*last clock pin of report_clk is reached at .* ns, over its aim of 0.001 ns' $(OWN_DIR)/clock_aim_fault/clock_tree.log
 	@echo "check-clock-tree-fault: the missing tree, the open clock pin, the spare flop with a free reset, a clock slew over its limit and a tree over its aim were found"
 
+# ----------------------------------------------------------------------
+# SRAM input slew
+# ----------------------------------------------------------------------
+
+# The largest slew at every input pin of every SRAM macro of a final
+# layout (address, data, mask, selects, write enable, clocks), at each of
+# the three corners on the views' extraction of that corner, against the
+# 0.5 ns that the specification holds the SRAM inputs to. A missing file,
+# a pin without a slew, an unconnected pin or a corner without its PASS
+# line fails. The fault connects 100 more cell inputs to one address net
+# of the block's final layout, which must fail at that pin.
+SRAM_SLEW_LIMIT ?= 0.5
+SRAM_SLEW_DEF   ?= $(BUILD)/final/$(BLOCK).def
+SRAM_SLEW_VIEWS ?= $(BUILD)/views
+SRAM_SLEW_SDC   ?= $(MODE_SDC_PREFIX)_func.sdc
+SRAM_SLEW_CORNERS = ss_100C_1v60:$(SLOW_LIBERTY):max tt_025C_1v80:$(TYPICAL_LIBERTY):nom \
+                    ff_n40C_1v95:$(FAST_LIBERTY):min
+
+# $(call sram_slew,CORNER,CELL_LIBERTY,SPEF,LOG,FAULT_LOAD)
+sram_slew = CHECK_LEFS="$(CHECK_LEFS)" SRAM_SLEW_DEF=$(SRAM_SLEW_DEF) SRAM_SLEW_CORNER=$(1) \
+    SRAM_SLEW_LIBERTY="$(2) $(MACRO_LIBERTY)" SRAM_SLEW_SPEF=$(3) SRAM_SLEW_SDC=$(SRAM_SLEW_SDC) \
+    SRAM_SLEW_LIMIT=$(SRAM_SLEW_LIMIT) SRAM_SLEW_FAULT_LOAD="$(5)" \
+    $(CHECK_OPENROAD) checks/sram_slew.tcl > $(4) 2>&1
+
+.PHONY: check-sram-slew check-sram-slew-fault
+check-sram-slew:
+	test -f $(SRAM_SLEW_DEF)
+	mkdir -p $(OWN_DIR)/sram_slew
+	rm -f $(OWN_DIR)/sram_slew/*.log
+	failed=0; \
+	for corner in $(SRAM_SLEW_CORNERS); do \
+	  name=$${corner%%:*}; rest=$${corner#*:}; liberty=$${rest%%:*}; spef=$(SRAM_SLEW_VIEWS)/$(BLOCK)_$${rest#*:}.spef; \
+	  if [ ! -f $$spef ]; then echo "FAIL sram slew: $$name $$spef is missing"; failed=1; continue; fi; \
+	  $(call sram_slew,$$name,$$liberty,$$spef,$(OWN_DIR)/sram_slew/$$name.log) || failed=1; \
+	  grep -q "^PASS sram slew: $$name " $(OWN_DIR)/sram_slew/$$name.log || failed=1; \
+	done; \
+	grep -h '^sram slew:\|^FAIL\|^PASS\|rror' $(OWN_DIR)/sram_slew/*.log; \
+	[ $$failed -eq 0 ]
+	@echo "check-sram-slew: every SRAM input of $(SRAM_SLEW_DEF) within $(SRAM_SLEW_LIMIT) ns at three corners"
+
+check-sram-slew-fault:
+	test -f $(SRAM_SLEW_DEF)
+	mkdir -p $(OWN_DIR)/sram_slew_fault
+	rm -f $(OWN_DIR)/sram_slew_fault/*.log
+	! $(call sram_slew,ss_100C_1v60,$(SLOW_LIBERTY),$(SRAM_SLEW_VIEWS)/$(BLOCK)_max.spef,$(OWN_DIR)/sram_slew_fault/ss_100C_1v60.log,100)
+	grep '^FAIL sram slew: ss_100C_1v60 .*/addr0\[0\] .* ns over the 0.500 ns limit' $(OWN_DIR)/sram_slew_fault/ss_100C_1v60.log
+	! grep -q '^PASS' $(OWN_DIR)/sram_slew_fault/ss_100C_1v60.log
+	@echo "check-sram-slew-fault: 100 more loads on one address net drive its SRAM pin over the limit, and the check fails there"
+
 # The same faulty layout against a slew limit below its clock buffers' own
 .PHONY: clock-slew-fault-run
 clock-slew-fault-run:

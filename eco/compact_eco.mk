@@ -148,6 +148,7 @@ COMPACT_ECO_CHECK_SETTINGS = $(COMPACT_CHECK_SETTINGS) KIT=$(COMPACT_ECO_BUILD)/
     SYNTH_NETLIST=$(COMPACT_ECO_BUILD)/synth/dfc.v SCAN_NETLIST=$(COMPACT_ECO_BUILD)/final/dfc.v \
     CLOCK_TREE_DEF=$(COMPACT_ECO_BUILD)/final/dfc.def CLOCK_TREE_SPEF=$(COMPACT_ECO_BUILD)/final/dfc.spef \
     CLOCK_TREE_FAST_SPEF=$(COMPACT_ECO_BUILD)/final/dfc_min.spef \
+    SRAM_SLEW_DEF=$(COMPACT_ECO_BUILD)/final/dfc.def SRAM_SLEW_VIEWS=$(COMPACT_ECO_VIEWS) \
     EQUIVALENCE_STAGES=$(COMPACT_ECO_BUILD)/synth/stages EQUIVALENCE_DEF=$(COMPACT_ECO_BUILD)/final/dfc.def \
     EQUIVALENCE_RTL="$(COMPACT_ECO_RTL)" BANNED_NETLIST=$(COMPACT_ECO_BUILD)/final/dfc.v \
     SIGNOFF_CONFIG=signoff/dfc_compact_eco.toml \
@@ -157,8 +158,8 @@ COMPACT_ECO_CHECK_SETTINGS = $(COMPACT_CHECK_SETTINGS) KIT=$(COMPACT_ECO_BUILD)/
 # The spares that the patch took, as the mapping recorded them
 compact_eco_used = $(shell sed -n 's/^\# used //p' $(COMPACT_ECO_BUILD)/patch/spares.tsv 2>/dev/null)
 
-COMPACT_ECO_STEPS := check-floorplan check-scan check-xprop-netlist check-clock-tree check-banned-cells \
-                     check-equivalence check-spares
+COMPACT_ECO_STEPS := check-floorplan check-scan check-xprop-netlist check-clock-tree check-sram-slew \
+                     check-banned-cells check-equivalence check-spares
 
 compact-eco-own-checks: $(ECO_KIT_CHECK)
 	test -f $(COMPACT_ECO_BUILD)/patch/spares.tsv

@@ -83,8 +83,9 @@ eco-check: $(ECO_TARGET) $(ECO_KIT_CHECK)
 # because a flow stage made with these settings would mix the two kits.
 .PHONY: eco-own-checks
 eco-own-checks: $(ECO_TARGET)
-	$(MAKE) --no-print-directory check-scan check-xprop-netlist check-clock-tree check-floorplan-def \
+	$(MAKE) --no-print-directory check-scan check-xprop-netlist check-clock-tree check-sram-slew check-floorplan-def \
 	    OWN_DIR=build/checks/own_eco CHECKS_DIR=build/checks/eco \
+	    SRAM_SLEW_DEF=$(ECO_DIR)/$(BLOCK).def SRAM_SLEW_VIEWS=$(ECO_DIR)/views \
 	    SCAN_NETLIST=$(ECO_DIR)/$(BLOCK).v PLACED_DEF=$(ECO_DIR)/$(BLOCK).def \
 	    CLOCK_TREE_DEF=$(ECO_DIR)/$(BLOCK).def CLOCK_TREE_SPEF=$(ECO_DIR)/$(BLOCK)_slow.spef \
 	    CLOCK_TREE_FAST_SPEF=$(ECO_DIR)/$(BLOCK)_fast.spef \

@@ -67,7 +67,7 @@ lef  = "build/dfc_deep/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[timing.macro_pin]]
 name   = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
-reason = "the SRAM views limit these pins to 0.04 ns, the end of their tables, which no cell meets; the flow holds them to 0.5 ns, the limit of the macros' other inputs, and the constraints to the cells' 1.5 ns"
+reason = "the SRAM views limit these pins to 0.04 ns, the end of their tables, which no cell meets; the flow holds them to 0.5 ns, the limit of the macros' other inputs, which the own SRAM slew check of make signoff measures on the final layout at every corner, and the constraints hold them to the cells' 1.5 ns"
 
 # ----------------------------------------------------------------------
 # Scan
