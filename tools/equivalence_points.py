@@ -10,9 +10,10 @@ folder that the project's equivalence check prepared (in/ref.v, in/net.v,
 job.yaml). The netlist is run as it is, with the gates of the patch that
 feed one register pin (a mend) applied alone, and with the whole patch.
 
-It passes when the netlist differs at exactly one point for each mend,
-each mend takes away its own point and no other, and the whole patch
-leaves the netlist equivalent to the RTL.
+It passes when the netlist differs at exactly the points of the mends
+(one each, or the count that a mend's label gives as LABEL:COUNT), each
+mend takes away its own points and no other, and the whole patch leaves
+the netlist equivalent to the RTL.
 """
 
 import argparse
@@ -62,21 +63,26 @@ def main():
     parser.add_argument("folder", help="folder of the equivalence check, with in/ref.v, in/net.v and job.yaml")
     parser.add_argument("--patch", required=True)
     parser.add_argument("--mend", action="append", required=True,
-                        help="LABEL=INSTANCE/PIN=PATTERN: the register pin whose gates mend the point PATTERN")
+                        help="LABEL[:COUNT]=INSTANCE/PIN=PATTERN: the pin whose gates mend the COUNT points "
+                             "(default 1) that PATTERN names")
     options = parser.parse_args()
 
     folder = Path(options.folder).resolve()
     job = (folder / "job.yaml").read_text()
     mends = []
+    points = {}
     for mend in options.mend:
         label, sink, pattern = mend.split("=", 2)
+        label, _, count = label.partition(":")
+        points[label] = int(count or 1)
         mends.append((label, [sink], pattern))
+    total = sum(points.values())
 
     failed = []
     status, count, named = run_case(folder, job, options.patch, "base", [])
     print("netlist as it is:     %s points differ, named: %s" % (count, ", ".join(named) or "none"))
-    if count != len(mends):
-        failed.append("the netlist differs at %s points, not %d" % (count, len(mends)))
+    if count != total:
+        failed.append("the netlist differs at %s points, not %d" % (count, total))
     for point in named:
         if not any(re.search(pattern, point) for _, _, pattern in mends):
             failed.append("the point %s differs, which no mend names" % point)
@@ -84,8 +90,8 @@ def main():
     for label, sinks, pattern in mends:
         status, count, named = run_case(folder, job, options.patch, label, sinks)
         print("%-20s  %s points differ, named: %s" % (label + " mended:", count, ", ".join(named) or "none"))
-        if count != len(mends) - 1:
-            failed.append("with %s mended, %s points differ, not %d" % (label, count, len(mends) - 1))
+        if count != total - points[label]:
+            failed.append("with %s mended, %s points differ, not %d" % (label, count, total - points[label]))
         for point in named:
             if re.search(pattern, point):
                 failed.append("with %s mended, %s still differs" % (label, point))
@@ -101,7 +107,8 @@ def main():
         print("FAIL equivalence points: %s" % message)
     if failed:
         return 1
-    print("equivalence points: the netlist differs at exactly the %d points of the patch" % len(mends))
+    print("equivalence points: the netlist differs at exactly the %d points of the patch's %d mends"
+          % (total, len(mends)))
     return 0
 
 
