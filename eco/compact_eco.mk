@@ -10,7 +10,15 @@
 # belongs to rev2-synth.
 COMPACT_ECO       := dfc_compact_eco
 COMPACT_ECO_BUILD := build/$(COMPACT_ECO)
-COMPACT_ECO_BASE  := build/dfc_compact/final
+
+# The base is run 33: the derivative as laid out before the result link's
+# read rule changed, rebuilt in a folder of its own from the derivative's
+# settings with the egress of that time (eco/rev2/base/dfc_egress.sv). The
+# patch makes the read rule of rtl/dfc_egress.sv on it with revision 2.
+COMPACT_ECO_BASE_BUILD    := build/dfc_compact_base
+COMPACT_ECO_BASE          := $(COMPACT_ECO_BASE_BUILD)/final
+COMPACT_ECO_BASE_RTL      := $(patsubst rtl/dfc_egress.sv,eco/rev2/base/dfc_egress.sv,$(RTL))
+COMPACT_ECO_BASE_SETTINGS  = $(COMPACT_SETTINGS) BUILD=$(COMPACT_ECO_BASE_BUILD) RTL="$(COMPACT_ECO_BASE_RTL)"
 COMPACT_ECO_FLOW  := flow/$(COMPACT_ECO)
 COMPACT_ECO_PATCH := eco/rev2/patch.txt
 
@@ -26,13 +34,17 @@ COMPACT_ECO_MAX_LAYER := met2
 # copies of the SRAM views, so that no rule here writes into the base.
 # The base's final database is taken as it stands (make -o), because its
 # own rules would check and could redo every stage of the base.
-COMPACT_ECO_SETTINGS = $(COMPACT_SETTINGS) KIT=$(COMPACT_ECO_BUILD)/kit -o $(COMPACT_ECO_BASE)/$(BLOCK).odb
+COMPACT_ECO_SETTINGS = $(COMPACT_ECO_BASE_SETTINGS) KIT=$(COMPACT_ECO_BUILD)/kit -o $(COMPACT_ECO_BASE)/$(BLOCK).odb
 
-.PHONY: compact-eco compact-eco-stages compact-eco-own-checks compact-eco-views check-compact-eco-views \
+.PHONY: compact-eco compact-eco-base compact-eco-stages compact-eco-own-checks compact-eco-views check-compact-eco-views \
         signoff-compact-eco check-compact-eco-base-differs check-compact-eco-ports
 
-compact-eco: $(ECO_KIT_CHECK)
+compact-eco: $(ECO_KIT_CHECK) compact-eco-base
 	$(MAKE) --no-print-directory compact-eco-stages $(COMPACT_ECO_SETTINGS)
+
+# The base's layout to GDS, by the derivative's own stages
+compact-eco-base: $(ECO_KIT_CHECK)
+	$(MAKE) --no-print-directory gds $(COMPACT_ECO_BASE_SETTINGS)
 
 compact-eco-stages: $(COMPACT_ECO_BUILD)/final/$(BLOCK).gds $(COMPACT_ECO_BUILD)/final/ports.rpt \
     $(COMPACT_ECO_BUILD)/final/ports_base.rpt
@@ -52,15 +64,16 @@ $(COMPACT_ECO_BUILD)/%: export ECO_MAX_LAYER = $(COMPACT_ECO_MAX_LAYER)
 # Patch gates onto spares, and the connection edits. The patch may touch
 # no more nets than the bound that the sign-off configuration gives as
 # nets_rerouted (signoff/dfc_compact_eco.toml), which it derives.
-COMPACT_ECO_NET_BOUND := 17
+COMPACT_ECO_NET_BOUND := 22
+COMPACT_ECO_HELD_ROUTING := met5
 
 $(COMPACT_ECO_BUILD)/patch/inputs.sum: $(COMPACT_ECO_BASE)/$(BLOCK).def $(COMPACT_ECO_PATCH) \
     $(COMPACT_ECO_FLOW)/map_spares.py FORCE
-	$(call stamp,net bound $(COMPACT_ECO_NET_BOUND))
+	$(call stamp,net bound $(COMPACT_ECO_NET_BOUND) held $(COMPACT_ECO_HELD_ROUTING))
 
 $(COMPACT_ECO_BUILD)/patch/edits.tsv: $(COMPACT_ECO_BUILD)/patch/inputs.sum
 	python3 $(COMPACT_ECO_FLOW)/map_spares.py --def $(COMPACT_ECO_BASE)/$(BLOCK).def --lef $(CELL_LEF) \
-	    --patch $(COMPACT_ECO_PATCH) --max-nets $(COMPACT_ECO_NET_BOUND) --edits $@.new \
+	    --patch $(COMPACT_ECO_PATCH) --max-nets $(COMPACT_ECO_NET_BOUND) --held-layers "$(COMPACT_ECO_HELD_ROUTING)" --edits $@.new \
 	    --report $(@D)/spares.tsv --resolved $(@D)/patch.txt > $(@D)/map.log \
 	    || { cat $(@D)/map.log; exit 1; }
 	mv $@.new $@
@@ -137,6 +150,9 @@ check-compact-eco-views:
 # The block's own checks on the ECO layout
 # ----------------------------------------------------------------------
 
+# The derivative's checks on the files of the base
+COMPACT_ECO_BASE_CHECK_SETTINGS = $(subst $(COMPACT_BUILD)/,$(COMPACT_ECO_BASE_BUILD)/,$(COMPACT_CHECK_SETTINGS))
+
 # Revision 2's sources, in the simulator's order
 COMPACT_ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/rev2/design.json"))["files"]))')
 
@@ -152,8 +168,9 @@ COMPACT_ECO_CHECK_SETTINGS = $(COMPACT_CHECK_SETTINGS) KIT=$(COMPACT_ECO_BUILD)/
     EQUIVALENCE_STAGES=$(COMPACT_ECO_BUILD)/synth/stages EQUIVALENCE_DEF=$(COMPACT_ECO_BUILD)/final/dfc.def \
     EQUIVALENCE_RTL="$(COMPACT_ECO_RTL)" BANNED_NETLIST=$(COMPACT_ECO_BUILD)/final/dfc.v \
     SIGNOFF_CONFIG=signoff/dfc_compact_eco.toml \
-    SPARE_DEF=$(COMPACT_ECO_BUILD)/final/dfc.def SPARE_PLAN=$(COMPACT_BUILD)/place/spares.tsv \
-    -o $(COMPACT_BUILD)/place/$(BLOCK).odb -o $(COMPACT_BUILD)/place/$(BLOCK).png
+    SPARE_DEF=$(COMPACT_ECO_BUILD)/final/dfc.def SPARE_PLAN=$(COMPACT_ECO_BASE_BUILD)/place/spares.tsv \
+    SCAN_CHAIN_REPORT=$(COMPACT_ECO_BASE_BUILD)/place/place.log \
+    -o $(COMPACT_ECO_BASE_BUILD)/place/$(BLOCK).odb -o $(COMPACT_ECO_BASE_BUILD)/place/$(BLOCK).png
 
 # The spares that the patch took, as the mapping recorded them
 compact_eco_used = $(shell sed -n 's/^\# used //p' $(COMPACT_ECO_BUILD)/patch/spares.tsv 2>/dev/null)
@@ -165,7 +182,7 @@ compact-eco-own-checks: $(ECO_KIT_CHECK)
 	test -f $(COMPACT_ECO_BUILD)/patch/spares.tsv
 	failed=""; \
 	for step in $(COMPACT_ECO_STEPS); do \
-	  $(MAKE) --no-print-directory $$step $(COMPACT_SETTINGS) $(COMPACT_ECO_CHECK_SETTINGS) \
+	  $(MAKE) --no-print-directory $$step $(COMPACT_ECO_BASE_SETTINGS) $(COMPACT_ECO_CHECK_SETTINGS) \
 	      SPARE_USED="$(compact_eco_used)" || failed="$$failed $$step"; \
 	done; \
 	for step in check-compact-eco-base-differs check-compact-eco-ports compact-eco-gatesim compact-eco-masks; do \
@@ -180,29 +197,38 @@ compact-eco-gatesim:
 	$(MAKE) --no-print-directory rev2-gatesim NETLIST=$(COMPACT_ECO_BUILD)/final/$(BLOCK).v
 
 # The base's final netlist against revision 2's RTL: equivalence must fail,
-# at the class bit's register and the two identity bits of the readback
-# register alone. Each is then mended by its own gates of the patch in a
-# copy of the netlist, which must take that point away and no other.
+# at the class bit's register, the two identity bits of the readback
+# register and the 20 points that the FIFO read drives (the read port's
+# select, read_pending and the read pointer in binary and Gray code)
+# alone. Each is then mended by its own gates of the patch in a copy of
+# the netlist, which must take those points away and no other.
 
 check-compact-eco-base-differs: $(ECO_KIT_CHECK)
 	test -f $(COMPACT_ECO_BUILD)/patch/patch.txt
 	rm -rf build/checks/compact_eco_base/equivalence
-	if $(MAKE) --no-print-directory check-equivalence $(COMPACT_SETTINGS) $(COMPACT_CHECK_SETTINGS) \
+	if $(MAKE) --no-print-directory check-equivalence $(COMPACT_ECO_BASE_SETTINGS) $(COMPACT_ECO_BASE_CHECK_SETTINGS) \
 	      KIT=$(COMPACT_ECO_BUILD)/kit CHECKS_DIR=build/checks/compact_eco_base EQUIVALENCE_RTL="$(COMPACT_ECO_RTL)" \
-	      -o $(COMPACT_BUILD)/place/$(BLOCK).odb -o $(COMPACT_BUILD)/place/$(BLOCK).png; then \
+	      -o $(COMPACT_ECO_BASE_BUILD)/place/$(BLOCK).odb -o $(COMPACT_ECO_BASE_BUILD)/place/$(BLOCK).png; then \
 	  echo "check-compact-eco-base-differs: the base netlist passed as revision 2"; exit 1; fi
 	python3 tools/equivalence_points.py build/checks/compact_eco_base/equivalence \
 	    --patch $(COMPACT_ECO_BUILD)/patch/patch.txt \
 	    --mend class='u_ensemble.result_word[29]$$_DFF_P_/D=u_ensemble\.result_word\[29\]' \
 	    --mend identity0='u_ingress.readback_data[0]$$_DFFE_PN0P_/D=u_ingress\.readback_data\[0\]' \
-	    --mend identity1='u_ingress.readback_data[1]$$_DFFE_PN0P_/D=u_ingress\.readback_data\[1\]'
+	    --mend identity1='u_ingress.readback_data[1]$$_DFFE_PN0P_/D=u_ingress\.readback_data\[1\]' \
+	    --mend read:20='u_egress._0570_/C=^u_egress\.(u_fifo\.u_macro\.csb1|read_pending\$$_DFF_PN0_:data|read_pointer(_gray)?\[[0-8]\]\$$_DFF_PN0_:data)$$'
 
 # Port slacks of the ECO against the base: a move of more than a
-# picosecond, the reports' last digit, fails
+# picosecond, the reports' last digit, fails. The result link's ports are
+# the patch's own: the read rule puts result_ready on the paths to the
+# FIFO read, and the output register's net and the words' nets beside it
+# are rerouted or gain neighbours, so theirs are reported and must stay
+# positive.
+COMPACT_ECO_CHANGED_PORTS := ^result_(ready|valid|data\[[0-9]+\])$$
+
 check-compact-eco-ports:
 	test -f $(COMPACT_ECO_BUILD)/final/ports_base.rpt
 	test -f $(COMPACT_ECO_BUILD)/final/ports.rpt
-	python3 $(COMPACT_ECO_FLOW)/port_moves.py --tolerance 0.001 \
+	python3 $(COMPACT_ECO_FLOW)/port_moves.py --tolerance 0.001 --changed '$(COMPACT_ECO_CHANGED_PORTS)' \
 	    $(COMPACT_ECO_BUILD)/final/ports_base.rpt $(COMPACT_ECO_BUILD)/final/ports.rpt
 
 # ----------------------------------------------------------------------

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # dfc_compact_eco.toml
-# Sign-off of revision 2, a metal-only ECO on dfc_compact
+# Sign-off of revision 2, a metal-only ECO on the derivative's run 33
 # ----------------------------------------------------------------------
 
 include = "signoff/dfc_compact.limits.toml"
@@ -8,7 +8,9 @@ design  = "eco/rev2/design.json"
 name    = "dfc_compact_eco"
 
 # The reference netlist is the synthesis of the revision 2 RTL. The layout
-# is the derivative's routed base with the patch on its spare cells.
+# is the derivative's routed base of run 33, rebuilt from the egress of
+# that time, with the patch on its spare cells: revision 2 and the result
+# link's read rule.
 [files]
 synth = "build/dfc_compact_eco/synth/dfc.v"
 def   = "build/dfc_compact_eco/final/dfc.def"
@@ -55,7 +57,7 @@ rcx  = "build/kit_update/rules.openrcx.sky130A.min.calibre"
 # via's li1 square counts as a new li1 shape here although it lies inside
 # the pin's own li1.
 [frozen]
-start  = "build/dfc_compact/final/dfc.def"
+start  = "build/dfc_compact_base/final/dfc.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["met4", "via3", "met5", "via4"]
 
@@ -67,16 +69,19 @@ max    = 0
 # A net is rerouted where the patch touches it: the output net of each
 # spare taken, each existing net that gains a spare input (the index 6
 # select or the two nets that rebuild it, the register read load, the
-# paired flag), each register D net that hands its pin to a spare, and the
-# tie net of each spare group used, whose wire reached the inputs that
-# leave it. The patch (eco/rev2/patch.txt) takes at most 7 spares, and
-# with up to 4 nets that gain an input, the 3 D nets and the tie nets of
-# at most 3 groups that is 17 nets. The mapping counts its own nets and
-# stops over this bound (COMPACT_ECO_NET_BOUND in eco/compact_eco.mk). The spares used are checked by the spare cell
-# check of the block's own checks, since no figure here counts them.
+# paired flag, result_ready and result_valid), each net that hands a pin
+# to a spare (the 3 register D nets and result_valid at the read count's
+# maj3), and the tie net of each spare group used, whose wire reached the
+# inputs that leave it. The patch (eco/rev2/patch.txt) takes at most 8
+# spares, and with up to 6 nets that gain an input, 4 that lose a pin
+# (result_valid counted again) and the tie nets of at most 4 groups that
+# is 22 nets. The mapping counts its own nets and stops over this bound
+# (COMPACT_ECO_NET_BOUND in eco/compact_eco.mk). The spares used are
+# checked by the spare cell check of the block's own checks, since no
+# figure here counts them.
 [[goal]]
 figure = "nets_rerouted"
-max    = 17
+max    = 22
 
 # ----------------------------------------------------------------------
 # Modes

@@ -1,6 +1,7 @@
 # ----------------------------------------------------------------------
 # patch.txt
-# Revision 2 as spare gates on the base layout's nets
+# Revision 2 and the result link's read rule as spare gates on the base
+# layout's nets
 # ----------------------------------------------------------------------
 #
 # Each gate line names a spare cell type, the net that its output drives
@@ -72,3 +73,18 @@ sink u_ingress.readback_data[0]$_DFFE_PN0P_/D  u_ingress._0267_  eco_readback0
 gate bit1_n     nor2  Y=eco_readback1_n   A=u_ingress._0272_  B=eco_identity_read
 gate bit1       inv   Y=eco_readback1     A=eco_readback1_n
 sink u_ingress.readback_data[1]$_DFFE_PN0P_/D  u_ingress._0272_  eco_readback1
+
+# ----------------------------------------------------------------------
+# Result link read rule
+# ----------------------------------------------------------------------
+
+# u_egress._0570_ is the maj3 of read_pending, spare_valid and
+# result_valid that holds back the FIFO read while two of them are set.
+# The read rule of rtl/dfc_egress.sv counts result_valid only while the
+# link does not take it at the edge, result_valid AND NOT result_ready,
+# which a mux makes in one cell with its A1 on the tie. Both signals are
+# taken where the base's nor2b _0839_ reads them, and result_valid is
+# net177 in the base, the register's output net.
+
+gate read_count mux2  X=eco_read_count    S=@u_egress._0839_/A  A0=@u_egress._0570_/C  A1=tie
+sink u_egress._0570_/C  net177  eco_read_count
