@@ -165,7 +165,8 @@ for the synchronizers to assert on the slower clock, the time both FIFO
 sides must spend in reset together, and a margin. Both clocks must run
 while a reset is asserted, because the synchronizers and the clears act
 only on clock edges. A transfer may be presented in the first cycle after a
-reset ends, and it is accepted within three cycles of the port's clock.
+reset ends, and it is transferred at the latest at the fifth rising edge
+of the port's clock after the reset ends.
 
 3.3 Modes and scan
 ------------------
@@ -1048,8 +1049,8 @@ grid keeps 2.92% of the supply as for the block (section 6.3).
 
 The two grades have the same RTL, so the ``identity`` register reads the
 same value in both, and software cannot tell them apart and does not need
-to: their function is the same at any ``core_clk`` up to the grade's
-frequency. A chip tells them apart by the views that it integrates, whose
+to: their function is the same, and ``core_clk`` may run at any frequency
+from 40 MHz up to the grade's. A chip tells them apart by the views that it integrates, whose
 manifest names the configuration (``"configuration": "dfc_fast"``), and by
 the clock that it gives the block. The grade is signed off at 11.111 ns
 only. At a longer period every setup check of the grade gains time and no

@@ -205,7 +205,8 @@ Code    Revision  Class
 ======  ========  =====================================================
 
 ``age_limit`` is 18 bits wide, so L is below a quarter of the time wrap
-(2^18). A write of a value of 2^18 or more stores 262143. Time stamps
+(2^18). A write of a value of 2^18 or more stores 262143. Every other
+register stores the low bits of the write data. Time stamps
 advance by at most 2^16 between words of one stream, because the front
 end sends time marks, so a window candidate is always aged out before its
 time difference can pass half a wrap and alias.
@@ -273,9 +274,11 @@ The window has 64 slots. Released events are written to the slots in ring
 order: the k-th release after a core reset goes to slot k mod 64 and
 replaces what that slot held. A clear does not move the ring position.
 
-A slot is aged when R - A > L, with A its aligned time. An aged slot is
-cleared at the next scan, which every normal event and every normal time
-mark makes, and never wins.
+A slot is aged when R - A > L, with A its aligned time. Every normal event
+and every normal time mark scans the window, and its scan clears the slots
+that its own time ages, with L as it stands then. An aged slot never wins.
+After an ``age_limit`` write, whether a slot that an earlier scan found
+aged can still pair is free.
 
 4.4 Association
 ---------------
@@ -300,8 +303,9 @@ not consumed: one oblique event can pair with several normal events.
 --------------------
 
 Pairing is exact when every oblique event reaches the block before the
-normal events whose gate it falls into, and both streams deliver time stamps
-in time order. The adjacent front end delivers them so. When an oblique
+normal events whose time gate it falls into, at most 64 oblique events fall
+inside the time gate of any one normal event, and both streams deliver time
+stamps in time order. The adjacent front end delivers them so. When an oblique
 event arrives after the scan of a normal event that it could pair with has
 started, whether it is seen is free. Scans never wait for a time mark on the
 oblique stream.
@@ -391,6 +395,11 @@ FIFO write and read                The Gray pointers keep them on different
                                    pointer has crossed.
 Results against readback words     Never at the egress together, because a
                                    packet waits for the pipeline to drain.
+Status read against discards       The read counts every normal-stream discard
+                                   before it and none after it. An oblique
+                                   discard is counted when it leaves the
+                                   oblique skid buffer, so a read can miss one
+                                   that waits there behind a held event.
 Full delay line, normal waiting    The oblique stream stops. No forced release.
 Full delay line, nothing waiting   The oldest entry is released regardless of
                                    its time.
@@ -407,7 +416,8 @@ by a two-flop synchronizer that asserts and releases on that clock, and a
 domain is in reset while its synchronized reset is low. Every register of the
 domain is cleared from that signal, so no register changes between clock
 edges. Ready and valid outputs are low while the logic behind them is in
-reset, and no transfer is accepted then.
+reset, and no transfer is accepted then. A sender may withdraw a presented
+word while the port's domain is in reset.
 
 ======================  ===================================================
 Reset                   Effect
@@ -417,8 +427,10 @@ Reset                   Effect
                         the write side of the result FIFO. The read side of
                         the FIFO is emptied through its copy of the core
                         reset. A word already presented on the result link
-                        stays until it is taken. Node tables keep their
-                        contents.
+                        stays until it is taken. Up to three more words of
+                        the old stream may follow the presented word, in
+                        order, before the read side is emptied. Node tables
+                        keep their contents.
 ``report_rst_n`` alone  Clears the result link output (``result_valid``
                         falls) and the read side of the FIFO. The write side
                         is emptied through its copy of the report reset, and
@@ -436,17 +448,22 @@ the synchronized reset of each port's clock and in test mode.
 7.2 Minimum length
 ------------------
 
-A reset pulse must be at least 160 ns long (eight ``report_clk`` cycles). A
+A reset pulse must be at least 160 ns long (eight ``report_clk`` cycles)
+with ``core_clk`` anywhere from 40 MHz up to the grade's frequency. A
 synchronizer takes up to three cycles of its clock to assert its output
 (two stages and the sampling edge), which is 60 ns on ``report_clk`` and
-37.5 ns on ``core_clk``. The FIFO sides must then hold their pointers in
-reset together for at least one cycle of each clock before either leaves,
-which takes up to three more ``report_clk`` cycles, and the remaining two
-cycles are margin. Both clocks must run during a reset.
+37.5 ns on ``core_clk`` at 80 MHz. The FIFO sides must then hold their
+pointers in reset together for at least one cycle of each clock before
+either leaves, which takes up to three more cycles of the slower clock, and
+the rest is margin: two ``report_clk`` cycles while ``core_clk`` is the
+faster clock, and 10 ns with ``core_clk`` at 40 MHz, where its six cycles
+take 150 ns (dfc specification, section 4.2). Both clocks must run during a
+reset. Outside a reset either clock may stop, and the block continues when
+it runs again.
 
 A transfer may be presented in the first cycle after a reset ends. It is
-accepted once the synchronized reset has released, which takes up to three
-cycles of the port's clock.
+transferred at the latest at the fifth rising edge of the port's clock
+after the reset ends.
 
 8 Throughput
 ============
@@ -456,6 +473,16 @@ The block classifies one normal event every eight ``core_clk`` cycles
 result link takes words as they come. A configuration packet stalls the
 normal stream until the pipeline has drained, about 40 cycles. The result
 FIFO holds 256 words, which covers 25.6 us of a stalled link at full rate.
+The link takes one word at every ``report_clk`` edge while words wait and
+``result_ready`` is high.
+
+With no back-pressure and release caught up, the classification word of a
+normal event is written into the FIFO 42 or 43 ``core_clk`` cycles after
+the edge at which ``normal_data`` is accepted, and it is on
+``result_data`` with ``result_valid`` high from the fourth rising edge of
+``report_clk`` after that write, or the fifth when the write pointer's
+synchronizer takes a cycle more. At 80 and 50 MHz that is 585 to 637.5 ns
+from acceptance (dfc specification, section 2.7).
 
 9 90 MHz grade
 ==============
@@ -478,8 +505,8 @@ synchronizer
 Stalled link covered by the FIFO           25.6 us        22.8 us
 =========================================  =============  =============
 
-The minimum reset length stays 160 ns, because the ``report_clk`` side
-sets it.
+The minimum reset length stays 160 ns (section 7.2). ``core_clk`` may run
+at any frequency from 40 MHz up to the grade's.
 
 10 1,024-event derivative
 =========================

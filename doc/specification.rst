@@ -306,7 +306,14 @@ FIFO write                         39 or 40
 =================================  ==============
 
 The word then takes two or three ``report_clk`` cycles for its write pointer
-to cross, one cycle for the read and one for the output register.
+to cross, one cycle for the read and one for the output register, so it is
+presented from the fourth or fifth rising edge of ``report_clk`` after the
+FIFO write. At the ports, with release caught up, the scan of a normal event
+starts three cycles after the edge at which ``normal_data`` is accepted (the
+ingress head register, the association's pending register and the scan
+start), so the FIFO write follows acceptance by 42 or 43 cycles, 525 to
+537.5 ns at 80 MHz. Over 60 to 100 ns more at 50 MHz, the word is presented
+585 to 637.5 ns after acceptance.
 
 2.8 Throughput and buffer sizes
 -------------------------------
@@ -449,8 +456,24 @@ Minimum length                                 8 report_clk     160
 =============================================  ===============  ============
 
 The 60 ns of assertion also covers the 37.5 ns (three cycles) on
-``core_clk``. Both clocks must run during a reset, because the synchronizers
-and the clears act only on clock edges.
+``core_clk``. When ``core_clk`` is the slower clock, the same terms fall on
+its cycles: three to assert and three for the overlap and the release skew,
+six cycles without margin. That is 150 ns at 40 MHz, inside the 160 ns with
+10 ns of margin, and it would pass 160 ns below 37.5 MHz, so ``core_clk``
+may run from 40 MHz up to the grade's frequency with the 160 ns reset. The
+FIFO adds no higher floor: the macro completes a write within half a
+``core_clk`` period of the edge that moves the write pointer, and the read
+of that entry comes at least two ``report_clk`` cycles (40 ns) later, which
+holds above 12.5 MHz. Both clocks must run during a reset, because the
+synchronizers and the clears act only on clock edges.
+
+After ``core_rst_n`` asserts, the read side runs until its copy of the core
+reset asserts, up to three ``report_clk`` edges later. At each of those
+edges the link can take the presented word and the output register load
+the next from the spare register or the pending read, so up to three more
+words of the old stream follow the presented word, in order, before the
+read side is emptied. The output register is not cleared by the core
+reset, so the last of them stays until it is taken.
 
 Node tables keep their contents through either reset, and the configuration
 registers return to their reset values.
