@@ -388,7 +388,7 @@ check-fast-pins-fault: fast-signoff-early
 	$(MAKE) --no-print-directory check-pins-fault PIN_FAULT_DEF=$(FAST_BUILD)/place/$(BLOCK).def \
 	    PIN_FAULT_LEF=$(VIEWS_FAULT_CASE)/views/dfc.lef PIN_FAULT_PIN=core_clk CHECKS_DIR=$(CHECKS_DIR)/fast
 
-# The grade's placed outline and pins against run 30's, from the committed
+# The grade's placed outline and pins against run 38's, from the committed
 # excerpt of its DEF, for CI
 check-fast-pins-placed: fast-signoff-early
 	$(MAKE) --no-print-directory check-pins-excerpt PIN_EXCERPT_DESIGN=$(FAST_BUILD)/place/$(BLOCK).def
@@ -397,7 +397,7 @@ check-fast-pins-placed: fast-signoff-early
 # utilization at placement, scan shift through every chain, four-state
 # reset on the final netlist, clock trees, no banned cell, the final
 # netlist against the grade's RTL, and the outline, pins and LEF view
-# against the block's run 30
+# against the block's run 38
 FAST_CHECK_SETTINGS = CHECKS_DIR=build/checks/fast OWN_DIR=build/checks/own_fast \
     PLACED_DEF=$(FAST_BUILD)/place/dfc.def SYNTH_NETLIST=$(FAST_BUILD)/synth/dfc.v \
     SCAN_NETLIST=$(FAST_BUILD)/final/dfc.v SCAN_CHAIN_REPORT=$(FAST_BUILD)/place/place.log \
@@ -468,7 +468,7 @@ lp-signoff-bench:
 include tb_lp/lp_bench.mk
 
 # The pin check's planted faults on the revision's placement, and its
-# placed outline and pins against run 30's from the committed excerpt, for
+# placed outline and pins against run 38's from the committed excerpt, for
 # CI, as for the grade
 .PHONY: check-lp-pins-fault check-lp-pins-placed
 check-lp-pins-fault: lp-signoff-early
@@ -482,7 +482,7 @@ check-lp-pins-placed: lp-signoff-early
 # floorplan, pins and utilization at placement, scan shift through every
 # chain, four-state reset on the final netlist, clock trees, no banned
 # cell, the final netlist against the revision's RTL, the outline, pins and
-# LEF view against run 30, and the lock-step comparison with the frozen RTL
+# LEF view against run 38, and the lock-step comparison with the frozen RTL
 LP_CHECK_SETTINGS = CHECKS_DIR=build/checks/lp OWN_DIR=build/checks/own_lp \
     PLACED_DEF=$(LP_BUILD)/place/dfc.def SYNTH_NETLIST=$(LP_BUILD)/synth/dfc.v \
     SCAN_NETLIST=$(LP_BUILD)/final/dfc.v SCAN_CHAIN_REPORT=$(LP_BUILD)/place/place.log \
@@ -586,7 +586,7 @@ include tb_deep/mutants.mk
 # floorplan, pins and utilization at placement, scan shift through every
 # chain, four-state reset on the final netlist, clock trees, no banned
 # cell and the final netlist against the derivative's RTL. Its pins are
-# its own, so it has no pin check against run 30. The clock tree check
+# its own, so it has no pin check against run 38. The clock tree check
 # reports core_clk against the clock plan's aim (specification, section
 # 14.6) and fails where it is missed.
 DEEP_CHECK_SETTINGS = CHECKS_DIR=build/checks/deep OWN_DIR=build/checks/own_deep \
