@@ -477,11 +477,10 @@ The link takes one word at every ``report_clk`` edge while words wait and
 ``result_ready`` is high.
 
 With no back-pressure and release caught up, the classification word of a
-normal event is written into the FIFO 42 or 43 ``core_clk`` cycles after
-the edge at which ``normal_data`` is accepted, and it is on
+normal event is written into the FIFO at the 41st or 42nd ``core_clk``
+edge after the edge at which ``normal_data`` is accepted, and it is on
 ``result_data`` with ``result_valid`` high from the fourth rising edge of
-``report_clk`` after that write, or the fifth when the write pointer's
-synchronizer takes a cycle more. At 80 and 50 MHz that is 585 to 637.5 ns
+``report_clk`` after that write. At 80 and 50 MHz that is 572.5 to 605 ns
 from acceptance (dfc specification, section 2.7).
 
 9 90 MHz grade

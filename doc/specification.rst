@@ -307,13 +307,13 @@ FIFO write                         39 or 40
 
 The word then takes two or three ``report_clk`` cycles for its write pointer
 to cross, one cycle for the read and one for the output register, so it is
-presented from the fourth or fifth rising edge of ``report_clk`` after the
-FIFO write. At the ports, with release caught up, the scan of a normal event
-starts three cycles after the edge at which ``normal_data`` is accepted (the
-ingress head register, the association's pending register and the scan
-start), so the FIFO write follows acceptance by 42 or 43 cycles, 525 to
-537.5 ns at 80 MHz. Over 60 to 100 ns more at 50 MHz, the word is presented
-585 to 637.5 ns after acceptance.
+presented from the fourth rising edge of ``report_clk`` after the edge of
+the FIFO write, 60 to 80 ns at 50 MHz. At the ports, with release caught
+up, the event goes from the ingress head register into the association's
+pending register at the first ``core_clk`` edge after the one that accepts
+it from ``normal_data``, and cycle 0 of the table begins there. The FIFO
+write then comes at the 41st or 42nd edge after acceptance, 512.5 to 525 ns
+at 80 MHz, and the word is presented 572.5 to 605 ns after acceptance.
 
 2.8 Throughput and buffer sizes
 -------------------------------
@@ -1868,8 +1868,12 @@ every other field and register are those of revision 1.
 
 The frozen RTL, testbench, model and cases stay as they are, so that make
 still rebuilds the released databases. Revision 2 is made as a metal-only
-ECO on the layout of the compact derivative, in the sign-off configuration
-``dfc_compact_eco``. The function side stands as patches in ``eco/rev2``,
+ECO in the sign-off configuration ``dfc_compact_eco``, on run 33: the
+derivative's layout as it stood before the read rule of section 2.6,
+which ``make compact-eco`` rebuilds byte for byte in its own folder from
+the egress of that time (``eco/rev2/base/dfc_egress.sv``). The same ECO
+makes that read rule on it, so the revision reads the FIFO as the block
+does. The function side stands as patches in ``eco/rev2``,
 which ``make rev2`` applies to a copy in ``build/rev2``. The table lists
 them.
 
@@ -1901,15 +1905,16 @@ names the patched copies for the sign-off command.
 
 ``make rev2-synth`` synthesizes the patched RTL with the derivative's own
 settings on the updated kit into ``build/dfc_compact_eco/synth``. It gives
-19,499 cells against 19,498. The same synthesis of the frozen RTL gives the
-derivative's netlist byte for byte, yet the patched netlist is numbered
-afresh and partly restructured far from the change, so the two are compared
-by function. Every input pin of a register, clock gate or macro and every
-output port is an end point, 22,520 in each netlist. Their cones are
-simulated with 8,192 random patterns, and the 5,688 cones that are built
-differently but simulate alike are proven equal by an SMT solver. Exactly
-three end points change, which the table lists with the derivative's
-netlist names. These are the points that the ECO must reach.
+19,556 cells against the 19,441 of the derivative's own synthesis (run
+40). The same synthesis of the frozen RTL gives the derivative's netlist
+byte for byte, yet the patched netlist is numbered afresh and partly
+restructured far from the change, so the two are compared by function.
+Every input pin of a register, clock gate or macro and every output port
+is an end point, 22,520 in each netlist. Their cones are simulated with
+8,192 random patterns, and the 6,860 cones that are built differently but
+simulate alike are proven equal by an SMT solver. Exactly three end points
+change, which the table lists with the names of run 33, the base of the
+ECO, where the patch reaches them.
 
 =======================================  =====================================  ==========================================
 End point                                Revision 2                             Derivative's netlist
@@ -1949,36 +1954,42 @@ Target                                     Design                       Result
 ``rev2-bench-frozen``                      Frozen RTL                   12 of 12 fail at the two items alone, with
                                                                         1,047 class misses and 28 identity misses.
 ``rev2-gatesim NETLIST=...``               Patched synthesized netlist  12 of 12 pass.
-``rev2-gatesim-base``                      Layout netlist of run 33     12 of 12 fail at the two items alone.
-``compact-eco-gatesim``                    Final netlist of run 34      12 of 12 pass.
+``rev2-gatesim-base``                      Layout netlist of run 40     12 of 12 fail at the two items alone.
+``compact-eco-gatesim``                    Final netlist of run 41      12 of 12 pass.
 Sign-off, lock, design and bench groups    ``eco/rev2/design.json``     PASS, 16 of 16 bench items.
 =========================================  ===========================  =============================================
 
-Equivalence checking proves the final netlist of the ECO (run 34) equal to
+Equivalence checking proves the final netlist of the ECO (run 41) equal to
 the patched RTL, in the project's own check and in the sign-off's. It also
-finds the base netlist of run 33 unequal to the patched RTL at exactly the
-three end points of section 11.2, and each point goes away when the gates
-of the patch that feed it are added to a copy of the base netlist, and only
-that point (``make check-compact-eco-base-differs``).
+finds the base netlist of run 33 unequal to the patched RTL at exactly 23
+points: the three end points of section 11.2, and the 20 that the FIFO
+read drives under the new read rule (the read port's select,
+``read_pending`` and the nine bits of the read pointer in binary and in
+Gray code). Each group goes away when the gates of the patch that feed it
+are added to a copy of the base netlist, and only that group (``make
+check-compact-eco-base-differs``).
 
 11.4 ECO on the spare cells
 ---------------------------
 
-The patch (``eco/rev2/patch.txt``) writes the change as six gates on the
-base's nets. The class bit's register takes the compare through a mux
-whose other input stays on its group's tie, so the register reads the
-compare while ``total_paired`` is high and 0 otherwise. For the identity,
-the register-read load and the index 6 select are taken where they enter
-the bit 0 gates beside the readback registers. Their AND, X, forces bit 0
-to 0 through a second mux and bit 1 to 1 through a NOR and an inverter,
-while the table reads and the hold of the readback register pass as
-before. The index 6 select is the and4b net of the base, unless that net
-runs on met4, in which case the patch rebuilds it from two other decode
-nets. A script maps each gate onto the nearest free spare of its type,
-repeats until no gate moves, and stops if a net of the patch runs on met4
-or the nets would pass the bound below. The table gives the spares that
-run 34 takes, with the Manhattan distance from the spare to the farthest
-pin of the nets that it joins.
+The patch (``eco/rev2/patch.txt``) writes revision 2 as six gates on the
+base's nets, and the read rule as a seventh. The class bit's register takes
+the compare through a mux whose other input stays on its group's tie, so the
+register reads the compare while ``total_paired`` is high and 0 otherwise.
+For the identity, the register-read load and the index 6 select are taken
+where they enter the bit 0 gates beside the readback registers. Their AND,
+X, forces bit 0 to 0 through a second mux and bit 1 to 1 through a NOR and
+an inverter, while the table reads and the hold of the readback register
+pass as before. The read rule takes ``result_valid`` into the maj3 that
+holds back the FIFO read through a mux whose S input is ``result_ready`` and
+whose other input stays on the tie, so it counts the output register only
+while the link does not take its word. The index 6 select is the and4b net
+of the base, unless that net runs on met4, in which case the patch rebuilds
+it from two other decode nets. A script maps each gate onto the nearest free
+spare of its type, repeats until no gate moves, and stops if a net of the
+patch runs on met4 or the nets would pass the bound below. The table gives
+the spares that run 41 takes, with the Manhattan distance from the spare to
+the farthest pin of the nets that it joins.
 
 =====================  =========  =====================  ============
 Spare                  Gate       Group                  Farthest pin
@@ -1989,33 +2000,38 @@ Spare                  Gate       Group                  Farthest pin
 ``spare_43_mux2_1_0``  Bit 0      43                     72.1 um
 ``spare_43_nor2_1_2``  Bit 1      43                     67.4 um
 ``spare_43_inv_2_2``   Bit 1      43                     80.0 um
+``spare_59_mux2_1_0``  Read rule  59                     111.4 um
 =====================  =========  =====================  ============
 
 **Nets rerouted.** A net is rerouted where the patch touches it: the
 output net of each spare taken, each existing net that gains a spare
-input, each register input net that hands its pin to a spare, and the tie
-net of each group used. The patch takes at most seven spares (with the
-rebuilt select), four nets can gain an input and three lose a register
-pin, and the spares come from at most three groups, so the bound is 17.
-Run 34 reroutes 14: six new nets, three that gain an input, three that
-lose a register pin and two tie nets.
+input, each net that hands a pin to a spare, and the tie net of each group
+used. The patch takes at most eight spares (with the rebuilt select), six
+nets can gain an input and four lose a pin (``result_valid`` does both,
+counted twice here), and the spares come from at most four groups, so the
+bound is 22. Run 41 reroutes 18: seven new nets, five that gain an input,
+four that lose a pin and three tie nets, with ``result_valid`` among both
+kinds.
 
 **Routing and masks.** The changed nets are routed in a session where
 every other net is held as fixed wiring, and their wires are spliced into
 the edited layout. New wire stays on met1 and met2, because new met3 wire
 beside the clock trees' met3 moved clock arrivals by up to 4 ps and every
 port slack by 2 ps. Two nets that gain an input and had met3 wire are
-rerouted whole on met1 and met2, so met3 loses 180.8 um and gains none.
-Met1 gains 689.9 um and met2 592.9 um. A comparison of the two GDS files
-by layer finds six masks changed: mcon, met1, via, met2, via2 and met3.
+rerouted whole on met1 and met2, so met3 loses 75.5 um2 of wire and gains
+none, while met1 gains a net 148.3 um2 and met2 89.0 um2 (``make
+compact-eco-masks`` on run 41). A comparison of the two GDS files by layer
+finds six masks changed: mcon, met1, via, met2, via2 and met3.
 li1 differs only by the li1 squares of new vias inside the cells' own li1
 pins, so its mask is unchanged, and via3, met4, via4, met5 and every base
 layer are unchanged.
 
-**Timing.** The ECO leaves setup at +0.426 ns and moves hold at
-ff_n40C_1v95 from +0.1016 to +0.1013 ns (sign-off of runs 33 and 34).
-Every setup and hold slack of the 188 ports stays within 1 ps of the base
-(``make check-compact-eco-ports``).
+**Timing.** The ECO leaves setup at +0.426 ns and hold at ff_n40C_1v95 at
++0.101 ns (sign-off of run 41). The read rule puts ``result_ready`` on the
+paths to the FIFO read, whose setup slack goes from 6.836 to 2.338 ns, and
+moves ``result_valid`` by 0.115 ns and six bits of ``result_data`` by 2 to
+3 ps. Every setup and hold slack of the other 154 ports stays within 1 ps
+of the base (``make check-compact-eco-ports``).
 
 12 90 MHz grade
 ===============
