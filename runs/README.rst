@@ -123,6 +123,18 @@ Run  Stage       WNS ns   TNS ns   Hold   Overflow  DRC    Area um2 (util)      
 37   cts         +0.348   0.000    0.100  n/m       n/r    n/m (44%)            `release_1_7.rst`_
 37   final       +0.438   0.000    0.101  3         0      n/m (45%)            `release_1_7.rst`_
 37   sign-off    +0.554   0.000    0.099  3         0      400,454 (44.5%)      `release_1_7.rst`_
+38   final       +0.634   0.000    0.110  15        0      n/m (44%)            `release_1_8.rst`_
+38   sign-off    +0.663   0.000    0.103  15        0      387,997 (44.3%)      `release_1_8.rst`_
+39   ECO         +0.587   0.000    0.095  n/m       0      388,230 (44.3%)      `release_1_8.rst`_
+40   final       +0.451   0.000    0.102  1,001     0      n/m (64%)            `release_1_8.rst`_
+40   sign-off    +0.570   0.000    0.090  1,001     0      409,087 (64.3%)      `release_1_8.rst`_
+41   ECO         +0.426   0.000    0.101  n/m       0      402,853 (64.2%)      `release_1_8.rst`_
+42   final       +0.753   0.000    0.104  14        0      n/m (44%)            `release_1_8.rst`_
+42   sign-off    +0.804   0.000    0.072  14        0      397,882 (44.4%)      `release_1_8.rst`_
+43   final       +0.511   0.000    0.117  32        0      n/m (44%)            `release_1_8.rst`_
+43   sign-off    +0.541   0.000    0.106  32        0      394,597 (44.4%)      `release_1_8.rst`_
+44   final       +0.722   0.000    0.107  4         0      n/m (45%)            `release_1_8.rst`_
+44   sign-off    +0.811   0.000    0.092  4         0      402,153 (44.5%)      `release_1_8.rst`_
 ===  ==========  =======  =======  =====  ========  =====  ===================  ===========================
 
 In the table, n/m is a figure that the run did not measure and n/r a
@@ -155,6 +167,12 @@ Run 37 is the 1,024-event derivative ``dfc_deep`` and trials 37a to 37f its
 drafts; from trial 37a their overflow is that of the route stage's global
 routing, which keeps 20% of every layer back, run on the clock-tree
 stage's database for trials 37b to 37e.
+Runs 38 to 44 are the seven configurations on the egress of release 1.8:
+38 the block, 39 its kit-update ECO, 40 the compact derivative, 41
+revision 2 with the read rule as a metal-only ECO on run 33, 42 the 90 MHz
+grade, 43 the low-power revision and 44 the 1,024-event derivative. Their
+overflow is that of the route stage's global routing, none with an edge
+short of tracks.
 
 .. _synthesis_size.rst: synthesis_size.rst
 .. _placement.rst: placement.rst
@@ -169,3 +187,4 @@ stage's database for trials 37b to 37e.
 .. _release_1_5.rst: release_1_5.rst
 .. _release_1_6.rst: release_1_6.rst
 .. _release_1_7.rst: release_1_7.rst
+.. _release_1_8.rst: release_1_8.rst

@@ -7,7 +7,7 @@ delays the oblique events in a 512-entry SRAM delay line, searches a
 64-candidate window eight lanes a cycle, forms eight log-intensity
 features, walks ten depth-7 decision trees held in five node SRAMs, and
 sends one 32-bit result a normal event through a 256-word SRAM FIFO to a
-50 MHz report link. It is built on sky130hd with eight SRAM macros.
+50 MHz report link, which takes one word every cycle. It is built on sky130hd with eight SRAM macros.
 
 The block is described in the dfc specification, its ports in the dfc
 interface specification and its use at chip level in the dfc integration
@@ -22,48 +22,56 @@ line in four SRAMs, in an outline of its own (section 14).
 
 ## Status
 
-The RTL is frozen at commit f60430b with ten tree engines, and the outline
-at 3040.14 x 2026.76 um. The low-power revision takes five changed modules
-from `rtl/lp`, and the derivative six more from `rtl/deep`. The seven
-configurations pass their own sign-off, and each pass is recorded in
-`runs/signoff.csv`:
+The RTL was frozen at commit f60430b with ten tree engines, and the outline
+at 3040.14 x 2026.76 um. Since then one module has changed, the result
+egress at commit 60f5f00, so that the FIFO's read side gives the link one
+word every `report_clk` cycle (specification, section 2.6). The low-power
+revision takes five changed modules from `rtl/lp`, and the derivative six
+more from `rtl/deep`. Every configuration was laid out again or re-made by
+its ECO on that RTL, and the seven pass their own sign-off, each pass
+recorded in `runs/signoff.csv`:
 
 | Configuration | Layout | `signoff run signoff/<configuration>.toml --record` |
 |---|---|---|
-| `dfc` | Run 30 | SIGNOFF PASS, 29 checks passed, none pending |
-| `dfc_eco`, the kit-update ECO on run 30 | Run 31 | SIGNOFF PASS, 30 checks passed |
-| `dfc_compact`, with 75 groups of spare cells | Run 33 | SIGNOFF PASS, 29 checks passed |
-| `dfc_compact_eco`, revision 2 on run 33 | Run 34 | SIGNOFF PASS, 30 checks passed |
-| `dfc_fast`, the 90 MHz grade at 11.111 ns | Run 35 | SIGNOFF PASS, 29 checks passed |
-| `dfc_lp`, the low-power revision, 81.355 mW | Run 36 | SIGNOFF PASS, 29 checks passed |
-| `dfc_deep`, 1,024-entry delay line, 7,484,526 um2 | Run 37 | SIGNOFF PASS, 30 checks passed |
+| `dfc` | Run 38 | SIGNOFF PASS, 29 checks passed, none pending |
+| `dfc_eco`, the kit-update ECO on run 38 | Run 39 | SIGNOFF PASS, 30 checks passed |
+| `dfc_compact`, with 75 groups of spare cells | Run 40 | SIGNOFF PASS, 29 checks passed |
+| `dfc_compact_eco`, revision 2 and the read rule on run 33 | Run 41 | SIGNOFF PASS, 30 checks passed |
+| `dfc_fast`, the 90 MHz grade at 11.111 ns | Run 42 | SIGNOFF PASS, 29 checks passed |
+| `dfc_lp`, the low-power revision, 81.525 mW | Run 43 | SIGNOFF PASS, 29 checks passed |
+| `dfc_deep`, 1,024-entry delay line, 7,484,526 um2 | Run 44 | SIGNOFF PASS, 30 checks passed |
 
-Run 30 is built by the flow of commit 94e5b89, runs 33 and 34 by the
-flow scripts of commit b5521fd, run 35 by those of commit d3aa956, run
-36 by those of commit bbc3146 and run 37 by those of commit 6561f83. Release 1.6 is commit bbc3146. From a
-clean clone of it, `make signoff SIGNOFF_FLAGS=--release` passed as one
-command with all six configurations, their own checks and their views,
-and rebuilt all six DEFs byte for byte (release runs, section 8). Every
-figure of this README names the run that made it.
+Runs 38, 39, 40, 43 and 44 are built by the flow scripts of commit
+60f5f00, run 42 by those of commit 886fd80 and run 41 by the ECO scripts
+of commit e557cb8 on run 33, which they rebuild byte for byte from the
+egress of that time. The figures of this README come from the runs of
+commits 60f5f00 to e7c339f, and each names the run that made it. No release
+run from a clean clone has been made of these layouts.
 
 The own checks pass on every layout (scan shift, four-state reset, clock
-tree, floorplan and pins, ECO acceptance, spare cells, and the grade's
-outline and pins against run 30), equivalence checking proves the final
-netlists of runs 30 and 35 equal to the RTL, run 34's equal to revision
-2's RTL, run 36's equal to the revision's RTL and run 37's equal to the
-derivative's, the revision's and the derivative's RTL run in lock-step
-with the frozen RTL, and every view set passes the views check.
+tree, SRAM input slew, floorplan and pins, ECO acceptance, spare cells,
+and the grade's and the revision's outline and pins against run 38),
+equivalence checking proves the final netlists of runs 38 and 42 equal to
+the RTL, run 41's equal to revision 2's RTL, run 43's equal to the
+revision's RTL and run 44's equal to the derivative's, the revision's and
+the derivative's RTL run in lock-step with the block's RTL, and every view
+set passes the views check.
 
 Open:
 
 - Every timing and power figure on an SRAM path is an estimate, because
   the macros have typical-only views.
-- The 0.5 ns slew limit at the SRAM inputs is measured by the flow's own
-  slew report (0.352 ns at most), not by the sign-off command.
+- The 0.5 ns slew limit at the SRAM inputs is checked by an own check of
+  `make signoff` at three corners on every final layout (0.416 ns at most,
+  run 40 at ss_100C_1v60), not by the sign-off command, whose SRAM views
+  limit the address and mask pins to 0.04 ns and are waived there.
 - The IR drop is measured with the block's met5 pins as ideal sources.
-- The clock plan's aims are not met. Run 30's trees reach the registers
-  at 3.26 to 3.53 ns at ss_100C_1v60 with 0.264 ns of skew (release 1.1:
-  3.07 to 3.32 ns, 0.256 ns), and the depth follows the tree builder.
+- The clock plan's aims are not met, and the depth follows the tree
+  builder. Run 38's tree of `core_clk` has 7 to 10 levels and 784 cells
+  and reaches the registers at 4.12 to 4.43 ns at ss_100C_1v60 (own clock
+  tree check), against 6 to 8 levels, 613 cells and 3.26 to 3.53 ns in run
+  30, on an RTL that differs by 12 cells in the egress; the cause was not
+  traced. Its sign-off skew is 0.314 ns.
 - The clock rule's gain in coupling is not judged by the sign-off
   command, and its electromigration margin is not measured.
 - Clock gate copies are left out, because equivalence checking ended
@@ -73,66 +81,73 @@ Open:
   (implementation runs, release 1.4, section 2).
 - The derivative's ECO holds the clock tree, so a fix that needs a
   register cannot use a spare flop.
-- The block holds 19,466 cells after synthesis against the first estimate
+- The block holds 19,478 cells after synthesis against the first estimate
   of 36,000, because ten engines are the most that the parameter allows.
-- The 90 MHz grade's tree of `core_clk` is deeper than the block's (7 to
-  11 levels, 794 cells, against 6 to 8 and 613), padded to balance the
-  association's lane gates (implementation runs, release 1.5, section 3),
-  and its SRAM setup budgets are 0.38 to 1.19 ns narrower than the
-  block's (integration notes, section 12.4).
-- The low-power revision's tree is deeper still (10 to 14 levels, 4.79 to
-  5.06 ns at ss_100C_1v60, sign-off skew 0.412 ns), and its saving rests
-  on the SRAM views' edge energy; no view says what a macro draws or holds
-  with its clock stopped (implementation runs, release 1.6).
-- The release run of release 1.7, over seven configurations from a clean
-  clone, is left to the start of the next session; release 1.6's was made
-  mid-session.
-- The derivative's open items are listed in its release section below.
+- The 90 MHz grade's tree of `core_clk` is deeper than the block's (12 to
+  15 levels, 820 cells, 5.11 to 5.51 ns at ss_100C_1v60 in run 42, against
+  7 to 10 levels and 784 cells in run 38). Run 35's deeper tree was padded
+  to balance the association's lane gates (implementation runs, release
+  1.5, section 3); run 42's, which also carries the buffers of the clock
+  net repair, was not analysed. Its SRAM setup budgets are narrower than
+  the block's (integration notes, section 12.4).
+- The low-power revision's saving rests on the SRAM views' edge energy; no
+  view says what a macro draws or holds with its clock stopped
+  (implementation runs, release 1.6).
+- Revision 2 is made on run 33, the derivative's layout before the read
+  rule changed, not on run 40: on run 40 the class bit's register input
+  runs on met4, which the ECO holds (release 1.8 below).
+- No clean-clone release run has been made of release 1.8, nor of release
+  1.7.
+- The derivative's open items are listed in the release 1.7 section
+  below.
 
 ## Targets and results
 
-Limits are the specification's. "Sign-off" is the passing run of run 30
-(`runs/signoff.csv`), "ECO sign-off" that of run 31, "bench" the
+Limits are the specification's. "Sign-off" is the passing run of run 38
+(`runs/signoff.csv`), "ECO sign-off" that of run 39, "bench" the
 testbench's workload run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at ss_100C_1v60, func | 80 MHz, slack >= 0 | +0.460 ns (estimate) | Sign-off |
-| Report clock and scan shift | 50 MHz and 20 MHz | met, shift +19.04 ns | Sign-off |
-| Hold at ff_n40C_1v95 | slack >= 0 | +0.071 ns (estimate) | Sign-off |
+| Core clock, setup at ss_100C_1v60, func | 80 MHz, slack >= 0 | +0.663 ns (estimate) | Sign-off |
+| Report clock and scan shift | 50 MHz and 20 MHz | met, shift +19.14 ns | Sign-off |
+| Hold at ff_n40C_1v95 | slack >= 0 | +0.103 ns (estimate) | Sign-off |
 | Throughput | <= 8.0 cycles per pair | 8.000 | Bench, workload |
-| Utilization at placement | 45% | 44.2% | Sign-off |
+| Result link after a stall | 200 words in 200 report cycles | 200 | Bench, stall and config cases |
+| Utilization at placement | 45% | 44.3% | Sign-off |
 | Outline | 3:2, long edge south, frozen | 3040.14 x 2026.76 um | Sign-off |
 | Static IR drop per rail | <= 3% | 0.076% (pins as ideal sources) | Sign-off |
-| Power on the workload | none | 100.9 mW (estimate) | Sign-off |
+| Power on the workload | none | 100.6 mW (estimate) | Sign-off |
 | DRC, LVS, router violations | 0 | 0, pass, 0 | Sign-off |
 | Line and branch coverage | >= 90% | 99.7%, 99.3% | Sign-off |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | Sign-off |
-| Clock skew, core_clk at ss_100C_1v60 | within the port budgets | 0.300 ns (run 28: 0.328 ns) | Sign-off |
-| Banned cells, projected ECO changes | <= 6% | 0 and 0 | Synthesis of run 30 |
-| ECO: cells changed | < 10% | 0.16% (39 of 24,382) | ECO acceptance |
-| ECO: setup at ss_100C_1v60, updated kit | slack >= 0 | +0.371 ns (estimate) | ECO sign-off |
-| ECO: hold at ff_n40C_1v95, updated kit | slack >= 0 | +0.066 ns (estimate) | ECO sign-off |
+| Clock skew, core_clk at ss_100C_1v60 | within the port budgets | 0.314 ns | Sign-off |
+| SRAM input slew, three corners | <= 0.5 ns | 0.352 ns (runs 38 to 44: 0.416 ns at most, run 40) | Own SRAM slew check |
+| Banned cells, projected ECO changes | <= 6% | 0 and 0 | Synthesis of run 38 |
+| ECO: cells changed | < 10% | 0.26% (65 of 24,542) | ECO acceptance |
+| ECO: setup at ss_100C_1v60, updated kit | slack >= 0 | +0.587 ns (estimate) | ECO sign-off |
+| ECO: hold at ff_n40C_1v95, updated kit | slack >= 0 | +0.095 ns (estimate) | ECO sign-off |
 | ECO: banned cells left, macros or pins moved | 0 | 0, 0 | ECO acceptance |
-| Standard cells | about 36,000 | 19,466 synthesized, 24,382 placed | Sign-off |
-| 90 MHz grade: setup at ss_100C_1v60, 11.111 ns | slack >= 0 | +0.438 ns (estimate) | Sign-off of run 35 |
-| 90 MHz grade: outline, pins and LEF view | equal to run 30's | equal | Own pin check of run 35 |
-| Low-power revision: power on the workload | <= 91.4 mW | 81.355 mW (estimate) | Sign-off of run 36 |
-| Low-power revision: setup and hold, 12.5 ns | slack >= 0 | +0.670 and +0.114 ns (estimate) | Sign-off of run 36 |
-| Low-power revision: outline, pins and LEF view | equal to run 30's | equal | Own pin check of run 36 |
-| Derivative: die area | <= 7,520,000 um2 | 7,484,526 um2 | Sign-off of run 37 |
-| Derivative: setup and hold, 12.5 ns | slack >= 0 | +0.554 and +0.099 ns (estimate) | Sign-off of run 37 |
-| Derivative: cycles per pair, IR drop | <= 8.0, <= 3% | 8.000, 0.067% | Sign-off of run 37 |
+| Standard cells | about 36,000 | 19,478 synthesized, 24,542 placed | Sign-off |
+| 90 MHz grade: setup at ss_100C_1v60, 11.111 ns | slack >= 0 | +0.804 ns (estimate) | Sign-off of run 42 |
+| 90 MHz grade: outline, pins and LEF view | equal to run 38's | equal | Own pin check of run 42 |
+| Low-power revision: power on the workload | <= 91.4 mW | 81.525 mW (estimate) | Sign-off of run 43 |
+| Low-power revision: setup and hold, 12.5 ns | slack >= 0 | +0.541 and +0.106 ns (estimate) | Sign-off of run 43 |
+| Low-power revision: outline, pins and LEF view | equal to run 38's | equal | Own pin check of run 43 |
+| Derivative: die area | <= 7,520,000 um2 | 7,484,526 um2 | Sign-off of run 44 |
+| Derivative: setup and hold, 12.5 ns | slack >= 0 | +0.811 and +0.092 ns (estimate) | Sign-off of run 44 |
+| Derivative: cycles per pair, IR drop | <= 8.0, <= 3% | 8.000, 0.058% | Sign-off of run 44 |
 
 ## Final layout
 
 ![Final layout of dfc](doc/images/dfc_layout.png)
 
-The picture shows the final layout of run 30, drawn by `make picture`. The
-90 MHz grade's layout of run 35 (`make fast-picture`) is in
-`doc/images/dfc_fast_layout.png`, and the low-power revision's of run 36
-(`make lp-picture`) in `doc/images/dfc_lp_layout.png`, and the
-derivative's of run 37 (`make deep-picture`) in
+The picture shows the final layout of run 38, drawn by `make picture`. The
+compact derivative's layout of run 40 (`make compact-picture`) is in
+`doc/images/dfc_compact_layout.png`, the 90 MHz grade's of run 42 (`make
+fast-picture`) in `doc/images/dfc_fast_layout.png`, the low-power
+revision's of run 43 (`make lp-picture`) in `doc/images/dfc_lp_layout.png`,
+and the derivative's of run 44 (`make deep-picture`) in
 `doc/images/dfc_deep_layout.png`.
 
 ## Building and testing
@@ -146,7 +161,7 @@ checks, synthesis and placement, the early sign-off of the block's, the
 derivative's and the 90 MHz grade's placements, the grade's lock, design
 and bench checks, the kit-update projection, equivalence checking of the
 placed netlist, the spare cell check, revision 2's bench, the grade's
-pins against run 30, the placement goal, and the own checks on their
+pins against run 38, the placement goal, and the own checks on their
 planted faults, and for the low-power revision its lock, design and bench
 checks, early sign-off, pins, gate enables, short lock-step run, SRAM port
 duty and power grouping with their planted faults. For the 1,024-event
@@ -198,6 +213,52 @@ and the PDK in `$PDK_ROOT`. The other tools, their versions and the step
 that each runs are listed in the README of `tools/`. `build/` holds every
 generated file and is never committed.
 
+## Release 1.8
+
+Release 1.8 gives the result link its full rate and checks the SRAM input
+slew. The FIFO's read side now issues a read at an edge whenever at most
+one word stays in the output and spare registers after it, not counting
+the word that the link takes there, so the link takes one word every
+`report_clk` cycle (50 M words/s) where it took two in three. The locked
+testbench's stall and config cases check it (200 words in 200 cycles,
+133 before), and `result_ready` now reaches the FIFO's port 1 select and
+the read pointer within its 9.0 ns budget. The largest slew at every SRAM
+input pin of every final layout is measured at three corners by an own
+check of `make signoff`, which fails over 0.5 ns and was seen to fail on a
+planted load. Every configuration was built again on the changed RTL. The
+90 MHz grade's flow now buffers long clock nets, because its new tree left
+a leaf at 151.5 ps against the sign-off's 150 ps. Revision 2 stays on run
+33, rebuilt byte for byte from the egress of its time, and its metal-only
+patch makes the read rule there with one more spare mux. On run 40 the
+class bit's register input runs on met4, which the ECO holds, so the patch
+cannot reach it (implementation runs, release 1.8). The table compares the
+sign-off runs.
+
+| Configuration | Runs | Setup, ns | Hold, ns | Power, mW | SRAM input slew, ss/tt/ff, ns |
+|---|---|---|---|---|---|
+| `dfc` | 30, 38 | +0.460, +0.663 | +0.071, +0.103 | 100.91, 100.64 | 0.352/0.221/0.158 |
+| `dfc_eco` | 31, 39 | +0.371, +0.587 | +0.066, +0.095 | 101.62, 101.35 | 0.368/0.220/0.157 |
+| `dfc_compact` | 33, 40 | +0.426, +0.570 | +0.102, +0.090 | 103.58, 104.01 | 0.416/0.261/0.183 |
+| `dfc_compact_eco` | 34, 41 | +0.426, +0.426 | +0.101, +0.101 | 103.58, 103.58 | 0.381/0.227/0.160 |
+| `dfc_fast` | 35, 42 | +0.438, +0.804 | +0.105, +0.072 | 109.96, 111.05 | 0.344/0.206/0.148 |
+| `dfc_lp` | 36, 43 | +0.670, +0.541 | +0.114, +0.106 | 81.355, 81.525 | 0.402/0.246/0.169 |
+| `dfc_deep` | 37, 44 | +0.554, +0.811 | +0.099, +0.092 | 92.021, 92.399 | 0.358/0.214/0.151 |
+
+Slacks and power are the sign-off's estimates, and the slews are those of
+the own SRAM slew check on the views' extraction of each corner. Run 41
+takes seven spare cells and reroutes 18 nets (bound 22). The interface
+specification also states what a reader verifying the block at its ports
+needs: ageing after an `age_limit` write, the 64-event limit of exact
+pairing, the transfer after a reset, the `core_clk` range from 40 MHz, the
+old words that may follow a core reset, and the latency from acceptance to
+the result word (572.5 to 605 ns at 80/50 MHz).
+
+Open:
+
+- No release run from a clean clone has been made of release 1.8.
+- The trees of runs 38 and 42 are deeper than those of runs 30 and 35,
+  and the causes were not traced (status, above).
+
 ## Release 1.7
 
 Release 1.7 adds `dfc_deep`, the low-power revision with its delay line
@@ -231,9 +292,9 @@ run 36 with run 37.
 | Cycles per pair | 8.0 | 8.0 | Bench, workload |
 | Sign-off verdict | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | Sign-off |
 
-Release 1.7 is the last commit of the session that built run 37; its
-release run, `make signoff SIGNOFF_FLAGS=--release` from a clean clone over
-seven configurations, is left to the start of the next session.
+Release 1.7 is commit 1b28ed0, the last commit of the session that built
+run 37. Its release run, `make signoff SIGNOFF_FLAGS=--release` from a
+clean clone over seven configurations, was not made.
 
 Open:
 
