@@ -441,7 +441,8 @@ Reset                   Effect
 Both                    Both effects. Node tables keep their contents.
 ======================  ===================================================
 
-Words in the FIFO when either reset asserts are lost. The node tables are
+Words in the FIFO when either reset asserts are lost, but for the words
+that may still follow a core reset as the table gives. The node tables are
 never written during a reset, because SRAM chip selects are held inactive by
 the synchronized reset of each port's clock and in test mode.
 

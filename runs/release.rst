@@ -426,7 +426,8 @@ session, so that it is not made after the builds of the session that
 made the derivative. It must rebuild the six released DEFs byte for byte
 (5ff845bf, 7af1c61e, 6ffd3e33, 08a50885, 0913e428 and 7934c3bc) and the
 derivative's to run 37's (1469a253), and every README figure is to be
-compared with it.
+compared with it. It was not made: release 1.8 changed the egress and
+built every configuration again (runs 38 to 44).
 
 The derivative's group of ``make signoff`` was run once on commit 73350a6
 in the build folder of run 37, to try the group before the release run:
