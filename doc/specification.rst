@@ -41,32 +41,35 @@ Candidate window               64 slots, 8 compare lanes
 Delay line                     512 oblique events
 Result FIFO                    256 words
 SRAM macros                    8
-Standard cells                 19,466 after synthesis, of which 8,565
-                               flip-flops and 45 clock gates, and 24,382
-                               placed, in run 30
+Standard cells                 19,478 after synthesis, of which 8,565
+                               flip-flops and 45 clock gates, and 24,542
+                               placed, in run 38
 Die                            3040.14 x 2026.76 um
-Design state                   RTL frozen at commit f60430b, outline frozen
-                               at 3040.14 x 2026.76 um
-Final layout                   Run 30, signed off, with its kit-update ECO
-                               in run 31
+Design state                   RTL frozen at commit f60430b and changed
+                               at commit 60f5f00 in the egress, outline
+                               frozen at 3040.14 x 2026.76 um
+Final layout                   Run 38, signed off, with its kit-update ECO
+                               in run 39
 Compact derivative             ``dfc_compact``, 2525.40 x 1683.60 um on the
-                               updated kit, run 32 (section 10)
+                               updated kit, run 40 (section 10)
 90 MHz grade                   ``dfc_fast``, the block's outline and pins at
-                               11.111 ns on the updated kit, run 35
+                               11.111 ns on the updated kit, run 42
                                (section 12)
 Low-power revision             ``dfc_lp``, the block's outline and pins at
                                12.5 ns on the updated kit with its SRAM
-                               port clocks gated, run 36 (section 13)
+                               port clocks gated, run 43 (section 13)
 1,024-event derivative         ``dfc_deep``, the revision with a delay line of
                                1,024 entries in four SRAMs, 3350.64 x
-                               2233.76 um on the updated kit, run 37
+                               2233.76 um on the updated kit, run 44
                                (section 14)
 =============================  ==============================================
 
-The RTL is frozen at commit f60430b, the last change to the RTL, and the
-outline is frozen with it. After the freeze an RTL change needs a reason
-from a report, a review or a failing test, and the reason is recorded in the
-dfc implementation runs.
+The RTL was frozen at commit f60430b, and the outline is frozen with it.
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test, and the reason is recorded in the dfc implementation runs.
+The one change since, at commit 60f5f00, is the read rule of the result
+FIFO (section 2.6), which a testbench check of the link's rate after a
+stall found (implementation runs, release 1.8).
 
 The block has two modes. The functional mode ``func`` runs both clocks at
 speed with ``scan_en`` and ``test_mode`` low. The scan shift mode ``shift``
