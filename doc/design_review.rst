@@ -859,7 +859,10 @@ random. At commit f60430b all twelve pass in Verilator and in four-state
 simulation. The workload run gives 8.000 cycles per pair against the goal
 of at most 8.0. The sign-off command's design, bench, coverage and mutant
 checks pass on the same RTL. Its mutant checks catch 30 of 30 mutants of
-the design and 20 of 20 mutants of its control logic.
+the design and 20 of 20 mutants of its control logic. The egress changed at commit
+60f5f00, whose read rule the stall and config runs now check by the
+link's rate after a stall. On it the twelve runs pass in the sign-off of
+run 38, with 8.000 cycles per pair and the same mutant scores.
 
 4 Open points
 =============
@@ -875,4 +878,6 @@ but not removed: the grade's deeper tree of the updated kit stays. The
 cases of the low-power revision are covered by run 36, its own checks and
 CI, and LP-1 is stated: the reset stays in the gate enables. The cases of
 the 1,024-event derivative are covered by run 37, its own checks and CI.
+The runs of release 1.8 (38 to 44) on the changed egress repeat these
+sign-off runs and own checks for every configuration, and each passes.
 No other case is open.
