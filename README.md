@@ -170,10 +170,9 @@ enables, the model's byte-for-byte checks at 512 and 1,024 entries, the
 short lock-step run, the capacity bench and the own checks of its
 surviving mutants, with their planted faults. `make ci` runs its steps in
 eight groups, five side by side at 3 threads each, and fails unless every
-step passed; it took 9 min 46 s on a clean clone of commit e0e7d99 on an
-otherwise idle machine, its slowest group the block's at 554 s (release
-runs, section 6). The main targets are listed
-below.
+step passed; it took 6 min 4 s on a clean clone of commit 9a0969f on an
+otherwise idle machine (release runs, section 6). The main targets are
+listed below.
 
 | Command | Result |
 |---|---|
@@ -184,6 +183,7 @@ below.
 | `make fast-TARGET`, `make fast-own-checks` | A target for the 90 MHz grade, such as `make fast`, and its own checks |
 | `make lp-TARGET`, `make lp-own-checks` | A target for the low-power revision, such as `make lp`, and its own checks |
 | `make deep-TARGET`, `make deep-own-checks` | A target for the 1,024-event derivative, such as `make deep`, and its own checks |
+| `make check-sram-slew` | The largest slew at every SRAM input of the block's final layout at three corners, against 0.5 ns |
 | `make power-groups`, `make lp-sram-windows` | Sign-off power by unit, kind and SRAM port; SRAM clock pin windows at every corner |
 | `make slack-classes`, `make fast-slack-classes` | Setup endpoints by unit and path class with a slack histogram |
 | `make rev2`, `make compact-eco` | Revision 2's patched copy and its metal-only ECO |
