@@ -98,6 +98,10 @@ Open:
   runs on met4, which the ECO holds (release 1.8 below).
 - No clean-clone release run has been made of release 1.8, nor of release
   1.7.
+- The specification's sections 10 to 14 derive their plans on the layouts
+  of runs 32 to 37 and give those runs' figures. The figures of runs 38 to
+  44 are in the integration notes and in the implementation runs, release
+  1.8.
 - The derivative's open items are listed in the release 1.7 section
   below.
 
