@@ -226,7 +226,8 @@ the word that the link takes there, so the link takes one word every
 `report_clk` cycle (50 M words/s) where it took two in three. The locked
 testbench's stall and config cases check it (200 words in 200 cycles,
 133 before), and `result_ready` now reaches the FIFO's port 1 select and
-the read pointer within its 9.0 ns budget. The largest slew at every SRAM
+the read pointer within its 9.0 ns budget (+6.090 ns of setup slack in the
+sign-off of run 38, integration notes, section 4). The largest slew at every SRAM
 input pin of every final layout is measured at three corners by an own
 check of `make signoff`, which fails over 0.5 ns and was seen to fail on a
 planted load. Every configuration was built again on the changed RTL. The
