@@ -441,3 +441,45 @@ A failed step of CI fails the whole run: with ``PLACEMENT_GOAL_NS=-1``
 set, ``check-placement-goal`` failed in the middle of the block's group,
 every other step still ran, and ``.ci/run`` exited 2 with ``make ci:
 failed or not run: check-placement-goal``.
+
+
+10 Release 1.8
+==============
+
+A fresh clone of commit 66accfe, with ``build/`` linked to a new empty
+folder, ran ``make signoff SIGNOFF_FLAGS=--release`` as one command over
+the seven configurations, in the session that built runs 38 to 44 and
+after their sign-off runs. The layouts and views, the rebuilt base of
+revision 2 among them, took 11.5 minutes one after another, and the seven
+groups of sign-off run, own checks and views check then ran three at a
+time, each sign-off run at 5 threads. It took 1 hour 58 minutes (7,056 s),
+and every step passed. The lines below are taken from its log.
+
+::
+
+    SIGNOFF PASS dfc_lp: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS dfc: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS dfc_deep: 30 passed; not applicable: lock, frozen, rebuilt, levels
+    SIGNOFF PASS dfc_fast: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS dfc_compact: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS dfc_compact_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS dfc_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+    make signoff: check-sram-slew-fault passed 06:04:38, check-sram-slew-fault: 100 more loads on one address net drive its SRAM pin over the limit, and the check fails there
+    make signoff: every step passed
+
+The clone stood outside the folder that holds the locked files, so the
+sign-off's lock check had nothing to compare and was not applicable there.
+It passed in the sign-off runs of runs 38 to 44 in the working checkout,
+and in CI. The eight final DEFs are byte for byte those of the recorded
+runs: run 38 (SHA-1 6beae23c), run 39 (df10d1eb), run 40 (804d38d0), run
+41 (174c8231), run 42 (b547b28c), run 43 (126a7b80), run 44 (5dd29e91)
+and the rebuilt base of run 41, run 33 (6ffd3e33). Of the 86 figures of
+each sign-off report of the block, the derivatives, the grade and the
+revision, and the 92 of each ECO's, every one equals the report of the
+recorded run but the simulation time of the RTL bench, and every record
+check finds its figures within the recorded ones. The own clock tree
+reports and the SRAM slew figures of all seven configurations equal those
+of the recorded runs. The 16 files of each of the seven view sets other
+than the GDS and its manifest equal those of the recorded runs; the GDS
+files were not compared. The commits after 66accfe change only documents
+and records.

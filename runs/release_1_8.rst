@@ -171,7 +171,9 @@ report with ``result_ready`` at -0.100 ns failed the check.
 6 Not checked
 =============
 
-- No release run from a clean clone was made of these layouts.
+- The release run from a clean clone of commit 66accfe (release runs,
+  section 10) was made in the same session, after the sign-off runs, and
+  its lock check was not applicable in the clone's folder.
 - The latency at the ports given in the interface specification (572.5
   to 605 ns at 80/50 MHz) is derived from the pipeline. A simulation of the
   RTL with 400 sparse normal events at random gaps at those clocks, outside

@@ -45,8 +45,13 @@ Runs 38, 39, 40, 43 and 44 are built by the flow scripts of commit
 60f5f00, run 42 by those of commit 886fd80 and run 41 by the ECO scripts
 of commit e557cb8 on run 33, which they rebuild byte for byte from the
 egress of that time. The figures of this README come from the runs of
-commits 60f5f00 to e7c339f, and each names the run that made it. No release
-run from a clean clone has been made of these layouts.
+commits 60f5f00 to e7c339f, and each names the run that made it. Release
+1.8 is commit 66accfe. From a clean clone of it, `make signoff
+SIGNOFF_FLAGS=--release` passed as one command over the seven
+configurations, their own checks and their views in 1 hour 58 minutes,
+and rebuilt all seven DEFs and run 33's byte for byte with every sign-off
+figure unchanged but the bench's simulation time (release runs, section
+10). The commits after it change only documents and records.
 
 The own checks pass on every layout (scan shift, four-state reset, clock
 tree, SRAM input slew, floorplan and pins, ECO acceptance, spare cells,
@@ -96,8 +101,10 @@ Open:
 - Revision 2 is made on run 33, the derivative's layout before the read
   rule changed, not on run 40: on run 40 the class bit's register input
   runs on met4, which the ECO holds (release 1.8 below).
-- No clean-clone release run has been made of release 1.8, nor of release
-  1.7.
+- Release 1.8's release run was made in the session that built its runs,
+  after their sign-off. Its clone stood outside the folder of the locked
+  files, so its lock check was not applicable; the lock passed in the
+  recorded runs and in CI. No release run was made of release 1.7.
 - The specification's sections 10 to 14 derive their plans on the layouts
   of runs 32 to 37 and give those runs' figures. The figures of runs 38 to
   44 are in the integration notes and in the implementation runs, release
@@ -260,7 +267,6 @@ the result word (572.5 to 605 ns at 80/50 MHz).
 
 Open:
 
-- No release run from a clean clone has been made of release 1.8.
 - The trees of runs 38 and 42 are deeper than those of runs 30 and 35,
   and the causes were not traced (status, above).
 
