@@ -366,8 +366,9 @@ Release  Commit                      CI
                                      layout runs (load 10 to 15); in 9.8
                                      minutes on e0e7d99 on an otherwise
                                      idle machine.
-1.8      9a0969f                     Passed in 6.1 minutes (364 s), all 47
-                                     steps, on an otherwise idle machine.
+1.8      9a0969f, c3771f2            Passed in 6.1 minutes (364 s) and 7.2
+                                     minutes (434 s), all 47 steps, on an
+                                     otherwise idle machine.
 =======  ==========================  ========================================
 
 8 Release 1.6
