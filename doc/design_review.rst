@@ -122,7 +122,7 @@ given as passed passes both in Verilator and in four-state simulation.
        ECO change count at its sign-off
      - The synthesis of the final flow (run 30) holds no banned cell and
        implies no change, and its layout holds none either. The ECO of
-       run 31 on the final layout of run 30 changed 39 of 24,382 cells
+       run 31 on the layout of run 30 changed 39 of 24,382 cells
        (0.16%) and moved no macro or pin, by its acceptance check. Its
        sign-off on the updated kit gave SIGNOFF PASS. Release 1.0's ECO
        (run 26) swapped the 5 dlygate4sd1 hold buffers of run 25.
@@ -136,7 +136,7 @@ given as passed passes both in Verilator and in four-state simulation.
        map of the first placement in runs/
      - Passes. The floorplan of f60430b holds the west middle band at
        56.3%. The global route of run 5, the first measured, has no
-       overflow. The first global route of run 30, the final layout, has
+       overflow. The first global route of run 30 has
        10 tracks of overflow on 10 gcell edges, each with free tracks left,
        and the router ends with no violation.
    * - DR-9
@@ -867,8 +867,8 @@ run 38, with 8.000 cycles per pair and the same mutant scores.
 4 Open points
 =============
 
-Every case is covered by a run on the frozen RTL or on its final layout
-(run 30), and each of these runs passes. DR-7 also rests on the sign-off
+Every case is covered by a run on the frozen RTL or on its layout of run
+30, and each of these runs passes. DR-7 also rests on the sign-off
 of the ECO of run 31 on the updated kit, which gave SIGNOFF PASS. The
 cases of the compact derivative are covered by run 32 and its sign-off,
 which gave SIGNOFF PASS, and those of its spare cells and of the ECO by

@@ -493,24 +493,24 @@ Every SRAM clock pin is a sink of its port's tree, beside the registers
 that launch into it and capture from it. The clock gates sit inside the
 tree and get the clock early, as their latches need. The nets of the
 upper levels carry the clock routing rule of section 4.4. The table
-gives the trees of the final layout (run 30) from the block's clock tree
+gives the trees of the final layout (run 38) from the block's clock tree
 check on the final extraction. Levels count buffers, and the second
 figure counts the clock gates too.
 
 ==============  ======  ==========  ==============  =========  =====
 Clock, corner   Levels  With gates  Insertion (ns)  Skew (ns)  Cells
 ==============  ======  ==========  ==============  =========  =====
-core_clk, ss    6-8     7-8         3.263-3.527     0.264      613
-core_clk, ff    6-8     7-8         1.183-1.301     0.118      613
-report_clk, ss  4       4           1.606-1.644     0.038      14
-report_clk, ff  4       4           0.608-0.632     0.024      14
+core_clk, ss    7-10    8-10        4.123-4.429     0.306      784
+core_clk, ff    7-10    8-10        1.491-1.621     0.130      784
+report_clk, ss  4       4           1.502-1.544     0.042      14
+report_clk, ff  4       4           0.575-0.595     0.020      14
 ==============  ======  ==========  ==============  =========  =====
 
-The clock networks draw 7.56 mW at ss_100C_1v60 and 10.30 mW at
-ff_n40C_1v95 by the same check, and 8.34 mW on the sustained workload by
-the sign-off run. The SRAM clock pins lie between 0.041 ns before and
-0.128 ns after the mean latency of the registers (the flow's final
-timing at the slow corner), inside the windows of section 4.4.
+The clock networks draw 8.21 mW at ss_100C_1v60 and 11.16 mW at
+ff_n40C_1v95 by the same check, and 7.98 mW on the sustained workload by
+the sign-off run. The SRAM clock pins lie between 0.084 ns before and
+0.123 ns after the mean latency of their clock's registers (the flow's
+final timing at the slow corner), inside the windows of section 4.4.6.
 
 A structure drawn by region from the floorplan was derived and tried in
 release 1.1 (run 27) and not kept. A ``clkbuf_16``, the strongest clock
@@ -534,9 +534,9 @@ once. The runs are recorded in the implementation runs (release 1.1,
 section 2).
 
 .. image:: images/dfc_clock_tree.png
-   :alt: Clock nets of run 30 over the floorplan
+   :alt: Clock nets of run 38 over the floorplan
 
-The picture shows the routed clock nets of run 30 over the macros, drawn
+The picture shows the routed clock nets of run 38 over the macros, drawn
 by ``make clock-picture``. The trunk leaves the two clock pins in the
 middle of the south edge, and the densest leaves lie in the west column's
 middle band (the association) and in the engines south of the centre
@@ -955,14 +955,16 @@ present constraints gives 19,466 cells and would derive a die of
 3038.76 x 2025.84 um, which would move every pin and macro (closure at
 cause, section 1).
 
-Run 30, the final layout, places 24,382 standard cells without taps, of
-which 4,916 were added after synthesis. Run 28 placed 24,163 and added
-4,697, run 25 placed 24,807 and added 5,341, and run 19 placed 33,195 and added 13,416. Most of the cells added in run 19 served the design-wide slew limit
+Run 38, the final layout, places 24,542 standard cells without taps, of
+which 5,064 were added after synthesis to the 19,478 of its netlist. Run
+30 placed 24,382 and added 4,916, run 28 placed 24,163 and added 4,697,
+run 25 placed 24,807 and added 5,341, and run 19 placed 33,195 and added
+13,416. Most of the cells added in run 19 served the design-wide slew limit
 of 0.5 ns, which the repair inside timing-driven placement applied to every
 net. Data nets now keep the cells' own limit of 1.5 ns, and only the SRAM
 inputs and the clock networks are held to 0.5 ns. The implementation runs
 give the added cells of both runs by class (closure at cause, section 4).
-The floorplan check of run 30 measures a utilization of 44.0% of the core
+The floorplan check of run 38 measures a utilization of 44.0% of the core
 at placement.
 
 6.2 Macro columns
@@ -1097,13 +1099,13 @@ at 5 mW each, 40 mW for the eight, and the standard-cell power is taken from
 the activity of the sustained workload run, without cell delays, so glitch
 power is left out.
 
-The table gives the figures of the sign-off run of run 30, the final layout.
+The table gives the figures of the sign-off run of run 38, the final layout.
 The drop is computed with the met5 pins as ideal sources.
 
 ================================  ===========================================
-Figure                            Run 30
+Figure                            Run 38
 ================================  ===========================================
-Power on the workload             100.91 mW (estimate, with the SRAMs at
+Power on the workload             100.64 mW (estimate, with the SRAMs at
                                   5 mW each)
 SRAM macros                       73.68 mW, the 5 mW each and their Liberty
                                   power
@@ -1196,10 +1198,10 @@ must reach the capture register within the remaining half period of
 6.25 ns. The capture registers are therefore placed in the band beside
 their port.
 
-In run 30, the final layout, the worst address setup slack is +1.551 ns
-(``u_node[4]``) and the worst read data slack +1.411 ns (``u_node[3]``),
+In run 38, the final layout, the worst address setup slack is +1.715 ns
+(``u_node[0]``) and the worst read data slack +1.515 ns (``u_node[3]``),
 both estimates on the sign-off extraction (SRAM path report, as in closure
-at cause, section 2), against a worst setup slack of +0.460 ns over the
+at cause, section 2), against a worst setup slack of +0.663 ns over the
 whole block at sign-off.
 
 8.4 SRAM corner derates
@@ -1269,7 +1271,7 @@ slow-corner worst slack must be within 0.625 ns of zero (5% of the
 
 The last hold repair runs on the flow's own extraction of the detailed
 routes with the min rules, which sign-off uses at ff_n40C_1v95. On the
-final layout of run 25, timed by one timer with each extraction in turn,
+layout of run 25, timed by one timer with each extraction in turn,
 the flow's min extraction gave hold slacks at ff_n40C_1v95 above those on
 the sign-off extraction by 0.007 ns on average and by at most 0.037 ns
 over 3,914 endpoints. The repair therefore keeps 0.04 ns of hold slack on
@@ -1279,32 +1281,37 @@ routes, keep 0.10 ns on estimated wires.
 8.7 Layout of the frozen design
 -------------------------------
 
-Run 30, the flow of commit 94e5b89, took the frozen RTL from synthesis to
-GDS, and its whole sign-off run passed. It is the final layout of the
-block. Its placement is that of runs 25 and 28, its clock trees are the
-tree builder's with the routing rule of section 4.4.4 on their upper
-levels, and its last hold repair is that of run 28 (section 8.6). The
-table gives runs 25, 28 and 30. Slacks are worst slacks, setup at
-ss_100C_1v60 and hold at ff_n40C_1v95, with derates and uncertainty
-included. Every figure on a path through an SRAM rests on the SRAMs'
-typical views and is an estimate.
+Run 38, the flow of commit 60f5f00, took the RTL of that commit from
+synthesis to GDS, and its whole sign-off run passed. It is the final
+layout of the block. Its RTL is the frozen RTL with the result link's read
+rule of section 2.6 in the egress, and its flow is that of run 30: the
+placement settings of runs 25 and 28, the tree builder's clock trees with
+the routing rule of section 4.4.4 on their upper levels, and the last hold
+repair of run 28 (section 8.6). The table gives run 38 beside runs 25, 28
+and 30, the earlier layouts of the frozen RTL. Slacks are worst slacks,
+setup at ss_100C_1v60 and hold at ff_n40C_1v95, with derates and
+uncertainty included. Every figure on a path through an SRAM rests on the
+SRAMs' typical views and is an estimate.
 
-=================================  ==========  ==========  ==========  ==========================================
-Figure                             Run 25      Run 28      Run 30      Basis
-=================================  ==========  ==========  ==========  ==========================================
-Setup slack after placement        +0.442 ns   +0.442 ns   +0.442 ns   Ideal clocks, the flow's wire estimate
-Detailed route violations          0           0           0           The router's own check
-Antenna violations                 0           0           0           The flow's check after routing
-Setup slack, func                  +0.520 ns   +0.519 ns   +0.460 ns   Sign-off, extracted wires (estimate)
-Hold slack, func                   +0.128 ns   +0.058 ns   +0.071 ns   Sign-off, extracted wires (estimate)
-Setup slack, shift                 +19.368 ns  +19.367 ns  +19.036 ns  Sign-off, extracted wires
-Hold slack, shift                  +0.128 ns   +0.058 ns   +0.071 ns   Sign-off, extracted wires
-Placed standard cells              24,807      24,163      24,382      Sign-off
-Standard-cell area                 387,399     384,865     386,341     Sign-off, um2
-DRC and LVS                        0, pass     0, pass     0, pass     Sign-off
-=================================  ==========  ==========  ==========  ==========================================
+=================================  ==========  ==========  ==========  ==========  ==========================================
+Figure                             Run 25      Run 28      Run 30      Run 38      Basis
+=================================  ==========  ==========  ==========  ==========  ==========================================
+Setup slack after placement        +0.442 ns   +0.442 ns   +0.442 ns   +0.843 ns   Ideal clocks, the flow's wire estimate
+Detailed route violations          0           0           0           0           The router's own check
+Antenna violations                 0           0           0           0           The flow's check after routing
+Setup slack, func                  +0.520 ns   +0.519 ns   +0.460 ns   +0.663 ns   Sign-off, extracted wires (estimate)
+Hold slack, func                   +0.128 ns   +0.058 ns   +0.071 ns   +0.103 ns   Sign-off, extracted wires (estimate)
+Setup slack, shift                 +19.368 ns  +19.367 ns  +19.036 ns  +19.140 ns  Sign-off, extracted wires
+Hold slack, shift                  +0.128 ns   +0.058 ns   +0.071 ns   +0.103 ns   Sign-off, extracted wires
+Placed standard cells              24,807      24,163      24,382      24,542      Sign-off
+Standard-cell area                 387,399     384,865     386,341     387,997     Sign-off, um2
+DRC and LVS                        0, pass     0, pass     0, pass     0, pass     Sign-off
+=================================  ==========  ==========  ==========  ==========  ==========================================
 
-The placement slack meets the goal of 8.5 with 1.067 ns to spare.
+The placement slack of run 38 meets the goal of 8.5 with 1.468 ns to
+spare. Its synthesized netlist differs from that of run 30 by 12 cells,
+so the placer starts from a different netlist; the placement slack of the
+two was not compared path by path.
 
 Runs 21 to 25 took the margins of the earlier layouts to their cause. The
 SRAMs carry the derates of section 8.4 in place of a flat 10%. The flow
