@@ -1684,27 +1684,29 @@ A check of the derivative's own finds no banned cell in the final netlist
 of run 32 (230,695 cells with fill), and fails on a copy of a netlist with
 one xor3 planted. Its patterns are the kit-update script's own list.
 
-10.7 Layout of run 33
+10.7 Layout of run 40
 ---------------------
 
 .. image:: images/dfc_compact_layout.png
-   :alt: Layout of dfc_compact, run 33
+   :alt: Layout of dfc_compact, run 40
 
-The picture shows the final layout of run 33, the derivative with its
+The picture shows the final layout of the derivative, run 40, with its
 spare cells. The association fills the centre column between the delay
 SRAMs, and the engines and the feature unit sit at the mouths of the inner
-channels. The sign-off run of run 33 (``signoff run
+channels. The sign-off run of run 40 (``signoff run
 signoff/dfc_compact.toml --record``) gave SIGNOFF PASS with 29 checks
-passed: setup slack +0.426 ns at ss_100C_1v60, hold slack +0.102 ns at
-ff_n40C_1v95, 26,488 placed cells of 402,853 um2 with the 1,200 spares,
-2.221 m of routed wire, no router, DRC or LVS fault, and 103.58 mW on the
+passed: setup slack +0.570 ns at ss_100C_1v60, hold slack +0.090 ns at
+ff_n40C_1v95, 27,247 placed cells of 409,087 um2 with the 1,200 spares,
+2.296 m of routed wire, no router, DRC or LVS fault, and 104.01 mW on the
 workload (an estimate, with the SRAMs at 5 mW each and their typical
 views). Its sign-off utilization, with the fill and antenna cells out, is
-64.2%. Run 32, the same floorplan without spares, gave +0.760 ns, +0.097
-ns, 25,309 cells of 400,455 um2, 2.242 m and 103.39 mW; its setup slack
-is that of another placement, since the spares enter at global placement.
-The README compares the derivative with the block, and runs 32, 33 and 34,
-figure by figure.
+64.3%. Run 33, the same floorplan on the egress before the read rule of
+section 2.6 and the base of revision 2 (section 11.4), gave +0.426 ns,
++0.102 ns, 26,488 cells of 402,853 um2, 2.221 m and 103.58 mW. Run 32,
+the same floorplan without spares, gave +0.760 ns, +0.097 ns, 25,309
+cells of 400,455 um2, 2.242 m and 103.39 mW; its setup slack is that of
+another placement, since the spares enter at global placement. The
+README compares runs 33 and 40 in its release 1.8 section.
 
 10.8 Spare cells
 ----------------
@@ -2086,13 +2088,14 @@ budget is the period less the uncertainty and that difference in arrival,
 8.942 ns on the worst enable of run 35 (1.836 ns earlier).
 
 The table gives the budget of each path class, the worst slack of the
-class in the block's final layout (run 30, the flow's timing on its own
-extraction at ss_100C_1v60, ``make slack-classes``), and that slack less
-the loss at 11.111 ns. A negative figure is the time that the grade's
-synthesis and layout must win back against run 30, whose synthesis and
-repairs aimed at 12.5 ns and stopped once the paths met. The node walk
-runs on port 0 of a node SRAM for the even engines and on port 1 for the
-odd ones, and both ports are in its class.
+class in run 30, the block's layout on which the grade was planned (the
+flow's timing on its own extraction at ss_100C_1v60, ``make
+slack-classes``), and that slack less the loss at 11.111 ns. A negative
+figure is the time that the grade's synthesis and layout must win back
+against run 30, whose synthesis and repairs aimed at 12.5 ns and stopped
+once the paths met. The node walk runs on port 0 of a node SRAM for the
+even engines and on port 1 for the odd ones, and both ports are in its
+class.
 
 ===================================  ================================  ========  ========  ===========
 Path class                           Timed over                        Budget    Run 30    Run 30 less
@@ -2198,9 +2201,9 @@ The frozen RTL was synthesized at 11.111 ns on the updated kit and placed
 in the block's floorplan with the block's flow (run 35). The report lists
 the worst setup slack of every endpoint under 2.0 ns at ss_100C_1v60 by
 unit and path class, on the placement before its timing repair, after it,
-after the clock trees, and on the final layout with the flow's extraction
-(``make fast-slack-classes``). The placement before its repair is
-replayed from the floorplan with the place stage's steps.
+after the clock trees, and at the final stage of run 35 with the flow's
+extraction (``make fast-slack-classes``). The placement before its repair
+is replayed from the floorplan with the place stage's steps.
 
 Before the placement's repair, eight endpoints fail, all in the
 association's lane minimum, and every other class meets:
@@ -2237,16 +2240,16 @@ Final          0      0           0           34          141         1,064     
 =============  =====  ==========  ==========  ==========  ==========  ==========  ==========
 
 The placement's sizing takes the lane minimum to +1.019 ns, the clock
-trees leave it +0.734 ns and the final layout +0.629 ns. At the final
-layout the nine classes that section 12.1 expected to miss close with
+trees leave it +0.734 ns and the final stage +0.629 ns. At the final stage
+of run 35 the nine classes that section 12.1 expected to miss close with
 0.24 to 2.45 ns: the clock gate enables at +0.241, the association's other
 registers at +0.281, the egress credit at +0.306, the feature unit at
 +0.334, the score sum at +0.435, the node walk at +0.535 (port 1 of
 ``u_node[1]``), the alignment unit at +0.564, the lane minimum at +0.629
-and the reset recovery at +2.450 ns. The reset's chip selects keep
-+0.517 ns. No class is left that layout cannot close, so the report names
-no RTL change. The grade's RTL is the frozen RTL, ``rtl/fast`` holds no
-module, and the latency of section 2.7 and the interface are the block's.
+and the reset recovery at +2.450 ns. The reset's chip selects keep +0.517
+ns. No class is left that layout cannot close, so the report names no RTL
+change. The grade's RTL is the frozen RTL, ``rtl/fast`` holds no module,
+and the latency of section 2.7 and the interface are the block's.
 
 12.4 Floorplan at 90 MHz
 ------------------------
@@ -2262,7 +2265,7 @@ the centre channel into the west middle band. On the block's floorplan at
 11.111 ns these keep +0.535 ns (node walk), +1.068 ns (node read data),
 +2.885 ns (delay line read data), +2.828 ns (other SRAM inputs),
 +0.517 ns (reset to chip selects), +0.306 ns (egress credit) and
-+0.241 ns (clock gate enable) at the final layout of run 35. The other
++0.241 ns (clock gate enable) on the layout of run 35. The other
 classes with little slack, the association's registers, the feature unit
 and the score sum, lie inside one band each, where moving a macro does not
 shorten them. A macro move would shorten the node walk of one column only
@@ -2287,8 +2290,8 @@ The floorplan was judged at placement and on the global routes of run
 again), inside the goal of no worse than 0.556 ns below zero. The global
 router ends with 16 tracks of overflow on 16 gcell edges and no edge
 short of tracks, as the block's run 30 ends with 10 on 10, and the slack
-on the global routes is +0.171 ns. The layout picture of run 35 is
-``doc/images/dfc_fast_layout.png``.
+on the global routes is +0.171 ns. The layout picture of run 42, the
+grade's final layout (section 12.6), is ``doc/images/dfc_fast_layout.png``.
 
 12.5 Clock plan at 90 MHz
 -------------------------
@@ -2344,78 +2347,88 @@ the reset synchronizer on the others. The builder balances each pin
 to the mean of its registers, as in the block, which keeps every pin
 inside its window, and no pin needs a latency of its own.
 
-The table gives the grade's trees on the final layout of run 35 by the
+The table gives the grade's trees on its final layout, run 42, by the
 block's clock tree check, at each corner on its own extraction. Levels
 count buffers, and the second figure counts the clock gates too. The
-worst clock slew at any clock pin is 0.393 ns at ss_100C_1v60, 0.269 ns
-at tt_025C_1v80 and 0.212 ns at ff_n40C_1v95, against the 0.5 ns limit.
+worst clock slew at any clock pin in either mode is 0.474 ns at
+ss_100C_1v60, 0.309 ns at tt_025C_1v80 and 0.237 ns at ff_n40C_1v95,
+against the 0.5 ns limit.
 
 ================  ======  ==========  ==============  =========  =====
 Clock, corner     Levels  With gates  Insertion (ns)  Skew (ns)  Cells
 ================  ======  ==========  ==============  =========  =====
-core_clk, ss      7-11    8-12        3.674-3.906     0.233      794
-core_clk, tt      7-11    8-12        2.090-2.276     0.186      794
-core_clk, ff      7-11    8-12        1.334-1.465     0.132      794
-report_clk, ss    4       4           1.576-1.608     0.032      10
-report_clk, tt    4       4           0.922-0.937     0.015      10
-report_clk, ff    4       4           0.604-0.614     0.010      10
+core_clk, ss      12-15   13-15       5.114-5.509     0.395      820
+core_clk, tt      12-15   13-15       2.946-3.200     0.254      820
+core_clk, ff      12-15   13-15       1.853-2.016     0.164      820
+report_clk, ss    6       6           1.960-2.025     0.064      29
+report_clk, tt    6       6           1.132-1.173     0.041      29
+report_clk, ff    6       6           0.743-0.771     0.028      29
 ================  ======  ==========  ==============  =========  =====
 
-The tree of ``core_clk`` is deeper than the block's (6 to 8 levels and
-613 cells in run 30, section 4.3) and draws 10.77 mW at ss_100C_1v60 by
-the same check, against 7.56 mW in run 30. The depth does not come with
-the period: trial 35a, the frozen RTL synthesized and laid out at 12.5 ns
-on the updated kit with the same flow, builds 8 to 11 levels with 843
-cells. Nor does it come with the updated kit's wire values: the clock
-stage of run 35 rebuilt with the original kit's values builds the same
-804 cells. The clock depth report (``make fast-clock-depth`` against
-``make clock-depth``) gives the cause. The eight clock gates of the
-association's compare lanes, 336 registers each, sit one level lower in
-run 35 (level 5 against 4), their registers spread over up to 826 um
-against 718 um, and the deepest needs 1.528 ns from the gate to its last
-register against 1.438 ns. The builder balances every branch against
-them and pads the others with buffers that drive a single load, 87 of
-796 tree buffers against 29 of 614, so most registers of the south band
-sit at 8 to 11 levels against 6 to 8. The grade's tree has the lower skew
-of the two, and its cost is in clock power (section 12.6).
+Run 42's trees also carry the buffers of the compact derivative's clock
+net repair (section 10.5), which the grade sets and which buffers every
+clock net longer than a buffer's reach. Its tree of ``core_clk`` is deeper
+than the block's (7 to 10 levels and 784 cells in run 38, section 4.3) and
+draws 9.74 mW at ss_100C_1v60 by the same check, against 8.21 mW in run
+38. The causes of run 42's depth were not analysed.
 
-12.6 Layout of run 35
+The grade's earlier layout, run 35, built 7 to 11 levels (8 to 12 with the
+gates) and 794 cells at 3.674 to 3.906 ns at ss_100C_1v60, deeper than the
+block's run 30 (6 to 8 levels and 613 cells), and drew 10.77 mW at
+ss_100C_1v60 by the same check, against 7.56 mW in run 30. That depth does
+not come with the period: trial 35a, the frozen RTL synthesized and laid
+out at 12.5 ns on the updated kit with the same flow, builds 8 to 11
+levels with 843 cells. Nor does it come with the updated kit's wire
+values: the clock stage of run 35 rebuilt with the original kit's values
+builds the same 804 cells. The clock depth report (``make
+fast-clock-depth`` against ``make clock-depth``) gives the cause. The
+eight clock gates of the association's compare lanes, 336 registers each,
+sit one level lower in run 35 (level 5 against 4), their registers spread
+over up to 826 um against 718 um, and the deepest needs 1.528 ns from the
+gate to its last register against 1.438 ns. The builder balances every
+branch against them and pads the others with buffers that drive a single
+load, 87 of 796 tree buffers against 29 of 614, so most registers of the
+south band sit at 8 to 11 levels against 6 to 8. Run 35's tree had the
+lower skew of the two, at a cost in clock power.
+
+12.6 Layout of run 42
 ---------------------
 
-Run 35 is the grade's layout: the frozen RTL synthesized at 11.111 ns on
-the updated kit, the block's floorplan and clock plan, and the block's
-flow from synthesis to GDS (``make fast``), whose sign-off run gave
-SIGNOFF PASS. The table gives it beside the block's run 30. Slacks are
-worst slacks by the sign-off run, setup at ss_100C_1v60 and hold at
-ff_n40C_1v95, with derates and uncertainty included. Every figure on a
-path through an SRAM, and the power, rest on the SRAMs' typical views and
-are estimates.
+Run 42 is the grade's final layout: the block's RTL synthesized at
+11.111 ns on the updated kit, the block's floorplan and clock plan with
+the clock net repair of section 12.5, and the block's flow from synthesis
+to GDS (``make fast``), whose sign-off run gave SIGNOFF PASS. The table
+gives it beside the block's run 38. Slacks are worst slacks by the
+sign-off run, setup at ss_100C_1v60 and hold at ff_n40C_1v95, with
+derates and uncertainty included. Every figure on a path through an SRAM,
+and the power, rest on the SRAMs' typical views and are estimates.
 
 =================================  ==============  ==============  ======================================
-Figure                             Run 30          Run 35          Basis
+Figure                             Run 38          Run 42          Basis
 =================================  ==============  ==============  ======================================
 Period of ``core_clk``             12.5 ns         11.111 ns       Sign-off
-Setup slack after placement        +0.442 ns       +0.408 ns       The placement stage's report
-Setup slack, func                  +0.460 ns       +0.438 ns       Sign-off
-Hold slack, func and shift         +0.071 ns       +0.105 ns       Sign-off
-Synthesized standard cells         19,466          19,793          Sign-off
-Placed standard cells              24,382          25,118          Sign-off
-Standard-cell area                 386,341 um2     391,325 um2     Sign-off
-Utilization                        44.2%           44.3%           Sign-off
-Routed wire                        2.123 m         2.088 m         Sign-off
-Clock levels, core_clk             6-8 (7-8)       7-11 (8-12)     Own check, buffers (with gates)
-Skew, core_clk, ss_100C_1v60       0.264 ns        0.233 ns        Own check
-Skew, core_clk, sign-off           0.300 ns        0.193 ns        Sign-off
-Power on the workload              100.91 mW       109.96 mW       Sign-off, tt_025C_1v80
-Clock network power                8.34 mW         10.34 mW        Sign-off, tt_025C_1v80
+Setup slack after placement        +0.843 ns       +0.543 ns       The placement stage's report
+Setup slack, func                  +0.663 ns       +0.804 ns       Sign-off
+Hold slack, func and shift         +0.103 ns       +0.072 ns       Sign-off
+Synthesized standard cells         19,478          19,973          Sign-off
+Placed standard cells              24,542          26,217          Sign-off
+Standard-cell area                 387,997 um2     397,882 um2     Sign-off
+Utilization                        44.3%           44.4%           Sign-off
+Routed wire                        2.096 m         2.136 m         Sign-off
+Clock levels, core_clk             7-10 (8-10)     12-15 (13-15)   Own check, buffers (with gates)
+Skew, core_clk, ss_100C_1v60       0.306 ns        0.395 ns        Own check
+Skew, core_clk, sign-off           0.314 ns        0.459 ns        Sign-off
+Power on the workload              100.64 mW       111.05 mW       Sign-off, tt_025C_1v80
+Clock network power                7.98 mW         11.23 mW        Sign-off, tt_025C_1v80
 Static IR drop, worse rail         0.076%          0.080%          Sign-off, met5 pins as ideal sources
 DRC, router violations, LVS        0, 0, pass      0, 0, pass      Sign-off
 =================================  ==============  ==============  ======================================
 
 The grade meets 11.111 ns with the block's RTL, floorplan and clock plan.
-It places 736 cells and 4,984 um2 more than run 30, of which synthesis at
-11.111 ns gives 327 cells and the repairs the rest, the sizing and
-buffering that section 12.3 found the nine classes to need.
+It places 1,675 cells and 9,885 um2 more than run 38, of which synthesis
+at 11.111 ns gives 495 cells and the clock trees and the repairs the
+rest. Section 12.3 gives the sizing and buffering that the nine classes
+needed on run 35; the added cells of run 42 were not counted by class.
 
 13 Low-power revision
 =====================
@@ -2720,29 +2733,33 @@ The later bound is set by the hold of the address or the write data at
 every corner, narrowest on ``u_delay_int``'s write port (0.155 ns at
 ff_n40C_1v95), and never by the read data.
 
-The table gives the revision's trees on the final layout of run 36 by the
+The table gives the revision's trees on its final layout, run 43, by the
 block's clock tree check, at each corner on its own extraction. Levels
 count buffers, and the second figure counts the clock gates too. The
-worst clock slew at any clock pin is 0.440 ns at ss_100C_1v60, 0.295 ns
-at tt_025C_1v80 and 0.201 ns at ff_n40C_1v95, against the 0.5 ns limit.
+worst clock slew at any clock pin in either mode is 0.456 ns at
+ss_100C_1v60, 0.310 ns at tt_025C_1v80 and 0.246 ns at ff_n40C_1v95,
+against the 0.5 ns limit.
 
 ================  ======  ==========  ==============  =========  =====
 Clock, corner     Levels  With gates  Insertion (ns)  Skew (ns)  Cells
 ================  ======  ==========  ==============  =========  =====
-core_clk, ss      10-14   11-14       4.786-5.062     0.275      726
-core_clk, tt      10-14   11-14       2.756-2.939     0.184      726
-core_clk, ff      10-14   11-14       1.739-1.871     0.133      726
-report_clk, ss    4-5     5           1.787-1.843     0.056      21
-report_clk, tt    4-5     5           1.027-1.038     0.010      21
-report_clk, ff    4-5     5           0.667-0.680     0.013      21
+core_clk, ss      7-11    8-11        4.008-4.404     0.396      558
+core_clk, tt      7-11    8-11        2.298-2.523     0.225      558
+core_clk, ff      7-11    8-11        1.448-1.585     0.137      558
+report_clk, ss    3-4     4           1.540-1.613     0.072      19
+report_clk, tt    3-4     4           0.901-0.923     0.023      19
+report_clk, ff    3-4     4           0.593-0.604     0.011      19
 ================  ======  ==========  ==============  =========  =====
 
-The tree of ``core_clk`` is two to three levels deeper than that of the
-frozen RTL in the same flow (trial 36a: 8 to 11 levels, 4.03 to 4.26 ns,
-844 cells), because the builder balances each SRAM pin behind its gate,
-0.30 to 0.37 ns from the gate's clock pin, against the registers' mean.
-It has fewer cells and draws less than trial 36a's (section 13.8), and
-every slack is met with it.
+The revision's earlier layout, run 36, built a tree of ``core_clk`` of 10
+to 14 levels (11 to 14 with the gates) and 726 cells at 4.786 to 5.062 ns
+at ss_100C_1v60, two to three levels deeper than that of the frozen RTL
+in the same flow (trial 36a: 8 to 11 levels, 4.03 to 4.26 ns, 844
+cells), because the builder balanced each SRAM pin behind its gate, 0.30
+to 0.37 ns from the gate's clock pin, against the registers' mean. Run
+43's tree, built by the same clock script and settings, is no deeper than
+trial 36a's and has fewer cells; why it differs from run 36's was not
+analysed. Every slack is met with it (section 13.8).
 
 13.7 Verification
 -----------------
@@ -2782,40 +2799,40 @@ at the 16 SRAM clock pins and finds no other difference: it compares the
 macros at their pins, where the gates make the clocks differ, so it
 cannot prove the change. The lock-step comparison stands for that proof.
 
-13.8 Layout of run 36
+13.8 Layout of run 43
 ---------------------
 
-Run 36 is the revision's layout: the committed RTL on the updated kit,
-the block's floorplan with the gate squares, the block's clock plan and
-the block's flow from synthesis to GDS (``make lp``), whose sign-off run
-gave SIGNOFF PASS with the power goal met. The table gives it beside the
-block on the updated kit (run 31). Slacks are worst slacks by the
-sign-off run, setup at ss_100C_1v60 and hold at ff_n40C_1v95. Every
-figure on a path through an SRAM, and the power, rest on the SRAMs'
-typical views and are estimates.
+Run 43 is the revision's final layout: the committed RTL on the updated
+kit, the block's floorplan with the gate squares, the block's clock plan
+and the block's flow from synthesis to GDS (``make lp``), whose sign-off
+run gave SIGNOFF PASS with the power goal met. The table gives it beside
+the block on the updated kit (run 39, the kit-update ECO on run 38).
+Slacks are worst slacks by the sign-off run, setup at ss_100C_1v60 and
+hold at ff_n40C_1v95. Every figure on a path through an SRAM, and the
+power, rest on the SRAMs' typical views and are estimates.
 
 =================================  ==============  ==============  ======================================
-Figure                             Run 31          Run 36          Basis
+Figure                             Run 39          Run 43          Basis
 =================================  ==============  ==============  ======================================
-Power on the workload              101.616 mW      81.355 mW       Sign-off, tt_025C_1v80
+Power on the workload              101.349 mW      81.525 mW       Sign-off, tt_025C_1v80
 SRAM ports, views                  33.424 mW       11.899 mW       ``make power-groups``
 SRAM port clock duty               100%            5.1% to 51.3%   ``make power-groups``, ``make lp-duty``
-Clock network power                8.63 mW         9.64 mW         Sign-off, tt_025C_1v80
-Setup slack, func                  +0.371 ns       +0.670 ns       Sign-off
-Hold slack, func and shift         +0.066 ns       +0.114 ns       Sign-off
-Placed standard cells              24,408          25,159          Sign-off
-Standard-cell area                 386,504 um2     395,562 um2     Sign-off
-Utilization                        44.2%           44.4%           Sign-off
-Clock levels, core_clk             6-8 (7-8)       10-14 (11-14)   Own check, buffers (with gates)
-Skew, core_clk, sign-off           0.337 ns        0.412 ns        Sign-off
-Static IR drop, worse rail         0.076%          0.060%          Sign-off, met5 pins as ideal sources
+Clock network power                8.27 mW         9.64 mW         Sign-off, tt_025C_1v80
+Setup slack, func                  +0.587 ns       +0.541 ns       Sign-off
+Hold slack, func and shift         +0.095 ns       +0.106 ns       Sign-off
+Placed standard cells              24,576          24,950          Sign-off
+Standard-cell area                 388,230 um2     394,597 um2     Sign-off
+Utilization                        44.3%           44.4%           Sign-off
+Clock levels, core_clk             7-10 (8-10)     7-11 (8-11)     Own check, buffers (with gates)
+Skew, core_clk, sign-off           0.346 ns        0.292 ns        Sign-off
+Static IR drop, worse rail         0.076%          0.065%          Sign-off, met5 pins as ideal sources
 DRC, router violations, LVS        0, 0, pass      0, 0, pass      Sign-off
 =================================  ==============  ==============  ======================================
 
-The revision draws 20.26 mW (19.9%) less than run 31, 10.05 mW under the
-goal, and every part of the saving is at the SRAM ports. Its 751 more
+The revision draws 19.82 mW (19.6%) less than run 39, 9.88 mW under the
+goal, and every part of the saving is at the SRAM ports. Its 374 more
 placed cells are the 16 gates and the repair of a layout built anew,
-while run 31 is an ECO of run 30. Run 31's clock levels are run 30's,
+while run 39 is an ECO of run 38. Run 39's clock levels are run 38's,
 whose tree it keeps.
 
 14 1,024-event derivative
@@ -3243,44 +3260,45 @@ first two and the two ``full_line`` cases on the other two. With
 caught there too, and the bypass and the inhibit stay caught by the own
 benches alone.
 
-14.9 Layout of run 37
+14.9 Layout of run 44
 ---------------------
 
-Run 37 is the derivative's layout: the committed RTL on the updated kit,
-the floorplan of sections 14.2 to 14.4, the clock plan of section 14.6 and
-the block's flow from synthesis to GDS (``make deep``), whose sign-off run
-gave SIGNOFF PASS with the outline goal met. The table gives it beside the
-revision (run 36). Slacks are worst slacks by the sign-off run, setup at
-ss_100C_1v60 and hold at ff_n40C_1v95. Every figure on a path through an
-SRAM, and the power, rest on the SRAMs' typical views and are estimates.
+Run 44 is the derivative's final layout: the committed RTL on the updated
+kit, the floorplan of sections 14.2 to 14.4, the clock plan of section
+14.6 and the block's flow from synthesis to GDS (``make deep``), whose
+sign-off run gave SIGNOFF PASS with the outline goal met. The table gives
+it beside the revision's final layout (run 43). Slacks are worst slacks
+by the sign-off run, setup at ss_100C_1v60 and hold at ff_n40C_1v95.
+Every figure on a path through an SRAM, and the power, rest on the SRAMs'
+typical views and are estimates.
 
 =================================  ==============  ==============  ======================================
-Figure                             Run 36          Run 37          Basis
+Figure                             Run 43          Run 44          Basis
 =================================  ==============  ==============  ======================================
 Die                                6,161,634 um2   7,484,526 um2   Sign-off, goal 7,520,000 um2
 Macros, delay-line entries         8, 512          10, 1,024       Design
-Power on the workload              81.355 mW       92.021 mW       Sign-off, tt_025C_1v80
+Power on the workload              81.525 mW       92.399 mW       Sign-off, tt_025C_1v80
 SRAMs, stated                      40.000 mW       50.000 mW       ``make power-groups``
 SRAM ports, views                  11.899 mW       11.899 mW       ``make power-groups``
-Clock network power                9.64 mW         10.02 mW        Sign-off, tt_025C_1v80
-Setup slack, func                  +0.670 ns       +0.554 ns       Sign-off
-Hold slack, func and shift         +0.114 ns       +0.099 ns       Sign-off
-Placed standard cells              25,159          26,066          Sign-off
-Standard-cell area                 395,562 um2     400,454 um2     Sign-off
+Clock network power                9.64 mW         10.14 mW        Sign-off, tt_025C_1v80
+Setup slack, func                  +0.541 ns       +0.811 ns       Sign-off
+Hold slack, func and shift         +0.106 ns       +0.092 ns       Sign-off
+Placed standard cells              24,950          25,863          Sign-off
+Standard-cell area                 394,597 um2     402,153 um2     Sign-off
 Utilization                        44.4%           44.5%           Sign-off
-Clock levels, core_clk             10-14 (11-14)   8-11 (9-11)     Own check, buffers (with gates)
-Insertion, core_clk, ss            4.786-5.062 ns  3.811-4.151 ns  Own check
-Skew, core_clk, sign-off           0.412 ns        0.318 ns        Sign-off
-Static IR drop, worse rail         0.060%          0.067%          Sign-off, met5 pins as ideal sources
+Clock levels, core_clk             7-11 (8-11)     8-10 (8-10)     Own check, buffers (with gates)
+Insertion, core_clk, ss            4.008-4.404 ns  3.687-4.062 ns  Own check
+Skew, core_clk, sign-off           0.292 ns        0.387 ns        Sign-off
+Static IR drop, worse rail         0.065%          0.058%          Sign-off, met5 pins as ideal sources
 DRC, router violations, LVS        0, 0, pass      0, 0, pass      Sign-off
 =================================  ==============  ==============  ======================================
 
-The derivative draws 10.67 mW more than the revision, 10 mW of it the two
+The derivative draws 10.87 mW more than the revision, 10 mW of it the two
 added macros at their stated 5 mW. Its SRAM ports draw the same 11.899 mW,
 because the workload writes and reads the same entries, now shared out
 between the banks, and every port is clocked only in its accessed cycles.
-The drop is 1.21 mV (0.067%) on the worse rail, so the chip grid keeps
-2.93% of the 3% limit with ten macros. Its tree is three levels shallower
-and 0.9 ns earlier than the revision's, because the 0.30 ns skew limit
-removes the padding of section 14.6, and its sign-off skew is 0.094 ns
-smaller.
+The drop is 1.05 mV (0.058%) on the worse rail, so the chip grid keeps
+2.94% of the 3% limit with ten macros. Its tree of ``core_clk``, built at
+the 0.30 ns skew limit of section 14.6, reaches the registers 0.32 to
+0.34 ns earlier than the revision's, with 946 cells against 558 and a
+sign-off skew 0.095 ns larger.
