@@ -46,10 +46,11 @@ The three streams use valid/ready handshakes. A word is transferred at a
 rising clock edge at which both valid and ready are high. The sender must
 hold valid and the word until the transfer. The block drives
 ``normal_ready``, ``oblique_ready``, ``result_valid`` and ``result_data``
-straight from flip-flops, and registers every input before it is used.
-The ready outputs may fall while valid is low and may rise without valid.
-``result_valid`` never falls before the transfer of its word, except by a
-report reset.
+straight from flip-flops, and registers every input before it is used,
+except ``result_ready``, which takes the presented word and issues the
+next FIFO read at the edge at which it is high. The ready outputs may
+fall while valid is low and may rise without valid. ``result_valid`` never
+falls before the transfer of its word, except by a report reset.
 
 In functional mode ``scan_en`` and ``test_mode`` are low. Scan chain 0 to 7
 are clocked by ``core_clk`` and chain 8 by ``report_clk``.
