@@ -68,8 +68,7 @@ The RTL was frozen at commit f60430b, and the outline is frozen with it.
 After the freeze an RTL change needs a reason from a report, a review or a
 failing test, and the reason is recorded in the dfc implementation runs.
 The one change since, at commit 60f5f00, is the read rule of the result
-FIFO (section 2.6), which a testbench check of the link's rate after a
-stall found (implementation runs, release 1.8).
+FIFO (section 2.6), recorded in the implementation runs (release 1.8).
 
 The block has two modes. The functional mode ``func`` runs both clocks at
 speed with ``scan_en`` and ``test_mode`` low. The scan shift mode ``shift``

@@ -105,10 +105,13 @@ Open:
   after their sign-off. Its clone stood outside the folder of the locked
   files, so its lock check was not applicable; the lock passed in the
   recorded runs and in CI. No release run was made of release 1.7.
-- The specification's sections 10 to 14 derive their plans on the layouts
-  of runs 32 to 37 and give those runs' figures. The figures of runs 38 to
-  44 are in the integration notes and in the implementation runs, release
-  1.8.
+- The specification's plans (the clock plan of section 4.4 and the plans
+  of sections 10 to 14) keep the figures of the runs that each was derived
+  on (runs 28 to 37) and name those runs. Its sections on the trees and
+  the layouts (4.3, 6.1, 7, 8.3, 8.7, 10.7, 12.5, 12.6, 13.6, 13.8 and
+  14.9) give the final layouts, runs 38 and 40 to 44. Run 43's tree of
+  `core_clk` (7 to 11 levels, 558 cells) is shallower than run 36's (10 to
+  14 levels, 726 cells) with the same clock script; why was not analysed.
 - The derivative's open items are listed in the release 1.7 section
   below.
 
@@ -230,13 +233,13 @@ Release 1.8 gives the result link its full rate and checks the SRAM input
 slew. The FIFO's read side now issues a read at an edge whenever at most
 one word stays in the output and spare registers after it, not counting
 the word that the link takes there, so the link takes one word every
-`report_clk` cycle (50 M words/s) where it took two in three. The locked
-testbench's stall and config cases check it (200 words in 200 cycles,
-133 before), and `result_ready` now reaches the FIFO's port 1 select and
-the read pointer within its 9.0 ns budget (+6.090 ns of setup slack in the
-sign-off of run 38, integration notes, section 4). The largest slew at every SRAM
-input pin of every final layout is measured at three corners by an own
-check of `make signoff`, which fails over 0.5 ns and was seen to fail on a
+`report_clk` cycle (50 M words/s). The locked testbench's stall and
+config cases check it (200 words in 200 cycles), and `result_ready` now
+reaches the FIFO's port 1 select and the read pointer within its 9.0 ns
+budget (+6.090 ns of setup slack in the sign-off of run 38, integration
+notes, section 4). The largest slew at every SRAM input pin of every
+final layout is measured at three corners by an own check of `make
+signoff`, which fails over 0.5 ns and was seen to fail on a
 planted load. Every configuration was built again on the changed RTL. The
 90 MHz grade's flow now buffers long clock nets, because its new tree left
 a leaf at 151.5 ps against the sign-off's 150 ps. Revision 2 stays on run
