@@ -3116,8 +3116,7 @@ same placement with the 0.30 ns limit, built 1,001 tree buffers, 8 to 11
 levels and 3.81 to 4.15 ns, within the aim. The extra buffers are all
 leaves: the builder's report gives 802 leaf buffers against 510, most of
 them driving 5 to 8 clock pins instead of 12 to 27, and the tree draws
-0.42 mW less clock power (section 14.9, and the implementation runs,
-release 1.7). Why the builder splits its leaves at the wider limit was not
+0.42 mW less clock power (implementation runs, release 1.7). Why the builder splits its leaves at the wider limit was not
 traced further.
 
 14.7 SRAM clock pin windows
