@@ -1377,9 +1377,9 @@ Hold slack, func, ff_n40C_1v95     +0.066 ns                   +0.059 ns        
 =====================
 
 ``dfc_compact`` is the block in a compact outline for a product that needs
-the same function and ports in a smaller die. It keeps the RTL frozen at
-f60430b (``ENGINES`` = 10), the ports, the front end's pin order on the
-south edge, both clocks, both modes and the constraints by mode, and it is
+the same function and ports in a smaller die. It keeps the block's RTL
+(``ENGINES`` = 10), the ports, the front end's pin order on the south
+edge, both clocks, both modes and the constraints by mode, and it is
 verified with the same testbench. It is built on the updated kit of
 section 9 from synthesis on, with no ECO afterwards, and signed off with
 its own limits, which add a goal of at most 4,275,000 um2 of die area. The
@@ -1388,9 +1388,10 @@ make targets of the block run for it as ``compact-TARGET`` (for example
 floorplan script stand in ``flow/dfc_compact``, and the generic stages of
 the flow are the block's. Sections 10.1 to 10.6 give the figures of run
 32, the derivative's layout of release 1.3, unless a trial is named, and
-sections 10.7 to 10.9 those of run 33, the same floorplan with spare
-cells, and of run 34, its ECO. The trials are recorded in the
-implementation runs (releases 1.3 and 1.4).
+section 10.7 those of run 40, the same floorplan with spare cells, and
+sections 10.8 and 10.9 the spare plan of run 33 and revision 2's ECO on it
+(run 41). The trials are recorded in the implementation runs (releases 1.3
+and 1.4).
 
 10.1 Outline
 ------------
@@ -2067,7 +2068,7 @@ synchronizer and reset paths at 11.111 ns, and the shift constraints are
 the block's. The RTL of the grade is the file list of its design file,
 which takes any module changed for the grade from ``rtl/fast`` in place
 of its frozen namesake. Section 12.3 finds that no module needs a change,
-so the list is the frozen RTL of commit f60430b.
+so the list is the block's RTL.
 
 12.1 Budgets by path class
 --------------------------
@@ -2247,7 +2248,7 @@ registers at +0.281, the egress credit at +0.306, the feature unit at
 ``u_node[1]``), the alignment unit at +0.564, the lane minimum at +0.629
 and the reset recovery at +2.450 ns. The reset's chip selects keep +0.517
 ns. No class is left that layout cannot close, so the report names no RTL
-change. The grade's RTL is the frozen RTL, ``rtl/fast`` holds no module,
+change. The grade's RTL is the block's RTL, ``rtl/fast`` holds no module,
 and the latency of section 2.7 and the interface are the block's.
 
 12.4 Floorplan at 90 MHz
